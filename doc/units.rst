@@ -1,0 +1,373 @@
+Unit interfaces
+===============
+
+This page fixes the signals between the units of ``wpq_channel``, so that each
+unit can be written and tested on its own. The ports of the block itself are
+in the interface specification, and the pipeline, hazard rules and floorplan
+are in the plan.
+
+Conventions
+-----------
+
+Every unit runs on ``core_clk`` except the register-port half of
+``wpq_csr_cdc``, which runs on ``csr_clk``. Each domain has one reset
+synchronizer (``wpq_reset_sync``). Its output ``rst_n`` is asserted
+asynchronously and released synchronously. Every other flop resets
+synchronously on ``!rst_n``, because ASAP7 scan flops have no asynchronous
+reset. Every clock-gate enable is ORed with ``!rst_n`` so that gated flops see
+the reset.
+
+A pulse is high for exactly one ``core_clk`` cycle. Addresses called logical
+are host line addresses (``addr[29:26]`` region, ``addr[25:0]`` line).
+Physical addresses are 31 bits, ``{region[3:0], physical[26:0]}``.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Notes
+   * - ``wpq_sram``
+     - ``clk``, ``write_enable``, ``write_address[5:0]``, ``write_data[63:0]``,
+       ``write_mask[63:0]``, ``read_enable``, ``read_address[5:0]``,
+       ``read_data[63:0]``
+     - One ``fakeregfile_64x64``. Both macro clocks are ``clk``. Read data is
+       valid in the cycle after the read edge and holds until the next read.
+       A write and a read of one row at the same edge return the old row.
+   * - ``wpq_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+     - ICG cell of the kit. ``test_enable`` is ``scan_en``.
+   * - ``wpq_sync``
+     - parameter ``WIDTH``; ``clk``, ``rst_n``, ``d``, ``q``
+     - Two flops per bit, reset low.
+   * - ``wpq_reset_sync``
+     - ``clk``, ``arst_n``, ``scan_mode``, ``rst_n``
+     - Two flops with asynchronous clear. ``rst_n`` follows ``arst_n``
+       directly while ``scan_mode`` is high.
+
+Mapper
+------
+
+``wpq_mapper`` holds the region registers, the translation pipeline, the
+move engine, the per-region drain counts by region epoch, and the sixteen
+``wpq_attack_detector`` instances.
+
+Translation pipeline. Every media command passes through it in order. It has
+no stall, so the drain counts the commands inside it against the command
+queue's free space before it sends one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (mapper)
+     - Width
+     - Meaning
+   * - ``xlat_in_valid``
+     - in
+     - 1
+     - a command enters
+   * - ``xlat_in_address``
+     - in
+     - 31
+     - logical address in bits 29:0, or a physical address when
+       ``xlat_in_physical`` is set
+   * - ``xlat_in_physical``
+     - in
+     - 1
+     - pass the address through untranslated (move commands)
+   * - ``xlat_in_info``
+     - in
+     - ``INFO_WIDTH``
+     - carried unchanged (op, media tag, entry or buffer index)
+   * - ``xlat_out_valid``, ``xlat_out_address``, ``xlat_out_info``
+     - out
+     - 1, 31, ``INFO_WIDTH``
+     - the same command ``XLAT_STAGES`` cycles later, address physical
+
+``INFO_WIDTH`` is a parameter of the mapper set by the top. The mapping uses
+the region registers as they are in the cycle that the command enters. Only a
+completed move changes them, and only for the one reserved line.
+
+Move engine. A move asks for command slots and tells the core which logical
+line it reserves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (mapper)
+     - Width
+     - Meaning
+   * - ``move_command_valid``
+     - out
+     - 1
+     - a move command waits
+   * - ``move_command_write``
+     - out
+     - 1
+     - 0 read of the source line, 1 write of the destination line
+   * - ``move_command_address``
+     - out
+     - 31
+     - physical address
+   * - ``move_command_id``
+     - out
+     - 2
+     - move slot, carried in the media tag
+   * - ``move_command_buffer``
+     - out
+     - 1
+     - move buffer that receives the read data, or sends the write data
+   * - ``move_command_ready``
+     - in
+     - 1
+     - the core took the command into the translation pipeline this cycle
+   * - ``move_read_done``, ``move_read_id``
+     - in
+     - 1, 2
+     - the source line's data is in its move buffer
+   * - ``move_ack``, ``move_ack_id``
+     - in
+     - 1, 2
+     - the destination write is acknowledged
+   * - ``reserve_valid``
+     - out
+     - 4
+     - move slot m holds logical line ``reserve_line[m]``
+   * - ``reserve_line``
+     - out
+     - 4 x 30
+     - logical line reserved by each slot
+   * - ``reserve_held``
+     - in
+     - 4
+     - the core holds the line: from this cycle on, no Pending entry of
+       that line is selected for drain
+   * - ``region_hold``
+     - out
+     - 16
+     - drains to these regions are not selected (the region owes two moves)
+
+A move buffer is taken when the source read is sent and freed when the
+destination write is sent, so a move return always has a free buffer.
+
+Region drain counts. Each region has an epoch bit and two counts of drain
+writes in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (mapper)
+     - Width
+     - Meaning
+   * - ``region_epoch``
+     - out
+     - 16
+     - current epoch bit of each region
+   * - ``drain_select``, ``drain_select_address``
+     - in
+     - 1, 30
+     - a drain write was selected this cycle; the mapper counts it in the
+       region's current epoch, and its detector and interval counter see it
+   * - ``drain_ack``, ``drain_ack_region``, ``drain_ack_epoch``
+     - in
+     - 1, 4, 1
+     - a drain write's acknowledgment, with the region epoch that the
+       selection recorded in its media tag
+
+The mapper flips a region's epoch at the end of the first cycle in which
+``reserve_held`` is high for that move, so a selection in any earlier cycle is
+counted in the old epoch, and no selection of the reserved line happens
+later. It reads the source line once the old epoch's count is zero.
+
+Register access. ``wpq_csr`` decodes the region window and passes it on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (mapper)
+     - Width
+     - Meaning
+   * - ``map_register_valid``
+     - in
+     - 1
+     - pulse
+   * - ``map_register_write``
+     - in
+     - 1
+     - write (only sent when the write is allowed)
+   * - ``map_register_region``
+     - in
+     - 4
+     - region
+   * - ``map_register_field``
+     - in
+     - 3
+     - 0 start, 1 gap, 2 key 0, 3 key 1, 4 key 2, 5 detector counts,
+       6 interval and moves owed
+   * - ``map_register_wdata``
+     - in
+     - 32
+     -
+   * - ``map_register_rdata``
+     - out
+     - 32
+     - valid in the cycle after the pulse
+   * - ``move_enable``
+     - in
+     - 1
+     - from the control register; while low no move starts, owed counts do
+       not grow and ``region_hold`` is zero
+   * - ``mapper_idle``
+     - out
+     - 1
+     - no move in flight
+   * - ``move_completed``
+     - out
+     - 1
+     - pulse per completed move
+
+Register file
+-------------
+
+``wpq_csr_cdc`` turns the four-phase register port into a one-cycle request
+in the core domain and holds the read data until ``csr_req`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal (core side)
+     - Dir (``wpq_csr``)
+     - Width
+     - Meaning
+   * - ``register_request``
+     - in
+     - 1
+     - pulse, address and data stable
+   * - ``register_write``, ``register_address``, ``register_wdata``
+     - in
+     - 1, 8, 32
+     -
+   * - ``register_done``, ``register_rdata``
+     - out
+     - 1, 32
+     - pulse, at most two cycles after the request
+   * - ``queue_empty``, ``occupancy``, ``barriers_waiting``
+     - in
+     - 1, 7, 3
+     - from the tag CAM and the drain
+   * - ``dropped_event``, ``error_event``
+     - in
+     - 1, 1
+     - pulses: a stale acknowledgment or return was dropped; a reserved
+       opcode was answered with an error
+   * - ``drain_low_mark``, ``drain_high_mark``
+     - out
+     - 7, 7
+     - drain thresholds
+
+Register map (byte addresses, 32-bit registers, ``csr_addr[1:0]`` zero). An
+unmapped address reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5751_0001
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - [0] move enable (reset 1); [14:8] drain low mark (reset 0); [22:16]
+       drain high mark (reset 48)
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - [0] queue empty; [1] mapper idle; [2] quiesced (move enable low,
+       mapper idle, queue empty); [3] write refused (sticky, write 1 to
+       clear); [14:8] occupancy; [18:16] barriers waiting
+   * - 0x0C
+     - ``DROPPED``
+     - RO, clear on write
+     - [15:0] stale acknowledgments and returns dropped, saturating
+   * - 0x10
+     - ``ERRORS``
+     - RO, clear on write
+     - [15:0] reserved-opcode requests, saturating
+   * - 0x14
+     - ``MOVES``
+     - RO
+     - [31:0] completed gap moves, wrapping
+   * - 0x18
+     - ``REGION``
+     - RW
+     - [3:0] region selected for 0x1C to 0x34
+   * - 0x1C
+     - ``START``
+     - RW, quiesced
+     - [25:0]
+   * - 0x20
+     - ``GAP``
+     - RW, quiesced
+     - [26:0], reset 2^26
+   * - 0x24, 0x28, 0x2C
+     - ``KEY0`` to ``KEY2``
+     - RW, quiesced
+     - [12:0] Feistel round keys
+   * - 0x30
+     - ``DETECT``
+     - RO
+     - [15:0] write counter; [31:16] hit counter
+   * - 0x34
+     - ``INTERVAL``
+     - RO
+     - [7:0] gap-move interval; [9:8] moves owed
+
+A write to a quiesced-only register while the block is not quiesced is
+dropped and sets ``STATUS[3]``.
+
+Randomizer
+----------
+
+The 26-bit line is split into a left half ``line[25:13]`` and a right half
+``line[12:0]``. Each of the three rounds maps ``(L, R)`` to ``(R, L ^ F(R, K))``
+with the round's key. With ``y = x ^ k`` and 13-bit left rotation ``rotl``,
+``F(x, k) = y ^ rotl(y, 7) ^ (rotl(y, 1) & rotl(y, 2))``. The inverse runs the
+rounds in reverse order. After the third round the randomized line is
+``{L, R}``.
+
+Media tag
+---------
+
+The 16-bit media tag is private to the block, and the sequencer only echoes
+it. Bit 15 is the reset epoch and bits 14:13 the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Use
+     - Bits 12:0
+   * - 0
+     - host read miss
+     - [11:0] host tag
+   * - 1
+     - media read for a partial hit
+     - [2:0] read buffer
+   * - 2
+     - drain write
+     - [7:5] barrier epoch; [4] region epoch; [3:0] region
+   * - 3
+     - move read or write
+     - [3] write; [2] buffer; [1:0] move slot
