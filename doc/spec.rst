@@ -1,0 +1,544 @@
+WPQ channel specification
+=========================
+
+``wpq_channel`` holds the write-pending queue and the wear-leveling mapper of
+one phase-change media channel of a CXL memory-expansion controller. The CXL
+transaction layer sits to its north and sends line requests. The media
+sequencer sits to its south and executes line reads and writes. The block is
+hardened once, as one flat level, and placed four times at the controller top.
+It is built on the ASAP7 platform of OpenROAD-flow-scripts for 900 MHz at the
+slow corner (SS, 0.63 V, 100 C).
+
+Writes enter a queue that lies inside the persistence domain. A write to a
+line that is already pending coalesces into its entry, and a read whose bytes
+are pending is answered from the queue. The drain writes entries to the media
+oldest first, and a persist barrier completes once every older write has its
+media acknowledgment. The mapper levels wear with Start-Gap in 16 regions,
+each with its own attack detector. What you see at the ports and registers is
+specified in the interface specification, and the signals between units in
+the unit interfaces.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+     - First estimate (cells)
+   * - ``wpq_channel``
+     - top, wiring only
+     -
+   * - ``wpq_host_if``
+     - request input register, response output register and skid, ready
+       generation
+     - 2,000
+   * - ``wpq_slice`` (x8)
+     - one 64-bit lane: write data and mask to its SRAM, its lane of the eight
+       read buffers and two move buffers, merge with media data, media
+       write-data and read-return lane registers
+     - 2,500 each
+   * - ``wpq_tag_cam``
+     - line tags in flops, entry state and barrier epoch, match,
+       coalesce-or-allocate, free-entry pick, age matrix
+     - 14,000
+   * - ``wpq_drain``
+     - oldest-first drain select, credits, acknowledgment counts by epoch,
+       persist barriers, the in-order address pipeline and command queue
+       common to reads, drains and moves
+     - 5,000
+   * - ``wpq_read_ctl``
+     - read-buffer reservation and response order, read-hit forwarding,
+       merges, read-miss dispatch, media read-return routing
+     - 2,500
+   * - ``wpq_mapper``
+     - region registers, address translation, gap-move engine with up to four
+       moves in flight
+     - 6,000
+   * - ``wpq_attack_detector`` (x16)
+     - one per region
+     - 450 each
+   * - ``wpq_csr``, ``wpq_csr_cdc``
+     - register file in the core domain, four-phase handshake across domains
+     - 1,500
+   * - ``wpq_sram``, ``wpq_clock_gate``, ``wpq_sync``, ``wpq_reset_sync``
+     - wrappers for the macro, the ICG cell, two-flop synchronizers and reset
+       synchronizers
+     -
+
+The estimate sums to about 55,000 cells at 64 entries before scan, hold
+buffers and repair, against a planned 50,000. The parameter ``ENTRIES`` on
+``wpq_channel`` sets the queue depth (default 64, legal 40 to 64). The tag CAM
+grows with it and the age matrix with its square, so it moves the size most.
+The first synthesis replaces the estimate, and ``ENTRIES`` is then set within
+its range to come nearest 50,000 cells. Throughput is the same across the
+range, because entry lifetime does not depend on the media.
+
+Every line of data is held in nine ``fakeregfile_64x64`` macros of the ASAP7
+platform (two-port, bit-masked, 64 rows of 64 bits). Eight hold the data
+lanes, and the ninth holds the byte-valid map of each entry.
+
+Queue and pipeline
+------------------
+
+An entry is Free, Pending or Draining. A Pending entry holds data that no
+drain has selected yet. A Draining entry has been selected and its row not
+yet read. The drain frees an entry as soon as it has read the row, so entry
+lifetime does not depend on acknowledgment latency or order. Any Free entry
+can be allocated from a precomputed free-entry pick, and age is kept by an age
+matrix set at allocation, so the drain picks the oldest eligible Pending entry
+in one cycle.
+
+Write acknowledgments are counted, not held in entries. Each entry carries the
+barrier epoch that was current at its allocation, each barrier epoch has a
+count of writes allocated and not yet acknowledged, and each region has two
+counts of drains in flight, one per region epoch.
+
+Every request reserves what it will need at acceptance. A read reserves a read
+buffer, and a read, barrier or error reserves a response slot.
+``host_req_ready`` is registered and counts every request still in the
+pipeline, so nothing is claimed after the port could have stopped. Edge n ends
+cycle n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - A
+     - request accepted and registered at edge 0, with data and enables in
+       the slices and op, address and tag at the center
+   * - 1
+     - M
+     - tag match against Pending entries, coalesce-or-allocate decision, tag
+       and state written at edge 1
+   * - 2
+     - S
+     - entry index and enables broadcast along the long axis, and all nine
+       SRAMs written (write) or read (read) at edge 2
+   * - 3
+     - D
+     - SRAM data and valid map out. A full read hit is registered in the
+       response register at edge 3, or in its read buffer while the response
+       path is busy
+   * - 4
+     -
+     - response presented and taken at edge 4 when ``host_rsp_ready`` is high
+
+A full read hit takes four cycles from acceptance to the response handshake,
+against a bound of six. The two spare cycles are kept for a register stage in
+the long-axis broadcast, in case placed timing needs one.
+
+A write that matches a Pending entry coalesces into its row by masked write.
+The data SRAMs take the byte enables expanded to bits, and the valid-map SRAM
+takes all ones under the byte-enable mask. A write that misses allocates a Free
+entry, with data written under the mask and the valid map written whole from
+the byte enables.
+
+A read that misses releases its read buffer in stage M and is queued to the
+media with its host tag. Its return goes to the response path, and
+``media_rd_ready`` falls while that path is busy. A read that hits pins its
+entry against drain selection until stage D. With every requested byte valid
+it is answered from the SRAM data. Otherwise the read buffer keeps the row and
+its valid bits, a media read is queued at stage D, and the return is merged
+byte by byte with the pending bytes winning. There are eight read buffers.
+Five cover the requests in flight between the ready decision and stage D, and
+three cover partial hits waiting on the media and a stalled response stream.
+
+A persist barrier takes the current barrier epoch and then advances it. It is
+answered when the counts of its epoch and every older epoch are zero, that is
+when every entry allocated before it has been drained and acknowledged. A
+barrier on an empty queue with nothing unacknowledged is answered at once.
+Barriers are answered in order, up to four wait, and a fifth holds the port.
+Barrier epochs are numbered modulo 8 (three bits of the media tag). At most
+five are counted at once, the four of waiting barriers and the current one,
+so an epoch is never reused while its count is open.
+
+The drain selects the oldest Pending entry that is not pinned, not reserved by
+a gap move and not in a held region, whenever the SRAM read port is free two
+edges later and a command and a write-data credit are in hand. It selects only
+while the Pending count is above the drain low mark, while a barrier waits, or
+while the port is held for want of a free entry. The last condition keeps any
+mark setting free of deadlock. The low mark keeps recently written lines in
+the queue, where they coalesce and hit, and it is what brings the sustained
+workload under one media command per request.
+
+Host reads own the SRAM read port, and the drain uses the cycles without one.
+When the drain has waited 16 cycles with a barrier waiting or the Pending
+count above the drain high mark, or a media return has waited 16 cycles for
+the response path, ``host_req_ready`` is held low for one cycle. The bubble
+reaches stage S and the response register a few cycles later and gives the
+waiting side its cycle. This costs at most one request in 17, and only in a
+stream that would otherwise starve the drain or the return. Barrier responses
+take the response register ahead of read data waiting in read buffers. These
+two rules are the basis of the latency bounds in the interface specification.
+
+Hazard rules
+------------
+
+These rules are checked cycle by cycle in the Murphi models, described in
+the model notes, before the RTL is written, and each counterexample becomes a
+testbench case.
+
+1. At most one Pending entry exists per line. Reads and coalescing writes
+   match Pending entries only.
+2. The drain marks its entry Draining at the edge that selects it and reads the
+   row no earlier than two edges later. A write decided in the same cycle as
+   the selection has written the row by then. The entry becomes Free only after
+   that read.
+3. Host reads own the SRAM read port in stage S, so a read never sees a write
+   accepted after it.
+4. Media reads, drain writes and move commands pass through one in-order
+   address pipeline and command queue. A read that misses is queued in stage M,
+   so it follows every drain selected before it and precedes every drain
+   selected after it. A read that hits pins its entry until stage D, so the
+   entry's drain, which may carry younger coalesced bytes, is queued behind the
+   read's media command. With the media ordering assumption, reads therefore
+   see every older write and no younger one.
+5. A barrier is answered only when every write allocated before it has its
+   acknowledgment, counted by barrier epoch.
+6. A gap move reserves its logical line, holds new drains of that line at
+   selection, flips its region's epoch, and waits until the region's count
+   for the old epoch is zero, so every drain of that line selected earlier is
+   acknowledged. It then reads the source line, writes the destination, waits
+   for that write's acknowledgment, updates gap (and start at the wrap) and
+   releases the line.
+7. A drain's physical address is computed after its selection. A reserved line
+   is never selected, so no drain uses a mapping older than the last completed
+   move. A move changes the mapping of exactly one line.
+
+Mapper and attack detector
+--------------------------
+
+The region is ``addr[29:26]`` and the line within the region ``addr[25:0]``.
+Each region first applies a static randomizer, a three-round keyed Feistel
+network on two 13-bit halves, whose round function is given in the unit
+interfaces. Start-Gap then maps the N = 2^26 lines of the region onto N + 1
+physical lines.
+
+.. code-block:: text
+
+   p = (randomized + start) mod N
+   physical = p + 1 when p >= gap, else p
+   media address = {region, physical[26:0]}
+
+Start resets to 0 and gap to N. A move copies physical line gap - 1 to line
+gap and decrements gap. At gap = 0 the wrap move copies line N to line 0, sets
+gap back to N and increments start. The translation pipeline takes five
+cycles (three rounds, the start add and the gap step) and samples a region's
+registers in the cycle that a command enters it.
+
+Each region has an attack detector as described in "Practical and Secure
+PCM-Based Main-Memory System via Online Attack Detection", section Practical
+Attack Detection. It holds a four-entry LRU
+stack of line addresses, filled on a miss with probability 1/256 from a
+free-running LFSR, and 16-bit hit and write counters that are both halved when
+the write counter saturates. The distance estimate is writes over hits,
+computed by one iterative divider common to the regions, once per saturation.
+The four-entry stack covers the window of 128 writes that the same document
+evaluates in section Evaluation of Attack Detector. The gap-move interval is
+the smaller of 128 and the estimate, and at least 1, which is the rule of its
+section Scalable Approach for 16 regions.
+Zero hits give an interval of 128.
+
+The detector and the interval counter of a region see every drain write to
+it. Gap-move writes are not counted. A region owes a move each time its
+interval count is reached and owes at most two. Drains to a region that owes
+two are held until one of its moves completes. The move engine keeps up to
+four moves in flight, each in a different region, with two 512-bit move
+buffers. A buffer is taken when a source read is sent and freed when its
+destination write is sent, so a move return always finds its buffer.
+
+A core reset returns keys, start and gap to their reset values, which would
+lose the mapping of data already on the media. Firmware therefore saves and
+restores them around a core reset, as the integration notes describe. Key,
+start and gap writes are refused unless the block is quiesced (move enable
+low, mapper idle, queue empty).
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (1.111 ns) enters at the middle of the west edge, runs on M6 to
+the die center and feeds a buffered H-tree on M5 and M6 to 16 taps, eight
+columns in two rows. The taps lie at a quarter and three quarters of the
+height, in the south and north bands. The tree's wires may cross the macro row
+on M5 and M6, which the macros leave open, but its buffers and taps are placed
+only in the channels and bands, never on a macro. Leaf trees below the taps
+are built by the tree builder on the tap nets. SRAM clock pins hang on the
+leaf of their slice, not on a separate macro tree. Port registers are held
+within 30 ps of the mean clock arrival. ``csr_clk`` (10 ns, asynchronous to
+``core_clk``) has a small tree at the west end.
+
+Each reset is asserted asynchronously, synchronized in its own domain by a
+two-flop synchronizer with asynchronous clear, and bypassed when
+``scan_mode`` is high. The synchronizer flops are not scanned. Every other
+flop resets synchronously, because ASAP7 scan flops have no asynchronous
+reset, and every clock-gate enable is ORed with the synchronized reset so that
+gated flops see it. The handshake outputs (``host_req_ready``,
+``host_rsp_valid``, ``media_cmd_valid``, ``media_wr_valid``,
+``media_rd_ready``, ``csr_ack``) are ANDed with their domain's reset, so they
+fall in the cycle the reset is asserted. The reset epoch in the media tag is
+the one bit that a core reset does not clear. It toggles instead, so that
+acknowledgments and returns of commands issued before the reset are dropped.
+
+The register port crosses with a four-phase level handshake through two-flop
+synchronizers. The requester holds address and data, and the core holds read
+data until the request falls.
+
+Clock gating uses ``wpq_clock_gate``, an ICG cell with ``scan_en`` on its test
+enable, per slice stage, per tag entry, per read buffer, per region and per
+register group. Full scan is inserted after synthesis. Flops are swapped to
+SDFH by a database script after the floorplan and stitched by location after
+global placement into 16 chains on ``core_clk`` and one on ``csr_clk``, with
+no chain mixing clocks. With about 19,000 core flops a chain holds about
+1,200, so a load takes about 12 us at the 100 MHz shift clock. SDFH has only
+a QN output, so every chain inverts from stage to stage.
+
+Floorplan
+---------
+
+The core is 4:1 with its long edges north and south, and is sized for 46%
+utilization of the scan-swapped netlist and the macros. Scan-swapped means
+SDFH areas (0.3645 um2) in place of plain flops (0.2916 um2), because the swap
+happens after the floorplan and would otherwise raise utilization by about
+five points. The planning estimate below is replaced by the first synthesis,
+and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Basis
+     - Area (um2)
+   * - Flops, about 19,000
+     - 8,400 in the slices (two input stages, eight read buffers, two move
+       buffers, response, media write and return registers), 4,300 in the tag
+       CAM (tags, states and the 2,016-bit age matrix), 4,600 in the mapper and
+       detectors, 1,700 elsewhere, at 0.3645 each
+     - 6,926
+   * - Other cells, about 31,000
+     - mean 0.09 (NAND2x1 0.087, AOI22xp5 0.087, AO22x1 0.131, INVx1 0.044)
+     - 2,790
+   * - Macros
+     - 9 x 8.36 x 28 um
+     - 2,107
+   * - Total
+     -
+     - 11,823
+   * - Core at 46%
+     -
+     - 25,700
+
+At 4:1 this gives 320.6 x 80.2 um. Rounded to the ASAP7 grid of 0.054 um sites
+and 0.27 um rows, the core is 5,940 sites by 297 rows, 320.76 x 80.19 um
+(25,722 um2, 46.0%). Placement padding is not cell area, but the placement
+density must leave room for it. One site each side of about 22,000 cells (the
+scan flops and the cells with five or more signal pins) adds 640 um2, and
+hold buffers at the macros about 190 um2. With the macros and their halos
+taken out, the standard cells and padding fill about 45% of the remaining
+area.
+
+Nine SRAM columns run along the length at a pitch of 35.64 um. Each macro is
+placed R0, with its pins on the west edge, at mid-height from y = 26.19 um
+(row 97), with a halo of four rows (1.08 um). The logic of each slice is
+placed in the 27 um channel to its west. This leaves a north band of 26.0 um
+and a south band of 26.2 um. The valid-map SRAM is the center column, with the
+tag CAM, age matrix, host control and drain around it. The mapper's address
+pipeline and move engine sit in the south band at the center, next to the
+command pins. The sixteen detectors, about 4,900 um2 at 46%, are spread along
+the south band over the middle 200 um, the length that a 25 um band needs for
+them. The register block sits at the west end.
+
+Host data and byte-enable pins, response data pins, media write-data and
+read-return pins are placed in the column of their slice, so each 64-bit lane
+runs straight from north to south. Op, address, tag and command pins are at
+the center of their edge. Clock, reset, register-port and scan pins are on the
+west edge. North and south pins are on M5 (vertical, 0.048 um pitch) and west
+pins on M4 (horizontal, 0.048 um pitch), one pin on every fourth track
+(0.192 um), which leaves tracks between pins for the M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Groups
+     - Span at 0.192 um
+   * - North (320.76 um)
+     - 1,150
+     - 8 lanes of 136 (data 64, enables 8, response data 64), 62 at the center
+     - 26.1 um per lane against a 35.64 um column, 11.9 um at the center
+   * - South (320.76 um)
+     - 1,175
+     - 8 lanes of 136 (write data 64, enables 8, return data 64), 87 at the
+       center
+     - 26.1 um per lane, 16.7 um at the center
+   * - West (80.19 um)
+     - 115
+     - register port 75, clocks and resets 4, scan 36
+     - 22.1 um
+
+Power grid
+----------
+
+M1 and M2 follow the rows. M5 (vertical) and M6 (horizontal) carry straps,
+with a macro grid of M5 straps over the M4 supply pins of each SRAM. M8 and M9
+carry the top mesh and the block's supply pins. M7 carries no strap, and the
+M5 to M8 via stacks land their M7 pads only on free M7 tracks.
+
+The static drop limit of 3% per rail is split with the controller top, whose
+grid feeds the block's M9 pins, because the two drops add. The block takes
+1.5% as its own share, 10.5 mV of the 0.7 V nominal supply, held by a project
+goal on ``ir_drop_pct`` in the sign-off configuration. The integration notes
+give the top the other 1.5%. Each SRAM is analysed at 1.5 mW, 13.5 mW for the
+nine. The cell power comes from the activity of the sustained-workload run.
+
+Manufacturability rules
+-----------------------
+
+All three rules are applied by script from the installed kit at build time.
+
+- Clock nets above the last buffer level are routed on M5 and M6 only.
+- Every scan flop and every cell with five or more signal pins gets one site
+  of padding on each side. The masters are found by a query over the library.
+- Every fourth M7 track, counted from the kit's M7 track origin (x = 0.016 um,
+  pitch 0.064 um), is blocked across the die before routing, and pins and grid
+  avoid it. These 1,253 tracks, 0.256 um apart, are left to the chip's
+  north-south nets between the neighbours, and M7 keeps three quarters of its
+  capacity for the block.
+
+A script on the routed database counts clock-trunk wire below M5, cells
+missing their padding and shapes on reserved tracks. It must report zero in
+each count.
+
+Timing budget
+-------------
+
+Constraints are arranged by clock and interface in
+``constraints/wpq_channel_func.sdc`` and ``constraints/wpq_channel_shift.sdc``.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps. Cells and nets are
+derated by 5% early and late, and the SRAM, whose Liberty is a typical view
+only, by 10%. Hold is also met at the FF corner.
+
+Port budgets are counted from the mean clock arrival at the registers. The
+neighbour takes the outside share of the period, set as the external delay,
+and the block keeps the rest less the setup uncertainty. Every port is
+registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Outside
+     - Inside the block
+   * - ``host_*`` in and out
+     - ``core_clk``
+     - 450 ps
+     - 634 ps
+   * - ``media_*`` in and out
+     - ``core_clk``
+     - 500 ps
+     - 584 ps
+   * - ``csr_*`` in and out
+     - ``csr_clk``
+     - 5 ns
+     - 4.97 ns
+   * - clocks, resets, scan
+     - by mode
+     - half the period
+     - half the period
+
+The longest port path is ``host_rsp_ready``, which enters at the center of the
+north edge and enables the response registers of all eight slices, up to
+160 um away. It has 634 ps for a buffer tree across half the length and the
+enable. Every other input lands in a register within a few microns of its pin.
+
+The critical one-cycle paths are budgeted below at SS. A cycle leaves 1,084 ps
+after the setup uncertainty, which is about 1,030 ps of path delay before the
+5% derate. The figures are estimates, and placed timing replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Main terms
+     - Estimate
+   * - Stage M: match, decision, tag write
+     - register 90 ps, 64 compares of 30 bits and reduction 250 ps, decision
+       and free-entry select 200 ps, write fanout to 64 entries 250 ps, wire
+       across the CAM 120 ps, setup 30 ps
+     - 940 ps, the tightest
+   * - Drain age-matrix pick
+     - register 90 ps, eligibility 120 ps, 64-input pick per row 200 ps,
+       encode and state update 200 ps, wire 100 ps, setup 30 ps
+     - 740 ps
+   * - Stage S broadcast
+     - register 90 ps, buffered wire of about 150 um each way 200 ps, SRAM
+       setup 50 ps
+     - 340 ps
+   * - SRAM read to response register
+     - SRAM clock to output 218 ps (240 ps derated), valid-map check at the
+       center 100 ps, load enable broadcast 200 ps, merge and setup 60 ps
+     - 740 ps with derates
+
+Stage M is the known risk, because back-to-back writes to one line must
+coalesce without a bubble. The tag CAM is therefore placed at the center,
+next to the stage A registers of op, address and tag. A register stage in the
+broadcast, if one is needed, costs one of the two spare cycles of read-hit
+latency.
+
+SRAM inputs need 50 ps of hold at every corner, so hold buffers are budgeted
+next to each macro's west edge. About 140 inputs per macro with two buffers
+each give about 2,600 buffers.
+
+The register-port crossings are bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period with ``set_false_path -hold``,
+never by clock groups, and the asynchronous reset inputs get the same bound.
+Every exception carries its reason in the constraint file.
+
+Figures updated from the run record
+-----------------------------------
+
+These figures come only from a run. The values stand as named placeholders
+until the run record in ``runs/`` gives them, and the sizes above are then
+recomputed from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Figure
+     - Planning value
+     - Run value
+   * - ``synth_cells``
+     - cells after the first synthesis
+     - 50,000
+     - not yet run
+   * - ``synth_flops``
+     - flops after the first synthesis
+     - 19,000
+     - not yet run
+   * - ``entries``
+     - ``ENTRIES`` chosen from the first synthesis
+     - 64
+     - not yet run
+   * - ``core_outline``
+     - core outline fixed at RTL freeze
+     - 320.76 x 80.19 um
+     - not yet run
+   * - ``placed_utilization``
+     - utilization of the placed, scan-swapped design
+     - 46%
+     - not yet run
+   * - ``cell_power``
+     - cell power in the sustained workload
+     - none
+     - not yet run
+   * - ``ir_drop``
+     - static drop per rail
+     - 1.5% or less
+     - not yet run
