@@ -1,0 +1,27 @@
+// Line data SRAM
+
+module wpq_sram (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // Both ports run on one clock, so a read and a write of one row at the same edge return the old row.
+  fakeregfile_64x64 u_regfile (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule
