@@ -1,0 +1,1608 @@
+// WPQ channel testbench
+
+`timescale 1ns / 1ps
+
+package wpq_bench;
+
+  import wpq_reference::*;
+
+  // Requests waiting for the host port, and the tags they hold
+  class request_stream;
+    reference_model model;
+    request_t queue[$];
+    bit presented = 0;
+    int idle_percent = 0;
+    int idle_remaining = 0;
+    bit tag_busy [4096];
+    logic [11:0] next_tag = '0;
+
+    function new(reference_model model);
+      this.model = model;
+      foreach (tag_busy[i]) tag_busy[i] = 0;
+    endfunction
+
+    function logic [11:0] take_tag();
+      for (int i = 0; i < 4096; i++) begin
+        logic [11:0] tag = next_tag;
+        next_tag++;
+        if (!tag_busy[tag]) begin
+          tag_busy[tag] = 1;
+          return tag;
+        end
+      end
+      $display("BENCH FAIL: every host tag is in use");
+      $finish;
+      return '0;
+    endfunction
+
+    function logic [11:0] send(logic [1:0] op, logic [29:0] addr, logic [511:0] data, logic [63:0] be, int delay = 0);
+      request_t request;
+      request.op = op;
+      request.addr = addr;
+      request.tag = op == OP_WRITE ? 12'($urandom) : take_tag();
+      request.data = data;
+      request.be = be;
+      request.delay = delay;
+      queue.push_back(request);
+      return request.tag;
+    endfunction
+
+    function void write_line(logic [29:0] addr, logic [511:0] data, logic [63:0] be, int delay = 0);
+      void'(send(OP_WRITE, addr, data, be, delay));
+    endfunction
+
+    function logic [11:0] read_line(logic [29:0] addr, logic [63:0] be, int delay = 0);
+      return send(OP_READ, addr, '0, be, delay);
+    endfunction
+
+    function logic [11:0] barrier(int delay = 0);
+      return send(OP_BARRIER, 30'($urandom), random_line(), {$urandom, $urandom}, delay);
+    endfunction
+
+    function bit queued_line(logic [29:0] addr);
+      foreach (queue[i]) if (queue[i].addr == addr) return 1;
+      return 0;
+    endfunction
+
+    function bit queued_tag(logic [11:0] tag);
+      foreach (queue[i]) if (queue[i].op != OP_WRITE && queue[i].tag == tag) return 1;
+      return 0;
+    endfunction
+
+    // Free the tags of requests that a core reset dropped
+    function void drop_answered_tags();
+      for (int i = 0; i < 4096; i++) if (tag_busy[i] && !queued_tag(i[11:0])) tag_busy[i] = 0;
+    endfunction
+
+    // A line that no request has used yet
+    function logic [29:0] fresh_line_in(logic [3:0] region);
+      logic [29:0] addr;
+      do addr = {region, 26'($urandom)}; while (model.lines.exists(addr) || queued_line(addr));
+      return addr;
+    endfunction
+
+    function logic [29:0] fresh_line();
+      return fresh_line_in(4'($urandom));
+    endfunction
+  endclass
+
+endpackage
+
+module wpq_channel_bench
+  import wpq_reference::*;
+  import wpq_bench::*;
+#(
+  parameter int ENTRIES = 64
+) (
+  output logic         core_clk,
+  output logic         core_rst_n,
+  output logic         csr_clk,
+  output logic         csr_rst_n,
+  output logic         scan_en,
+  output logic         scan_mode,
+  output logic [16:0]  scan_in,
+  input  logic [16:0]  scan_out,
+  output logic         host_req_valid,
+  input  logic         host_req_ready,
+  output logic [1:0]   host_req_op,
+  output logic [29:0]  host_req_addr,
+  output logic [11:0]  host_req_tag,
+  output logic [511:0] host_req_data,
+  output logic [63:0]  host_req_be,
+  input  logic         host_rsp_valid,
+  output logic         host_rsp_ready,
+  input  logic [11:0]  host_rsp_tag,
+  input  logic [1:0]   host_rsp_status,
+  input  logic [511:0] host_rsp_data,
+  input  logic         media_cmd_valid,
+  input  logic         media_cmd_op,
+  input  logic [30:0]  media_cmd_addr,
+  input  logic [15:0]  media_cmd_tag,
+  output logic         media_cmd_credit,
+  input  logic         media_wr_valid,
+  input  logic [511:0] media_wr_data,
+  input  logic [63:0]  media_wr_be,
+  output logic         media_wr_credit,
+  output logic         media_rd_valid,
+  input  logic         media_rd_ready,
+  output logic [15:0]  media_rd_tag,
+  output logic [511:0] media_rd_data,
+  output logic         media_ack_valid,
+  output logic [15:0]  media_ack_tag,
+  output logic         csr_req,
+  output logic         csr_write,
+  output logic [7:0]   csr_addr,
+  output logic [31:0]  csr_wdata,
+  input  logic         csr_ack,
+  input  logic [31:0]  csr_rdata
+);
+
+  localparam logic [63:0] ALL_BYTES = '1;
+  localparam logic [63:0] LOW_HALF = 64'h0000_0000_FFFF_FFFF;
+  localparam logic [63:0] HIGH_HALF = 64'hFFFF_FFFF_0000_0000;
+  localparam int HIT_LATENCY_LIMIT = 6;
+  localparam int EMPTY_BARRIER_LIMIT = 12;
+  localparam int MISS_LIMIT = 100;
+  localparam int BARRIER_LIMIT = 17 * ENTRIES + 160;
+  localparam int CSR_ACK_LIMIT = 5;
+  localparam int HOLD_LOW = ENTRIES - 16;
+  localparam int HOLD_HIGH = ENTRIES - 8;
+  localparam logic [31:0] WORKLOAD_CONTROL = 32'h0020_1801;
+
+  reference_model model;
+  string test_name;
+  int seed;
+  real period_ns;
+  longint cycle;
+  longint watchdog_cycles;
+  bit checking;
+  bit media_active;
+
+  // Host request stream
+  request_stream host;
+  longint accept_cycle [4096];
+  longint accepted;
+  longint ready_low_cycles;
+
+  // Host response stream
+  int rsp_ready_percent;
+  int stall_per_mille;
+  int stall_remaining;
+  longint last_latency [4096];
+  longint responses;
+  longint last_response_cycle;
+  longint max_read_latency;
+
+  // Workload window
+  bit measuring;
+  longint window_first;
+  longint window_last;
+  longint window_first_cycle;
+  longint window_last_cycle;
+  longint window_first_commands;
+  longint window_last_commands;
+
+  // Reset and register-port monitors
+  int reset_edges;
+  int csr_reset_edges;
+  logic csr_ack_previous;
+
+  wpq_media_model media (
+    .clk             (core_clk),
+    .active          (media_active),
+    .cycle           (cycle),
+    .block_in_reset  (!core_rst_n),
+    .media_cmd_valid (media_cmd_valid),
+    .media_cmd_op    (media_cmd_op),
+    .media_cmd_addr  (media_cmd_addr),
+    .media_cmd_tag   (media_cmd_tag),
+    .media_cmd_credit(media_cmd_credit),
+    .media_wr_valid  (media_wr_valid),
+    .media_wr_data   (media_wr_data),
+    .media_wr_be     (media_wr_be),
+    .media_wr_credit (media_wr_credit),
+    .media_rd_valid  (media_rd_valid),
+    .media_rd_tag    (media_rd_tag),
+    .media_rd_data   (media_rd_data),
+    .media_rd_ready  (media_rd_ready),
+    .media_ack_valid (media_ack_valid),
+    .media_ack_tag   (media_ack_tag)
+  );
+
+  task automatic fail(string text);
+    $display("BENCH FAIL: %s, cycle %0d: %s", test_name, cycle, text);
+    $finish;
+  endtask
+
+  function automatic void phase(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // Generate both clocks
+  initial begin
+    model = new();
+    host = new(model);
+    test_name = "workload";
+    seed = 1;
+    period_ns = 1.111;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    core_clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1;
+      #(period_ns - period_ns / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    csr_clk = 0;
+    #3.3;
+    forever #5.0 csr_clk = ~csr_clk;
+  end
+
+  // Initialize bench state
+  initial begin
+    cycle = 0;
+    watchdog_cycles = 150000;
+    checking = 0;
+    media_active = 0;
+    host_req_valid = 0;
+    host_req_op = '0;
+    host_req_addr = '0;
+    host_req_tag = '0;
+    host_req_data = '0;
+    host_req_be = '0;
+    accepted = 0;
+    ready_low_cycles = 0;
+    host_rsp_ready = 0;
+    rsp_ready_percent = 100;
+    stall_per_mille = 0;
+    stall_remaining = 0;
+    responses = 0;
+    last_response_cycle = 0;
+    max_read_latency = 0;
+    measuring = 0;
+    window_first = 2000;
+    window_last = 12000;
+    window_first_cycle = 0;
+    window_last_cycle = 0;
+    window_first_commands = 0;
+    window_last_commands = 0;
+    reset_edges = 0;
+    csr_reset_edges = 0;
+    csr_ack_previous = 0;
+    for (int i = 0; i < 4096; i++) begin
+      accept_cycle[i] = 0;
+      last_latency[i] = 0;
+    end
+  end
+
+  // Count cycles and stop a hung run
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) fail($sformatf("watchdog expired after %0d cycles", cycle));
+  end
+
+  // Check that no port transfers while the core is in reset
+  always @(posedge core_clk) begin
+    reset_edges <= core_rst_n ? 0 : reset_edges + 1;
+    if (!core_rst_n && reset_edges >= 2) begin
+      if (host_req_ready) fail("host_req_ready high during core reset");
+      if (host_rsp_valid) fail("host_rsp_valid high during core reset");
+      if (media_cmd_valid) fail("media_cmd_valid high during core reset");
+      if (media_wr_valid) fail("media_wr_valid high during core reset");
+      if (media_rd_ready) fail("media_rd_ready high during core reset");
+    end
+  end
+
+  // Check responses and requests, then drive the next request and response ready
+  always @(posedge core_clk) begin
+    if (checking && core_rst_n && host_rsp_valid && host_rsp_ready) begin
+      if (!model.respond(host_rsp_tag, host_rsp_status, host_rsp_data, cycle)) fail(model.message);
+      last_latency[host_rsp_tag] = cycle - accept_cycle[host_rsp_tag];
+      if (host_rsp_status == STATUS_DATA && last_latency[host_rsp_tag] > max_read_latency) max_read_latency = last_latency[host_rsp_tag];
+      host.tag_busy[host_rsp_tag] = 0;
+      responses++;
+      last_response_cycle = cycle;
+    end
+    if (checking && core_rst_n && host_req_valid && host_req_ready) begin
+      request_t request;
+      if (!host.presented) fail("request accepted that the bench did not present");
+      request = host.queue.pop_front();
+      model.accept(request, cycle);
+      if (model.message != "") fail(model.message);
+      accept_cycle[request.tag] = cycle;
+      host.presented = 0;
+      accepted++;
+      if (measuring && accepted == window_first) begin
+        window_first_cycle = cycle;
+        window_first_commands = media.commands;
+      end
+      if (measuring && accepted == window_last) begin
+        window_last_cycle = cycle;
+        window_last_commands = media.commands;
+      end
+    end
+    if (checking && core_rst_n && host_req_valid && !host_req_ready) ready_low_cycles++;
+
+    // Present the next request, or random values while idle
+    if (!host.presented && host.queue.size() > 0 && host.queue[0].delay > 0) begin
+      host.queue[0].delay--;
+    end else if (!host.presented && host.queue.size() > 0 && host.idle_remaining > 0) begin
+      host.idle_remaining--;
+    end else if (!host.presented && host.queue.size() > 0) begin
+      host_req_valid <= 1;
+      host_req_op <= host.queue[0].op;
+      host_req_addr <= host.queue[0].addr;
+      host_req_tag <= host.queue[0].tag;
+      host_req_data <= host.queue[0].data;
+      host_req_be <= host.queue[0].be;
+      host.presented = 1;
+      if (host.idle_percent > 0 && ($urandom % 100) < host.idle_percent) host.idle_remaining = 1 + $urandom % 3;
+    end
+    if (!host.presented) begin
+      host_req_valid <= 0;
+      host_req_op <= 2'($urandom);
+      host_req_addr <= 30'($urandom);
+      host_req_tag <= 12'($urandom);
+      host_req_be <= {$urandom, $urandom};
+      host_req_data <= random_line();
+    end
+
+    // Drive response ready, with stalls of 10 to 20 cycles when asked
+    if (stall_remaining > 0) begin
+      host_rsp_ready <= 0;
+      stall_remaining--;
+    end else if (stall_per_mille > 0 && ($urandom % 1000) < stall_per_mille) begin
+      host_rsp_ready <= 0;
+      stall_remaining = 9 + $urandom % 11;
+    end else begin
+      host_rsp_ready <= ($urandom % 100) < rsp_ready_percent;
+    end
+  end
+
+  // Check the register-port handshake
+  always @(posedge csr_clk) begin
+    csr_reset_edges <= csr_rst_n ? 0 : csr_reset_edges + 1;
+    csr_ack_previous <= csr_ack;
+    if (checking && csr_rst_n && csr_ack && !csr_ack_previous && !csr_req) fail("csr_ack rose without csr_req");
+    if (!csr_rst_n && csr_reset_edges >= 2 && csr_ack) fail("csr_ack high during register-port reset");
+  end
+
+  // Waits, all on the falling edge so that the posedge monitor has run
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_sent(int limit = 50000);
+    longint deadline = cycle + limit;
+    while (host.queue.size() > 0 || host.presented) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("%0d requests not accepted after %0d cycles", host.queue.size(), limit));
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 50000);
+    longint deadline = cycle + limit;
+    while (host.queue.size() > 0 || host.presented || model.outstanding_count() > 0) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("%0d requests unsent and %0d unanswered after %0d cycles:%s last response at cycle %0d, %s", host.queue.size(), model.outstanding_count(), limit, model.describe_outstanding(), last_response_cycle, media.describe()));
+    end
+  endtask
+
+  task automatic wait_response(logic [11:0] tag, int limit = 50000);
+    longint deadline = cycle + limit;
+    while (host.tag_busy[tag]) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("no response to tag %0h after %0d cycles", tag, limit));
+    end
+  endtask
+
+  // Barrier, then wait for it and for everything before it
+  task automatic flush(int limit = 50000);
+    void'(host.barrier());
+    wait_idle(limit);
+  endtask
+
+  // Keep the number of queued requests near a target while the workload runs
+  task automatic wait_queue_below(int size);
+    while (host.queue.size() >= size) @(negedge core_clk);
+  endtask
+
+  // Register port, four-phase, served by one process
+  bit csr_job;
+  bit csr_job_write;
+  logic [7:0] csr_job_addr;
+  logic [31:0] csr_job_wdata;
+  logic [31:0] csr_job_rdata;
+  initial begin
+    csr_job = 0;
+    csr_job_write = 0;
+    csr_job_addr = '0;
+    csr_job_wdata = '0;
+    csr_job_rdata = '0;
+  end
+
+  initial begin
+    forever begin
+      int waited;
+      @(negedge csr_clk);
+      if (!csr_job) continue;
+      csr_write = csr_job_write;
+      csr_addr = csr_job_addr;
+      csr_wdata = csr_job_wdata;
+      csr_req = 1;
+      waited = 0;
+      do begin
+        @(posedge csr_clk);
+        waited++;
+        if (waited > CSR_ACK_LIMIT) fail($sformatf("no csr_ack within four csr_clk cycles for address %0h", csr_job_addr));
+      end while (!csr_ack);
+      csr_job_rdata = csr_rdata;
+      @(negedge csr_clk);
+      csr_req = 0;
+      csr_write = 1'($urandom);
+      csr_addr = 8'($urandom);
+      csr_wdata = $urandom;
+      waited = 0;
+      do begin
+        @(posedge csr_clk);
+        waited++;
+        if (waited > CSR_ACK_LIMIT) fail($sformatf("csr_ack still high four csr_clk cycles after csr_req fell, address %0h", csr_job_addr));
+      end while (csr_ack);
+      csr_job = 0;
+    end
+  end
+
+  task automatic csr_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    csr_job_write = write;
+    csr_job_addr = addr;
+    csr_job_wdata = wdata;
+    csr_job = 1;
+    wait (!csr_job);
+    rdata = csr_job_rdata;
+  endtask
+
+  task automatic csr_read(logic [7:0] addr, output logic [31:0] data);
+    csr_access(0, addr, '0, data);
+  endtask
+
+  task automatic csr_write_reg(logic [7:0] addr, logic [31:0] data, bit quiesced);
+    logic [31:0] unused;
+    csr_access(1, addr, data, unused);
+    model.csr_write(addr, data, quiesced);
+  endtask
+
+  task automatic csr_check(logic [7:0] addr);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    csr_read(addr, data);
+    model.csr_expect(addr, expected, mask);
+    if ((data & mask) != (expected & mask)) fail($sformatf("register %0h reads %0h, expected %0h under mask %0h", addr, data, expected, mask));
+  endtask
+
+  task automatic csr_expect_value(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    csr_read(addr, data);
+    if (data != expected) fail($sformatf("%s: register %0h reads %0h, expected %0h", what, addr, data, expected));
+  endtask
+
+  task automatic set_moves(bit enable);
+    csr_write_reg(CSR_CONTROL, {model.control[31:1], enable}, 0);
+  endtask
+
+  task automatic select_region(logic [3:0] region);
+    csr_write_reg(CSR_REGION, {28'd0, region}, 0);
+  endtask
+
+  // Stop moves, empty the queue and wait for the quiesced status
+  task automatic quiesce();
+    logic [31:0] status;
+    int polls = 0;
+    set_moves(0);
+    flush();
+    do begin
+      csr_read(CSR_STATUS, status);
+      polls++;
+      if (polls > 200) fail($sformatf("not quiesced, STATUS %0h", status));
+    end while (!status[2]);
+    if (!status[0] || !status[1] || status[14:8] != 0 || status[18:16] != 0) fail($sformatf("quiesced with STATUS %0h", status));
+  endtask
+
+  // Read start and gap of every region, which moves change
+  task automatic learn_mapping(output longint moves_seen);
+    logic [31:0] data;
+    moves_seen = 0;
+    for (int r = 0; r < REGIONS; r++) begin
+      logic [26:0] old_gap = model.gap[r];
+      logic [25:0] old_start = model.start[r];
+      select_region(r[3:0]);
+      csr_read(CSR_START, data);
+      model.start[r] = data[25:0];
+      csr_read(CSR_GAP, data);
+      if (data[26:0] > REGION_LINES || data[31:27] != 0) fail($sformatf("region %0d gap reads %0h", r, data));
+      model.gap[r] = data[26:0];
+      if (model.start[r] == old_start) moves_seen += old_gap - model.gap[r];
+      else moves_seen += old_gap + (REGION_LINES + 1) * (model.start[r] - old_start) - model.gap[r];
+      csr_check(CSR_KEY0);
+      csr_check(CSR_KEY1);
+      csr_check(CSR_KEY2);
+    end
+    model.mapping_known = 1;
+  endtask
+
+  // Moves seen in start and gap must match the move counter
+  task automatic check_moves(longint moves_before, output longint moves_done);
+    logic [31:0] counter;
+    longint moves_seen;
+    learn_mapping(moves_seen);
+    csr_read(CSR_MOVES, counter);
+    moves_done = counter - moves_before;
+    if (moves_done != moves_seen) fail($sformatf("MOVES counted %0d moves, start and gap show %0d", moves_done, moves_seen));
+  endtask
+
+  // Every settled line is on the media at its mapped address
+  task automatic check_media_lines();
+    int checked = 0;
+    foreach (model.lines[addr]) begin
+      line_state state = model.lines[addr];
+      logic [30:0] physical = model.physical(addr);
+      if (state.uncertain != 0 || state.history.size() != 0) continue;
+      if (media.line_value(physical) != state.current) fail($sformatf("line %0h is not on the media at %0h", addr, physical));
+      checked++;
+    end
+    phase($sformatf("%0d lines found on the media at their mapped addresses", checked));
+  endtask
+
+  // Read back every line that the model knows, or those of one region
+  task automatic read_all_lines(int region = -1);
+    int count = 0;
+    foreach (model.lines[addr]) begin
+      if (region >= 0 && addr[29:26] != region) continue;
+      void'(host.read_line(addr, ALL_BYTES));
+      count++;
+      if (host.queue.size() > 16) wait_queue_below(8);
+    end
+    wait_idle();
+    phase($sformatf("%0d lines read back", count));
+  endtask
+
+  // Set the drain thresholds. A low mark above the lines in use keeps them Pending.
+  task automatic set_marks(int low, int high);
+    csr_write_reg(CSR_CONTROL, {9'd0, 7'(high), 1'b0, 7'(low), 7'd0, model.control[0]}, 0);
+  endtask
+
+  task automatic hold_pending();
+    set_marks(HOLD_LOW, HOLD_HIGH);
+  endtask
+
+  task automatic release_pending();
+    set_marks(0, 48);
+  endtask
+
+  // Uncontended full hit, acceptance edge to response edge
+  task automatic probe_hit_latency(output longint latency);
+    logic [29:0] addr = host.fresh_line();
+    logic [11:0] tag;
+    rsp_ready_percent = 100;
+    stall_per_mille = 0;
+    flush();
+    hold_pending();
+    host.write_line(addr, random_line(), ALL_BYTES);
+    wait_sent();
+    cycles(10);
+    tag = host.read_line(addr, ALL_BYTES);
+    wait_response(tag, 200);
+    latency = last_latency[tag];
+    release_pending();
+    flush();
+    $display("FIGURE read_hit_latency_cycles %0d", latency);
+    if (latency > HIT_LATENCY_LIMIT) fail($sformatf("full read hit took %0d cycles, limit %0d", latency, HIT_LATENCY_LIMIT));
+  endtask
+
+  // Reset both domains at start
+  task automatic reset_all();
+    core_rst_n = 0;
+    csr_rst_n = 0;
+    cycles(10);
+    @(negedge csr_clk);
+    csr_rst_n = 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    checking = 1;
+    cycles(4);
+    media_active = 1;
+    cycles(30);
+  endtask
+
+  // Core reset asserted at a random point in a cycle and released after a few cycles
+  task automatic pulse_core_reset(int length);
+    #(period_ns * ($urandom % 100) / 100.0);
+    core_rst_n = 0;
+    model.reset_core();
+    host.drop_answered_tags();
+    cycles(length);
+    #(period_ns * ($urandom % 100) / 100.0);
+    core_rst_n = 1;
+    for (int waited = 0; !host_req_ready; waited++) begin
+      @(negedge core_clk);
+      if (waited > 2 + 8) fail("host_req_ready still low eight cycles after the core reset synchronizer released");
+    end
+  endtask
+
+  // Random traffic over a small set of lines until stopped
+  logic [29:0] traffic_lines[$];
+  bit traffic_on;
+  int traffic_write_percent;
+  int traffic_barrier_percent;
+  int traffic_reserved_percent;
+  initial begin
+    traffic_on = 0;
+    traffic_write_percent = 40;
+    traffic_barrier_percent = 4;
+    traffic_reserved_percent = 0;
+  end
+
+  task automatic random_request(int delay = 0);
+    logic [29:0] addr = traffic_lines[$urandom % traffic_lines.size()];
+    int pick = $urandom % 100;
+    if (pick < traffic_write_percent) host.write_line(addr, random_line(), random_be(), delay);
+    else if (pick < traffic_write_percent + traffic_barrier_percent) void'(host.barrier(delay));
+    else if (pick < traffic_write_percent + traffic_barrier_percent + traffic_reserved_percent) void'(host.send(OP_RESERVED, addr, random_line(), random_be(), delay));
+    else void'(host.read_line(addr, random_be(), delay));
+  endtask
+
+  task automatic run_traffic();
+    while (traffic_on) begin
+      if (host.queue.size() < 4) random_request();
+      else @(negedge core_clk);
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1;
+    fork
+      run_traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    cycles(2);
+  endtask
+
+  // Lines at consecutive physical lines just below the gap, so the next moves carry them
+  task automatic lines_below_gap(logic [3:0] region, int count, ref logic [29:0] lines[$]);
+    for (int i = 1; i <= count; i++) lines.push_back(model.logical(region, model.gap[region] - 27'(i)));
+  endtask
+
+  // Random keys and start for a region, written while quiesced, which strands the lines already there
+  task automatic scramble_region(logic [3:0] region, bit random_gap);
+    model.forget_lines(region);
+    select_region(region);
+    csr_write_reg(CSR_KEY0, $urandom, 1);
+    csr_write_reg(CSR_KEY1, $urandom, 1);
+    csr_write_reg(CSR_KEY2, $urandom, 1);
+    csr_write_reg(CSR_START, $urandom, 1);
+    if (random_gap) csr_write_reg(CSR_GAP, {5'd0, 27'($urandom % (REGION_LINES + 1))}, 1);
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    logic [29:0] recent[$];
+    int generated = 0;
+    int total = window_last + 100;
+    longint latency;
+    real rate;
+    real slot_use;
+    model.mapping_known = 0;
+    csr_write_reg(CSR_CONTROL, WORKLOAD_CONTROL, 0);
+    phase("sustained workload: half full-line writes, half reads, media read 40+-20, acknowledgment 60+-30");
+    measuring = 1;
+    while (generated < total) begin
+      logic [29:0] addr;
+      if (($urandom % 2) == 0) begin
+        if (recent.size() > 0 && ($urandom % 2) == 0) addr = recent[$urandom % recent.size()];
+        else addr = host.fresh_line();
+        host.write_line(addr, random_line(), ALL_BYTES);
+        foreach (recent[i]) if (recent[i] == addr) begin
+          recent.delete(i);
+          break;
+        end
+        recent.push_back(addr);
+        if (recent.size() > 32) void'(recent.pop_front());
+      end else begin
+        if (recent.size() > 0 && ($urandom % 10) < 7) addr = recent[$urandom % recent.size()];
+        else addr = host.fresh_line();
+        void'(host.read_line(addr, ALL_BYTES));
+      end
+      generated++;
+      if (generated % 2000 == 0) phase($sformatf("%0d requests generated, %0d accepted", generated, accepted));
+      wait_queue_below(8);
+    end
+    wait_idle();
+    measuring = 0;
+    rate = real'(window_last - window_first + 1) / real'(window_last_cycle - window_first_cycle);
+    slot_use = real'(window_last_commands - window_first_commands) / real'(window_last_cycle - window_first_cycle);
+    phase($sformatf("window of requests %0d to %0d took %0d cycles", window_first, window_last, window_last_cycle - window_first_cycle));
+    $display("FIGURE requests_per_cycle %0.4f", rate);
+    $display("FIGURE media_command_slot_use %0.4f", slot_use);
+    phase($sformatf("%0.4f media commands per request", real'(window_last_commands - window_first_commands) / real'(window_last - window_first + 1)));
+    phase("read-hit latency probe");
+    probe_hit_latency(latency);
+  endtask
+
+  // Write after write, coalescing and allocation
+  task automatic test_coalesce();
+    logic [29:0] lines[$];
+    logic [63:0] first_be[$];
+    logic [63:0] second_be[$];
+    logic [31:0] status;
+    longint commands_before;
+    int count;
+    set_moves(0);
+
+    phase("write after write at distances 0 to 7 with the lines held Pending by the low mark");
+    hold_pending();
+    for (int distance = 0; distance < 8; distance++) begin
+      logic [29:0] addr = host.fresh_line();
+      logic [63:0] be1 = random_be();
+      logic [63:0] be2 = random_be();
+      lines.push_back(addr);
+      first_be.push_back(be1);
+      second_be.push_back(be2);
+      host.write_line(addr, random_line(), be1);
+      host.write_line(addr, random_line(), be2, distance);
+      wait_sent();
+    end
+    phase("write, other lines, write");
+    for (int distance = 1; distance <= 4; distance++) begin
+      logic [29:0] addr = host.fresh_line();
+      logic [63:0] be1 = random_be();
+      logic [63:0] be2 = random_be();
+      lines.push_back(addr);
+      first_be.push_back(be1);
+      second_be.push_back(be2);
+      host.write_line(addr, random_line(), be1);
+      for (int other = 0; other < distance; other++) host.write_line(host.fresh_line(), random_line(), random_be());
+      host.write_line(addr, random_line(), be2);
+      wait_sent();
+    end
+    cycles(20);
+    csr_read(CSR_STATUS, status);
+    if (status[14:8] != 8 + 4 + 10) fail($sformatf("occupancy %0d with 22 pending lines", status[14:8]));
+    foreach (lines[i]) void'(host.read_line(lines[i], first_be[i] | second_be[i]));
+    wait_sent();
+    cycles(20);
+    commands_before = media.log.size();
+    release_pending();
+    flush();
+    foreach (lines[i]) begin
+      logic [30:0] physical = model.physical(lines[i]);
+      count = 0;
+      for (int c = commands_before; c < media.log.size(); c++) begin
+        if (media.log[c].op && media.log[c].addr == physical) begin
+          count++;
+          if (media.log[c].be != (first_be[i] | second_be[i])) fail($sformatf("line %0h drained with enables %0h, expected %0h", lines[i], media.log[c].be, first_be[i] | second_be[i]));
+        end
+      end
+      if (count != 1) fail($sformatf("line %0h written %0d times to the media after two coalescing writes", lines[i], count));
+    end
+    check_media_lines();
+
+    phase("write after write at distances 0 to 7 with the drain running");
+    for (int round = 0; round < 6; round++) begin
+      media.ack_latency = 5 + $urandom % 60;
+      media.read_latency = 5 + $urandom % 60;
+      for (int distance = 0; distance < 8; distance++) begin
+        logic [29:0] addr = host.fresh_line();
+        host.write_line(addr, random_line(), random_be(), $urandom % 3);
+        host.write_line(addr, random_line(), random_be(), distance);
+        void'(host.read_line(addr, random_be(), $urandom % 4));
+        host.write_line(addr, random_line(), random_be(), $urandom % 4);
+      end
+      wait_idle();
+    end
+    flush();
+    check_media_lines();
+
+    phase($sformatf("allocation of %0d new lines with the low mark at %0d", HOLD_LOW + 8, HOLD_LOW));
+    hold_pending();
+    commands_before = media.log.size();
+    for (int i = 0; i < HOLD_LOW + 8; i++) host.write_line(host.fresh_line(), random_line(), random_be());
+    wait_sent();
+    cycles(300);
+    csr_read(CSR_STATUS, status);
+    count = media.log.size() - commands_before;
+    phase($sformatf("occupancy %0d, %0d media writes", status[14:8], count));
+    if (status[14:8] != HOLD_LOW) fail($sformatf("occupancy %0d after %0d new lines, expected the low mark %0d", status[14:8], HOLD_LOW + 8, HOLD_LOW));
+    if (count != 8) fail($sformatf("%0d media writes, expected the 8 lines above the low mark", count));
+    release_pending();
+    flush();
+
+    phase("allocation until the queue is full, with the credits at zero");
+    media.hold_execution = 1;
+    for (int i = 0; i < ENTRIES + 24; i++) host.write_line(host.fresh_line(), random_line(), random_be());
+    cycles(300);
+    csr_read(CSR_STATUS, status);
+    count = ENTRIES + 24 - host.queue.size();
+    phase($sformatf("queue took %0d writes, occupancy %0d", count, status[14:8]));
+    if (status[14:8] != ENTRIES) fail($sformatf("occupancy %0d with the port held and the credits at zero, expected %0d", status[14:8], ENTRIES));
+    if (count != ENTRIES + 16) fail($sformatf("%0d writes accepted, expected %0d entries and 16 drains", count, ENTRIES));
+    media.hold_execution = 0;
+    wait_sent();
+    flush();
+    check_media_lines();
+    csr_read(CSR_STATUS, status);
+    if (!status[0] || status[14:8] != 0) fail($sformatf("queue not empty after a barrier, STATUS %0h", status));
+  endtask
+
+  // Read after write, hits, partial hits and the ordering cases
+  task automatic test_forward();
+    longint latency;
+    logic [11:0] tag;
+    logic [29:0] lines[$];
+    set_moves(0);
+
+    phase("read after write at distances 0 to 7 with the drain running");
+    for (int round = 0; round < 4; round++) begin
+      for (int distance = 0; distance < 8; distance++) begin
+        logic [29:0] addr = host.fresh_line();
+        host.write_line(addr, random_line(), random_be());
+        void'(host.read_line(addr, random_be(), distance));
+        void'(host.read_line(addr, ALL_BYTES, $urandom % 3));
+      end
+      wait_idle();
+    end
+
+    phase("full hits at distances 0 to 7 with the lines held Pending");
+    hold_pending();
+    for (int distance = 0; distance < 8; distance++) begin
+      logic [29:0] addr = host.fresh_line();
+      host.write_line(addr, random_line(), ALL_BYTES);
+      tag = host.read_line(addr, ALL_BYTES, distance);
+      wait_response(tag, 200);
+      if (last_latency[tag] > HIT_LATENCY_LIMIT) fail($sformatf("full hit at distance %0d took %0d cycles", distance, last_latency[tag]));
+    end
+    release_pending();
+    flush();
+
+    phase("partial hits merged with media data");
+    for (int i = 0; i < 16; i++) begin
+      logic [29:0] addr = host.fresh_line();
+      lines.push_back(addr);
+      host.write_line(addr, random_line(), ALL_BYTES);
+    end
+    flush();
+    foreach (lines[i]) begin
+      host.write_line(lines[i], random_line(), random_be());
+      void'(host.read_line(lines[i], ALL_BYTES, $urandom % 2));
+      void'(host.read_line(lines[i], random_be(), $urandom % 2));
+    end
+    wait_idle();
+    flush();
+    check_media_lines();
+
+    phase("older bytes and media data for a partial hit followed by a coalescing write, in-order media");
+    media.in_order = 1;
+    media.read_latency = 30;
+    media.read_spread = 0;
+    media.ack_latency = 30;
+    media.ack_spread = 0;
+    for (int lead = 0; lead < 4; lead++) begin
+      for (int distance = 0; distance < 8; distance++) begin
+        logic [29:0] addr = host.fresh_line();
+        host.write_line(addr, random_line(), ALL_BYTES);
+        flush();
+        host.write_line(addr, random_line(), LOW_HALF);
+        void'(host.read_line(addr, ALL_BYTES, lead));
+        host.write_line(addr, random_line(), HIGH_HALF, distance);
+        wait_idle();
+      end
+    end
+    phase("older media data for a miss followed by a write of its line, in-order media");
+    for (int distance = 0; distance < 8; distance++) begin
+      logic [29:0] addr = host.fresh_line();
+      host.write_line(addr, random_line(), ALL_BYTES);
+      flush();
+      void'(host.read_line(addr, ALL_BYTES));
+      host.write_line(addr, random_line(), random_be(), distance);
+      wait_idle();
+    end
+    flush();
+    check_media_lines();
+
+    phase("eight back-to-back partial hits with slow media, then sixteen with response stalls");
+    media.in_order = 0;
+    media.read_latency = 300;
+    media.read_spread = 20;
+    lines.delete();
+    for (int i = 0; i < 16; i++) begin
+      logic [29:0] addr = host.fresh_line();
+      lines.push_back(addr);
+      host.write_line(addr, random_line(), ALL_BYTES);
+    end
+    flush();
+    for (int i = 0; i < 8; i++) host.write_line(lines[i], random_line(), LOW_HALF);
+    for (int i = 0; i < 8; i++) void'(host.read_line(lines[i], ALL_BYTES));
+    wait_idle();
+    stall_per_mille = 40;
+    for (int i = 0; i < 16; i++) host.write_line(lines[i], random_line(), HIGH_HALF);
+    for (int i = 0; i < 16; i++) void'(host.read_line(lines[i], ALL_BYTES));
+    for (int i = 0; i < 16; i++) void'(host.read_line(lines[i], random_be()));
+    wait_idle();
+    stall_per_mille = 0;
+    media.read_latency = 40;
+    media.read_spread = 20;
+    flush();
+    check_media_lines();
+
+    phase("read-hit latency probe");
+    probe_hit_latency(latency);
+  endtask
+
+  // Full hits to one line, noting when the request before them is answered
+  task automatic hit_stream(logic [29:0] line, logic [11:0] tag, output longint latency);
+    latency = -1;
+    for (int i = 0; i < 10000; i++) begin
+      void'(host.read_line(line, ALL_BYTES));
+      if (host.queue.size() > 16) wait_queue_below(8);
+      if (latency < 0 && !host.tag_busy[tag]) latency = last_latency[tag];
+    end
+    wait_idle();
+    if (latency < 0) latency = last_latency[tag];
+  endtask
+
+  // Barriers on empty and full queues, out-of-order acknowledgments, starvation
+  task automatic test_barrier();
+    logic [11:0] tag;
+    logic [11:0] tags[$];
+    logic [29:0] hot;
+    logic [31:0] status;
+    longint start;
+    longint latency;
+    int bound;
+    set_moves(0);
+
+    phase("barrier on an empty queue");
+    for (int i = 0; i < 4; i++) begin
+      tag = host.barrier();
+      wait_response(tag, 200);
+      if (last_latency[tag] > EMPTY_BARRIER_LIMIT) fail($sformatf("barrier on an empty queue took %0d cycles", last_latency[tag]));
+    end
+
+    phase("barrier on a full queue, credits at zero, then acknowledgments held");
+    media.hold_execution = 1;
+    for (int i = 0; i < ENTRIES + 24; i++) host.write_line(host.fresh_line(), random_line(), random_be());
+    cycles(300);
+    csr_read(CSR_STATUS, status);
+    phase($sformatf("queue took %0d writes, occupancy %0d, %0d media commands", ENTRIES + 24 - host.queue.size(), status[14:8], media.queue.size()));
+    if (host.queue.size() == 0) fail("every write accepted with the credits at zero");
+    tag = host.barrier();
+    cycles(100);
+    if (!host.queued_tag(tag)) fail("barrier accepted while the port was held");
+    media.hold_acks = 1;
+    media.hold_execution = 0;
+    wait_sent(2000);
+    cycles(500);
+    if (!host.tag_busy[tag]) fail("barrier answered while every acknowledgment was held");
+    csr_read(CSR_STATUS, status);
+    if (status[18:16] != 1) fail($sformatf("STATUS shows %0d barriers waiting, expected 1", status[18:16]));
+    media.hold_acks = 0;
+    wait_response(tag, 5000);
+    wait_idle();
+
+    phase("barriers between writes with acknowledgments out of order");
+    media.ack_latency = 80;
+    media.ack_spread = 70;
+    for (int i = 0; i < 32; i++) traffic_lines.push_back(host.fresh_line());
+    for (int round = 0; round < 40; round++) begin
+      for (int w = 0; w < 1 + $urandom % 6; w++) host.write_line(traffic_lines[$urandom % traffic_lines.size()], random_line(), random_be(), $urandom % 2);
+      void'(host.barrier($urandom % 3));
+    end
+    wait_idle();
+
+    phase("four barriers wait and a fifth stalls the port");
+    media.hold_acks = 1;
+    tags.delete();
+    for (int i = 0; i < 5; i++) begin
+      host.write_line(traffic_lines[i], random_line(), random_be());
+      tags.push_back(host.barrier());
+    end
+    cycles(400);
+    csr_read(CSR_STATUS, status);
+    if (status[18:16] != 4) fail($sformatf("STATUS shows %0d barriers waiting, expected 4", status[18:16]));
+    if (host.queue.size() != 2 || host.queue[1].tag != tags[4]) fail($sformatf("%0d requests held at the port while four barriers waited, expected the last write and the fifth barrier", host.queue.size()));
+    media.hold_acks = 0;
+    wait_idle();
+    media.ack_latency = 60;
+    media.ack_spread = 30;
+
+    bound = BARRIER_LIMIT;
+    media.read_latency = 40;
+    media.read_spread = 20;
+    phase($sformatf("barrier followed by 10,000 full hits, bound %0d cycles", bound));
+    for (int i = 0; i < 24; i++) host.write_line(host.fresh_line(), random_line(), random_be());
+    tag = host.barrier();
+    hot = host.fresh_line();
+    host.write_line(hot, random_line(), ALL_BYTES);
+    start = ready_low_cycles;
+    hit_stream(hot, tag, latency);
+    phase($sformatf("host_req_ready was low in %0d cycles of the stream", ready_low_cycles - start));
+    phase($sformatf("barrier answered after %0d cycles", latency));
+    if (latency > bound) fail($sformatf("barrier under a stream of hits took %0d cycles", latency));
+
+    phase($sformatf("miss followed by 10,000 full hits, bound %0d cycles", MISS_LIMIT));
+    flush();
+    host.write_line(hot, random_line(), ALL_BYTES);
+    tag = host.read_line(host.fresh_line(), ALL_BYTES, 2);
+    hit_stream(hot, tag, latency);
+    phase($sformatf("miss answered after %0d cycles", latency));
+    if (latency > MISS_LIMIT) fail($sformatf("miss under a stream of hits took %0d cycles", latency));
+    flush();
+    check_media_lines();
+  endtask
+
+  // Gap moves across all regions, and the attack patterns
+  task automatic test_moves();
+    int writes [REGIONS];
+    longint moves_done;
+    longint start;
+    longint moves_total = 0;
+    logic [31:0] data;
+    logic [29:0] attack_lines[$];
+    logic [29:0] target;
+    model.mapping_known = 0;
+    media.ack_latency = 100;
+    media.ack_spread = 0;
+
+    phase("new lines across 16 regions, interval 128, 100-cycle acknowledgments");
+    for (int r = 0; r < REGIONS; r++) writes[r] = 0;
+    start = cycle;
+    for (int i = 0; i < REGIONS * 260; i++) begin
+      logic [3:0] region = 4'($urandom);
+      writes[region]++;
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      wait_queue_below(8);
+    end
+    wait_sent();
+    phase($sformatf("%0d writes took %0d cycles", REGIONS * 260, cycle - start));
+    if (cycle - start > REGIONS * 260 * 11 / 10) fail("writes to new lines fell below 0.9 per cycle while moves ran");
+    quiesce();
+    check_moves(0, moves_done);
+    moves_total += moves_done;
+    phase($sformatf("%0d gap moves", moves_done));
+    for (int r = 0; r < REGIONS; r++) begin
+      int owed = writes[r] / 128;
+      int done = REGION_LINES - model.gap[r];
+      if (done > owed || done + 2 < owed) fail($sformatf("region %0d made %0d moves after %0d drain writes", r, done, writes[r]));
+    end
+    check_media_lines();
+
+    phase("repeat address attack, generalized repeat address attack and stealth attack");
+    scramble_region(4'd3, 0);
+    scramble_region(4'd6, 0);
+    scramble_region(4'd12, 0);
+    lines_below_gap(4'd3, 4, attack_lines);
+    lines_below_gap(4'd6, 16, attack_lines);
+    lines_below_gap(4'd12, 6, attack_lines);
+    foreach (attack_lines[i]) host.write_line(attack_lines[i], random_line(), ALL_BYTES);
+    flush();
+    check_media_lines();
+    model.mapping_known = 0;
+    set_moves(1);
+    media.ack_latency = 60;
+    media.ack_spread = 30;
+    host.idle_percent = 30;
+    target = attack_lines[0];
+    for (int i = 0; i < 1200; i++) begin
+      host.write_line(target, random_line(), random_be());
+      if (i % 64 == 0) void'(host.read_line(target, random_be()));
+      host.write_line(attack_lines[4 + i % 16], random_line(), random_be());
+      if (i % 4 == 0) host.write_line(attack_lines[20], random_line(), random_be());
+      else host.write_line(host.fresh_line_in(4'd12), random_line(), ALL_BYTES);
+      wait_queue_below(8);
+    end
+    host.idle_percent = 0;
+    wait_idle();
+    csr_read(CSR_MOVES, data);
+    phase($sformatf("MOVES reads %0d", data));
+    for (int r = 3; r <= 12; r += 3) begin
+      select_region(r[3:0]);
+      csr_read(CSR_INTERVAL, data);
+      if (data[7:0] == 0 || data[7:0] > 128 || data[9:8] > 2) fail($sformatf("region %0d INTERVAL reads %0h", r, data));
+      csr_read(CSR_DETECT, data);
+      if (r != 9 && data[15:0] == 0) fail($sformatf("region %0d detector counted no writes", r));
+    end
+    quiesce();
+    check_moves(moves_total, moves_done);
+    phase($sformatf("%0d more gap moves", moves_done));
+    check_media_lines();
+    read_all_lines(4'd3);
+    read_all_lines(4'd6);
+    read_all_lines(4'd12);
+  endtask
+
+  // Credits at zero, response stalls, media read-return back-pressure
+  task automatic test_backpressure();
+    longint low_before;
+    set_moves(0);
+    for (int i = 0; i < 24; i++) traffic_lines.push_back(host.fresh_line());
+
+    phase("credits at zero under traffic");
+    media.hold_execution = 1;
+    low_before = ready_low_cycles;
+    traffic_barrier_percent = 0;
+    for (int i = 0; i < 400; i++) random_request();
+    cycles(800);
+    if (ready_low_cycles == low_before) fail("host_req_ready never fell with the media credits at zero");
+    if (media.queue.size() != 16) fail($sformatf("%0d commands sent against 16 credits", media.queue.size()));
+    phase($sformatf("%0d requests held at the port", host.queue.size()));
+    media.hold_execution = 0;
+    wait_idle();
+
+    phase("host response stalls of 10 to 20 cycles with full hits");
+    traffic_write_percent = 30;
+    stall_per_mille = 30;
+    for (int i = 0; i < 3000; i++) begin
+      random_request();
+      if (host.queue.size() > 8) wait_queue_below(4);
+    end
+    wait_idle();
+
+    phase("media read returns held back by a busy response path");
+    rsp_ready_percent = 30;
+    stall_per_mille = 10;
+    for (int i = 0; i < 600; i++) begin
+      void'(host.read_line(host.fresh_line(), random_be()));
+      if ($urandom % 4 == 0) random_request();
+      if (host.queue.size() > 8) wait_queue_below(4);
+    end
+    wait_idle();
+    phase($sformatf("media returns waited %0d cycles on media_rd_ready", media.return_stall_cycles));
+    if (media.return_stall_cycles == 0) fail("media_rd_ready never fell");
+    rsp_ready_percent = 100;
+    stall_per_mille = 0;
+    flush();
+    check_media_lines();
+  endtask
+
+  // Reserved opcode, stale and unknown media tags
+  task automatic test_errors();
+    logic [11:0] tag;
+    int injected = 0;
+    logic [15:0] read_tag;
+    logic [15:0] write_tag;
+    bit have_read;
+    bit have_write;
+    set_moves(0);
+    for (int i = 0; i < 16; i++) traffic_lines.push_back(host.fresh_line());
+
+    phase("reserved opcode alone and in traffic");
+    tag = host.send(OP_RESERVED, host.fresh_line(), random_line(), random_be());
+    wait_response(tag, 200);
+    traffic_reserved_percent = 10;
+    for (int i = 0; i < 400; i++) random_request($urandom % 2);
+    wait_idle();
+    traffic_reserved_percent = 0;
+    csr_check(CSR_ERRORS);
+    phase($sformatf("%0d reserved-opcode requests answered with an error", model.errors));
+    csr_write_reg(CSR_ERRORS, '0, 0);
+    csr_check(CSR_ERRORS);
+
+    phase("unknown tags while nothing is outstanding");
+    csr_expect_value(CSR_DROPPED, 0, "after reset");
+    flush();
+    cycles(200);
+    have_read = 0;
+    have_write = 0;
+    foreach (media.log[i]) begin
+      if (media.log[i].op) begin
+        write_tag = media.log[i].tag;
+        have_write = 1;
+      end else begin
+        read_tag = media.log[i].tag;
+        have_read = 1;
+      end
+    end
+    if (!have_read || !have_write) fail("no media read or write seen to replay");
+    media.inject_ack(write_tag);
+    cycles(5);
+    media.inject_return(read_tag);
+    cycles(20);
+    injected = 2;
+    csr_expect_value(CSR_DROPPED, injected, "replayed acknowledgment and return");
+
+    phase("stale tags of the other reset epoch in traffic");
+    for (int i = 0; i < 400; i++) begin
+      random_request($urandom % 2);
+      if (i % 20 == 10 && media.log.size() > 0) begin
+        logic [15:0] recent = media.log[media.log.size() - 1].tag;
+        if ($urandom % 2) media.inject_ack(recent ^ 16'h8000);
+        else media.inject_return(recent ^ 16'h8000);
+        injected++;
+      end
+      if (host.queue.size() > 8) wait_queue_below(4);
+    end
+    wait_idle();
+    flush();
+    cycles(50);
+    csr_expect_value(CSR_DROPPED, injected, "stale acknowledgments and returns");
+    csr_write_reg(CSR_DROPPED, '0, 0);
+    csr_expect_value(CSR_DROPPED, 0, "after clearing");
+    check_media_lines();
+  endtask
+
+  // Core reset alone in mid-traffic, then save and restore around a reset
+  task automatic test_core_reset();
+    logic [29:0] attack_lines[$];
+    logic [25:0] saved_start [REGIONS];
+    logic [26:0] saved_gap [REGIONS];
+    logic [12:0] saved_keys [REGIONS][3];
+    longint moves_done;
+    set_moves(0);
+    for (int i = 0; i < 40; i++) traffic_lines.push_back(host.fresh_line());
+    media.ack_latency = 30;
+    media.ack_spread = 25;
+    media.read_latency = 20;
+    media.read_spread = 15;
+
+    phase("core resets at random cycles in mid-traffic");
+    traffic_write_percent = 50;
+    start_traffic();
+    for (int i = 0; i < 6; i++) begin
+      cycles(150 + $urandom % 300);
+      phase($sformatf("core reset %0d", i));
+      pulse_core_reset(1 + $urandom % 6);
+      set_moves(0);
+    end
+    stop_traffic();
+    wait_idle();
+    flush();
+    read_all_lines();
+    check_media_lines();
+
+    phase("quiesce, save start, gap and keys, reset, restore and read every line");
+    quiesce();
+    for (int r = 0; r < REGIONS; r++) scramble_region(r[3:0], 0);
+    lines_below_gap(4'd5, 8, attack_lines);
+    foreach (attack_lines[i]) host.write_line(attack_lines[i], random_line(), ALL_BYTES);
+    flush();
+    model.mapping_known = 0;
+    set_moves(1);
+    for (int i = 0; i < 600; i++) begin
+      host.write_line(attack_lines[i % 2], random_line(), random_be());
+      host.write_line(host.fresh_line_in(4'd5), random_line(), ALL_BYTES);
+      wait_queue_below(8);
+    end
+    quiesce();
+    check_moves(0, moves_done);
+    phase($sformatf("%0d gap moves before the reset", moves_done));
+    for (int r = 0; r < REGIONS; r++) begin
+      saved_start[r] = model.start[r];
+      saved_gap[r] = model.gap[r];
+      for (int k = 0; k < 3; k++) saved_keys[r][k] = model.keys[r][k];
+    end
+    flush();
+    pulse_core_reset(4);
+    cycles(10);
+    csr_check(CSR_CONTROL);
+    for (int r = 0; r < REGIONS; r += 5) begin
+      select_region(r[3:0]);
+      csr_check(CSR_START);
+      csr_check(CSR_GAP);
+      csr_check(CSR_KEY0);
+    end
+    set_moves(0);
+    for (int r = 0; r < REGIONS; r++) begin
+      select_region(r[3:0]);
+      csr_write_reg(CSR_START, {6'd0, saved_start[r]}, 1);
+      csr_write_reg(CSR_GAP, {5'd0, saved_gap[r]}, 1);
+      csr_write_reg(CSR_KEY0, {19'd0, saved_keys[r][0]}, 1);
+      csr_write_reg(CSR_KEY1, {19'd0, saved_keys[r][1]}, 1);
+      csr_write_reg(CSR_KEY2, {19'd0, saved_keys[r][2]}, 1);
+    end
+    csr_expect_value(CSR_STATUS, 32'h0000_0007, "after restore");
+    read_all_lines();
+    check_media_lines();
+
+    phase("core reset while moves run");
+    set_moves(1);
+    model.mapping_known = 0;
+    for (int i = 0; i < 400; i++) begin
+      host.write_line(attack_lines[0], random_line(), random_be());
+      host.write_line(host.fresh_line_in(4'd5), random_line(), ALL_BYTES);
+      if (i == 250) begin
+        wait_queue_below(3);
+        pulse_core_reset(2);
+        model.forget_lines();
+        model.mapping_known = 0;
+      end
+      wait_queue_below(8);
+    end
+    wait_idle();
+    flush();
+    read_all_lines(4'd5);
+  endtask
+
+  // Register-port reset alone in mid-traffic
+  task automatic test_csr_reset();
+    logic [31:0] data;
+    set_moves(0);
+    csr_write_reg(CSR_CONTROL, 32'h0020_0400, 0);
+    for (int i = 0; i < 32; i++) traffic_lines.push_back(host.fresh_line());
+    start_traffic();
+    for (int i = 0; i < 6; i++) begin
+      phase($sformatf("register-port reset %0d", i));
+      @(negedge csr_clk);
+      csr_write = i % 2;
+      csr_addr = i % 2 ? CSR_REGION : CSR_ID;
+      csr_wdata = $urandom;
+      csr_req = 1;
+      repeat ($urandom % 6) @(negedge csr_clk);
+      #($urandom % 9);
+      csr_rst_n = 0;
+      csr_req = 0;
+      repeat (1 + $urandom % 4) @(negedge csr_clk);
+      csr_rst_n = 1;
+      csr_read(CSR_ID, data);
+      if (data != ID_VALUE) fail($sformatf("first access after register-port reset read ID %0h", data));
+      select_region(4'(i));
+      csr_check(CSR_REGION);
+      csr_check(CSR_CONTROL);
+    end
+    stop_traffic();
+    wait_idle();
+    flush();
+    read_all_lines();
+    check_media_lines();
+  endtask
+
+  // Register map, refused writes and the address mapping
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [29:0] lines[$];
+    phase("reset values");
+    csr_check(CSR_ID);
+    csr_check(CSR_CONTROL);
+    csr_expect_value(CSR_STATUS, 32'h0000_0003, "after reset");
+    csr_expect_value(CSR_DROPPED, 0, "after reset");
+    csr_expect_value(CSR_ERRORS, 0, "after reset");
+    csr_expect_value(CSR_MOVES, 0, "after reset");
+    csr_check(CSR_REGION);
+    for (int r = 0; r < REGIONS; r++) begin
+      select_region(r[3:0]);
+      csr_check(CSR_START);
+      csr_check(CSR_GAP);
+      csr_check(CSR_KEY0 + 8'(4 * (r % 3)));
+      if (r % 5 != 0) continue;
+      csr_expect_value(CSR_DETECT, 0, "after reset");
+      csr_expect_value(CSR_INTERVAL, 32'h0000_0080, "after reset");
+    end
+
+    phase("unmapped addresses and read-only registers");
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0] unmapped = 8'h38 + 8'(4 * ($urandom % 50));
+      logic [7:0] misaligned = 8'(4 * ($urandom % 14) + 1 + $urandom % 3);
+      csr_write_reg(unmapped, $urandom, 0);
+      csr_expect_value(unmapped, 0, "unmapped");
+      csr_write_reg(misaligned, $urandom, 0);
+      csr_expect_value(misaligned, 0, "misaligned");
+    end
+    csr_check(CSR_CONTROL);
+    csr_check(CSR_REGION);
+    csr_write_reg(CSR_ID, $urandom, 0);
+    csr_check(CSR_ID);
+    csr_write_reg(CSR_MOVES, $urandom, 0);
+    csr_expect_value(CSR_MOVES, 0, "read-only");
+    csr_write_reg(CSR_DETECT, $urandom, 0);
+    csr_expect_value(CSR_DETECT, 0, "read-only");
+    csr_write_reg(CSR_INTERVAL, $urandom, 0);
+    csr_expect_value(CSR_INTERVAL, 32'h0000_0080, "read-only");
+    for (int i = 0; i < 4; i++) begin
+      csr_write_reg(CSR_CONTROL, $urandom, 0);
+      csr_check(CSR_CONTROL);
+    end
+    csr_write_reg(CSR_CONTROL, CONTROL_RESET, 0);
+
+    phase("quiesced-only writes refused while moves are enabled");
+    select_region(4'd2);
+    csr_write_reg(CSR_START, 32'h0000_1234, 0);
+    csr_check(CSR_START);
+    csr_check(CSR_STATUS);
+    csr_write_reg(CSR_STATUS, 32'h0000_0008, 0);
+    csr_check(CSR_STATUS);
+
+    phase("quiesced-only writes refused during traffic");
+    set_moves(0);
+    for (int i = 0; i < 16; i++) traffic_lines.push_back(host.fresh_line());
+    hold_pending();
+    for (int i = 0; i < 8; i++) host.write_line(traffic_lines[i], random_line(), random_be());
+    wait_sent();
+    csr_write_reg(CSR_KEY1, 32'h0000_0ABC, 0);
+    csr_write_reg(CSR_GAP, 32'h0000_0100, 0);
+    csr_check(CSR_KEY1);
+    csr_check(CSR_GAP);
+    csr_check(CSR_STATUS);
+    release_pending();
+    flush();
+    csr_write_reg(CSR_STATUS, 32'h0000_0008, 0);
+
+    phase("keys, start and gap written while quiesced, and the mapping they give");
+    quiesce();
+    for (int r = 0; r < REGIONS; r++) begin
+      scramble_region(r[3:0], 1);
+      csr_check(CSR_KEY0);
+      csr_check(CSR_KEY1);
+      csr_check(CSR_KEY2);
+      csr_check(CSR_START);
+      csr_check(CSR_GAP);
+    end
+    csr_check(CSR_STATUS);
+    select_region(4'd9);
+    csr_write_reg(CSR_GAP, 32'hFFFF_FFFF, 1);
+    csr_check(CSR_GAP);
+    csr_write_reg(CSR_GAP, 32'h0400_0001, 1);
+    csr_check(CSR_GAP);
+    for (int r = 0; r < REGIONS; r++) begin
+      logic [26:0] gap = model.gap[r];
+      for (int i = 0; i < 3; i++) lines.push_back(host.fresh_line_in(r[3:0]));
+      if (gap > 0) lines.push_back(model.logical(r[3:0], gap - 1));
+      if (gap < REGION_LINES) lines.push_back(model.logical(r[3:0], gap + 1));
+      if (gap < REGION_LINES) lines.push_back(model.logical(r[3:0], REGION_LINES));
+      if (gap > 0) lines.push_back(model.logical(r[3:0], 0));
+    end
+    foreach (lines[i]) if (!model.lines.exists(lines[i])) host.write_line(lines[i], random_line(), ALL_BYTES);
+    flush();
+    check_media_lines();
+    read_all_lines();
+    phase("partial writes over media data");
+    foreach (lines[i]) host.write_line(lines[i], random_line(), random_be());
+    flush();
+    check_media_lines();
+    read_all_lines();
+  endtask
+
+  // Random collisions on a few lines
+  task automatic test_random();
+    bit with_moves = seed % 2 == 0;
+    longint moves_done;
+    int total = 5000;
+    phase($sformatf("random collisions on a few lines, %s", with_moves ? "moves on lines next to the gap" : "moves off"));
+    if (with_moves) begin
+      quiesce();
+      scramble_region(4'd1, 0);
+      scramble_region(4'd14, 0);
+      lines_below_gap(4'd1, 4, traffic_lines);
+      lines_below_gap(4'd14, 3, traffic_lines);
+      set_moves(1);
+      model.mapping_known = 0;
+    end else begin
+      set_moves(0);
+      for (int i = 0; i < 6; i++) traffic_lines.push_back(host.fresh_line_in(4'(i % 2)));
+    end
+    traffic_write_percent = 45;
+    traffic_barrier_percent = 5;
+    traffic_reserved_percent = 2;
+    for (int i = 0; i < total; i++) begin
+      if (i % 500 == 0) begin
+        media.in_order = $urandom % 2;
+        media.read_latency = 2 + $urandom % 60;
+        media.read_spread = media.read_latency / 2;
+        media.ack_latency = 2 + $urandom % 80;
+        media.ack_spread = media.ack_latency / 2;
+        host.idle_percent = $urandom % 40;
+        stall_per_mille = $urandom % 20;
+        rsp_ready_percent = 60 + $urandom % 41;
+        phase($sformatf("%0d requests, media %s, read %0d, acknowledgment %0d", i, media.in_order ? "in order" : "out of order", media.read_latency, media.ack_latency));
+      end
+      if (with_moves && i % 4 == 0) host.write_line(host.fresh_line_in(i % 8 == 0 ? 4'd1 : 4'd14), random_line(), ALL_BYTES, $urandom % 2);
+      random_request($urandom % 3 == 0 ? $urandom % 4 : 0);
+      if (host.queue.size() > 8) wait_queue_below(4);
+    end
+    wait_idle();
+    host.idle_percent = 0;
+    stall_per_mille = 0;
+    rsp_ready_percent = 100;
+    if (with_moves) begin
+      quiesce();
+      check_moves(0, moves_done);
+      phase($sformatf("%0d gap moves", moves_done));
+      if (moves_done == 0) fail("no gap move happened");
+    end
+    flush();
+    check_media_lines();
+    read_all_lines();
+  endtask
+
+  // Main sequence
+  initial begin
+    core_rst_n = 0;
+    csr_rst_n = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    csr_req = 0;
+    csr_write = 0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    #0.1;
+    phase($sformatf("start, core_clk period %0.3f ns, seed %0d, %0d entries", period_ns, seed, ENTRIES));
+    reset_all();
+    phase("reset released");
+    case (test_name)
+      "workload": test_workload();
+      "coalesce": test_coalesce();
+      "forward": test_forward();
+      "barrier": test_barrier();
+      "moves": test_moves();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "csr_reset": test_csr_reset();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    phase($sformatf("%0d requests accepted, %0d answered, %0d dropped by core resets, longest read %0d cycles", model.requests, model.responses, model.dropped_requests, max_read_latency));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
+
+module wpq_channel_tb;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         csr_clk;
+  logic         csr_rst_n;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [1:0]   host_req_op;
+  logic [29:0]  host_req_addr;
+  logic [11:0]  host_req_tag;
+  logic [511:0] host_req_data;
+  logic [63:0]  host_req_be;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready;
+  logic [11:0]  host_rsp_tag;
+  logic [1:0]   host_rsp_status;
+  logic [511:0] host_rsp_data;
+  logic         media_cmd_valid;
+  logic         media_cmd_op;
+  logic [30:0]  media_cmd_addr;
+  logic [15:0]  media_cmd_tag;
+  logic         media_cmd_credit;
+  logic         media_wr_valid;
+  logic [511:0] media_wr_data;
+  logic [63:0]  media_wr_be;
+  logic         media_wr_credit;
+  logic         media_rd_valid;
+  logic         media_rd_ready;
+  logic [15:0]  media_rd_tag;
+  logic [511:0] media_rd_data;
+  logic         media_ack_valid;
+  logic [15:0]  media_ack_tag;
+  logic         csr_req;
+  logic         csr_write;
+  logic [7:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+
+  wpq_channel dut (.*);
+
+  wpq_channel_bench bench (.*);
+
+endmodule
