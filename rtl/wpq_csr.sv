@@ -47,7 +47,7 @@ module wpq_csr (
   localparam logic [5:0] WORD_KEY2 = 6'h0B;
   localparam logic [5:0] WORD_INTERVAL = 6'h0D;
 
-  localparam logic [6:0] HIGH_MARK_RESET = 7'd48;
+  localparam logic [6:0] HIGH_MARK_RESET = 7'd32;
 
   logic [5:0]  word;
   logic        aligned;
