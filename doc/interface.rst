@@ -326,7 +326,7 @@ ignores writes. Fields not listed read 0 and ignore writes.
      - ``CONTROL``
      - RW
      - [0] move enable (reset 1); [14:8] drain low mark (reset 0); [22:16]
-       drain high mark (reset 48)
+       drain high mark (reset 32)
    * - 0x08
      - ``STATUS``
      - RO, W1C
@@ -558,7 +558,7 @@ Reset scope
      - cleared
      - kept
    * - ``CONTROL``
-     - move enable 1, low mark 0, high mark 48
+     - move enable 1, low mark 0, high mark 32
      - kept
    * - ``STATUS[3]``, ``DROPPED``, ``ERRORS``, ``MOVES``
      - 0

@@ -232,6 +232,10 @@ Register access. ``wpq_csr`` decodes the region window and passes it on.
      - out
      - 1
      - pulse per completed move
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the mapper's and the detectors' clock gates
 
 Register file
 -------------
@@ -290,7 +294,7 @@ unmapped address reads 0 and ignores writes.
      - ``CONTROL``
      - RW
      - [0] move enable (reset 1); [14:8] drain low mark (reset 0); [22:16]
-       drain high mark (reset 48)
+       drain high mark (reset 32)
    * - 0x08
      - ``STATUS``
      - RO, W1C

@@ -1,8 +1,8 @@
-// WPQ channel testbench at 40 entries
+// WPQ channel testbench at 64 entries
 
 `timescale 1ns / 1ps
 
-module wpq_channel_40_tb;
+module wpq_channel_64_tb;
 
   logic         core_clk;
   logic         core_rst_n;
@@ -46,8 +46,8 @@ module wpq_channel_40_tb;
   logic         csr_ack;
   logic [31:0]  csr_rdata;
 
-  wpq_channel #(.ENTRIES(40)) dut (.*);
+  wpq_channel #(.ENTRIES(64)) dut (.*);
 
-  wpq_channel_bench #(.ENTRIES(40)) bench (.*);
+  wpq_channel_bench #(.ENTRIES(64)) bench (.*);
 
 endmodule

@@ -92,7 +92,7 @@ module wpq_channel_bench
   import wpq_reference::*;
   import wpq_bench::*;
 #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 40
 ) (
   output logic         core_clk,
   output logic         core_rst_n,
@@ -582,7 +582,7 @@ module wpq_channel_bench
   endtask
 
   task automatic release_pending();
-    set_marks(0, 48);
+    set_marks(0, 32);
   endtask
 
   // Uncontended full hit, acceptance edge to response edge

@@ -31,7 +31,7 @@ package wpq_reference;
   localparam logic [7:0] CSR_INTERVAL = 8'h34;
 
   localparam logic [31:0] ID_VALUE = 32'h5751_0001;
-  localparam logic [31:0] CONTROL_RESET = 32'h0030_0001;
+  localparam logic [31:0] CONTROL_RESET = 32'h0020_0001;
 
   typedef struct {
     logic [1:0] op;
