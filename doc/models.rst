@@ -38,37 +38,37 @@ override the thread count and the limit.
      - no error, every cover point hit
      - 2,079,573
      - 7,593,658
-     - MESSAGES_TIME
+     - 44 s
    * - ``wpq_pipeline``
      - no error, every cover point hit
-     - 2,929,698
-     - 13,363,692
-     - PIPELINE_TIME
+     - 2,050,278
+     - 9,550,704
+     - 146 s
    * - ``wpq_messages`` without the line hold
      - error trace (case 4)
      -
      -
-     - HOLD_MESSAGES_TIME
+     - 1 s
    * - ``wpq_pipeline`` without the read pin
      - error trace (case 1)
      -
      -
-     - PIN_TIME
+     - 20 s
    * - ``wpq_pipeline`` with the row read one edge after selection
      - error trace (case 2)
      -
      -
-     - ROW_TIME
+     - 12 s
    * - ``wpq_pipeline`` with the drain queued ahead of the cycle's reads
      - error trace (case 3)
      -
      -
-     - ORDER_TIME
+     - 30 s
    * - ``wpq_pipeline`` without the line hold
      - error trace (case 4)
      -
      -
-     - HOLD_PIPELINE_TIME
+     - 48 s
 
 What the models check
 ---------------------
@@ -151,8 +151,10 @@ cycle it enters ``xlat_in_valid``, and the media executes it at any later
 time. The media executes commands in order per physical line and in any order
 across lines, and returns acknowledgments in any order.
 
-The request and move limits keep each run under five minutes. The pipeline
-model has one move per run, so drains held while a region owes two moves,
+The request and move limits keep each run under five minutes. Most of the
+pipeline model's time goes to the liveness proof, and with two moves per run
+it took 237 s, too close to the limit. The pipeline model has one move per
+run, so drains held while a region owes two moves,
 and a move that follows another, are checked in the message model only. A
 case that needs more than three requests through the pipeline, such as a
 full queue at 40 to 64 entries, is left to the testbench.
@@ -228,6 +230,10 @@ issue queue.
 
 Rule 9 follows from the line compare in the pipeline model, which has no
 per-entry hold bits. It is a rule for the RTL and is not checked here.
+
+The other errors met while the models were written were faults of the
+models, not of the design: the finished state of a run was reported as a
+deadlock, and a cover point could not be reached with two requests per run.
 
 Bench cases
 -----------
@@ -336,4 +342,4 @@ The read must return new. Without the hold, B's drain goes to the old
 physical line after the move has read it, and the mapping then points to the
 copy without it. The message model found this with two writes and one
 drain, and the pipeline model with a write in cycle 0, the move reserving B
-in cycle 3, a write of B in cycle 5 and a read of B in cycle 10.
+at the end of cycle 3, a write of B in cycle 5 and a read of B in cycle 10.

@@ -16,8 +16,8 @@ const
   OWED_LIMIT: 2;
   COUNT_LIMIT: 7;
 
-  -- Rule checked by this model; model.mk also runs the alternative and
-  -- expects it to fail
+  -- Rule checked by this model. model.mk also runs the alternative and
+  -- expects it to fail.
   HOLD_RESERVED_LINE: true;
 
 type

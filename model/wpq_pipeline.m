@@ -16,8 +16,8 @@ const
   MOVE_LIMIT: 1;
   COUNT_LIMIT: 7;
 
-  -- Decisions checked by this model; model.mk also runs each alternative
-  -- and expects it to fail
+  -- Rules checked by this model. model.mk also runs each alternative and
+  -- expects it to fail.
   READ_PIN: true;
   ROW_READ_EDGES: 2;
   READS_AHEAD_OF_DRAIN: true;
