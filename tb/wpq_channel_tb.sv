@@ -163,6 +163,8 @@ module wpq_channel_bench
   longint accept_cycle [4096];
   longint accepted;
   longint ready_low_cycles;
+  longint accept_history[$];
+  longint drain_writes [16];
 
   // Host response stream
   int rsp_ready_percent;
@@ -176,11 +178,10 @@ module wpq_channel_bench
   // Workload window
   bit measuring;
   longint window_first;
-  longint window_last;
-  longint window_first_cycle;
-  longint window_last_cycle;
-  longint window_first_commands;
-  longint window_last_commands;
+  longint window_cycles;
+  longint window_start;
+  longint window_requests;
+  longint window_commands;
 
   // Reset and register-port monitors
   int reset_edges;
@@ -216,6 +217,11 @@ module wpq_channel_bench
 
   function automatic void phase(string text);
     $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // Inside the measurement window
+  function automatic bit in_window();
+    return measuring && window_start >= 0 && cycle < window_start + window_cycles;
   endfunction
 
   // Generate both clocks
@@ -258,6 +264,7 @@ module wpq_channel_bench
     host_req_be = '0;
     accepted = 0;
     ready_low_cycles = 0;
+    for (int r = 0; r < 16; r++) drain_writes[r] = 0;
     host_rsp_ready = 0;
     rsp_ready_percent = 100;
     stall_per_mille = 0;
@@ -267,11 +274,10 @@ module wpq_channel_bench
     max_read_latency = 0;
     measuring = 0;
     window_first = 2000;
-    window_last = 12000;
-    window_first_cycle = 0;
-    window_last_cycle = 0;
-    window_first_commands = 0;
-    window_last_commands = 0;
+    window_cycles = 10000;
+    window_start = -1;
+    window_requests = 0;
+    window_commands = 0;
     reset_edges = 0;
     csr_reset_edges = 0;
     csr_ack_previous = 0;
@@ -316,17 +322,14 @@ module wpq_channel_bench
       model.accept(request, cycle);
       if (model.message != "") fail(model.message);
       accept_cycle[request.tag] = cycle;
+      accept_history.push_back(cycle);
+      if (accept_history.size() > 64) void'(accept_history.pop_front());
       host.presented = 0;
       accepted++;
-      if (measuring && accepted == window_first) begin
-        window_first_cycle = cycle;
-        window_first_commands = media.commands;
-      end
-      if (measuring && accepted == window_last) begin
-        window_last_cycle = cycle;
-        window_last_commands = media.commands;
-      end
+      if (measuring && accepted == window_first) window_start = cycle;
+      if (in_window()) window_requests++;
     end
+    if (in_window() && media_cmd_valid) window_commands++;
     if (checking && core_rst_n && host_req_valid && !host_req_ready) ready_low_cycles++;
 
     // Present the next request, or random values while idle
@@ -363,6 +366,11 @@ module wpq_channel_bench
     end else begin
       host_rsp_ready <= ($urandom % 100) < rsp_ready_percent;
     end
+  end
+
+  // Count drain writes per region
+  always @(posedge core_clk) begin
+    if (core_rst_n && media_cmd_valid && media_cmd_op && media_cmd_tag[14:13] == 2'd2) drain_writes[media_cmd_addr[30:27]]++;
   end
 
   // Check the register-port handshake
@@ -406,6 +414,7 @@ module wpq_channel_bench
   task automatic flush(int limit = 50000);
     void'(host.barrier());
     wait_idle(limit);
+    model.prune_acknowledged();
   endtask
 
   // Keep the number of queued requests near a target while the workload runs
@@ -696,7 +705,7 @@ module wpq_channel_bench
   task automatic test_workload();
     logic [29:0] recent[$];
     int generated = 0;
-    int total = window_last + 100;
+    int total = window_first + window_cycles + 100;
     longint latency;
     real rate;
     real slot_use;
@@ -727,12 +736,14 @@ module wpq_channel_bench
     end
     wait_idle();
     measuring = 0;
-    rate = real'(window_last - window_first + 1) / real'(window_last_cycle - window_first_cycle);
-    slot_use = real'(window_last_commands - window_first_commands) / real'(window_last_cycle - window_first_cycle);
-    phase($sformatf("window of requests %0d to %0d took %0d cycles", window_first, window_last, window_last_cycle - window_first_cycle));
+    if (window_start < 0 || cycle < window_start + window_cycles) fail("the workload ended inside its measurement window");
+    rate = real'(window_requests) / real'(window_cycles);
+    slot_use = real'(window_commands) / real'(window_cycles);
+    phase($sformatf("%0d requests accepted in the %0d cycles from the acceptance of request %0d", window_requests, window_cycles, window_first));
     $display("FIGURE requests_per_cycle %0.4f", rate);
     $display("FIGURE media_command_slot_use %0.4f", slot_use);
-    phase($sformatf("%0.4f media commands per request", real'(window_last_commands - window_first_commands) / real'(window_last - window_first + 1)));
+    phase($sformatf("%0.4f media commands per request", real'(window_commands) / real'(window_requests)));
+    if (window_requests < window_cycles) fail($sformatf("%0d requests in %0d cycles, below one request per cycle", window_requests, window_cycles));
     phase("read-hit latency probe");
     probe_hit_latency(latency);
   endtask
@@ -842,12 +853,69 @@ module wpq_channel_bench
     if (!status[0] || status[14:8] != 0) fail($sformatf("queue not empty after a barrier, STATUS %0h", status));
   endtask
 
+  // Check acceptance distances
+  task automatic check_distances(string name, int distances[$]);
+    int count = distances.size() + 1;
+    if (accept_history.size() < count) fail($sformatf("%s: %0d acceptances recorded, expected %0d", name, accept_history.size(), count));
+    for (int i = 0; i < distances.size(); i++) begin
+      longint earlier = accept_history[accept_history.size() - count + i];
+      longint later = accept_history[accept_history.size() - count + i + 1];
+      if (later - earlier != distances[i] + 1) fail($sformatf("%s not applied as listed: request %0d accepted %0d cycles after the one before, expected %0d", name, i + 1, later - earlier, distances[i] + 1));
+    end
+  endtask
+
+  // Model case on line A, after writes to other lines that keep the drain busy
+  task automatic model_case(int number, int lead_in);
+    logic [29:0] addr = host.fresh_line();
+    logic [511:0] media_data = random_line();
+    logic [511:0] old_data = random_line();
+    logic [511:0] new_data = random_line();
+    int distances[$];
+    string name;
+    old_data[7:0] = media_data[7:0] ^ 8'hA5;
+    new_data[7:0] = media_data[7:0] ^ 8'h5A;
+    name = number == 2 ? "model case 2, row read two edges after selection" : "model cases 1 and 3, read pin (review R1) and command order within a cycle";
+    phase($sformatf("%s, after %0d writes to other lines", name, lead_in));
+
+    // Put known data on the media
+    host.write_line(addr, media_data, ALL_BYTES);
+    flush();
+    cycles(20);
+
+    // Apply the listed requests
+    for (int i = 0; i < lead_in; i++) begin
+      host.write_line(host.fresh_line(), random_line(), ALL_BYTES);
+      distances.push_back(0);
+    end
+    host.write_line(addr, old_data, 64'h1);
+    if (number == 2) begin
+      host.write_line(addr, new_data, 64'h1);
+      void'(host.read_line(addr, ALL_BYTES, 1));
+      distances.push_back(0);
+      distances.push_back(1);
+    end else begin
+      void'(host.read_line(addr, ALL_BYTES));
+      host.write_line(addr, new_data, ALL_BYTES);
+      distances.push_back(0);
+      distances.push_back(0);
+    end
+    wait_idle();
+    check_distances(name, distances);
+  endtask
+
   // Read after write, hits, partial hits and the ordering cases
   task automatic test_forward();
     longint latency;
     logic [11:0] tag;
     logic [29:0] lines[$];
     set_moves(0);
+
+    for (int lead_in = 0; lead_in < 4; lead_in++) begin
+      model_case(1, lead_in);
+      model_case(2, lead_in);
+    end
+    flush();
+    check_media_lines();
 
     phase("read after write at distances 0 to 7 with the drain running");
     for (int round = 0; round < 4; round++) begin
@@ -1048,6 +1116,141 @@ module wpq_channel_bench
     check_media_lines();
   endtask
 
+  // Model case 4, line B written at several distances after the drain that makes the region owe its move
+  task automatic model_case_4(logic [3:0] region, output longint moves_done);
+    int distances[$] = '{0, 1, 2, 3, 4, 5, 6, 8, 40, 150, 200};
+    longint trigger = 128;
+    logic [31:0] data;
+    foreach (distances[t]) begin
+      logic [29:0] line_b = model.logical(region, model.gap[region] - 27'd1);
+      int fillers = trigger - 2 - drain_writes[region];
+      longint deadline;
+      int polls = 0;
+      phase($sformatf("model case 4, line hold during a gap move, line B written %0d idle cycles after the drain that starts the move", distances[t]));
+
+      // Check interval and move count
+      select_region(region);
+      csr_read(CSR_INTERVAL, data);
+      if (data[9:0] != 10'h080) fail($sformatf("region %0d INTERVAL reads %0h before the move, expected interval 128 and no move owed", region, data));
+      csr_expect_value(CSR_MOVES, t, "before the move");
+
+      // Bring the interval count to one below the move
+      if (fillers < 0) fail($sformatf("region %0d already has %0d drain writes, more than %0d", region, drain_writes[region], trigger - 2));
+      host.write_line(line_b, random_line(), ALL_BYTES);
+      for (int i = 0; i < fillers; i++) host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      deadline = cycle + 2000;
+      while (drain_writes[region] < trigger - 1) begin
+        @(negedge core_clk);
+        if (cycle > deadline) fail($sformatf("region %0d shows %0d drain writes, expected %0d", region, drain_writes[region], trigger - 1));
+      end
+      cycles(20);
+      if (drain_writes[region] != trigger - 1) fail($sformatf("region %0d shows %0d drain writes, expected %0d", region, drain_writes[region], trigger - 1));
+
+      // Start the move, write and read B
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      host.write_line(line_b, random_line(), random_be(), distances[t]);
+      void'(host.read_line(line_b, ALL_BYTES, 4));
+      do begin
+        csr_read(CSR_MOVES, data);
+        polls++;
+        if (polls > 40) fail($sformatf("MOVES still reads %0d long after region %0d owed a move", data, region));
+      end while (data != t + 1);
+      model.gap[region]--;
+      select_region(region);
+      csr_check(CSR_GAP);
+      flush();
+      void'(host.read_line(line_b, ALL_BYTES));
+      wait_idle();
+      trigger += 128;
+    end
+    moves_done = distances.size();
+  endtask
+
+  // Wait for a region's gap
+  task automatic wait_gap(logic [3:0] region, logic [26:0] gap);
+    logic [31:0] data;
+    int polls = 0;
+    select_region(region);
+    do begin
+      csr_read(CSR_GAP, data);
+      polls++;
+      if (polls > 60) fail($sformatf("region %0d GAP still reads %0h, expected %0h after its move", region, data, gap));
+    end while (data[26:0] != gap);
+  endtask
+
+  // Model case 4 with four moves in flight and the held lines at several queue positions
+  task automatic model_case_4_parallel(output longint moves_done);
+    logic [3:0] regions[4] = '{4'd8, 4'd9, 4'd10, 4'd11};
+    logic [3:0] filler_regions[9] = '{4'd12, 4'd13, 4'd14, 4'd15, 4'd0, 4'd1, 4'd2, 4'd3, 4'd4};
+    moves_done = 0;
+    foreach (filler_regions[trial]) begin
+      int pending = 4 * trial;
+      int younger = ENTRIES - 4 - pending < 8 ? ENTRIES - 4 - pending : 8;
+      logic [3:0] filler_region = filler_regions[trial];
+      logic [29:0] lines_b[4];
+      longint triggers[4];
+      longint deadline;
+      longint filler_drains;
+      bit short;
+      phase($sformatf("model case 4 with four moves in flight, the four lines B written behind %0d Pending entries held by zero credits", pending));
+
+      // Bring each interval count to one below its move
+      foreach (regions[i]) begin
+        lines_b[i] = model.logical(regions[i], model.gap[regions[i]] - 27'd1);
+        triggers[i] = (drain_writes[regions[i]] / 128 + 1) * 128;
+        if (triggers[i] - drain_writes[regions[i]] < 2) triggers[i] += 128;
+        host.write_line(lines_b[i], random_line(), ALL_BYTES);
+      end
+      foreach (regions[i]) begin
+        int fillers = triggers[i] - 2 - drain_writes[regions[i]];
+        for (int f = 0; f < fillers; f++) host.write_line(host.fresh_line_in(regions[i]), random_line(), ALL_BYTES);
+      end
+      deadline = cycle + 3000;
+      do begin
+        @(negedge core_clk);
+        short = 0;
+        foreach (regions[i]) if (drain_writes[regions[i]] < triggers[i] - 1) short = 1;
+        if (cycle > deadline) fail("drain writes did not reach one below the move");
+      end while (short);
+      cycles(20);
+      foreach (regions[i]) if (drain_writes[regions[i]] != triggers[i] - 1) fail($sformatf("region %0d shows %0d drain writes, expected %0d", regions[i], drain_writes[regions[i]], triggers[i] - 1));
+
+      // Start four moves with the media stopped
+      media.hold_execution = 1;
+      foreach (regions[i]) host.write_line(host.fresh_line_in(regions[i]), random_line(), ALL_BYTES);
+      wait_sent();
+      cycles(30);
+      for (int f = 0; f < 12 + pending; f++) host.write_line(host.fresh_line_in(filler_region), random_line(), ALL_BYTES);
+      wait_sent();
+      cycles(20);
+      foreach (regions[i]) host.write_line(lines_b[i], random_line(), random_be());
+      for (int f = 0; f < younger; f++) host.write_line(host.fresh_line_in(filler_region), random_line(), ALL_BYTES);
+      wait_sent();
+      cycles(20);
+
+      // Check that younger lines drain past the held ones while the moves wait for acknowledgments
+      filler_drains = drain_writes[filler_region] + pending + younger;
+      media.hold_acks = 1;
+      media.hold_execution = 0;
+      deadline = cycle + 600;
+      while (drain_writes[filler_region] < filler_drains) begin
+        @(negedge core_clk);
+        if (cycle > deadline) fail($sformatf("%0d of %0d other lines drained while four lines were held by their moves", drain_writes[filler_region] - filler_drains + pending + younger, pending + younger));
+      end
+      media.hold_acks = 0;
+
+      // Read each B after its move
+      foreach (regions[i]) begin
+        wait_gap(regions[i], model.gap[regions[i]] - 27'd1);
+        model.gap[regions[i]]--;
+        moves_done++;
+      end
+      flush();
+      foreach (regions[i]) void'(host.read_line(lines_b[i], ALL_BYTES));
+      wait_idle();
+    end
+  endtask
+
   // Gap moves across all regions, and the attack patterns
   task automatic test_moves();
     int writes [REGIONS];
@@ -1061,8 +1264,12 @@ module wpq_channel_bench
     media.ack_latency = 100;
     media.ack_spread = 0;
 
+    model_case_4(4'd7, moves_total);
+    model_case_4_parallel(moves_done);
+    moves_total += moves_done;
+
     phase("new lines across 16 regions, interval 128, 100-cycle acknowledgments");
-    for (int r = 0; r < REGIONS; r++) writes[r] = 0;
+    for (int r = 0; r < REGIONS; r++) writes[r] = drain_writes[r];
     start = cycle;
     for (int i = 0; i < REGIONS * 260; i++) begin
       logic [3:0] region = 4'($urandom);
@@ -1074,7 +1281,7 @@ module wpq_channel_bench
     phase($sformatf("%0d writes took %0d cycles", REGIONS * 260, cycle - start));
     if (cycle - start > REGIONS * 260 * 11 / 10) fail("writes to new lines fell below 0.9 per cycle while moves ran");
     quiesce();
-    check_moves(0, moves_done);
+    check_moves(moves_total, moves_done);
     moves_total += moves_done;
     phase($sformatf("%0d gap moves", moves_done));
     for (int r = 0; r < REGIONS; r++) begin
@@ -1361,6 +1568,172 @@ module wpq_channel_bench
     flush();
     read_all_lines();
     check_media_lines();
+
+    phase("scan_mode high, both resets without their synchronizers, then traffic and register accesses");
+    @(negedge core_clk);
+    scan_mode = 1;
+    cycles(4);
+    pulse_core_reset(3);
+    cycles(2);
+    csr_check(CSR_CONTROL);
+    set_moves(0);
+    for (int i = 0; i < 8; i++) random_request();
+    wait_idle();
+    flush();
+    @(negedge csr_clk);
+    csr_rst_n = 0;
+    repeat (2) @(negedge csr_clk);
+    csr_rst_n = 1;
+    csr_read(CSR_ID, data);
+    if (data != ID_VALUE) fail($sformatf("first access after a register-port reset in scan mode read ID %0h", data));
+    csr_check(CSR_CONTROL);
+    @(negedge core_clk);
+    scan_mode = 0;
+    cycles(4);
+    read_all_lines();
+  endtask
+
+  // Write four-line cycles, regions interleaved
+  task automatic write_cycles(logic [25:0] cycle_lines [REGIONS][4], bit active [REGIONS], int repeats);
+    for (int i = 0; i < repeats; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int r = 0; r < REGIONS; r++) begin
+          if (!active[r]) continue;
+          host.write_line({r[3:0], cycle_lines[r][k]}, random_line(), ALL_BYTES);
+          if (host.queue.size() > 16) wait_queue_below(8);
+        end
+      end
+    end
+    flush();
+  endtask
+
+  // Read and check one detector
+  task automatic read_detector(int region, output longint writes, output longint hits);
+    logic [31:0] data;
+    select_region(region[3:0]);
+    csr_read(CSR_DETECT, data);
+    writes = data[15:0];
+    hits = data[31:16];
+    if (writes != drain_writes[region]) fail($sformatf("region %0d DETECT counts %0d writes, %0d drain writes seen on the media", region, writes, drain_writes[region]));
+    if (hits > writes) fail($sformatf("region %0d DETECT counts %0d hits in %0d writes", region, hits, writes));
+  endtask
+
+  // Four-line cycle in every region, from an empty stack until every access hits
+  task automatic detector_cycles();
+    logic [25:0] cycle_lines [REGIONS][4];
+    bit active [REGIONS];
+    longint writes [REGIONS];
+    longint hits [REGIONS];
+    int remaining = REGIONS;
+    int round = 0;
+    logic [31:0] data;
+    set_moves(0);
+
+    // Pick complementary lines, so that every line bit is seen at 0 and at 1
+    for (int r = 0; r < REGIONS; r++) begin
+      cycle_lines[r][0] = 26'($urandom);
+      cycle_lines[r][1] = ~cycle_lines[r][0];
+      cycle_lines[r][2] = 26'($urandom);
+      cycle_lines[r][3] = ~cycle_lines[r][2];
+      active[r] = 1;
+    end
+
+    phase("attack detector, moves off: the first 16 passes of a four-line cycle in every region mostly miss");
+    write_cycles(cycle_lines, active, 16);
+    for (int r = 0; r < REGIONS; r++) begin
+      read_detector(r, writes[r], hits[r]);
+      if (writes[r] < 32 || hits[r] > writes[r] / 2) fail($sformatf("region %0d counts %0d hits in its first %0d writes, with lines sampled at 1 in 256", r, hits[r], writes[r]));
+    end
+
+    phase("attack detector: four-line cycles until every access hits, in every region");
+    while (remaining > 0) begin
+      round++;
+      if (round > 40) fail($sformatf("%0d regions still miss in a four-line cycle after %0d rounds", remaining, round - 1));
+      write_cycles(cycle_lines, active, 48);
+      for (int r = 0; r < REGIONS; r++) begin
+        longint new_writes;
+        longint new_hits;
+        if (!active[r]) continue;
+        read_detector(r, new_writes, new_hits);
+        if (new_hits - hits[r] == new_writes - writes[r]) begin
+          active[r] = 0;
+          remaining--;
+        end
+        writes[r] = new_writes;
+        hits[r] = new_hits;
+      end
+    end
+    phase($sformatf("every region hit on every access after %0d rounds", round));
+
+    // Check intervals before any saturation
+    for (int r = 0; r < REGIONS; r++) begin
+      select_region(r[3:0]);
+      csr_expect_value(CSR_INTERVAL, 32'h0000_0080, "before any saturation, moves off");
+    end
+    set_moves(1);
+  endtask
+
+  // Saturate one region's write counter, then check halving and interval
+  task automatic detector_saturation(logic [3:0] region);
+    logic [29:0] hot = host.fresh_line_in(region);
+    logic [31:0] data;
+    longint writes;
+    longint hits;
+    longint saturated_hits;
+    logic [29:0] cold_lines[$];
+    int expected;
+    int sent = 0;
+    set_moves(0);
+    phase($sformatf("attack detector: region %0d write counter brought to saturation, one hot line in eight writes", region));
+
+    // Approach saturation, one hot line in eight writes
+    while (drain_writes[region] + host.queue.size() < 32'hFFFE - 64) begin
+      if (sent % 8 == 0) host.write_line(hot, random_line(), ALL_BYTES);
+      else host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      sent++;
+      if (host.queue.size() > 16) wait_queue_below(8);
+      if (sent % 4096 == 0) begin
+        flush();
+        phase($sformatf("%0d drain writes in region %0d", drain_writes[region], region));
+      end
+    end
+    flush();
+
+    // Stop one write short with lines that cannot hit
+    read_detector(region, writes, hits);
+    for (longint i = writes; i < 32'hFFFE; i++) host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+    flush();
+    read_detector(region, writes, saturated_hits);
+    if (writes != 32'hFFFE || saturated_hits != hits) fail($sformatf("region %0d DETECT reads %0d writes and %0d hits, expected 65534 and %0d", region, writes, saturated_hits, hits));
+    phase($sformatf("region %0d counts %0d hits in 65534 writes", region, hits));
+
+    // Two more writes halve both counters, whether the halving comes at 65,535 or 65,536 writes
+    host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+    host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+    flush();
+    cycles(100);
+    select_region(region);
+    csr_read(CSR_DETECT, data);
+    if (data[15:0] != 16'h8000 || data[31:16] != 16'(hits >> 1)) fail($sformatf("region %0d DETECT reads %0h after saturation, expected %0h hits and 8000 writes", region, data, hits >> 1));
+
+    // Drop the single-write lines from the model
+    foreach (model.lines[addr]) if (addr[29:26] == region && addr != hot) cold_lines.push_back(addr);
+    foreach (cold_lines[i]) model.lines.delete(cold_lines[i]);
+
+    // Expect writes over hits, within one for rounding
+    expected = hits == 0 ? 128 : 32'hFFFF / hits;
+    if (expected > 128) expected = 128;
+    if (expected < 1) expected = 1;
+    csr_read(CSR_INTERVAL, data);
+    phase($sformatf("region %0d INTERVAL reads %0d, writes over hits give %0d", region, data[7:0], expected));
+    if (data[7:0] + 1 < expected || data[7:0] > expected + 1 || data[7:0] == 0 || data[7:0] > 128) fail($sformatf("region %0d interval %0d after saturation with %0d hits, expected %0d", region, data[7:0], hits, expected));
+
+    // Check that no other region took the new estimate
+    for (int r = 0; r < REGIONS; r++) begin
+      if (r == region) continue;
+      select_region(r[3:0]);
+      csr_expect_value(CSR_INTERVAL, 32'h0000_0080, $sformatf("after the saturation of region %0d", region));
+    end
   endtask
 
   // Register map, refused writes and the address mapping
@@ -1380,10 +1753,13 @@ module wpq_channel_bench
       csr_check(CSR_START);
       csr_check(CSR_GAP);
       csr_check(CSR_KEY0 + 8'(4 * (r % 3)));
-      if (r % 5 != 0) continue;
       csr_expect_value(CSR_DETECT, 0, "after reset");
       csr_expect_value(CSR_INTERVAL, 32'h0000_0080, "after reset");
     end
+
+    detector_cycles();
+    detector_saturation(4'd11);
+    set_moves(1);
 
     phase("unmapped addresses and read-only registers");
     for (int i = 0; i < 8; i++) begin
@@ -1398,12 +1774,15 @@ module wpq_channel_bench
     csr_check(CSR_REGION);
     csr_write_reg(CSR_ID, $urandom, 0);
     csr_check(CSR_ID);
+    csr_read(CSR_MOVES, data);
     csr_write_reg(CSR_MOVES, $urandom, 0);
-    csr_expect_value(CSR_MOVES, 0, "read-only");
+    csr_expect_value(CSR_MOVES, data, "read-only");
+    csr_read(CSR_DETECT, data);
     csr_write_reg(CSR_DETECT, $urandom, 0);
-    csr_expect_value(CSR_DETECT, 0, "read-only");
+    csr_expect_value(CSR_DETECT, data, "read-only");
+    csr_read(CSR_INTERVAL, data);
     csr_write_reg(CSR_INTERVAL, $urandom, 0);
-    csr_expect_value(CSR_INTERVAL, 32'h0000_0080, "read-only");
+    csr_expect_value(CSR_INTERVAL, data, "read-only");
     for (int i = 0; i < 4; i++) begin
       csr_write_reg(CSR_CONTROL, $urandom, 0);
       csr_check(CSR_CONTROL);
@@ -1435,6 +1814,17 @@ module wpq_channel_bench
 
     phase("keys, start and gap written while quiesced, and the mapping they give");
     quiesce();
+    for (int r = 0; r < REGIONS; r++) begin
+      select_region(r[3:0]);
+      csr_write_reg(CSR_KEY0, 32'h0000_1FFF, 1);
+      csr_write_reg(CSR_KEY1, 32'h0000_1FFF, 1);
+      csr_write_reg(CSR_KEY2, 32'h0000_1FFF, 1);
+      csr_write_reg(CSR_START, 32'h03FF_FFFF, 1);
+      csr_check(CSR_KEY0);
+      csr_check(CSR_KEY1);
+      csr_check(CSR_KEY2);
+      csr_check(CSR_START);
+    end
     for (int r = 0; r < REGIONS; r++) begin
       scramble_region(r[3:0], 1);
       csr_check(CSR_KEY0);
@@ -1545,11 +1935,21 @@ module wpq_channel_bench
       "errors": test_errors();
       "core_reset": test_core_reset();
       "csr_reset": test_csr_reset();
-      "registers": test_registers();
+      "registers": begin
+        watchdog_cycles = 300000;
+        test_registers();
+      end
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
+
+    // Check event counters
+    if (test_name != "core_reset") begin
+      csr_check(CSR_ERRORS);
+      csr_check(CSR_STATUS);
+    end
+    if (test_name != "core_reset" && test_name != "errors") csr_expect_value(CSR_DROPPED, 0, "at the end of the run");
     phase($sformatf("%0d requests accepted, %0d answered, %0d dropped by core resets, longest read %0d cycles", model.requests, model.responses, model.dropped_requests, max_read_latency));
     $display("BENCH PASS");
     $finish;

@@ -279,7 +279,7 @@ module wpq_media_model
           record.addr = acks[pick].addr;
           record.data = acks[pick].data;
           record.be = acks[pick].be;
-          acknowledged.push_back(record);
+          record_acknowledged(record);
         end
         acks.delete(pick);
       end

@@ -172,8 +172,14 @@ package wpq_reference;
     write_record candidates[$];
   endclass
 
-  // Acknowledged media writes, filled by the media model
+  // Acknowledged media writes, also indexed by physical line
   media_write acknowledged[$];
+  media_write acknowledged_at[logic [30:0]][$];
+
+  function automatic void record_acknowledged(media_write record);
+    acknowledged.push_back(record);
+    acknowledged_at[record.addr].push_back(record);
+  endfunction
 
   class reference_model;
     line_state lines[logic [29:0]];
@@ -328,26 +334,36 @@ package wpq_reference;
       return 1;
     endfunction
 
-    // Find an acknowledged media write that carries a write's bytes
-    function bit persisted(logic [29:0] addr, line_state state, int index, longint now);
+    // Check one acknowledged media write against a write
+    function bit carries(media_write media, line_state state, int index, longint now);
       /* verilator no_inline_task */
       write_record record = state.history[index];
-      foreach (acknowledged[a]) begin
-        media_write media = acknowledged[a];
-        bit ok = 1;
-        if (media.ack_cycle >= now || media.issue_cycle <= record.cycle) continue;
-        if ((media.be & record.be) != record.be) continue;
-        if (mapping_known && media.addr != physical(addr)) continue;
-        for (int b = 0; b < LINE_BYTES && ok; b++) begin
-          bit found;
-          if (!record.be[b]) continue;
-          found = media.data[b*8 +: 8] == record.data[b*8 +: 8];
-          for (int later = index + 1; later < state.history.size() && !found; later++)
-            found = state.history[later].be[b] && state.history[later].data[b*8 +: 8] == media.data[b*8 +: 8];
-          ok = found;
-        end
-        if (ok) return 1;
+      if (media.ack_cycle >= now || media.issue_cycle <= record.cycle) return 0;
+      if ((media.be & record.be) != record.be) return 0;
+      for (int b = 0; b < LINE_BYTES; b++) begin
+        bit found;
+        if (!record.be[b]) continue;
+        found = media.data[b*8 +: 8] == record.data[b*8 +: 8];
+        for (int later = index + 1; later < state.history.size() && !found; later++)
+          found = state.history[later].be[b] && state.history[later].data[b*8 +: 8] == media.data[b*8 +: 8];
+        if (!found) return 0;
       end
+      return 1;
+    endfunction
+
+    // Find an acknowledged media write that carries a write's bytes, at the mapped address when known
+    function bit persisted(logic [29:0] addr, line_state state, int index, longint now);
+      /* verilator no_inline_task */
+      logic [30:0] target;
+      media_write candidates[$];
+      if (!mapping_known) begin
+        foreach (acknowledged[a]) if (carries(acknowledged[a], state, index, now)) return 1;
+        return 0;
+      end
+      target = physical(addr);
+      if (!acknowledged_at.exists(target)) return 0;
+      candidates = acknowledged_at[target];
+      foreach (candidates[a]) if (carries(candidates[a], state, index, now)) return 1;
       return 0;
     endfunction
 
@@ -399,6 +415,14 @@ package wpq_reference;
       outstanding.delete(tag);
       responses++;
       return 1;
+    endfunction
+
+    // Forget acknowledged media writes once no write waits for a barrier, to keep barrier checks short
+    function void prune_acknowledged();
+      /* verilator no_inline_task */
+      foreach (lines[addr]) if (lines[addr].history.size() != 0) return;
+      acknowledged.delete();
+      acknowledged_at.delete();
     endfunction
 
     // Core reset: the queue is lost, so unacknowledged bytes become uncertain
