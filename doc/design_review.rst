@@ -2,13 +2,20 @@ Design review
 =============
 
 The review was done on the requirements and the plan alone, before any design
-work, by working concrete failing cases through the plan. Every finding below
-is fixed in the specification, and each is covered by a testbench run of
-``wpq_channel_tb`` (named by its plusargs) or by a flow check.
+work, by working concrete failing cases through the plan. Findings R1 to R10
+are fixed in the specification. R11 onward came later, from the protocol
+models, the testbench's coverage and the first synthesis, and some of them are
+still open.
+
+Each finding names what covers it. A testbench run of ``wpq_channel_tb`` is
+named by its plusargs, with the phase names that it prints in quotes.
+``make model`` runs the Murphi models, and the model cases are phases of
+``+test=forward`` (cases 1, 2 and 3) and ``+test=moves`` (case 4). The
+testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 28 20
+   :widths: 4 36 7 26 27
 
    * - #
      - Failing case
@@ -24,20 +31,27 @@ is fixed in the specification, and each is covered by a testbench run of
      - One in-order address pipeline and command queue for reads, drains and
        moves. A miss is queued in stage M, and a hit pins its entry against
        drain selection until stage D (hazard rule 4).
-     - ``+test=forward`` (R1 case and its no-coalesce variant),
-       ``+test=random +seed=1`` and ``+seed=2``, Murphi pipeline model
+     - ``+test=forward``: "model cases 1 and 3, read pin (review R1) and
+       command order within a cycle", "older bytes and media data for a
+       partial hit followed by a coalescing write, in-order media", "older
+       media data for a miss followed by a write of its line, in-order
+       media". ``+test=random +seed=1`` and ``+seed=2``: "random collisions
+       on a few lines". ``make model``: the pipeline model without the read
+       pin fails with case 1.
    * - R2
      - Four partial hits in a row, or a response stream stalled for a cycle,
        find the merge buffer or response slot missing in stage D, three edges
        after acceptance, while the registered ``host_req_ready`` can only
        fall one edge later. Reads are lost or merged with the wrong bytes.
      - high
-     - Every request reserves its read buffer and response slot at
+     - Every request is covered for its read buffer and response slot at
        acceptance, and ready counts the requests in flight. Eight read
        buffers, five for the pipeline window and three for partial hits and
        stalls.
-     - ``+test=forward`` (eight back-to-back partial hits, slow media),
-       ``+test=backpressure`` (response stalls of 10 to 20 cycles)
+     - ``+test=forward``: "eight back-to-back partial hits with slow media,
+       then sixteen with response stalls". ``+test=backpressure``: "host
+       response stalls of 10 to 20 cycles with full hits", "media read
+       returns held back by a busy response path".
    * - R3
      - With entries held until their acknowledgment in a ring, 45-cycle
        acknowledgments give 0.71 requests per cycle at 40 entries, and one
@@ -48,9 +62,11 @@ is fixed in the specification, and each is covered by a testbench run of
      - Entries are freed when the drain has read the row, any Free entry is
        allocated, and order is kept by an age matrix. Acknowledgments are
        counted by barrier epoch and by region epoch.
-     - ``+test=workload`` at 64 and at 40 entries (equal
-       ``requests_per_cycle``), ``+test=barrier`` (full queue with
-       acknowledgments held, empty queue, out-of-order acknowledgments)
+     - ``+test=workload`` and ``make workload64``: 1.0000 requests per cycle
+       at 40 and at 64 entries. ``+test=barrier``: "barrier on an empty
+       queue", "barrier on a full queue, credits at zero, then
+       acknowledgments held", "barriers between writes with acknowledgments
+       out of order".
    * - R4
      - A barrier followed by a stream of full read hits never gets a drain
        cycle, because host reads own the SRAM read port, so it waits as long
@@ -60,8 +76,9 @@ is fixed in the specification, and each is covered by a testbench run of
      - When the drain or a media return has waited 16 cycles under pressure,
        ``host_req_ready`` is held low for one cycle. The interface states the
        barrier and read-miss latency bounds.
-     - ``+test=barrier`` (a barrier and a miss, each followed by 10,000 full
-       hits, within the bounds)
+     - ``+test=barrier``: "barrier followed by 10,000 full hits" (221 cycles
+       against 840) and "miss followed by 10,000 full hits" (52 cycles
+       against 100).
    * - R5
      - A core reset alone in mid-traffic reloads credits while the sequencer
        still holds old commands, splits a write command from its data, lets
@@ -72,8 +89,9 @@ is fixed in the specification, and each is covered by a testbench run of
      - Credits granted by the sequencer from zero, write command and data in
        one cycle, a reset-epoch bit in the media tag that drops stale
        acknowledgments and returns, handshake outputs ANDed with the reset.
-     - ``+test=core_reset`` (resets at random cycles with the media model
-       running, a request in the first cycle after release)
+     - ``+test=core_reset``: "core resets at random cycles in mid-traffic",
+       "core reset while moves run". ``+test=errors``: "stale tags of the
+       other reset epoch in traffic".
    * - R6
      - A core reset returns start, gap and keys to their reset values, so a
        line moved once is read from its old physical line and returns stale
@@ -84,9 +102,9 @@ is fixed in the specification, and each is covered by a testbench run of
        core reset, and writes to them are refused unless quiesced. Every
        clock-gate enable is ORed with the reset. The interface carries a
        reset-scope table.
-     - ``+test=core_reset`` (attack pattern, reset, restore, every line read
-       back), ``+test=registers`` (key write refused during traffic),
-       four-state reset simulation (``scripts/four_state_check.sh``)
+     - ``+test=core_reset``: "quiesce, save start, gap and keys, reset,
+       restore and read every line". ``+test=registers``: "quiesced-only
+       writes refused during traffic". ``make four-state``.
    * - R7
      - Writes to new lines at one per cycle need 1 + 2/128 media commands per
        cycle, so the rate settles at 0.985. A serial move engine of about
@@ -96,32 +114,88 @@ is fixed in the specification, and each is covered by a testbench run of
      - The sustained workload is defined at no more than 0.9 media commands
        per request, with stated media latencies. Up to four moves in flight
        in different regions, with two move buffers.
-     - ``+test=workload`` (command-slot use with ``requests_per_cycle``),
-       ``+test=moves`` (interval 128, 100-cycle acknowledgments, 16 regions)
+     - ``+test=workload``: command-slot use 0.5376. ``+test=moves``: "new
+       lines across 16 regions, interval 128, 100-cycle acknowledgments".
    * - R8
      - A core sized from the first synthesis with plain flops reads about 50%
        once the flops become SDFH (0.3645 against 0.2916 um2), and about 52%
        with padding, against 46% at start.
      - medium
-     - The outline is sized from the scan-swapped area and the macros, about
-       320 x 80 um.
-     - CI floorplan check (utilization of the placed, scan-swapped design)
+     - The outline is sized from the scan-swapped area and the macros, now
+       356.508 x 89.370 um from the synthesis of run 4 (R15).
+     - ``make check-floorplan`` in CI: 46.43% at the start in run 4, against
+       46 +- 1.
    * - R9
      - A block grid sized for the whole 3% leaves nothing for the grid of the
        controller top, about 1.3% more, so cells see up to 4.3%.
      - medium
      - The block takes 1.5% as its own share with a goal on
        ``ir_drop_pct``, and the integration notes give the top 1.5%.
-     - ``signoff`` ir, with the goal
+     - ``signoff`` ir with the goal. Not yet run, because the block is not
+       routed.
    * - R10
      - H-tree branch points at mid-height land on macros, and the sixteen
-       detectors (about 4,900 um2) do not fit at the center of the south
-       band.
+       detectors do not fit at the center of the south band.
      - low
      - Tree buffers and taps are placed only in channels and bands. The
        detectors are spread along the south band.
-     - CI floorplan check (placed tree buffers off the macros), layout
-       picture in the README
+     - Not yet covered. The clock tree is not built, and no placement region
+       holds the detectors yet. The layout picture of run 4 shows the
+       placement.
+   * - R11
+     - In one cycle a miss in stage M, a partial hit in stage D and a drain
+       selection can each make a media command, while the translation
+       pipeline takes one per cycle. If a drain selected in the cycle of a
+       partial hit's stage D, holding a younger write, enters the command
+       order first, the read returns the younger bytes (found by the pipeline
+       model, model case 3).
+     - high
+     - The RTL gives the translation pipeline one command slot per cycle: the
+       read in stage M, then a waiting partial hit, a move and a drain pick.
+       A waiting partial hit blocks drain selection (hazard rule 4).
+     - ``+test=forward``: "model cases 1 and 3, read pin (review R1) and
+       command order within a cycle". ``make model``: the pipeline model with
+       the drain queued ahead of the cycle's reads fails with case 3.
+   * - R12
+     - The Start-Gap wrap move (gap 0, line N copied to line 0, start
+       advanced) is never made by the testbench, so a fault in it would go
+       unseen. Coverage shows the wrap branches of ``wpq_mapper``'s move pick
+       and move completion uncovered.
+     - medium
+     - Open. No phase yet sets ``GAP`` near 0 while quiesced and runs moves
+       through the wrap. The models cover the wrap in the protocol, not in the
+       RTL.
+     - Not covered.
+   * - R13
+     - A drain acknowledgment whose region-epoch count is zero must be
+       dropped and counted in ``DROPPED``, but the testbench never sends one.
+       The RTL decides the drop on the barrier-epoch count alone, so such an
+       acknowledgment would count the region down through zero, and the next
+       move in that region would wait for ever. Only a faulty sequencer sends
+       it.
+     - low
+     - Open.
+     - Not covered.
+   * - R14
+     - The RTL keeps the command order of hazard rule 4 with a structure that
+       the models do not check (one slot per cycle, a pick followed by a
+       confirmation cycle, reservations checked at confirmation).
+     - medium
+     - Open, a known limitation stated in the specification. A pipeline model
+       of the RTL's structure would close it.
+     - The model cases in ``+test=forward`` and ``+test=moves``, and
+       ``+test=random``, only.
+   * - R15
+     - The design synthesized 55% above the planned cell count, 77,547 cells
+       at 40 entries against 50,000, and would not fit the planned
+       320 x 80 um outline at 46%.
+     - medium
+     - The estimate left out the synchronous reset of the data flops, the
+       mapper's region registers and the detectors' LRU stacks. ``ENTRIES``
+       is set to 40, the legal value nearest the plan, and the outline is
+       sized from the synthesis.
+     - First synthesis at 40 and 64 entries. ``make check-floorplan`` on
+       run 4 (utilization and outline).
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

@@ -6,7 +6,8 @@ phase-change media channel. Each instance sits in a column with the CXL
 transaction layer of its channel abutting its north edge and the media
 sequencer of its channel abutting its south edge. The block is a hard macro
 with the outline, pins and supply straps given by its LEF, and it is placed
-R0 only, because its pin sides are fixed.
+R0 only, because its pin sides are fixed. The die is 358.668 x 91.530 um,
+with a core of 356.508 x 89.370 um (run 4), and is fixed at RTL freeze.
 
 Placement and pins
 ------------------
@@ -87,7 +88,8 @@ saves and restores them around every planned core reset.
    ``KEY0`` to ``KEY2``.
 5. Complete every register access, then hold ``core_rst_n`` low for at least
    four ``core_clk`` cycles with the clock running, and release it.
-6. Write ``CONTROL`` with move enable low, since it resets high.
+6. Write ``CONTROL`` with move enable low, since it resets to 0x0020_0001
+   (move enable high, low mark 0, high mark 32).
 7. For each region, write ``REGION``, then ``START``, ``GAP`` and the three
    keys, and read them back. ``STATUS[3]`` must stay clear.
 8. Write ``CONTROL`` with move enable high and the marks, then resume host
@@ -100,7 +102,9 @@ keys while the block is quiesced, before any host traffic.
 Views handed over
 -----------------
 
-The Makefile builds these views from a passing run.
+The Makefile builds these views from a passing run. None has been built yet.
+The flow has reached detailed placement, and the clock tree, routing and
+sign-off have not run, so the block is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -160,10 +160,13 @@ the line's current physical address. A write accepted after a read never
 changes that read's data.
 
 ``host_req_ready`` may be low in any cycle. It is low while the core is in
-reset, while the read buffers, response slots, free entries or command-queue
+reset, while the read buffers, barrier slots, free entries or command-queue
 space could not cover every request still in the pipeline, while four
-barriers wait, and for one cycle after the drain or a media return has waited
-16 cycles. You must not rely on any pattern of it beyond the bounds below.
+barriers wait, while the current barrier epoch has 3,072 writes not yet
+acknowledged, and for one cycle after the drain or a media return has waited
+16 cycles. A reserved-opcode request takes a read buffer as its response
+slot, so it counts against the eight read buffers as a read does. You must
+not rely on any pattern of ``host_req_ready`` beyond the bounds below.
 
 Response order
 ^^^^^^^^^^^^^^
@@ -173,6 +176,19 @@ are answered in the order that their media returns are taken. Any other pair
 of responses may leave in either order, including a barrier and a read
 accepted before it, so you match responses by tag. A barrier orders writes
 only. It does not wait for reads, and reads after it are not held.
+
+One response enters the response register per cycle. When several are ready
+in the same cycle, it takes them in this order:
+
+#. a barrier that has already lost the response register once,
+#. a media return (a read miss, or a partial hit merged with its media data),
+#. a barrier,
+#. a read buffer waiting to respond (a full hit that found the register busy,
+   or an error response),
+#. the full hit in stage D, which otherwise waits in its read buffer.
+
+A barrier therefore waits at most one cycle behind a media return, and read
+hits never hold back a return or a barrier.
 
 Latency bounds
 ^^^^^^^^^^^^^^
@@ -188,17 +204,20 @@ sustained workload and prints ``FIGURE read_hit_latency_cycles``.
 A read miss is bounded at 100 cycles when no other command waits ahead of it
 in the command queue, with media read latency within 60 cycles and a
 command credit in hand. Each command ahead of it adds one cycle at a
-sequencer that takes one command per cycle.
+sequencer that takes one command per cycle. A drain write ahead of it can add
+up to 17 cycles under a stream of host reads, because a drain write leaves the
+command queue only in a cycle without a host read in stage M.
 
 .. list-table::
    :header-rows: 1
 
    * - Read miss
      - Cycles
-   * - Stage M, queued to the media
+   * - Acceptance to stage M
      - 1
-   * - Translation pipeline and command port
-     - 7
+   * - Stage M to the command on the media port (slot register 1, pipeline
+       entry 1, translation 5, command queue 1, issue 2, port register 1)
+     - 11
    * - Media read latency, at most
      - 60
    * - Return waiting for the response path, one starvation period and the
@@ -207,19 +226,24 @@ sequencer that takes one command per cycle.
    * - Response register to the handshake
      - 2
    * - Margin
-     - 10
+     - 6
    * - Total
      - 100
 
-A barrier is bounded at 17 x ``ENTRIES`` + 160 cycles, 1,248 cycles at 64
-entries and 840 at 40. The bound holds under any stream of host requests,
+The testbench measures a miss followed by 10,000 full hits. It has measured
+52 to 99 cycles, the longest at 64 entries, so the bound is tight, and one
+more register stage on the miss path can break it.
+
+A barrier is bounded at 17 x ``ENTRIES`` + 160 cycles, 840 cycles at 40
+entries and 1,248 at 64. The bound holds under any stream of host requests,
 full read hits included, when acknowledgments come within 90 cycles of the
 sequencer taking a write, the sequencer takes a command in every cycle that
 the block holds a credit, and no region is holding drains for owed moves
 (``CONTROL[0]`` low, or no region owing two). It rests on the starvation rule
-of the specification, which gives the drain the SRAM read port at least once
-every 17 cycles while a barrier waits, and on barrier responses taking the
-response register ahead of read data waiting in read buffers.
+of the specification, which gives the drain a cycle without a host read at
+least once every 17 cycles while a barrier waits, and on the response order
+above. One such cycle serves both the pick of one entry and the row read of
+the one before it.
 
 .. list-table::
    :header-rows: 1
@@ -230,15 +254,15 @@ response register ahead of read data waiting in read buffers.
      - 16
    * - One selection per 17 cycles for every entry older than the barrier
      - 17 x ``ENTRIES``
-   * - Selection to write command on the port (row read 2, translation 5,
-       queue and port register 2)
-     - 9
+   * - Pick to write command on the port (confirmation 1, pipeline entry 1,
+       translation 5, command queue 1, row read 2, port register 1)
+     - 11
    * - Acknowledgment latency, at most
      - 90
    * - Counts to zero, response presented and taken
      - 19
    * - Margin
-     - 26
+     - 24
    * - Total
      - 17 x ``ENTRIES`` + 160
 
@@ -377,9 +401,11 @@ A ``GAP`` value above 2^26 is stored as 2^26.
 Occupancy counts the entries that are not Free. The drain keeps the Pending
 count at the low mark while it can, and above the high mark the drain counts
 as starved for the port-holding rule. Keep the low mark below the high mark
-and the high mark below ``ENTRIES``. Other settings only cost throughput or
-latency. While move enable is low, no move starts, no region owes more moves
-and no drain is held for owed moves, and moves in flight still complete.
+and the high mark below ``ENTRIES``. The reset value of ``CONTROL``,
+0x0020_0001, sets the high mark to 32, below the 40 entries of the default
+size. Other settings only cost throughput or latency. While move enable is
+low, no move starts, no region owes more moves and no drain is held for owed
+moves, and moves in flight still complete.
 
 A write to ``DROPPED`` or ``ERRORS`` clears it whatever the data. An event in
 the same cycle as the clearing write is kept, so the counter then reads 1.
@@ -445,9 +471,10 @@ the host port, only in the number of media writes.
        same data. A later move's overwrite of the old source stays behind any
        read already in the pipeline.
    * - Command and write-data credits at zero
-     - No command is sent. The command queue fills, then
-       ``host_req_ready`` falls. Nothing is lost, and traffic resumes with
-       the first credits.
+     - No command is sent. Drain and move commands fill the command queue
+       (24 commands) up to the two slots kept for host read misses, the
+       misses fill those, then ``host_req_ready`` falls. Nothing is lost, and
+       traffic resumes with the first credits.
    * - ``host_rsp_ready`` low
      - Responses wait with ``host_rsp_valid`` high. Requests are accepted
        until read buffers or response slots run out, then
@@ -600,7 +627,7 @@ Sustained workload
 
 The block accepts one request per cycle under a workload that the media can
 carry. The testbench's workload run defines that workload as follows and
-measures it at ``ENTRIES`` of 64 and of 40.
+measures it at 40 entries, and ``make workload64`` runs it at 64.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +657,7 @@ measures it at ``ENTRIES`` of 64 and of 40.
      - 16 command and 16 write-data credits, one command executed per cycle,
        in order per line, a credit returned for each command taken
    * - Measurement window
-     - requests 2,000 to 12,000, counted at acceptance
+     - exactly 10,000 cycles from the acceptance of request 2,000
 
 The low mark keeps the 24 most recently allocated lines Pending, so about 24
 of the 32 recent lines can be found in the queue. About 75% of the writes to
@@ -673,6 +700,23 @@ at 40 and at 64 entries. At 40 entries the queue sits near 25 entries and
 leaves 15 free.
 
 The run prints ``FIGURE requests_per_cycle``, the requests accepted in the
-window over the cycles between the acceptance of its first and last request,
-and ``FIGURE media_command_slot_use``, the media commands sent in the same
-cycles over their number. The target is one request per cycle.
+measurement window divided by 10,000, and ``FIGURE media_command_slot_use``,
+the media commands sent in the same cycles divided by 10,000. The target is
+one request per cycle. The measured command-slot use is a little below the
+0.555 commands per request estimated above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 40 entries
+     - 64 entries
+   * - ``requests_per_cycle``
+     - 1.0000
+     - 1.0000
+   * - ``media_command_slot_use``
+     - 0.5376
+     - 0.5376
+   * - ``read_hit_latency_cycles``
+     - 4
+     - 4

@@ -21,59 +21,94 @@ the unit interfaces.
 Units
 -----
 
+The cell counts of the first synthesis are of each unit alone, without its
+clock gates and wrappers, at 64 entries.
+
 .. list-table::
    :header-rows: 1
 
    * - Module
      - Job
      - First estimate (cells)
+     - First synthesis (cells)
    * - ``wpq_channel``
      - top, wiring only
      -
+     - 18
    * - ``wpq_host_if``
      - request input register, response output register and skid, ready
        generation
      - 2,000
+     - 333
    * - ``wpq_slice`` (x8)
      - one 64-bit lane: write data and mask to its SRAM, its lane of the eight
        read buffers and two move buffers, merge with media data, media
        write-data and read-return lane registers
      - 2,500 each
+     - 3,951 each
    * - ``wpq_tag_cam``
      - line tags in flops, entry state and barrier epoch, match,
        coalesce-or-allocate, free-entry pick, age matrix
      - 14,000
+     - 21,390
    * - ``wpq_drain``
      - oldest-first drain select, credits, acknowledgment counts by epoch,
        persist barriers, the in-order address pipeline and command queue
        common to reads, drains and moves
      - 5,000
+     - 6,642
    * - ``wpq_read_ctl``
      - read-buffer reservation and response order, read-hit forwarding,
        merges, read-miss dispatch, media read-return routing
      - 2,500
+     - 3,749
    * - ``wpq_mapper``
      - region registers, address translation, gap-move engine with up to four
        moves in flight
      - 6,000
+     - 12,351
    * - ``wpq_attack_detector`` (x16)
      - one per region
      - 450 each
+     - 634 each
    * - ``wpq_csr``, ``wpq_csr_cdc``
      - register file in the core domain, four-phase handshake across domains
      - 1,500
+     - 787, 316
    * - ``wpq_sram``, ``wpq_clock_gate``, ``wpq_sync``, ``wpq_reset_sync``
      - wrappers for the macro, the ICG cell, two-flop synchronizers and reset
        synchronizers
      -
+     - 504 with the macros
 
-The estimate sums to about 55,000 cells at 64 entries before scan, hold
-buffers and repair, against a planned 50,000. The parameter ``ENTRIES`` on
-``wpq_channel`` sets the queue depth (default 64, legal 40 to 64). The tag CAM
-grows with it and the age matrix with its square, so it moves the size most.
-The first synthesis replaces the estimate, and ``ENTRIES`` is then set within
-its range to come nearest 50,000 cells. Throughput is the same across the
-range, because entry lifetime does not depend on the media.
+The estimate summed to about 55,000 cells at 64 entries before scan, hold
+buffers and repair, against a planned 50,000. The first synthesis (the ORFS
+flow, hierarchical, LVT cells, before scan insertion) gave these totals, with
+the macros included in the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENTRIES``
+     - Cells
+     - Area (um2)
+   * - 64
+     - 87,842
+     - 14,598
+   * - 40
+     - 77,547
+     - 13,214
+
+The design is 55% above the planned 50,000 cells at 40 entries. The estimate
+left out the synchronous reset of the data flops, the mapper's region
+registers and the detectors' LRU stacks. The parameter ``ENTRIES`` on
+``wpq_channel`` sets the queue depth, legal from 40 to 64. The tag CAM grows
+with it and the age matrix with its square, so it moves the size most
+(``wpq_tag_cam`` has 10,912 cells at 40 entries). ``ENTRIES`` therefore
+defaults to 40, the legal value nearest the planned cell count. Throughput is
+the same across the range, because entry lifetime does not depend on the
+media, and the sustained workload gives the same figures at 40 and 64
+entries (interface specification).
 
 Every line of data is held in nine ``fakeregfile_64x64`` macros of the ASAP7
 platform (two-port, bit-masked, 64 rows of 64 bits). Eight hold the data
@@ -95,11 +130,12 @@ barrier epoch that was current at its allocation, each barrier epoch has a
 count of writes allocated and not yet acknowledged, and each region has two
 counts of drains in flight, one per region epoch.
 
-Every request reserves what it will need at acceptance. A read reserves a read
-buffer, and a read, barrier or error reserves a response slot.
+Every request is covered at acceptance for what it will need.
 ``host_req_ready`` is registered and counts every request still in the
-pipeline, so nothing is claimed after the port could have stopped. Edge n ends
-cycle n.
+pipeline, so nothing is claimed after the port could have stopped. A read or a
+reserved-opcode request binds a read buffer in stage M, and that buffer is
+also its response slot. A barrier waits in one of four barrier slots. Edge n
+ends cycle n.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +174,7 @@ takes all ones under the byte-enable mask. A write that misses allocates a Free
 entry, with data written under the mask and the valid map written whole from
 the byte enables.
 
-A read that misses releases its read buffer in stage M and is queued to the
+A read that misses gives its read buffer back in stage S and is queued to the
 media with its host tag. Its return goes to the response path, and
 ``media_rd_ready`` falls while that path is busy. A read that hits pins its
 entry against drain selection until stage D. With every requested byte valid
@@ -155,16 +191,50 @@ barrier on an empty queue with nothing unacknowledged is answered at once.
 Barriers are answered in order, up to four wait, and a fifth holds the port.
 Barrier epochs are numbered modulo 8 (three bits of the media tag). At most
 five are counted at once, the four of waiting barriers and the current one,
-so an epoch is never reused while its count is open.
+so an epoch is never reused while its count is open. Each epoch's count is 12
+bits wide. The port is held once the current epoch has 3,072 writes not yet
+acknowledged, so that a count cannot wrap while the sequencer withholds
+acknowledgments.
 
-The drain selects the oldest Pending entry that is not pinned, not reserved by
-a gap move and not in a held region, whenever the SRAM read port is free two
-edges later and a command and a write-data credit are in hand. It selects only
-while the Pending count is above the drain low mark, while a barrier waits, or
-while the port is held for want of a free entry. The last condition keeps any
-mark setting free of deadlock. The low mark keeps recently written lines in
-the queue, where they coalesce and hit, and it is what brings the sustained
-workload under one media command per request.
+Media reads, drain writes and move commands share one command path. One
+command per cycle enters the translation pipeline, and that slot goes, in
+this order, to the read in stage M, a partial-hit read waiting for its media
+read, a move command and a drain pick. The read in stage M keeps the slot
+whether it hits or misses, because the match result comes too late to hand
+the slot on, and a hit gives it back unused. A waiting partial hit therefore
+blocks both moves and drain selection. After the translation pipeline,
+commands wait in a command queue of 24 commands. Drain and move commands
+leave two of its slots free, so that only host read misses can fill it and
+hold the port. Credits are checked at the head of the queue.
+
+The drain picks the oldest Pending entry that is not pinned, not reserved by
+a gap move and not in a held region, in a cycle when the command slot is free
+for it. It picks only while the Pending count is above the drain low mark,
+while a barrier waits, or while the port is held for want of a free entry.
+The last condition keeps any mark setting free of deadlock. The low mark keeps
+recently written lines in the queue, where they coalesce and hit, and it is
+what brings the sustained workload under one media command per request.
+
+Selection takes two cycles. The age matrix picks an entry, and in the next
+cycle (stage T) the pick is checked against the move reservations and the
+held regions. A pick that passes is confirmed, and the entry becomes Draining
+at that edge. A pick refused for a reservation holds its entry until the
+reservation ends. A drain write at the head of the command queue leaves only
+in a cycle with no host read in stage M, because it reads its row at the next
+edge, which would otherwise belong to that read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - From
+     - To the media port, without waiting
+   * - Read miss
+     - stage M
+     - 11 cycles
+   * - Drain write
+     - confirmation
+     - 10 cycles
 
 Host reads own the SRAM read port, and the drain uses the cycles without one.
 When the drain has waited 16 cycles with a barrier waiting or the Pending
@@ -172,43 +242,89 @@ count above the drain high mark, or a media return has waited 16 cycles for
 the response path, ``host_req_ready`` is held low for one cycle. The bubble
 reaches stage S and the response register a few cycles later and gives the
 waiting side its cycle. This costs at most one request in 17, and only in a
-stream that would otherwise starve the drain or the return. Barrier responses
-take the response register ahead of read data waiting in read buffers. These
-two rules are the basis of the latency bounds in the interface specification.
+stream that would otherwise starve the drain or the return. The high mark
+resets to 32, below the 40 entries of the default size.
+
+One response enters the response register per cycle, in a fixed order of
+priority that the interface specification gives. Media returns and barriers
+go ahead of read hits, and a barrier waits at most one cycle behind a media
+return. These rules are the basis of the latency bounds in the interface
+specification.
 
 Hazard rules
 ------------
 
-These rules are checked cycle by cycle in the Murphi models, described in
-the model notes, before the RTL is written, and each counterexample becomes a
-testbench case.
+These rules were checked cycle by cycle in the two Murphi models of the
+protocol (doc/models.rst) before the RTL was written, and each counterexample
+became a testbench case. Rules marked as decided by the models were left open
+by the plan.
 
 1. At most one Pending entry exists per line. Reads and coalescing writes
-   match Pending entries only.
-2. The drain marks its entry Draining at the edge that selects it and reads the
-   row no earlier than two edges later. A write decided in the same cycle as
-   the selection has written the row by then. The entry becomes Free only after
-   that read.
+   match Pending entries only, as they are at the start of the stage M cycle.
+   If the drain selects the matched entry in that cycle, the selection stands
+   and a read is still a hit. Its pin takes effect from the next cycle, so the
+   match does not reach the selection path (decided by the models).
+2. The drain marks its entry Draining at the edge that selects it, and reads
+   the row no earlier than two edges later, on an edge with no host read in
+   stage S. A pick that leaves the entry Pending for one more cycle counts
+   from the later edge. A write decided in the same cycle as the selection
+   goes into that drain and has written the row by then. Rows are read in
+   selection order, and the entry becomes Free in the cycle after its row
+   read (decided by the models).
 3. Host reads own the SRAM read port in stage S, so a read never sees a write
-   accepted after it.
+   accepted after it. A read that hits pins its entry against selection while
+   it is in stages S and D.
 4. Media reads, drain writes and move commands pass through one in-order
-   address pipeline and command queue. A read that misses is queued in stage M,
-   so it follows every drain selected before it and precedes every drain
-   selected after it. A read that hits pins its entry until stage D, so the
-   entry's drain, which may carry younger coalesced bytes, is queued behind the
-   read's media command. With the media ordering assumption, reads therefore
-   see every older write and no younger one.
-5. A barrier is answered only when every write allocated before it has its
-   acknowledgment, counted by barrier epoch.
+   address pipeline and command queue. A read miss enters the command order
+   ahead of every drain selected in or after its stage M cycle, and a
+   partial-hit read ahead of every drain selected in or after its stage D
+   cycle. A drain takes its place in the order at selection, and its row data
+   joins it after the row read. The entry's drain, which may carry younger
+   coalesced bytes, is therefore queued behind the read's media command. With
+   the media ordering assumption, reads see every older write and no younger
+   one. ``host_req_ready`` keeps a command slot for every read in flight, so a
+   read never finds the path full in stage M or D, and drain and move
+   commands take a slot only when one stays free for each read in stages A to
+   D. The order of commands made in one cycle was decided by the models.
+5. A barrier takes the current epoch and advances it in stage M, in order with
+   the allocations of older writes. It is answered only when every write
+   allocated before it has its acknowledgment, counted by barrier epoch.
 6. A gap move reserves its logical line, holds new drains of that line at
    selection, flips its region's epoch, and waits until the region's count
    for the old epoch is zero, so every drain of that line selected earlier is
    acknowledged. It then reads the source line, writes the destination, waits
    for that write's acknowledgment, updates gap (and start at the wrap) and
-   releases the line.
+   releases the line. The hold covers every Pending entry of the line,
+   including one allocated while the line is held. A move that reserves a
+   line in the cycle that a drain of that line is selected lets the drain go.
+   ``reserve_held`` rises in the cycle after ``reserve_valid`` and the mapper
+   flips the region epoch at the end of that cycle, so the drain is counted in
+   the old epoch and its command precedes the source read (decided by the
+   models).
 7. A drain's physical address is computed after its selection. A reserved line
    is never selected, so no drain uses a mapping older than the last completed
    move. A move changes the mapping of exactly one line.
+
+The models found no fault in the plan's rules, but they found a gap. The plan
+queued a miss in stage M and a partial hit in stage D, while the translation
+pipeline takes one command per cycle, and left open the order of commands
+made in the same cycle (model case 3). Rule 4 closes it. The models also
+showed that the line hold, not the wait for the old region epoch, keeps a
+move's data correct while move commands use the same in-order path as drains.
+The wait is kept, because it is needed as soon as a move command can overtake
+a drain command.
+
+The RTL keeps these orders with a structure that the models do not check,
+which is a known limitation. The models put the commands of one cycle into a
+small issue queue in the order partial-hit read, miss, drain, move. The RTL
+gives the translation pipeline one command slot per cycle, in the order
+described under Queue and pipeline, and a waiting partial hit blocks drain
+selection. Selection there is a pick followed by a confirmation cycle, the
+row read counts from the confirmation, and reservations are checked against
+every pick at confirmation instead of through a hold bit set at allocation.
+The RTL's order is covered only by the testbench, through the model cases
+(``+test=forward`` for cases 1 to 3, ``+test=moves`` for case 4) and the
+random collision runs.
 
 Mapper and attack detector
 --------------------------
@@ -293,9 +409,11 @@ enable, per slice stage, per tag entry, per read buffer, per region and per
 register group. Full scan is inserted after synthesis. Flops are swapped to
 SDFH by a database script after the floorplan and stitched by location after
 global placement into 16 chains on ``core_clk`` and one on ``csr_clk``, with
-no chain mixing clocks. With about 19,000 core flops a chain holds about
-1,200, so a load takes about 12 us at the 100 MHz shift clock. SDFH has only
-a QN output, so every chain inverts from stage to stage.
+no chain mixing clocks and no chain ending on a flop that samples another
+domain. Run 4 stitched 19,203 flops into 16 chains of 1,198 on ``core_clk``
+and one of 35 on ``csr_clk``, so a load takes 1,198 shift cycles, about 12 us
+at the 100 MHz shift clock. SDFH has only a QN output, so every chain inverts
+from stage to stage.
 
 Floorplan
 ---------
@@ -304,8 +422,17 @@ The core is 4:1 with its long edges north and south, and is sized for 46%
 utilization of the scan-swapped netlist and the macros. Scan-swapped means
 SDFH areas (0.3645 um2) in place of plain flops (0.2916 um2), because the swap
 happens after the floorplan and would otherwise raise utilization by about
-five points. The planning estimate below is replaced by the first synthesis,
-and the outline is fixed at RTL freeze.
+five points. The flow derives the outline from the synthesized netlist
+(``flow/size_core.tcl``), and the outline is fixed at RTL freeze. Run 4 gave:
+
+.. code-block:: text
+
+   size_core: standard cells 12549.9 um2 with 19203 flops at scan size
+   size_core: macros 2106.7 um2
+   size_core: core area (12549.9 + 2106.7) / 0.46 = 31862.1 um2
+   size_core: height sqrt(31862.1 / 4) rounded to 331 rows of 0.27 um = 89.370 um
+   size_core: width 31862.1 / 89.370 rounded to 6602 sites of 0.054 um = 356.508 um
+   size_core: utilization 46.00%, aspect 3.989
 
 .. list-table::
    :header-rows: 1
@@ -313,73 +440,78 @@ and the outline is fixed at RTL freeze.
    * - Item
      - Basis
      - Area (um2)
-   * - Flops, about 19,000
-     - 8,400 in the slices (two input stages, eight read buffers, two move
-       buffers, response, media write and return registers), 4,300 in the tag
-       CAM (tags, states and the 2,016-bit age matrix), 4,600 in the mapper and
-       detectors, 1,700 elsewhere, at 0.3645 each
-     - 6,926
-   * - Other cells, about 31,000
-     - mean 0.09 (NAND2x1 0.087, AOI22xp5 0.087, AO22x1 0.131, INVx1 0.044)
-     - 2,790
+   * - Standard cells
+     - 40 entries, 19,203 flops at SDFH size
+     - 12,549.9
    * - Macros
      - 9 x 8.36 x 28 um
-     - 2,107
+     - 2,106.7
    * - Total
      -
-     - 11,823
+     - 14,656.6
    * - Core at 46%
      -
-     - 25,700
+     - 31,862
 
-At 4:1 this gives 320.6 x 80.2 um. Rounded to the ASAP7 grid of 0.054 um sites
-and 0.27 um rows, the core is 5,940 sites by 297 rows, 320.76 x 80.19 um
-(25,722 um2, 46.0%). Placement padding is not cell area, but the placement
-density must leave room for it. One site each side of about 22,000 cells (the
-scan flops and the cells with five or more signal pins) adds 640 um2, and
-hold buffers at the macros about 190 um2. With the macros and their halos
-taken out, the standard cells and padding fill about 45% of the remaining
-area.
+The core is 356.508 x 89.370 um (31,861 um2, aspect 3.99), on the ASAP7 grid
+of 0.054 um sites and 0.27 um rows. The die adds 20 sites and four rows on
+each side for the pins, so it is 358.668 x 91.530 um. With the tap cells the
+floorplan check measures 46.43% at the start, against 46 +- 1. The planning
+figure of 320 x 80 um was exceeded because the design synthesized 55% above
+the estimate (Units).
 
-Nine SRAM columns run along the length at a pitch of 35.64 um. Each macro is
-placed R0, with its pins on the west edge, at mid-height from y = 26.19 um
-(row 97), with a halo of four rows (1.08 um). The logic of each slice is
-placed in the 27 um channel to its west. This leaves a north band of 26.0 um
-and a south band of 26.2 um. The valid-map SRAM is the center column, with the
-tag CAM, age matrix, host control and drain around it. The mapper's address
-pipeline and move engine sit in the south band at the center, next to the
-command pins. The sixteen detectors, about 4,900 um2 at 46%, are spread along
-the south band over the middle 200 um, the length that a 25 um band needs for
-them. The register block sits at the west end.
+Placement padding is not cell area, but the placement density must leave room
+for it and for the hold buffers at the macros. Global placement therefore
+runs at a target density of 0.6.
+
+Nine SRAM columns run along the length at a pitch of one ninth of the core
+width, 39.61 um. Each macro is placed R0, with its pins on the west edge, at
+mid-height from 30.78 um above the core edge (row 114), with a halo of four
+rows (1.08 um). A soft blockage of 80 sites (4.32 um) west of each halo keeps
+a strip free for the hold buffers of the macro's inputs. The logic of each
+slice is placed in the 31.2 um channel to the west of its macro. This leaves
+a north band of 30.6 um and a south band of 30.8 um. The valid-map SRAM is the
+center column, with the tag CAM, age matrix, host control and drain around
+it. The mapper's address pipeline and move engine sit in the south band at the
+center, next to the command pins. The sixteen detectors, about 1,460 um2 of
+cells before the scan swap and so about 3,200 um2 at 46%, are spread along
+the south band over its middle half. The register block sits at the west end.
+
+In run 4 only the macros, their keep-outs and the pins were fixed. No
+placement region holds the tag CAM, drain, mapper or detectors yet, and the
+placer put ``u_drain`` east of the center column (x = 235 um against 179 um),
+which gave the worst placed path (Timing budget).
 
 Host data and byte-enable pins, response data pins, media write-data and
 read-return pins are placed in the column of their slice, so each 64-bit lane
 runs straight from north to south. Op, address, tag and command pins are at
-the center of their edge. Clock, reset, register-port and scan pins are on the
-west edge. North and south pins are on M5 (vertical, 0.048 um pitch) and west
-pins on M4 (horizontal, 0.048 um pitch), one pin on every fourth track
-(0.192 um), which leaves tracks between pins for the M5 straps.
+the center of their edge. ``core_clk`` is at mid-height of the west edge, with
+the scan pins and ``core_rst_n`` below it and the register port above.
+North and south pins are on M5 and west pins on M4 (both 0.048 um track
+pitch), spread evenly on the tracks of their span.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Groups
-     - Span at 0.192 um
-   * - North (320.76 um)
+     - Groups and pitch
+     - Span
+   * - North (356.508 um)
      - 1,150
-     - 8 lanes of 136 (data 64, enables 8, response data 64), 62 at the center
-     - 26.1 um per lane against a 35.64 um column, 11.9 um at the center
-   * - South (320.76 um)
+     - 8 lanes of 136 (data 64, enables 8, response data 64) at 0.240 um, 62
+       at the center at 0.576 um
+     - 32.4 um per lane against a 39.61 um column, 35.1 um at the center
+   * - South (356.508 um)
      - 1,175
-     - 8 lanes of 136 (write data 64, enables 8, return data 64), 87 at the
-       center
-     - 26.1 um per lane, 16.7 um at the center
-   * - West (80.19 um)
+     - 8 lanes of 136 (write data 64, enables 8, return data 64) at 0.240 um,
+       87 at the center at 0.432 um
+     - 32.4 um per lane, 37.2 um at the center
+   * - West (89.370 um)
      - 115
-     - register port 75, clocks and resets 4, scan 36
-     - 22.1 um
+     - ``core_clk`` 1, scan and core reset 35 at 1.248 um, register port with
+       its reset, clock and chain 79 at 0.528 um
+     - 42.4 um below the clock, 41.2 um above it
 
 Power grid
 ----------
@@ -387,7 +519,9 @@ Power grid
 M1 and M2 follow the rows. M5 (vertical) and M6 (horizontal) carry straps,
 with a macro grid of M5 straps over the M4 supply pins of each SRAM. M8 and M9
 carry the top mesh and the block's supply pins. M7 carries no strap, and the
-M5 to M8 via stacks land their M7 pads only on free M7 tracks.
+M5 to M8 via stacks land their M7 pads only on free M7 tracks. The M8 straps
+are 0.6 um wide and 1.2 um apart, because a wider strap leaves an M6 pad in
+each via stack above the kit's 640 nm limit on M6 (run 4).
 
 The static drop limit of 3% per rail is split with the controller top, whose
 grid feeds the block's M9 pins, because the two drops add. The block takes
@@ -406,7 +540,7 @@ All three rules are applied by script from the installed kit at build time.
   of padding on each side. The masters are found by a query over the library.
 - Every fourth M7 track, counted from the kit's M7 track origin (x = 0.016 um,
   pitch 0.064 um), is blocked across the die before routing, and pins and grid
-  avoid it. These 1,253 tracks, 0.256 um apart, are left to the chip's
+  avoid it. These 1,401 tracks, 0.256 um apart, are left to the chip's
   north-south nets between the neighbours, and M7 keeps three quarters of its
   capacity for the block.
 
@@ -454,12 +588,13 @@ registered next to its pin.
 
 The longest port path is ``host_rsp_ready``, which enters at the center of the
 north edge and enables the response registers of all eight slices, up to
-160 um away. It has 634 ps for a buffer tree across half the length and the
-enable. Every other input lands in a register within a few microns of its pin.
+about 175 um away. It has 634 ps for a buffer tree across half the length and
+the enable. Every other input lands in a register within a few microns of its
+pin.
 
 The critical one-cycle paths are budgeted below at SS. A cycle leaves 1,084 ps
 after the setup uncertainty, which is about 1,030 ps of path delay before the
-5% derate. The figures are estimates, and placed timing replaces them.
+5% derate. The figures are estimates at 64 entries.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +612,7 @@ after the setup uncertainty, which is about 1,030 ps of path delay before the
        encode and state update 200 ps, wire 100 ps, setup 30 ps
      - 740 ps
    * - Stage S broadcast
-     - register 90 ps, buffered wire of about 150 um each way 200 ps, SRAM
+     - register 90 ps, buffered wire of about 160 um each way 200 ps, SRAM
        setup 50 ps
      - 340 ps
    * - SRAM read to response register
@@ -491,6 +626,16 @@ next to the stage A registers of op, address and tag. A register stage in the
 broadcast, if one is needed, costs one of the two spare cycles of read-hit
 latency.
 
+Placed timing (run 4, SS, ideal clocks) has a worst setup slack of -1.3 ps on
+one endpoint, within the placement target of -55 ps, and none of the paths
+above is the worst. Every endpoint within 30 ps of failing (340 of them)
+starts in ``u_drain`` and ends on a response register of a slice, through the
+response select in ``u_read_ctl``. The select comes from the barrier state,
+and three repeaters carry it about 180 um west to slice 0. The clock tree and
+routing will push this path over. A register stage on the response select, or
+a decision one cycle earlier in ``u_drain``, removes it in the RTL, and a
+placement region that keeps ``u_drain`` at the center column shortens it.
+
 SRAM inputs need 50 ps of hold at every corner, so hold buffers are budgeted
 next to each macro's west edge. About 140 inputs per macro with two buffers
 each give about 2,600 buffers.
@@ -500,45 +645,53 @@ The register-port crossings are bounded by ``set_max_delay
 never by clock groups, and the asynchronous reset inputs get the same bound.
 Every exception carries its reason in the constraint file.
 
-Figures updated from the run record
------------------------------------
+Implementation status
+---------------------
 
-These figures come only from a run. The values stand as named placeholders
-until the run record in ``runs/`` gives them, and the sizes above are then
-recomputed from them.
+The flow has reached detailed placement. These figures are from the first
+synthesis and from run 4, whose record in ``runs/`` gives the reports behind
+them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Name
-     - Figure
+   * - Figure
      - Planning value
      - Run value
-   * - ``synth_cells``
-     - cells after the first synthesis
-     - 50,000
-     - not yet run
-   * - ``synth_flops``
-     - flops after the first synthesis
-     - 19,000
-     - not yet run
-   * - ``entries``
-     - ``ENTRIES`` chosen from the first synthesis
+   * - ``ENTRIES``
      - 64
-     - not yet run
-   * - ``core_outline``
-     - core outline fixed at RTL freeze
+     - 40
+   * - Cells after synthesis, before scan
+     - 50,000
+     - 77,547 (87,842 at 64 entries)
+   * - Flops
+     - 19,000
+     - 19,203
+   * - Core outline
      - 320.76 x 80.19 um
-     - not yet run
-   * - ``placed_utilization``
-     - utilization of the placed, scan-swapped design
+     - 356.508 x 89.370 um
+   * - Utilization at the start, with tap cells
      - 46%
-     - not yet run
-   * - ``cell_power``
-     - cell power in the sustained workload
-     - none
-     - not yet run
-   * - ``ir_drop``
-     - static drop per rail
-     - 1.5% or less
-     - not yet run
+     - 46.43%
+   * - Cells at detailed placement
+     -
+     - 77,676
+   * - SLVT share
+     - 35% or less
+     - 0.0%
+   * - Scan chains
+     - 16 on ``core_clk``, 1 on ``csr_clk``
+     - 16 of 1,198 flops, 1 of 35 flops
+   * - Worst setup slack at SS, ideal clocks
+     -
+     - -1.3 ps
+   * - Worst hold slack, ideal clocks, before hold repair
+     -
+     - -3.9 ps
+
+The following have not been run: clock tree synthesis, hold repair, global
+and detailed routing, the rule count on the routed database, cell power in
+the sustained workload, static IR drop and the sign-off run on the routed
+block. The early sign-off run on the placed database passed every check that
+it makes at that stage (placement record in ``runs/``). The block is not
+signed off, and every routed figure in this specification is still a target.
