@@ -1,0 +1,65 @@
+# wpq_channel flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = wpq_channel
+export DESIGN_NICKNAME = wpq_channel
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export WPQ_FLOW_DIR = $(PROJECT_DIR)/flow
+
+# Sources, in the order that design.json gives them
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+
+# Constraints. The flow reads the functional constraints with the scan enable free.
+export SDC_FILE = $(PROJECT_DIR)/constraints/wpq_channel_flow.sdc
+export WPQ_FUNC_SDC = $(PROJECT_DIR)/constraints/wpq_channel_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# SRAM macro. The kit ships no layout for it, and its Liberty is a typical view only.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile_64x64
+
+# Threshold voltages. LVT gives the flops and the clock tree, and repair may
+# swap to SLVT. RVT is loaded for the clock-gate cell that the RTL names and
+# for the boundary driver of the constraints, and is otherwise not used.
+export ASAP7_USE_VT = LVT SLVT RVT
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# Timing corners for repair, with the SRAM's typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# Floorplan. The outline comes from size_core.tcl, run on the synthesized netlist.
+-include $(WORK_HOME)/floorplan_size.mk
+export FOOTPRINT_TCL = $(WPQ_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(WPQ_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(WPQ_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(WPQ_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(WPQ_FLOW_DIR)/rules.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(WPQ_FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
+export PRE_DETAIL_PLACE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
+export POST_DETAIL_PLACE_TCL = $(WPQ_FLOW_DIR)/supplies.tcl
+
+# Clock tree and routing
+export PRE_CTS_TCL = $(WPQ_FLOW_DIR)/rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,90 @@
+# wpq_channel flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/wpq_channel/base
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+
+# Cells that no stage may use. The platform overwrites this list from its own
+# settings, so it goes on the command line. DFFHQx4 has no scan twin, and RVT
+# is loaded only for the clock-gate cell and the boundary driver.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+# Synthesis maps to LVT alone, and repair swaps the critical cells to SLVT.
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	NUM_CORES=8
+
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) \
+	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
+FLOW_FLOORPLAN_INPUTS := flow/size_core.tcl flow/common.tcl flow/pins.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/rules.tcl
+FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+	flow/place_timing.tcl
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# The flow settings count without their comments
+FLOW_SETTINGS := $(shell sed -e '/^\s*\#/d' -e '/^\s*$$/d' flow/config.mk | sha256sum | cut -c1-64)
+
+# Rewrite a stage's input digest, files, settings and cell list, only when the
+# content changes, so that a touched but unchanged file reruns nothing.
+define flow_digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "settings $(FLOW_SETTINGS)"; echo "dont_use $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+$(FLOW_STAMPS)/synth.sha256: FORCE
+	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_DONT_USE))
+
+$(FLOW_STAMPS)/floorplan.sha256: FORCE
+	$(call flow_digest,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_STAMPS)/place.sha256: FORCE
+	$(call flow_digest,$(FLOW_PLACE_INPUTS),$(FLOW_DONT_USE))
+
+# Synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, sized from the synthesized netlist
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/size_core.tcl RUN_LOG_NAME_STEM=2_0_size_core run
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
+
+# Placement, and its timing at the slow corner
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing run
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+
+# The same check on a copy with a mirrored SRAM, a pin on the wrong edge and a
+# cut chain, which it must refuse
+FLOW_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/floorplan_faults.odb
+check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults CHECK_PLACED_ODB=$(FLOW_FAULTS_ODB) run
+	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_faults CHECK_PLACED_ODB=$(FLOW_FAULTS_ODB) run; then \
+		echo "check-floorplan-faults: the check passed a faulty floorplan"; exit 1; \
+	else \
+		echo "check-floorplan-faults: the check refused the faulty floorplan, as it must"; \
+	fi
+
+# Picture of the placed design for the README, made by flow/layout_picture.tcl
+# and shrunk to a grey 800-pixel picture
+layout-picture: $(FLOW_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture WPQ_PICTURE=$(CURDIR)/$(FLOW_BUILD)/placed_full.png run
+	convert $(FLOW_BUILD)/placed_full.png -colorspace Gray -resize 800x -colors 16 -strip runs/wpq_channel_placed.png
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

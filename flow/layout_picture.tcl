@@ -1,0 +1,16 @@
+# Layout picture of the placed design
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Show cells, SRAMs and pins, and hide the metal, the vias and the grid
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[regexp {^(M[1-9]|V[1-9])$} [$layer getName]]} {
+        lappend options -display_option [list "Layers/[$layer getName]" false]
+    }
+}
+lappend options -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}
+
+# Draw at a quarter micron a pixel, since coarser pictures leave the cells out
+save_image -resolution 0.25 {*}$options $::env(WPQ_PICTURE)
+puts "layout_picture: wrote $::env(WPQ_PICTURE)"

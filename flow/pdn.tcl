@@ -1,0 +1,57 @@
+# Power grid
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set micron [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find the reserved M7 tracks: every fourth, counted from the kit's M7 origin
+set m7 [$block findTrackGrid [$tech findLayer M7]]
+set m7_origin [lindex [$m7 getGridX] 0]
+set m7_pitch [expr {[lindex [$m7 getGridX] 1] - $m7_origin}]
+set reserved_period [expr {4 * $m7_pitch}]
+
+# Centre each M5 strap on the middle free track between two reserved ones, and
+# keep VDD and VSS one period apart, so that the M7 pads of the stacks up to
+# M8 land on free tracks only.
+set m5_width 0.120
+set m5_pitch [expr {21.0 * $reserved_period / $micron}]
+set m5_spacing [expr {double($reserved_period) / $micron - $m5_width}]
+set first_center [expr {$m7_origin + 2 * $m7_pitch}]
+set shift [expr {([$core xMin] - $first_center) % $reserved_period}]
+set m5_offset [expr {(2 * $reserved_period - $shift) / double($micron)}]
+puts "pdn: reserved M7 tracks every [expr {double($reserved_period) / $micron}] um from [expr {double($m7_origin) / $micron}] um"
+puts "pdn: M5 straps $m5_width um wide at a pitch of $m5_pitch um, centred [format %.3f $m5_offset] um from the core edge"
+
+# Standard-cell grid, with the block's supply pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M8 straps stay at 0.6 um, since the stacks from M5 leave an M6 pad as tall as
+# the strap is wide and the deck allows 0.64 um at most. The deck also wants
+# 1 um between long M8 edges. Each pair sits between two pairs of M6 straps.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.2 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The deck wants 45 nm between V6 cuts and pdngen packs them tighter, so the
+# stacks through M6 and M7 and the top vias get wider cut pitches.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grid: M5 straps across the macro's M4 supply pins, tied to the M6 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch [expr {8.0 * $reserved_period / $micron}] -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
