@@ -9,3 +9,9 @@ source $::env(WPQ_FUNC_SDC)
 # fast corner. Test mode stays low, so the reset pins reach the flops only
 # through their synchronizers.
 unset_case_analysis [get_ports scan_en]
+
+# Drop setup checks from the scan enable. It is held low in functional mode,
+# and in shift mode its paths have the 10 ns shift period, which the shift
+# constraints time at sign-off. Timed at the core period here, its 12,000
+# endpoints would take repair away from the functional paths. Hold is kept.
+set_false_path -setup -from [get_ports scan_en]

@@ -14,6 +14,8 @@ export SYNTH_HDL_FRONTEND = slang
 # Constraints. The flow reads the functional constraints with the scan enable free.
 export SDC_FILE = $(PROJECT_DIR)/constraints/wpq_channel_flow.sdc
 export WPQ_FUNC_SDC = $(PROJECT_DIR)/constraints/wpq_channel_func.sdc
+# The flow unsets SDC_FILE before the clock-tree hooks, which read it again.
+export WPQ_FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # SRAM macro. The kit ships no layout for it, and its Liberty is a typical view only.
@@ -58,8 +60,21 @@ export PRE_GLOBAL_PLACE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
 export POST_DETAIL_PLACE_TCL = $(WPQ_FLOW_DIR)/supplies.tcl
 
-# Clock tree and routing
-export PRE_CTS_TCL = $(WPQ_FLOW_DIR)/rules.tcl
+# Clock tree. Timing is repaired in the post-tree hook, once the port delays
+# have been read again against the built tree.
+export PRE_CTS_TCL = $(WPQ_FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(WPQ_FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The stock metrics report takes minutes at two corners. The hooks print the
+# slack and skew instead.
+export SKIP_REPORT_METRICS = 1
+
+# Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
+export POST_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/route_report.tcl
+# Skip repair at global route. Setup and hold are repaired after the tree,
+# and the global-route slack is read first to see what routing costs.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

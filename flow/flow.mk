@@ -24,32 +24,45 @@ FLOW_FLOORPLAN_INPUTS := flow/size_core.tcl flow/common.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/rules.tcl
 FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/supplies.tcl \
 	flow/place_timing.tcl
+FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl \
+	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
+FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
+.PHONY: synth floorplan place cts grt check-rules check-rules-faults check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# The flow settings count without their comments
+# The flow settings count without their comments. The stages up to placement
+# count only the settings above the clock-tree section.
 FLOW_SETTINGS := $(shell sed -e '/^\s*\#/d' -e '/^\s*$$/d' flow/config.mk | sha256sum | cut -c1-64)
+FLOW_PLACE_SETTINGS := $(shell sed -e '/^\# Clock tree/,$$d' -e '/^\s*\#/d' -e '/^\s*$$/d' flow/config.mk | sha256sum | cut -c1-64)
 
 # Rewrite a stage's input digest, files, settings and cell list, only when the
 # content changes, so that a touched but unchanged file reruns nothing.
 define flow_digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "settings $(FLOW_SETTINGS)"; echo "dont_use $(2)"; } > $@.new
+	@{ sha256sum $(1); echo "settings $(3)"; echo "dont_use $(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
 $(FLOW_STAMPS)/synth.sha256: FORCE
-	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_DONT_USE))
+	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_DONT_USE),$(FLOW_PLACE_SETTINGS))
 
 $(FLOW_STAMPS)/floorplan.sha256: FORCE
-	$(call flow_digest,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+	$(call flow_digest,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_DONT_USE),$(FLOW_PLACE_SETTINGS))
 
 $(FLOW_STAMPS)/place.sha256: FORCE
-	$(call flow_digest,$(FLOW_PLACE_INPUTS),$(FLOW_DONT_USE))
+	$(call flow_digest,$(FLOW_PLACE_INPUTS),$(FLOW_DONT_USE),$(FLOW_PLACE_SETTINGS))
+
+$(FLOW_STAMPS)/cts.sha256: FORCE
+	$(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/grt.sha256: FORCE
+	$(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
 
 # Synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -65,6 +78,14 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/plac
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing run
 
+# Clock trees, with timing repaired against the built trees
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
+
+# Global route
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
@@ -78,6 +99,22 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 		echo "check-floorplan-faults: the check passed a faulty floorplan"; exit 1; \
 	else \
 		echo "check-floorplan-faults: the check refused the faulty floorplan, as it must"; \
+	fi
+
+# Manufacturability rules on the routed design
+check-rules: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules run
+
+# The same check on a copy with the clock root on M2, a supply shape on a
+# reserved M7 track and an abutted scan flop, which it must refuse
+RULES_SOURCE_ODB ?= $(CURDIR)/$(FLOW_RESULTS)/6_final.odb
+RULES_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/rules_faults.odb
+check-rules-faults:
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/rules_faults.tcl RUN_LOG_NAME_STEM=rules_faults CHECK_SOURCE_ODB=$(RULES_SOURCE_ODB) CHECK_ROUTED_ODB=$(RULES_FAULTS_ODB) run
+	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules_faults CHECK_ROUTED_ODB=$(RULES_FAULTS_ODB) run; then \
+		echo "check-rules-faults: the check passed a faulty layout"; exit 1; \
+	else \
+		echo "check-rules-faults: the check refused the faulty layout, as it must"; \
 	fi
 
 # Picture of the placed design for the README, made by flow/layout_picture.tcl

@@ -5,3 +5,7 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 4,2026-12-20,RTL of e4beb24; flow uncommitted; M8 straps 0.6 um,detailed placement,-0.0013,-0.0013,-0.0039 (ideal clocks),24.9 (0.59% of tiles),not run,31861,77676
 5,2026-12-20,RTL of e4beb24; flow uncommitted; scan ports buffered,detailed placement,-0.0018,-0.0025,0.0154 (ideal clocks),24.9 (0.59% of tiles),not run,31861,77710
 6,2026-12-20,RTL of e4beb24; flow uncommitted; supplies connected after placement,detailed placement,-0.0018,-0.0025,0.0154 (ideal clocks),24.9 (0.59% of tiles),not run,31861,77710
+7,2026-12-20,run 6 database; stock tree; scan enable timed at the core period,clock tree (stopped in setup repair),-0.3963 (before repair),-765.8 (before repair),-0.1431 (before repair),not run,not run,31861,82137
+8,2026-12-20,run 6 database; stock tree; setup dropped from scan_en,clock tree (stopped in hold repair),0.0002,0.0000,-0.1203 (hold repair not converging),not run,not run,31861,98300 (about)
+9,2026-12-20,run 6 database; stock tree; hold repair capped at 8% of instances,clock tree,-0.0002,-0.0002,-0.1204 (-46.3 ns in all),not run,not run,31861,89100 (about)
+10,2026-12-20,run 9 database; clock range M5-M6 on every clock net that drives no register,global route (stopped in overflow iterations),not reached,not reached,not reached,226781 after five iterations (1260 tiles),not run,31861,89100 (about)

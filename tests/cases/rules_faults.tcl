@@ -1,0 +1,53 @@
+# Rule faults for the rule check
+
+read_db $::env(CHECK_SOURCE_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Route the core clock's root on M2 from its pin eastward
+set net [[$block findBTerm core_clk] getNet]
+set pin [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+}
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [$tech findLayer M2] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint [expr {$x + 20000}] $y
+$encoder end
+puts "rules_faults: routed 20 um of [$net getName] on M2"
+
+# Draw a supply shape on the first reserved M7 track
+set m7 [$tech findLayer M7]
+set track [lindex [[$block findTrackGrid $m7] getGridX] 0]
+set half [expr {[$m7 getWidth] / 2}]
+set supply [$block findNet VDD]
+set swire [odb::dbSWire_create $supply ROUTED]
+odb::dbSBox_create $swire $m7 [expr {$track - $half}] 10000 [expr {$track + $half}] 30000 STRIPE
+puts "rules_faults: drew a VDD shape on the M7 track at x [expr {$track / 1000.0}] um"
+
+# Abut a scan flop's right neighbor against it
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set neighbor ""
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] == [$box yMin] && [$other_box xMin] >= [$box xMax] && [$other_box xMin] < [$box xMax] + 5000 && ![regexp {^(FILLER|DECAP|TAP)} [[$other getMaster] getName]]} {
+            set neighbor $other
+            break
+        }
+    }
+    if {$neighbor ne ""} {
+        $neighbor setLocation [$box xMax] [$box yMin]
+        puts "rules_faults: moved [$neighbor getName] against [$inst getName]"
+        break
+    }
+}
+
+write_db $::env(CHECK_ROUTED_ODB)

@@ -10,24 +10,28 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Placed block, run 4](runs/wpq_channel_placed.png)
+![Placed block, run 6](runs/wpq_channel_placed.png)
 
 The block is **not signed off**. It is placed on its designed floorplan with
-scan chains stitched. Clock trees, routing, GDS and the full sign-off run have
-not been done yet.
+scan chains stitched. A first stock clock tree has been built (runs 7 to 9),
+but hold repair did not converge on the scan inputs and global routing was
+stopped with overflow on the gated clock roots (run 10). The planned H-tree,
+routing, GDS and the full sign-off run have not been done yet. The figures of
+run 6 were taken before the flow constraints dropped setup checks from
+`scan_en` (run 8), so a clean rebuild places slightly differently.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | -1.3 ps worst setup slack at detailed placement, ideal clocks | run 4 |
-| Hold | 8 ps uncertainty, at FF too | -3.9 ps before any hold repair, ideal clocks | run 4 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | -1.8 ps worst setup slack at detailed placement, ideal clocks (limit for this stage -55 ps) | run 6 |
+| Hold | 8 ps uncertainty, at FF too | +15.4 ps before any hold repair, ideal clocks, SS only; FF not run | run 6 |
 | Sustained throughput | 1 request per cycle | 1.0000 at 40 entries and at 64 | bench `+test=workload`, `make workload64` |
 | Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload` |
 | Cells | about 50,000 | 77,547 at 40 entries (87,842 at 64), first synthesis | flow synthesis |
-| Utilization at start | 46% | 46.43% | run 4 |
-| Outline | 4:1, long edges north and south | core 356.508 x 89.370 um, aspect 3.99 | run 4 |
-| SLVT share | at most 35% of cells | 0.0% at placement | run 4 |
+| Utilization at start | 46% | 46.43% | run 6 |
+| Outline | 4:1, long edges north and south | core 356.508 x 89.370 um, aspect 3.99 | run 6 |
+| SLVT share | at most 35% of cells | 0.0% of 77,710 cells at placement | run 6 |
 | Static IR drop | 3% per rail (block share 1.5%) | not run | |
 | Manufacturability rules | zero in each count | not run (needs the routed database) | |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | sign-off `mutants` |
@@ -35,7 +39,7 @@ not been done yet.
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count,
 since the design synthesized 55% above the estimate. The figures come from
-commit 511278b for the bench and from run 4 (runs/) for the layout.
+commit 511278b for the bench and from run 6 (runs/, flow of commit a7b5127) for the layout. A CI run of commit 8de22fc in a fresh checkout gave the same placed slack.
 
 ## Building and testing
 
@@ -50,7 +54,7 @@ The test command, which CI runs, is:
 
 It runs the testbench and the mutant draw through sign-off, the flow through
 detailed placement, the early sign-off check on the placed database, the
-floorplan and scan check, and the four-state reset check.
+floorplan and scan check, and the four-state reset check. It took 41 minutes on this machine, against an aim of 20, most of it in the mutant draw (9 minutes) and placement.
 
 | Target | What it does |
 |---|---|
