@@ -59,10 +59,16 @@ to ``core_clk``, and the register-port requester holds address and data
 stable while ``csr_req`` is high.
 
 Both resets are asserted asynchronously and synchronized inside the block.
-The media sequencer must see the block's ``core_rst_n``. When it is asserted,
-the sequencer counts every credit that the block held as returned and grants
-it again after the reset ends. The sequencer must also keep the ordering
-rules of the media port in the interface specification.
+The media sequencer needs no view of ``core_rst_n``. It must run the credit
+handshake on ``media_sync_req`` and ``media_sync_ack`` that the interface
+specification gives: whenever it sees ``media_sync_req`` high, it stops
+granting, completes or discards the commands it holds (never completing one
+behind a discarded one to the same line), clears its count of granted
+credits and raises ``media_sync_ack``. After its own reset it raises
+``media_sync_ack`` with its counts at zero. The block raises
+``media_sync_req`` on every core reset, so this also covers a reset of the
+block alone. The sequencer must also keep the ordering rules of the media
+port in the interface specification.
 
 Power
 -----
@@ -88,16 +94,25 @@ saves and restores them around every planned core reset.
    ``KEY0`` to ``KEY2``.
 5. Complete every register access, then hold ``core_rst_n`` low for at least
    four ``core_clk`` cycles with the clock running, and release it.
-6. Write ``CONTROL`` with move enable low, since it resets to 0x0020_0001
-   (move enable high, low mark 0, high mark 32).
-7. For each region, write ``REGION``, then ``START``, ``GAP`` and the three
+   ``CONTROL`` is now 0x0020_0000, with move enable and mapping valid low, so
+   the block is quiesced and ``host_req_ready`` stays low.
+6. For each region, write ``REGION``, then ``START``, ``GAP`` and the three
    keys, and read them back. ``STATUS[3]`` must stay clear.
-8. Write ``CONTROL`` with move enable high and the marks, then resume host
-   traffic.
+7. Write ``CONTROL`` with move enable, mapping valid and the marks
+   (0x0020_0003 with the reset marks), then resume host traffic.
 
 The detector counts and owed moves are not restored. Each region restarts
 detection with an interval of 128. At power-on, firmware writes each region's
-keys while the block is quiesced, before any host traffic.
+keys, then ``CONTROL`` as in step 7, before any host traffic.
+
+After an unplanned reset of the media sequencer alone, the block sets
+``STATUS[4]``. The commands that the sequencer lost are not sent again, so a
+barrier waiting for them is never answered and the writes they carried may
+not be on the media. Firmware then writes ``CONTROL`` with move enable low,
+waits longer than the sequencer's longest acknowledgment latency so that the
+moves that can complete have done so, saves the registers as in step 4 and
+resets the core as from step 5. The host must treat writes not covered by an
+answered barrier as lost.
 
 Views handed over
 -----------------

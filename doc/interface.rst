@@ -88,6 +88,15 @@ Every port except the register port and ``csr_clk`` is timed on ``core_clk``.
      - 1, 16
      - write acknowledgment (line persistent in the media), never
        back-pressured
+   * - ``media_sync_req``
+     - out
+     - 1
+     - credit handshake request, high from core reset until the handshake
+       completes
+   * - ``media_sync_ack``
+     - in
+     - 1
+     - the sequencer's answer to ``media_sync_req``
    * - ``csr_clk``, ``csr_rst_n``
      - in
      - 1, 1
@@ -160,13 +169,14 @@ the line's current physical address. A write accepted after a read never
 changes that read's data.
 
 ``host_req_ready`` may be low in any cycle. It is low while the core is in
-reset, while the read buffers, barrier slots, free entries or command-queue
-space could not cover every request still in the pipeline, while four
-barriers wait, while the current barrier epoch has 3,072 writes not yet
-acknowledged, and for one cycle after the drain or a media return has waited
-16 cycles. A reserved-opcode request takes a read buffer as its response
-slot, so it counts against the eight read buffers as a read does. You must
-not rely on any pattern of ``host_req_ready`` beyond the bounds below.
+reset, while ``CONTROL[1]`` (mapping valid) is low, while the read buffers,
+barrier slots, free entries or command-queue space could not cover every
+request still in the pipeline, while four barriers wait, while the current
+barrier epoch has 3,072 writes not yet acknowledged, and for one cycle after
+the drain or a media return has waited 16 cycles. A reserved-opcode request
+takes a read buffer as its response slot, so it counts against the eight read
+buffers as a read does. You must not rely on any pattern of ``host_req_ready``
+beyond the bounds below.
 
 Response order
 ^^^^^^^^^^^^^^
@@ -285,19 +295,64 @@ data and byte enables go on ``media_wr_*`` in the same cycle, with
 command. The sequencer writes only the enabled bytes. A drain write enables
 the bytes that the host wrote to the entry, and a move write enables all 64.
 
-Both credit counters are zero after a core reset. Each cycle with
-``media_cmd_credit`` high returns one command credit, and likewise for
-``media_wr_credit``. The sequencer grants its credits once it is ready, at
-most 16 of each kind. When the block's core reset is asserted, the sequencer
-must count every credit that the block held as returned and grant it again
-after the reset ends, so a reset of one side alone cannot leave the two counts
-apart. Credit pulses while the block is in reset are lost.
+Each cycle with ``media_cmd_credit`` high returns one command credit, and
+likewise for ``media_wr_credit``. The sequencer grants at most 16 credits of
+each kind. The block counts credit pulses and sends commands only after the
+credit handshake below has completed.
 
 A read return is transferred at an edge where ``media_rd_valid`` and
 ``media_rd_ready`` are both high, and the sequencer holds its tag and data
 stable until then. ``media_rd_ready`` may be low in any cycle, mainly while
 the response path is busy. An acknowledgment is one cycle of
 ``media_ack_valid`` and is never back-pressured.
+
+Credit handshake
+^^^^^^^^^^^^^^^^
+
+The block and the sequencer agree on a zero credit count through a
+four-phase handshake on ``media_sync_req`` and ``media_sync_ack``, both timed
+on ``core_clk``. The block is in one of three states. In Sync
+``media_sync_req`` is high, and in Release and Run it is low. Only in Run does
+the block count credit pulses and send commands. Pulses in Sync and Release
+are ignored.
+
+#. The block leaves core reset in Sync, with both credit counters at zero
+   and no command sent.
+#. When the sequencer sees ``media_sync_req`` high, it stops granting
+   credits, completes or discards every command that it holds, and clears
+   its own count of granted credits. A discarded command must not be
+   followed by a completed one to the same line. The sequencer then raises
+   ``media_sync_ack`` and holds it high until it has seen ``media_sync_req``
+   high and then low.
+#. When the block sees ``media_sync_ack`` high in Sync, it lowers
+   ``media_sync_req`` and enters Release.
+#. When the sequencer sees ``media_sync_req`` low after having seen it high,
+   it lowers ``media_sync_ack``. It may grant credits from the cycle after
+   ``media_sync_ack`` is low. When the block sees ``media_sync_ack`` low in
+   Release, it enters Run and counts every credit pulse from then on.
+
+The block registers ``media_sync_ack`` at the pin, so each of its steps
+happens at the second edge after the sequencer's change. A credit pulse in
+the cycle after ``media_sync_ack`` falls is therefore counted.
+
+A reset of the sequencer alone ends with the sequencer's counts at zero and
+``media_sync_ack`` raised while ``media_sync_req`` is low. When the block sees
+``media_sync_ack`` high in Run, it clears both credit counters, stops sending,
+raises ``media_sync_req`` and enters Sync. It also sets ``STATUS[4]`` (media
+resynchronized). The handshake then goes on from step 3. Commands already
+taken from the command queue but not yet on the port are dropped. The block
+does not send again any command that the sequencer lost in its reset, so
+entries that wait for the acknowledgments of such commands keep waiting until
+a core reset, and a barrier behind them is not answered. Firmware that finds
+``STATUS[4]`` set must therefore reset the core, with the save and restore
+that the integration notes describe.
+
+A core reset of the block forces ``media_sync_req`` high, so the sequencer
+runs the same handshake after every core reset and needs no view of
+``core_rst_n``.
+
+Line addresses and ordering
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The physical line of a region runs from 0 to 2^26, that is N + 1 lines for
 the N = 2^26 logical lines, so the sequencer must serve 2^26 + 1 lines in
@@ -349,14 +404,15 @@ ignores writes. Fields not listed read 0 and ignore writes.
    * - 0x04
      - ``CONTROL``
      - RW
-     - [0] move enable (reset 1); [14:8] drain low mark (reset 0); [22:16]
-       drain high mark (reset 32)
+     - [0] move enable (reset 0); [1] mapping valid (reset 0); [14:8] drain
+       low mark (reset 0); [22:16] drain high mark (reset 32)
    * - 0x08
      - ``STATUS``
      - RO, W1C
      - [0] queue empty; [1] mapper idle; [2] quiesced (move enable low,
        mapper idle, queue empty); [3] write refused (sticky, write 1 to
-       clear); [14:8] occupancy; [18:16] barriers waiting
+       clear); [4] media resynchronized (sticky, write 1 to clear); [14:8]
+       occupancy; [18:16] barriers waiting
    * - 0x0C
      - ``DROPPED``
      - RO, clear on write
@@ -402,10 +458,23 @@ Occupancy counts the entries that are not Free. The drain keeps the Pending
 count at the low mark while it can, and above the high mark the drain counts
 as starved for the port-holding rule. Keep the low mark below the high mark
 and the high mark below ``ENTRIES``. The reset value of ``CONTROL``,
-0x0020_0001, sets the high mark to 32, below the 40 entries of the default
-size. Other settings only cost throughput or latency. While move enable is
-low, no move starts, no region owes more moves and no drain is held for owed
-moves, and moves in flight still complete.
+0x0020_0000, sets the high mark to 32, below the 40 entries of the default
+size. Other settings only cost throughput or latency.
+
+Mapping valid (``CONTROL[1]``) gates the host port. While it is low,
+``host_req_ready`` is low, and requests already accepted are carried out. It
+resets to 0 with the core, so after every core reset the host waits until
+firmware has restored the mapping and set the bit. Move enable also resets to
+0, so the mapper leaves a core reset quiesced and ``START``, ``GAP`` and the
+keys can be written at once. After restoring them, firmware writes
+``CONTROL`` with move enable and mapping valid set (0x0020_0003 with the
+default marks).
+
+While move enable is low, no move starts, no region owes more moves and no
+drain is held for owed moves, and moves in flight still complete. The queue
+therefore drains even while a region owes two moves, ``STATUS[2]`` is reached
+and a barrier is answered. Owed moves are kept and start once move enable is
+set again.
 
 A write to ``DROPPED`` or ``ERRORS`` clears it whatever the data. An event in
 the same cycle as the clearing write is kept, so the counter then reads 1.
@@ -503,6 +572,16 @@ the host port, only in the number of media writes.
      - ``CONTROL``, ``REGION``, ``STATUS``, ``DROPPED`` and ``ERRORS`` take
        effect at once. ``START``, ``GAP`` and key writes are refused and set
        ``STATUS[3]``.
+   * - Mapping valid cleared during traffic
+     - ``host_req_ready`` is low by the time ``csr_ack`` rises for the
+       write. Requests accepted before it fell complete as usual.
+   * - Credit pulse in Sync or Release
+     - Ignored and lost. A sequencer that keeps the handshake grants none
+       there.
+   * - Sequencer reset alone in mid-traffic
+     - The block resynchronizes and sets ``STATUS[4]``. Commands lost in the
+       sequencer are not sent again, so their entries and any barrier behind
+       them wait until a core reset.
 
 A host read translated while firmware rewrites a region's mapping uses the
 values that the registers hold as it enters the translation pipeline.
@@ -513,25 +592,34 @@ Resets
 
 ``core_rst_n`` resets the core domain, which holds every register, the queue
 and the media-port logic. ``csr_rst_n`` resets only the register-port side of
-the handshake. Each is asserted asynchronously and released through a
-two-flop synchronizer, so its logic leaves reset two edges of its own clock
-after the pin rises. No port accepts a transfer while the logic behind it is
-in reset. The handshake outputs of a domain fall in the cycle that its reset
-is asserted.
+the handshake. Each pin clears a two-flop synchronizer asynchronously, and the
+synchronizer's output passes through two more flops of its own clock before
+any logic sees it. The logic of a domain therefore enters reset at a clock
+edge, and it leaves reset four edges of its own clock after the pin rises.
+
+No port accepts a transfer while the logic behind it is in reset, because the
+handshake outputs are gated by the same timed reset as that logic. The
+handshake outputs of a domain fall within three edges of its clock after the
+reset pin falls, all at the same edge and never between edges, so
+``media_cmd_valid`` and ``media_wr_valid`` always fall together.
+``media_sync_req`` rises within the same three edges instead, and it stays high
+until the credit handshake completes.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
 
-While ``core_rst_n`` is low and until its synchronizer releases,
-``host_req_ready``, ``host_rsp_valid``, ``media_cmd_valid``,
-``media_wr_valid`` and ``media_rd_ready`` are low. A response being offered
-is withdrawn without a handshake. The queue, the read buffers and every
-waiting response are discarded, so every request without a response is lost,
-and you send a persist barrier before a planned reset.
+No later than the third ``core_clk`` edge after ``core_rst_n`` falls, and
+until the core leaves reset, ``host_req_ready``, ``host_rsp_valid``,
+``media_cmd_valid``, ``media_wr_valid`` and ``media_rd_ready`` are low and
+``media_sync_req`` is high. A response being offered is withdrawn without a
+handshake. The queue, the read buffers and every waiting response are
+discarded, so every request without a response is lost, and you send a persist
+barrier before a planned reset.
 
-Commands already sent complete in the sequencer, each paired with its data.
-Their acknowledgments and returns carry the old reset epoch and are dropped
-and counted after the reset. Those that arrive during the reset are ignored
+Commands already sent are completed by the sequencer, each write with its
+data, or discarded in the credit handshake. The acknowledgments and returns
+of completed commands carry the old reset epoch and are dropped and counted
+after the reset. Those that arrive during the reset are ignored
 and not counted. Because the reset epoch is one bit, core resets must be
 further apart than the sequencer's longest acknowledgment or return latency.
 
@@ -543,12 +631,13 @@ integration notes describe, the mapping then differs from the one the data
 was written with once any move has completed, and reads of moved lines return
 other lines' data.
 
-``host_req_ready`` rises within eight cycles after the synchronizer releases.
-A request accepted in that first cycle is handled against an empty queue. A
-write allocates, a barrier is answered without waiting, a reserved opcode
-gets its error response, and a read misses and goes to the media once the
-sequencer has granted credits. No media command is sent before the first
-credit.
+After a core reset ``host_req_ready`` stays low until firmware sets mapping
+valid. At the rated clocks it is high by the time ``csr_ack`` rises for that
+``CONTROL`` write. A request accepted in its first cycle is handled against
+an empty queue. A write allocates, a barrier is answered without waiting, a
+reserved opcode gets its error response, and a read misses and goes to the
+media once the credit handshake has completed and the sequencer has granted
+credits. No media command is sent before the first credit.
 
 If ``csr_req`` is high when a core reset ends, the core carries the access
 out after the reset, a second time if it had already done so, and
@@ -559,13 +648,17 @@ Firmware therefore completes its accesses before asserting the core reset.
 Register-port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-While ``csr_rst_n`` is low and until its synchronizer releases, ``csr_ack``
-and ``csr_rdata`` are low. Every register and all host and media traffic are
-unaffected. An access that reached the core before the reset is carried out
-there, and the core drops its acknowledgment when it sees ``csr_req`` low.
-Keep ``csr_req`` low during the reset. A request held high across it is
-acknowledged after the release and carried out only once. A request raised in
-the first ``csr_clk`` cycle after the release is served normally.
+``csr_ack`` falls within three ``csr_clk`` edges after ``csr_rst_n`` falls,
+and ``csr_rdata`` is cleared at the next edge. Both stay low until the
+register-port logic leaves reset, four ``csr_clk`` edges after the pin rises.
+Every register and all host and media traffic are unaffected. An access that
+reached the core before the reset is carried out there, and the core drops its
+acknowledgment when it sees ``csr_req`` low. Keep ``csr_req`` low during the
+reset. A request held high across it is acknowledged after the release and
+carried out only once. A request raised as the pin rises, or later, is served
+normally. When it rises before the register-port logic has left reset,
+``csr_ack`` rises within four ``csr_clk`` cycles of the end of the reset
+instead of four cycles of ``csr_req``.
 
 Reset scope
 ^^^^^^^^^^^
@@ -585,9 +678,9 @@ Reset scope
      - cleared
      - kept
    * - ``CONTROL``
-     - move enable 1, low mark 0, high mark 32
+     - move enable 0, mapping valid 0, low mark 0, high mark 32
      - kept
-   * - ``STATUS[3]``, ``DROPPED``, ``ERRORS``, ``MOVES``
+   * - ``STATUS[3]``, ``STATUS[4]``, ``DROPPED``, ``ERRORS``, ``MOVES``
      - 0
      - kept
    * - ``REGION``
@@ -614,6 +707,9 @@ Reset scope
      - kept
    * - Drain (credits, barrier epochs and counts, command queue)
      - zero, cleared
+     - kept
+   * - Credit handshake
+     - Sync, ``media_sync_req`` high
      - kept
    * - Reset epoch of the media tag
      - toggled
@@ -647,15 +743,16 @@ measures it at 40 entries, and ``make workload64`` runs it at 64.
    * - Addresses
      - new lines spread uniformly over all 16 regions
    * - ``CONTROL``
-     - 0x0020_1801 (move enable 1, low mark 24, high mark 32), written before
-       the first request
+     - 0x0020_1803 (move enable 1, mapping valid 1, low mark 24, high mark
+       32), written before the first request
    * - Media read latency
      - 40 +- 20 cycles, uniform
    * - Acknowledgment latency
      - 60 +- 30 cycles, uniform
    * - Sequencer
-     - 16 command and 16 write-data credits, one command executed per cycle,
-       in order per line, a credit returned for each command taken
+     - the credit handshake after reset, then 16 command and 16 write-data
+       credits, one command executed per cycle, in order per line, a credit
+       returned for each command taken
    * - Measurement window
      - exactly 10,000 cycles from the acceptance of request 2,000
 

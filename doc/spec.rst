@@ -32,7 +32,7 @@ clock gates and wrappers, at 64 entries.
      - First estimate (cells)
      - First synthesis (cells)
    * - ``wpq_channel``
-     - top, wiring only
+     - top, wiring and the two reset timing flops of each domain
      -
      - 18
    * - ``wpq_host_if``
@@ -52,9 +52,9 @@ clock gates and wrappers, at 64 entries.
      - 14,000
      - 21,390
    * - ``wpq_drain``
-     - oldest-first drain select, credits, acknowledgment counts by epoch,
-       persist barriers, the in-order address pipeline and command queue
-       common to reads, drains and moves
+     - oldest-first drain select, credits and the credit handshake,
+       acknowledgment counts by epoch, persist barriers, the in-order address
+       pipeline and command queue common to reads, drains and moves
      - 5,000
      - 6,642
    * - ``wpq_read_ctl``
@@ -365,14 +365,32 @@ it. Gap-move writes are not counted. A region owes a move each time its
 interval count is reached and owes at most two. Drains to a region that owes
 two are held until one of its moves completes. The move engine keeps up to
 four moves in flight, each in a different region, with two 512-bit move
-buffers. A buffer is taken when a source read is sent and freed when its
-destination write is sent, so a move return always finds its buffer.
+buffers. A move reserves a free buffer before its source read enters the
+command path and releases it when its destination write enters. The write's
+data leaves the buffer before any later read can return into it, because the
+media port keeps command order. A move's read return therefore always finds
+its buffer, and ``media_rd_ready`` never falls for a move return. At most two
+of the four moves are between their read and their write.
+
+While move enable is low, no move starts, no region owes more moves and
+``region_hold`` is zero, so no drain waits for an owed move. Moves in flight
+complete. The queue therefore drains and the block reaches quiesce even while
+a region owes two moves. The owed count is kept, and those moves start once
+move enable is set again.
+
+Each region's two drain counts also screen acknowledgments. A drain
+acknowledgment whose region epoch count is zero, counting the updates of the
+current cycle, is stale. It is dropped and counted in ``DROPPED`` like any
+other stale acknowledgment, so that it cannot wrap the count and stall the
+region's moves.
 
 A core reset returns keys, start and gap to their reset values, which would
 lose the mapping of data already on the media. Firmware therefore saves and
 restores them around a core reset, as the integration notes describe. Key,
 start and gap writes are refused unless the block is quiesced (move enable
-low, mapper idle, queue empty).
+low, mapper idle, queue empty). Move enable resets to 0, so the block leaves
+a core reset quiesced, and mapping valid (``CONTROL[1]``) resets to 0, which
+holds ``host_req_ready`` low until firmware has restored the mapping.
 
 Clocks, resets and test
 -----------------------
@@ -388,17 +406,36 @@ leaf of their slice, not on a separate macro tree. Port registers are held
 within 30 ps of the mean clock arrival. ``csr_clk`` (10 ns, asynchronous to
 ``core_clk``) has a small tree at the west end.
 
-Each reset is asserted asynchronously, synchronized in its own domain by a
-two-flop synchronizer with asynchronous clear, and bypassed when
-``scan_mode`` is high. The synchronizer flops are not scanned. Every other
-flop resets synchronously, because ASAP7 scan flops have no asynchronous
-reset, and every clock-gate enable is ORed with the synchronized reset so that
-gated flops see it. The handshake outputs (``host_req_ready``,
-``host_rsp_valid``, ``media_cmd_valid``, ``media_wr_valid``,
-``media_rd_ready``, ``csr_ack``) are ANDed with their domain's reset, so they
-fall in the cycle the reset is asserted. The reset epoch in the media tag is
-the one bit that a core reset does not clear. It toggles instead, so that
-acknowledgments and returns of commands issued before the reset are dropped.
+Each reset is asserted asynchronously into a two-flop synchronizer with
+asynchronous clear in its own domain, which ``scan_mode`` bypasses. The
+synchronizer flops are not scanned. The synchronizer's output then passes
+through two ordinary flops of the same clock, which are scanned like any
+other. Their output is the timed reset, asserted and released only at clock
+edges, and it alone drives the synchronous resets, the reset terms of the
+clock-gate enables and the gates on the handshake outputs of its domain.
+Every other flop that needs a reset resets synchronously, because ASAP7 scan
+flops have no asynchronous reset, and every clock-gate enable is ORed with the
+timed reset so that gated flops see it.
+
+The handshake outputs (``host_req_ready``, ``host_rsp_valid``,
+``media_cmd_valid``, ``media_wr_valid``, ``media_rd_ready``, ``csr_ack``) are
+ANDed with the timed reset, and ``media_sync_req`` is ORed with it. They
+change together at the second edge of their clock after the pin falls, which
+the interface specification bounds at three edges, and never between edges. The port is
+therefore closed for as long as the logic behind it is in reset. A reset that
+gated the outputs directly from the synchronizer would cut them at any time in
+the cycle, and ``media_cmd_valid`` could fall at the sequencer without
+``media_wr_valid``. The reset epoch in the media tag is the one bit that a
+core reset does not clear. It toggles instead, so that acknowledgments and
+returns of commands issued before the reset are dropped.
+
+The media sequencer and the block agree on their credit counts through the
+four-phase handshake on ``media_sync_req`` and ``media_sync_ack`` that the
+interface specification gives. The drain keeps the handshake state (Sync,
+Release or Run). It counts credits and pops commands only in Run, and it
+drops a command still in its issue stages when it leaves Run. A core reset starts the
+handshake from Sync, and an acknowledge seen in Run (a sequencer reset alone)
+restarts it and sets ``STATUS[4]``.
 
 The register port crosses with a four-phase level handshake through two-flop
 synchronizers. The requester holds address and data, and the core holds read

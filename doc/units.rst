@@ -11,11 +11,12 @@ Conventions
 
 Every unit runs on ``core_clk`` except the register-port half of
 ``wpq_csr_cdc``, which runs on ``csr_clk``. Each domain has one reset
-synchronizer (``wpq_reset_sync``). Its output ``rst_n`` is asserted
-asynchronously and released synchronously. Every other flop resets
-synchronously on ``!rst_n``, because ASAP7 scan flops have no asynchronous
-reset. Every clock-gate enable is ORed with ``!rst_n`` so that gated flops see
-the reset.
+synchronizer (``wpq_reset_sync``), followed in the top by two plain flops of
+the same clock. Their output, the ``rst_n`` of every unit, is asserted and
+released at clock edges, two edges after the synchronizer. Every other flop
+resets synchronously on ``!rst_n``, because ASAP7 scan flops have no
+asynchronous reset. Every clock-gate enable is ORed with ``!rst_n`` so that
+gated flops see the reset.
 
 A pulse is high for exactly one ``core_clk`` cycle. Addresses called logical
 are host line addresses (``addr[29:26]`` region, ``addr[25:0]`` line).
@@ -179,6 +180,12 @@ writes in flight.
      - 1, 4, 1
      - a drain write's acknowledgment, with the region epoch that the
        selection recorded in its media tag
+   * - ``region_open``
+     - out
+     - 32
+     - bit 16e + r: the count of region r in epoch e stays above zero after
+       this edge, so bits 4:0 of a drain write's media tag select it. The
+       drain drops an acknowledgment whose bit is low.
 
 The mapper flips a region's epoch at the end of the first cycle in which
 ``reserve_held`` is high for that move, so a selection in any earlier cycle is
@@ -271,6 +278,16 @@ in the core domain and holds the read data until ``csr_req`` falls.
      - 1, 1
      - pulses: a stale acknowledgment or return was dropped; a reserved
        opcode was answered with an error
+   * - ``resync_event``
+     - in
+     - 1
+     - pulse from the drain: the sequencer acknowledged in Run, and the
+       credit handshake restarts
+   * - ``mapping_valid``
+     - out
+     - 1
+     - ``CONTROL[1]``, to ``wpq_host_if``, which holds ``host_req_ready``
+       low while it is low
    * - ``drain_low_mark``, ``drain_high_mark``
      - out
      - 7, 7
@@ -293,14 +310,15 @@ unmapped address reads 0 and ignores writes.
    * - 0x04
      - ``CONTROL``
      - RW
-     - [0] move enable (reset 1); [14:8] drain low mark (reset 0); [22:16]
-       drain high mark (reset 32)
+     - [0] move enable (reset 0); [1] mapping valid (reset 0); [14:8] drain
+       low mark (reset 0); [22:16] drain high mark (reset 32)
    * - 0x08
      - ``STATUS``
      - RO, W1C
      - [0] queue empty; [1] mapper idle; [2] quiesced (move enable low,
        mapper idle, queue empty); [3] write refused (sticky, write 1 to
-       clear); [14:8] occupancy; [18:16] barriers waiting
+       clear); [4] media resynchronized (sticky, write 1 to clear); [14:8]
+       occupancy; [18:16] barriers waiting
    * - 0x0C
      - ``DROPPED``
      - RO, clear on write

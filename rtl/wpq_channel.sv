@@ -33,6 +33,8 @@ module wpq_channel #(
   input  logic [511:0] media_rd_data,
   input  logic         media_ack_valid,
   input  logic [15:0]  media_ack_tag,
+  output logic         media_sync_req,
+  input  logic         media_sync_ack,
 
   // Register port
   input  logic         csr_clk,
@@ -64,22 +66,39 @@ module wpq_channel #(
 
   // Resets
 
-  logic rst_n;
-  logic csr_domain_rst_n;
+  logic       core_sync_rst_n;
+  logic       csr_sync_rst_n;
+  logic [1:0] core_reset_delay;
+  logic [1:0] csr_reset_delay;
+  logic       rst_n;
+  logic       csr_domain_rst_n;
 
   wpq_reset_sync u_core_reset (
     .clk       (core_clk),
     .arst_n    (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (rst_n)
+    .rst_n     (core_sync_rst_n)
   );
 
   wpq_reset_sync u_csr_reset (
     .clk       (csr_clk),
     .arst_n    (csr_rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (csr_domain_rst_n)
+    .rst_n     (csr_sync_rst_n)
   );
+
+  // Pass each synchronized reset through two plain flops before any logic sees it. Assertion then also happens
+  // at a clock edge, so the handshake outputs that it gates fall together at an edge and never between edges.
+  always_ff @(posedge core_clk) begin
+    core_reset_delay <= {core_reset_delay[0], core_sync_rst_n};
+  end
+
+  always_ff @(posedge csr_clk) begin
+    csr_reset_delay <= {csr_reset_delay[0], csr_sync_rst_n};
+  end
+
+  assign rst_n = core_reset_delay[1];
+  assign csr_domain_rst_n = csr_reset_delay[1];
 
   // Request in stage M
   logic        request_ready;
@@ -170,6 +189,7 @@ module wpq_channel #(
   logic        queue_empty;
   logic [2:0]  barriers_waiting;
   logic        dropped_event;
+  logic        resync_event;
   logic        error_event;
   logic [6:0]  drain_low_mark;
   logic [6:0]  drain_high_mark;
@@ -199,6 +219,7 @@ module wpq_channel #(
   logic [3:0]       reserve_held;
   logic [15:0]      region_hold;
   logic [15:0]      region_epoch;
+  logic [31:0]      region_open;
   logic             drain_select;
   logic [29:0]      drain_select_address;
   logic             drain_ack;
@@ -219,6 +240,7 @@ module wpq_channel #(
   logic [31:0] map_register_wdata;
   logic [31:0] map_register_rdata;
   logic        move_enable;
+  logic        mapping_valid;
   logic        mapper_idle;
   logic        move_completed;
 
@@ -242,6 +264,7 @@ module wpq_channel #(
     .barrier_room           (barrier_room),
     .command_room           (command_room),
     .starve_hold            (starve_hold),
+    .mapping_valid          (mapping_valid),
     .request_ready          (request_ready),
     .request_valid          (request_valid),
     .request_op             (request_op),
@@ -412,6 +435,7 @@ module wpq_channel #(
     .move_ack              (move_ack),
     .move_ack_id           (move_ack_id),
     .region_epoch          (region_epoch),
+    .region_open           (region_open),
     .drain_select          (drain_select),
     .drain_select_address  (drain_select_address),
     .drain_ack             (drain_ack),
@@ -426,6 +450,8 @@ module wpq_channel #(
     .media_wr_credit       (media_wr_credit),
     .media_ack_valid       (media_ack_valid),
     .media_ack_tag         (media_ack_tag),
+    .media_sync_req        (media_sync_req),
+    .media_sync_ack        (media_sync_ack),
     .write_data_capture    (write_data_capture),
     .write_data_from_move  (write_data_from_move),
     .write_data_move_index (write_data_move_index),
@@ -442,7 +468,8 @@ module wpq_channel #(
     .drain_high_mark       (drain_high_mark),
     .queue_empty           (queue_empty),
     .barriers_waiting      (barriers_waiting),
-    .dropped_event         (dropped_event)
+    .dropped_event         (dropped_event),
+    .resync_event          (resync_event)
   );
 
   // Read control
@@ -525,6 +552,7 @@ module wpq_channel #(
     .reserve_held         (reserve_held),
     .region_hold          (region_hold),
     .region_epoch         (region_epoch),
+    .region_open          (region_open),
     .drain_select         (drain_select),
     .drain_select_address (drain_select_address),
     .drain_ack            (drain_ack),
@@ -577,9 +605,11 @@ module wpq_channel #(
     .occupancy           (occupancy),
     .barriers_waiting    (barriers_waiting),
     .dropped_event       (dropped_event),
+    .resync_event        (resync_event),
     .error_event         (error_event),
     .drain_low_mark      (drain_low_mark),
     .drain_high_mark     (drain_high_mark),
+    .mapping_valid       (mapping_valid),
     .map_register_valid  (map_register_valid),
     .map_register_write  (map_register_write),
     .map_register_region (map_register_region),

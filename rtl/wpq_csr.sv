@@ -18,9 +18,13 @@ module wpq_csr (
   input  logic [6:0]  occupancy,
   input  logic [2:0]  barriers_waiting,
   input  logic        dropped_event,
+  input  logic        resync_event,
   input  logic        error_event,
   output logic [6:0]  drain_low_mark,
   output logic [6:0]  drain_high_mark,
+
+  // Host interface
+  output logic        mapping_valid,
 
   // Mapper
   output logic        map_register_valid,
@@ -70,10 +74,12 @@ module wpq_csr (
   logic [6:0]  occupancy_sample;
   logic [2:0]  barriers_sample;
   logic        dropped_sample;
+  logic        resync_sample;
   logic        error_sample;
   logic        move_sample;
 
   logic        write_refused;
+  logic        media_resynchronized;
   logic [3:0]  region;
   logic [15:0] dropped_count;
   logic [15:0] dropped_base;
@@ -122,6 +128,7 @@ module wpq_csr (
     occupancy_sample <= occupancy;
     barriers_sample <= barriers_waiting;
     dropped_sample <= dropped_event;
+    resync_sample <= resync_event;
     error_sample <= error_event;
     move_sample <= move_completed;
   end
@@ -136,11 +143,13 @@ module wpq_csr (
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      move_enable <= 1'b1;
+      move_enable <= 1'b0;
+      mapping_valid <= 1'b0;
       drain_low_mark <= '0;
       drain_high_mark <= HIGH_MARK_RESET;
     end else begin
       move_enable <= register_wdata[0];
+      mapping_valid <= register_wdata[1];
       drain_low_mark <= register_wdata[14:8];
       drain_high_mark <= register_wdata[22:16];
     end
@@ -154,6 +163,17 @@ module wpq_csr (
       write_refused <= 1'b1;
     end else if (status_write && register_wdata[3]) begin
       write_refused <= 1'b0;
+    end
+  end
+
+  // Media resynchronized flag, write 1 to clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      media_resynchronized <= 1'b0;
+    end else if (resync_sample) begin
+      media_resynchronized <= 1'b1;
+    end else if (status_write && register_wdata[4]) begin
+      media_resynchronized <= 1'b0;
     end
   end
 
@@ -235,6 +255,7 @@ module wpq_csr (
     status_value[1] = mapper_idle_sample;
     status_value[2] = quiesced;
     status_value[3] = write_refused;
+    status_value[4] = media_resynchronized;
     status_value[14:8] = occupancy_sample;
     status_value[18:16] = barriers_sample;
   end
@@ -244,7 +265,7 @@ module wpq_csr (
     if (aligned) begin
       case (word)
         WORD_ID: local_rdata = ID_VALUE;
-        WORD_CONTROL: local_rdata = {9'd0, drain_high_mark, 1'b0, drain_low_mark, 7'd0, move_enable};
+        WORD_CONTROL: local_rdata = {9'd0, drain_high_mark, 1'b0, drain_low_mark, 6'd0, mapping_valid, move_enable};
         WORD_STATUS: local_rdata = status_value;
         WORD_DROPPED: local_rdata = {16'd0, dropped_count};
         WORD_ERRORS: local_rdata = {16'd0, errors_count};

@@ -59,6 +59,7 @@ module wpq_drain #(
   output logic                  move_ack,
   output logic [1:0]            move_ack_id,
   input  logic [15:0]           region_epoch,
+  input  logic [31:0]           region_open,
   output logic                  drain_select,
   output logic [29:0]           drain_select_address,
   output logic                  drain_ack,
@@ -75,6 +76,8 @@ module wpq_drain #(
   input  logic                  media_wr_credit,
   input  logic                  media_ack_valid,
   input  logic [15:0]           media_ack_tag,
+  output logic                  media_sync_req,
+  input  logic                  media_sync_ack,
 
   // Write-data lanes in the slices
   output logic                  write_data_capture,
@@ -97,7 +100,8 @@ module wpq_drain #(
   input  logic [6:0]            drain_high_mark,
   output logic                  queue_empty,
   output logic [2:0]            barriers_waiting,
-  output logic                  dropped_event
+  output logic                  dropped_event,
+  output logic                  resync_event
 );
 
   localparam logic [1:0] OP_READ = 2'd0;
@@ -178,7 +182,7 @@ module wpq_drain #(
   // Decode the acknowledgment, taking a tag with stray payload bits as unknown
   assign ack_fresh = ack_valid && (ack_epoch == reset_epoch);
   assign ack_drain = ack_fresh && (ack_kind == KIND_DRAIN) && (ack_tag[12:8] == '0)
-                  && (epoch_count[ack_tag[7:5]] != '0);
+                  && (epoch_count[ack_tag[7:5]] != '0) && region_open[ack_tag[4:0]];
   assign ack_move = ack_fresh && (ack_kind == KIND_MOVE) && (ack_tag[12:4] == '0) && ack_tag[3]
                  && move_write_outstanding[ack_tag[1:0]];
 
@@ -409,6 +413,39 @@ module wpq_drain #(
   assign head_drain = head_kind == KIND_DRAIN;
   assign head_write = head_drain || ((head_kind == KIND_MOVE) && head_info[3]);
 
+  // Credit handshake
+
+  // Only Run counts credits and sends. An acknowledge seen in Run means that the sequencer was reset alone, so
+  // the credits are dropped and the handshake starts again from Sync.
+  logic sync_ack_in;
+  logic sync_state;
+  logic release_state;
+  logic run_state;
+  logic run_leave;
+  logic sending;
+
+  assign run_leave = run_state && sync_ack_in;
+  assign sending = run_state && !sync_ack_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_ack_in <= 1'b0;
+      sync_state <= 1'b1;
+      release_state <= 1'b0;
+      run_state <= 1'b0;
+      resync_event <= 1'b0;
+    end else begin
+      sync_ack_in <= media_sync_ack;
+      sync_state <= (sync_state && !sync_ack_in) || run_leave;
+      release_state <= (sync_state || release_state) && sync_ack_in;
+      run_state <= (release_state && !sync_ack_in) || sending;
+      resync_event <= run_leave;
+    end
+  end
+
+  // Hold the request high through the core reset as well
+  assign media_sync_req = sync_state || !rst_n;
+
   // Credits
 
   logic       command_credit_in;
@@ -416,7 +453,7 @@ module wpq_drain #(
   logic [4:0] command_credits;
   logic [4:0] write_credits;
 
-  // Register the credit pins and count from zero
+  // Register the credit pins and count from zero, only while running
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_credit_in <= 1'b0;
@@ -426,8 +463,13 @@ module wpq_drain #(
     end else begin
       command_credit_in <= media_cmd_credit;
       write_credit_in <= media_wr_credit;
-      command_credits <= command_credits + {4'd0, command_credit_in} - {4'd0, pop};
-      write_credits <= write_credits + {4'd0, write_credit_in} - {4'd0, pop && head_write};
+      if (!sending) begin
+        command_credits <= '0;
+        write_credits <= '0;
+      end else begin
+        command_credits <= command_credits + {4'd0, command_credit_in} - {4'd0, pop};
+        write_credits <= write_credits + {4'd0, write_credit_in} - {4'd0, pop && head_write};
+      end
     end
   end
 
@@ -435,7 +477,7 @@ module wpq_drain #(
 
   // A drain write reads its row at the edge after the pop, so it pops only when stage M holds no host read,
   // which would own the SRAM read port in that cycle.
-  assign pop = (queue_count != '0) && (command_credits != '0) && (!head_write || (write_credits != '0))
+  assign pop = sending && (queue_count != '0) && (command_credits != '0) && (!head_write || (write_credits != '0))
             && (!head_drain || !m_read);
   assign drain_read = pop && head_drain;
   assign drain_read_entry = head_info[INFO_ENTRY +: 6];
@@ -479,7 +521,8 @@ module wpq_drain #(
   assign issue_kind = issue2_info[14:13];
   assign issue_payload = issue2_info[3:0];
 
-  // Register the command port, write data leaves in the same cycle from the slices
+  // Register the command port, write data leaves in the same cycle from the slices. A command still in the issue
+  // stages when the block leaves Run is dropped, like the commands that the sequencer lost in its reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
@@ -488,8 +531,8 @@ module wpq_drain #(
       media_cmd_addr <= '0;
       media_cmd_tag <= '0;
     end else begin
-      command_valid <= issue2_valid;
-      write_valid <= issue2_valid && issue2_write;
+      command_valid <= issue2_valid && sending;
+      write_valid <= issue2_valid && issue2_write && sending;
       media_cmd_op <= issue2_write;
       media_cmd_addr <= issue2_address;
       media_cmd_tag <= {reset_epoch, issue2_info};

@@ -22,6 +22,7 @@ module wpq_host_if (
   input  logic        barrier_room,
   input  logic        command_room,
   input  logic        starve_hold,
+  input  logic        mapping_valid,
 
   // Request in stage M
   output logic        request_ready,
@@ -81,7 +82,7 @@ module wpq_host_if (
       ready <= 1'b0;
     end else begin
       request_valid <= host_req_valid && ready;
-      ready <= entry_room && buffer_room && barrier_room && command_room && !starve_hold;
+      ready <= mapping_valid && entry_room && buffer_room && barrier_room && command_room && !starve_hold;
     end
   end
 

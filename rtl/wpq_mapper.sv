@@ -34,6 +34,7 @@ module wpq_mapper #(
 
   // Region drain counts
   output logic [15:0]           region_epoch,
+  output logic [31:0]           region_open,
   input  logic                  drain_select,
   input  logic [29:0]           drain_select_address,
   input  logic                  drain_ack,
@@ -1047,6 +1048,13 @@ module wpq_mapper #(
 
     assign drain_count_even[r] = count_even;
     assign drain_count_odd[r] = count_odd;
+
+    // Report a count that stays above zero after this edge. An acknowledgment for a count that does not is
+    // stale, and the drain drops it before it can wrap the count.
+    assign region_open[r] = ((count_even != '0) && !((count_even == 8'd1) && even_down[r] && !even_up[r]))
+                         || (even_up[r] && !even_down[r]);
+    assign region_open[REGIONS+r] = ((count_odd != '0) && !((count_odd == 8'd1) && odd_down[r] && !odd_up[r]))
+                                 || (odd_up[r] && !odd_down[r]);
 
     // Count writes up to the interval. The count never passes 127, because it
     // restarts once it reaches the interval less one.
