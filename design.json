@@ -32,17 +32,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=coalesce",
-      "+test=forward",
-      "+test=barrier",
-      "+test=moves",
-      "+test=backpressure",
-      "+test=errors",
-      "+test=core_reset",
-      "+test=csr_reset",
+      "+test=coalesce,forward",
+      "+test=barrier,quiesce_owed",
+      "+test=moves,start_gap_wrap",
+      "+test=backpressure,move_backpressure",
+      "+test=errors,reset_assert",
+      "+test=core_reset,credit_sync",
+      "+test=csr_reset,map_restore",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=one_region"
     ]
   },
   "spec": "doc/spec.rst",

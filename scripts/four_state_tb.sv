@@ -43,6 +43,8 @@ module four_state_tb;
   logic [511:0] media_rd_data;
   logic         media_ack_valid;
   logic [15:0]  media_ack_tag;
+  logic         media_sync_req;
+  logic         media_sync_ack;
 
   logic         csr_req;
   logic         csr_write;
@@ -92,6 +94,8 @@ module four_state_tb;
     .media_rd_data    (media_rd_data),
     .media_ack_valid  (media_ack_valid),
     .media_ack_tag    (media_ack_tag),
+    .media_sync_req   (media_sync_req),
+    .media_sync_ack   (media_sync_ack),
     .csr_req          (csr_req),
     .csr_write        (csr_write),
     .csr_addr         (csr_addr),
@@ -136,6 +140,7 @@ module four_state_tb;
     judge("media_cmd_op", {1'b0, media_cmd_op}, 1, domain);
     judge("media_wr_valid", {1'b0, media_wr_valid}, 1, domain);
     judge("media_rd_ready", {1'b0, media_rd_ready}, 1, domain);
+    judge("media_sync_req", {1'b0, media_sync_req}, 1, domain);
     judge("csr_ack", {1'b0, csr_ack}, 1, domain);
   endtask
 
@@ -174,6 +179,7 @@ module four_state_tb;
     media_rd_data = '0;
     media_ack_valid = 1'b0;
     media_ack_tag = '0;
+    media_sync_ack = 1'b0;
     csr_req = 1'b0;
     csr_write = 1'b0;
     csr_addr = '0;

@@ -24,6 +24,8 @@ module wpq_channel_64_tb;
   logic [11:0]  host_rsp_tag;
   logic [1:0]   host_rsp_status;
   logic [511:0] host_rsp_data;
+  logic         media_sync_req;
+  logic         media_sync_ack;
   logic         media_cmd_valid;
   logic         media_cmd_op;
   logic [30:0]  media_cmd_addr;

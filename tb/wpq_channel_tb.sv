@@ -114,6 +114,8 @@ module wpq_channel_bench
   input  logic [11:0]  host_rsp_tag,
   input  logic [1:0]   host_rsp_status,
   input  logic [511:0] host_rsp_data,
+  input  logic         media_sync_req,
+  output logic         media_sync_ack,
   input  logic         media_cmd_valid,
   input  logic         media_cmd_op,
   input  logic [30:0]  media_cmd_addr,
@@ -147,7 +149,7 @@ module wpq_channel_bench
   localparam int CSR_ACK_LIMIT = 5;
   localparam int HOLD_LOW = ENTRIES - 16;
   localparam int HOLD_HIGH = ENTRIES - 8;
-  localparam logic [31:0] WORKLOAD_CONTROL = 32'h0020_1801;
+  localparam logic [31:0] WORKLOAD_CONTROL = 32'h0020_1803;
 
   reference_model model;
   string test_name;
@@ -185,14 +187,36 @@ module wpq_channel_bench
 
   // Reset and register-port monitors
   int reset_edges;
+  int edges_since_fall;
+  int release_edges;
   int csr_reset_edges;
+  int csr_release_edges;
   logic csr_ack_previous;
+  bit port_open_at_ack;
+  bit host_hold;
+  bit port_closed;
+  longint hold_cycles;
+  longint first_cycle_accepts;
+
+  // Media port monitors
+  realtime last_core_rise;
+  logic sync_req_previous;
+  logic sync_ack_previous;
+  longint sync_ack_rise;
+  bit epoch_known;
+  logic epoch;
+  longint move_returns_offered;
+  longint host_return_cycle;
+  logic rsp_valid_previous;
+  int move_return_wait;
+  longint valid_changes;
 
   wpq_media_model media (
     .clk             (core_clk),
     .active          (media_active),
     .cycle           (cycle),
-    .block_in_reset  (!core_rst_n),
+    .media_sync_req  (media_sync_req),
+    .media_sync_ack  (media_sync_ack),
     .media_cmd_valid (media_cmd_valid),
     .media_cmd_op    (media_cmd_op),
     .media_cmd_addr  (media_cmd_addr),
@@ -279,8 +303,27 @@ module wpq_channel_bench
     window_requests = 0;
     window_commands = 0;
     reset_edges = 0;
+    edges_since_fall = 1000;
+    release_edges = 0;
     csr_reset_edges = 0;
+    csr_release_edges = 0;
     csr_ack_previous = 0;
+    port_open_at_ack = 0;
+    host_hold = 1;
+    port_closed = 1;
+    hold_cycles = 0;
+    first_cycle_accepts = 0;
+    last_core_rise = 0;
+    sync_req_previous = 0;
+    sync_ack_previous = 0;
+    sync_ack_rise = -1;
+    epoch_known = 0;
+    epoch = 0;
+    move_returns_offered = 0;
+    host_return_cycle = 0;
+    rsp_valid_previous = 0;
+    move_return_wait = 0;
+    valid_changes = 0;
     for (int i = 0; i < 4096; i++) begin
       accept_cycle[i] = 0;
       last_latency[i] = 0;
@@ -293,10 +336,20 @@ module wpq_channel_bench
     if (cycle >= watchdog_cycles) fail($sformatf("watchdog expired after %0d cycles", cycle));
   end
 
-  // Check that no port transfers while the core is in reset
+  // Count edges from the last fall of core_rst_n
+  always @(negedge core_rst_n) edges_since_fall = 0;
+
+  // The core takes three edges to enter reset, and transfers at those edges are lost with it
+  function automatic bit core_running();
+    return core_rst_n && edges_since_fall >= 3;
+  endfunction
+
+  // Check that no port transfers while the core is in reset. The outputs may take three edges to fall.
   always @(posedge core_clk) begin
+    if (edges_since_fall < 1000) edges_since_fall <= edges_since_fall + 1;
     reset_edges <= core_rst_n ? 0 : reset_edges + 1;
-    if (!core_rst_n && reset_edges >= 2) begin
+    release_edges <= core_rst_n ? release_edges + 1 : 0;
+    if (!core_rst_n && reset_edges >= 3) begin
       if (host_req_ready) fail("host_req_ready high during core reset");
       if (host_rsp_valid) fail("host_rsp_valid high during core reset");
       if (media_cmd_valid) fail("media_cmd_valid high during core reset");
@@ -305,9 +358,79 @@ module wpq_channel_bench
     end
   end
 
+  // Check that the host port stays closed while the mapping is not valid
+  always @(posedge core_clk) begin
+    if (checking && core_running() && host_hold) begin
+      hold_cycles++;
+      if (host_req_ready) fail("host_req_ready high while CONTROL mapping valid is low");
+    end
+    if (checking && core_running() && port_closed && host_req_ready) begin
+      if (host_req_valid) first_cycle_accepts++;
+      port_closed <= 0;
+    end
+  end
+
+  // Note the time of every core_clk rising edge
+  always @(posedge core_clk) last_core_rise = $realtime;
+
+  // Check that the command and write-data valids change only at core_clk edges
+  always @(media_cmd_valid or media_wr_valid) begin
+    if (checking) begin
+      valid_changes++;
+      if ($realtime != last_core_rise) fail($sformatf("media_cmd_valid %0b and media_wr_valid %0b changed at %0.3f ns, between core_clk edges (last edge at %0.3f ns)", media_cmd_valid, media_wr_valid, $realtime, last_core_rise));
+    end
+  end
+
+  // Check the write-data valid against the write command at every edge
+  always @(posedge core_clk) begin
+    if (checking && media_wr_valid != (media_cmd_valid && media_cmd_op)) fail($sformatf("media_wr_valid %0b with media_cmd_valid %0b and op %0b", media_wr_valid, media_cmd_valid, media_cmd_op));
+  end
+
+  // Check the credit handshake seen at the media port
+  always @(posedge core_clk) begin
+    sync_req_previous <= media_sync_req;
+    sync_ack_previous <= media_sync_ack;
+    if (media_sync_req) sync_ack_rise <= -1;
+    else if (media_sync_ack && !sync_ack_previous) sync_ack_rise <= cycle;
+    if (checking) begin
+      if (!core_rst_n && reset_edges >= 3 && !media_sync_req) fail("media_sync_req low during core reset");
+      if (sync_req_previous && !media_sync_req && !sync_ack_previous) fail("media_sync_req fell while media_sync_ack was low");
+      if (core_rst_n && sync_ack_rise >= 0 && cycle - sync_ack_rise > 8) fail("media_sync_req not raised within eight cycles of media_sync_ack rising after a sequencer reset");
+    end
+  end
+
+  // Learn the reset epoch from the first command after each core reset
+  always @(posedge core_clk) begin
+    if (!core_running()) begin
+      epoch_known <= 0;
+    end else if (media_cmd_valid && !epoch_known) begin
+      epoch_known <= 1;
+      epoch <= media_cmd_tag[15];
+    end
+  end
+
+  // Check that a move's read return is never held back for a buffer. The port's ready is registered, so it may
+  // still be low for a host return taken just before, or while the response path is busy.
+  always @(posedge core_clk) begin
+    rsp_valid_previous <= host_rsp_valid;
+    if (media_rd_valid && media_rd_ready && media_rd_tag[14:13] != 2'd3) host_return_cycle <= cycle;
+    if (checking && core_rst_n && release_edges > 8 && epoch_known && media_rd_valid && media_rd_tag[15] == epoch && media_rd_tag[14:13] == 2'd3 && !media_rd_tag[3]) begin
+      move_returns_offered++;
+      if (media_rd_ready) begin
+        move_return_wait <= 0;
+      end else begin
+        move_return_wait <= move_return_wait + 1;
+        if (!host_rsp_valid && !rsp_valid_previous && cycle - host_return_cycle > 4) fail($sformatf("media_rd_ready fell for the move return %0h with the response path idle", media_rd_tag));
+        if (move_return_wait >= 200) fail($sformatf("move return %0h held for 200 cycles", media_rd_tag));
+      end
+    end else begin
+      move_return_wait <= 0;
+    end
+  end
+
   // Check responses and requests, then drive the next request and response ready
   always @(posedge core_clk) begin
-    if (checking && core_rst_n && host_rsp_valid && host_rsp_ready) begin
+    if (checking && core_running() && host_rsp_valid && host_rsp_ready) begin
       if (!model.respond(host_rsp_tag, host_rsp_status, host_rsp_data, cycle)) fail(model.message);
       last_latency[host_rsp_tag] = cycle - accept_cycle[host_rsp_tag];
       if (host_rsp_status == STATUS_DATA && last_latency[host_rsp_tag] > max_read_latency) max_read_latency = last_latency[host_rsp_tag];
@@ -315,7 +438,7 @@ module wpq_channel_bench
       responses++;
       last_response_cycle = cycle;
     end
-    if (checking && core_rst_n && host_req_valid && host_req_ready) begin
+    if (checking && core_running() && host_req_valid && host_req_ready) begin
       request_t request;
       if (!host.presented) fail("request accepted that the bench did not present");
       request = host.queue.pop_front();
@@ -330,7 +453,7 @@ module wpq_channel_bench
       if (in_window()) window_requests++;
     end
     if (in_window() && media_cmd_valid) window_commands++;
-    if (checking && core_rst_n && host_req_valid && !host_req_ready) ready_low_cycles++;
+    if (checking && core_running() && host_req_valid && !host_req_ready) ready_low_cycles++;
 
     // Present the next request, or random values while idle
     if (!host.presented && host.queue.size() > 0 && host.queue[0].delay > 0) begin
@@ -370,15 +493,17 @@ module wpq_channel_bench
 
   // Count drain writes per region
   always @(posedge core_clk) begin
-    if (core_rst_n && media_cmd_valid && media_cmd_op && media_cmd_tag[14:13] == 2'd2) drain_writes[media_cmd_addr[30:27]]++;
+    if (core_running() && media_cmd_valid && media_cmd_op && media_cmd_tag[14:13] == 2'd2) drain_writes[media_cmd_addr[30:27]]++;
   end
 
   // Check the register-port handshake
   always @(posedge csr_clk) begin
     csr_reset_edges <= csr_rst_n ? 0 : csr_reset_edges + 1;
+    if (!csr_rst_n) csr_release_edges <= 0;
+    else if (csr_release_edges < 1000) csr_release_edges <= csr_release_edges + 1;
     csr_ack_previous <= csr_ack;
     if (checking && csr_rst_n && csr_ack && !csr_ack_previous && !csr_req) fail("csr_ack rose without csr_req");
-    if (!csr_rst_n && csr_reset_edges >= 2 && csr_ack) fail("csr_ack high during register-port reset");
+    if (!csr_rst_n && csr_reset_edges >= 3 && csr_ack) fail("csr_ack high during register-port reset");
   end
 
   // Waits, all on the falling edge so that the posedge monitor has run
@@ -439,19 +564,24 @@ module wpq_channel_bench
   initial begin
     forever begin
       int waited;
+      int limit;
       @(negedge csr_clk);
       if (!csr_job) continue;
       csr_write = csr_job_write;
       csr_addr = csr_job_addr;
       csr_wdata = csr_job_wdata;
       csr_req = 1;
+
+      // A request raised before the register-port logic leaves reset counts from the end of that reset
+      limit = CSR_ACK_LIMIT + (csr_release_edges < 4 ? 4 - csr_release_edges : 0);
       waited = 0;
       do begin
         @(posedge csr_clk);
         waited++;
-        if (waited > CSR_ACK_LIMIT) fail($sformatf("no csr_ack within four csr_clk cycles for address %0h", csr_job_addr));
+        if (waited > limit) fail($sformatf("no csr_ack within four csr_clk cycles for address %0h", csr_job_addr));
       end while (!csr_ack);
       csr_job_rdata = csr_rdata;
+      port_open_at_ack = !port_closed;
       @(negedge csr_clk);
       csr_req = 0;
       csr_write = 1'($urandom);
@@ -482,8 +612,10 @@ module wpq_channel_bench
 
   task automatic csr_write_reg(logic [7:0] addr, logic [31:0] data, bit quiesced);
     logic [31:0] unused;
+    if (addr == CSR_CONTROL && data[1]) host_hold = 0;
     csr_access(1, addr, data, unused);
     model.csr_write(addr, data, quiesced);
+    if (addr == CSR_CONTROL && !data[1]) host_hold = 1;
   endtask
 
   task automatic csr_check(logic [7:0] addr);
@@ -583,7 +715,7 @@ module wpq_channel_bench
 
   // Set the drain thresholds. A low mark above the lines in use keeps them Pending.
   task automatic set_marks(int low, int high);
-    csr_write_reg(CSR_CONTROL, {9'd0, 7'(high), 1'b0, 7'(low), 7'd0, model.control[0]}, 0);
+    csr_write_reg(CSR_CONTROL, {9'd0, 7'(high), 1'b0, 7'(low), 6'd0, model.control[1:0]}, 0);
   endtask
 
   task automatic hold_pending();
@@ -614,10 +746,19 @@ module wpq_channel_bench
     if (latency > HIT_LATENCY_LIMIT) fail($sformatf("full read hit took %0d cycles, limit %0d", latency, HIT_LATENCY_LIMIT));
   endtask
 
+  // Firmware start after every core reset: the mapping is valid, then the host port opens
+  task automatic enable_host();
+    csr_write_reg(CSR_CONTROL, CONTROL_RUN, 0);
+
+    // The port may already have opened and closed again for flow control
+    if (!port_open_at_ack) fail("host_req_ready not yet high when csr_ack rose for the CONTROL write that set mapping valid");
+  endtask
+
   // Reset both domains at start
   task automatic reset_all();
     core_rst_n = 0;
     csr_rst_n = 0;
+    host_hold = 1;
     cycles(10);
     @(negedge csr_clk);
     csr_rst_n = 1;
@@ -627,21 +768,29 @@ module wpq_channel_bench
     cycles(4);
     media_active = 1;
     cycles(30);
+    enable_host();
   endtask
 
-  // Core reset asserted at a random point in a cycle and released after a few cycles
-  task automatic pulse_core_reset(int length);
-    #(period_ns * ($urandom % 100) / 100.0);
+  // Core reset asserted and released at random points in a cycle
+  task automatic assert_core_reset(int percent = -1);
+    #(period_ns * (percent < 0 ? 1 + $urandom % 98 : percent) / 100.0);
     core_rst_n = 0;
+    host_hold = 1;
+    port_closed = 1;
     model.reset_core();
     host.drop_answered_tags();
-    cycles(length);
-    #(period_ns * ($urandom % 100) / 100.0);
+  endtask
+
+  task automatic release_core_reset();
+    #(period_ns * (1 + $urandom % 98) / 100.0);
     core_rst_n = 1;
-    for (int waited = 0; !host_req_ready; waited++) begin
-      @(negedge core_clk);
-      if (waited > 2 + 8) fail("host_req_ready still low eight cycles after the core reset synchronizer released");
-    end
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    assert_core_reset();
+    cycles(length);
+    release_core_reset();
+    enable_host();
   endtask
 
   // Random traffic over a small set of lines until stopped
@@ -701,23 +850,19 @@ module wpq_channel_bench
     if (random_gap) csr_write_reg(CSR_GAP, {5'd0, 27'($urandom % (REGION_LINES + 1))}, 1);
   endtask
 
-  // Sustained workload
-  task automatic test_workload();
+  // Sustained workload over all regions, or over one, until the window ends
+  task automatic sustained_workload(int region, output real rate, output real slot_use);
     logic [29:0] recent[$];
     int generated = 0;
     int total = window_first + window_cycles + 100;
-    longint latency;
-    real rate;
-    real slot_use;
     model.mapping_known = 0;
     csr_write_reg(CSR_CONTROL, WORKLOAD_CONTROL, 0);
-    phase("sustained workload: half full-line writes, half reads, media read 40+-20, acknowledgment 60+-30");
     measuring = 1;
-    while (generated < total) begin
+    while (generated < total && !(window_start >= 0 && cycle >= window_start + window_cycles)) begin
       logic [29:0] addr;
       if (($urandom % 2) == 0) begin
         if (recent.size() > 0 && ($urandom % 2) == 0) addr = recent[$urandom % recent.size()];
-        else addr = host.fresh_line();
+        else addr = region < 0 ? host.fresh_line() : host.fresh_line_in(region[3:0]);
         host.write_line(addr, random_line(), ALL_BYTES);
         foreach (recent[i]) if (recent[i] == addr) begin
           recent.delete(i);
@@ -727,19 +872,29 @@ module wpq_channel_bench
         if (recent.size() > 32) void'(recent.pop_front());
       end else begin
         if (recent.size() > 0 && ($urandom % 10) < 7) addr = recent[$urandom % recent.size()];
-        else addr = host.fresh_line();
+        else addr = region < 0 ? host.fresh_line() : host.fresh_line_in(region[3:0]);
         void'(host.read_line(addr, ALL_BYTES));
       end
       generated++;
       if (generated % 2000 == 0) phase($sformatf("%0d requests generated, %0d accepted", generated, accepted));
       wait_queue_below(8);
     end
-    wait_idle();
+    wait_sent();
     measuring = 0;
     if (window_start < 0 || cycle < window_start + window_cycles) fail("the workload ended inside its measurement window");
     rate = real'(window_requests) / real'(window_cycles);
     slot_use = real'(window_commands) / real'(window_cycles);
     phase($sformatf("%0d requests accepted in the %0d cycles from the acceptance of request %0d", window_requests, window_cycles, window_first));
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    longint latency;
+    real rate;
+    real slot_use;
+    phase("sustained workload: half full-line writes, half reads, media read 40+-20, acknowledgment 60+-30");
+    sustained_workload(-1, rate, slot_use);
+    wait_idle();
     $display("FIGURE requests_per_cycle %0.4f", rate);
     $display("FIGURE media_command_slot_use %0.4f", slot_use);
     phase($sformatf("%0.4f media commands per request", real'(window_commands) / real'(window_requests)));
@@ -1382,6 +1537,7 @@ module wpq_channel_bench
   // Reserved opcode, stale and unknown media tags
   task automatic test_errors();
     logic [11:0] tag;
+    longint commands_before;
     int injected = 0;
     logic [15:0] read_tag;
     logic [15:0] write_tag;
@@ -1440,6 +1596,31 @@ module wpq_channel_bench
     flush();
     cycles(50);
     csr_expect_value(CSR_DROPPED, injected, "stale acknowledgments and returns");
+
+    phase("acknowledgment naming a region with no drain in flight while its barrier epoch waits");
+    media.ack_latency = 400;
+    media.ack_spread = 0;
+    have_write = 0;
+    commands_before = media.log.size();
+    host.write_line(host.fresh_line_in(4'd3), random_line(), ALL_BYTES);
+    tag = host.barrier();
+    for (int waited = 0; !have_write; waited++) begin
+      @(negedge core_clk);
+      if (waited > 200) fail("drain write not sent");
+      if (media.log.size() > commands_before && media.log[commands_before].op) begin
+        write_tag = media.log[commands_before].tag;
+        have_write = 1;
+      end
+    end
+    write_tag[3:0] = 4'd9;
+    media.inject_ack(write_tag);
+    injected++;
+    cycles(40);
+    if (!host.tag_busy[tag]) fail("barrier answered after an acknowledgment for a region with no drain in flight");
+    wait_idle();
+    media.ack_latency = 60;
+    media.ack_spread = 30;
+    csr_expect_value(CSR_DROPPED, injected, "acknowledgment for a region with no drain in flight");
     csr_write_reg(CSR_DROPPED, '0, 0);
     csr_expect_value(CSR_DROPPED, 0, "after clearing");
     check_media_lines();
@@ -1496,16 +1677,17 @@ module wpq_channel_bench
       for (int k = 0; k < 3; k++) saved_keys[r][k] = model.keys[r][k];
     end
     flush();
-    pulse_core_reset(4);
-    cycles(10);
+    assert_core_reset();
+    cycles(4);
+    release_core_reset();
     csr_check(CSR_CONTROL);
+    csr_expect_value(CSR_STATUS, 32'h0000_0007, "after the core reset");
     for (int r = 0; r < REGIONS; r += 5) begin
       select_region(r[3:0]);
       csr_check(CSR_START);
       csr_check(CSR_GAP);
       csr_check(CSR_KEY0);
     end
-    set_moves(0);
     for (int r = 0; r < REGIONS; r++) begin
       select_region(r[3:0]);
       csr_write_reg(CSR_START, {6'd0, saved_start[r]}, 1);
@@ -1515,6 +1697,8 @@ module wpq_channel_bench
       csr_write_reg(CSR_KEY2, {19'd0, saved_keys[r][2]}, 1);
     end
     csr_expect_value(CSR_STATUS, 32'h0000_0007, "after restore");
+    enable_host();
+    set_moves(0);
     read_all_lines();
     check_media_lines();
 
@@ -1541,7 +1725,7 @@ module wpq_channel_bench
   task automatic test_csr_reset();
     logic [31:0] data;
     set_moves(0);
-    csr_write_reg(CSR_CONTROL, 32'h0020_0400, 0);
+    csr_write_reg(CSR_CONTROL, 32'h0020_0402, 0);
     for (int i = 0; i < 32; i++) traffic_lines.push_back(host.fresh_line());
     start_traffic();
     for (int i = 0; i < 6; i++) begin
@@ -1787,7 +1971,7 @@ module wpq_channel_bench
       csr_write_reg(CSR_CONTROL, $urandom, 0);
       csr_check(CSR_CONTROL);
     end
-    csr_write_reg(CSR_CONTROL, CONTROL_RESET, 0);
+    csr_write_reg(CSR_CONTROL, CONTROL_RUN, 0);
 
     phase("quiesced-only writes refused while moves are enabled");
     select_region(4'd2);
@@ -1910,8 +2094,513 @@ module wpq_channel_bench
     read_all_lines();
   endtask
 
+  // Return both domains and the sequencer to their power-on state between the tests of one run
+  task automatic fresh_start();
+    longint deadline;
+    wait_idle();
+    flush();
+    deadline = cycle + 20000;
+    while (!media.idle()) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("sequencer not idle before the next test, %s", media.describe()));
+    end
+    core_rst_n = 0;
+    csr_rst_n = 0;
+    host_hold = 1;
+    port_closed = 1;
+    model = new();
+    host.model = model;
+    acknowledged.delete();
+    acknowledged_at.delete();
+    media.clear_media();
+    media.default_settings();
+    for (int r = 0; r < REGIONS; r++) drain_writes[r] = 0;
+    traffic_lines.delete();
+    traffic_write_percent = 40;
+    traffic_barrier_percent = 4;
+    traffic_reserved_percent = 0;
+    rsp_ready_percent = 100;
+    stall_per_mille = 0;
+    host.idle_percent = 0;
+    accept_history.delete();
+    cycles(10);
+    @(negedge csr_clk);
+    csr_rst_n = 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    cycles(34);
+    enable_host();
+  endtask
+
+  // Wait until the block holds every credit that the sequencer granted
+  task automatic wait_credits_held(int limit = 400);
+    longint deadline = cycle + limit;
+    while (media.block_credits != media.credits || media.block_data_credits != media.credits || media.credits_owed != 0 || media.data_credits_owed != 0) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("block does not hold every credit, %s", media.describe()));
+    end
+  endtask
+
+  task automatic wait_handshake(longint handshakes_before, int limit = 1000);
+    longint deadline = cycle + limit;
+    while (media.handshakes == handshakes_before) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("credit handshake not complete after %0d cycles, media_sync_req %0b, %s", limit, media_sync_req, media.describe()));
+    end
+  endtask
+
+  // Check that a waiting read miss leaves soon after the first credit of a handshake
+  task automatic check_first_command(longint commands_before);
+    longint deadline = cycle + 400;
+    longint delay;
+    while (media.log.size() <= commands_before) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("no media command after the handshake, %s", media.describe()));
+    end
+    delay = media.log[commands_before].issue_cycle - media.first_grant_cycle;
+    phase($sformatf("first command %0d cycles after the first credit", delay));
+    if (media.first_grant_cycle < 0 || delay < 0 || delay > 8) fail($sformatf("first command %0d cycles after the first credit of the handshake, limit 8", delay));
+  endtask
+
+  // Credit handshake after core resets and after a reset of the sequencer alone
+  task automatic test_credit_sync();
+    logic [29:0] lines[$];
+    logic [11:0] tag;
+    longint handshakes_before;
+    longint commands_before;
+    longint accepts_before;
+    set_moves(0);
+    for (int i = 0; i < 12; i++) lines.push_back(host.fresh_line());
+
+    for (int round = 0; round < 4; round++) begin
+      phase($sformatf("block idle with all its credits, core reset %0d while the sequencer runs", round));
+      flush();
+      wait_credits_held();
+      handshakes_before = media.handshakes;
+      commands_before = media.log.size();
+      accepts_before = first_cycle_accepts;
+      media.release_delay = round % 2 == 1 ? 200 : $urandom % 4;
+
+      // Hold a read miss at the port through the reset
+      assert_core_reset();
+      cycles(1 + $urandom % 6);
+      tag = host.read_line(host.fresh_line(), ALL_BYTES);
+      release_core_reset();
+      enable_host();
+      set_moves(0);
+      if (first_cycle_accepts == accepts_before) fail("no request waited at the host port when it opened");
+      wait_handshake(handshakes_before);
+      if (round % 2 == 1) check_first_command(commands_before);
+      media.release_delay = 0;
+
+      phase("writes, a read miss and a barrier after the handshake");
+      foreach (lines[i]) host.write_line(lines[i], random_line(), random_be());
+      void'(host.read_line(host.fresh_line(), ALL_BYTES));
+      void'(host.barrier());
+      void'(host.read_line(lines[round], ALL_BYTES));
+      wait_idle(3000);
+    end
+
+    phase("sequencer reset alone while the block holds all its credits");
+    flush();
+    wait_credits_held();
+    handshakes_before = media.handshakes;
+    commands_before = media.log.size();
+    media.release_delay = 150;
+    media.reset_sequencer();
+    cycles(20);
+    tag = host.read_line(host.fresh_line(), ALL_BYTES);
+    wait_handshake(handshakes_before);
+    check_first_command(commands_before);
+    media.release_delay = 0;
+    model.resynchronized = 1;
+    csr_check(CSR_STATUS);
+    wait_idle(2000);
+
+    phase("execution stopped: the block sends only the 16 commands granted since the handshake");
+    media.hold_execution = 1;
+    for (int i = 0; i < 40; i++) host.write_line(host.fresh_line(), random_line(), ALL_BYTES);
+    cycles(300);
+    phase($sformatf("%0d commands held by the sequencer", media.queue.size()));
+    if (media.queue.size() != media.credits) fail($sformatf("%0d commands sent against %0d credits after the resynchronization", media.queue.size(), media.credits));
+    media.hold_execution = 0;
+    wait_idle(2000);
+    flush(3000);
+    csr_write_reg(CSR_STATUS, 32'h0000_0010, 0);
+    csr_check(CSR_STATUS);
+
+    phase("sequencer reset alone with writes taken and not yet acknowledged: their barrier waits until a core reset");
+    media.hold_acks = 1;
+    foreach (lines[i]) host.write_line(lines[i], random_line(), ALL_BYTES);
+    cycles(100);
+    media.hold_execution = 1;
+    foreach (lines[i]) if (i % 2 == 0) host.write_line(lines[i], random_line(), ALL_BYTES);
+    tag = host.barrier();
+    cycles(200);
+    handshakes_before = media.handshakes;
+    media.reset_sequencer();
+    cycles(2);
+    media.hold_acks = 0;
+    media.hold_execution = 0;
+    wait_handshake(handshakes_before);
+    model.resynchronized = 1;
+    csr_check(CSR_STATUS);
+    void'(host.read_line(host.fresh_line(), ALL_BYTES));
+    host.write_line(host.fresh_line(), random_line(), ALL_BYTES);
+    wait_sent();
+    cycles(1500);
+    if (!host.tag_busy[tag]) fail("barrier answered although the sequencer lost the writes before it");
+    phase($sformatf("barrier still waiting, %0d commands lost in the sequencer reset", media.lost_commands));
+
+    phase("core reset after the resynchronization, then traffic");
+    handshakes_before = media.handshakes;
+    pulse_core_reset(3);
+    set_moves(0);
+    wait_handshake(handshakes_before);
+    csr_check(CSR_STATUS);
+    foreach (lines[i]) begin
+      void'(host.read_line(lines[i], ALL_BYTES));
+      host.write_line(lines[i], random_line(), random_be());
+    end
+    void'(host.barrier());
+    wait_idle(3000);
+    flush();
+    read_all_lines();
+    phase($sformatf("%0d handshakes, %0d sequencer resets", media.handshakes, media.sequencer_resets));
+  endtask
+
+  // Save the mapping, reset the core, restore it while the host port is held
+  task automatic test_map_restore();
+    logic [3:0] regions[3] = '{4'd2, 4'd5, 4'd13};
+    logic [29:0] hot_lines[$];
+    logic [25:0] saved_start [REGIONS];
+    logic [26:0] saved_gap [REGIONS];
+    logic [12:0] saved_keys [REGIONS][3];
+    logic [29:0] first_line;
+    logic [31:0] status;
+    longint moves_done;
+    longint hold_before;
+    longint restore_start;
+    longint accepts_before;
+    longint accepted_before;
+
+    phase("moves in three regions with random keys and start");
+    quiesce();
+    foreach (regions[i]) begin
+      scramble_region(regions[i], 0);
+      lines_below_gap(regions[i], 6, hot_lines);
+    end
+    foreach (hot_lines[i]) host.write_line(hot_lines[i], random_line(), ALL_BYTES);
+    flush();
+    model.mapping_known = 0;
+    set_moves(1);
+    for (int i = 0; i < 900; i++) begin
+      host.write_line(hot_lines[i % hot_lines.size()], random_line(), random_be());
+      host.write_line(host.fresh_line_in(regions[i % 3]), random_line(), ALL_BYTES);
+      wait_queue_below(8);
+    end
+    quiesce();
+    check_moves(0, moves_done);
+    phase($sformatf("%0d gap moves before the reset", moves_done));
+    if (moves_done < 6) fail($sformatf("only %0d gap moves before the reset", moves_done));
+    check_media_lines();
+    for (int r = 0; r < REGIONS; r++) begin
+      saved_start[r] = model.start[r];
+      saved_gap[r] = model.gap[r];
+      for (int k = 0; k < 3; k++) saved_keys[r][k] = model.keys[r][k];
+    end
+
+    phase("core reset, then start, gap and keys restored while mapping valid is low and a write waits");
+    first_line = host.fresh_line();
+    hold_before = hold_cycles;
+    accepts_before = first_cycle_accepts;
+    accepted_before = accepted;
+    assert_core_reset();
+    cycles(3);
+    host.write_line(first_line, random_line(), ALL_BYTES);
+    release_core_reset();
+    restore_start = cycle;
+    for (int r = 0; r < REGIONS; r++) begin
+      select_region(r[3:0]);
+      csr_write_reg(CSR_START, {6'd0, saved_start[r]}, 1);
+      if (r == 0) begin
+        csr_read(CSR_STATUS, status);
+        if (status[3]) fail($sformatf("first restore write after the core reset refused, STATUS %0h", status));
+      end
+      csr_write_reg(CSR_GAP, {5'd0, saved_gap[r]}, 1);
+      csr_write_reg(CSR_KEY0, {19'd0, saved_keys[r][0]}, 1);
+      csr_write_reg(CSR_KEY1, {19'd0, saved_keys[r][1]}, 1);
+      csr_write_reg(CSR_KEY2, {19'd0, saved_keys[r][2]}, 1);
+    end
+    csr_check(CSR_STATUS);
+    for (int r = 0; r < REGIONS; r++) begin
+      select_region(r[3:0]);
+      csr_check(CSR_START);
+      csr_check(CSR_GAP);
+      csr_check(CSR_KEY1);
+    end
+    phase($sformatf("restore took %0d cycles, host_req_ready held low in %0d of them", cycle - restore_start, hold_cycles - hold_before));
+    if (hold_cycles - hold_before < 1100) fail($sformatf("host port held for only %0d cycles of restore writes", hold_cycles - hold_before));
+    if (accepted != accepted_before) fail($sformatf("%0d requests accepted while mapping valid was low", accepted - accepted_before));
+
+    phase("mapping valid set: the waiting write goes first, then every line is read back");
+    enable_host();
+    if (first_cycle_accepts == accepts_before) fail("the write waiting at the host port was not taken in the first cycle");
+    model.mapping_known = 1;
+    read_all_lines();
+    flush();
+    check_media_lines();
+  endtask
+
+  // Few credits returned slowly, slow reads and stalled responses, with moves due in several regions
+  task automatic test_move_backpressure();
+    logic [3:0] regions[4] = '{4'd1, 4'd6, 4'd11, 4'd14};
+    longint offered_before = move_returns_offered;
+    longint moves_done;
+    longint handshakes_before;
+    phase("eight credits of each kind, one returned every two cycles and a read's only with its data, in-order media reads 150+-50, host responses stalled");
+    flush();
+    media.credits = 8;
+    media.credit_interval = 2;
+    media.credit_on_return = 1;
+    handshakes_before = media.handshakes;
+    pulse_core_reset(2);
+    wait_handshake(handshakes_before);
+    model.mapping_known = 0;
+    media.read_latency = 150;
+    media.read_spread = 50;
+    media.in_order = 1;
+    rsp_ready_percent = 25;
+    stall_per_mille = 30;
+    for (int i = 0; i < 1040; i++) begin
+      host.write_line(host.fresh_line_in(regions[i % 4]), random_line(), ALL_BYTES);
+      if (i % 2 == 0) void'(host.read_line(host.fresh_line(), ALL_BYTES));
+      if (i % 260 == 259) phase($sformatf("%0d writes, %0d move returns offered", i + 1, move_returns_offered - offered_before));
+      wait_queue_below(8);
+    end
+    wait_idle(30000);
+    rsp_ready_percent = 100;
+    stall_per_mille = 0;
+    phase($sformatf("%0d move returns offered, media returns waited %0d cycles in all", move_returns_offered - offered_before, media.return_stall_cycles));
+    if (move_returns_offered == offered_before) fail("no move return was offered");
+    if (media.return_stall_cycles == 0) fail("media_rd_ready never fell");
+    quiesce();
+    check_moves(0, moves_done);
+    phase($sformatf("%0d gap moves", moves_done));
+    if (moves_done < 8) fail($sformatf("only %0d gap moves", moves_done));
+    check_media_lines();
+  endtask
+
+  // A region owing two moves with entries held, then move enable cleared
+  task automatic test_quiesce_owed();
+    logic [3:0] region = 4'd6;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [11:0] tag;
+    longint moves_before;
+    longint moves_done;
+    longint deadline;
+    int owed;
+    int polls;
+    model.mapping_known = 0;
+
+    phase("region 6 takes 266 writes with acknowledgments held, so it owes two moves and holds the last drains");
+    media.hold_acks = 1;
+    for (int i = 0; i < 266; i++) begin
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      if (host.queue.size() > 16) wait_queue_below(8);
+    end
+    wait_sent();
+    cycles(300);
+    select_region(region);
+    csr_read(CSR_INTERVAL, data);
+    csr_read(CSR_STATUS, status);
+    phase($sformatf("INTERVAL %0h, occupancy %0d, %0d drain writes", data, status[14:8], drain_writes[region]));
+    if (data[9:8] != 2) fail($sformatf("region owes %0d moves after %0d drain writes with acknowledgments held, expected 2", data[9:8], drain_writes[region]));
+    if (drain_writes[region] < 256 || status[14:8] < 8 || drain_writes[region] + status[14:8] != 266) fail($sformatf("%0d drain writes and %0d entries held, expected about 256 and 10", drain_writes[region], status[14:8]));
+
+    phase("move enable cleared with acknowledgments still held: the held entries drain");
+    set_moves(0);
+    deadline = cycle + 1000;
+    do begin
+      csr_read(CSR_STATUS, status);
+      if (cycle > deadline) fail($sformatf("queue not empty 1000 cycles after move enable fell, STATUS %0h", status));
+    end while (status[14:8] != 0);
+    if (drain_writes[region] != 266) fail($sformatf("%0d drain writes after the queue emptied, expected 266", drain_writes[region]));
+
+    phase("acknowledgments released: a barrier completes and the block quiesces");
+    media.hold_acks = 0;
+    tag = host.barrier();
+    wait_response(tag, 3000);
+    polls = 0;
+    do begin
+      csr_read(CSR_STATUS, status);
+      polls++;
+      if (polls > 100) fail($sformatf("not quiesced with move enable low, STATUS %0h", status));
+    end while (!status[2]);
+    csr_read(CSR_MOVES, data);
+    moves_before = data;
+    select_region(region);
+    csr_read(CSR_INTERVAL, data);
+    owed = data[9:8];
+    phase($sformatf("quiesced with %0d moves done and %0d still owed", moves_before, owed));
+    if (moves_before + owed != 2) fail($sformatf("%0d moves done and %0d owed, expected two in all", moves_before, owed));
+    cycles(500);
+    csr_expect_value(CSR_MOVES, moves_before, "while move enable is low");
+
+    phase("move enable set again: the owed moves run");
+    set_moves(1);
+    polls = 0;
+    do begin
+      csr_read(CSR_MOVES, data);
+      polls++;
+      if (polls > 60) fail($sformatf("MOVES reads %0d, expected %0d once move enable returned", data, moves_before + owed));
+    end while (data != moves_before + owed);
+    select_region(region);
+    csr_read(CSR_INTERVAL, data);
+    if (data[9:8] != 0) fail($sformatf("region still owes %0d moves", data[9:8]));
+    quiesce();
+    check_moves(0, moves_done);
+    if (moves_done != 2) fail($sformatf("%0d moves, expected 2", moves_done));
+    check_media_lines();
+    read_all_lines(region);
+  endtask
+
+  // Core resets asserted between clock edges while write commands are on the port
+  task automatic test_reset_assert();
+    int resets = 0;
+    longint changes_before = valid_changes;
+    set_moves(0);
+    for (int i = 0; i < 32; i++) traffic_lines.push_back(host.fresh_line());
+    media.ack_latency = 20;
+    media.ack_spread = 15;
+    media.read_latency = 20;
+    media.read_spread = 10;
+    traffic_write_percent = 85;
+    traffic_barrier_percent = 2;
+
+    phase("core resets asserted at random points between core_clk edges during write traffic");
+    start_traffic();
+    for (int i = 0; i < 24; i++) begin
+      longint deadline = cycle + 3000;
+      cycles(20 + $urandom % 60);
+      while (!(media_cmd_valid && media_cmd_op)) begin
+        @(negedge core_clk);
+        if (cycle > deadline) fail("no write command on the media port");
+      end
+      assert_core_reset(1 + $urandom % 48);
+      resets++;
+      cycles(1 + $urandom % 5);
+      release_core_reset();
+      enable_host();
+      set_moves(0);
+    end
+    stop_traffic();
+    wait_idle();
+    flush();
+    read_all_lines();
+    check_media_lines();
+    phase($sformatf("%0d resets asserted while a write command was on the port, %0d changes of the valids checked", resets, valid_changes - changes_before));
+  endtask
+
+  // Sustained workload in one region with long media latencies
+  task automatic test_one_region();
+    real rate;
+    real slot_use;
+    media.ack_latency = int'(500.0 / period_ns);
+    media.ack_spread = 0;
+    media.read_latency = int'(150.0 / period_ns);
+    media.read_spread = 0;
+    window_first = 1500;
+    window_cycles = 4000;
+    phase($sformatf("sustained workload in region 9, acknowledgment %0d cycles, media read %0d cycles", media.ack_latency, media.read_latency));
+    sustained_workload(9, rate, slot_use);
+    $display("FIGURE one_region_requests_per_cycle %0.4f", rate);
+    phase($sformatf("%0.4f media commands per cycle", slot_use));
+    if (window_requests < window_cycles) fail($sformatf("%0d requests in %0d cycles with every line in one region, below one request per cycle", window_requests, window_cycles));
+    wait_idle(30000);
+  endtask
+
+  // Gap carried through 0, so that it wraps and start advances
+  task automatic test_start_gap_wrap();
+    logic [3:0] region = 4'd10;
+    logic [29:0] tracked[$];
+    logic [25:0] start_before;
+    logic [31:0] data;
+    longint moves_before;
+    longint moves_done;
+
+    phase("region 10 quiesced with random keys and start, GAP set to 3");
+    quiesce();
+    scramble_region(region, 0);
+    select_region(region);
+    csr_write_reg(CSR_GAP, 32'd3, 1);
+    csr_check(CSR_GAP);
+    start_before = model.start[region];
+    foreach (model.lines[addr]) if (addr[29:26] == region) tracked.push_back(addr);
+    for (int p = 0; p <= 5; p++) if (p != 3) tracked.push_back(model.logical(region, 27'(p)));
+    for (int p = 0; p < 4; p++) tracked.push_back(model.logical(region, REGION_LINES - 27'(p)));
+    foreach (tracked[i]) host.write_line(tracked[i], random_line(), ALL_BYTES);
+    flush();
+    check_media_lines();
+    read_all_lines(region);
+    csr_read(CSR_MOVES, data);
+    moves_before = data;
+
+    phase("moves carry the gap down through 0");
+    model.mapping_known = 0;
+    set_moves(1);
+    for (int i = 0; i < 5 * 128 + 40; i++) begin
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      if (i % 16 == 0) host.write_line(tracked[$urandom % tracked.size()], random_line(), random_be());
+      wait_queue_below(8);
+    end
+    quiesce();
+    check_moves(moves_before, moves_done);
+    phase($sformatf("%0d moves, start %0h to %0h, gap %0h", moves_done, start_before, model.start[region], model.gap[region]));
+    if (model.start[region] != start_before + 26'd1) fail($sformatf("start %0h after the gap wrapped, expected %0h", model.start[region], start_before + 26'd1));
+    if (model.gap[region] < REGION_LINES - 27'd8) fail($sformatf("gap %0h after the wrap", model.gap[region]));
+    check_media_lines();
+    read_all_lines(region);
+  endtask
+
+  // Split the comma-separated test list
+  function automatic void split_tests(string list, ref string names[$]);
+    int first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != ",") continue;
+      names.push_back(list.substr(first, i - 1));
+      first = i + 1;
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "coalesce": test_coalesce();
+      "forward": test_forward();
+      "barrier": test_barrier();
+      "moves": test_moves();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "csr_reset": test_csr_reset();
+      "registers": test_registers();
+      "random": test_random();
+      "credit_sync": test_credit_sync();
+      "map_restore": test_map_restore();
+      "move_backpressure": test_move_backpressure();
+      "quiesce_owed": test_quiesce_owed();
+      "reset_assert": test_reset_assert();
+      "one_region": test_one_region();
+      "start_gap_wrap": test_start_gap_wrap();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Main sequence
   initial begin
+    string tests[$];
     core_rst_n = 0;
     csr_rst_n = 0;
     scan_en = 0;
@@ -1923,34 +2612,27 @@ module wpq_channel_bench
     csr_wdata = '0;
     #0.1;
     phase($sformatf("start, core_clk period %0.3f ns, seed %0d, %0d entries", period_ns, seed, ENTRIES));
+    split_tests(test_name, tests);
     reset_all();
     phase("reset released");
-    case (test_name)
-      "workload": test_workload();
-      "coalesce": test_coalesce();
-      "forward": test_forward();
-      "barrier": test_barrier();
-      "moves": test_moves();
-      "backpressure": test_backpressure();
-      "errors": test_errors();
-      "core_reset": test_core_reset();
-      "csr_reset": test_csr_reset();
-      "registers": begin
-        watchdog_cycles = 300000;
-        test_registers();
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      if (t > 0) begin
+        phase("both domains and the sequencer back to their power-on state");
+        fresh_start();
       end
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_idle();
+      watchdog_cycles = cycle + (test_name == "registers" ? 300000 : 150000);
+      run_test(test_name);
+      wait_idle();
 
-    // Check event counters
-    if (test_name != "core_reset") begin
-      csr_check(CSR_ERRORS);
-      csr_check(CSR_STATUS);
+      // Check event counters
+      if (test_name != "core_reset") begin
+        csr_check(CSR_ERRORS);
+        csr_check(CSR_STATUS);
+      end
+      if (!(test_name inside {"core_reset", "errors", "credit_sync", "reset_assert"})) csr_expect_value(CSR_DROPPED, 0, "at the end of the test");
+      phase($sformatf("%0d requests accepted, %0d answered, %0d dropped by core resets, longest read %0d cycles", model.requests, model.responses, model.dropped_requests, max_read_latency));
     end
-    if (test_name != "core_reset" && test_name != "errors") csr_expect_value(CSR_DROPPED, 0, "at the end of the run");
-    phase($sformatf("%0d requests accepted, %0d answered, %0d dropped by core resets, longest read %0d cycles", model.requests, model.responses, model.dropped_requests, max_read_latency));
     $display("BENCH PASS");
     $finish;
   end
@@ -1979,6 +2661,8 @@ module wpq_channel_tb;
   logic [11:0]  host_rsp_tag;
   logic [1:0]   host_rsp_status;
   logic [511:0] host_rsp_data;
+  logic         media_sync_req;
+  logic         media_sync_ack;
   logic         media_cmd_valid;
   logic         media_cmd_op;
   logic [30:0]  media_cmd_addr;

@@ -31,7 +31,9 @@ package wpq_reference;
   localparam logic [7:0] CSR_INTERVAL = 8'h34;
 
   localparam logic [31:0] ID_VALUE = 32'h5751_0001;
-  localparam logic [31:0] CONTROL_RESET = 32'h0020_0001;
+  localparam logic [31:0] CONTROL_RESET = 32'h0020_0000;
+  localparam logic [31:0] CONTROL_RUN = 32'h0020_0003;
+  localparam logic [31:0] CONTROL_FIELDS = 32'h007F_7F03;
 
   typedef struct {
     logic [1:0] op;
@@ -199,6 +201,7 @@ package wpq_reference;
     logic [26:0] gap [REGIONS];
     logic [12:0] keys [REGIONS][3];
     bit refused;
+    bit resynchronized;
     int errors;
     bit mapping_known;
 
@@ -216,6 +219,7 @@ package wpq_reference;
         for (int k = 0; k < 3; k++) keys[r][k] = '0;
       end
       refused = 0;
+      resynchronized = 0;
       errors = 0;
       mapping_known = 1;
     endfunction
@@ -458,8 +462,11 @@ package wpq_reference;
         return;
       end
       case (addr)
-        CSR_CONTROL: control = data & 32'h007F_7F01;
-        CSR_STATUS: if (data[3]) refused = 0;
+        CSR_CONTROL: control = data & CONTROL_FIELDS;
+        CSR_STATUS: begin
+          if (data[3]) refused = 0;
+          if (data[4]) resynchronized = 0;
+        end
         CSR_ERRORS: errors = 0;
         CSR_REGION: region = data[3:0];
         CSR_START: start[region] = data[25:0];
@@ -481,7 +488,8 @@ package wpq_reference;
         CSR_CONTROL: value = control;
         CSR_STATUS: begin
           value[3] = refused;
-          mask = 32'h0000_0008;
+          value[4] = resynchronized;
+          mask = 32'h0000_0018;
         end
         CSR_DROPPED: mask = '0;
         CSR_ERRORS: value = errors > 32'hFFFF ? 32'hFFFF : errors;
