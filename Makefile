@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/wpq_channel.toml
 JOBS ?= 4
 
-.PHONY: all bench mutants coverage early four-state ci signoff
+.PHONY: all bench mutants coverage early four-state scan-shift ci signoff
 
 all: bench
 
@@ -30,6 +30,18 @@ early: $(FLOW_RESULTS)/3_place.odb
 four-state:
 	scripts/four_state_check.sh
 	! scripts/four_state_check.sh --drop-reset
+
+# Everything from a clean checkout to GDS, signoff in full and the project
+# checks, outside CI. Verdicts are left in build/verdicts.txt.
+signoff:
+	JOBS=$(JOBS) scripts/signoff_all.sh
+
+# Shift through every scan chain of the routed netlist (or SCAN_NETLIST),
+# and see the check fail on a chain cut in a copy
+scan-shift:
+	scripts/scan_shift_check.sh $(SCAN_NETLIST)
+	! scripts/scan_shift_check.sh --cut-chain 5 $(SCAN_NETLIST)
+	grep -q -E "chain +5 .* FAIL" build/scan/$(basename $(notdir $(or $(SCAN_NETLIST),6_final.v)))_icarus_cut_5/verdict.txt
 
 # Landing checks
 ci:

@@ -1,31 +1,7 @@
 # Clock tree completion and timing repair
 
 set block [ord::get_db_block]
-
-# Return the nets below a clock net, through the tree's buffers and inverters
-proc clock_tree_nets {root} {
-    set nets [list $root]
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-                    continue
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return $nets
-}
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Return the location of a net's driver, or an empty list for a port
 proc driver_location {net} {
@@ -37,40 +13,54 @@ proc driver_location {net} {
     return {}
 }
 
-# Hang each SRAM on the nearest leaf of its original clock net, which lies in
-# the channel of its own slice. A leaf drives register clock pins.
+# Drive each SRAM's clock pins from a buffer of its own, placed at the pins
+# and fed from the nearest tap. The SRAM then sees the clock about one tree
+# level before its slice's registers, which gives its 50 ps input hold time
+# margin and its read path more time. Hung on a leaf, an SRAM clocked 77 ps
+# after the registers that drive its inputs.
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set taps {}
+foreach net [$block getNets] {
+    if {[regexp {^clock_htree_b[01]_16_[0-7]_net$} [$net getName]]} {
+        lappend taps $net
+    }
+}
+if {[llength $taps] != 16} {
+    error "clock_repair: expected 16 tap nets, found [llength $taps]"
+}
+set index 0
 dict for {name iterms} $::sram_clock_nets {
-    set leaves {}
-    foreach net [clock_tree_nets [$block findNet $name]] {
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
-                lappend leaves $net
-                break
-            }
-        }
-    }
-    if {![llength $leaves]} {
-        error "clock_repair: no leaf below $name for the SRAM clock pins"
-    }
+    set macros [dict create]
     foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
+        dict lappend macros [$iterm getInst] $iterm
+    }
+    dict for {macro pins} $macros {
+        lassign [[lindex $pins 0] getAvgXY] found x y
         set best ""
         set best_distance 0
-        foreach leaf $leaves {
-            set location [driver_location $leaf]
-            if {![llength $location]} {
-                continue
-            }
-            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        foreach tap $taps {
+            lassign [driver_location $tap] tap_x tap_y
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
+                set best $tap
                 set best_distance $distance
             }
         }
-        $iterm connect $best
-        puts "clock_repair: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+        set buffer [odb::dbInst_create $block $sram_buffer "clock_sram_$index"]
+        $buffer setLocation [expr {[[$macro getBBox] xMin] - 3 * $micron}] $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $best
+        set net [odb::dbNet_create $block "clock_sram_${index}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach iterm $pins {
+            $iterm connect $net
+        }
+        puts "clock_repair: [$macro getName] on clock_sram_$index from [$best getName], [format %.1f [expr {$best_distance / double($micron)}]] um away"
+        incr index
     }
 }
+global_connect
 
 # Read the constraints again, so port delays follow the built tree
 set ::clock_tree_built 1
@@ -88,10 +78,11 @@ report_worst_slack -min -digits 1
 # Repair setup at both corners
 repair_timing_helper -setup
 
-# Repair hold at both corners, with a cap on the buffers. The repair stops
-# with an error at the cap, and the database is still written so that the
-# remaining hold misses can be read.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
+# Repair hold at both corners. Input ports are timed from the mean register
+# arrival, so each input register later than the mean needs hold buffers, and
+# about 7,000 buffers did not suffice. The repair stops with an error at the
+# cap, and the database is still written so that the misses can be read.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 20} message]} {
     puts "clock_repair: hold repair stopped: $message"
 }
 detailed_placement

@@ -27,14 +27,18 @@ FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/su
 FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
+FLOW_ROUTE_INPUTS := flow/rules.tcl
+FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt check-rules check-rules-faults check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final check-rules check-rules-faults check-vt check-vt-faults check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
 
 # The flow settings count without their comments. The stages up to placement
 # count only the settings above the clock-tree section.
@@ -64,6 +68,12 @@ $(FLOW_STAMPS)/cts.sha256: FORCE
 $(FLOW_STAMPS)/grt.sha256: FORCE
 	$(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
 
+$(FLOW_STAMPS)/route.sha256: FORCE
+	$(call flow_digest,$(FLOW_ROUTE_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/final.sha256: FORCE
+	$(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
+
 # Synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
@@ -86,6 +96,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha256
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt
 
+# Detailed route with antenna repair, and filler cells. The routed database
+# is kept as 5_route.odb.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, extraction, final report and GDS. The SRAMs have no layout in
+# the kit, so their cells stay empty in the GDS.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
@@ -102,7 +123,7 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 	fi
 
 # Manufacturability rules on the routed design
-check-rules: $(FLOW_RESULTS)/6_final.odb
+check-rules: $(FLOW_RESULTS)/6_final.gds
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules run
 
 # The same check on a copy with the clock root on M2, a supply shape on a
@@ -115,6 +136,21 @@ check-rules-faults:
 		echo "check-rules-faults: the check passed a faulty layout"; exit 1; \
 	else \
 		echo "check-rules-faults: the check refused the faulty layout, as it must"; \
+	fi
+
+# Share of SLVT cells on the routed design
+check-vt: $(FLOW_RESULTS)/6_final.gds
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt run
+
+# The same check on a copy with every other LVT cell swapped to SLVT, which
+# it must refuse
+VT_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/vt_faults.odb
+check-vt-faults: $(FLOW_RESULTS)/6_final.gds
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/vt_faults.tcl RUN_LOG_NAME_STEM=vt_faults CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_ROUTED_ODB=$(VT_FAULTS_ODB) run
+	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt_faults CHECK_ROUTED_ODB=$(VT_FAULTS_ODB) run; then \
+		echo "check-vt-faults: the check passed a layout with too many SLVT cells"; exit 1; \
+	else \
+		echo "check-vt-faults: the check refused the faulty layout, as it must"; \
 	fi
 
 # Picture of the placed design for the README, made by flow/layout_picture.tcl

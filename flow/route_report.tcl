@@ -1,9 +1,8 @@
 # Global-route timing by corner
 
-foreach corner [sta::corners] {
-    set name [$corner name]
+foreach name [sta::scenes] {
     foreach {check label} {max setup min hold} {
-        set paths [find_timing_paths -path_delay $check -corner $name -group_path_count 1 -sort_by_slack]
+        set paths [find_timing_paths -path_delay $check -scenes $name -group_path_count 1 -sort_by_slack]
         if {![llength $paths]} {
             error "route_report: no $label path at the $name corner"
         }
@@ -11,8 +10,8 @@ foreach corner [sta::corners] {
         puts "route_report: worst $label slack at $name [format %.1f $slack] ps, endpoint [get_full_name [[lindex $paths 0] pin]]"
     }
 }
-puts "route_report: total negative setup slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
-puts "route_report: total negative hold slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
+report_tns -max -digits 1
+report_tns -min -digits 1
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_1_grt_electrical.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/5_1_grt_timing.rpt

@@ -9,3 +9,6 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 8,2026-12-20,run 6 database; stock tree; setup dropped from scan_en,clock tree (stopped in hold repair),0.0002,0.0000,-0.1203 (hold repair not converging),not run,not run,31861,98300 (about)
 9,2026-12-20,run 6 database; stock tree; hold repair capped at 8% of instances,clock tree,-0.0002,-0.0002,-0.1204 (-46.3 ns in all),not run,not run,31861,89100 (about)
 10,2026-12-20,run 9 database; clock range M5-M6 on every clock net that drives no register,global route (stopped in overflow iterations),not reached,not reached,not reached,226781 after five iterations (1260 tiles),not run,31861,89100 (about)
+11,2026-12-20,run 6 database; H-tree to 16 taps; clock gates cloned to 24 registers,global route (report script stopped),0.0005,0.0,-0.0497 (hold repair capped at 8%),0 (24.15% usage),not run,31861,not recorded
+12,2026-12-20,run 6 database; run 11 with scan chains ordered by clock group,clock tree (stopped after reading hold),not measured,not measured,-0.0821 (5083 endpoints before repair),not run,not run,31861,not recorded
+13,2026-12-20,run 6 database; run 12 with SRAM clock buffers fed from the taps,global route (report script stopped),-0.0001,-0.0002,-0.0223 (hold repair capped at 8%),0 (25.72% usage),not run,31861,not recorded

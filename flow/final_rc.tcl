@@ -1,0 +1,6 @@
+# Final report resistance of the supply layers
+
+# Give M8 and M9 the extraction rules' resistance. The platform leaves them
+# without one, and the drop analysis of the final report then stops (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Full sign-off run
+#
+# Rebuilds the layout through GDS, runs signoff in full and every project
+# check, and writes one verdict line per item to build/verdicts.txt. Every
+# item runs even when an earlier one fails. The exit status is 1 when any
+# item failed.
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+jobs=${JOBS:-4}
+verdicts=build/verdicts.txt
+mkdir -p build
+: > "$verdicts"
+
+run_item() {
+  local name=$1
+  shift
+  echo "signoff-all: $name: $*"
+  if "$@" > "build/verdict_$name.log" 2>&1; then
+    echo "PASS $name" | tee -a "$verdicts"
+  else
+    echo "FAIL $name (log build/verdict_$name.log)" | tee -a "$verdicts"
+  fi
+}
+
+# Build the layout
+run_item layout make final
+
+# Run signoff in full and keep its last line
+run_item signoff signoff run signoff/wpq_channel.toml -j "$jobs"
+verdict=$(tail -n 1 build/verdict_signoff.log)
+echo "signoff-all: signoff says: $verdict"
+
+# Run the project checks
+run_item rules make check-rules
+run_item rules-faults make check-rules-faults
+run_item vt make check-vt
+run_item vt-faults make check-vt-faults
+run_item floorplan make check-floorplan
+run_item floorplan-faults make check-floorplan-faults
+run_item four-state make four-state
+run_item scan-shift make scan-shift
+run_item workload64 make workload64
+run_item model make model
+
+echo "signoff-all: verdicts"
+cat "$verdicts"
+echo "signoff-all: signoff verdict: $verdict"
+! grep -q '^FAIL' "$verdicts"
