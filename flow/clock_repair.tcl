@@ -75,16 +75,9 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup at both corners
+# Repair setup at both corners. Hold is repaired in a session of its own
+# (clock_hold.tcl).
 repair_timing_helper -setup
-
-# Repair hold at both corners. Input ports are timed from the mean register
-# arrival, so each input register later than the mean needs hold buffers, and
-# about 7,000 buffers did not suffice. The repair stops with an error at the
-# cap, and the database is still written so that the misses can be read.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 20} message]} {
-    puts "clock_repair: hold repair stopped: $message"
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

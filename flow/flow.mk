@@ -24,13 +24,13 @@ FLOW_FLOORPLAN_INPUTS := flow/size_core.tcl flow/common.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/rules.tcl
 FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/supplies.tcl \
 	flow/place_timing.tcl
-FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl \
+FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/clock_hold.tcl \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt route final check-rules check-rules-faults check-vt check-vt-faults check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -88,9 +88,12 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/plac
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing run
 
-# Clock trees, with timing repaired against the built trees
+# Clock trees, with setup repaired against the built trees, then hold
+# repaired in a session of its own. 4_1_cts.odb keeps the tree before the
+# hold repair.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/clock_hold.tcl RUN_LOG_NAME_STEM=4_2_clock_hold run
 
 # Global route
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha256
@@ -152,6 +155,23 @@ check-vt-faults: $(FLOW_RESULTS)/6_final.gds
 	else \
 		echo "check-vt-faults: the check refused the faulty layout, as it must"; \
 	fi
+
+# Hand-off views for the controller top: GDS, netlist, SPEF, constraints by
+# mode, abstract LEF and a timing view at each corner, each view written in a
+# session of its own
+HANDOFF_DIR := $(FLOW_BUILD)/handoff
+handoff: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' constraints/wpq_channel_func.sdc > $(HANDOFF_DIR)/wpq_channel_model.sdc
+	for corner in slow fast; do \
+		$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			WPQ_MODEL_SDC=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_model.sdc WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/wpq_channel.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/wpq_channel.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/wpq_channel.spef
+	cp constraints/wpq_channel_func.sdc constraints/wpq_channel_shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # Picture of the placed design for the README, made by flow/layout_picture.tcl
 # and shrunk to a grey 800-pixel picture
