@@ -24,17 +24,21 @@ FLOW_FLOORPLAN_INPUTS := flow/size_core.tcl flow/common.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/rules.tcl
 FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/supplies.tcl \
 	flow/place_timing.tcl
-FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl \
+FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/clock_hold.tcl \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
+FLOW_ROUTE_INPUTS := flow/rules.tcl
+FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt check-rules check-rules-faults check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
 
 # The flow settings count without their comments. The stages up to placement
 # count only the settings above the clock-tree section.
@@ -64,6 +68,12 @@ $(FLOW_STAMPS)/cts.sha256: FORCE
 $(FLOW_STAMPS)/grt.sha256: FORCE
 	$(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
 
+$(FLOW_STAMPS)/route.sha256: FORCE
+	$(call flow_digest,$(FLOW_ROUTE_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/final.sha256: FORCE
+	$(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
+
 # Synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
@@ -78,13 +88,27 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/plac
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing run
 
-# Clock trees, with timing repaired against the built trees
+# Clock trees, with setup repaired against the built trees, then hold
+# repaired in a session of its own. 4_1_cts.odb keeps the tree before the
+# hold repair.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/clock_hold.tcl RUN_LOG_NAME_STEM=4_2_clock_hold run
 
 # Global route
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt
+
+# Detailed route with antenna repair, and filler cells. The routed database
+# is kept as 5_route.odb.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, extraction, final report and GDS. The SRAMs have no layout in
+# the kit, so their cells stay empty in the GDS.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -102,7 +126,7 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 	fi
 
 # Manufacturability rules on the routed design
-check-rules: $(FLOW_RESULTS)/6_final.odb
+check-rules: $(FLOW_RESULTS)/6_final.gds
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules run
 
 # The same check on a copy with the clock root on M2, a supply shape on a
@@ -116,6 +140,38 @@ check-rules-faults:
 	else \
 		echo "check-rules-faults: the check refused the faulty layout, as it must"; \
 	fi
+
+# Share of SLVT cells on the routed design
+check-vt: $(FLOW_RESULTS)/6_final.gds
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt run
+
+# The same check on a copy with every other LVT cell swapped to SLVT, which
+# it must refuse
+VT_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/vt_faults.odb
+check-vt-faults: $(FLOW_RESULTS)/6_final.gds
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/vt_faults.tcl RUN_LOG_NAME_STEM=vt_faults CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_ROUTED_ODB=$(VT_FAULTS_ODB) run
+	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt_faults CHECK_ROUTED_ODB=$(VT_FAULTS_ODB) run; then \
+		echo "check-vt-faults: the check passed a layout with too many SLVT cells"; exit 1; \
+	else \
+		echo "check-vt-faults: the check refused the faulty layout, as it must"; \
+	fi
+
+# Hand-off views for the controller top: GDS, netlist, SPEF, constraints by
+# mode, abstract LEF and a timing view at each corner, each view written in a
+# session of its own
+HANDOFF_DIR := $(FLOW_BUILD)/handoff
+handoff: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' constraints/wpq_channel_func.sdc > $(HANDOFF_DIR)/wpq_channel_model.sdc
+	for corner in slow fast; do \
+		$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			WPQ_MODEL_SDC=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_model.sdc WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/wpq_channel.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/wpq_channel.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/wpq_channel.spef
+	cp constraints/wpq_channel_func.sdc constraints/wpq_channel_shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # Picture of the placed design for the README, made by flow/layout_picture.tcl
 # and shrunk to a grey 800-pixel picture
