@@ -4,8 +4,8 @@ Design review
 The review was done on the requirements and the plan alone, before any design
 work, by working concrete failing cases through the plan. Findings R1 to R10
 are fixed in the specification. R11 onward came later, from the protocol
-models, the testbench's coverage and the first synthesis, and some of them are
-still open.
+models, the testbench's coverage, the first synthesis and a second reading of
+the plan (R16 to R21), and some of them are still open.
 
 Each finding names what covers it. A testbench run of ``wpq_channel_tb`` is
 named by its plusargs, with the phase names that it prints in quotes.
@@ -162,20 +162,23 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        unseen. Coverage shows the wrap branches of ``wpq_mapper``'s move pick
        and move completion uncovered.
      - medium
-     - Open. No phase yet sets ``GAP`` near 0 while quiesced and runs moves
-       through the wrap. The models cover the wrap in the protocol, not in the
-       RTL.
-     - Not covered.
+     - A phase sets ``GAP`` to 3 while quiesced and runs five moves through
+       the wrap. A full rotation (2^26 + 1 moves) is not simulated.
+     - ``+test=moves,start_gap_wrap``: the gap wraps, start advances by one
+       and every line reads back.
    * - R13
      - A drain acknowledgment whose region-epoch count is zero must be
        dropped and counted in ``DROPPED``, but the testbench never sends one.
-       The RTL decides the drop on the barrier-epoch count alone, so such an
+       The RTL decided the drop on the barrier-epoch count alone, so such an
        acknowledgment would count the region down through zero, and the next
        move in that region would wait for ever. Only a faulty sequencer sends
        it.
      - low
-     - Open.
-     - Not covered.
+     - The mapper reports which region epochs have drains in flight, and the
+       drain drops an acknowledgment for any other.
+     - ``+test=errors,reset_assert``: an acknowledgment for a region with no
+       drain in flight, sent while a barrier waits on another region, is
+       dropped and counted.
    * - R14
      - The RTL keeps the command order of hazard rule 4 with a structure that
        the models do not check (one slot per cycle, a pick followed by a
@@ -196,6 +199,80 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        sized from the synthesis.
      - First synthesis at 40 and 64 entries. ``make check-floorplan`` on
        run 4 (utilization and outline).
+   * - R16
+     - The sequencer has granted 16 command and 16 write-data credits and the
+       block is idle. A core reset alone clears the block's counts, while the
+       sequencer still counts its credits as granted and returns none, so the
+       first read miss or barrier after a write hangs. A reset of the
+       sequencer alone lets it grant 16 again on top of the 16 the block
+       holds.
+     - high
+     - A four-phase handshake on ``media_sync_req`` and ``media_sync_ack``
+       clears both counts after a reset of either side before any credit is
+       granted again. A reset of the sequencer alone sets ``STATUS[4]``.
+     - ``+test=core_reset,credit_sync``: core resets with all credits held,
+       a reset of the sequencer alone with an overrun check in the sequencer
+       model, and the first transfer after each reset.
+   * - R17
+     - Firmware saves the mapping and resets the core. On release the host
+       port opens at once, so a write in the first cycle is translated with
+       the reset mapping and lands on another line's data, and restore writes
+       are refused while that write is pending.
+     - high
+     - ``host_req_ready`` stays low after every core reset until firmware
+       sets ``CONTROL[1]`` (mapping valid), and move enable resets to 0, so
+       the mapper leaves reset quiesced and accepts the restore.
+     - ``+test=csr_reset,map_restore``: the port stays closed through the
+       restore of 16 regions (7,800 cycles), the first restore write is
+       accepted, and every line reads back after moves in three regions.
+   * - R18
+     - Move returns fill both move buffers while their writes wait in the
+       command queue behind host read misses. A third move return then holds
+       ``media_rd_ready`` low, the sequencer's slots stay full of reads, no
+       command credit returns, and the port deadlocks.
+     - high
+     - Already handled in the RTL: a move reserves its buffer when its read
+       command is queued, so ``media_rd_ready`` never falls for a move
+       return. The specification now states the rule.
+     - ``+test=backpressure,move_backpressure``: few and slow credits, slow
+       reads and many misses and moves complete, and ready is not held low
+       for a move return while the response path is idle. The run did not
+       show the run into two full buffers.
+   * - R19
+     - A region owes two moves and holds ten pending entries when firmware
+       clears move enable to quiesce. If owed moves kept holding drains, the
+       queue would never empty, quiesce would never complete and a barrier
+       would hang.
+     - high
+     - Already handled: while move enable is low no drain is held for owed
+       moves, so the queue empties. Owed moves run once move enable returns.
+     - ``+test=barrier,quiesce_owed``: a region owing two moves with ten
+       entries held empties, ``STATUS[2]`` sets, the barrier completes, and
+       the owed moves run after move enable returns. The region reaches two
+       owed moves with acknowledgments held, not by an attack pattern.
+   * - R20
+     - ``core_rst_n`` falls just before the sequencer's capture edge. Through
+       the asynchronously asserted synchronizer output, the gates on
+       ``media_cmd_valid`` and ``media_wr_valid`` can fall at different
+       times, so the sequencer takes a write command without its data.
+     - high
+     - Each synchronized reset passes two plain flops of its clock, and only
+       that timed reset gates the handshake outputs and resets the logic. The
+       outputs now fall at a clock edge, within three edges of the pin.
+     - ``+test=errors,reset_assert``: 24 resets asserted between edges during
+       writes, with the valids checked at every edge and between edges. The
+       gates' timing is covered by sign-off's timing of the output paths,
+       which now start at flops.
+   * - R21
+     - A stream that stays in one region (2^26 lines) has one move in flight.
+       With 500 ns acknowledgments and 150 ns reads a move takes about 1,035
+       cycles while one falls due every 320 cycles, so the region soon owes
+       two moves and its drains are held.
+     - high
+     - Open. Overlapping moves of one region need more region epochs in the
+       media tag and in-order gap updates, and are not built.
+     - ``+test=one_region`` fails at 0.41 requests per cycle and stands in
+       ``tb/pending``.
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

@@ -400,11 +400,19 @@ the die center and feeds a buffered H-tree on M5 and M6 to 16 taps, eight
 columns in two rows. The taps lie at a quarter and three quarters of the
 height, in the south and north bands. The tree's wires may cross the macro row
 on M5 and M6, which the macros leave open, but its buffers and taps are placed
-only in the channels and bands, never on a macro. Leaf trees below the taps
-are built by the tree builder on the tap nets. SRAM clock pins hang on the
-leaf of their slice, not on a separate macro tree. Port registers are held
-within 30 ps of the mean clock arrival. ``csr_clk`` (10 ns, asynchronous to
-``core_clk``) has a small tree at the west end.
+only in the channels and bands, never on a macro. The root buffer stands in
+the channel west of the centre SRAM. Leaf trees below the taps are built by
+the tree builder on the tap nets. Clock gates are cloned so that each drives
+at most 24 registers within 30 um, with no tree below it, so every gated
+register is one gate below a leaf and the gated nets route as signals. Each
+SRAM's clock pins get a leaf of their own, a buffer beside the pins fed from
+the nearest tap, which clocks the SRAM about one tree level ahead of its
+slice's registers and gives its inputs their 50 ps of hold. Port registers
+are held within 30 ps of the mean clock arrival. ``csr_clk`` (10 ns,
+asynchronous to ``core_clk``) has a small tree at the west end.
+
+Scan chains are ordered by clock net after the gates are cloned, so that
+neighbours on a chain share a gate and see no skew on their scan path.
 
 Each reset is asserted asynchronously into a two-flop synchronizer with
 asynchronous clear in its own domain, which ``scan_mode`` bypasses. The

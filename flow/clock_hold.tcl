@@ -10,6 +10,12 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
+# Repair slew and capacitance first. The gate clones load the enable and
+# test-enable nets of the gates that they copy, and the tree stage runs no
+# design repair, so the test enable read 675 ps of slew against 320 at global
+# route in run 15.
+repair_design_helper
+
 # Repair setup, then hold at both corners. Hold repair run in the tree's own
 # session stopped at -22 ps on input registers, with thousands of buffers
 # added elsewhere, while a session of its own on the same database met it.

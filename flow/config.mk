@@ -73,9 +73,9 @@ export SKIP_REPORT_METRICS = 1
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/route_report.tcl
-# Skip repair at global route. Setup and hold are repaired after the tree,
-# and the global-route slack is read first to see what routing costs.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair timing again at global route. Run 15 met setup after the tree with
+# placement parasitics and read -157 ps at global route on the tag match.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
