@@ -30,7 +30,7 @@ FLOW_GRT_INPUTS := flow/rules.tcl flow/route_grid.tcl flow/route_report.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt route final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -173,11 +173,15 @@ handoff: $(FLOW_RESULTS)/6_final.gds
 	cp constraints/wpq_channel_func.sdc constraints/wpq_channel_shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
-# Picture of the placed design for the README, made by flow/layout_picture.tcl
-# and shrunk to a grey 800-pixel picture
+# Pictures of the placed and the routed design for the README, made by
+# flow/layout_picture.tcl and shrunk to 800 pixels
 layout-picture: $(FLOW_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture WPQ_PICTURE=$(CURDIR)/$(FLOW_BUILD)/placed_full.png run
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture WPQ_PICTURE_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb WPQ_PICTURE_METAL=0 WPQ_PICTURE=$(CURDIR)/$(FLOW_BUILD)/placed_full.png run
 	convert $(FLOW_BUILD)/placed_full.png -colorspace Gray -resize 800x -colors 16 -strip runs/wpq_channel_placed.png
+
+layout-picture-routed: $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture_routed WPQ_PICTURE_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb WPQ_PICTURE_METAL=1 WPQ_PICTURE=$(CURDIR)/$(FLOW_BUILD)/routed_full.png run
+	convert $(FLOW_BUILD)/routed_full.png -resize 800x -colors 64 -strip runs/wpq_channel_routed.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

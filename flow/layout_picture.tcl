@@ -1,12 +1,15 @@
-# Layout picture of the placed design
+# Layout picture
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(WPQ_PICTURE_DB)
 
-# Show cells, SRAMs and pins, and hide the metal, the vias and the grid
+# Hide the supply grid. The placed picture also hides the metal and vias, so
+# that the cells show.
 set options {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[regexp {^(M[1-9]|V[1-9])$} [$layer getName]]} {
-        lappend options -display_option [list "Layers/[$layer getName]" false]
+if {$::env(WPQ_PICTURE_METAL) == 0} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[regexp {^(M[1-9]|V[1-9])$} [$layer getName]]} {
+            lappend options -display_option [list "Layers/[$layer getName]" false]
+        }
     }
 }
 lappend options -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}

@@ -44,6 +44,8 @@ run_item four-state make four-state
 run_item scan-shift make scan-shift
 run_item workload64 make workload64
 run_item model make model
+run_item handoff make handoff
+run_item picture make layout-picture-routed
 
 echo "signoff-all: verdicts"
 cat "$verdicts"
