@@ -71,7 +71,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/route_grid.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/route_report.tcl
 # Skip repair at global route. Setup and hold are repaired after the tree,
 # and the global-route slack is read first to see what routing costs.

@@ -26,7 +26,7 @@ FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/su
 	flow/place_timing.tcl
 FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/clock_hold.tcl \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
-FLOW_GRT_INPUTS := flow/rules.tcl flow/route_grid.tcl flow/route_report.tcl
+FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 

@@ -17,6 +17,14 @@ dict for {name column} [macro_columns] {
     set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
     set y [expr {([$core yMin] + [$core yMax] - [$master getHeight]) / 2}]
     set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
+
+    # Keep the pins' access points, on the M5 track 144 nm west of the edge,
+    # off the edges of the detailed router's workers (seven 570 nm tiles from
+    # the die origin). With the points exactly on an edge, detailed routing
+    # stopped with DRT-0255 on that SRAM's pins (run 15).
+    while {abs(($x - 144 + 1995) % 3990 - 1995) < 30} {
+        incr x $site_width
+    }
     $inst setOrient R0
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
