@@ -12,3 +12,5 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 11,2026-12-20,run 6 database; H-tree to 16 taps; clock gates cloned to 24 registers,global route (report script stopped),0.0005,0.0,-0.0497 (hold repair capped at 8%),0 (24.15% usage),not run,31861,not recorded
 12,2026-12-20,run 6 database; run 11 with scan chains ordered by clock group,clock tree (stopped after reading hold),not measured,not measured,-0.0821 (5083 endpoints before repair),not run,not run,31861,not recorded
 13,2026-12-20,run 6 database; run 12 with SRAM clock buffers fed from the taps,global route (report script stopped),-0.0001,-0.0002,-0.0223 (hold repair capped at 8%),0 (25.72% usage),not run,31861,not recorded
+14,2026-12-20,run 13 with the hold-repair cap at 20%,clock tree (stopped in hold repair),not recorded,not recorded,-0.0223 (not moving after 5563 buffers),not run,not run,31861,not recorded
+15,2026-12-20,run 6 database; hold repaired in a session of its own with HB cells,detailed route (stopped with DRT-0255),-0.1569 (global route),-55.47 (global route),0.0066 (global route),0 (25.75% usage),not reached,31861,not recorded
