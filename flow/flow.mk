@@ -27,7 +27,7 @@ FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/su
 FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/clock_hold.tcl \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
-FLOW_ROUTE_INPUTS := flow/rules.tcl
+FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_tracks.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
 .PHONY: synth floorplan place cts grt route final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE

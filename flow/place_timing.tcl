@@ -49,9 +49,16 @@ dict for {units count} $crossings {
     puts "place_timing: $count failing endpoints from $units"
 }
 
-# Write the worst endpoints and the worst path to each of the first few
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $report
+# Write the worst endpoints and the worst path to each of the first few.
+# Take the endpoint names first, because each report frees the paths that
+# find_timing_paths returned, and a later use of them crashed the timer.
+set worst {}
 foreach end [lrange $ends 0 4] {
-    report_checks -path_delay max -to [$end pin] -fields {fanout cap slew} -digits 1 >> $report
+    lappend worst [get_full_name [$end pin]]
+}
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $report
+foreach name $worst {
+    set endpoint [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+    report_checks -path_delay max -to $endpoint -fields {fanout cap slew} -digits 1 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
