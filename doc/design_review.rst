@@ -139,9 +139,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - low
      - Tree buffers and taps are placed only in channels and bands. The
        detectors are spread along the south band.
-     - Not yet covered. The clock tree is not built, and no placement region
-       holds the detectors yet. The layout picture of run 4 shows the
-       placement.
+     - The tree is built by ``flow/clock_prepare.tcl``, which puts the root
+       in the channel west of the centre SRAM and every other level and tap
+       on the band rows, and stops if a tap row falls in the macro row (runs
+       11 to 16). No placement region holds the detectors yet.
    * - R11
      - In one cycle a miss in stage M, a partial hit in stage D and a drain
        selection can each make a media command, while the translation
