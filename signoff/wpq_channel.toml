@@ -32,3 +32,47 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# Clock-domain crossings of the register port. The request is synchronized
+# into core_clk and the acknowledgment back into csr_clk, and the address,
+# write data and read data are held stable by the four-phase handshake while
+# the other side samples them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["csr_req"]
+to = ["u_csr_cdc.u_request_sync.first_stage"]
+reason = "register-port request, held high until the acknowledgment, two-flop synchronizer into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.core_ack"]
+reason = "core-side acknowledgment level, two-flop synchronizer into csr_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["csr_write", "csr_addr", "csr_wdata"]
+to = ["u_csr_cdc.register_write", "u_csr_cdc.register_address", "u_csr_cdc.register_wdata"]
+reason = "held stable by the requester while csr_req is high, and captured in core_clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.held_rdata"]
+to = ["u_csr_cdc.csr_rdata"]
+reason = "read data held in core_clk from before the acknowledgment until the request falls, and captured in csr_clk only on the synchronized acknowledgment"
+
+# Resets, asserted asynchronously and released through their own two-flop
+# synchronizers. The shift mode only shifts the chains, with the
+# synchronizers bypassed by scan_mode.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "core reset, synchronized in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+to = ["u_csr_reset.stages"]
+modes = ["func"]
+reason = "register-port reset, synchronized in csr_clk"

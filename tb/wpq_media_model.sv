@@ -254,10 +254,12 @@ module wpq_media_model
       sequencer_resets++;
     end
 
-    // Take commands against the credits granted since the last handshake
-    if (media_cmd_valid && media_cmd_op && !media_wr_valid) fail($sformatf("write command %0h without its data in the same cycle", media_cmd_tag));
-    if (media_wr_valid && !(media_cmd_valid && media_cmd_op)) fail("write data without a write command");
-    if (media_cmd_valid) begin
+    // Take commands against the credits granted since the last handshake. The
+    // port is judged only once the bench has reset the block, because a netlist
+    // starts from random flop values and its outputs mean nothing before that.
+    if (active && media_cmd_valid && media_cmd_op && !media_wr_valid) fail($sformatf("write command %0h without its data in the same cycle", media_cmd_tag));
+    if (active && media_wr_valid && !(media_cmd_valid && media_cmd_op)) fail("write data without a write command");
+    if (active && media_cmd_valid) begin
       if (sync_state != SYNC_RUN && cycle > settle_until) begin
         fail($sformatf("command %0h to %0h sent during the credit handshake", media_cmd_tag, media_cmd_addr));
       end else if (discarding) begin
