@@ -158,5 +158,44 @@ registers, so its enable has that much less time than a register's data
 input would. Setup read -12.2 ps at global route and -44.6 ps after
 extraction.
 
-@VERDICT@
+Two more checks failed, both late in the run. Three of the 2,367 port
+registers lie further from the mean clock arrival than 5% of the period
+(78.3 ps at SS and 57.8 ps at TT against 55.6 ps; the earliest is
+``u_drain/ack_tag[3]``, 78 ps ahead of the mean at SS), and the goal on
+``ir_drop_pct`` had no figure to judge. The run's last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL wpq_channel (not signed off): 17 passed; failed: crossings, power, ir, slack, clocks, electrical, goals; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote ``runs/signoff.csv`` (``--record``). Every failure except the
+crossings, which now pass, stands in ``signoff/pending`` with its figure.
+Not run on this database: the hand-off views (``make handoff``) and the
+power and drop analysis, which wait for the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 16
+   * - Worst setup at global route
+     - -156.9 ps (no repair there)
+     - -12.2 ps
+   * - Detailed route
+     - stopped, DRT-0255
+     - 0 violations
+   * - Worst setup, sign-off at SS
+     - not reached
+     - -44.6 ps, 71 endpoints
+   * - Worst hold, sign-off at FF
+     - not reached
+     - +3.7 ps
+   * - Slew violations at SS
+     - 907 pins at global route
+     - 62 pins
+   * - Standard cells
+     - not recorded
+     - 85,672
+
 

@@ -14,11 +14,12 @@ times at the controller top.
 
 The block is **not signed off**. It is routed and streamed to GDS (run 16), and `signoff`
 ran on it in full. Placement, the power grid, the macros, equivalence, LVS,
-DRC, routing, hold at every corner and both modes, and the clock-domain
-crossings pass. Setup misses by 44.6 ps at SS on the one-cycle tag match,
+DRC, routing, hold at every corner and both modes pass, and so do the
+clock-domain crossings with the entries added after the run. Setup misses by 44.6 ps at SS on the one-cycle tag match,
 62 pins break the slew limit, the workload runs 0.9998 requests per cycle on
-the netlist (so power and IR drop were not computed), one manufacturability
-count is not zero, and a new stress run (`one_region`, design review R21)
+the netlist (so power and IR drop were not computed), three port registers
+lie up to 78 ps from the mean clock arrival against 55.6 ps, one
+manufacturability count is not zero, and a new stress run (`one_region`, design review R21)
 fails at 0.41 requests per cycle, which keeps the mutant draw, coverage and
 the netlist runs from running. The RTL is not frozen yet, because R21 needs
 a change to the move engine.
@@ -42,6 +43,8 @@ The block has one level, so flat timing across a hierarchy does not apply.
 | Cells missing padding | zero | 0 of 32,988 | `make check-rules`, run 16 |
 | Shapes on reserved M7 tracks | zero | 0 on 1,405 tracks | `make check-rules`, run 16 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 62 pins over 320 ps at SS, 30 at TT, 36 at FF | sign-off `electrical`, run 16 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 78.3 ps at SS, 57.8 ps at TT, 3 of 2,367 registers over | sign-off `clocks`, run 16 |
+| Clock-domain crossings | every crossing listed and checked | 8 of 8 | sign-off `crossings` after the run |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing`, run 16 |
 | Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 16 of 1,198 and 1 of 35 registers, all shift in the routed netlist | `make scan-shift`, run 16 |
 | Mutants | 26 of 30, 14 of 20 in control logic | not run: the draw needs every bench run to pass | sign-off `mutants` |
@@ -59,7 +62,7 @@ estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup at SS (-44.6 ps) and slew (62 pins) after routing: an ECO on the routed database is the next step.
+- Setup at SS (-44.6 ps), slew (62 pins) and three early port registers (78 ps from the mean) after routing: an ECO on the routed database is the next step.
 - Throughput: `one_region` (R21) needs overlapping moves in one region; the sustained workload has no margin, since the eight read buffers run out for two cycles on some random streams.
 - Manufacturability: clock-trunk wire below M5 at pin access and three detours off the guides.
 - Sign-off checks that need every bench run to pass (mutants, coverage, netlist runs), and power and IR, which need the workload to pass on the netlist.
