@@ -170,8 +170,17 @@ registers lie further from the mean clock arrival than 5% of the period
 
 The run wrote ``runs/signoff.csv`` (``--record``). Every failure except the
 crossings, which now pass, stands in ``signoff/pending`` with its figure.
-Not run on this database: the hand-off views (``make handoff``) and the
-power and drop analysis, which wait for the workload.
+After the sequencer model's fix, ``--only gatesim`` passes 20 of 24 items.
+``one_region`` fails on both netlists, as on the RTL, and the workload fails
+on the routed netlist as in the power check. ``+test=csr_reset,map_restore``
+fails on the routed netlist only, with no ``csr_ack`` within four ``csr_clk``
+cycles after the fourth register-port reset, while it passes on the RTL and
+the synthesized netlist. Its cause has not been found.
+
+The steps of ``make handoff`` wrote the abstract LEF and the slow and fast
+timing views of run 16, each in a session of its own, in about two minutes
+each. The make target itself was not run end to end, and the power and drop
+analysis waits for the workload.
 
 .. list-table::
    :header-rows: 1
