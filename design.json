@@ -34,7 +34,7 @@
       "+test=workload",
       "+test=coalesce,forward",
       "+test=barrier,quiesce_owed",
-      "+test=moves,start_gap_wrap",
+      "+test=moves,start_gap_wrap,region_moves",
       "+test=backpressure,move_backpressure",
       "+test=errors,reset_assert",
       "+test=core_reset,credit_sync",

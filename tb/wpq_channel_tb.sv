@@ -496,6 +496,71 @@ module wpq_channel_bench
     if (core_running() && media_cmd_valid && media_cmd_op && media_cmd_tag[14:13] == 2'd2) drain_writes[media_cmd_addr[30:27]]++;
   end
 
+  // Gap moves followed on the media port
+  localparam int MOVE_SLOTS = 4;
+  localparam logic [1:0] MOVE_WRITTEN = 2'd1;
+  localparam logic [1:0] MOVE_ACKNOWLEDGED = 2'd2;
+  bit track_moves;
+  longint tracked_moves;
+  longint window_moves;
+  int moves_in_flight [REGIONS];
+  int most_in_flight [REGIONS];
+  logic [30:0] move_destinations [logic [15:0]][$];
+  logic [1:0] move_state [logic [30:0]];
+  initial track_moves = 0;
+
+  // Check a move command against the next moves that the model expects in its region
+  function automatic bit move_expected(logic [30:0] addr, bit write);
+    for (int k = 0; k < MOVE_SLOTS; k++) begin
+      logic [26:0] source;
+      logic [26:0] destination;
+      model.next_move(addr[30:27], k, source, destination);
+      if ((write ? destination : source) == addr[26:0]) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A move completes at the acknowledgment of its destination write. The model applies moves in move order, so a
+  // move acknowledged early waits in move_state until every move before it has completed.
+  always @(posedge core_clk) begin
+    if (track_moves && core_running() && epoch_known) begin
+      if (media_cmd_valid && media_cmd_tag[15] == epoch && media_cmd_tag[14:13] == 2'd3) begin
+        logic [3:0] r;
+        r = media_cmd_addr[30:27];
+        if (!move_expected(media_cmd_addr, media_cmd_op)) fail($sformatf("move %0s line %0h, which is none of the next %0d moves of region %0d at gap %0h", media_cmd_op ? "write to" : "read from", media_cmd_addr[26:0], MOVE_SLOTS, r, model.gap[r]));
+        if (media_cmd_op) begin
+          if (move_state.exists(media_cmd_addr)) fail($sformatf("second move write to line %0h of region %0d before the first completed", media_cmd_addr[26:0], r));
+          move_state[media_cmd_addr] = MOVE_WRITTEN;
+          move_destinations[media_cmd_tag].push_back(media_cmd_addr);
+        end else begin
+          moves_in_flight[r]++;
+          if (moves_in_flight[r] > most_in_flight[r]) most_in_flight[r] = moves_in_flight[r];
+        end
+      end
+      if (media_ack_valid && media_ack_tag[15] == epoch && media_ack_tag[14:13] == 2'd3) begin
+        logic [30:0] written;
+        logic [3:0] r;
+        if (!move_destinations.exists(media_ack_tag) || move_destinations[media_ack_tag].size() == 0) fail($sformatf("acknowledgment %0h with no move write outstanding", media_ack_tag));
+        written = move_destinations[media_ack_tag].pop_front();
+        r = written[30:27];
+        move_state[written] = MOVE_ACKNOWLEDGED;
+        moves_in_flight[r]--;
+
+        // Apply every move that is now complete in move order
+        forever begin
+          logic [26:0] source;
+          logic [26:0] destination;
+          model.next_move(r, 0, source, destination);
+          if (!move_state.exists({r, destination}) || move_state[{r, destination}] != MOVE_ACKNOWLEDGED) break;
+          move_state.delete({r, destination});
+          model.complete_move(r);
+          tracked_moves++;
+          if (in_window()) window_moves++;
+        end
+      end
+    end
+  end
+
   // Check the register-port handshake
   always @(posedge csr_clk) begin
     csr_reset_edges <= csr_rst_n ? 0 : csr_reset_edges + 1;
@@ -685,6 +750,36 @@ module wpq_channel_bench
     csr_read(CSR_MOVES, counter);
     moves_done = counter - moves_before;
     if (moves_done != moves_seen) fail($sformatf("MOVES counted %0d moves, start and gap show %0d", moves_done, moves_seen));
+  endtask
+
+  // Follow moves from a quiesced block, whose start and gap the model holds
+  task automatic start_tracking();
+    move_destinations.delete();
+    move_state.delete();
+    tracked_moves = 0;
+    window_moves = 0;
+    for (int r = 0; r < REGIONS; r++) begin
+      moves_in_flight[r] = 0;
+      most_in_flight[r] = 0;
+    end
+    track_moves = 1;
+  endtask
+
+  // Start, gap and the move counter of a quiesced block must show the moves that the model followed
+  task automatic check_tracked_moves(logic [3:0] region, longint moves_before);
+    logic [31:0] counter;
+    track_moves = 0;
+    foreach (move_state[addr]) fail($sformatf("move write to line %0h of region %0d not applied after quiesce", addr[26:0], addr[30:27]));
+    csr_read(CSR_MOVES, counter);
+    if (counter - moves_before != tracked_moves) fail($sformatf("MOVES counted %0d moves, the media port showed %0d", counter - moves_before, tracked_moves));
+    for (int r = 0; r < REGIONS; r++) begin
+      select_region(r[3:0]);
+      csr_check(CSR_START);
+      csr_check(CSR_GAP);
+    end
+    select_region(region);
+    model.mapping_known = 1;
+    phase($sformatf("%0d moves followed on the media port, region %0d at start %0h and gap %0h, most of its moves in flight at once %0d", tracked_moves, region, model.start[region], model.gap[region], most_in_flight[region]));
   endtask
 
   // Every settled line is on the media at its mapped address
@@ -2503,22 +2598,154 @@ module wpq_channel_bench
     phase($sformatf("%0d resets asserted while a write command was on the port, %0d changes of the valids checked", resets, valid_changes - changes_before));
   endtask
 
-  // Sustained workload in one region with long media latencies
+  // Sustained workload in one region with long media latencies, then every line of the region read back
   task automatic test_one_region();
+    localparam int PLACED_LINES = 8;
+    logic [3:0] region = 4'd9;
+    logic [29:0] placed[$];
     real rate;
     real slot_use;
+    longint moves_before;
+    longint moves_placed;
+    longint deadline;
     media.ack_latency = int'(500.0 / period_ns);
     media.ack_spread = 0;
     media.read_latency = int'(150.0 / period_ns);
     media.read_spread = 0;
     window_first = 1500;
     window_cycles = 4000;
-    phase($sformatf("sustained workload in region 9, acknowledgment %0d cycles, media read %0d cycles", media.ack_latency, media.read_latency));
-    sustained_workload(9, rate, slot_use);
+    phase($sformatf("sustained workload in region %0d, acknowledgment %0d cycles, media read %0d cycles", region, media.ack_latency, media.read_latency));
+
+    // Take MOVES at its reset value, since a register read here would change the random stream of the workload
+    moves_before = 0;
+    start_tracking();
+    sustained_workload(region, rate, slot_use);
     $display("FIGURE one_region_requests_per_cycle %0.4f", rate);
     phase($sformatf("%0.4f media commands per cycle", slot_use));
+    phase($sformatf("%0d gap moves completed in the measurement window, most moves of the region in flight at once %0d", window_moves, most_in_flight[region]));
+
+    // The workload's lines lie far from the gap, so place lines where the next moves will carry them
+    phase($sformatf("lines placed at the next %0d physical lines to move, with writes to new lines until those moves complete", PLACED_LINES));
+    moves_placed = tracked_moves;
+    for (int k = 1; k <= PLACED_LINES; k++) placed.push_back(model.logical(region, model.near_gap(region, -k)));
+    foreach (placed[i]) host.write_line(placed[i], random_line(), ALL_BYTES);
+    deadline = cycle + 60000;
+    while (tracked_moves < moves_placed + PLACED_LINES) begin
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      if ($urandom % 16 == 0) host.write_line(placed[$urandom % PLACED_LINES], random_line(), random_be());
+      if ($urandom % 16 == 0) void'(host.read_line(placed[$urandom % PLACED_LINES], ALL_BYTES));
+      wait_queue_below(8);
+      if (cycle > deadline) fail($sformatf("%0d of %0d moves after the lines were placed", tracked_moves - moves_placed, PLACED_LINES));
+    end
+
+    phase($sformatf("flush, quiesce, and read back every line of region %0d", region));
+    flush(30000);
+    quiesce();
+    check_tracked_moves(region, moves_before);
+    read_all_lines(region);
+    check_media_lines();
     if (window_requests < window_cycles) fail($sformatf("%0d requests in %0d cycles with every line in one region, below one request per cycle", window_requests, window_cycles));
-    wait_idle(30000);
+  endtask
+
+  // Saturate a region's write counter with a four-line cycle, so that nearly every drain write hits its stack
+  task automatic saturate_with_cycle(logic [3:0] region);
+    logic [29:0] cycle_lines[4];
+    logic [31:0] detect;
+    logic [31:0] interval;
+    longint sent = 0;
+    set_moves(0);
+    foreach (cycle_lines[i]) cycle_lines[i] = host.fresh_line_in(region);
+    while (drain_writes[region] <= 32'h1_0000) begin
+      host.write_line(cycle_lines[sent % 4], random_line(), ALL_BYTES);
+      sent++;
+      if (host.queue.size() > 16) wait_queue_below(8);
+
+      // Flush often, because the barrier check grows with the square of the writes waiting for it
+      if (sent % 256 == 0) begin
+        flush();
+        if (sent % 16384 == 0) phase($sformatf("%0d writes sent, %0d drain writes in region %0d", sent, drain_writes[region], region));
+      end
+    end
+    flush();
+    cycles(100);
+    select_region(region);
+    csr_read(CSR_DETECT, detect);
+    csr_read(CSR_INTERVAL, interval);
+    phase($sformatf("region %0d DETECT reads %0d writes and %0d hits after saturation, INTERVAL %0d", region, detect[15:0], detect[31:16], interval[7:0]));
+    if (interval[7:0] != 1) fail($sformatf("region %0d interval %0d after a saturation in which nearly every write hit, expected 1", region, interval[7:0]));
+  endtask
+
+  // Moves of one region at interval 1 with long acknowledgments, traffic at the moving lines, through a wrap
+  task automatic test_region_moves();
+    logic [3:0] region = 4'd9;
+    int offsets[6] = '{-1, -2, -3, -4, 1, 2};
+    int moves_wanted = 24;
+    logic [29:0] tracked[$];
+    logic [29:0] stale[$];
+    logic [25:0] start_before;
+    logic [31:0] data;
+    longint moves_before;
+    longint deadline;
+    int requests = 0;
+    bit owed_seen = 0;
+
+    phase($sformatf("region %0d write counter saturated by a four-line cycle with moves off, for the smallest interval", region));
+    saturate_with_cycle(region);
+
+    phase($sformatf("region %0d quiesced with random keys and start and GAP 6, lines placed around the gap and the wrap", region));
+    quiesce();
+    foreach (model.lines[addr]) if (addr[29:26] == region) stale.push_back(addr);
+    foreach (stale[i]) model.lines.delete(stale[i]);
+    scramble_region(region, 0);
+    select_region(region);
+    csr_write_reg(CSR_GAP, 32'd6, 1);
+    csr_check(CSR_GAP);
+    start_before = model.start[region];
+    for (int p = 0; p <= 9; p++) if (p != 6) tracked.push_back(model.logical(region, 27'(p)));
+    for (int p = 0; p < 8; p++) tracked.push_back(model.logical(region, REGION_LINES - 27'(p)));
+    for (int i = 0; i < 8; i++) tracked.push_back(host.fresh_line_in(region));
+    foreach (tracked[i]) host.write_line(tracked[i], random_line(), ALL_BYTES);
+    flush();
+    check_media_lines();
+    read_all_lines(region);
+
+    media.ack_latency = int'(500.0 / period_ns);
+    media.ack_spread = int'(50.0 / period_ns);
+    media.read_latency = int'(150.0 / period_ns);
+    media.read_spread = int'(20.0 / period_ns);
+    phase($sformatf("interval 1, acknowledgments %0d+-%0d cycles, media reads %0d+-%0d: writes, reads and barriers at the moving lines and their neighbours", media.ack_latency, media.ack_spread, media.read_latency, media.read_spread));
+    csr_read(CSR_MOVES, data);
+    moves_before = data;
+    start_tracking();
+    set_moves(1);
+    deadline = cycle + 100000;
+
+    // Aim at the four lines due to move next and the two moved last, by the model's mapping
+    while (tracked_moves < moves_wanted) begin
+      if (host.queue.size() < 6) begin
+        logic [29:0] near = model.logical(region, model.near_gap(region, offsets[$urandom % 6]));
+        host.write_line(near, random_line(), random_be());
+        if ($urandom % 3 == 0) void'(host.read_line(model.logical(region, model.near_gap(region, offsets[$urandom % 6])), random_be()));
+        if ($urandom % 4 == 0) host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+        requests++;
+        if (requests % 16 == 0) void'(host.barrier());
+      end else begin
+        @(negedge core_clk);
+      end
+      if (!owed_seen && tracked_moves >= 4) begin
+        csr_read(CSR_INTERVAL, data);
+        phase($sformatf("after %0d moves region %0d INTERVAL reads %0h, %0d moves owed", tracked_moves, region, data, data[9:8]));
+        owed_seen = 1;
+      end
+      if (cycle > deadline) fail($sformatf("only %0d of %0d moves completed in 100000 cycles", tracked_moves, moves_wanted));
+    end
+
+    phase("moves off, quiesce, then the mapping, the media and every line of the region checked");
+    quiesce();
+    check_tracked_moves(region, moves_before);
+    if (model.start[region] != start_before + 26'd1) fail($sformatf("start %0h after %0d moves from gap 6, expected %0h", model.start[region], tracked_moves, start_before + 26'd1));
+    read_all_lines(region);
+    check_media_lines();
   endtask
 
   // Gap carried through 0, so that it wraps and start advances
@@ -2593,6 +2820,7 @@ module wpq_channel_bench
       "quiesce_owed": test_quiesce_owed();
       "reset_assert": test_reset_assert();
       "one_region": test_one_region();
+      "region_moves": test_region_moves();
       "start_gap_wrap": test_start_gap_wrap();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -2621,7 +2849,7 @@ module wpq_channel_bench
         phase("both domains and the sequencer back to their power-on state");
         fresh_start();
       end
-      watchdog_cycles = cycle + (test_name == "registers" ? 300000 : 150000);
+      watchdog_cycles = cycle + (test_name inside {"registers", "region_moves"} ? 300000 : 150000);
       run_test(test_name);
       wait_idle();
 

@@ -239,6 +239,35 @@ package wpq_reference;
       return {r, derandomize_line(randomized[25:0], keys[r][0], keys[r][1], keys[r][2])};
     endfunction
 
+    // Source and destination of a move, counted in move order from the next one due
+    function void next_move(logic [3:0] r, int ahead, output logic [26:0] source, output logic [26:0] destination);
+      /* verilator no_inline_task */
+      logic [26:0] g = gap[r];
+      for (int k = 0; k < ahead; k++) g = g == 0 ? REGION_LINES : g - 27'd1;
+      source = g == 0 ? REGION_LINES : g - 27'd1;
+      destination = g;
+    endfunction
+
+    // Apply the next move of a region. Only the line that it carries changes its mapping.
+    function void complete_move(logic [3:0] r);
+      /* verilator no_inline_task */
+      if (gap[r] == 0) begin
+        gap[r] = REGION_LINES;
+        start[r] = start[r] + 26'd1;
+      end else begin
+        gap[r] = gap[r] - 27'd1;
+      end
+    endfunction
+
+    // Physical line at a distance from the gap, around the N + 1 lines of the region
+    function logic [26:0] near_gap(logic [3:0] r, int offset);
+      /* verilator no_inline_task */
+      longint lines = longint'(REGION_LINES) + 1;
+      longint position = (longint'(gap[r]) + offset) % lines;
+      if (position < 0) position += lines;
+      return 27'(position);
+    endfunction
+
     function line_state line(logic [29:0] addr);
       /* verilator no_inline_task */
       if (!lines.exists(addr)) lines[addr] = new();
