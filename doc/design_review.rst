@@ -270,10 +270,17 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        cycles while one falls due every 320 cycles, so the region soon owes
        two moves and its drains are held.
      - high
-     - Open. Overlapping moves of one region need more region epochs in the
-       media tag and in-order gap updates, and are not built.
-     - ``+test=one_region`` fails at 0.41 requests per cycle and stands in
-       ``tb/pending``.
+     - Up to four moves of one region overlap. Each advances a three-bit
+       region epoch, and the moves leave their drain waits, read and write in
+       order, with gap moved as each write is taken. A move whose source line
+       was not translated since the move ahead started waits only for the
+       counts up to that move's epoch, about 60 cycles in place of 475. A
+       region owes a move until it leaves its drain wait.
+     - ``+test=one_region``: 1.0000 requests per cycle, 12 moves with at most
+       3 in flight. ``+test=barrier,quiesce_owed`` for the hold with
+       acknowledgments held. ``make model``: the message model with two
+       moves in flight, which fails with writes out of order (case 5) and
+       with a short wait that skips the move ahead (case 6).
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

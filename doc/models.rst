@@ -20,7 +20,7 @@ are placed in ``build/model``. The target fails when a model reports an
 error, misses a cover point, runs out of time, or cannot be generated or
 compiled.
 
-The target then runs five alternatives, each with one rule of the design
+The target then runs seven alternatives, each with one rule of the design
 turned off through a constant at the top of the model, and fails unless every
 one of them produces an error trace. This shows that the checks can fail, and
 each trace is a bench case below. ``MODEL_THREADS`` and ``MODEL_SECONDS``
@@ -36,19 +36,30 @@ override the thread count and the limit.
      - Time
    * - ``wpq_messages``
      - no error, every cover point hit
-     - 2,079,573
-     - 7,593,658
-     - 44 s
+     - 5,342,019
+     - 19,735,826
+     - 141 s
    * - ``wpq_pipeline``
      - no error, every cover point hit
      - 2,050,278
      - 9,550,704
-     - 146 s
+     - 143 s
    * - ``wpq_messages`` without the line hold
      - error trace (case 4)
      -
      -
      - 1 s
+   * - ``wpq_messages`` with move writes out of region order
+     - error trace (case 5)
+     -
+     -
+     - 1 s
+   * - ``wpq_messages`` with the short drain wait not waiting for the move
+       ahead
+     - error trace (case 6)
+     -
+     -
+     - 6 s
    * - ``wpq_pipeline`` without the read pin
      - error trace (case 1)
      -
@@ -87,6 +98,9 @@ Both models check the same properties.
 * Messages. A read return, acknowledgment, move return or response that no
   state expects is an error, as is a counter that would go below zero or an
   overflow of any queue.
+* Moves. The message model checks the ordering hazard of the requirements
+  directly: no move leaves its drain wait while a drain of its line is in
+  flight, and no region epoch is reused while it is counted.
 * Deadlock. From every reachable state, a state with nothing outstanding can
   be reached (a rumur liveness property), and no state other than that one is
   without a successor.
@@ -98,9 +112,13 @@ of the two writes, so two values are enough.
 Sizes and what is left out
 --------------------------
 
-Each model has one region of two lines with three physical lines (Start-Gap
-with N = 2), so a move changes the mapping of one line, and the third move
-after reset wraps the gap and advances the start register. Lines have two bytes. Writes carry byte 0 or both
+The pipeline model has one region of two lines with three physical lines
+(Start-Gap with N = 2), so a move changes the mapping of one line, and the
+third move after reset wraps the gap and advances the start register. The
+message model has three lines and four physical lines, the smallest region
+in which the short drain wait can be taken: with two lines every drain
+between two moves is of the moving line or of the line that the next move
+takes, which is then no longer clean. Lines have two bytes. Writes carry byte 0 or both
 bytes, and reads ask for the whole line, because the two bytes are
 symmetric.
 
@@ -110,8 +128,11 @@ symmetric.
    * - Item
      - Message model
      - Pipeline model
+   * - Lines, physical lines
+     - 3, 4
+     - 2, 3
    * - Host requests per run
-     - 5
+     - 4
      - 3
    * - Entries
      - 2 (no Draining state, the drain is atomic)
@@ -126,7 +147,8 @@ symmetric.
      - 3 commands and acknowledgments in all
      - 4 in the issue queue, 2 credits, 3 acknowledgments
    * - Moves
-     - as many as the drains call for, at most 2 owed
+     - as many as the drains call for, at most 2 owed, 2 in flight in the
+       region, region epochs modulo 3
      - 1 per run
    * - Initial start and gap
      - 0 and 2
@@ -154,8 +176,14 @@ across lines, and returns acknowledgments in any order.
 The request and move limits keep each run under five minutes. Most of the
 pipeline model's time goes to the liveness proof, and with two moves per run
 it took 237 s, too close to the limit. The pipeline model has one move per
-run, so drains held while a region owes two moves,
-and a move that follows another, are checked in the message model only. A
+run, so drains held while a region owes two moves, and moves that overlap in
+one region, are checked in the message model only. The message model with
+three lines and five requests did not finish its liveness proof in 15
+minutes, so it runs four requests. It keeps the plan's view of a move: a
+start that reserves and advances the epoch in one step, and the next gap and
+start held in two variables, where the RTL finds them from the slot ahead.
+The settle time of the translation pipeline, the move buffers and the one
+move per cycle that completes are left to the testbench. A
 case that needs more than three requests through the pipeline, such as a
 full queue at 40 to 64 entries, is left to the testbench.
 
@@ -207,6 +235,20 @@ rules 1 to 8 are checked by the pipeline model. Cycle n ends at edge n.
 #. The hold applies to every Pending entry of the reserved line, including
    one allocated while the line is held. An RTL that keeps a hold bit per
    entry must set it at allocation from the reserved lines.
+#. Moves of one region leave the drain wait, send their reads and send their
+   writes in the order in which they started, and each write moves gap (and
+   start at the wrap). Out of order, a read of the older move's line is
+   translated with the younger move's gap before the older copy is written
+   (case 5). In the model the write moves gap as it is queued, which is the
+   RTL's edge after the core takes it.
+#. A move may leave the drain wait on the counts up to the epoch of the move
+   ahead when no command was translated to its source line since that move
+   started. It must still wait for those counts to be zero, including the
+   count of the move ahead's own epoch when that move took the short wait
+   itself (case 6).
+#. A move completes at its acknowledgment only once the count of its own
+   epoch is zero, so the count stays live for as long as a drain of that
+   epoch can still be acknowledged.
 
 What the models found
 ---------------------
@@ -230,6 +272,14 @@ issue queue.
 
 Rule 9 follows from the line compare in the pipeline model, which has no
 per-entry hold bits. It is a rule for the RTL and is not checked here.
+Rules 10 to 12 are checked by the message model only.
+
+With overlapping moves, a third move of a two-line region moved the line of
+the first move again while the first waited for its acknowledgment, and the
+check that a move changed the right line, made at the acknowledgment, failed.
+That is a fault of the model's size, because a region of N lines needs N + 1
+moves in flight for it. The check is made where the mapping changes, at the
+write.
 
 The other errors met while the models were written were faults of the
 models, not of the design: the finished state of a run was reported as a
@@ -343,3 +393,30 @@ physical line after the move has read it, and the mapping then points to the
 copy without it. The message model found this with two writes and one
 drain, and the pipeline model with a write in cycle 0, the move reserving B
 at the end of cycle 3, a write of B in cycle 5 and a read of B in cycle 10.
+
+Case 5, move writes in region order. Use one region with acknowledgments of
+about 100 cycles and media reads whose latency varies by more than that.
+
+#. Write line A, the line of the region's next move, with new data and let it
+   drain, then write further lines of the region until it owes a move and the
+   move of line A starts.
+#. Write more lines until the second move, of line B, starts before the first
+   has written.
+#. Let the second move's read return first, and read line A as soon as
+   ``GAP`` has moved by one.
+
+The read must return new. If the second move's write went first, gap would
+skip line A's old physical line before A's copy is written, and the read
+would find the destination empty.
+
+Case 6, short drain wait behind a move that took it. Pick lines B and C, the
+lines of the region's second and third moves after the current gap.
+
+#. Write C and let it drain, with its acknowledgment delayed, after the
+   first move has started and just before the second move starts.
+#. Let the first two moves run, the second on the short wait, and start the
+   third, the move of C.
+
+The third move must not read C until C's acknowledgment has come back, which
+the count of the second move's epoch shows, although no command was
+translated to C's physical line after the second move started.

@@ -127,8 +127,8 @@ in one cycle.
 
 Write acknowledgments are counted, not held in entries. Each entry carries the
 barrier epoch that was current at its allocation, each barrier epoch has a
-count of writes allocated and not yet acknowledged, and each region has two
-counts of drains in flight, one per region epoch.
+count of writes allocated and not yet acknowledged, and drains in flight are
+counted by region epoch (Mapper and attack detector).
 
 Every request is covered at acceptance for what it will need.
 ``host_req_ready`` is registered and counts every request still in the
@@ -290,20 +290,45 @@ by the plan.
    the allocations of older writes. It is answered only when every write
    allocated before it has its acknowledgment, counted by barrier epoch.
 6. A gap move reserves its logical line, holds new drains of that line at
-   selection, flips its region's epoch, and waits until the region's count
-   for the old epoch is zero, so every drain of that line selected earlier is
-   acknowledged. It then reads the source line, writes the destination, waits
-   for that write's acknowledgment, updates gap (and start at the wrap) and
-   releases the line. The hold covers every Pending entry of the line,
-   including one allocated while the line is held. A move that reserves a
-   line in the cycle that a drain of that line is selected lets the drain go.
-   ``reserve_held`` rises in the cycle after ``reserve_valid`` and the mapper
-   flips the region epoch at the end of that cycle, so the drain is counted in
-   the old epoch and its command precedes the source read (decided by the
-   models).
+   selection and advances its region's epoch. It waits until every drain of
+   the line selected before the hold is acknowledged (the drain wait below),
+   then reads the source line and writes the destination. Gap (and start at
+   the wrap) move one edge after the core takes that write into the command
+   path, and the line is released when the write is acknowledged. The hold
+   covers every Pending entry of the line, including one allocated while the
+   line is held. A move that reserves a line in the cycle that a drain of that
+   line is selected lets the drain go. ``reserve_held`` rises in the cycle
+   after ``reserve_valid`` and the mapper advances the region epoch at the end
+   of that cycle, so the drain is counted in the old epoch and its command
+   precedes the source read (decided by the models).
 7. A drain's physical address is computed after its selection. A reserved line
    is never selected, so no drain uses a mapping older than the last completed
    move. A move changes the mapping of exactly one line.
+8. Up to four moves of one region can be in flight. They leave the drain
+   wait, send their source reads and send their destination writes in the
+   order in which they started, so gap and start change in that order. A move
+   takes its source from gap and start as the moves ahead of it will leave
+   them (decided by the models).
+
+The drain wait of a move ends when the counts of its region are zero for
+every epoch up to its own. It ends earlier, at the counts up to the epoch of
+the move just ahead of it in the region, when no command was translated to
+its source line since that move started. Either way, every drain of the line
+selected before the hold has its acknowledgment. A drain selected before the
+move ahead advanced the epoch is counted in an epoch up to that move's, and a
+drain selected later is translated to the source line, because the line keeps
+its mapping until its own move writes. The mapper compares every address
+leaving the translation pipeline with the next source line of each move, and
+a move waits at least seven cycles after its own flip, so a drain selected
+just before the hold has left the pipeline when the comparison is used.
+
+Moving gap at the write, not at the acknowledgment, keeps the data right
+because of the media ordering assumption. A command that samples the region
+registers after the update is queued behind the write and reaches the new
+physical line after the moved data. A command ahead of it was translated to
+the source line, which is changed only by the next move's write, and that
+write follows. The acknowledgment still ends the move, so a reserved line is
+held until its copy is persistent.
 
 The models found no fault in the plan's rules, but they found a gap. The plan
 queued a miss in stage M and a partial hit in stage D, while the translation
@@ -312,7 +337,13 @@ made in the same cycle (model case 3). Rule 4 closes it. The models also
 showed that the line hold, not the wait for the old region epoch, keeps a
 move's data correct while move commands use the same in-order path as drains.
 The wait is kept, because it is needed as soon as a move command can overtake
-a drain command.
+a drain command, and the message model now checks it directly: no move reads
+while a drain of its line is in flight. For overlapping moves of one region
+the message model shows that a move's write must not overtake the write of
+the move ahead (a read of the older move's line then finds the new gap before
+the copy), and that the shortened drain wait must still wait for the counts
+of the move ahead (otherwise the move reads while a drain of its line is in
+flight). Rule 8 and the drain-wait rule close both.
 
 The RTL keeps these orders with a structure that the models do not check,
 which is a known limitation. The models put the commands of one cycle into a
@@ -361,16 +392,53 @@ section Scalable Approach for 16 regions.
 Zero hits give an interval of 128.
 
 The detector and the interval counter of a region see every drain write to
-it. Gap-move writes are not counted. A region owes a move each time its
-interval count is reached and owes at most two. Drains to a region that owes
-two are held until one of its moves completes. The move engine keeps up to
-four moves in flight, each in a different region, with two 512-bit move
-buffers. A move reserves a free buffer before its source read enters the
+it. Gap-move writes are not counted. A region owes a move from the drain
+write that reaches its interval count until that move leaves its drain wait,
+and owes at most two. Drains to a region that owes two are held until one of
+its moves leaves the drain wait, because only the region's own drains can
+still hold that move up. A move past its drain wait finishes on its own.
+
+The move engine keeps up to four moves in flight in any mix of regions, in
+four slots, with two 512-bit move buffers. One inverse unit finds the moving
+line, so moves start one at a time, about seven cycles apart. A move of a
+region with another move in flight takes that move's gap, and the start of
+any wrap still in flight, in place of the region registers. Each slot keeps a
+link to the move ahead of it in its region for the orders of hazard rule 8.
+
+The slot count follows from one region taking the whole stream. In the
+testbench's one-region workload (500 ns acknowledgments, 150 ns media reads,
+one request per cycle), the region takes 0.27 drain writes per cycle, so a
+move falls due every 470 cycles at interval 128. A move that waits for its
+own epoch takes about 1,070 cycles (475 for the drain wait, 150 for the read,
+450 for the write and its acknowledgment). That drain wait alone is longer
+than the interval, so the region would soon owe two moves and be held. With
+the shorter wait of the drain-wait rule a move takes about 710 cycles, and
+about 1.5 moves are in flight on average, 3 at most in the run. Four slots
+carry a region's moves up to 4 x 128 / 1,070 = 0.48 drain writes per cycle
+even when every move waits for its own epoch.
+
+Region epochs are three bits. A region has at most five live epochs, the
+current one and one held by each slot, so an epoch is never reused while it
+is counted. The region counts the drain writes of its current epoch. A move
+takes that count over when it advances the epoch and keeps it until the move
+completes, so the block has 20 counts of 8 bits (16 regions and 4 slots)
+for every live epoch. Selections and acknowledgments go to the count whose
+region and epoch they carry.
+
+A move completes when its write is acknowledged and its own count is zero,
+one move per cycle. The region's first move after an idle spell has no move
+ahead and waits for its own epoch, so a region that starts at full rate can
+be held for up to about 110 cycles while its second move falls due (seen
+before the measurement window of ``+test=one_region``).
+
+A move reserves a free buffer before its source read enters the
 command path and releases it when its destination write enters. The write's
 data leaves the buffer before any later read can return into it, because the
 media port keeps command order. A move's read return therefore always finds
 its buffer, and ``media_rd_ready`` never falls for a move return. At most two
-of the four moves are between their read and their write.
+of the four moves are between their read and their write. Reads in region
+order also keep the buffers from deadlock, because the oldest move of a
+region that has not written always holds a buffer or gets the next one.
 
 While move enable is low, no move starts, no region owes more moves and
 ``region_hold`` is zero, so no drain waits for an owed move. Moves in flight
@@ -378,9 +446,9 @@ complete. The queue therefore drains and the block reaches quiesce even while
 a region owes two moves. The owed count is kept, and those moves start once
 move enable is set again.
 
-Each region's two drain counts also screen acknowledgments. A drain
-acknowledgment whose region epoch count is zero, counting the updates of the
-current cycle, is stale. It is dropped and counted in ``DROPPED`` like any
+The drain counts also screen acknowledgments. A drain acknowledgment whose
+region epoch count is zero, counting the updates of the current cycle, or
+whose epoch is not live, is stale. It is dropped and counted in ``DROPPED`` like any
 other stale acknowledgment, so that it cannot wrap the count and stall the
 region's moves.
 

@@ -154,10 +154,14 @@ line it reserves.
      - drains to these regions are not selected (the region owes two moves)
 
 A move buffer is taken when the source read is sent and freed when the
-destination write is sent, so a move return always has a free buffer.
+destination write is sent, so a move return always has a free buffer. The
+four slots may serve one region. The mapper changes gap (and start at the
+wrap) one edge after the core takes a destination write, and
+``move_ack`` ends the move.
 
-Region drain counts. Each region has an epoch bit and two counts of drain
-writes in flight.
+Region drain counts. Each region has a three-bit epoch and counts the drain
+writes of its current epoch. A move takes over that count when it advances
+the epoch, so each live epoch has one count.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +172,8 @@ writes in flight.
      - Meaning
    * - ``region_epoch``
      - out
-     - 16
-     - current epoch bit of each region
+     - 16 x 3
+     - current epoch of each region
    * - ``drain_select``, ``drain_select_address``
      - in
      - 1, 30
@@ -177,20 +181,23 @@ writes in flight.
        region's current epoch, and its detector and interval counter see it
    * - ``drain_ack``, ``drain_ack_region``, ``drain_ack_epoch``
      - in
-     - 1, 4, 1
+     - 1, 4, 3
      - a drain write's acknowledgment, with the region epoch that the
-       selection recorded in its media tag
+       selection recorded in its media tag. Region and epoch are the tag
+       fields of the acknowledgment in the drain's register, valid whether
+       or not ``drain_ack`` is high.
    * - ``region_open``
      - out
-     - 32
-     - bit 16e + r: the count of region r in epoch e stays above zero after
-       this edge, so bits 4:0 of a drain write's media tag select it. The
-       drain drops an acknowledgment whose bit is low.
+     - 1
+     - the count named by ``drain_ack_region`` and ``drain_ack_epoch``
+       stays above zero after this edge. The drain drops an acknowledgment
+       while it is low.
 
-The mapper flips a region's epoch at the end of the first cycle in which
+The mapper advances a region's epoch at the end of the first cycle in which
 ``reserve_held`` is high for that move, so a selection in any earlier cycle is
 counted in the old epoch, and no selection of the reserved line happens
-later. It reads the source line once the old epoch's count is zero.
+later. It reads the source line once the drain wait of the specification's
+hazard rules has ended.
 
 Register access. ``wpq_csr`` decodes the region window and passes it on.
 
@@ -354,7 +361,8 @@ unmapped address reads 0 and ignores writes.
    * - 0x34
      - ``INTERVAL``
      - RO
-     - [7:0] gap-move interval; [9:8] moves owed
+     - [7:0] gap-move interval; [9:8] moves owed (due and not past their
+       drain wait)
 
 A write to a quiesced-only register while the block is not quiesced is
 dropped and sets ``STATUS[3]``.
@@ -389,7 +397,7 @@ it. Bit 15 is the reset epoch and bits 14:13 the kind.
      - [2:0] read buffer
    * - 2
      - drain write
-     - [7:5] barrier epoch; [4] region epoch; [3:0] region
+     - [9:7] barrier epoch; [6:4] region epoch; [3:0] region
    * - 3
      - move read or write
      - [3] write; [2] buffer; [1:0] move slot

@@ -3,6 +3,8 @@
 MODEL_WORK ?= build/model
 MODEL_FAULTS := \
 	wpq_messages:HOLD_RESERVED_LINE \
+	wpq_messages:WRITES_IN_ORDER \
+	wpq_messages:CLEAN_WAITS_AHEAD \
 	wpq_pipeline:READ_PIN \
 	wpq_pipeline:ROW_READ_EDGES \
 	wpq_pipeline:READS_AHEAD_OF_DRAIN \

@@ -1,12 +1,12 @@
 -- WPQ message model
 
 const
-  LINE_COUNT: 2;
-  SLOT_COUNT: 3;
+  LINE_COUNT: 3;
+  SLOT_COUNT: 4;
   BYTE_COUNT: 2;
   FULL_MASK: 3;
   ENTRY_COUNT: 2;
-  REQUEST_LIMIT: 5;
+  REQUEST_LIMIT: 4;
   READ_TAG_COUNT: 2;
   BARRIER_LIMIT: 2;
   EPOCH_COUNT: 4;
@@ -15,10 +15,14 @@ const
   MEDIA_LIMIT: 3;
   OWED_LIMIT: 2;
   COUNT_LIMIT: 7;
+  MOVE_COUNT: 2;
+  REGION_EPOCH_COUNT: 3;
 
-  -- Rule checked by this model. model.mk also runs the alternative and
+  -- Rules checked by this model. model.mk also runs each alternative and
   -- expects it to fail.
   HOLD_RESERVED_LINE: true;
+  WRITES_IN_ORDER: true;
+  CLEAN_WAITS_AHEAD: true;
 
 type
   line_t: 0..LINE_COUNT-1;
@@ -30,7 +34,9 @@ type
   entry_index_t: 0..ENTRY_COUNT-1;
   read_tag_t: 0..READ_TAG_COUNT-1;
   epoch_t: 0..EPOCH_COUNT-1;
-  region_epoch_t: 0..1;
+  region_epoch_t: 0..REGION_EPOCH_COUNT-1;
+  move_index_t: 0..MOVE_COUNT-1;
+  ahead_t: 0..MOVE_COUNT;
   count_t: 0..COUNT_LIMIT;
   marks_t: array [epoch_t] of boolean;
 
@@ -53,6 +59,8 @@ type
     data: data_t;
     epoch: epoch_t;
     region_epoch: region_epoch_t;
+    line: line_t;
+    move_index: move_index_t;
     marks: marks_t;
   end;
 
@@ -69,13 +77,21 @@ type
     expected: data_t;
   end;
 
-  move_state_t: enum { MOVE_IDLE, MOVE_WAIT_DRAINS, MOVE_READING, MOVE_WRITE_READY, MOVE_WRITING };
+  -- A move that follows another of the region keeps its index in ahead.
+  -- Clean is kept for the next move: no command was translated to its source
+  -- line since this move started.
+  move_state_t: enum { MOVE_IDLE, MOVE_WAIT_DRAINS, MOVE_READ_READY, MOVE_READING,
+                       MOVE_WRITE_READY, MOVE_WRITING, MOVE_DONE };
   move_t: record
     state: move_state_t;
     line: line_t;
     source: slot_t;
     destination: slot_t;
+    wrap: boolean;
     old_epoch: region_epoch_t;
+    ahead: ahead_t;
+    next_source: slot_t;
+    clean: boolean;
     buffer: data_t;
   end;
 
@@ -99,10 +115,13 @@ var
   -- mapper and move engine
   start: line_t;
   gap: slot_t;
+  plan_start: line_t;
+  plan_gap: slot_t;
   region_epoch: region_epoch_t;
   region_count: array [region_epoch_t] of count_t;
   moves_owed: 0..OWED_LIMIT;
-  move: move_t;
+  moves: array [move_index_t] of move_t;
+  youngest: ahead_t;
 
   -- media
   commands: array [0..COMMAND_LIMIT-1] of message_t;
@@ -148,16 +167,74 @@ begin
   return rotated;
 end;
 
-function logical(slot: slot_t): line_t;
+-- Logical line held in a physical line under the mapping that the moves in
+-- flight will leave
+function planned_logical(slot: slot_t): line_t;
 var rotated: line_t;
 begin
-  assert slot != gap "logical line of the gap";
-  if slot > gap then
+  assert slot != plan_gap "logical line of the gap";
+  if slot > plan_gap then
     rotated := slot - 1;
   else
     rotated := slot;
   end;
-  return (rotated + LINE_COUNT - start) % LINE_COUNT;
+  return (rotated + LINE_COUNT - plan_start) % LINE_COUNT;
+end;
+
+-- Source line of the move that follows a planned gap
+function source_after(planned_gap: slot_t): slot_t;
+begin
+  if planned_gap = 0 then
+    return LINE_COUNT;
+  end;
+  return planned_gap - 1;
+end;
+
+function move_busy(): boolean;
+begin
+  return exists m: move_index_t do moves[m].state != MOVE_IDLE end;
+end;
+
+-- Moves of the region that have not left their drain wait
+function moves_waiting(): 0..MOVE_COUNT;
+var count: 0..MOVE_COUNT;
+begin
+  count := 0;
+  for m: move_index_t do
+    if moves[m].state = MOVE_WAIT_DRAINS then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Clear the clean flag of a move whose next source line is translated
+procedure watch(slot: slot_t);
+begin
+  for m: move_index_t do
+    if moves[m].state != MOVE_IDLE & moves[m].next_source = slot then
+      moves[m].clean := false;
+    end;
+  end;
+end;
+
+function drain_in_flight(line: line_t): boolean;
+begin
+  for i: 0..COMMAND_LIMIT-1 do
+    if i < command_count & commands[i].kind = DRAIN_WRITE then
+      if commands[i].line = line then
+        return true;
+      end;
+    end;
+  end;
+  for i: 0..ACK_LIMIT-1 do
+    if i < ack_count & acks[i].kind = DRAIN_WRITE then
+      if acks[i].line = line then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function find_pending(line: line_t): 0..ENTRY_COUNT;
@@ -172,7 +249,8 @@ end;
 
 function reserved(line: line_t): boolean;
 begin
-  return HOLD_RESERVED_LINE & move.state != MOVE_IDLE & move.line = line;
+  return HOLD_RESERVED_LINE
+       & exists m: move_index_t do moves[m].state != MOVE_IDLE & moves[m].line = line end;
 end;
 
 -- Oldest Pending entry that the drain may select
@@ -313,12 +391,18 @@ begin
 
   start := 0;
   gap := LINE_COUNT;
+  plan_start := 0;
+  plan_gap := LINE_COUNT;
   region_epoch := 0;
-  region_count[0] := 0;
-  region_count[1] := 0;
+  for e: region_epoch_t do
+    region_count[e] := 0;
+  end;
   moves_owed := 0;
-  undefine move;
-  move.state := MOVE_IDLE;
+  undefine moves;
+  for m: move_index_t do
+    moves[m].state := MOVE_IDLE;
+  end;
+  youngest := MOVE_COUNT;
 
   undefine commands;
   command_count := 0;
@@ -401,6 +485,7 @@ ruleset line: line_t; mask: FULL_MASK..FULL_MASK do
     undefine command;
     command.slot := physical(line);
     command.tag := tag;
+    watch(command.slot);
     if index = ENTRY_COUNT then
       read_waits[tag].state := WAIT_MISS;
       read_waits[tag].mask := mask;
@@ -474,7 +559,9 @@ ruleset interval_expired: boolean do
     command.data := entries[index].data;
     command.epoch := entries[index].epoch;
     command.region_epoch := region_epoch;
+    command.line := entries[index].line;
     command.marks := entries[index].marks;
+    watch(command.slot);
     push_command(command);
     region_count[region_epoch] := region_count[region_epoch] + 1;
     remove_entry(index);
@@ -485,48 +572,146 @@ ruleset interval_expired: boolean do
   end;
 end;
 
--- Start a gap move: reserve the moving line and flip the region epoch
-rule "move start"
-  move.state = MOVE_IDLE & moves_owed > 0
-==>
-begin
-  if gap = 0 then
-    move.source := LINE_COUNT;
-  else
-    move.source := gap - 1;
+-- Start a gap move: reserve the moving line and flip the region epoch. Its
+-- source follows the moves already in flight.
+ruleset m: move_index_t do
+  rule "move start"
+    moves[m].state = MOVE_IDLE & moves_owed > moves_waiting()
+  ==>
+  var next: region_epoch_t;
+  begin
+    undefine moves[m];
+    moves[m].source := source_after(plan_gap);
+    moves[m].destination := plan_gap;
+    moves[m].wrap := plan_gap = 0;
+    moves[m].line := planned_logical(moves[m].source);
+    if plan_gap = 0 then
+      plan_gap := LINE_COUNT;
+      plan_start := (plan_start + 1) % LINE_COUNT;
+    else
+      plan_gap := plan_gap - 1;
+    end;
+    moves[m].next_source := source_after(plan_gap);
+    moves[m].clean := true;
+    moves[m].ahead := youngest;
+    youngest := m;
+    next := (region_epoch + 1) % REGION_EPOCH_COUNT;
+    assert region_count[next] = 0 "region epoch reused while counted";
+    moves[m].old_epoch := region_epoch;
+    region_epoch := next;
+    moves[m].state := MOVE_WAIT_DRAINS;
   end;
-  move.destination := gap;
-  move.line := logical(move.source);
-  move.old_epoch := region_epoch;
-  region_epoch := 1 - region_epoch;
-  move.state := MOVE_WAIT_DRAINS;
 end;
 
-rule "move read"
-  move.state = MOVE_WAIT_DRAINS & region_count[move.old_epoch] = 0 & media_space()
-==>
-var command: message_t;
+-- Leave the drain wait in region order. A move whose source line was not
+-- translated since the move ahead started waits only for that move's counts.
+function drains_done(m: move_index_t): boolean;
+var ahead: move_index_t;
 begin
-  undefine command;
-  command.kind := MOVE_READ;
-  command.slot := move.source;
-  push_command(command);
-  move.state := MOVE_READING;
+  if moves[m].ahead = MOVE_COUNT then
+    return region_count[moves[m].old_epoch] = 0;
+  end;
+  ahead := moves[m].ahead;
+  return moves[ahead].state != MOVE_WAIT_DRAINS
+       & (!CLEAN_WAITS_AHEAD | region_count[moves[ahead].old_epoch] = 0)
+       & (moves[ahead].clean | region_count[moves[m].old_epoch] = 0);
 end;
 
-rule "move write"
-  move.state = MOVE_WRITE_READY & media_space()
-==>
-var command: message_t;
+ruleset m: move_index_t do
+  rule "move drain wait"
+    moves[m].state = MOVE_WAIT_DRAINS & drains_done(m)
+  ==>
+  begin
+    assert !drain_in_flight(moves[m].line) "gap move reads while its line has a drain in flight";
+    moves[m].state := MOVE_READ_READY;
+    moves_owed := moves_owed - 1;
+  end;
+end;
+
+-- The move ahead, if any, has sent its read or its write
+function ahead_read_sent(m: move_index_t): boolean;
+var state: move_state_t;
 begin
-  undefine command;
-  command.kind := MOVE_WRITE;
-  command.slot := move.destination;
-  command.enables := FULL_MASK;
-  command.data := move.buffer;
-  push_command(command);
-  undefine move.buffer;
-  move.state := MOVE_WRITING;
+  if moves[m].ahead = MOVE_COUNT then
+    return true;
+  end;
+  state := moves[moves[m].ahead].state;
+  return state = MOVE_READING | state = MOVE_WRITE_READY | state = MOVE_WRITING | state = MOVE_DONE;
+end;
+
+function ahead_write_sent(m: move_index_t): boolean;
+var state: move_state_t;
+begin
+  if moves[m].ahead = MOVE_COUNT then
+    return true;
+  end;
+  state := moves[moves[m].ahead].state;
+  return state = MOVE_WRITING | state = MOVE_DONE;
+end;
+
+ruleset m: move_index_t do
+  rule "move read"
+    moves[m].state = MOVE_READ_READY & media_space() & ahead_read_sent(m)
+  ==>
+  var command: message_t;
+  begin
+    undefine command;
+    command.kind := MOVE_READ;
+    command.slot := moves[m].source;
+    command.move_index := m;
+    push_command(command);
+    moves[m].state := MOVE_READING;
+  end;
+end;
+
+-- The write moves the mapping, in region order
+ruleset m: move_index_t do
+  rule "move write"
+    moves[m].state = MOVE_WRITE_READY & media_space() & (!WRITES_IN_ORDER | ahead_write_sent(m))
+  ==>
+  var command: message_t;
+  begin
+    undefine command;
+    command.kind := MOVE_WRITE;
+    command.slot := moves[m].destination;
+    command.enables := FULL_MASK;
+    command.data := moves[m].buffer;
+    command.move_index := m;
+    push_command(command);
+    undefine moves[m].buffer;
+    if moves[m].wrap then
+      gap := LINE_COUNT;
+      start := (start + 1) % LINE_COUNT;
+    else
+      gap := moves[m].source;
+    end;
+    assert physical(moves[m].line) = moves[m].destination "move changed the wrong line";
+    moves[m].state := MOVE_WRITING;
+  end;
+end;
+
+procedure finish_move(m: move_index_t);
+begin
+  for other: move_index_t do
+    if moves[other].state != MOVE_IDLE & moves[other].ahead = m then
+      moves[other].ahead := MOVE_COUNT;
+    end;
+  end;
+  if youngest = m then
+    youngest := MOVE_COUNT;
+  end;
+  undefine moves[m];
+  moves[m].state := MOVE_IDLE;
+end;
+
+-- Keep an acknowledged move until its own epoch count is zero
+ruleset m: move_index_t do
+  rule "move done"
+    moves[m].state = MOVE_DONE & region_count[moves[m].old_epoch] = 0
+  ==>
+  begin
+    finish_move(m);
+  end;
 end;
 
 -- Media: execute any command with no older command to its line
@@ -584,11 +769,11 @@ ruleset i: 0..COMMAND_LIMIT-1 do
       end;
       respond(message.tag, merged);
     case MOVE_READ:
-      if move.state != MOVE_READING then
+      if moves[message.move_index].state != MOVE_READING then
         error "move return while no move read is outstanding";
       end;
-      move.buffer := memory[message.slot];
-      move.state := MOVE_WRITE_READY;
+      moves[message.move_index].buffer := memory[message.slot];
+      moves[message.move_index].state := MOVE_WRITE_READY;
     end;
   end;
 end;
@@ -617,19 +802,14 @@ ruleset i: 0..ACK_LIMIT-1 do
       epoch_count[message.epoch] := epoch_count[message.epoch] - 1;
       region_count[message.region_epoch] := region_count[message.region_epoch] - 1;
     case MOVE_WRITE:
-      if move.state != MOVE_WRITING then
+      if moves[message.move_index].state != MOVE_WRITING then
         error "move acknowledgment while no move write is outstanding";
       end;
-      if gap = 0 then
-        gap := LINE_COUNT;
-        start := (start + 1) % LINE_COUNT;
+      if region_count[moves[message.move_index].old_epoch] = 0 then
+        finish_move(message.move_index);
       else
-        gap := gap - 1;
+        moves[message.move_index].state := MOVE_DONE;
       end;
-      assert physical(move.line) = move.destination "move changed the wrong line";
-      undefine move;
-      move.state := MOVE_IDLE;
-      moves_owed := moves_owed - 1;
     else
       error "acknowledgment for a read";
     end;
@@ -639,7 +819,7 @@ end;
 function quiescent(): boolean;
 begin
   return entry_count = 0 & command_count = 0 & ack_count = 0
-       & barrier_count = 0 & move.state = MOVE_IDLE & moves_owed = 0
+       & barrier_count = 0 & !move_busy() & moves_owed = 0
        & forall t: read_tag_t do isundefined(host_reads[t].mask) end;
 end;
 
@@ -658,7 +838,7 @@ invariant "at most one Pending entry per line"
   end;
 
 invariant "media holds every line that has no Pending entry or drain in flight"
-  command_count > 0 | ack_count > 0 | move.state != MOVE_IDLE
+  command_count > 0 | ack_count > 0 | move_busy()
   | forall l: line_t do
       find_pending(l) < ENTRY_COUNT | memory[physical(l)] = reference[l]
     end;
@@ -675,10 +855,19 @@ cover "barrier waits on a drain in flight"
   barrier_count > 0 & ack_count > 0;
 
 cover "read queued while a move writes"
-  move.state = MOVE_WRITING
+  (exists m: move_index_t do moves[m].state = MOVE_WRITING end)
   & exists i: 0..COMMAND_LIMIT-1 do
       i < command_count & commands[i].kind = HOST_READ
     end;
 
 cover "start advanced by a wrap"
   start = 1;
+
+cover "two moves in flight"
+  forall m: move_index_t do moves[m].state != MOVE_IDLE end;
+
+cover "move leaves its drain wait on the clean line"
+  exists m: move_index_t do
+    moves[m].state = MOVE_READ_READY & moves[m].ahead != MOVE_COUNT
+    & region_count[moves[m].old_epoch] > 0
+  end;

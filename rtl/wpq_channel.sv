@@ -218,13 +218,13 @@ module wpq_channel #(
   logic [3:0][29:0] reserve_line;
   logic [3:0]       reserve_held;
   logic [15:0]      region_hold;
-  logic [15:0]      region_epoch;
-  logic [31:0]      region_open;
+  logic [15:0][2:0] region_epoch;
+  logic             region_open;
   logic             drain_select;
   logic [29:0]      drain_select_address;
   logic             drain_ack;
   logic [3:0]       drain_ack_region;
-  logic             drain_ack_epoch;
+  logic [2:0]       drain_ack_epoch;
 
   // Register access
   logic        register_request;

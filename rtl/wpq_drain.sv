@@ -58,13 +58,13 @@ module wpq_drain #(
   output logic                  move_command_ready,
   output logic                  move_ack,
   output logic [1:0]            move_ack_id,
-  input  logic [15:0]           region_epoch,
-  input  logic [31:0]           region_open,
+  input  logic [15:0][2:0]      region_epoch,
+  input  logic                  region_open,
   output logic                  drain_select,
   output logic [29:0]           drain_select_address,
   output logic                  drain_ack,
   output logic [3:0]            drain_ack_region,
-  output logic                  drain_ack_epoch,
+  output logic [2:0]            drain_ack_epoch,
 
   // Media command, write data and acknowledgments
   output logic                  media_cmd_valid,
@@ -181,14 +181,14 @@ module wpq_drain #(
 
   // Decode the acknowledgment, taking a tag with stray payload bits as unknown
   assign ack_fresh = ack_valid && (ack_epoch == reset_epoch);
-  assign ack_drain = ack_fresh && (ack_kind == KIND_DRAIN) && (ack_tag[12:8] == '0)
-                  && (epoch_count[ack_tag[7:5]] != '0) && region_open[ack_tag[4:0]];
+  assign ack_drain = ack_fresh && (ack_kind == KIND_DRAIN) && (ack_tag[12:10] == '0)
+                  && (epoch_count[ack_tag[9:7]] != '0) && region_open;
   assign ack_move = ack_fresh && (ack_kind == KIND_MOVE) && (ack_tag[12:4] == '0) && ack_tag[3]
                  && move_write_outstanding[ack_tag[1:0]];
 
   assign drain_ack = ack_drain;
   assign drain_ack_region = ack_tag[3:0];
-  assign drain_ack_epoch = ack_tag[4];
+  assign drain_ack_epoch = ack_tag[6:4];
   assign move_ack = ack_move;
   assign move_ack_id = ack_tag[1:0];
 
@@ -198,9 +198,9 @@ module wpq_drain #(
       epoch_count <= '0;
     end else begin
       for (int e = 0; e < EPOCHS; e++) begin
-        if (allocate && (current_epoch == 3'(e)) && !(ack_drain && (ack_tag[7:5] == 3'(e)))) begin
+        if (allocate && (current_epoch == 3'(e)) && !(ack_drain && (ack_tag[9:7] == 3'(e)))) begin
           epoch_count[e] <= epoch_count[e] + 12'd1;
-        end else if (!(allocate && (current_epoch == 3'(e))) && ack_drain && (ack_tag[7:5] == 3'(e))) begin
+        end else if (!(allocate && (current_epoch == 3'(e))) && ack_drain && (ack_tag[9:7] == 3'(e))) begin
           epoch_count[e] <= epoch_count[e] - 12'd1;
         end
       end
@@ -311,7 +311,7 @@ module wpq_drain #(
   end
 
   // Confirmed drain selection
-  logic region_epoch_selected;
+  logic [2:0] region_epoch_selected;
 
   assign region_epoch_selected = region_epoch[select_address[29:26]];
   assign drain_select = select_confirm;
@@ -329,7 +329,7 @@ module wpq_drain #(
       if (select_confirm) begin
         xlat_in_address <= {1'b0, select_address};
         xlat_in_physical <= 1'b0;
-        xlat_in_info <= {select_entry, KIND_DRAIN, 5'd0, select_epoch, region_epoch_selected, select_address[29:26]};
+        xlat_in_info <= {select_entry, KIND_DRAIN, 3'd0, select_epoch, region_epoch_selected, select_address[29:26]};
       end else begin
         xlat_in_address <= slot_address;
         xlat_in_physical <= slot_physical;

@@ -33,13 +33,13 @@ module wpq_mapper #(
   output logic [15:0]           region_hold,
 
   // Region drain counts
-  output logic [15:0]           region_epoch,
-  output logic [31:0]           region_open,
+  output logic [15:0][2:0]      region_epoch,
+  output logic                  region_open,
   input  logic                  drain_select,
   input  logic [29:0]           drain_select_address,
   input  logic                  drain_ack,
   input  logic [3:0]            drain_ack_region,
-  input  logic                  drain_ack_epoch,
+  input  logic [2:0]            drain_ack_epoch,
 
   // Register access
   input  logic                  map_register_valid,
@@ -69,7 +69,8 @@ module wpq_mapper #(
   localparam logic [2:0] FIELD_DETECT = 3'd5;
   localparam logic [2:0] FIELD_INTERVAL = 3'd6;
 
-  typedef enum logic [2:0] {
+  // The order matters: reserve_valid and the ordering checks compare states
+  typedef enum logic [3:0] {
     SLOT_IDLE,
     SLOT_INVERSE,
     SLOT_RESERVE,
@@ -77,7 +78,8 @@ module wpq_mapper #(
     SLOT_READ,
     SLOT_READ_WAIT,
     SLOT_WRITE,
-    SLOT_ACK_WAIT
+    SLOT_ACK_WAIT,
+    SLOT_DONE
   } slot_state_t;
 
   typedef enum logic [2:0] {
@@ -115,20 +117,21 @@ module wpq_mapper #(
   logic [REGIONS-1:0][12:0] key0;
   logic [REGIONS-1:0][12:0] key1;
   logic [REGIONS-1:0][12:0] key2;
-  logic [REGIONS-1:0]       epoch;
-  logic [REGIONS-1:0][7:0]  drain_count_even;
-  logic [REGIONS-1:0][7:0]  drain_count_odd;
+  logic [REGIONS-1:0][2:0]  epoch;
+  logic [REGIONS-1:0][7:0]  drain_count;
+  logic [REGIONS-1:0][7:0]  drain_count_next;
   logic [REGIONS-1:0][6:0]  interval_count;
   logic [REGIONS-1:0][1:0]  owed;
   logic [REGIONS-1:0]       region_write;
   logic [REGIONS-1:0]       region_ack;
-  logic [REGIONS-1:0]       even_up;
-  logic [REGIONS-1:0]       even_down;
-  logic [REGIONS-1:0]       odd_up;
-  logic [REGIONS-1:0]       odd_down;
+  logic [REGIONS-1:0]       count_up;
+  logic [REGIONS-1:0]       count_down;
+  logic [REGIONS-1:0]       count_open;
   logic [REGIONS-1:0]       interval_reached;
   logic [REGIONS-1:0]       move_due;
-  logic [REGIONS-1:0]       move_done;
+  logic [REGIONS-1:0]       region_flip;
+  logic [REGIONS-1:0]       region_clear;
+  logic [REGIONS-1:0]       region_mapped;
 
   // Detector outputs
   logic [REGIONS-1:0]       estimate_request;
@@ -143,6 +146,23 @@ module wpq_mapper #(
   logic [SLOTS-1:0]         slot_wrap;
   logic [SLOTS-1:0][25:0]   slot_line;
   logic [SLOTS-1:0]         slot_buffer;
+  logic [SLOTS-1:0][2:0]    slot_epoch;
+  logic [SLOTS-1:0][7:0]    slot_count;
+  logic [SLOTS-1:0][7:0]    slot_count_next;
+  logic [SLOTS-1:0]         slot_counting;
+  logic [SLOTS-1:0]         slot_up;
+  logic [SLOTS-1:0]         slot_down;
+  logic [SLOTS-1:0]         slot_drained;
+  logic [SLOTS-1:0]         slot_open;
+  logic [SLOTS-1:0][1:0]    slot_ahead;
+  logic [SLOTS-1:0]         slot_ahead_valid;
+  logic [SLOTS-1:0]         slot_last;
+  logic [SLOTS-1:0]         slot_clean;
+  logic [SLOTS-1:0][2:0]    slot_settle;
+  logic [SLOTS-1:0][26:0]   slot_next_gap;
+  logic [SLOTS-1:0][26:0]   slot_next_source;
+  logic [SLOTS-1:0]         slot_flip;
+  logic [SLOTS-1:0]         slot_clear;
   logic [1:0]               buffer_busy;
 
   // Translation pipeline
@@ -415,15 +435,16 @@ module wpq_mapper #(
   // Drain events
 
   // Register drain selections and acknowledgments before they fan out to the
-  // sixteen regions. A selection is counted one cycle late, so the drain wait
-  // of a move also checks the selection still in this register.
+  // sixteen regions and the four slots. A selection is counted one cycle late,
+  // so the drain wait of a move also checks the selection still in this
+  // register.
   logic        selected;
   logic [29:0] selected_address;
-  logic        selected_epoch;
+  logic [2:0]  selected_epoch;
   logic [3:0]  selected_region;
   logic        acknowledged;
   logic [3:0]  acknowledged_region;
-  logic        acknowledged_epoch;
+  logic [2:0]  acknowledged_epoch;
   logic        selected_clk;
 
   always_ff @(posedge clk) begin
@@ -455,53 +476,138 @@ module wpq_mapper #(
 
   assign selected_region = selected_address[29:26];
 
+  // Drain counts by region epoch
+
+  // Each region counts the drains of its current epoch. A move takes that
+  // count over when it flips the epoch, and keeps it until its own completion,
+  // so a region has one count per live epoch and the four slots hold the old
+  // ones. Events are routed by the epoch that the selection recorded.
+  always_comb begin
+    for (int r = 0; r < REGIONS; r++) begin
+      region_write[r] = selected && (selected_region == 4'(r));
+      region_ack[r] = acknowledged && (acknowledged_region == 4'(r));
+      count_up[r] = region_write[r] && (selected_epoch == epoch[r]);
+      count_down[r] = region_ack[r] && (acknowledged_epoch == epoch[r]);
+      drain_count_next[r] = drain_count[r];
+      if (count_up[r] != count_down[r]) begin
+        drain_count_next[r] = drain_count[r] + {{7{count_down[r]}}, 1'b1};
+      end
+      count_open[r] = ((drain_count[r] != '0) && !((drain_count[r] == 8'd1) && count_down[r] && !count_up[r]))
+                   || (count_up[r] && !count_down[r]);
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      slot_counting[m] = slot_state[m] >= SLOT_DRAIN;
+      slot_up[m] = selected && slot_counting[m] && (selected_region == slot_region[m]) && (selected_epoch == slot_epoch[m]);
+      slot_down[m] = acknowledged && slot_counting[m] && (acknowledged_region == slot_region[m])
+                  && (acknowledged_epoch == slot_epoch[m]);
+      slot_count_next[m] = slot_count[m];
+      if (slot_up[m] != slot_down[m]) begin
+        slot_count_next[m] = slot_count[m] + {{7{slot_down[m]}}, 1'b1};
+      end
+      slot_drained[m] = (slot_count[m] == '0) && !slot_up[m];
+      slot_open[m] = slot_counting[m] && (((slot_count[m] != '0) && !((slot_count[m] == 8'd1) && slot_down[m] && !slot_up[m]))
+                                       || (slot_up[m] && !slot_down[m]));
+    end
+  end
+
+  // Report whether the count named by the acknowledgment in the drain's
+  // register stays above zero after this edge. An acknowledgment for a count
+  // that does not is stale, and the drain drops it before it can wrap the count.
+  always_comb begin
+    region_open = 1'b0;
+    if (drain_ack_epoch == epoch[drain_ack_region]) begin
+      region_open = count_open[drain_ack_region];
+    end
+    for (int m = 0; m < SLOTS; m++) begin
+      if (slot_open[m] && (slot_region[m] == drain_ack_region) && (slot_epoch[m] == drain_ack_epoch)) begin
+        region_open = 1'b1;
+      end
+    end
+  end
+
   // Move slot control
 
-  logic [REGIONS-1:0] region_moving;
-  logic [REGIONS-1:0] region_flip;
-  logic [REGIONS-1:0] old_drained;
+  logic [REGIONS-1:0] region_waiting;
+  logic [REGIONS-1:0] region_waiting_two;
   logic [REGIONS-1:0] candidate;
   logic [3:0]         last_region;
   logic               allocate_found;
   logic [3:0]         allocate_region;
+  logic               allocate_ahead_found;
+  logic [1:0]         allocate_ahead;
   logic               slot_found;
   logic [1:0]         slot_pick;
   logic               allocate;
   logic               inverse_done;
+  logic               ack_complete;
+  logic               done_found;
+  logic [1:0]         done_pick;
   logic               complete;
-  logic [3:0]         complete_region;
-  logic [26:0]        complete_source;
-  logic               complete_wrap;
+  logic [1:0]         complete_slot;
 
-  // Find regions with a move in flight and epochs to flip
+  // Flip the region epoch in the first cycle that the line is held. Only one
+  // slot is in Reserve at a time, because the inverse unit serves one, so one
+  // multiplexer hands the region's count to the slot.
+  logic [3:0] flip_region;
+  logic [2:0] flip_epoch;
+  logic [7:0] flip_count;
+
   always_comb begin
-    region_moving = '0;
     region_flip = '0;
+    flip_region = '0;
     for (int m = 0; m < SLOTS; m++) begin
-      if (slot_state[m] != SLOT_IDLE) begin
-        region_moving[slot_region[m]] = 1'b1;
+      slot_flip[m] = (slot_state[m] == SLOT_RESERVE) && reserve_held[m];
+      if (slot_state[m] == SLOT_RESERVE) begin
+        flip_region = slot_region[m];
       end
-      if ((slot_state[m] == SLOT_RESERVE) && reserve_held[m]) begin
+      if (slot_flip[m]) begin
         region_flip[slot_region[m]] = 1'b1;
       end
     end
   end
 
-  // Find regions whose old epoch has no drain in flight
+  assign flip_epoch = epoch[flip_region];
+  assign flip_count = drain_count_next[flip_region];
+
+  // Leave the drain wait in order within the region. A move whose line was
+  // not translated for a drain since the move ahead of it started waits only
+  // for the counts up to that move's flip. Any other move also waits for its
+  // own old epoch.
   always_comb begin
-    for (int r = 0; r < REGIONS; r++) begin
-      old_drained[r] = (epoch[r] ? drain_count_even[r] : drain_count_odd[r]) == 8'd0;
-      if (selected && (selected_region == 4'(r)) && (selected_epoch != epoch[r])) begin
-        old_drained[r] = 1'b0;
+    region_clear = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      logic [1:0] ahead;
+      ahead = slot_ahead[m];
+      slot_clear[m] = (slot_state[m] == SLOT_DRAIN) && (slot_settle[m] == '0) && slot_drained[m];
+      if (slot_ahead_valid[m]) begin
+        slot_clear[m] = (slot_state[m] == SLOT_DRAIN) && (slot_settle[m] == '0) && (slot_state[ahead] >= SLOT_READ)
+                     && slot_drained[ahead] && (slot_clean[ahead] || slot_drained[m]);
+      end
+      if (slot_clear[m]) begin
+        region_clear[slot_region[m]] = 1'b1;
+      end
+    end
+  end
+
+  // Count the moves of each region that have not left the drain wait
+  always_comb begin
+    region_waiting = '0;
+    region_waiting_two = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if ((slot_state[m] != SLOT_IDLE) && (slot_state[m] <= SLOT_DRAIN)) begin
+        region_waiting_two[slot_region[m]] = region_waiting_two[slot_region[m]] || region_waiting[slot_region[m]];
+        region_waiting[slot_region[m]] = 1'b1;
       end
     end
   end
 
   // Pick the next owing region after the last one served
   always_comb begin
-    candidate = '0;
     for (int r = 0; r < REGIONS; r++) begin
-      candidate[r] = (owed[r] != 2'd0) && !region_moving[r];
+      candidate[r] = ((owed[r] == 2'd1) && !region_waiting[r]) || ((owed[r] == 2'd2) && !region_waiting_two[r]);
     end
   end
 
@@ -530,6 +636,18 @@ module wpq_mapper #(
     end
   end
 
+  // Find the region's youngest move, which the new one follows
+  always_comb begin
+    allocate_ahead_found = 1'b0;
+    allocate_ahead = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if (slot_last[m] && (slot_region[m] == allocate_region) && !(complete && (complete_slot == 2'(m)))) begin
+        allocate_ahead_found = 1'b1;
+        allocate_ahead = 2'(m);
+      end
+    end
+  end
+
   // Start one move at a time, because the inverse unit serves one slot
   assign allocate = move_enable && (inverse_step == INVERSE_IDLE) && allocate_found && slot_found;
 
@@ -545,6 +663,9 @@ module wpq_mapper #(
 
   logic [26:0] gap_below;
   logic [25:0] inverse_round_line;
+  logic [26:0] operand_value;
+  logic        wrap_found;
+  logic [25:0] wrap_start;
   logic        allocate_clk;
   logic        inverse_clk;
 
@@ -581,6 +702,31 @@ module wpq_mapper #(
     inverse_region <= allocate_region;
   end
 
+  // Find a wrap of the region still in flight, whose start the new move uses
+  always_comb begin
+    wrap_found = 1'b0;
+    wrap_start = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if ((slot_state[m] > SLOT_INVERSE) && (slot_region[m] == inverse_region) && slot_wrap[m]) begin
+        wrap_found = 1'b1;
+        wrap_start = 26'(slot_source[m]);
+      end
+    end
+  end
+
+  // Take gap and start as the region's moves in flight will leave them. The
+  // registers hold the same values once those moves have written, so the
+  // slot values are used for as long as the slots exist.
+  always_comb begin
+    operand_value = read_value[26:0];
+    if ((inverse_step == INVERSE_GAP) && slot_ahead_valid[inverse_slot]) begin
+      operand_value = slot_next_gap[slot_ahead[inverse_slot]];
+    end
+    if ((inverse_step == INVERSE_START) && wrap_found) begin
+      operand_value = {1'b0, wrap_start};
+    end
+  end
+
   // Undo the gap, the start and the rounds in turn. Each step registers the
   // next field and works on the one read in the step before, so the read
   // multiplexer and the arithmetic fall in different cycles. The line and the
@@ -594,7 +740,7 @@ module wpq_mapper #(
   );
 
   always_ff @(posedge inverse_clk) begin
-    inverse_operand <= read_value[26:0];
+    inverse_operand <= operand_value;
     inverse_wrap <= inverse_operand == 27'd0;
     if (inverse_step == INVERSE_START) begin
       inverse_line <= gap_below[25:0];
@@ -617,9 +763,24 @@ module wpq_mapper #(
   logic [26:0] pick_line;
   logic        command_load;
   logic        command_clk;
+  logic [SLOTS-1:0] read_ready;
+  logic [SLOTS-1:0] write_ready;
 
   // Use buffer 1 while buffer 0 is taken
   assign free_buffer = buffer_busy[0];
+
+  // Send the reads and the writes of one region in the order of its moves.
+  // Each write goes to the source line of the move ahead, and the buffers
+  // are taken in the order of the reads, so the oldest move always gets one.
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      logic [1:0] ahead;
+      ahead = slot_ahead[m];
+      read_ready[m] = (slot_state[m] == SLOT_READ) && !(&buffer_busy)
+                   && (!slot_ahead_valid[m] || (slot_state[ahead] >= SLOT_READ_WAIT));
+      write_ready[m] = (slot_state[m] == SLOT_WRITE) && (!slot_ahead_valid[m] || (slot_state[ahead] >= SLOT_ACK_WAIT));
+    end
+  end
 
   // Prefer destination writes, because they free a buffer
   always_comb begin
@@ -627,14 +788,14 @@ module wpq_mapper #(
     pick_write = 1'b0;
     pick_slot = '0;
     for (int m = 0; m < SLOTS; m++) begin
-      if (!pick_found && (slot_state[m] == SLOT_WRITE)) begin
+      if (!pick_found && write_ready[m]) begin
         pick_found = 1'b1;
         pick_write = 1'b1;
         pick_slot = 2'(m);
       end
     end
     for (int m = 0; m < SLOTS; m++) begin
-      if (!pick_found && (slot_state[m] == SLOT_READ) && !(&buffer_busy)) begin
+      if (!pick_found && read_ready[m]) begin
         pick_found = 1'b1;
         pick_slot = 2'(m);
       end
@@ -698,12 +859,48 @@ module wpq_mapper #(
     end
   end
 
+  // Move the mapping with the destination write. The update lands one edge
+  // after the core takes the write, which is before any later command samples
+  // the region registers and after every earlier one has.
+  logic        mapped;
+  logic [1:0]  mapped_slot;
+  logic [3:0]  mapped_region;
+  logic [26:0] mapped_source;
+  logic        mapped_wrap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mapped <= 1'b0;
+      mapped_slot <= '0;
+    end else begin
+      mapped <= move_command_valid && move_command_ready && move_command_write;
+      mapped_slot <= move_command_id;
+    end
+  end
+
+  assign mapped_region = slot_region[mapped_slot];
+  assign mapped_source = slot_source[mapped_slot];
+  assign mapped_wrap = slot_wrap[mapped_slot];
+
   // Move slots
 
-  assign complete = move_ack && (slot_state[move_ack_id] == SLOT_ACK_WAIT);
-  assign complete_region = slot_region[move_ack_id];
-  assign complete_source = slot_source[move_ack_id];
-  assign complete_wrap = slot_wrap[move_ack_id];
+  // Complete a move on its acknowledgment once its own epoch count is zero,
+  // or later from Done. One completes per cycle.
+  assign ack_complete = move_ack && (slot_state[move_ack_id] == SLOT_ACK_WAIT) && slot_drained[move_ack_id];
+
+  always_comb begin
+    done_found = 1'b0;
+    done_pick = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if (!done_found && (slot_state[m] == SLOT_DONE) && slot_drained[m]) begin
+        done_found = 1'b1;
+        done_pick = 2'(m);
+      end
+    end
+  end
+
+  assign complete = ack_complete || done_found;
+  assign complete_slot = ack_complete ? move_ack_id : done_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -729,7 +926,7 @@ module wpq_mapper #(
             end
           end
           SLOT_DRAIN: begin
-            if (old_drained[slot_region[m]]) begin
+            if (slot_clear[m]) begin
               slot_state[m] <= SLOT_READ;
             end
           end
@@ -748,12 +945,80 @@ module wpq_mapper #(
               slot_state[m] <= SLOT_ACK_WAIT;
             end
           end
+          SLOT_ACK_WAIT: begin
+            if (complete && (complete_slot == 2'(m))) begin
+              slot_state[m] <= SLOT_IDLE;
+            end else if (move_ack && (move_ack_id == 2'(m))) begin
+              slot_state[m] <= SLOT_DONE;
+            end
+          end
           default: begin
-            if (complete && (move_ack_id == 2'(m))) begin
+            if (complete && (complete_slot == 2'(m))) begin
               slot_state[m] <= SLOT_IDLE;
             end
           end
         endcase
+      end
+    end
+  end
+
+  // Link each move to the region's move ahead of it, and take over the
+  // region's count when the epoch flips
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ahead <= '0;
+      slot_ahead_valid <= '0;
+      slot_last <= '0;
+      slot_epoch <= '0;
+      slot_count <= '0;
+      slot_settle <= '0;
+    end else begin
+      for (int m = 0; m < SLOTS; m++) begin
+        if (allocate && (slot_pick == 2'(m))) begin
+          slot_ahead[m] <= allocate_ahead;
+          slot_ahead_valid[m] <= allocate_ahead_found;
+          slot_last[m] <= 1'b1;
+        end else begin
+          if (complete && (slot_ahead[m] == complete_slot)) begin
+            slot_ahead_valid[m] <= 1'b0;
+          end
+          if ((allocate && allocate_ahead_found && (allocate_ahead == 2'(m))) || (complete && (complete_slot == 2'(m)))) begin
+            slot_last[m] <= 1'b0;
+          end
+        end
+        if (slot_flip[m]) begin
+          slot_epoch[m] <= flip_epoch;
+          slot_count[m] <= flip_count;
+          slot_settle[m] <= 3'd7;
+        end else begin
+          slot_count[m] <= slot_count_next[m];
+          if (slot_settle[m] != '0) begin
+            slot_settle[m] <= slot_settle[m] - 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Watch the next move's source line. A drain selected up to the flip leaves
+  // the translation pipeline within six cycles, which the settle count covers.
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      slot_next_gap[m] = slot_wrap[m] ? LINES : slot_source[m];
+      slot_next_source[m] = (slot_next_gap[m] == 27'd0) ? LINES : slot_next_gap[m] - 27'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_clean <= '0;
+    end else begin
+      for (int m = 0; m < SLOTS; m++) begin
+        if (inverse_done && (inverse_slot == 2'(m))) begin
+          slot_clean[m] <= 1'b1;
+        end else if (xlat_out_valid && (xlat_out_address == {slot_region[m], slot_next_source[m]})) begin
+          slot_clean[m] <= 1'b0;
+        end
       end
     end
   end
@@ -866,15 +1131,15 @@ module wpq_mapper #(
   logic [REGIONS-1:0] key2_load;
   logic [REGIONS-1:0] write_select;
 
-  // Advance gap, and start at the wrap, as a move completes
+  // Advance gap, and start at the wrap, as a destination write is taken
   always_comb begin
     if (!rst_n) begin
       start_value = '0;
       gap_value = LINES;
       key_value = '0;
-    end else if (complete) begin
-      start_value = complete_source[25:0];
-      gap_value = complete_wrap ? LINES : complete_source;
+    end else if (mapped) begin
+      start_value = mapped_source[25:0];
+      gap_value = mapped_wrap ? LINES : mapped_source;
       key_value = map_register_wdata[12:0];
     end else begin
       start_value = map_register_wdata[25:0];
@@ -885,38 +1150,34 @@ module wpq_mapper #(
 
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
+      region_mapped[r] = mapped && (mapped_region == 4'(r));
       write_select[r] = register_write && (map_register_region == 4'(r));
-      start_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_START)) || (move_done[r] && complete_wrap);
-      gap_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_GAP)) || move_done[r];
+      start_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_START)) || (region_mapped[r] && mapped_wrap);
+      gap_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_GAP)) || region_mapped[r];
       key0_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_KEY0));
       key1_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_KEY1));
       key2_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_KEY2));
     end
   end
 
-  // Flip epochs
+  // Advance epochs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= '0;
     end else begin
-      epoch <= epoch ^ region_flip;
+      for (int r = 0; r < REGIONS; r++) begin
+        epoch[r] <= epoch[r] + {2'd0, region_flip[r]};
+      end
     end
   end
 
   assign region_epoch = epoch;
 
-  // Count drain writes against the interval and owe moves
+  // Owe a move at each interval and pay it when the move leaves its drain wait
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
-      region_write[r] = selected && (selected_region == 4'(r));
-      region_ack[r] = acknowledged && (acknowledged_region == 4'(r));
-      even_up[r] = region_write[r] && !selected_epoch;
-      even_down[r] = region_ack[r] && !acknowledged_epoch;
-      odd_up[r] = region_write[r] && selected_epoch;
-      odd_down[r] = region_ack[r] && acknowledged_epoch;
       interval_reached[r] = interval_count[r] >= interval_minus_one[r];
       move_due[r] = region_write[r] && interval_reached[r] && move_enable;
-      move_done[r] = complete && (complete_region == 4'(r));
     end
   end
 
@@ -925,9 +1186,9 @@ module wpq_mapper #(
       owed <= '0;
     end else begin
       for (int r = 0; r < REGIONS; r++) begin
-        if (move_due[r] && !move_done[r] && (owed[r] != 2'd2)) begin
+        if (move_due[r] && !region_clear[r] && (owed[r] != 2'd2)) begin
           owed[r] <= owed[r] + 2'd1;
-        end else if (move_done[r] && !move_due[r]) begin
+        end else if (region_clear[r] && !move_due[r]) begin
           owed[r] <= owed[r] - 2'd1;
         end
       end
@@ -941,16 +1202,14 @@ module wpq_mapper #(
     logic        key0_clk;
     logic        key1_clk;
     logic        key2_clk;
-    logic        even_clk;
-    logic        odd_clk;
+    logic        count_clk;
     logic        interval_clk;
     logic [25:0] region_start;
     logic [26:0] region_gap;
     logic [12:0] region_key0;
     logic [12:0] region_key1;
     logic [12:0] region_key2;
-    logic [7:0]  count_even;
-    logic [7:0]  count_odd;
+    logic [7:0]  count;
     logic [6:0]  count_interval;
 
     wpq_clock_gate u_start_gate (
@@ -1014,47 +1273,24 @@ module wpq_mapper #(
     assign key1[r] = region_key1;
     assign key2[r] = region_key2;
 
-    // Count drain writes in flight by region epoch. A counter is clocked only
-    // when it moves, so that it needs one adder of plus or minus one.
-    wpq_clock_gate u_even_gate (
+    // Count drain writes of the current epoch. The counter is clocked only
+    // when it moves or hands its count to a move.
+    wpq_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      ((even_up[r] != even_down[r]) || !rst_n),
+      .enable      ((count_up[r] != count_down[r]) || region_flip[r] || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (even_clk)
+      .gated_clk   (count_clk)
     );
 
-    wpq_clock_gate u_odd_gate (
-      .clk         (clk),
-      .enable      ((odd_up[r] != odd_down[r]) || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (odd_clk)
-    );
-
-    always_ff @(posedge even_clk) begin
-      if (!rst_n) begin
-        count_even <= '0;
+    always_ff @(posedge count_clk) begin
+      if (!rst_n || region_flip[r]) begin
+        count <= '0;
       end else begin
-        count_even <= count_even + {{7{even_down[r]}}, 1'b1};
+        count <= count + {{7{count_down[r]}}, 1'b1};
       end
     end
 
-    always_ff @(posedge odd_clk) begin
-      if (!rst_n) begin
-        count_odd <= '0;
-      end else begin
-        count_odd <= count_odd + {{7{odd_down[r]}}, 1'b1};
-      end
-    end
-
-    assign drain_count_even[r] = count_even;
-    assign drain_count_odd[r] = count_odd;
-
-    // Report a count that stays above zero after this edge. An acknowledgment for a count that does not is
-    // stale, and the drain drops it before it can wrap the count.
-    assign region_open[r] = ((count_even != '0) && !((count_even == 8'd1) && even_down[r] && !even_up[r]))
-                         || (even_up[r] && !even_down[r]);
-    assign region_open[REGIONS+r] = ((count_odd != '0) && !((count_odd == 8'd1) && odd_down[r] && !odd_up[r]))
-                                 || (odd_up[r] && !odd_down[r]);
+    assign drain_count[r] = count;
 
     // Count writes up to the interval. The count never passes 127, because it
     // restarts once it reaches the interval less one.
