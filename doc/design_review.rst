@@ -4,8 +4,9 @@ Design review
 The review was done on the requirements and the plan alone, before any design
 work, by working concrete failing cases through the plan. Findings R1 to R10
 are fixed in the specification. R11 onward came later, from the protocol
-models, the testbench's coverage, the first synthesis and a second reading of
-the plan (R16 to R21), and some of them are still open.
+models, the testbench's coverage, the first synthesis, a second reading of
+the plan (R16 to R21) and runs of the testbench over many seeds (R22 and
+R23), and some of them are still open.
 
 Each finding names what covers it. A testbench run of ``wpq_channel_tb`` is
 named by its plusargs, with the phase names that it prints in quotes.
@@ -45,13 +46,15 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        fall one edge later. Reads are lost or merged with the wrong bytes.
      - high
      - Every request is covered for its read buffer and response slot at
-       acceptance, and ready counts the requests in flight. Eight read
-       buffers, five for the pipeline window and three for partial hits and
-       stalls.
+       acceptance, and ready counts the requests in flight. Sixteen read
+       buffers, five for the pipeline window and eleven for partial hits and
+       full hits held behind media returns. Eight were too few: a run of media
+       returns held the port for 1 to 7 cycles in 102 of 300 workload seeds,
+       and the most buffers in use since then is 9.
      - ``+test=forward``: "eight back-to-back partial hits with slow media,
        then sixteen with response stalls". ``+test=backpressure``: "host
        response stalls of 10 to 20 cycles with full hits", "media read
-       returns held back by a busy response path".
+       returns held back by a busy response path". ``+test=workload``.
    * - R3
      - With entries held until their acknowledgment in a ring, 45-cycle
        acknowledgments give 0.71 requests per cycle at 40 entries, and one
@@ -114,7 +117,7 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - The sustained workload is defined at no more than 0.9 media commands
        per request, with stated media latencies. Up to four moves in flight
        in different regions, with two move buffers.
-     - ``+test=workload``: command-slot use 0.5376. ``+test=moves``: "new
+     - ``+test=workload``: command-slot use 0.5370. ``+test=moves``: "new
        lines across 16 regions, interval 128, 100-cycle acknowledgments".
    * - R8
      - A core sized from the first synthesis with plain flops reads about 50%
@@ -257,9 +260,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        ``media_cmd_valid`` and ``media_wr_valid`` can fall at different
        times, so the sequencer takes a write command without its data.
      - high
-     - Each synchronized reset passes two plain flops of its clock, and only
-       that timed reset gates the handshake outputs and resets the logic. The
+     - Each synchronized reset passes two plain flops of its clock, and that
+       timed reset gates the handshake outputs and resets the logic. The
        outputs now fall at a clock edge, within three edges of the pin.
+       ``csr_ack`` alone is also gated by the synchronizer (R23).
      - ``+test=errors,reset_assert``: 24 resets asserted between edges during
        writes, with the valids checked at every edge and between edges. The
        gates' timing is covered by sign-off's timing of the output paths,
@@ -274,6 +278,38 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        media tag and in-order gap updates, and are not built.
      - ``+test=one_region`` fails at 0.41 requests per cycle and stands in
        ``tb/pending``.
+   * - R22
+     - In the sustained workload a run of 12 host reads holds a drain write at
+       the head of the command queue, because a drain write left only in a
+       cycle without a host read in stage M. The misses of the run queue
+       behind it until 22 of the 24 slots are claimed and ``host_req_ready``
+       falls. At other seeds the Draining entries waiting in the queue fill
+       the entries (38 of 40 in use). The workload ran below one request per
+       cycle in 51 of 700 seeds at 40 entries and in 5 of 100 at 64.
+     - high
+     - A drain write also leaves beside a read miss, which reads no row, so
+       only a read hit holds it. The room check for ``host_req_ready`` counts
+       such a departure one cycle late, which keeps the match result off the
+       ready path.
+     - ``+test=workload`` and ``make workload64``. Sweeps of 700 seeds at 40
+       entries and 100 at 64 all gave 1.0000 requests per cycle, with no
+       cycle of the port held and at most 9 queue slots and 35 entries in
+       use.
+   * - R23
+     - A register-port reset of one ``csr_clk`` cycle or less is over before
+       the timed reset, two edges after the pin, reaches the port logic. The
+       next request sees the acknowledgment of the access before the reset,
+       still high, and takes its read data. The first ``ID`` read after
+       the reset returned 0, 2 or 4, or the acknowledgment came late, in 13 of
+       40 seeds.
+     - medium
+     - ``csr_ack`` is also ANDed with the output of the ``csr_clk`` reset
+       synchronizer, which the pin clears at once, so it falls with the pin
+       and stays low until the port logic leaves reset. The acknowledge
+       synchronizer has no reset, so the first access after a short reset is
+       answered at the first edge out of reset.
+     - ``+test=csr_reset,map_restore``: "register-port reset 0" to "5",
+       which passed at seeds 1 to 100.
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

@@ -174,7 +174,7 @@ barrier slots, free entries or command-queue space could not cover every
 request still in the pipeline, while four barriers wait, while the current
 barrier epoch has 3,072 writes not yet acknowledged, and for one cycle after
 the drain or a media return has waited 16 cycles. A reserved-opcode request
-takes a read buffer as its response slot, so it counts against the eight read
+takes a read buffer as its response slot, so it counts against the 16 read
 buffers as a read does. You must not rely on any pattern of ``host_req_ready``
 beyond the bounds below.
 
@@ -215,8 +215,8 @@ A read miss is bounded at 100 cycles when no other command waits ahead of it
 in the command queue, with media read latency within 60 cycles and a
 command credit in hand. Each command ahead of it adds one cycle at a
 sequencer that takes one command per cycle. A drain write ahead of it can add
-up to 17 cycles under a stream of host reads, because a drain write leaves the
-command queue only in a cycle without a host read in stage M.
+up to 17 cycles under a stream of full read hits, because a drain write leaves
+the command queue only in a cycle without a read hit in stage M.
 
 .. list-table::
    :header-rows: 1
@@ -599,11 +599,12 @@ edge, and it leaves reset four edges of its own clock after the pin rises.
 
 No port accepts a transfer while the logic behind it is in reset, because the
 handshake outputs are gated by the same timed reset as that logic. The
-handshake outputs of a domain fall within three edges of its clock after the
-reset pin falls, all at the same edge and never between edges, so
+handshake outputs of the core domain fall within three ``core_clk`` edges
+after ``core_rst_n`` falls, all at the same edge and never between edges, so
 ``media_cmd_valid`` and ``media_wr_valid`` always fall together.
 ``media_sync_req`` rises within the same three edges instead, and it stays high
-until the credit handshake completes.
+until the credit handshake completes. ``csr_ack`` falls as soon as
+``csr_rst_n`` falls, without waiting for an edge of ``csr_clk``.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
@@ -648,17 +649,23 @@ Firmware therefore completes its accesses before asserting the core reset.
 Register-port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``csr_ack`` falls within three ``csr_clk`` edges after ``csr_rst_n`` falls,
-and ``csr_rdata`` is cleared at the next edge. Both stay low until the
-register-port logic leaves reset, four ``csr_clk`` edges after the pin rises.
-Every register and all host and media traffic are unaffected. An access that
-reached the core before the reset is carried out there, and the core drops its
-acknowledgment when it sees ``csr_req`` low. Keep ``csr_req`` low during the
-reset. A request held high across it is acknowledged after the release and
-carried out only once. A request raised as the pin rises, or later, is served
-normally. When it rises before the register-port logic has left reset,
-``csr_ack`` rises within four ``csr_clk`` cycles of the end of the reset
-instead of four cycles of ``csr_req``.
+``csr_ack`` falls as soon as ``csr_rst_n`` falls, however short the pulse, and
+``csr_rdata`` is cleared within three ``csr_clk`` edges. Both stay low until
+the register-port logic leaves reset, four ``csr_clk`` edges after the pin
+rises. Every register and all host and media traffic are unaffected. An access
+that reached the core before the reset is carried out there, and the core
+drops its acknowledgment when it sees ``csr_req`` low. Keep ``csr_req`` low
+during the reset. A request held high across it is acknowledged after the
+release and carried out only once. A request raised as the pin rises, or
+later, is served normally. When it rises before the register-port logic has
+left reset, ``csr_ack`` rises within four ``csr_clk`` cycles of the end of the
+reset instead of four cycles of ``csr_req``.
+
+The synchronizer that brings the core's acknowledgment into ``csr_clk`` has
+no reset. It follows a signal that a register-port reset keeps, so it holds
+nothing of its own, and a request that the core has already answered is
+acknowledged at the first ``csr_clk`` edge after the register-port logic
+leaves reset.
 
 Reset scope
 ^^^^^^^^^^^
@@ -669,8 +676,7 @@ Reset scope
    * - Group
      - Core reset
      - Register-port reset
-   * - Register handshake, port side (``csr_ack``, ``csr_rdata``, acknowledge
-       synchronizer)
+   * - Register handshake, port side (``csr_ack``, ``csr_rdata``)
      - kept
      - cleared
    * - Register handshake, core side (request synchronizer, access in
@@ -812,8 +818,8 @@ one request per cycle. The measured command-slot use is a little below the
      - 1.0000
      - 1.0000
    * - ``media_command_slot_use``
-     - 0.5376
-     - 0.5376
+     - 0.5370
+     - 0.5370
    * - ``read_hit_latency_cycles``
      - 4
      - 4

@@ -138,7 +138,7 @@ Both models leave out the following, which is left to the testbench.
   randomizer is left out, because it is a fixed bijection per region.
 * The attack detector. The checker decides freely at each drain selection
   whether the region's interval has expired.
-* The response stream and its back-pressure, the count of eight read
+* The response stream and its back-pressure, the count of 16 read
   buffers, the 16-cycle rule that holds ``host_req_ready`` low, and
   ``media_rd_ready``. Responses and read returns are taken as they are made.
 * Core and register-port resets, the reset epoch of the media tag, and the
@@ -192,7 +192,7 @@ rules 1 to 8 are checked by the pipeline model. Cycle n ends at edge n.
    so a read never finds the queue full in stage M or D. Drain and move
    commands take a slot only when one stays free for each read in stages A
    to D.
-#. The drain reads a row on an edge with no host read in stage S, and no
+#. The drain reads a row on an edge with no read hit in stage S, and no
    earlier than two edges after selection. Selection is the edge at which
    the entry becomes Draining, so a pick that leaves the entry Pending for
    one more cycle counts from the later edge. The entry is Free from the

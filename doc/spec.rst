@@ -41,7 +41,7 @@ clock gates and wrappers, at 64 entries.
      - 2,000
      - 333
    * - ``wpq_slice`` (x8)
-     - one 64-bit lane: write data and mask to its SRAM, its lane of the eight
+     - one 64-bit lane: write data and mask to its SRAM, its lane of the 16
        read buffers and two move buffers, merge with media data, media
        write-data and read-return lane registers
      - 2,500 each
@@ -180,9 +180,61 @@ media with its host tag. Its return goes to the response path, and
 entry against drain selection until stage D. With every requested byte valid
 it is answered from the SRAM data. Otherwise the read buffer keeps the row and
 its valid bits, a media read is queued at stage D, and the return is merged
-byte by byte with the pending bytes winning. There are eight read buffers.
-Five cover the requests in flight between the ready decision and stage D, and
-three cover partial hits waiting on the media and a stalled response stream.
+byte by byte with the pending bytes winning.
+
+Read buffers
+~~~~~~~~~~~~
+
+There are 16 read buffers, set by ``READ_BUFFERS`` in ``wpq_channel``. The
+count must be a power of two no larger than 16, because the partial-hit media
+tag carries the buffer index in four bits. A buffer is held from stage M for
+as long as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Buffer held
+   * - Read miss
+     - stage S only (1 cycle)
+   * - Full hit
+     - stages S and D (2 cycles), then until the response path takes it
+   * - Partial hit
+     - stages S and D, the wait for a command slot, 11 cycles to the media
+       port, the media read (40 +- 20 cycles) and the wait for the response
+       path, about 75 cycles at the longest media read
+   * - Reserved opcode
+     - until its error response is taken
+
+``host_req_ready`` is raised only while the free buffers number at least one
+more than the buffer bound in stage M and the request that may be accepted at
+this edge, so five buffers cover the requests between the ready decision and
+stage D. A media return is granted the response path ahead of a waiting
+buffer, so a run of returns leaves every full hit behind it in its buffer.
+In the sustained workload this sets the peak. A read miss releases its buffer
+in stage S, so the media latency of misses adds nothing.
+
+You can size the count from two figures. By Little's law, the full hits
+(0.27 per cycle for 2 cycles) and the misses (0.23 per cycle for 1 cycle)
+hold 0.8 buffers on average, and the testbench measured 0.84. The peak is set
+by runs of media returns, and the testbench measured at most 9 buffers in use
+over 700 seeds of the workload at 40 entries and 100 seeds at 64 entries. The
+port stays open while no more than 13 of 16 are in use, which leaves 4 buffers
+above the measured peak. At eight buffers the port closed above 5 in use, and
+it closed for 1 to 7 cycles in 102 of 300 seeds.
+Without full hits, the 11 buffers beyond the pipeline window carry partial
+hits at up to 0.15 per cycle with 75-cycle media reads.
+
+The 16 buffers hold 9,216 data and valid-map flops in the slices and 768
+flops of per-buffer state in the read control, 5,002 flops more than eight buffers
+(8 x 576 in the slices, 8 x 48 for state, tag, status, address and issue
+flag, 8 for the precomputed pick and 2 for the stage S and D indices), and 64
+more clock gates. The free-buffer pick is computed a cycle ahead from the
+registered buffer states and grows by one level of a find-first-set at 16.
+The free count is a 16-input adder tree into the ready register, and the
+response pick adds one level to the slices' buffer mux. The mux select is
+formed without the response grants, so the late barrier grant meets the data
+only at the final source select.
 
 A persist barrier takes the current barrier epoch and then advances it. It is
 answered when the counts of its epoch and every older epoch are zero, that is
@@ -220,8 +272,17 @@ cycle (stage T) the pick is checked against the move reservations and the
 held regions. A pick that passes is confirmed, and the entry becomes Draining
 at that edge. A pick refused for a reservation holds its entry until the
 reservation ends. A drain write at the head of the command queue leaves only
-in a cycle with no host read in stage M, because it reads its row at the next
-edge, which would otherwise belong to that read.
+in a cycle with no read hit in stage M, because it reads its row at the next
+edge, which then belongs to that read. A read miss reads no row, so a drain
+write leaves beside it. When every host read held the drain write back, a run
+of reads stopped the queue behind it while the misses of the run joined the
+queue. The full queue, or the Draining entries waiting in it, then closed
+the port for 1 to 6 cycles, and the sustained workload fell below one request
+per cycle in 51 of 700 seeds at 40 entries and in 5 of 100 at 64. With drain
+writes leaving beside misses, no seed of the same sweeps closed the port, and
+at most 9 of the 24 queue slots and 35 entries were in use. The hit is known
+late in stage M, so the room check for ``host_req_ready`` counts a drain write
+that leaves beside a read miss one cycle late.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +297,7 @@ edge, which would otherwise belong to that read.
      - confirmation
      - 10 cycles
 
-Host reads own the SRAM read port, and the drain uses the cycles without one.
+Read hits own the SRAM read port, and the drain uses the other cycles.
 When the drain has waited 16 cycles with a barrier waiting or the Pending
 count above the drain high mark, or a media return has waited 16 cycles for
 the response path, ``host_req_ready`` is held low for one cycle. The bubble
@@ -265,7 +326,7 @@ by the plan.
    and a read is still a hit. Its pin takes effect from the next cycle, so the
    match does not reach the selection path (decided by the models).
 2. The drain marks its entry Draining at the edge that selects it, and reads
-   the row no earlier than two edges later, on an edge with no host read in
+   the row no earlier than two edges later, on an edge with no read hit in
    stage S. A pick that leaves the entry Pending for one more cycle counts
    from the later edge. A write decided in the same cycle as the selection
    goes into that drain and has written the row by then. Rows are read in
@@ -419,7 +480,7 @@ asynchronous clear in its own domain, which ``scan_mode`` bypasses. The
 synchronizer flops are not scanned. The synchronizer's output then passes
 through two ordinary flops of the same clock, which are scanned like any
 other. Their output is the timed reset, asserted and released only at clock
-edges, and it alone drives the synchronous resets, the reset terms of the
+edges, and it drives the synchronous resets, the reset terms of the
 clock-gate enables and the gates on the handshake outputs of its domain.
 Every other flop that needs a reset resets synchronously, because ASAP7 scan
 flops have no asynchronous reset, and every clock-gate enable is ORed with the
@@ -427,15 +488,32 @@ timed reset so that gated flops see it.
 
 The handshake outputs (``host_req_ready``, ``host_rsp_valid``,
 ``media_cmd_valid``, ``media_wr_valid``, ``media_rd_ready``, ``csr_ack``) are
-ANDed with the timed reset, and ``media_sync_req`` is ORed with it. They
-change together at the second edge of their clock after the pin falls, which
-the interface specification bounds at three edges, and never between edges. The port is
-therefore closed for as long as the logic behind it is in reset. A reset that
-gated the outputs directly from the synchronizer would cut them at any time in
-the cycle, and ``media_cmd_valid`` could fall at the sequencer without
-``media_wr_valid``. The reset epoch in the media tag is the one bit that a
-core reset does not clear. It toggles instead, so that acknowledgments and
-returns of commands issued before the reset are dropped.
+ANDed with the timed reset, and ``media_sync_req`` is ORed with it. The core
+domain's outputs change together at the second edge after the pin falls, which
+the interface specification bounds at three edges, and never between edges.
+The port is therefore closed for as long as the logic behind it is in reset. A
+reset that gated the outputs directly from the synchronizer would cut them at
+any time in the cycle, and ``media_cmd_valid`` could fall at the sequencer
+without ``media_wr_valid``.
+
+``csr_ack`` is ANDed with the synchronizer's output as well, so it falls as
+soon as ``csr_rst_n`` falls. The timed reset alone would leave an
+acknowledgment from before the reset visible for up to three edges, and a
+request raised just after a short reset would take it, with the read data of
+the earlier access. The synchronizer's output stays low until the second
+edge after the pin rises, and the timed reset is low from the second edge
+after the pin falls, so the two gates hold ``csr_ack`` low without a gap
+until the register-port logic leaves reset. The register port has a single
+handshake output, so an acknowledge that falls between edges cannot split a
+transfer the way the media port's two valids could. The synchronizer that
+brings the core's acknowledgment into ``csr_clk`` has no reset, because it
+only follows a signal that the register-port reset keeps. A request that
+the core has answered during a short reset is then acknowledged at the first
+edge after the port logic leaves reset.
+
+The reset epoch in the media tag is the one bit that a core reset does not
+clear. It toggles instead, so that acknowledgments and returns of commands
+issued before the reset are dropped.
 
 The media sequencer and the block agree on their credit counts through the
 four-phase handshake on ``media_sync_req`` and ``media_sync_ack`` that the

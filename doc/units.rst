@@ -16,7 +16,8 @@ the same clock. Their output, the ``rst_n`` of every unit, is asserted and
 released at clock edges, two edges after the synchronizer. Every other flop
 resets synchronously on ``!rst_n``, because ASAP7 scan flops have no
 asynchronous reset. Every clock-gate enable is ORed with ``!rst_n`` so that
-gated flops see the reset.
+gated flops see the reset. ``wpq_csr_cdc`` also takes the output of the
+``csr_clk`` synchronizer (``csr_sync_rst_n``), which gates ``csr_ack`` alone.
 
 A pulse is high for exactly one ``core_clk`` cycle. Addresses called logical
 are host line addresses (``addr[29:26]`` region, ``addr[25:0]`` line).
@@ -386,7 +387,7 @@ it. Bit 15 is the reset epoch and bits 14:13 the kind.
      - [11:0] host tag
    * - 1
      - media read for a partial hit
-     - [2:0] read buffer
+     - [3:0] read buffer
    * - 2
      - drain write
      - [7:5] barrier epoch; [4] region epoch; [3:0] region

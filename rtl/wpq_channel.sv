@@ -59,6 +59,8 @@ module wpq_channel #(
 );
 
   localparam int SLICES = 8;
+  localparam int READ_BUFFERS = 16;
+  localparam int BUFFER_BITS = $clog2(READ_BUFFERS);
   localparam int INFO_WIDTH = 21;
 
   // Chains are stitched in the flow
@@ -89,6 +91,7 @@ module wpq_channel #(
 
   // Pass each synchronized reset through two plain flops before any logic sees it. Assertion then also happens
   // at a clock edge, so the handshake outputs that it gates fall together at an edge and never between edges.
+  // csr_ack alone also takes the synchronizer output, so that it falls with the pin.
   always_ff @(posedge core_clk) begin
     core_reset_delay <= {core_reset_delay[0], core_sync_rst_n};
   end
@@ -149,7 +152,7 @@ module wpq_channel #(
   // Partial hits
   logic        partial_waiting;
   logic [29:0] partial_address;
-  logic [2:0]  partial_buffer;
+  logic [BUFFER_BITS-1:0] partial_buffer;
   logic        partial_claim;
 
   // Response queue
@@ -163,11 +166,11 @@ module wpq_channel #(
   logic        response_out_from_skid;
   logic        response_load_skid;
   logic [1:0]  response_source;
-  logic [2:0]  response_buffer;
+  logic [BUFFER_BITS-1:0] response_buffer;
 
   // Buffers in the slices
   logic       buffer_capture;
-  logic [2:0] buffer_capture_index;
+  logic [BUFFER_BITS-1:0] buffer_capture_index;
   logic       move_capture;
   logic       move_capture_index;
 
@@ -289,7 +292,9 @@ module wpq_channel #(
     logic [63:0] sram_write_mask;
     logic [63:0] sram_read_data;
 
-    wpq_slice u_slice (
+    wpq_slice #(
+      .BUFFERS (READ_BUFFERS)
+    ) u_slice (
       .clk                    (core_clk),
       .rst_n                  (rst_n),
       .scan_en                (scan_en),
@@ -417,7 +422,7 @@ module wpq_channel #(
     .drain_read_entry      (drain_read_entry),
     .partial_waiting       (partial_waiting),
     .partial_address       (partial_address),
-    .partial_buffer        (partial_buffer),
+    .partial_buffer        (4'(partial_buffer)),
     .partial_claim         (partial_claim),
     .xlat_in_valid         (xlat_in_valid),
     .xlat_in_address       (xlat_in_address),
@@ -474,7 +479,9 @@ module wpq_channel #(
 
   // Read control
 
-  wpq_read_ctl u_read_ctl (
+  wpq_read_ctl #(
+    .BUFFERS (READ_BUFFERS)
+  ) u_read_ctl (
     .clk                  (core_clk),
     .rst_n                (rst_n),
     .request_valid        (request_valid),
@@ -574,6 +581,7 @@ module wpq_channel #(
   wpq_csr_cdc u_csr_cdc (
     .csr_clk          (csr_clk),
     .csr_rst_n        (csr_domain_rst_n),
+    .csr_sync_rst_n   (csr_sync_rst_n),
     .csr_req          (csr_req),
     .csr_write        (csr_write),
     .csr_addr         (csr_addr),

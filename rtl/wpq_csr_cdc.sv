@@ -4,6 +4,7 @@ module wpq_csr_cdc (
   // Register port, csr_clk
   input  logic        csr_clk,
   input  logic        csr_rst_n,
+  input  logic        csr_sync_rst_n,
   input  logic        csr_req,
   input  logic        csr_write,
   input  logic [7:0]  csr_addr,
@@ -111,12 +112,14 @@ module wpq_csr_cdc (
     end
   end
 
-  // Bring the acknowledge level into csr_clk
+  // Bring the acknowledge level into csr_clk. The synchronizer only follows core_ack, which a register-port
+  // reset keeps, so it is left out of that reset. A request raised just after a short reset then sees the
+  // core's answer at the first edge out of reset instead of two edges later.
   wpq_sync #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (csr_clk),
-    .rst_n (csr_rst_n),
+    .rst_n (1'b1),
     .d     (core_ack),
     .q     (ack_seen)
   );
@@ -150,6 +153,9 @@ module wpq_csr_cdc (
     end
   end
 
-  assign csr_ack = ack_level && csr_rst_n;
+  // Gate the acknowledge also with the synchronizer output, which the pin clears at once. A request raised just
+  // after a short reset would otherwise take the acknowledge of the access before it. The timed reset falls at
+  // the second edge after the pin, before the synchronizer can release, so the two gates leave no gap.
+  assign csr_ack = ack_level && csr_rst_n && csr_sync_rst_n;
 
 endmodule

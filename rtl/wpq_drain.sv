@@ -37,7 +37,7 @@ module wpq_drain #(
   // Partial-hit media reads
   input  logic                  partial_waiting,
   input  logic [29:0]           partial_address,
-  input  logic [2:0]            partial_buffer,
+  input  logic [3:0]            partial_buffer,
   output logic                  partial_claim,
 
   // Translation pipeline
@@ -112,8 +112,8 @@ module wpq_drain #(
   localparam logic [1:0] KIND_DRAIN = 2'd2;
   localparam logic [1:0] KIND_MOVE = 2'd3;
 
-  // A drain write at the head of the queue waits out any run of host reads in stage M. A depth of 24 rides out
-  // such runs in the sustained workload, where 16 held the port about once in 600 cycles.
+  // Commands wait here for credits, and a drain write at the head also waits out a run of read hits in stage M.
+  // The sustained workload has used at most 9 of the 24 slots.
   localparam int QUEUE_DEPTH = 24;
   localparam int BARRIER_SLOTS = 4;
   localparam int EPOCHS = 8;
@@ -255,6 +255,8 @@ module wpq_drain #(
   logic       pressure;
   logic       drain_wanted;
   logic       pop;
+  logic       pop_ready;
+  logic       pop_before_match;
 
   // Other claims leave room for the read that may be accepted now and the one after it, so only host read
   // misses can fill the queue and hold the port
@@ -300,7 +302,7 @@ module wpq_drain #(
         slot_address <= {1'b0, partial_address};
         slot_physical <= 1'b0;
         slot_kind <= KIND_PARTIAL;
-        slot_payload <= {10'd0, partial_buffer};
+        slot_payload <= {9'd0, partial_buffer};
       end else if (move_command_ready) begin
         slot_address <= move_command_address;
         slot_physical <= 1'b1;
@@ -341,7 +343,13 @@ module wpq_drain #(
   // Count every claimed command until it leaves the queue, and give back slots that went unused
   assign slot_unused = slot_claimed && !slot_valid && !(select_valid && select_confirm);
   assign committed_next = committed + {4'd0, claim_any} - {4'd0, pop} - {4'd0, slot_unused};
-  assign command_room = ({1'b0, committed_next} + {5'd0, request_ready} + 6'd1) <= 6'(QUEUE_DEPTH);
+
+  // Judge the room without a drain that pops beside a read miss, so that the match result stays off the path to
+  // host_req_ready. Such a pop is then counted one cycle late.
+  logic [4:0] committed_bound;
+
+  assign committed_bound = committed + {4'd0, claim_any} - {4'd0, pop_before_match} - {4'd0, slot_unused};
+  assign command_room = ({1'b0, committed_bound} + {5'd0, request_ready} + 6'd1) <= 6'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -475,10 +483,13 @@ module wpq_drain #(
 
   // Issue
 
-  // A drain write reads its row at the edge after the pop, so it pops only when stage M holds no host read,
-  // which would own the SRAM read port in that cycle.
-  assign pop = sending && (queue_count != '0) && (command_credits != '0) && (!head_write || (write_credits != '0))
-            && (!head_drain || !m_read);
+  // A drain write reads its row at the edge after the pop, so it pops only when stage M holds no read hit,
+  // which owns the SRAM read port in that cycle. A read miss leaves the port to the drain, so a run of host
+  // reads cannot stop the queue behind a drain write while the misses pile up in it.
+  assign pop_ready = sending && (queue_count != '0) && (command_credits != '0)
+                  && (!head_write || (write_credits != '0));
+  assign pop = pop_ready && (!head_drain || !m_read || read_miss);
+  assign pop_before_match = pop_ready && (!head_drain || !m_read);
   assign drain_read = pop && head_drain;
   assign drain_read_entry = head_info[INFO_ENTRY +: 6];
 

@@ -1,6 +1,11 @@
 // Read buffers, response selection and media returns
 
-module wpq_read_ctl (
+module wpq_read_ctl #(
+  // Keep BUFFERS a power of two up to 16. The partial-hit media tag carries the index in four bits, and a stray
+  // index must not address a missing buffer.
+  parameter int BUFFERS = 16,
+  parameter int BUFFER_BITS = $clog2(BUFFERS)
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -23,11 +28,11 @@ module wpq_read_ctl (
 
   // Slice lanes
   output logic        buffer_capture,
-  output logic [2:0]  buffer_capture_index,
+  output logic [BUFFER_BITS-1:0] buffer_capture_index,
   output logic        move_capture,
   output logic        move_capture_index,
   output logic [1:0]  response_source,
-  output logic [2:0]  response_buffer,
+  output logic [BUFFER_BITS-1:0] response_buffer,
 
   // Response queue
   input  logic        response_space,
@@ -45,7 +50,7 @@ module wpq_read_ctl (
   // Partial-hit media reads
   output logic        partial_waiting,
   output logic [29:0] partial_address,
-  output logic [2:0]  partial_buffer,
+  output logic [BUFFER_BITS-1:0] partial_buffer,
   input  logic        partial_claim,
 
   // Commands on the media port
@@ -80,7 +85,7 @@ module wpq_read_ctl (
   localparam logic [1:0] SOURCE_RETURN = 2'd2;
   localparam logic [1:0] SOURCE_MERGE = 2'd3;
 
-  localparam int BUFFERS = 8;
+  localparam int COUNT_BITS = $clog2(BUFFERS + 1);
 
   typedef enum logic [2:0] {
     BUFFER_FREE,
@@ -90,12 +95,12 @@ module wpq_read_ctl (
     BUFFER_RESPOND
   } buffer_state_t;
 
-  function automatic logic [2:0] encode(input logic [BUFFERS-1:0] onehot);
-    logic [2:0] index;
+  function automatic logic [BUFFER_BITS-1:0] encode(input logic [BUFFERS-1:0] onehot);
+    logic [BUFFER_BITS-1:0] index;
     index = '0;
     for (int b = 0; b < BUFFERS; b++) begin
       if (onehot[b]) begin
-        index = index | 3'(b);
+        index = index | BUFFER_BITS'(b);
       end
     end
     return index;
@@ -137,7 +142,7 @@ module wpq_read_ctl (
   logic [BUFFERS-1:0] bind_pick;
   logic               bind_pick_valid;
   logic [BUFFERS-1:0] bind_candidates;
-  logic [3:0]         free_count;
+  logic [COUNT_BITS-1:0] free_count;
 
   assign m_read = request_valid && (request_op == OP_READ);
   assign m_error = request_valid && (request_op == OP_RESERVED);
@@ -159,24 +164,24 @@ module wpq_read_ctl (
   always_comb begin
     free_count = '0;
     for (int b = 0; b < BUFFERS; b++) begin
-      free_count = free_count + {3'd0, free_mask[b]};
+      free_count = free_count + COUNT_BITS'(free_mask[b]);
     end
   end
 
   // The conservative term request_ready counts a request that may be accepted at this edge
-  logic [4:0] room_margin;
+  logic [COUNT_BITS-1:0] room_needed;
 
-  assign room_margin = {1'b0, free_count} - {4'd0, m_bind} - {4'd0, request_ready};
-  assign buffer_room = $signed(room_margin) >= 5'sd1;
+  assign room_needed = COUNT_BITS'(1) + COUNT_BITS'(m_bind) + COUNT_BITS'(request_ready);
+  assign buffer_room = free_count >= room_needed;
 
   // Stage S and D registers
 
   logic        s_valid;
   logic        s_hit;
-  logic [2:0]  s_buffer;
+  logic [BUFFER_BITS-1:0] s_buffer;
   logic [63:0] s_be;
   logic        d_valid;
-  logic [2:0]  d_buffer;
+  logic [BUFFER_BITS-1:0] d_buffer;
   logic [63:0] d_be;
   logic        d_full;
 
@@ -224,12 +229,12 @@ module wpq_read_ctl (
   logic        ready;
   logic [12:0] miss_count;
   logic [3:0]  move_read_outstanding;
-  logic [2:0]  return_buffer;
+  logic [BUFFER_BITS-1:0] return_buffer;
 
-  assign return_buffer = return_tag[2:0];
+  assign return_buffer = return_tag[BUFFER_BITS-1:0];
   assign return_fresh = return_valid && (return_tag[15] == reset_epoch);
   assign return_miss = return_fresh && (return_tag[14:13] == KIND_MISS) && !return_tag[12] && (miss_count != '0);
-  assign return_partial = return_fresh && (return_tag[14:13] == KIND_PARTIAL) && (return_tag[12:3] == '0)
+  assign return_partial = return_fresh && (return_tag[14:13] == KIND_PARTIAL) && (return_tag[12:BUFFER_BITS] == '0)
                        && (state[return_buffer] == BUFFER_MEDIA) && buffer_issued[return_buffer];
   assign return_move = return_fresh && (return_tag[14:13] == KIND_MOVE) && (return_tag[12:3] == '0)
                     && move_read_outstanding[return_tag[1:0]];
@@ -289,7 +294,7 @@ module wpq_read_ctl (
   // barrier, a waiting buffer and last the read in stage D, which otherwise waits in its buffer. The read in
   // stage D writes its data even when only part of it hits, and is then not marked valid.
   logic [BUFFERS-1:0] respond_first;
-  logic [2:0]         respond_index;
+  logic [BUFFER_BITS-1:0] respond_index;
   assign respond_first = first_one(respond_mask);
   assign respond_index = encode(respond_first);
 
@@ -309,13 +314,16 @@ module wpq_read_ctl (
     end
   end
 
+  // Select the buffer from the return tag and the waiting buffers alone, not from the grants. The barrier grant
+  // arrives late from the drain, and the slices' buffer mux then only waits for it at the final source select.
+  assign response_buffer = return_partial ? return_buffer : respond_index;
+
   always_comb begin
     push_write = 1'b0;
     push_valid = 1'b0;
     push_tag = '0;
     push_status = STATUS_DATA;
     response_source = SOURCE_SRAM;
-    response_buffer = respond_index;
     if (grant_barrier) begin
       push_write = 1'b1;
       push_valid = 1'b1;
@@ -326,7 +334,6 @@ module wpq_read_ctl (
       push_valid = 1'b1;
       push_tag = buffer_tag[return_buffer];
       response_source = SOURCE_MERGE;
-      response_buffer = return_buffer;
     end else if (grant_return) begin
       push_write = 1'b1;
       push_valid = 1'b1;
@@ -370,9 +377,9 @@ module wpq_read_ctl (
           buffer_tag[b] <= request_tag;
           buffer_status[b] <= m_read ? STATUS_DATA : STATUS_ERROR;
           buffer_address[b] <= request_addr;
-        end else if (s_valid && !s_hit && (s_buffer == 3'(b))) begin
+        end else if (s_valid && !s_hit && (s_buffer == BUFFER_BITS'(b))) begin
           state[b] <= BUFFER_FREE;
-        end else if (d_valid && (d_buffer == 3'(b))) begin
+        end else if (d_valid && (d_buffer == BUFFER_BITS'(b))) begin
           if (!d_full) begin
             state[b] <= BUFFER_CLAIM;
           end else if (grant_direct) begin
@@ -382,7 +389,7 @@ module wpq_read_ctl (
           end
         end else if (partial_claim && claim_first[b]) begin
           state[b] <= BUFFER_MEDIA;
-        end else if (grant_return && return_partial && (return_buffer == 3'(b))) begin
+        end else if (grant_return && return_partial && (return_buffer == BUFFER_BITS'(b))) begin
           state[b] <= BUFFER_FREE;
         end else if (grant_buffer && respond_first[b]) begin
           state[b] <= BUFFER_FREE;
@@ -390,7 +397,7 @@ module wpq_read_ctl (
 
         if (partial_claim && claim_first[b]) begin
           buffer_issued[b] <= 1'b0;
-        end else if (issue_valid && (issue_kind == KIND_PARTIAL) && (issue_payload[2:0] == 3'(b))) begin
+        end else if (issue_valid && (issue_kind == KIND_PARTIAL) && (issue_payload[BUFFER_BITS-1:0] == BUFFER_BITS'(b))) begin
           buffer_issued[b] <= 1'b1;
         end
       end

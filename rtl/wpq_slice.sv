@@ -1,6 +1,9 @@
 // One 64-bit lane of the data path
 
-module wpq_slice (
+module wpq_slice #(
+  parameter int BUFFERS = 16,
+  parameter int BUFFER_BITS = $clog2(BUFFERS)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -20,7 +23,7 @@ module wpq_slice (
 
   // Read and move buffers
   input  logic        buffer_capture,
-  input  logic [2:0]  buffer_capture_index,
+  input  logic [BUFFER_BITS-1:0] buffer_capture_index,
   input  logic        move_capture,
   input  logic        move_capture_index,
 
@@ -30,7 +33,7 @@ module wpq_slice (
 
   // Response lane
   input  logic [1:0]  response_source,
-  input  logic [2:0]  response_buffer,
+  input  logic [BUFFER_BITS-1:0] response_buffer,
   input  logic        response_load_out,
   input  logic        response_out_from_skid,
   input  logic        response_load_skid,
@@ -43,8 +46,6 @@ module wpq_slice (
   output logic [63:0] media_wr_data,
   output logic [7:0]  media_wr_be
 );
-
-  localparam int BUFFERS = 8;
 
   localparam logic [1:0] SOURCE_SRAM = 2'd0;
   localparam logic [1:0] SOURCE_BUFFER = 2'd1;
@@ -136,7 +137,7 @@ module wpq_slice (
 
     wpq_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((buffer_capture && (buffer_capture_index == 3'(b))) || !rst_n),
+      .enable      ((buffer_capture && (buffer_capture_index == BUFFER_BITS'(b))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );

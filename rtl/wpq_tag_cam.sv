@@ -152,7 +152,7 @@ module wpq_tag_cam #(
   logic s_read_host;
   logic s_read_drain;
 
-  // Host reads own the read port, and the drain only pops when stage M holds none
+  // Read hits own the read port, and the drain pops only when stage M holds none
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_write_enable <= 1'b0;
@@ -167,7 +167,7 @@ module wpq_tag_cam #(
       sram_write_address <= hit ? match_index : free_pick_index;
       sram_write_allocate <= !hit;
       sram_read_enable <= read_hit || drain_read;
-      sram_read_address <= m_read ? match_index : drain_read_entry;
+      sram_read_address <= read_hit ? match_index : drain_read_entry;
       s_read_host <= read_hit;
       s_read_drain <= drain_read;
     end
