@@ -509,13 +509,18 @@ module wpq_channel_bench
   logic [1:0] move_state [logic [30:0]];
   initial track_moves = 0;
 
-  // Check a move command against the next moves that the model expects in its region
+  // Check a move command against the next moves that the model expects in its region. A move acknowledged ahead
+  // of an older one has left its slot, so the window holds the next four moves not yet acknowledged.
   function automatic bit move_expected(logic [30:0] addr, bit write);
-    for (int k = 0; k < MOVE_SLOTS; k++) begin
+    int open_moves;
+    open_moves = 0;
+    for (int k = 0; k < 64 && open_moves < MOVE_SLOTS; k++) begin
       logic [26:0] source;
       logic [26:0] destination;
       model.next_move(addr[30:27], k, source, destination);
+      if (move_state.exists({addr[30:27], destination}) && move_state[{addr[30:27], destination}] == MOVE_ACKNOWLEDGED) continue;
       if ((write ? destination : source) == addr[26:0]) return 1;
+      open_moves++;
     end
     return 0;
   endfunction
