@@ -68,6 +68,11 @@ source $::env(WPQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the port registers that the tree clocks earliest. The routed
+# database gets the same step again on extracted wires (eco.tcl).
+source $::env(WPQ_FLOW_DIR)/port_clock.tcl
+delay_early_port_registers 30.0 clock_repair {estimate_parasitics -placement}
+
 # Report the tree before repair
 puts "clock_repair: before repair"
 report_clock_skew -digits 1

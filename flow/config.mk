@@ -40,7 +40,9 @@ export ABC_AREA = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SETUP_SLACK_MARGIN = 0
+# Repair setup 25 ps past zero. Sign-off's extraction read the tag match
+# 32 ps worse than the flow's global-route estimate in run 16.
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 15
 
 # Floorplan. The outline comes from size_core.tcl, run on the synthesized netlist.

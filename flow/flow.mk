@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/wpq_channel/base
+FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wpq_channel/eco
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 
 # Cells that no stage may use. The platform overwrites this list from its own
@@ -16,6 +17,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	NUM_CORES=8
+FLOW_ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) \
@@ -24,13 +26,14 @@ FLOW_FLOORPLAN_INPUTS := flow/size_core.tcl flow/common.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/rules.tcl
 FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/supplies.tcl \
 	flow/place_timing.tcl
-FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/clock_hold.tcl \
+FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/port_clock.tcl flow/clock_hold.tcl \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_tracks.tcl
+FLOW_ECO_INPUTS := flow/rules.tcl flow/final_rc.tcl flow/port_clock.tcl flow/eco.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt route final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -38,7 +41,8 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
-final: $(FLOW_RESULTS)/6_final.gds
+eco: $(FLOW_ECO_RESULTS)/5_route.odb
+final: $(FLOW_ECO_RESULTS)/6_final.gds
 
 # The flow settings count without their comments. The stages up to placement
 # count only the settings above the clock-tree section.
@@ -70,6 +74,9 @@ $(FLOW_STAMPS)/grt.sha256: FORCE
 
 $(FLOW_STAMPS)/route.sha256: FORCE
 	$(call flow_digest,$(FLOW_ROUTE_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/eco.sha256: FORCE
+	$(call flow_digest,$(FLOW_ECO_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
 
 $(FLOW_STAMPS)/final.sha256: FORCE
 	$(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
@@ -104,11 +111,19 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha256
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, extraction, final report and GDS. The SRAMs have no layout in
-# the kit, so their cells stay empty in the GDS.
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha256
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds
+# Repair on the routed database, extracted, with incremental routing of the
+# changed nets. The result is the routed database of the flow variant eco,
+# from which the final stage starts, so that base/5_route.odb stays as the
+# router left it.
+$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
+	mkdir -p $(FLOW_ECO_RESULTS)
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) run
+
+# Metal fill, extraction, final report and GDS of the repaired database. The
+# SRAMs have no layout in the kit, so their cells stay empty in the GDS.
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha256
+	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish
+	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -126,12 +141,12 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 	fi
 
 # Manufacturability rules on the routed design
-check-rules: $(FLOW_RESULTS)/6_final.gds
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules run
+check-rules: $(FLOW_ECO_RESULTS)/6_final.gds
+	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules run
 
 # The same check on a copy with the clock root on M2, a supply shape on a
 # reserved M7 track and an abutted scan flop, which it must refuse
-RULES_SOURCE_ODB ?= $(CURDIR)/$(FLOW_RESULTS)/6_final.odb
+RULES_SOURCE_ODB ?= $(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.odb
 RULES_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/rules_faults.odb
 check-rules-faults:
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/rules_faults.tcl RUN_LOG_NAME_STEM=rules_faults CHECK_SOURCE_ODB=$(RULES_SOURCE_ODB) CHECK_ROUTED_ODB=$(RULES_FAULTS_ODB) run
@@ -142,14 +157,14 @@ check-rules-faults:
 	fi
 
 # Share of SLVT cells on the routed design
-check-vt: $(FLOW_RESULTS)/6_final.gds
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt run
+check-vt: $(FLOW_ECO_RESULTS)/6_final.gds
+	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt run
 
 # The same check on a copy with every other LVT cell swapped to SLVT, which
 # it must refuse
 VT_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/vt_faults.odb
-check-vt-faults: $(FLOW_RESULTS)/6_final.gds
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/vt_faults.tcl RUN_LOG_NAME_STEM=vt_faults CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_ROUTED_ODB=$(VT_FAULTS_ODB) run
+check-vt-faults: $(FLOW_ECO_RESULTS)/6_final.gds
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/vt_faults.tcl RUN_LOG_NAME_STEM=vt_faults CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.odb CHECK_ROUTED_ODB=$(VT_FAULTS_ODB) run
 	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt_faults CHECK_ROUTED_ODB=$(VT_FAULTS_ODB) run; then \
 		echo "check-vt-faults: the check passed a layout with too many SLVT cells"; exit 1; \
 	else \
@@ -160,16 +175,16 @@ check-vt-faults: $(FLOW_RESULTS)/6_final.gds
 # mode, abstract LEF and a timing view at each corner, each view written in a
 # session of its own
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
-handoff: $(FLOW_RESULTS)/6_final.gds
+handoff: $(FLOW_ECO_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' constraints/wpq_channel_func.sdc > $(HANDOFF_DIR)/wpq_channel_model.sdc
 	for corner in slow fast; do \
-		$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+		$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 			WPQ_MODEL_SDC=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_model.sdc WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/wpq_channel.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/wpq_channel.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/wpq_channel.spef
+	cp $(FLOW_ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/wpq_channel.gds
+	cp $(FLOW_ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/wpq_channel.v
+	cp $(FLOW_ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/wpq_channel.spef
 	cp constraints/wpq_channel_func.sdc constraints/wpq_channel_shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
@@ -179,8 +194,8 @@ layout-picture: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture WPQ_PICTURE_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb WPQ_PICTURE_METAL=0 WPQ_PICTURE=$(CURDIR)/$(FLOW_BUILD)/placed_full.png run
 	convert $(FLOW_BUILD)/placed_full.png -colorspace Gray -resize 800x -colors 16 -strip runs/wpq_channel_placed.png
 
-layout-picture-routed: $(FLOW_RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture_routed WPQ_PICTURE_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb WPQ_PICTURE_METAL=1 WPQ_PICTURE=$(CURDIR)/$(FLOW_BUILD)/routed_full.png run
+layout-picture-routed: $(FLOW_ECO_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture_routed WPQ_PICTURE_DB=$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.odb WPQ_PICTURE_METAL=1 WPQ_PICTURE=$(CURDIR)/$(FLOW_BUILD)/routed_full.png run
 	convert $(FLOW_BUILD)/routed_full.png -resize 800x -colors 64 -strip runs/wpq_channel_routed.png
 
 flow-clean:

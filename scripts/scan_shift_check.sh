@@ -11,7 +11,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=$root/build/flow/results/asap7/wpq_channel/base/6_final.v
+netlist=$root/build/flow/results/asap7/wpq_channel/eco/6_final.v
 cut_chain=""
 cut_pin=SI
 simulator=icarus

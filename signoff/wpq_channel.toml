@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/wpq_channel/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wpq_channel/base/6_final.odb"
-gds = "build/flow/results/asap7/wpq_channel/base/6_final.gds"
+odb = "build/flow/results/asap7/wpq_channel/eco/6_final.odb"
+gds = "build/flow/results/asap7/wpq_channel/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -92,7 +92,7 @@ reports the bench and the draw as open.
 | `make mutants`, `make coverage` | the mutant draw and coverage, through sign-off |
 | `make model` | the two Murphi models and their five fault variants (outside CI) |
 | `make workload64` | the workload at 64 entries, outside sign-off |
-| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`), each saved under build/flow; `final` writes the GDS |
+| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saved under build/flow; `eco` repairs the routed database on extracted wires and routes the changed nets again (flow variant `eco`), and `final` writes the GDS from it |
 | `make early` | sign-off's constraint and tap check on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
