@@ -35,7 +35,7 @@
       "+test=coalesce,forward",
       "+test=barrier,quiesce_owed",
       "+test=moves,start_gap_wrap,region_moves",
-      "+test=backpressure,move_backpressure",
+      "+test=backpressure,move_backpressure,move_holds",
       "+test=errors,reset_assert",
       "+test=core_reset,credit_sync",
       "+test=csr_reset,map_restore",

@@ -561,6 +561,60 @@ module wpq_channel_bench
     end
   end
 
+  // Move buffers and moving lines followed on the media port
+  bit buffer_taken [2];
+  int buffers_most;
+  bit source_valid [MOVE_SLOTS];
+  logic [30:0] source_line [MOVE_SLOTS];
+  longint move_reads [REGIONS];
+  longint move_read_cycle [REGIONS];
+  initial begin
+    buffers_most = 0;
+    foreach (buffer_taken[b]) buffer_taken[b] = 0;
+    foreach (source_valid[s]) source_valid[s] = 0;
+    for (int r = 0; r < REGIONS; r++) begin
+      move_reads[r] = 0;
+      move_read_cycle[r] = 0;
+    end
+  end
+
+  // A move read takes the buffer named in its tag and the move write from that buffer frees it, so a read never
+  // names a buffer still taken. No drain write reaches a move's source line from its read until its acknowledgment,
+  // or until the next move of the region writes that line, which may come first. The state is cleared while the
+  // core is in reset or resynchronizing, where commands in the issue stages are lost.
+  always @(posedge core_clk) begin
+    if (!core_running() || media_sync_req || !epoch_known) begin
+      foreach (buffer_taken[b]) buffer_taken[b] = 0;
+      foreach (source_valid[s]) source_valid[s] = 0;
+    end else begin
+      if (media_cmd_valid && media_cmd_tag[15] == epoch && media_cmd_tag[14:13] == 2'd3) begin
+        logic b;
+        logic [1:0] s;
+        b = media_cmd_tag[2];
+        s = media_cmd_tag[1:0];
+        if (!media_cmd_op) begin
+          if (checking && buffer_taken[b]) fail($sformatf("move read %0h from line %0h into buffer %0d, which still holds the line of an earlier move read", media_cmd_tag, media_cmd_addr, b));
+          buffer_taken[b] = 1;
+          source_valid[s] = 1;
+          source_line[s] = media_cmd_addr;
+          move_reads[media_cmd_addr[30:27]]++;
+          move_read_cycle[media_cmd_addr[30:27]] = cycle;
+          if (buffer_taken[0] && buffer_taken[1]) buffers_most = 2;
+          else if (buffers_most == 0) buffers_most = 1;
+        end else begin
+          buffer_taken[b] = 0;
+          for (int k = 0; k < MOVE_SLOTS; k++) if (source_valid[k] && source_line[k] == media_cmd_addr) source_valid[k] = 0;
+        end
+      end
+      if (media_cmd_valid && media_cmd_op && media_cmd_tag[15] == epoch && media_cmd_tag[14:13] == 2'd2) begin
+        for (int s = 0; s < MOVE_SLOTS; s++) begin
+          if (checking && source_valid[s] && source_line[s] == media_cmd_addr) fail($sformatf("drain write %0h to line %0h, which the move in slot %0d has read and not yet completed", media_cmd_tag, media_cmd_addr, s));
+        end
+      end
+      if (media_ack_valid && media_ack_tag[15] == epoch && media_ack_tag[14:13] == 2'd3 && media_ack_tag[3]) source_valid[media_ack_tag[1:0]] = 0;
+    end
+  end
+
   // Check the register-port handshake
   always @(posedge csr_clk) begin
     csr_reset_edges <= csr_rst_n ? 0 : csr_reset_edges + 1;
@@ -1721,6 +1775,38 @@ module wpq_channel_bench
     check_media_lines();
   endtask
 
+  // Hold a register access across a core reset. csr_ack stays high, and a read's data holds while it is high.
+  task automatic csr_across_core_reset(bit write, logic [7:0] addr, logic [31:0] wdata, logic [31:0] expected);
+    int waited = 0;
+    @(negedge csr_clk);
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_req = 1;
+    do begin
+      @(negedge csr_clk);
+      waited++;
+      if (waited > CSR_ACK_LIMIT) fail($sformatf("no csr_ack within four csr_clk cycles for address %0h", addr));
+    end while (!csr_ack);
+
+    // Check every csr_clk cycle through the reset and the repeated access after it
+    assert_core_reset();
+    for (int i = 0; i < 24; i++) begin
+      if (i == 8) release_core_reset();
+      @(negedge csr_clk);
+      if (!csr_ack) fail($sformatf("csr_ack fell with csr_req high, %0d csr_clk cycles after the core reset was asserted", i + 1));
+      if (!write && csr_rdata != expected) fail($sformatf("csr_rdata %0h while csr_ack is high, %0d csr_clk cycles after the core reset was asserted, expected %0h", csr_rdata, i + 1, expected));
+    end
+    csr_req = 0;
+    waited = 0;
+    do begin
+      @(negedge csr_clk);
+      waited++;
+      if (waited > CSR_ACK_LIMIT) fail($sformatf("csr_ack still high four csr_clk cycles after csr_req fell, address %0h", addr));
+    end while (csr_ack);
+    if (write) model.csr_write(addr, wdata, 0);
+  endtask
+
   // Core reset alone in mid-traffic, then save and restore around a reset
   task automatic test_core_reset();
     logic [29:0] attack_lines[$];
@@ -1728,6 +1814,16 @@ module wpq_channel_bench
     logic [26:0] saved_gap [REGIONS];
     logic [12:0] saved_keys [REGIONS][3];
     longint moves_done;
+
+    phase("register read and register write held across a core reset");
+    set_moves(0);
+    flush();
+    csr_across_core_reset(0, CSR_ID, '0, ID_VALUE);
+    enable_host();
+    csr_across_core_reset(1, CSR_REGION, 32'd9, '0);
+    csr_check(CSR_REGION);
+    enable_host();
+
     set_moves(0);
     for (int i = 0; i < 40; i++) traffic_lines.push_back(host.fresh_line());
     media.ack_latency = 30;
@@ -1897,6 +1993,44 @@ module wpq_channel_bench
     if (hits > writes) fail($sformatf("region %0d DETECT counts %0d hits in %0d writes", region, hits, writes));
   endtask
 
+  // Each pass writes one new line number in every region, then the same lines again once the first writes have
+  // drained. A region sees each line twice in a row, and each drain follows one with the same line number, yet
+  // the second write hits only if the first was sampled into the stack.
+  task automatic detector_repeats();
+    localparam int PASSES = 16;
+    longint total = 0;
+    longint deadline;
+    longint writes;
+    longint hits;
+    longint most_hits = 0;
+    logic [25:0] line;
+    set_moves(0);
+    phase($sformatf("attack detector: %0d new lines written twice in a row in every region mostly miss", PASSES));
+    for (int r = 0; r < REGIONS; r++) total += drain_writes[r];
+    for (int p = 0; p < 2 * PASSES; p++) begin
+      longint drained;
+      if (p % 2 == 0) begin
+        do line = 26'($urandom); while (model.lines.exists({4'd0, line}));
+      end
+      for (int r = 0; r < REGIONS; r++) host.write_line({r[3:0], line}, random_line(), ALL_BYTES);
+      total += REGIONS;
+      deadline = cycle + 400;
+      do begin
+        @(negedge core_clk);
+        drained = 0;
+        for (int r = 0; r < REGIONS; r++) drained += drain_writes[r];
+        if (cycle > deadline) fail($sformatf("%0d of %0d drain writes after pass %0d", drained, total, p));
+      end while (drained < total);
+    end
+    flush();
+    for (int r = 0; r < REGIONS; r++) begin
+      read_detector(r, writes, hits);
+      if (hits > PASSES / 4) fail($sformatf("region %0d counts %0d hits in %0d lines written twice in a row, with lines sampled at 1 in 256", r, hits, PASSES));
+      if (hits > most_hits) most_hits = hits;
+    end
+    phase($sformatf("at most %0d hits in one region", most_hits));
+  endtask
+
   // Four-line cycle in every region, from an empty stack until every access hits
   task automatic detector_cycles();
     logic [25:0] cycle_lines [REGIONS][4];
@@ -1956,6 +2090,7 @@ module wpq_channel_bench
   task automatic detector_saturation(logic [3:0] region);
     logic [29:0] hot = host.fresh_line_in(region);
     logic [31:0] data;
+    logic [31:0] interval;
     longint writes;
     longint hits;
     longint saturated_hits;
@@ -1995,17 +2130,13 @@ module wpq_channel_bench
     csr_read(CSR_DETECT, data);
     if (data[15:0] != 16'h8000 || data[31:16] != 16'(hits >> 1)) fail($sformatf("region %0d DETECT reads %0h after saturation, expected %0h hits and 8000 writes", region, data, hits >> 1));
 
-    // Drop the single-write lines from the model
-    foreach (model.lines[addr]) if (addr[29:26] == region && addr != hot) cold_lines.push_back(addr);
-    foreach (cold_lines[i]) model.lines.delete(cold_lines[i]);
-
     // Expect writes over hits, within one for rounding
     expected = hits == 0 ? 128 : 32'hFFFF / hits;
     if (expected > 128) expected = 128;
     if (expected < 1) expected = 1;
-    csr_read(CSR_INTERVAL, data);
-    phase($sformatf("region %0d INTERVAL reads %0d, writes over hits give %0d", region, data[7:0], expected));
-    if (data[7:0] + 1 < expected || data[7:0] > expected + 1 || data[7:0] == 0 || data[7:0] > 128) fail($sformatf("region %0d interval %0d after saturation with %0d hits, expected %0d", region, data[7:0], hits, expected));
+    csr_read(CSR_INTERVAL, interval);
+    phase($sformatf("region %0d INTERVAL reads %0d, writes over hits give %0d", region, interval[7:0], expected));
+    if (interval[7:0] + 1 < expected || interval[7:0] > expected + 1 || interval[7:0] == 0 || interval[7:0] > 128) fail($sformatf("region %0d interval %0d after saturation with %0d hits, expected %0d", region, interval[7:0], hits, expected));
 
     // Check that no other region took the new estimate
     for (int r = 0; r < REGIONS; r++) begin
@@ -2013,6 +2144,21 @@ module wpq_channel_bench
       select_region(r[3:0]);
       csr_expect_value(CSR_INTERVAL, 32'h0000_0080, $sformatf("after the saturation of region %0d", region));
     end
+
+    // Write as many new lines as the region now counts hits. Writes over hits then grows by more than one, but the
+    // estimate is made once per saturation, so the interval stays.
+    phase($sformatf("region %0d interval kept through %0d more writes to new lines", region, (hits >> 1) + 16));
+    for (longint i = 0; i < (hits >> 1) + 16; i++) begin
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      if (host.queue.size() > 16) wait_queue_below(8);
+    end
+    flush();
+    select_region(region);
+    csr_expect_value(CSR_INTERVAL, interval, $sformatf("region %0d after more writes without a saturation", region));
+
+    // Drop the single-write lines from the model
+    foreach (model.lines[addr]) if (addr[29:26] == region && addr != hot) cold_lines.push_back(addr);
+    foreach (cold_lines[i]) model.lines.delete(cold_lines[i]);
   endtask
 
   // Register map, refused writes and the address mapping
@@ -2036,8 +2182,9 @@ module wpq_channel_bench
       csr_expect_value(CSR_INTERVAL, 32'h0000_0080, "after reset");
     end
 
+    detector_repeats();
     detector_cycles();
-    detector_saturation(4'd11);
+    detector_saturation(4'd6);
     set_moves(1);
 
     phase("unmapped addresses and read-only registers");
@@ -2486,6 +2633,140 @@ module wpq_channel_bench
     check_media_lines();
   endtask
 
+  // Bring each region's drain writes to one below its next move
+  task automatic approach_moves(logic [3:0] regions[4], ref longint triggers[4]);
+    longint deadline;
+    bit short;
+    foreach (regions[i]) begin
+      triggers[i] = (drain_writes[regions[i]] / 128 + 1) * 128;
+      if (triggers[i] - drain_writes[regions[i]] < 2) triggers[i] += 128;
+    end
+    foreach (regions[i]) begin
+      for (longint f = drain_writes[regions[i]]; f < triggers[i] - 1; f++) host.write_line(host.fresh_line_in(regions[i]), random_line(), ALL_BYTES);
+    end
+    deadline = cycle + 3000;
+    do begin
+      @(negedge core_clk);
+      short = 0;
+      foreach (regions[i]) if (drain_writes[regions[i]] < triggers[i] - 1) short = 1;
+      if (cycle > deadline) fail("drain writes did not reach one below the move");
+    end while (short);
+    cycles(20);
+    foreach (regions[i]) if (drain_writes[regions[i]] != triggers[i] - 1) fail($sformatf("region %0d shows %0d drain writes, expected %0d", regions[i], drain_writes[regions[i]], triggers[i] - 1));
+  endtask
+
+  // Wait until the drain writes of the filler regions reach a total
+  task automatic wait_filler_drains(logic [3:0] fillers[2], longint total, int limit, string what);
+    longint deadline = cycle + limit;
+    while (drain_writes[fillers[0]] + drain_writes[fillers[1]] < total) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("%0d drain writes short after %0d cycles: %s", total - drain_writes[fillers[0]] - drain_writes[fillers[1]], limit, what));
+    end
+  endtask
+
+  // Four moves in flight: both move buffers taken with reads waiting, lines written after their moves' source reads,
+  // and moving lines held at entries 9 to 14 while younger lines drain below them
+  task automatic test_move_holds();
+    logic [3:0] regions[4] = '{4'd2, 4'd5, 4'd8, 4'd13};
+    logic [3:0] fillers[2] = '{4'd0, 4'd15};
+    logic [29:0] lines_b[4];
+    longint triggers[4];
+    longint reads_before[4];
+    longint moves_before;
+    longint first_read;
+    longint filler_total;
+    longint deadline;
+    logic [31:0] data;
+    bit [3:0] written;
+
+    csr_read(CSR_MOVES, data);
+    moves_before = data;
+    start_tracking();
+
+    phase("four moves due at once with 600-cycle media reads, so that two reads wait for a move buffer");
+    approach_moves(regions, triggers);
+    media.read_latency = 600;
+    media.read_spread = 0;
+    foreach (regions[i]) begin
+      lines_b[i] = model.logical(regions[i], model.gap[regions[i]] - 27'd1);
+      reads_before[i] = move_reads[regions[i]];
+      host.write_line(host.fresh_line_in(regions[i]), random_line(), ALL_BYTES);
+    end
+
+    // Write each moving line as soon as its source read is on the port
+    written = '0;
+    deadline = cycle + 4000;
+    while (written != 4'hF) begin
+      @(negedge core_clk);
+      foreach (regions[i]) begin
+        if (!written[i] && move_reads[regions[i]] > reads_before[i]) begin
+          host.write_line(lines_b[i], random_line(), random_be());
+          written[i] = 1;
+        end
+      end
+      if (cycle > deadline) fail($sformatf("source reads seen for regions %b of four moves", written));
+    end
+    first_read = move_read_cycle[regions[0]];
+    foreach (regions[i]) if (move_read_cycle[regions[i]] < first_read) first_read = move_read_cycle[regions[i]];
+    phase($sformatf("source reads at cycles +%0d, +%0d, +%0d and +%0d, most move buffers taken %0d", move_read_cycle[regions[0]] - first_read, move_read_cycle[regions[1]] - first_read, move_read_cycle[regions[2]] - first_read, move_read_cycle[regions[3]] - first_read, buffers_most));
+    if (buffers_most != 2) fail("both move buffers were never taken at once");
+    deadline = cycle + 6000;
+    while (tracked_moves < 4) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("%0d of four moves completed", tracked_moves));
+    end
+    flush();
+    foreach (lines_b[i]) void'(host.read_line(lines_b[i], ALL_BYTES));
+    wait_idle();
+    phase("the four moving lines read back after their moves");
+
+    phase("four moves held in flight by withheld acknowledgments, their lines written behind ten Pending entries");
+    media.read_latency = 40;
+    media.read_spread = 20;
+    approach_moves(regions, triggers);
+    media.hold_acks = 1;
+    foreach (regions[i]) host.write_line(host.fresh_line_in(regions[i]), random_line(), ALL_BYTES);
+    wait_sent();
+    cycles(30);
+
+    // Ten older entries first. Free entries are taken lowest first, so the moving lines land at entries 9 to 14.
+    hold_pending();
+    filler_total = drain_writes[fillers[0]] + drain_writes[fillers[1]];
+    for (int f = 0; f < 10; f++) host.write_line(host.fresh_line_in(fillers[f % 2]), random_line(), ALL_BYTES);
+    foreach (regions[i]) begin
+      lines_b[i] = model.logical(regions[i], model.gap[regions[i]] - 27'd1);
+      host.write_line(lines_b[i], random_line(), random_be());
+    end
+    wait_sent();
+    cycles(20);
+    release_pending();
+    filler_total += 10;
+    wait_filler_drains(fillers, filler_total, 600, "ten older lines with the four moving lines held behind them");
+
+    // Sixteen younger entries, which refill entries 0 to 9 below the held ones
+    phase("sixteen younger lines must drain past the four held lines while the moves wait");
+    hold_pending();
+    for (int f = 0; f < 16; f++) host.write_line(host.fresh_line_in(fillers[f % 2]), random_line(), ALL_BYTES);
+    wait_sent();
+    cycles(20);
+    release_pending();
+    filler_total += 16;
+    wait_filler_drains(fillers, filler_total, 600, "sixteen younger lines with the four moving lines held");
+    media.hold_acks = 0;
+    deadline = cycle + 6000;
+    while (tracked_moves < 8) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("%0d of eight moves completed", tracked_moves));
+    end
+    flush();
+    foreach (lines_b[i]) void'(host.read_line(lines_b[i], ALL_BYTES));
+    wait_idle();
+
+    quiesce();
+    check_tracked_moves(regions[0], moves_before);
+    check_media_lines();
+  endtask
+
   // A region owing two moves with entries held, then move enable cleared
   task automatic test_quiesce_owed();
     logic [3:0] region = 4'd6;
@@ -2672,12 +2953,15 @@ module wpq_channel_bench
     csr_read(CSR_DETECT, detect);
     csr_read(CSR_INTERVAL, interval);
     phase($sformatf("region %0d DETECT reads %0d writes and %0d hits after saturation, INTERVAL %0d", region, detect[15:0], detect[31:16], interval[7:0]));
+
+    // One halving at saturation leaves the drain writes less 32,768
+    if (detect[15:0] != 16'(drain_writes[region] - 32'h8000)) fail($sformatf("region %0d DETECT counts %0d writes after %0d drain writes, expected one halving at saturation", region, detect[15:0], drain_writes[region]));
     if (interval[7:0] != 1) fail($sformatf("region %0d interval %0d after a saturation in which nearly every write hit, expected 1", region, interval[7:0]));
   endtask
 
   // Moves of one region at interval 1 with long acknowledgments, traffic at the moving lines, through a wrap
   task automatic test_region_moves();
-    logic [3:0] region = 4'd9;
+    logic [3:0] region = 4'd11;
     int offsets[6] = '{-1, -2, -3, -4, 1, 2};
     int moves_wanted = 24;
     logic [29:0] tracked[$];
@@ -2817,6 +3101,7 @@ module wpq_channel_bench
       "credit_sync": test_credit_sync();
       "map_restore": test_map_restore();
       "move_backpressure": test_move_backpressure();
+      "move_holds": test_move_holds();
       "quiesce_owed": test_quiesce_owed();
       "reset_assert": test_reset_assert();
       "one_region": test_one_region();
