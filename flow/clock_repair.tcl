@@ -73,6 +73,10 @@ estimate_parasitics -placement
 source $::env(WPQ_FLOW_DIR)/port_clock.tcl
 delay_early_port_registers 30.0 clock_repair {estimate_parasitics -placement}
 
+# Estimate every net again. Repair after the inserted cells stopped with
+# EST-0104 (inconsistent parasitics state) in run 18 without it.
+estimate_parasitics -placement
+
 # Report the tree before repair
 puts "clock_repair: before repair"
 report_clock_skew -digits 1
