@@ -20,7 +20,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) \
+# The RTL list comes from design.json, whose bench settings do not count.
+FLOW_SYNTH_INPUTS := $(FLOW_RTL) \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_FLOORPLAN_INPUTS := flow/size_core.tcl flow/common.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/rules.tcl
