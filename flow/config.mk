@@ -43,6 +43,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Repair setup 25 ps past zero. Sign-off's extraction read the tag match
 # 32 ps worse than the flow's global-route estimate in run 16.
 export SETUP_SLACK_MARGIN = 25
+
+# Repair slew 20% inside the Liberty limit. Sign-off found 62 pins over
+# 320 ps after routing in run 16, on nets that global route had passed.
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # Floorplan. The outline comes from size_core.tcl, run on the synthesized netlist.
