@@ -37,8 +37,12 @@ foreach inst [$block getInsts] {
 # they are. Buffers, new sizes and delay cells would need detailed routing
 # of the changed nets, and the router on this database rerouted every net
 # (run 17), so those repairs are made before routing instead.
+# The global router's database callback follows every swap and stops the
+# session with a segmentation fault unless incremental routing is open.
+global_route -start_incremental
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+global_route -end_incremental
 
 # Check that every changed cell kept its outline and pin shapes
 set swapped 0
