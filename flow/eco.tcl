@@ -42,6 +42,44 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+
+# Swap the drivers of nets over the slew limit to their SLVT twins, which
+# drive harder from the same layout. The limit is Liberty's 320 ps at SS.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \[ ] \]} $name]]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] && [llength [get_lib_cells -quiet $twin]]} {
+                dict set drivers [get_full_name $cell] $twin
+            }
+        }
+    }
+    if {![dict size $drivers]} {
+        break
+    }
+    dict for {cell twin} $drivers {
+        replace_cell [get_cells $cell] [lindex [get_lib_cells $twin] 0]
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers swapped to SLVT"
+}
 global_route -end_incremental
 
 # Check that every changed cell kept its outline and pin shapes
