@@ -37,6 +37,17 @@ foreach inst [$block getInsts] {
 # they are. Buffers, new sizes and delay cells would need detailed routing
 # of the changed nets, and the router on this database rerouted every net
 # (run 17), so those repairs are made before routing instead.
+# Keep flops and clock gates out of the swaps. An SLVT scan flop launches
+# its direct scan path to the next flop too early, which broke hold by
+# 2.4 ps at FF in sign-off on run 17.
+set held {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+
 # The global router's database callback follows every swap and stops the
 # session with a segmentation fault unless incremental routing is open.
 global_route -start_incremental
@@ -81,6 +92,9 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: slew round $round, [dict size $drivers] drivers swapped to SLVT"
 }
 global_route -end_incremental
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 
 # Check that every changed cell kept its outline and pin shapes
 set swapped 0
