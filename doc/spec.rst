@@ -836,49 +836,83 @@ The register-port crossings are bounded by ``set_max_delay
 never by clock groups, and the asynchronous reset inputs get the same bound.
 Every exception carries its reason in the constraint file.
 
+Repair after routing
+--------------------
+
+The flow repairs setup 25 ps past zero and slew 20% inside the Liberty limit
+before routing, because the extracted routed block reads worse than the
+global-route estimate (the tag match by 32 ps in run 16). The delay cells
+that hold the port registers within 30 ps of the mean arrival are placed
+after the tree, where the spread already matches the routed one.
+
+After routing, ``flow/eco.tcl`` extracts the block with the platform's rules
+and swaps cells on failing setup paths from LVT to SLVT. A swap keeps the
+cell's outline and pins, so every wire stays, and the script stops if a
+swap would change either. Flops and clock gates are not swapped, since a
+faster flop shortens its direct scan path to the next flop and breaks hold.
+Repairs that need new cells are left to the stages before routing, because
+the detailed router reroutes every net of a routed block. Run 17 met setup
+at SS this way with 76 swaps, from -44.6 ps.
+
 Implementation status
 ---------------------
 
-The block is routed and streamed (run 16), and sign-off has run on it in
-full. The records in ``runs/`` give the reports behind these figures.
+Run 16 is the last block routed and signed off in full, with the RTL before
+the overlapping moves (R21), the 16 read buffers and the drain change (R22).
+Run 18 builds the current RTL and had reached global routing when these
+figures were taken. The records in ``runs/`` give the reports behind them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Planning value
-     - Run value
+     - Run 16
+     - Run 18
    * - ``ENTRIES``
      - 64
+     - 40
      - 40
    * - Cells after synthesis, before scan
      - 50,000
      - 77,869
+     - 98,189
    * - Flops
      - 19,000
      - 19,219
+     - 24,198
    * - Core outline
      - 320.76 x 80.19 um
      - 357.372 x 89.370 um
+     - 395.064 x 98.820 um
    * - Utilization at the start, with tap cells
      - 46%
      - 46.43%
+     - 46.39%
    * - Standard cells after routing
      -
      - 85,672 (1,587 clock gates, 980 + 280 hold buffers)
+     - not routed yet
    * - SLVT share
      - 35% or less
      - 0.59%
+     - not routed yet
    * - Scan chains
      - 16 on ``core_clk``, 1 on ``csr_clk``
      - 16 of 1,198 flops, 1 of 35 flops
+     - 15 of 1,510 and one of 1,511 flops, 1 of 37 flops
    * - Worst setup slack at SS, extracted
      - 0
-     - -44.6 ps (71 endpoints)
+     - -44.6 ps (71 endpoints); met after the repair stage on its rebuild
+       (run 17)
+     - not routed yet
    * - Worst hold slack at FF, extracted
      - 0
      - +3.7 ps
+     - not routed yet
 
-The block is not signed off. The setup miss is on the tag match (stage M),
-the known risk above. Power and static IR drop were not computed by sign-off,
-because the workload ran 0.9998 requests per cycle on the netlist.
+The 16 read buffers account for most of the growth from run 16 to run 18
+(the slices from 4,459 to 6,777 um2 of cells after synthesis), and the
+overlapping moves for 235 um2 of the mapper.
+
+The block is not signed off.

@@ -15,3 +15,4 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 14,2026-12-20,run 13 with the hold-repair cap at 20%,clock tree (stopped in hold repair),not recorded,not recorded,-0.0223 (not moving after 5563 buffers),not run,not run,31861,not recorded
 15,2026-12-20,run 6 database; hold repaired in a session of its own with HB cells,detailed route (stopped with DRT-0255),-0.1569 (global route),-55.47 (global route),0.0066 (global route),0 (25.75% usage),not reached,31861,not recorded
 16,2026-12-20,RTL of 1faac72; flow of 8c508d4 (global route with the grid origin of d5f7819),GDS and full sign-off,-0.0446 (sign-off SS; 71 endpoints),-0.847 (sign-off SS),0.0037 (sign-off FF),0 (25.63% usage),0 (router and DRC deck),31938,85672 standard cells
+17,2026-12-20,rebuild of 0d9f10d (run 16) in an empty build folder; repair stage on the routed database tried,detailed route and repair stage (first repair stopped: incremental route rerouted every net),+0.0101 after 76 threshold-voltage swaps with flops held (repair stage; -0.0446 before),0.0 (repair stage; -0.847 before),0.0037 (repair stage at FF; -0.0024 in sign-off with flops swapped),0 (25.63% usage),0 (router),31938,85672 standard cells before the repair

@@ -12,17 +12,19 @@ times at the controller top.
 
 ![Routed block, run 16](runs/wpq_channel_routed.png)
 
-The block is **not signed off**. It is routed and streamed to GDS (run 16), and `signoff`
-ran on it in full. Placement, the power grid, the macros, equivalence, LVS,
-DRC, routing, hold at every corner and both modes pass, and so do the
-clock-domain crossings with the entries added after the run. Setup misses by 44.6 ps at SS on the one-cycle tag match,
-62 pins break the slew limit, the workload runs 0.9998 requests per cycle on
-the netlist (so power and IR drop were not computed), three port registers
-lie up to 78 ps from the mean clock arrival against 55.6 ps, one
-manufacturability count is not zero, and a new stress run (`one_region`, design review R21)
-fails at 0.41 requests per cycle, which keeps the mutant draw, coverage and
-the netlist runs from running. The RTL is not frozen yet, because R21 needs
-a change to the move engine.
+The block is **not signed off**. The last block routed and signed off in
+full is run 16, with the RTL before this round of changes. Its setup miss of
+44.6 ps at SS on the one-cycle tag match was met on its rebuild (run 17) by
+the new repair stage on the routed database, which swaps 76 cells on the
+failing paths to SLVT without touching a wire, and sign-off then passed setup
+in every mode and corner. The RTL has since gained overlapping gap moves in
+one region (design review R21), 16 read buffers and a drain write that may
+leave beside a read miss (R22), which bring every workload seed and the
+one-region run to one request per cycle, and `csr_ack` now falls with the
+register-port reset pin (R23). Run 18 builds that RTL at full size and had
+not finished routing when this was written. Slew (49 pins over at SS after
+the swaps), the port-register clock spread, power, IR drop and one
+manufacturability count are still open on the routed block.
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
@@ -30,31 +32,30 @@ The block has one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | -44.6 ps worst setup slack at SS in func, 71 of 41,298 endpoints; +166.7 ps at TT, +240.8 ps at FF; shift met at every corner | sign-off `slack`, run 16 |
-| Hold | 8 ps uncertainty, at FF too | +24.0 ps at SS, +13.6 ps at TT, +3.7 ps at FF, both modes | sign-off `slack`, run 16 |
-| Sustained throughput | 1 request per cycle | 1.0000 on the RTL; 0.9998 on the final netlist with sign-off's random stream; 0.41 with every line in one region (`one_region`) | bench, sign-off `power`, run 16 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | -44.6 ps worst setup slack at SS in func on run 16 (71 endpoints); met at every corner in both modes after the repair stage on its rebuild (run 17, +10.2 ps in the stage's own timing) | sign-off `slack`, runs 16 and 17 |
+| Hold | 8 ps uncertainty, at FF too | +3.7 ps at FF on run 16; run 17's first repair broke it by 2.4 ps with a swapped scan flop, and flops are now held out of the swaps (+3.7 ps in the stage's own timing) | sign-off `slack`, runs 16 and 17 |
+| Sustained throughput | 1 request per cycle | 1.0000 on the RTL, at every one of 700 seeds at 40 entries and 100 at 64; 1.0000 with every line in one region (`one_region`); not yet run on run 18's netlists | bench, design review R21 and R22 |
 | Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload` |
-| Cells | about 50,000 | 77,869 after synthesis, 85,672 standard cells routed | run 16 |
-| Utilization at start | 46% | 46.43% | run 16, `make check-floorplan` |
-| Outline | 4:1, long edges north and south | core 357.372 x 89.370 um, die 359.532 x 91.530 um (32,908 um2) | run 16 |
+| Cells | about 50,000 | 98,189 after synthesis (run 18; 77,869 in run 16) | runs 16 and 18 |
+| Utilization at start | 46% | 46.39% | run 18, `make check-floorplan` |
+| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um (run 18; 357.372 x 89.370 um in run 16) | runs 16 and 18 |
 | SLVT share | at most 35% of cells | 0.59% (508 of 85,672) | `make check-vt`, run 16 |
-| Static IR drop | 3% per rail, block share 1.5% | not computed by sign-off (no workload activity); the flow's own analysis read 3.18% on VDD, 3.11% on VSS | run 16 |
-| Clock trunk below M5 | zero | 2,313 segments, 654.2 um | `make check-rules`, run 16 |
+| Static IR drop | 3% per rail, block share 1.5% | not computed by sign-off (no workload activity on run 16's netlist); the flow's own analysis read 3.18% on VDD, 3.11% on VSS | run 16 |
+| Clock trunk below M5 | zero | 2,313 segments, 654.2 um, of which 1,584 are via-stack jogs under 200 nm and about 95 run 1 to 30 um on M4 | `make check-rules`, runs 16 and 17 |
 | Cells missing padding | zero | 0 of 32,988 | `make check-rules`, run 16 |
 | Shapes on reserved M7 tracks | zero | 0 on 1,405 tracks | `make check-rules`, run 16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 62 pins over 320 ps at SS, 30 at TT, 36 at FF | sign-off `electrical`, run 16 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 78.3 ps at SS, 57.8 ps at TT, 3 of 2,367 registers over | sign-off `clocks`, run 16 |
-| Clock-domain crossings | every crossing listed and checked | 8 of 8 | sign-off `crossings` after the run |
+| Slew, capacitance, fanout | Liberty and SDC limits | 62 pins over 320 ps at SS on run 16, 49 after the repair stage on run 17 | sign-off `electrical`, runs 16 and 17 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 78.3 ps at SS on run 16; delay cells after the tree now take the earliest from 74 to 31 ps ahead of the mean in the estimate, not yet measured routed | sign-off `clocks`, run 16; runs/10_routed_repair.rst |
+| Clock-domain crossings | every crossing listed and checked | 8 of 8 | sign-off `crossings` on run 16 |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing`, run 16 |
-| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 16 of 1,198 and 1 of 35 registers, all shift in the routed netlist | `make scan-shift`, run 16 |
-| Mutants | 26 of 30, 14 of 20 in control logic | not run: the draw needs every bench run to pass | sign-off `mutants` |
-| Coverage | 90% of lines and branches | not run, as for mutants | sign-off `coverage` |
+| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 16 of 1,198 and 1 of 35 registers, all shift in the routed netlist (run 16); 1,510 to 1,511 and 37 stitched in run 18 | `make scan-shift`, run 16; `make check-floorplan`, run 18 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor changes only media port outputs while `media_cmd_valid` is low, which the interface leaves open | sign-off `mutants` on the current RTL |
+| Coverage | 90% of lines and branches | 99.16% of lines, 98.09% of branches | sign-off `coverage` on the current RTL and testbench |
 
-`ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count,
-since the design synthesized 55% above the estimate. The layout figures come from run 16 (runs/, flow of commit
-8c508d4, with the global-route grid origin of d5f7819 as runs/09_first_route.rst
-explains), the bench figures from the same commit, and the sign-off verdicts
-from the full `signoff run` on run 16. The IR figures from the flow rest on a
+`ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
+Figures name their run. Runs 16 and 17 are the RTL of 1faac72 with the flow
+of 8c508d4, and run 17 adds the repair stage of the current flow; run 18 is
+the current RTL and flow. The IR figures from the flow rest on a
 typical-only SRAM view and the flow's default activity, so they are
 estimates.
 
@@ -62,11 +63,11 @@ estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup at SS (-44.6 ps), slew (62 pins) and three early port registers (78 ps from the mean) after routing: an ECO on the routed database is the next step.
-- Throughput: `one_region` (R21) needs overlapping moves in one region; the sustained workload has no margin, since the eight read buffers run out for two cycles on some random streams.
-- Manufacturability: clock-trunk wire below M5 at pin access and three detours off the guides.
-- Sign-off checks that need every bench run to pass (mutants, coverage, netlist runs), and power and IR, which need the workload to pass on the netlist.
-- The RTL freeze and the frozen outline wait for the R21 change.
+- Run 18 (the current RTL) is to be routed, repaired and signed off in full, with the netlist runs, power and IR.
+- Slew after routing: the repair stage cannot upsize drivers without new wires, so the slew margin before routing has to cover it.
+- Port-register clock spread after routing, with the delay cells placed after the tree.
+- Manufacturability: clock-trunk wire below M5, from the global router's M4 guides near the trunk buffers' pins.
+- The RTL freeze and the frozen outline wait for a routed and signed-off run of the current RTL.
 
 ## Building and testing
 
@@ -79,12 +80,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the testbench and the mutant draw through sign-off, the flow through
-detailed placement, the early sign-off check on the placed database, the
-floorplan and scan check, and the four-state reset check. It took 23 minutes
-in a fresh checkout on this machine, against an aim of 20. While the
-`one_region` run fails, the mutant draw stops at its first step and sign-off
-reports the bench and the draw as open.
+It runs the testbench and the mutant draw through sign-off beside the flow
+through detailed placement, then the early sign-off check on the placed
+database, the floorplan and scan check, and the four-state reset check. It
+took 23 minutes in a fresh checkout before the mutant draw could run; with
+the draw running (about 14 minutes at `-j 3` on a loaded machine) beside the
+flow, it has not yet been timed in a fresh checkout. The aim is 20 minutes.
 
 | Target | What it does |
 |---|---|
@@ -100,7 +101,7 @@ reports the bench and the draw as open.
 | `make four-state` | Icarus power-up run with no control output unknown after reset |
 | `make scan-shift` | a pattern flushed through all 17 scan chains of the routed netlist in Icarus |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a timing view at each corner, in build/flow/handoff |
-| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI, about three hours) |
+| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI, about three hours; not yet run end to end) |
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`, and the
