@@ -168,8 +168,9 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - medium
      - A phase sets ``GAP`` to 3 while quiesced and runs five moves through
        the wrap. A full rotation (2^26 + 1 moves) is not simulated.
-     - ``+test=moves,start_gap_wrap``: the gap wraps, start advances by one
-       and every line reads back.
+     - ``+test=moves,start_gap_wrap,region_moves``: the gap wraps, start
+       advances by one and every line reads back; ``region_moves`` also runs
+       moves at interval 1 through a wrap with traffic on the moving lines.
    * - R13
      - A drain acknowledgment whose region-epoch count is zero must be
        dropped and counted in ``DROPPED``, but the testbench never sends one.
@@ -238,10 +239,12 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - Already handled in the RTL: a move reserves its buffer when its read
        command is queued, so ``media_rd_ready`` never falls for a move
        return. The specification now states the rule.
-     - ``+test=backpressure,move_backpressure``: few and slow credits, slow
-       reads and many misses and moves complete, and ready is not held low
-       for a move return while the response path is idle. The run did not
-       show the run into two full buffers.
+     - ``+test=backpressure,move_backpressure,move_holds``: few and slow
+       credits, slow reads and many misses and moves complete, and ready is
+       not held low for a move return while the response path is idle.
+       ``move_holds`` runs four moves with 600-cycle reads, so two reads wait
+       for a buffer, and a monitor on the media tags fails a move read into a
+       buffer that is still taken.
    * - R19
      - A region owes two moves and holds ten pending entries when firmware
        clears move enable to quiesce. If owed moves kept holding drains, the

@@ -859,8 +859,8 @@ Implementation status
 
 Run 16 is the last block routed and signed off in full, with the RTL before
 the overlapping moves (R21), the 16 read buffers and the drain change (R22).
-Run 18 builds the current RTL and had reached global routing when these
-figures were taken. The records in ``runs/`` give the reports behind them.
+Run 18 builds the current RTL and was in detailed routing when these figures
+were taken. The records in ``runs/`` give the reports behind them.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,8 @@
 Current RTL at full size
 ========================
 
-Run 18 builds the RTL with overlapping gap moves in one region (design
+Run 18 builds the RTL of 6c67108, whose stages up to routing are also
+those of the flow there, with overlapping gap moves in one region (design
 review R21), 16 read buffers and the drain write that may leave beside a
 read miss (R22), and ``csr_ack`` gated from the register-port reset pin
 (R23). The flow adds the port-register delay cells after the tree, repairs
@@ -69,7 +70,21 @@ with 4,659 hold buffers against 980 in run 16:
    worst slack max -36.9
    worst slack min 14.7
 
-The growth in hold buffers is not explained yet.
+The growth in hold buffers is not explained yet. A count on the tree's
+database with placement estimates finds 1,937 endpoints below zero hold
+slack: 1,328 register data inputs, 487 scan inputs, 88 SRAM pins and 34 scan
+enables. Of the data inputs, 1,088 are the port registers of
+``media_rd_data``, ``host_req_data`` and ``host_req_be``, whose minimum input
+delay is zero from the mean clock arrival, and the worst is
+``media_rd_data[114]`` into ``g_slice[1].u_slice/return_data[50]`` at
+-75.8 ps. That register's clock arrives at 592.2 ps at SS on the tree's
+database, through four buffer levels below tap ``b0_16_1`` (one stage at
+35 fF and 64 ps of slew), while the register that the port delays count
+from arrives at 492.3 ps. The delay step, run before setup repair in the
+same session, had measured the latest port register at 493.3 ps, so the
+spread grew by about 100 ps after it. Whether setup repair changed the tap
+trees, or the taps' trees differ in depth, is the next thing to find; the
+port registers would also miss sign-off's 5% window by this much.
 
 Global route
 ------------
