@@ -32,11 +32,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getMaster]
 }
 
-# Repair setup by threshold-voltage swaps alone. An LVT cell and its SLVT
-# twin share one layout apart from the implant, so the routed wires stay as
-# they are. Buffers, new sizes and delay cells would need detailed routing
-# of the changed nets, and the router on this database rerouted every net
-# (run 17), so those repairs are made before routing instead.
 # Keep flops and clock gates out of the swaps. An SLVT scan flop launches
 # its direct scan path to the next flop too early, which broke hold by
 # 2.4 ps at FF in sign-off on run 17.
@@ -51,6 +46,12 @@ foreach inst [$block getInsts] {
 # The global router's database callback follows every swap and stops the
 # session with a segmentation fault unless incremental routing is open.
 global_route -start_incremental
+
+# Repair setup by threshold-voltage swaps alone. An LVT cell and its SLVT
+# twin share one layout apart from the implant, so the routed wires stay as
+# they are. Buffers, new sizes and delay cells would need detailed routing
+# of the changed nets, and the router on this database rerouted every net
+# (run 17), so those repairs are made before routing instead.
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
@@ -97,27 +98,8 @@ foreach inst $held {
 }
 
 # Check that every changed cell kept its outline and pin shapes
-set swapped 0
-foreach inst [$block getInsts] {
-    set old [dict get $before [$inst getName]]
-    set new [$inst getMaster]
-    if {$old eq $new} {
-        continue
-    }
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-        error "eco: [$inst getName] changed outline from [$old getName] to [$new getName]"
-    }
-    foreach mterm [$old getMTerms] {
-        set twin [$new findMTerm [$mterm getName]]
-        if {$twin eq "NULL" || [[$mterm getBBox] xMin] != [[$twin getBBox] xMin]
-            || [[$mterm getBBox] yMin] != [[$twin getBBox] yMin]
-            || [[$mterm getBBox] xMax] != [[$twin getBBox] xMax]
-            || [[$mterm getBBox] yMax] != [[$twin getBBox] yMax]} {
-            error "eco: [$inst getName] pin [$mterm getName] differs between [$old getName] and [$new getName]"
-        }
-    }
-    incr swapped
-}
+source $::env(WPQ_FLOW_DIR)/eco_check.tcl
+set swapped [check_swaps $before]
 puts "eco: $swapped cells swapped to a faster threshold voltage"
 
 # Hold at the fast corner after the swaps

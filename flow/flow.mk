@@ -31,10 +31,10 @@ FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl f
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_tracks.tcl
-FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco.tcl
+FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt route eco final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco check-eco-faults final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -125,6 +125,11 @@ $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha256
 	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish
 	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds
+
+# The routed repair's swap check on a copy of the routed database, which must
+# accept a swap to an SLVT twin and refuse one to a larger cell
+check-eco-faults: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/eco_faults.tcl RUN_LOG_NAME_STEM=eco_faults CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb run
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb

@@ -104,8 +104,9 @@ flow, it has not yet been timed in a fresh checkout. The aim is 20 minutes.
 | `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI, about three hours; not yet run end to end) |
 
 Each project check also runs on a faulty input, which it must refuse
-(`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`, and the
-failing variants inside `four-state` and `scan-shift`).
+(`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
+`check-eco-faults` for the routed repair's swap check, and the failing
+variants inside `four-state` and `scan-shift`).
 
 build/ is best made a link to a cache folder, since a full run writes several
 gigabytes.
