@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 4_cts.sdc
 source $::env(WPQ_FLOW_DIR)/rules.tcl
 set_propagated_clock [all_clocks]
+
+# Estimate clock wires on M5, as the tree's session does. With the platform's
+# figure the leaves arrived up to 100 ps later than the register that the
+# port delays count from, and hold repair met 1,088 input-port paths that do
+# not fail (run 18, 4,659 hold buffers).
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Allow the kit's hold buffers, which the platform's *xp* pattern bars

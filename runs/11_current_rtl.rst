@@ -70,8 +70,8 @@ with 4,659 hold buffers against 980 in run 16:
    worst slack max -36.9
    worst slack min 14.7
 
-The growth in hold buffers is not explained yet. A count on the tree's
-database with placement estimates finds 1,937 endpoints below zero hold
+A count on the tree's database with placement estimates, read as the hold
+session reads it, finds 1,937 endpoints below zero hold
 slack: 1,328 register data inputs, 487 scan inputs, 88 SRAM pins and 34 scan
 enables. Of the data inputs, 1,088 are the port registers of
 ``media_rd_data``, ``host_req_data`` and ``host_req_be``, whose minimum input
@@ -80,11 +80,24 @@ delay is zero from the mean clock arrival, and the worst is
 -75.8 ps. That register's clock arrives at 592.2 ps at SS on the tree's
 database, through four buffer levels below tap ``b0_16_1`` (one stage at
 35 fF and 64 ps of slew), while the register that the port delays count
-from arrives at 492.3 ps. The delay step, run before setup repair in the
-same session, had measured the latest port register at 493.3 ps, so the
-spread grew by about 100 ps after it. Whether setup repair changed the tap
-trees, or the taps' trees differ in depth, is the next thing to find; the
-port registers would also miss sign-off's 5% window by this much.
+from arrives at 492.3 ps.
+
+The cause is the hold session's wire model. The tree's session estimates
+clock wires on M5 (``set_wire_rc -clock -layer M5`` in
+``clock_prepare.tcl``), and the port delays are counted from the register
+nearest the mean arrival found there. The hold session, read afresh, used
+the platform's clock wire figure, which made the leaves late by up to
+100 ps but the reference register by only 23 ps. Read again with the M5
+figure, the same database gives:
+
+.. code-block:: text
+
+   reference register                     469.2 ps   (492.3 with the platform's figure)
+   g_slice[1].u_slice/return_data[50]     485.4 ps   (592.2)
+   taps' mean arrivals                    432.7 to 482.6 ps
+
+``clock_hold.tcl`` now sets the same clock wire figure, so the next run
+should need far fewer hold buffers. Run 18 keeps its 4,659.
 
 Global route
 ------------
