@@ -96,8 +96,16 @@ figure, the same database gives:
    g_slice[1].u_slice/return_data[50]     485.4 ps   (592.2)
    taps' mean arrivals                    432.7 to 482.6 ps
 
-``clock_hold.tcl`` now sets the same clock wire figure, so the next run
-should need far fewer hold buffers. Run 18 keeps its 4,659.
+``clock_hold.tcl`` now sets the same clock wire figure. Run 19 repeats
+run 18 from the tree with that change. Its hold session starts from +24.3 ps
+of setup in place of -45.3 ps, but still finds 6,609 endpoints under the
+15 ps hold margin (worst -58.5 ps, ``scan_in[0]`` into the first flop of a
+chain), and had placed 4,354 hold buffers when this was written. With the
+M5 figure, 1,653 endpoints lie under the margin at SS, and 1,115 of them are
+still port registers of ``host_req_*`` and ``media_rd_data``: the minimum
+input delay of zero from the mean arrival leaves every input register short
+of the 8 ps uncertainty, the flop's hold time and the margin. The minimum
+input delays, and the hold margin of 15 ps, are the next things to review.
 
 Global route
 ------------
@@ -115,6 +123,6 @@ Against run 16 at the same stage (-12.2 ps setup, 13.4 ps hold) the setup
 margin gained 31.6 ps, about what sign-off read worse than global route on
 run 16.
 
-Detailed routing started at 14:20 and had not finished when this record was
-written, so the repair stage, the GDS and sign-off of run 18 are still to
-come.
+Detailed routing had reached 30% of its first pass (9,031 violations) when
+the hold session's wire model was found wrong. Run 18 was stopped there, and
+run 19 starts again from the tree with ``clock_hold.tcl`` fixed.

@@ -16,4 +16,4 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 15,2026-12-20,run 6 database; hold repaired in a session of its own with HB cells,detailed route (stopped with DRT-0255),-0.1569 (global route),-55.47 (global route),0.0066 (global route),0 (25.75% usage),not reached,31861,not recorded
 16,2026-12-20,RTL of 1faac72; flow of 8c508d4 (global route with the grid origin of d5f7819),GDS and full sign-off,-0.0446 (sign-off SS; 71 endpoints),-0.847 (sign-off SS),0.0037 (sign-off FF),0 (25.63% usage),0 (router and DRC deck),31938,85672 standard cells
 17,2026-12-20,rebuild of 0d9f10d (run 16) in an empty build folder; repair stage on the routed database tried,detailed route and repair stage (first repair stopped: incremental route rerouted every net),+0.0101 after 76 threshold-voltage swaps with flops held (repair stage; -0.0446 before),0.0 (repair stage; -0.847 before),0.0037 (repair stage at FF; -0.0024 in sign-off with flops swapped),0 (25.63% usage),0 (router),31938,85672 standard cells before the repair
-18,2026-12-20,current RTL (R21 overlapping moves; 16 read buffers and the drain change of R22; R23) with the flow of 6c67108 up to routing,detailed route (not finished at the end of the session),+0.0194 (global route),0.0 (global route),0.0150 (global route at fast),0 (25.87% usage),not reached,39040,98189 after synthesis
+18,2026-12-20,current RTL (R21 overlapping moves; 16 read buffers and the drain change of R22; R23) with the flow of 6c67108 up to routing,detailed route (stopped at 30% of the first pass with 9031 violations so that run 19 could start from the tree with the hold-session fix),+0.0194 (global route),0.0 (global route),0.0150 (global route at fast),0 (25.87% usage),not reached,39040,98189 after synthesis
