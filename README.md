@@ -15,15 +15,19 @@ times at the controller top.
 The block is **not signed off**. The last block routed and signed off in
 full is run 16, with the RTL before this round of changes. Its setup miss of
 44.6 ps at SS on the one-cycle tag match was met on its rebuild (run 17) by
-the new repair stage on the routed database, which swaps 76 cells on the
-failing paths to SLVT without touching a wire, and sign-off then passed setup
-in every mode and corner. The RTL has since gained overlapping gap moves in
+the new repair stage on the routed database, which swaps cells on the
+failing paths to SLVT without touching a wire. Sign-off passed setup in every
+mode and corner after its first version (56 swaps), which also swapped a
+scan flop and broke hold by 2.4 ps at FF. Flops are now held out (76 swaps,
++10.1 ps in the stage's timing, not yet signed off). The RTL has since gained overlapping gap moves in
 one region (design review R21), 16 read buffers and a drain write that may
 leave beside a read miss (R22), which bring every workload seed and the
 one-region run to one request per cycle, and `csr_ack` now falls with the
-register-port reset pin (R23). Run 18 builds that RTL at full size and had
-not finished routing when this was written. Slew (49 pins over at SS after
-the swaps), the port-register clock spread, power, IR drop and one
+register-port reset pin (R23). Run 18 built that RTL at full size through
+global route (setup +19.4 ps and hold +15.0 ps there, no overflow) and was
+stopped in detailed routing to restart from the tree with a fix to the hold
+session (run 19), which had not finished routing when this was written.
+Slew (49 pins over at SS after the swaps), the port-register clock spread, power, IR drop and one
 manufacturability count are still open on the routed block.
 
 The block has one level, so flat timing across a hierarchy does not apply.
@@ -63,7 +67,8 @@ estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Run 18 (the current RTL) is to be routed, repaired and signed off in full, with the netlist runs, power and IR.
+- Run 19 (the current RTL) is to be routed, repaired and signed off in full, with the netlist runs, power and IR.
+- Hold repair after the tree places over 4,000 buffers, mostly on input-port registers whose minimum input delay is zero from the mean clock arrival; the minimum input delays and the 15 ps hold margin are to be reviewed.
 - Slew after routing: the repair stage cannot upsize drivers without new wires, so the slew margin before routing has to cover it.
 - Port-register clock spread after routing, with the delay cells placed after the tree.
 - Manufacturability: clock-trunk wire below M5, from the global router's M4 guides near the trunk buffers' pins.
@@ -83,9 +88,8 @@ The test command, which CI runs, is:
 It runs the testbench and the mutant draw through sign-off beside the flow
 through detailed placement, then the early sign-off check on the placed
 database, the floorplan and scan check, and the four-state reset check. It
-took 23 minutes in a fresh checkout before the mutant draw could run; with
-the draw running (about 14 minutes at `-j 3` on a loaded machine) beside the
-flow, it has not yet been timed in a fresh checkout. The aim is 20 minutes.
+took 1,423 s (24 minutes) in a fresh checkout with an empty HOME, run at low
+priority beside a detailed route, against an aim of 20 minutes.
 
 | Target | What it does |
 |---|---|
