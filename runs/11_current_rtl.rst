@@ -98,9 +98,18 @@ figure, the same database gives:
 
 ``clock_hold.tcl`` now sets the same clock wire figure. Run 19 repeats
 run 18 from the tree with that change. Its hold session starts from +24.3 ps
-of setup in place of -45.3 ps, but still finds 6,609 endpoints under the
-15 ps hold margin (worst -58.5 ps, ``scan_in[0]`` into the first flop of a
-chain), and had placed 4,354 hold buffers when this was written. With the
+of setup in place of -45.3 ps and ends with setup met, but still finds
+6,609 endpoints under the 15 ps hold margin (worst -58.5 ps, ``scan_in[0]``
+into the first flop of a chain) and places 4,903 hold buffers:
+
+.. code-block:: text
+
+   clock_hold: after repair      run 18     run 19
+   worst slack max               -36.9       23.9
+   worst slack min                14.7       14.3
+   tns max                      -189.1        0.0
+
+With the
 M5 figure, 1,653 endpoints lie under the margin at SS, and 1,115 of them are
 still port registers of ``host_req_*`` and ``media_rd_data``: the minimum
 input delay of zero from the mean arrival leaves every input register short
