@@ -860,8 +860,9 @@ Implementation status
 Run 16 is the last block routed and signed off in full, with the RTL before
 the overlapping moves (R21), the 16 read buffers and the drain change (R22).
 Run 18 built the current RTL through global route, and run 19 repeats it
-from the tree with a fix to the hold session; neither was routed when these
-figures were taken. The records in ``runs/`` give the reports behind them.
+from the tree with a fix to the hold session (+9.0 ps setup and +14.4 ps
+hold at global route); neither was routed in detail when these figures were
+taken. The records in ``runs/`` give the reports behind them.
 
 .. list-table::
    :header-rows: 1

@@ -135,3 +135,12 @@ run 16.
 Detailed routing had reached 30% of its first pass (9,031 violations) when
 the hold session's wire model was found wrong. Run 18 was stopped there, and
 run 19 starts again from the tree with ``clock_hold.tcl`` fixed.
+
+Run 19's global route also converged without overflow, with 318 more hold
+buffers, and detailed routing started at the end of the session:
+
+.. code-block:: text
+
+   Total          5403191       1397492           25.86%             0 /  0 /  0
+   route_report: worst setup slack at slow 9.0 ps, endpoint g_slice[0].u_slice/host_rsp_data[25]$_SDFF_PN0_/D
+   route_report: worst hold slack at fast 14.4 ps, endpoint g_slice[2].u_sram/u_regfile/wdata_in[35]

@@ -17,4 +17,4 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 16,2026-12-20,RTL of 1faac72; flow of 8c508d4 (global route with the grid origin of d5f7819),GDS and full sign-off,-0.0446 (sign-off SS; 71 endpoints),-0.847 (sign-off SS),0.0037 (sign-off FF),0 (25.63% usage),0 (router and DRC deck),31938,85672 standard cells
 17,2026-12-20,rebuild of 0d9f10d (run 16) in an empty build folder; repair stage on the routed database tried,detailed route and repair stage (first repair stopped: incremental route rerouted every net),+0.0101 after 76 threshold-voltage swaps with flops held (repair stage; -0.0446 before),0.0 (repair stage; -0.847 before),0.0037 (repair stage at FF; -0.0024 in sign-off with flops swapped),0 (25.63% usage),0 (router),31938,85672 standard cells before the repair
 18,2026-12-20,current RTL (R21 overlapping moves; 16 read buffers and the drain change of R22; R23) with the flow of 6c67108 up to routing,detailed route (stopped at 30% of the first pass with 9031 violations so that run 19 could start from the tree with the hold-session fix),+0.0194 (global route),0.0 (global route),0.0150 (global route at fast),0 (25.87% usage),not reached,39040,98189 after synthesis
-19,2026-12-20,run 18 from the tree with clock wires on M5 in the hold session (flow of 1ab4d22),global route (running at the end of the session),+0.0239 (after the tree and hold repair; placement estimate),0.0,0.0143 (placement estimate),not reached,not reached,39040,4903 hold buffers
+19,2026-12-20,run 18 from the tree with clock wires on M5 in the hold session (flow of 1ab4d22),detailed route (started at the end of the session),+0.0090 (global route),0.0 (global route),0.0144 (global route at fast),0 (25.86% usage),not reached,39040,4903 + 318 hold buffers

@@ -26,7 +26,9 @@ one-region run to one request per cycle, and `csr_ack` now falls with the
 register-port reset pin (R23). Run 18 built that RTL at full size through
 global route (setup +19.4 ps and hold +15.0 ps there, no overflow) and was
 stopped in detailed routing to restart from the tree with a fix to the hold
-session (run 19), which had not finished routing when this was written.
+session (run 19). Run 19 passed global route with setup +9.0 ps and hold
++14.4 ps and no overflow, and its detailed route had only started when this
+was written.
 Slew (49 pins over at SS after the swaps), the port-register clock spread, power, IR drop and one
 manufacturability count are still open on the routed block.
 
