@@ -43,11 +43,12 @@ scan-shift:
 	! scripts/scan_shift_check.sh --cut-chain 5 $(SCAN_NETLIST)
 	grep -q -E "chain +5 .* FAIL" build/scan/$(basename $(notdir $(or $(SCAN_NETLIST),6_final.v)))_icarus_cut_5/verdict.txt
 
-# Landing checks. The bench and the mutant draw run beside the flow, which
-# takes eight threads, and the target fails if either side fails.
+# Landing checks. The bench, the mutant draw and coverage (since the RTL
+# freeze) run beside the flow, which takes eight threads, and the target
+# fails if either side fails.
 ci:
 	@mkdir -p build
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci > build/ci_signoff.log 2>&1 & \
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci > build/ci_signoff.log 2>&1 & \
 	signoff_pid=$$!; \
 	$(MAKE) place && $(MAKE) early && $(MAKE) check-floorplan && $(MAKE) four-state; \
 	flow_status=$$?; \

@@ -49,7 +49,12 @@ export SETUP_SLACK_MARGIN = 25
 export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
-# Floorplan. The outline comes from size_core.tcl, run on the synthesized netlist.
+# Floorplan. The outline is frozen with the RTL: a core of 395.064 x 98.820 um,
+# which 46% utilization gave for the frozen RTL (runs 18 to 20). size_core.tcl
+# writes it for the floorplan stage and reports the utilization that the
+# synthesized netlist reaches in it. Unset, size_core.tcl sizes the core for
+# 46% at four to one.
+export WPQ_FROZEN_CORE = 395.064 98.820
 -include $(WORK_HOME)/floorplan_size.mk
 export FOOTPRINT_TCL = $(WPQ_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(WPQ_FLOW_DIR)/scan_swap.tcl

@@ -39,6 +39,25 @@ set rows [expr {round(sqrt($core_area / 4.0) / $row_height)}]
 set height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
+puts "size_core: standard cells [format %.1f $cell_area] um2 with $flops flops at scan size"
+puts "size_core: macros [format %.1f $macro_area] um2"
+puts "size_core: core area ([format %.1f $cell_area] + [format %.1f $macro_area]) / $utilization = [format %.1f $core_area] um2"
+puts "size_core: height sqrt([format %.1f $core_area] / 4) rounded to $rows rows of $row_height um = [format %.3f $height] um"
+puts "size_core: width [format %.1f $core_area] / [format %.3f $height] rounded to $sites sites of $site_width um = [format %.3f $width] um"
+
+# Since the RTL freeze the outline is fixed. It must lie on the row and site
+# grid, and the netlist's utilization in it is reported.
+if {[info exists ::env(WPQ_FROZEN_CORE)] && [string trim $::env(WPQ_FROZEN_CORE)] ne ""} {
+    lassign $::env(WPQ_FROZEN_CORE) frozen_width frozen_height
+    set frozen_sites [expr {round($frozen_width / $site_width)}]
+    set frozen_rows [expr {round($frozen_height / $row_height)}]
+    if {abs($frozen_sites * $site_width - $frozen_width) > 1e-6 || abs($frozen_rows * $row_height - $frozen_height) > 1e-6} {
+        error "size_core: the frozen core $frozen_width x $frozen_height um is off the grid of $site_width um sites and $row_height um rows"
+    }
+    puts "size_core: frozen core $frozen_width x $frozen_height um (the netlist alone would give [format %.3f $width] x [format %.3f $height] um)"
+    set width [expr {$frozen_sites * $site_width}]
+    set height [expr {$frozen_rows * $row_height}]
+}
 
 # Leave a margin of four rows and twenty sites for the pins
 set margin_x [expr {20 * $site_width}]
@@ -46,11 +65,6 @@ set margin_y [expr {4 * $row_height}]
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
 
-puts "size_core: standard cells [format %.1f $cell_area] um2 with $flops flops at scan size"
-puts "size_core: macros [format %.1f $macro_area] um2"
-puts "size_core: core area ([format %.1f $cell_area] + [format %.1f $macro_area]) / $utilization = [format %.1f $core_area] um2"
-puts "size_core: height sqrt([format %.1f $core_area] / 4) rounded to $rows rows of $row_height um = [format %.3f $height] um"
-puts "size_core: width [format %.1f $core_area] / [format %.3f $height] rounded to $sites sites of $site_width um = [format %.3f $width] um"
 puts "size_core: utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]%, aspect [format %.3f [expr {$width / $height}]]"
 
 # Write the outline for the floorplan stage
