@@ -105,5 +105,15 @@ puts "eco: $swapped cells swapped to a faster threshold voltage"
 # Hold at the fast corner after the swaps
 eco_report "after repair"
 
-orfs_write_db $::env(WPQ_ECO_DIR)/5_route.odb
-orfs_write_sdc $::env(WPQ_ECO_DIR)/5_route.sdc
+# Write the swaps, one instance and its new master a line. Closing
+# incremental global routing has destroyed the detailed wires of every net
+# on a swapped cell, so this session's database is not kept: flow/eco_apply.tcl
+# makes the same swaps on the routed database as the router left it.
+set out [open $::env(WPQ_ECO_DIR)/swaps.txt w]
+foreach inst [$block getInsts] {
+    if {[dict get $before [$inst getName]] ne [$inst getMaster]} {
+        puts $out "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $out
+puts "eco: wrote $swapped swaps to $::env(WPQ_ECO_DIR)/swaps.txt"

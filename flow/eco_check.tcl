@@ -27,3 +27,35 @@ proc check_swaps {before} {
     }
     return $swapped
 }
+
+# Return the names of the signal nets that carry routed wire
+proc wired_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Stop if any net that carried routed wire before (a list of names) has
+# lost it. The repair of run 20 lost the wires of all 103 nets on its 29
+# swapped cells when incremental global routing closed.
+proc check_wires {before} {
+    set block [ord::get_db_block]
+    set lost {}
+    foreach name $before {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $net eq "" || [$net getWire] eq "NULL" || [$net getWire] eq ""} {
+            lappend lost $name
+        }
+    }
+    if {[llength $lost]} {
+        error "eco: [llength $lost] nets lost their routed wire, among them [lrange $lost 0 4]"
+    }
+    return [llength $before]
+}

@@ -35,4 +35,14 @@ if {[catch {check_swaps $before} message]} {
     puts "eco_faults: FAIL, the check passed a buffer of another outline"
     incr failures
 }
+# Destroy the wire of one routed net, which the wire check must refuse
+set wired [wired_nets]
+set victim [$block findNet [lindex $wired 0]]
+odb::dbWire_destroy [$victim getWire]
+if {[catch {check_wires $wired} message]} {
+    puts "eco_faults: the wire check refused a net without its wire, as it must: $message"
+} else {
+    puts "eco_faults: FAIL, the wire check passed a net that lost its wire"
+    incr failures
+}
 exit [expr {$failures > 0}]
