@@ -846,23 +846,29 @@ that hold the port registers within 30 ps of the mean arrival are placed
 after the tree, where the spread already matches the routed one.
 
 After routing, ``flow/eco.tcl`` extracts the block with the platform's rules
-and swaps cells on failing setup paths from LVT to SLVT. A swap keeps the
-cell's outline and pins, so every wire stays, and the script stops if a
-swap would change either. Flops and clock gates are not swapped, since a
-faster flop shortens its direct scan path to the next flop and breaks hold.
-Repairs that need new cells are left to the stages before routing, because
-the detailed router reroutes every net of a routed block. Run 17 met setup
-at SS this way with 76 swaps, from -44.6 ps.
+and chooses threshold-voltage swaps: LVT to SLVT on failing setup paths and
+on the drivers of nets over the slew limit, and LVT or SLVT to RVT on hold
+paths under a margin at the fast corner where the cell keeps 60 ps of setup
+slack. A swap keeps the cell's outline and pins. Flops and clock gates are
+not swapped, since a faster flop shortens its direct scan path to the next
+flop and breaks hold. The session that chooses the swaps needs incremental
+global routing open, and closing it destroys the wires of every net on a
+changed cell, so ``flow/eco_apply.tcl`` makes the same swaps on the routed
+database as the router left it and stops if any routed net loses its wire.
+Repairs that need new cells are left to the stages before routing. Run 21
+met setup at SS this way with 29 swaps, from -28.3 ps.
 
 Implementation status
 ---------------------
 
-Run 16 is the last block routed and signed off in full, with the RTL before
-the overlapping moves (R21), the 16 read buffers and the drain change (R22).
-Run 18 built the current RTL through global route, and run 19 repeats it
-from the tree with a fix to the hold session (+9.0 ps setup and +14.4 ps
-hold at global route); neither was routed in detail when these figures were
-taken. The records in ``runs/`` give the reports behind them.
+The RTL is frozen (``rtl/`` as of 8012893), with the core outline of
+395.064 x 98.820 um that 46% utilization gives it. ``make signoff`` built it
+from a clean checkout (run 20) and, after a fix to the repair stage, signed
+it off in full in both modes at SS, TT and FF (run 21): 21 checks pass, and
+hold at FF, slew on one net, static IR drop, one register's clock arrival
+and the recorded figures miss. Swaps to RVT on hold paths after routing
+meet hold in sign-off's slack check (run 23). The records in ``runs/`` give the reports
+behind them.
 
 .. list-table::
    :header-rows: 1
@@ -870,7 +876,7 @@ taken. The records in ``runs/`` give the reports behind them.
    * - Figure
      - Planning value
      - Run 16
-     - Run 18
+     - Run 21
    * - ``ENTRIES``
      - 64
      - 40
@@ -878,11 +884,11 @@ taken. The records in ``runs/`` give the reports behind them.
    * - Cells after synthesis, before scan
      - 50,000
      - 77,869
-     - 98,189
+     - 98,180
    * - Flops
      - 19,000
      - 19,219
-     - 24,198
+     - 24,202
    * - Core outline
      - 320.76 x 80.19 um
      - 357.372 x 89.370 um
@@ -894,26 +900,34 @@ taken. The records in ``runs/`` give the reports behind them.
    * - Standard cells after routing
      -
      - 85,672 (1,587 clock gates, 980 + 280 hold buffers)
-     - not routed yet
+     - 108,137 (2,341 clock gates, 14,941 repair and hold buffers)
    * - SLVT share
      - 35% or less
      - 0.59%
-     - not routed yet
+     - 2.16%
    * - Scan chains
      - 16 on ``core_clk``, 1 on ``csr_clk``
      - 16 of 1,198 flops, 1 of 35 flops
      - 15 of 1,510 and one of 1,511 flops, 1 of 37 flops
    * - Worst setup slack at SS, extracted
      - 0
-     - -44.6 ps (71 endpoints); met after the repair stage on its rebuild
-       (run 17)
-     - not routed yet
+     - -44.6 ps (71 endpoints)
+     - +10.1 ps
    * - Worst hold slack at FF, extracted
      - 0
      - +3.7 ps
-     - not routed yet
+     - -5.7 ps (27 endpoints); +0.6 ps with the repair stage's hold swaps
+       (run 23, slack check only)
+   * - Power on the workload
+     -
+     - not measured
+     - 87.1 mW
+   * - Static IR drop, VDD
+     - 1.5% (goal), 3% (limit)
+     - not measured
+     - 3.10%
 
-The 16 read buffers account for most of the growth from run 16 to run 18
+The 16 read buffers account for most of the growth from run 16 to run 21
 (the slices from 4,459 to 6,777 um2 of cells after synthesis), and the
 overlapping moves for 235 um2 of the mapper.
 

@@ -92,6 +92,72 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "eco: slew round $round, [dict size $drivers] drivers swapped to SLVT"
 }
+
+# Hold at the fast corner. Sign-off, one corner at a time, reads hold on
+# input-port paths worse than this two-corner session: -5.7 ps at FF on
+# run 21 against +0.6 ps here, and -0.4 ps on run 22 on a path that read
+# more than 12 ps here. Cells on every path under the margin go to their RVT
+# twins, which share the layout and are slower, where their setup slack
+# allows. Flops, clock gates and the exclusive-or cells, whose RVT fast view
+# lacks arcs of the slow one, are left alone.
+set hold_margin 25
+set setup_floor 60
+proc rvt_twin {master} {
+    if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} twin]} {
+        return ""
+    }
+    if {[regexp {^(ICG|SDF|DFF|DHL|DLL|XOR|XNOR|HA|FA|MAJ)} $master]} {
+        return ""
+    }
+    if {![llength [get_lib_cells -quiet $twin]]} {
+        return ""
+    }
+    return $twin
+}
+proc cell_setup_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[catch {get_property $pin slack_max} slack] || $slack eq "" || ![string is double $slack]} {
+            return -1e9
+        }
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+for {set round 1} {$round <= 3} {incr round} {
+    # Collect the cells first: a slack query updates timing and frees the
+    # paths that find_timing_paths returned (a segmentation fault otherwise)
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 20000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell ne ""} {
+                dict set candidates [get_full_name $cell] [get_property $cell ref_name]
+            }
+        }
+    }
+    set swaps {}
+    dict for {name master} $candidates {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        set twin [rvt_twin $master]
+        if {$twin ne "" && [cell_setup_slack [get_cells $name]] >= $setup_floor} {
+            dict set swaps $name $twin
+        }
+    }
+    if {![dict size $swaps]} {
+        break
+    }
+    dict for {name twin} $swaps {
+        replace_cell [get_cells $name] [lindex [get_lib_cells $twin] 0]
+    }
+    puts "eco: hold round $round, [dict size $swaps] cells swapped to RVT"
+    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 1
+}
+
 global_route -end_incremental
 foreach inst $held {
     $inst setDoNotTouch 0
@@ -100,7 +166,7 @@ foreach inst $held {
 # Check that every changed cell kept its outline and pin shapes
 source $::env(WPQ_FLOW_DIR)/eco_check.tcl
 set swapped [check_swaps $before]
-puts "eco: $swapped cells swapped to a faster threshold voltage"
+puts "eco: $swapped cells swapped to another threshold voltage"
 
 # Hold at the fast corner after the swaps
 eco_report "after repair"

@@ -134,3 +134,14 @@ the three pins of ``clock_htree_band1_net``), so the M5 to M6 range set for
 trunk nets does not reach the guides near the pins. The longest, 29.7 um on
 ``clock_htree_band1_net``, lies 8.2 um from any pin of its net. This is not
 fixed.
+
+Later finding: wires lost in this repair
+----------------------------------------
+
+The repair stage of this record destroyed the detailed wires of every net
+on a swapped cell when it closed incremental global routing. Run 17's
+repaired database has 201 multi-pin signal nets without wire, so the
+sign-off of setup above timed those nets without parasitics and does not
+stand. Sign-off's LVS found the same fault on run 20 (103 nets open); the
+fix, and the sign-off of the repaired frozen RTL, are in
+runs/12_clean_rebuild.rst.

@@ -17,4 +17,8 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 16,2026-12-20,RTL of 1faac72; flow of 8c508d4 (global route with the grid origin of d5f7819),GDS and full sign-off,-0.0446 (sign-off SS; 71 endpoints),-0.847 (sign-off SS),0.0037 (sign-off FF),0 (25.63% usage),0 (router and DRC deck),31938,85672 standard cells
 17,2026-12-20,rebuild of 0d9f10d (run 16) in an empty build folder; repair stage on the routed database tried,detailed route and repair stage (first repair stopped: incremental route rerouted every net),+0.0101 after 76 threshold-voltage swaps with flops held (repair stage; -0.0446 before),0.0 (repair stage; -0.847 before),0.0037 (repair stage at FF; -0.0024 in sign-off with flops swapped),0 (25.63% usage),0 (router),31938,85672 standard cells before the repair
 18,2026-12-20,current RTL (R21 overlapping moves; 16 read buffers and the drain change of R22; R23) with the flow of 6c67108 up to routing,detailed route (stopped at 30% of the first pass with 9031 violations so that run 19 could start from the tree with the hold-session fix),+0.0194 (global route),0.0 (global route),0.0150 (global route at fast),0 (25.87% usage),not reached,39040,98189 after synthesis
-19,2026-12-20,run 18 from the tree with clock wires on M5 in the hold session (flow of 1ab4d22),detailed route (started at the end of the session),+0.0090 (global route),0.0 (global route),0.0144 (global route at fast),0 (25.86% usage),not reached,39040,4903 + 318 hold buffers
+19,2026-12-20,run 18 from the tree with clock wires on M5 in the hold session (flow of 1ab4d22),detailed route (started again from its global route in the next session; stopped after 39 minutes at 40.8 GB since run 20 repeats it bit for bit and two routers do not fit in 48 GB),+0.0090 (global route),0.0 (global route),0.0144 (global route at fast),0 (25.86% usage),not reached,39040,4903 + 318 hold buffers
+20,2026-12-20,make signoff in a fresh clone of 7e99638 (RTL of 8012893),GDS and sign-off (stopped in sign-off after LVS found 103 nets open: the repair stage had destroyed the wires of every net on its 29 swapped cells),-0.0283 before the repair stage and +0.0101 after it (stage's own timing),-0.332 before the repair stage (stage's own timing),0.0006 (stage's own timing at fast),0 (25.86% usage),0 (router); LVS 103 opens,39040,108146 standard cells and 9 macros
+21,2026-12-20,run 20's routed database with the repair stage of 335c8cf (swaps made on the untouched routed database); final stage and make signoff in the same checkout,GDS and full sign-off in both modes at SS TT and FF,setup met at every corner (sign-off),0.0 (sign-off),-0.0057 (sign-off FF; 27 endpoints),0 (25.86% usage),0 (router and DRC deck),39040,108146 standard cells and 9 macros
+22,2026-12-20,run 21's routed database with hold swaps to RVT at a 12 ps margin in the repair stage (74 cells); final stage and sign-off's slack check only,GDS and sign-off --only slack,+0.0101 (sign-off SS),0.0 (sign-off),-0.00038 (sign-off FF; 4 endpoints),0 (25.86% usage),not run,39040,108146 standard cells and 9 macros
+23,2026-12-20,run 21's routed database with hold swaps to RVT at a 25 ps margin in the repair stage (1145 cells); final stage and sign-off's slack check only,GDS and sign-off --only slack (setup and hold met in both modes at every corner),+0.0053 (sign-off SS),0.0 (sign-off),+0.0006 (sign-off FF),0 (25.86% usage),not run,39040,108146 standard cells and 9 macros

@@ -10,71 +10,90 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Routed block, run 16](runs/wpq_channel_routed.png)
+![Routed block, run 21](runs/wpq_channel_routed.png)
 
-The block is **not signed off**. The last block routed and signed off in
-full is run 16, with the RTL before this round of changes. Its setup miss of
-44.6 ps at SS on the one-cycle tag match was met on its rebuild (run 17) by
-the new repair stage on the routed database, which swaps cells on the
-failing paths to SLVT without touching a wire. Sign-off passed setup in every
-mode and corner after its first version (56 swaps), which also swapped a
-scan flop and broke hold by 2.4 ps at FF. Flops are now held out (76 swaps,
-+10.1 ps in the stage's timing, not yet signed off). The RTL has since gained overlapping gap moves in
-one region (design review R21), 16 read buffers and a drain write that may
-leave beside a read miss (R22), which bring every workload seed and the
-one-region run to one request per cycle, and `csr_ack` now falls with the
-register-port reset pin (R23). Run 18 built that RTL at full size through
-global route (setup +19.4 ps and hold +15.0 ps there, no overflow) and was
-stopped in detailed routing to restart from the tree with a fix to the hold
-session (run 19). Run 19 passed global route with setup +9.0 ps and hold
-+14.4 ps and no overflow, and its detailed route had only started when this
-was written.
-Slew (49 pins over at SS after the swaps), the port-register clock spread, power, IR drop and one
-manufacturability count are still open on the routed block.
+The block is **not signed off**. The RTL is frozen (see below), and
+`make signoff` has built it from a clean checkout to GDS and run sign-off in
+full in both modes at SS, TT and FF (runs 20 and 21, runs/12_clean_rebuild.rst).
+The router left no violation, the repair stage after routing met setup at
+every corner with 29 swaps to SLVT, and sign-off passed 21 checks, among them
+setup, LVS, DRC, routing, equivalence, crossings and the bench on both
+netlists. It failed on hold at FF (-5.7 ps on 27 input-port paths), slew on
+one 113-load net in slice 6 (338 ps at FF against 320), static IR drop (3.10%
+on VDD against 3%, and so the block's goal of 1.5%), one reset register 79 ps
+ahead of the mean clock arrival, and the recorded figures, which are still
+run 16's. Swaps to RVT on hold paths, added to the repair stage since, meet
+hold: on run 21's routed database with 1,145 such swaps (run 23), sign-off's
+slack check passes in both modes at every corner, with +0.6 ps of hold at FF
+and +5.3 ps of setup at SS. The other checks were not run again on run 23.
+
+The first version of the repair stage destroyed the wires of every net on a
+swapped cell. Sign-off's LVS found that on run 20 (103 nets open), and run 17,
+whose setup sign-off after the repair was reported as passed, had 201 such
+nets timed without parasitics; that result is withdrawn. The stage now makes
+its swaps on the routed database as the router left it and stops if any
+routed net loses its wire.
 
 The block has one level, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen: `rtl/` as of 8012893, unchanged since, built in runs 18
+to 23. Later RTL changes need a reason from a report, a review or a failing
+test. The frozen floorplan is the outline that 46% utilization gives this
+RTL, fixed in `flow/config.mk` (`WPQ_FROZEN_CORE`):
+
+| | Width | Height | Area |
+|---|---|---|---|
+| Core | 395.064 um | 98.820 um | 39,040.2 um2 |
+| Die | 397.224 um | 100.980 um | 40,111.7 um2 |
+
+Coverage has joined `make ci` with the freeze.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | -44.6 ps worst setup slack at SS in func on run 16 (71 endpoints); met at every corner in both modes after the repair stage on its rebuild (run 17, +10.2 ps in the stage's own timing) | sign-off `slack`, runs 16 and 17 |
-| Hold | 8 ps uncertainty, at FF too | +3.7 ps at FF on run 16; run 17's first repair broke it by 2.4 ps with a swapped scan flop, and flops are now held out of the swaps (+3.7 ps in the stage's own timing) | sign-off `slack`, runs 16 and 17 |
-| Sustained throughput | 1 request per cycle | 1.0000 on the RTL, at every one of 700 seeds at 40 entries and 100 at 64; 1.0000 with every line in one region (`one_region`); not yet run on run 18's netlists | bench, design review R21 and R22 |
-| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload` |
-| Cells | about 50,000 | 98,189 after synthesis (run 18; 77,869 in run 16) | runs 16 and 18 |
-| Utilization at start | 46% | 46.39% | run 18, `make check-floorplan` |
-| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um (run 18; 357.372 x 89.370 um in run 16) | runs 16 and 18 |
-| SLVT share | at most 35% of cells | 0.59% (508 of 85,672) | `make check-vt`, run 16 |
-| Static IR drop | 3% per rail, block share 1.5% | not computed by sign-off (no workload activity on run 16's netlist); the flow's own analysis read 3.18% on VDD, 3.11% on VSS | run 16 |
-| Clock trunk below M5 | zero | 2,313 segments, 654.2 um, of which 1,584 are via-stack jogs under 200 nm and about 95 run 1 to 30 um on M4 | `make check-rules`, runs 16 and 17 |
-| Cells missing padding | zero | 0 of 32,988 | `make check-rules`, run 16 |
-| Shapes on reserved M7 tracks | zero | 0 on 1,405 tracks | `make check-rules`, run 16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 62 pins over 320 ps at SS on run 16, 49 after the repair stage on run 17 | sign-off `electrical`, runs 16 and 17 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 78.3 ps at SS on run 16; delay cells after the tree now take the earliest from 74 to 31 ps ahead of the mean in the estimate, not yet measured routed | sign-off `clocks`, run 16; runs/10_routed_repair.rst |
-| Clock-domain crossings | every crossing listed and checked | 8 of 8 | sign-off `crossings` on run 16 |
-| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing`, run 16 |
-| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 16 of 1,198 and 1 of 35 registers, all shift in the routed netlist (run 16); 1,510 to 1,511 and 37 stitched in run 18 | `make scan-shift`, run 16; `make check-floorplan`, run 18 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor changes only media port outputs while `media_cmd_valid` is low, which the interface leaves open | sign-off `mutants` on the current RTL |
-| Coverage | 90% of lines and branches | 99.16% of lines, 98.09% of branches | sign-off `coverage` on the current RTL and testbench |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | setup met at every corner in both modes: +10.1 ps at SS, +153.5 ps at TT, +215.8 ps at FF in func, after 29 swaps to SLVT in the repair stage (-28.3 ps before them); +5.3 ps at SS with the hold swaps too (run 23) | sign-off `slack`, runs 21 and 23 |
+| Hold | 8 ps uncertainty, at FF too | met with the repair stage's hold swaps: +0.6 ps at FF, +12.7 ps at TT, +20.7 ps at SS in both modes (run 23); -5.7 ps at FF on 27 input-port endpoints without them (run 21) | sign-off `slack`, runs 21 and 23 |
+| Sustained throughput | 1 request per cycle | 1.0000 on the RTL, at every one of 700 seeds at 40 entries and 100 at 64, and with every line in one region; the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 21 |
+| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 21 |
+| Cells | about 50,000 | 98,180 after synthesis, 108,137 placed with scan, tree and repair | sign-off `size` and `placement`, run 21 |
+| Utilization at start | 46% | 46.39% with tap cells; 50.5% after routing | `make check-floorplan`, run 18; sign-off `placement`, run 21 |
+| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement`, run 21 |
+| SLVT share | at most 35% of cells | 2.16% (2,332 of 108,137) | `make check-vt`, run 21 |
+| Power | | 87.1 mW on the workload at TT (61.1 internal, 11.1 switching, 11.7 clock, 1.4 leakage; SRAMs at 1.5 mW each) | sign-off `power`, run 21 |
+| Static IR drop | 3% per rail, block share 1.5% | 3.10% on VDD (21.7 mV, at the SRAM of slice 7), 2.91% on VSS | sign-off `ir` and `goals`, run 21 |
+| Clock trunk below M5 | zero | 2,867 segments, 880.9 um on 157 trunk nets | `make check-rules`, run 21 |
+| Cells missing padding | zero | 0 of 42,146 | `make check-rules`, run 21 |
+| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 21 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 31 pins over 320 ps at FF and 6 at TT in both modes, all on one 113-load net in slice 6 (worst 338.2 ps) | sign-off `electrical`, run 21 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 2,368 of 2,369 within; `core_reset_delay[0]` 79.3 ps ahead at SS, 57.9 ps at TT | sign-off `clocks`, run 21 |
+| Clock-domain crossings | every crossing listed and checked | 79 crossings, 8 of 8 items | sign-off `crossings`, run 21 |
+| DRC, LVS, routing | clean | pass; 0 router violations | sign-off `drc`, `lvs`, `routing`, run 21 |
+| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 20 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor changes only media port outputs while `media_cmd_valid` is low, which the interface leaves open | sign-off `mutants`, run 21 |
+| Coverage | 90% of lines and branches | 99.16% of lines, 98.09% of branches | sign-off `coverage`, run 21 |
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
-Figures name their run. Runs 16 and 17 are the RTL of 1faac72 with the flow
-of 8c508d4, and run 17 adds the repair stage of the current flow; run 18 is
-the current RTL and flow. The IR figures from the flow rest on a
-typical-only SRAM view and the flow's default activity, so they are
-estimates.
+Figures name their run: runs 20 and 21 are `make signoff` on the frozen RTL
+(runs/12_clean_rebuild.rst), runs 22 and 23 its repair stage with hold
+swaps at two margins. Power
+and IR drop rest on the SRAMs' typical-only view and the 1.5 mW that
+sign-off is given for each, so they are estimates.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Run 19 (the current RTL) is to be routed, repaired and signed off in full, with the netlist runs, power and IR.
-- Hold repair after the tree places over 4,000 buffers, mostly on input-port registers whose minimum input delay is zero from the mean clock arrival; the minimum input delays and the 15 ps hold margin are to be reviewed.
-- Slew after routing: the repair stage cannot upsize drivers without new wires, so the slew margin before routing has to cover it.
-- Port-register clock spread after routing, with the delay cells placed after the tree.
-- Manufacturability: clock-trunk wire below M5, from the global router's M4 guides near the trunk buffers' pins.
-- The RTL freeze and the frozen outline wait for a routed and signed-off run of the current RTL.
+- Hold at FF is met by 0.6 ps only with 1,145 swaps to RVT after routing (run 23), and sign-off, one corner at a time, reads input-port paths more than 12 ps worse than the flow's two-corner session; the hold repair before routing should use sign-off's single-corner view. Run 23 has had sign-off's slack check only.
+- Slew on one 113-load net in slice 6: the net needs a split before routing, since the repair after routing keeps every wire.
+- Static IR drop of 3.10% at the SRAM of slice 7, against 3% and the goal of 1.5%: the grid near the SRAMs needs work.
+- `core_reset_delay[0]` is clocked 79 ps ahead of the mean arrival: the delay cells after the tree do not count it as a port register.
+- Clock trunk below M5: the global router gives trunk nets M4 guides despite the clock layer range.
+- `runs/signoff.csv` still holds run 16's figures; a full sign-off with `--record` on the frozen RTL's layout is to follow.
+- Hold repair places about 5,200 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
+- `make signoff` from the clean checkout reached sign-off 3 h 20 min after it started (run 20); it was completed from its routed database after the repair stage's fix (run 21).
 
 ## Building and testing
 
@@ -87,11 +106,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the testbench and the mutant draw through sign-off beside the flow
-through detailed placement, then the early sign-off check on the placed
-database, the floorplan and scan check, and the four-state reset check. It
-took 1,423 s (24 minutes) in a fresh checkout with an empty HOME, run at low
-priority beside a detailed route, against an aim of 20 minutes.
+It runs the testbench, the mutant draw and coverage through sign-off beside
+the flow through detailed placement, then the early sign-off check on the
+placed database, the floorplan and scan check, and the four-state reset
+check. It took 21 minutes in a fresh checkout of 335c8cf with an empty HOME
+and an empty environment apart from PATH, run at low priority beside
+sign-off, against an aim of 20 minutes.
 
 | Target | What it does |
 |---|---|
@@ -99,7 +119,7 @@ priority beside a detailed route, against an aim of 20 minutes.
 | `make mutants`, `make coverage` | the mutant draw and coverage, through sign-off |
 | `make model` | the two Murphi models and their five fault variants (outside CI) |
 | `make workload64` | the workload at 64 entries, outside sign-off |
-| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saved under build/flow; `eco` repairs the routed database on extracted wires and routes the changed nets again (flow variant `eco`), and `final` writes the GDS from it |
+| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saved under build/flow; `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`), and `final` writes the GDS from it |
 | `make early` | sign-off's constraint and tap check on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
@@ -107,7 +127,7 @@ priority beside a detailed route, against an aim of 20 minutes.
 | `make four-state` | Icarus power-up run with no control output unknown after reset |
 | `make scan-shift` | a pattern flushed through all 17 scan chains of the routed netlist in Icarus |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a timing view at each corner, in build/flow/handoff |
-| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI, about three hours; not yet run end to end) |
+| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI; about 4 h 30 min on eight threads, runs 20 and 21) |
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
