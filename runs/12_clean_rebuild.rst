@@ -207,7 +207,42 @@ stage's own timing, since none of its cells was swapped.
 Project checks (make signoff)
 -----------------------------
 
-@@CHECKS@@
+.. code-block:: text
+
+   PASS layout
+   FAIL signoff (log build/verdict_signoff.log)
+   FAIL rules (log build/verdict_rules.log)
+   PASS rules-faults
+   PASS vt
+   PASS vt-faults
+   PASS eco-faults
+   PASS floorplan
+   PASS floorplan-faults
+   PASS four-state
+   PASS scan-shift
+   PASS workload64
+   PASS model
+   PASS handoff
+   PASS picture
+
+The figures behind them, on run 21:
+
+.. code-block:: text
+
+   check_rules: trunk wire below M5: 2867 segments, 880.89 um
+   check_rules: 0 of 42146 padded cells missing padding
+   check_rules: 0 shapes on reserved M7 tracks            (1552 reserved M7 tracks)
+   check_vt: PASS, SLVT share 2.16% of 108137 cells
+   check_floorplan: pass  outline: core 395.064 x 98.820 um, aspect 3.998
+   scan-shift: chain 0 to 14: 1510 flops each, chain 15: 1511, chain 16 (csr_clk): 37, all PASS
+   workload64: FIGURE media_command_slot_use 0.5370, FIGURE read_hit_latency_cycles 4, PASS
+   model: PASS
+
+The scan-shift run with chain 5 cut fails on chain 5 alone, as it must, and
+``make handoff`` wrote the GDS, netlist, SPEF, constraints by mode, the
+abstract LEF and the slow and fast timing views, each view in a session of
+its own. ``make signoff`` exits with 1, since sign-off and the rule check
+fail.
 
 
 Clock trunk below M5: the global router's guides
