@@ -89,7 +89,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Hold at FF is met by 0.6 ps only with 1,145 swaps to RVT after routing (run 23), and sign-off, one corner at a time, reads input-port paths more than 12 ps worse than the flow's two-corner session; the hold repair before routing should use sign-off's single-corner view. Run 23 has had sign-off's slack check only.
 - Slew on one 113-load net in slice 6: the net needs a split before routing, since the repair after routing keeps every wire.
 - Static IR drop of 3.10% at the SRAM of slice 7, against 3% and the goal of 1.5%: the grid near the SRAMs needs work.
-- `core_reset_delay[0]` is clocked 79 ps ahead of the mean arrival at SS; why the delay cells after the tree miss it is not analysed yet.
+- `core_reset_delay[0]` is clocked 79 ps ahead of the mean arrival at SS: sign-off counts it as a port register, while `flow/port_clock.tcl` skips the cones of the reset ports.
 - Clock trunk below M5: the global router gives trunk nets M4 guides despite the clock layer range.
 - `runs/signoff.csv` still holds run 16's figures; a full sign-off with `--record` on the frozen RTL's layout is to follow.
 - Hold repair places about 5,200 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
