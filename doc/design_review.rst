@@ -134,8 +134,9 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - medium
      - The block takes 1.5% as its own share with a goal on
        ``ir_drop_pct``, and the integration notes give the top 1.5%.
-     - ``signoff`` ir with the goal. Not yet run, because the block is not
-       routed.
+     - ``signoff`` ir with the goal: 3.10% on VDD in run 21, over both the
+       goal of 1.5% and the 3% limit, worst at the SRAM of slice 7; open in
+       ``signoff/pending``.
    * - R10
      - H-tree branch points at mid-height land on macros, and the sixteen
        detectors do not fit at the center of the south band.
