@@ -867,7 +867,8 @@ from a clean checkout (run 20) and, after a fix to the repair stage, signed
 it off in full in both modes at SS, TT and FF (run 21): 21 checks pass, and
 hold at FF, slew on one net, static IR drop, one register's clock arrival
 and the recorded figures miss. Swaps to RVT on hold paths after routing
-meet hold in sign-off's slack check (run 23). The records in ``runs/`` give the reports
+meet hold, and sign-off in full on that layout (run 23) leaves open only
+the slew, IR drop and reset-register rows of ``signoff/pending``. The records in ``runs/`` give the reports
 behind them.
 
 .. list-table::
@@ -917,7 +918,7 @@ behind them.
      - 0
      - +3.7 ps
      - -5.7 ps (27 endpoints); +0.6 ps with the repair stage's hold swaps
-       (run 23, slack check only)
+       (run 23)
    * - Power on the workload
      -
      - not measured

@@ -196,10 +196,32 @@ failure is the stale pending row, since removed. Its worst slacks (ns):
    func     0.0053     0.0207    0.1535     0.0127    0.2158     0.0006
    shift    4.3738     0.0207    4.4925     0.0127    4.5548     0.0006
 
-Run 23 made 1,145 swaps to RVT and 29 to SLVT. Its other checks (LVS, DRC,
-power, IR drop, clocks, slew, netlist runs) were not run again; the swaps
-keep every wire and outline, so the layout checks are expected to repeat
-run 21's, which is not shown.
+Run 23 made 1,145 swaps to RVT and 29 to SLVT.
+
+Sign-off in full on run 23
+--------------------------
+
+``signoff run signoff/wpq_channel.toml -j 8 --record`` then ran on run 23's
+database and GDS (63 minutes), and wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL wpq_channel (not signed off): 24 passed; failed: record; open: ir, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  slack        39 of 39 items passed, 1135 s
+   PASS  gatesim      24 of 24 items passed, 2077 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row wpq_channel:record: remove the row
+           note: 17 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=87.053 period_ns=1.111 setup_slack_ns=0.005325 hold_slack_ns=0.000629 ...
+
+Every check passes or fails only under a pending row (slew on the net in
+slice 6, IR drop and its goal, the early reset register), except
+``record``: the pending row for the old figures was read at the start of
+the run, and the run itself recorded the new ones. The row is removed with
+the recorded figures, so the next sign-off of this layout should end
+SIGNOFF OPEN; that has not been run. The figures of runs 21 and 23 agree
+except for the slacks (setup +10.1 and +5.3 ps, hold -5.7 and +0.6 ps) and
+the power (87.061 and 87.053 mW).
 
 The path of run 22's worst hold read more than 12 ps of slack in the
 stage's own timing, since none of its cells was swapped.

@@ -14,7 +14,8 @@ times at the controller top.
 
 The block is **not signed off**. The RTL is frozen (see below), and
 `make signoff` has built it from a clean checkout to GDS and run sign-off in
-full in both modes at SS, TT and FF (runs 20 and 21, runs/12_clean_rebuild.rst).
+full in both modes at SS, TT and FF (runs 20 and 21, runs/12_clean_rebuild.rst),
+and sign-off ran in full again after a change to the repair stage (run 23).
 The router left no violation, the repair stage after routing met setup at
 every corner with 29 swaps to SLVT, and sign-off passed 21 checks, among them
 setup, LVS, DRC, routing, equivalence, crossings and the bench on both
@@ -23,9 +24,12 @@ one 113-load net in slice 6 (338 ps at FF against 320), static IR drop (3.10%
 on VDD against 3%, and so the block's goal of 1.5%), one reset register 79 ps
 ahead of the mean clock arrival, and the recorded figures, which are still
 run 16's. Swaps to RVT on hold paths, added to the repair stage since, meet
-hold: on run 21's routed database with 1,145 such swaps (run 23), sign-off's
-slack check passes in both modes at every corner, with +0.6 ps of hold at FF
-and +5.3 ps of setup at SS. The other checks were not run again on run 23.
+hold: on run 21's routed database with 1,145 such swaps (run 23), sign-off
+in full passes 24 checks, slack included in both modes at every corner
+(+0.6 ps of hold at FF, +5.3 ps of setup at SS), and leaves open only the
+slew, IR drop and reset-register rows of `signoff/pending`. It recorded its
+figures in `runs/signoff.csv`, and failed `record` only on the stale row for
+the old figures, now removed.
 
 The first version of the repair stage destroyed the wires of every net on a
 swapped cell. Sign-off's LVS found that on run 20 (103 nets open), and run 17,
@@ -86,12 +90,11 @@ sign-off is given for each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Hold at FF is met by 0.6 ps only with 1,145 swaps to RVT after routing (run 23), and sign-off, one corner at a time, reads input-port paths more than 12 ps worse than the flow's two-corner session; the hold repair before routing should use sign-off's single-corner view. Run 23 has had sign-off's slack check only.
+- Hold at FF is met by 0.6 ps only with 1,145 swaps to RVT after routing (run 23), and sign-off, one corner at a time, reads input-port paths more than 12 ps worse than the flow's two-corner session; the hold repair before routing should use sign-off's single-corner view.
 - Slew on one 113-load net in slice 6: the net needs a split before routing, since the repair after routing keeps every wire.
 - Static IR drop of 3.10% at the SRAM of slice 7, against 3% and the goal of 1.5%: the grid near the SRAMs needs work.
 - `core_reset_delay[0]` is clocked 79 ps ahead of the mean arrival at SS: sign-off counts it as a port register, while `flow/port_clock.tcl` skips the cones of the reset ports.
 - Clock trunk below M5: the global router gives trunk nets M4 guides despite the clock layer range.
-- `runs/signoff.csv` still holds run 16's figures; a full sign-off with `--record` on the frozen RTL's layout is to follow.
 - Hold repair places about 5,200 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - `make signoff` from the clean checkout reached sign-off 3 h 20 min after it started (run 20); it was completed from its routed database after the repair stage's fix (run 21).
 
