@@ -3,6 +3,12 @@
 # Port registers of core_clk and their clock arrivals at the slow corner.
 # The ports' cones are walked in the database up to the first sequential
 # cell, forward from the inputs and backward from the outputs.
+# The reset inputs count too. Sign-off counts core_reset_delay[0], which
+# core_rst_n reaches through the reset synchronizer's scan bypass, as a port
+# register; with the reset ports left out it got no delay cell and arrived
+# 79.3 ps before the mean at SS in run 21. Their walk also takes in the
+# synchronizer's own registers through their reset pins, which sign-off does
+# not count; a delay cell on one of them is harmless.
 proc port_cone_registers {direction} {
     set block [ord::get_db_block]
     set registers {}
@@ -11,7 +17,7 @@ proc port_cone_registers {direction} {
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getIoType] ne $direction || [string match csr_* $name] || [string match scan_* $name]
-            || [string match *_clk $name] || [string match *rst_n $name]} {
+            || [string match *_clk $name]} {
             continue
         }
         lappend frontier [$bterm getNet]
