@@ -68,13 +68,25 @@ source $::env(WPQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the port registers that the tree clocks earliest. The routed
-# database gets the same step again on extracted wires (eco.tcl).
+# Delay the port registers that the tree clocks earliest. This is the only
+# place that does so: the repair after routing swaps threshold voltages only.
 source $::env(WPQ_FLOW_DIR)/port_clock.tcl
 delay_early_port_registers 30.0 clock_repair {estimate_parasitics -placement}
 
 # Estimate every net again. Repair after the inserted cells stopped with
 # EST-0104 (inconsistent parasitics state) in run 18 without it.
+estimate_parasitics -placement
+
+# Hold every net to 64 loads from here on. In run 21 a placement buffer in
+# slice 6 drove 113 loads of the read-response select: global route estimated
+# 214 ps of slew at its loads, the routed wire gave 338 ps against the 320 ps
+# limit at FF, and the repair after routing cannot mend it without new wires.
+# Held in the flow's constraints from placement on, the limit cost
+# timing-driven placement about ten minutes of repair, which CI cannot spare.
+# The global-route repair reads this stage's constraints, so the limit holds
+# there too. Sign-off reads no fanout limit.
+set_max_fanout 64 [current_design]
+repair_design_helper
 estimate_parasitics -placement
 
 # Report the tree before repair
