@@ -50,8 +50,29 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM grid: M5 straps across the macro's M4 supply pins, tied to the M6 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch [expr {8.0 * $reserved_period / $micron}] -offset 0.6
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# SRAM grids, one a macro: M5 straps across the macro's M4 supply pins, tied
+# to the M6 straps and, through stacks, straight to the M8 straps above the
+# macro. Each SRAM draws 6.5 mW of the block's 87.1 mW on the workload, and in
+# run 21 the worst drop sat at the SRAM of slice 7 (3.10%), whose current had
+# to cross 3.6 um of M6 and 7.3 um of M8 to the nearest stacks beside the
+# macro. Each strap is centred on the middle free track between two reserved
+# M7 tracks, as in the standard-cell grid, so that the stacks' M7 pads stay off
+# the reserved tracks; pdngen reads the offset from the macro's west edge and
+# matches -instances as a regular expression.
+set sram_grids 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set x [[$inst getBBox] xMin]
+    set first [expr {$first_center + (($x + int(0.472 * $micron) - $first_center + $reserved_period - 1) / $reserved_period) * $reserved_period}]
+    set grid "sram_[incr sram_grids]"
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list [regsub -all {[][\\.]} [$inst getName] {\\&}]] \
+        -halo {1.08 1.08 1.08 1.08}
+    add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch [expr {8.0 * $reserved_period / $micron}] \
+        -offset [expr {double($first - $x) / $micron}]
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.078 0.078}
+}
+puts "pdn: $sram_grids SRAM grids"
