@@ -31,7 +31,7 @@ FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/su
 FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/port_clock.tcl flow/clock_hold.tcl \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
-FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_tracks.tcl
+FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_tracks.tcl flow/trunk_guides.tcl
 FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 

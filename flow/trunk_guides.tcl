@@ -1,0 +1,158 @@
+# Clock trunk guides on M5 and M6
+#
+# The global router takes the clock range of set_routing_layers as a
+# preference only. A plain global route of run 20's tree database gave
+# clock_htree_band1_net a 34.8 um run on M4, and the detailed router follows
+# the guides: run 20 left 208.6 um of that net's wire below M5, and 880.9 um on
+# 157 trunk nets. Here every guide run of a trunk net below M5 that spans more
+# than one gcell moves to M6 if it runs along x and to M5 if it runs along y.
+# Wherever another guide of the net meets the run, its ends included, the old
+# layer stays for one gcell and a stack of guides joins it to the new layer.
+# Single gcells, such as the stacks at the pins, stay as they are.
+
+# The trunk: clock nets, from the clock ports down, that drive only tree
+# buffers and inverters. rules-check counts the same nets.
+proc trunk_guide_nets {block} {
+    set frontier {}
+    foreach port {core_clk csr_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "trunk_guides: clock port $port not found"
+        }
+        lappend frontier [$bterm getNet]
+    }
+    set trunk {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            set only_tree 1
+            set children {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                    set only_tree 0
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend children [$output getNet]
+                    }
+                }
+            }
+            if {$only_tree} {
+                lappend trunk $net
+                lappend next {*}$children
+            }
+        }
+        set frontier $next
+    }
+    return $trunk
+}
+
+# Overlap of two boxes given as {xl yl xh yh}, or an empty list
+proc trunk_guide_overlap {a b} {
+    lassign $a axl ayl axh ayh
+    lassign $b bxl byl bxh byh
+    set xl [expr {max($axl, $bxl)}]
+    set yl [expr {max($ayl, $byl)}]
+    set xh [expr {min($axh, $bxh)}]
+    set yh [expr {min($ayh, $byh)}]
+    if {$xl >= $xh || $yl >= $yh} {
+        return {}
+    }
+    return [list $xl $yl $xh $yh]
+}
+
+proc trunk_guides_move {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set micron [$tech getDbUnitsPerMicron]
+    set levels {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            dict set levels [$layer getRoutingLevel] $layer
+        }
+    }
+    set m5 [[$tech findLayer M5] getRoutingLevel]
+    set m6 [[$tech findLayer M6] getRoutingLevel]
+
+    set nets [trunk_guide_nets $block]
+    set moved_nets 0
+    set moved_runs 0
+    set moved_length 0
+    set unguided 0
+    foreach net $nets {
+        # Every guide as {level box connected_to_term via_level}. A run's via
+        # layer is its own, and a gcell's is the layer that it joins.
+        set guides {}
+        foreach guide [$net getGuides] {
+            set rect [$guide getBox]
+            lappend guides [list [[$guide getLayer] getRoutingLevel] \
+                                [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] [$guide isConnectedToTerm] \
+                                [[$guide getViaLayer] getRoutingLevel]]
+        }
+        if {![llength $guides]} {
+            incr unguided
+            continue
+        }
+        set kept {}
+        set added {}
+        set runs 0
+        for {set i 0} {$i < [llength $guides]} {incr i} {
+            lassign [lindex $guides $i] level box term
+            lassign $box xl yl xh yh
+            set width [expr {$xh - $xl}]
+            set height [expr {$yh - $yl}]
+            set gcell [expr {min($width, $height)}]
+            if {$level >= $m5 || max($width, $height) <= $gcell} {
+                lappend kept [lindex $guides $i]
+                continue
+            }
+            set target [expr {$width > $height ? $m6 : $m5}]
+            lappend added [list $target $box 0 $target]
+            incr runs
+            incr moved_length [expr {max($width, $height)}]
+            # Join the run to every guide that meets it, on the old layer and
+            # through each layer up to the new one
+            for {set j 0} {$j < [llength $guides]} {incr j} {
+                if {$j == $i} {
+                    continue
+                }
+                set meet [trunk_guide_overlap $box [lindex $guides $j 1]]
+                if {![llength $meet]} {
+                    continue
+                }
+                for {set stack $level} {$stack <= $target} {incr stack} {
+                    lappend added [list $stack $meet 0 [expr {$stack < $target ? $stack + 1 : $stack}]]
+                }
+            }
+        }
+        if {!$runs} {
+            continue
+        }
+        incr moved_nets
+        incr moved_runs $runs
+        $net clearGuides
+        set made {}
+        foreach guide [concat $kept $added] {
+            lassign $guide level box term via
+            set key "$level $box"
+            if {[dict exists $made $key]} {
+                continue
+            }
+            dict set made $key 1
+            set new [odb::dbGuide_create $net [dict get $levels $level] [dict get $levels $via] [odb::new_Rect {*}$box] 0]
+            if {$term} {
+                $new setIsConnectedToTerm 1
+            }
+        }
+    }
+    puts [format "trunk_guides: %d trunk nets, %d of them with %d guide runs below M5 moved to M5 and M6, %.1f um" \
+              [llength $nets] $moved_nets $moved_runs [expr {double($moved_length) / $micron}]]
+    if {$unguided} {
+        puts "trunk_guides: $unguided trunk nets have no guides (no wire to route)"
+    }
+}
