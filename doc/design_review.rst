@@ -134,9 +134,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - medium
      - The block takes 1.5% as its own share with a goal on
        ``ir_drop_pct``, and the integration notes give the top 1.5%.
-     - ``signoff`` ir with the goal: 3.10% on VDD in run 21, over both the
-       goal of 1.5% and the 3% limit, worst at the SRAM of slice 7; open in
-       ``signoff/pending``.
+     - ``signoff`` ir with the goal: 3.10% on VDD in runs 21 and 24, over
+       both the goal of 1.5% and the 3% limit, worst at the SRAM of slice 7;
+       open in ``signoff/pending``. The SRAMs' straps now stack straight to
+       M8 (runs/13_closure_changes.rst), not yet through a run.
    * - R10
      - H-tree branch points at mid-height land on macros, and the sixteen
        detectors do not fit at the center of the south band.

@@ -22,3 +22,4 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 21,2026-12-20,run 20's routed database with the repair stage of 335c8cf (swaps made on the untouched routed database); final stage and make signoff in the same checkout,GDS and full sign-off in both modes at SS TT and FF,setup met at every corner (sign-off),0.0 (sign-off),-0.0057 (sign-off FF; 27 endpoints),0 (25.86% usage),0 (router and DRC deck),39040,108146 standard cells and 9 macros
 22,2026-12-20,run 21's routed database with hold swaps to RVT at a 12 ps margin in the repair stage (74 cells); final stage and sign-off's slack check only,GDS and sign-off --only slack,+0.0101 (sign-off SS),0.0 (sign-off),-0.00038 (sign-off FF; 4 endpoints),0 (25.86% usage),not run,39040,108146 standard cells and 9 macros
 23,2026-12-20,run 21's routed database with hold swaps to RVT at a 25 ps margin in the repair stage (1145 cells); final stage then sign-off --only slack and sign-off in full with --record,GDS and full sign-off (24 passed; open: ir clocks electrical goals; record failed on a stale pending row),+0.0053 (sign-off SS),0.0 (sign-off),+0.0006 (sign-off FF),0 (25.86% usage),not run,39040,108146 standard cells and 9 macros
+24,2026-12-20,make signoff JOBS=8 in a fresh clone of 288217d (RTL of 8012893),GDS and full sign-off in both modes at SS TT and FF in one go (SIGNOFF OPEN: 25 passed; open: ir clocks electrical goals),+0.0053 (sign-off SS),0.0 (sign-off),+0.0006 (sign-off FF),0 (25.86% usage),0 (router and DRC deck),39040,108146 standard cells and 9 macros

@@ -10,26 +10,30 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Routed block, run 21](runs/wpq_channel_routed.png)
+![Routed block, runs 21 and 24](runs/wpq_channel_routed.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and
-`make signoff` has built it from a clean checkout to GDS and run sign-off in
-full in both modes at SS, TT and FF (runs 20 and 21, runs/12_clean_rebuild.rst),
-and sign-off ran in full again after a change to the repair stage (run 23).
-The router left no violation, the repair stage after routing met setup at
-every corner with 29 swaps to SLVT, and sign-off passed 21 checks, among them
-setup, LVS, DRC, routing, equivalence, crossings and the bench on both
-netlists. It failed on hold at FF (-5.7 ps on 27 input-port paths), slew on
-one 113-load net in slice 6 (338 ps at FF against 320), static IR drop (3.10%
-on VDD against 3%, and so the block's goal of 1.5%), one reset register 79 ps
-ahead of the mean clock arrival, and the recorded figures, which are still
-run 16's. Swaps to RVT on hold paths, added to the repair stage since, meet
-hold: on run 21's routed database with 1,145 such swaps (run 23), sign-off
-in full passes 24 checks, slack included in both modes at every corner
-(+0.6 ps of hold at FF, +5.3 ps of setup at SS), and leaves open only the
-slew, IR drop and reset-register rows of `signoff/pending`. It recorded its
-figures in `runs/signoff.csv`, and failed `record` only on the stale row for
-the old figures, now removed.
+`make signoff` has built it from a clean checkout of 288217d to GDS in one go,
+the repair stage after routing included, and run sign-off in full in both
+modes at SS, TT and FF (run 24, runs/13_closure_changes.rst). Its routed
+database is bit for bit that of run 20, and its repair stage made the same
+1,145 swaps to RVT and 29 to SLVT as run 23. Sign-off passed 25
+checks, among them slack in both modes at every corner (+5.3 ps of setup at
+SS, +0.6 ps of hold at FF), LVS, DRC, routing, equivalence, crossings,
+gatesim, the bench on both netlists and the recorded figures, and left open
+only the rows of `signoff/pending`: slew on one 113-load net in slice 6
+(338 ps at FF against 320), static IR drop (3.10% on VDD against 3%, and so
+the block's goal of 1.5%), and one reset register 79 ps ahead of the mean
+clock arrival. Its verdict is SIGNOFF OPEN. Of the project checks, the rule
+count failed on 880.9 um of clock-trunk wire below M5, and every other
+project check passed.
+
+Four changes to the flow have landed since (runs/13_closure_changes.rst),
+each tried up to the stage that it touches and none yet through a routed
+run: the tree stage holds every net to 64 loads, the port-clock step walks
+the reset ports, each SRAM's supply straps stack straight to M8, and the
+clock trunk's guide runs below M5 move to M5 and M6 ahead of detailed
+routing.
 
 The first version of the repair stage destroyed the wires of every net on a
 swapped cell. Sign-off's LVS found that on run 20 (103 nets open), and run 17,
@@ -43,7 +47,7 @@ The block has one level, so flat timing across a hierarchy does not apply.
 ## RTL freeze
 
 The RTL is frozen: `rtl/` as of 8012893, unchanged since, built in runs 18
-to 23. Later RTL changes need a reason from a report, a review or a failing
+to 24. Later RTL changes need a reason from a report, a review or a failing
 test. The frozen floorplan is the outline that 46% utilization gives this
 RTL, fixed in `flow/config.mk` (`WPQ_FROZEN_CORE`):
 
@@ -58,21 +62,21 @@ Coverage has joined `make ci` with the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | setup met at every corner in both modes: +10.1 ps at SS, +153.5 ps at TT, +215.8 ps at FF in func, after 29 swaps to SLVT in the repair stage (-28.3 ps before them); +5.3 ps at SS with the hold swaps too (run 23) | sign-off `slack`, runs 21 and 23 |
-| Hold | 8 ps uncertainty, at FF too | met with the repair stage's hold swaps: +0.6 ps at FF, +12.7 ps at TT, +20.7 ps at SS in both modes (run 23); -5.7 ps at FF on 27 input-port endpoints without them (run 21) | sign-off `slack`, runs 21 and 23 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | setup met at every corner in both modes: +10.1 ps at SS, +153.5 ps at TT, +215.8 ps at FF in func, after 29 swaps to SLVT in the repair stage (-28.3 ps before them); +5.3 ps at SS with the hold swaps too (run 23) | sign-off `slack`, runs 21, 23 and 24 |
+| Hold | 8 ps uncertainty, at FF too | met with the repair stage's hold swaps: +0.6 ps at FF, +12.7 ps at TT, +20.7 ps at SS in both modes (run 23); -5.7 ps at FF on 27 input-port endpoints without them (run 21) | sign-off `slack`, runs 21, 23 and 24 |
 | Sustained throughput | 1 request per cycle | 1.0000 on the RTL, at every one of 700 seeds at 40 entries and 100 at 64, and with every line in one region; the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 21 |
 | Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 21 |
 | Cells | about 50,000 | 98,180 after synthesis, 108,137 placed with scan, tree and repair | sign-off `size` and `placement`, run 21 |
 | Utilization at start | 46% | 46.39% with tap cells; 50.5% after routing | `make check-floorplan`, run 18; sign-off `placement`, run 21 |
 | Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement`, run 21 |
-| SLVT share | at most 35% of cells | 2.16% (2,332 of 108,137) | `make check-vt`, run 21 |
-| Power | | 87.1 mW on the workload at TT (61.1 internal, 11.1 switching, 11.7 clock, 1.4 leakage; SRAMs at 1.5 mW each) | sign-off `power`, run 21 |
-| Static IR drop | 3% per rail, block share 1.5% | 3.10% on VDD (21.7 mV, at the SRAM of slice 7), 2.91% on VSS | sign-off `ir` and `goals`, run 21 |
-| Clock trunk below M5 | zero | 2,867 segments, 880.9 um on 157 trunk nets | `make check-rules`, run 21 |
+| SLVT share | at most 35% of cells | 2.15% (2,328 of 108,137; 1,145 RVT from the repair stage's hold swaps) | `make check-vt`, run 24 (2.16% in run 21) |
+| Power | | 87.1 mW on the workload at TT (61.1 internal, 11.1 switching, 11.7 clock, 1.4 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 21 |
+| Static IR drop | 3% per rail, block share 1.5% | 3.10% on VDD (21.7 mV, at the SRAM of slice 7), 2.91% on VSS | sign-off `ir` and `goals`, runs 21 and 24 |
+| Clock trunk below M5 | zero | 2,867 segments, 880.9 um on 157 trunk nets | `make check-rules`, runs 21 and 24 |
 | Cells missing padding | zero | 0 of 42,146 | `make check-rules`, run 21 |
 | Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 21 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 31 pins over 320 ps at FF and 6 at TT in both modes, all on one 113-load net in slice 6 (worst 338.2 ps) | sign-off `electrical`, run 21 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 2,368 of 2,369 within; `core_reset_delay[0]` 79.3 ps ahead at SS, 57.9 ps at TT | sign-off `clocks`, run 21 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 31 pins over 320 ps at FF and 6 at TT in both modes, all on one 113-load net in slice 6 (worst 338.2 ps) | sign-off `electrical`, runs 21 and 24 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 2,368 of 2,369 within; `core_reset_delay[0]` 79.3 ps ahead at SS, 57.9 ps at TT | sign-off `clocks`, runs 21 and 24 |
 | Clock-domain crossings | every crossing listed and checked | 79 crossings, 8 of 8 items | sign-off `crossings`, run 21 |
 | DRC, LVS, routing | clean | pass; 0 router violations | sign-off `drc`, `lvs`, `routing`, run 21 |
 | Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 20 |
@@ -82,21 +86,21 @@ Coverage has joined `make ci` with the freeze.
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
 Figures name their run: runs 20 and 21 are `make signoff` on the frozen RTL
 (runs/12_clean_rebuild.rst), runs 22 and 23 its repair stage with hold
-swaps at two margins. Power
-and IR drop rest on the SRAMs' typical-only view and the 1.5 mW that
-sign-off is given for each, so they are estimates.
+swaps at two margins, and run 24 all of it again from a clean checkout in
+one go (runs/13_closure_changes.rst). Power
+and IR drop rest on the SRAMs' typical-only view and the 1.5 mW that the
+limits add to each, so they are estimates.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
 - Hold at FF is met by 0.6 ps only with 1,145 swaps to RVT after routing (run 23), and sign-off, one corner at a time, reads input-port paths more than 12 ps worse than the flow's two-corner session; the hold repair before routing should use sign-off's single-corner view.
-- Slew on one 113-load net in slice 6: the net needs a split before routing, since the repair after routing keeps every wire.
-- Static IR drop of 3.10% at the SRAM of slice 7, against 3% and the goal of 1.5%: the grid near the SRAMs needs work.
-- `core_reset_delay[0]` is clocked 79 ps ahead of the mean arrival at SS: sign-off counts it as a port register, while `flow/port_clock.tcl` skips the cones of the reset ports.
-- Clock trunk below M5: the global router gives trunk nets M4 guides despite the clock layer range.
-- Hold repair places about 5,200 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
-- `make signoff` from the clean checkout reached sign-off 3 h 20 min after it started (run 20); it was completed from its routed database after the repair stage's fix (run 21).
+- Slew on one 113-load net in slice 6 (runs 21 and 24). The tree stage now holds every net to 64 loads (runs/13_closure_changes.rst); tried from placement on through the tree, not yet from the tree stage, and not yet routed.
+- Static IR drop of 3.10% at the SRAM of slice 7, against 3% and the goal of 1.5%. The SRAM's current crossed M6 and M8 to stacks beside the macro; each SRAM's straps now stack straight to M8, which a drop model of the project's own puts at about two thirds of the old drop at the SRAMs. Built into the floorplan, not yet through a run.
+- `core_reset_delay[0]` is clocked 79 ps ahead of the mean arrival at SS: sign-off counts it as a port register, and the port-clock step skipped the reset ports. It now walks them; tried through the tree, not yet routed.
+- Clock trunk below M5: the global router takes the clock layer range as a preference and gives trunk nets runs on M2 to M4. A step ahead of detailed routing now moves those guide runs to M5 and M6; not yet through a detailed route.
+- Hold repair places about 4,500 to 5,200 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 
 ## Building and testing
 
@@ -112,9 +116,10 @@ The test command, which CI runs, is:
 It runs the testbench, the mutant draw and coverage through sign-off beside
 the flow through detailed placement, then the early sign-off check on the
 placed database, the floorplan and scan check, and the four-state reset
-check. It took 21 minutes in a fresh checkout of 335c8cf with an empty HOME
-and an empty environment apart from PATH, run at low priority beside
-sign-off, against an aim of 20 minutes.
+check. It took 25 minutes in a fresh checkout of 1d19d28 with an empty HOME
+and an empty environment apart from PATH, run at low priority beside run
+24's repair stage and sign-off and a trial of the tree stage, against an aim
+of 20 minutes (21 minutes for 335c8cf beside sign-off alone).
 
 | Target | What it does |
 |---|---|
@@ -130,7 +135,7 @@ sign-off, against an aim of 20 minutes.
 | `make four-state` | Icarus power-up run with no control output unknown after reset |
 | `make scan-shift` | a pattern flushed through all 17 scan chains of the routed netlist in Icarus |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a timing view at each corner, in build/flow/handoff |
-| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI; about 4 h 30 min on eight threads, runs 20 and 21) |
+| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off) |
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
