@@ -51,6 +51,21 @@ recorded. Worst slack by mode and corner (ns), as in run 23:
    func     0.0053     0.0207    0.1535     0.0127    0.2158     0.0006
    shift    4.3738     0.0207    4.4925     0.0127    4.5548     0.0006
 
+The worst path of each, from sign-off's ``timing/MODE/CORNER`` reports:
+
+.. code-block:: text
+
+   func  SS setup    5.3 ps  u_mapper/detector[5].detector/estimate_request$_SDFFE_PN0P_ -> u_mapper/divider_quotient[14]$_DFF_P_
+   func  SS hold    20.7 ps  g_slice[6].u_slice/media_wr_data[57]$_SDFF_PN0_ -> g_slice[5].u_slice/g_move[0].data[59]$_DFF_P_
+   func  TT setup  153.5 ps  host_rsp_ready -> g_slice[7].u_slice/host_rsp_data[59]$_SDFF_PN0_
+   func  TT hold    12.7 ps  g_slice[6].u_slice/media_wr_data[57]$_SDFF_PN0_ -> g_slice[5].u_slice/g_move[0].data[59]$_DFF_P_
+   func  FF setup  215.8 ps  host_rsp_ready -> g_slice[7].u_slice/host_rsp_data[59]$_SDFF_PN0_
+   func  FF hold     0.6 ps  g_slice[2].u_slice/sram_write_data[28]$_SDFF_PN0_ -> g_slice[2].u_sram/u_regfile
+   shift (setup at the 10 ns shift period; hold as in func)
+   shift SS setup 4373.8 ps  host_rsp_ready -> g_slice[7].u_slice/host_rsp_data[59]$_SDFF_PN0_
+   shift TT setup 4492.5 ps  host_rsp_ready -> g_slice[7].u_slice/host_rsp_data[59]$_SDFF_PN0_
+   shift FF setup 4554.8 ps  host_rsp_ready -> g_slice[7].u_slice/host_rsp_data[59]$_SDFF_PN0_
+
 ``make signoff`` ended 5 h 7 min after it started, with one verdict line an
 item in ``build/verdicts.txt``; it exits with 1 since the rule count
 failed:
