@@ -152,3 +152,6 @@ The specification is `doc/spec.rst`, with the ports and registers in
 models in `doc/models.rst`, the design review in `doc/design_review.rst` and
 the integration notes in `doc/integration.rst`. Each run that decided
 something has a record in `runs/`, and `runs/runs.csv` lists them all.
+`experiments/` holds the scripts behind the trials in those records (a supply
+drop model for comparing grids, and the clock-trunk guide and wire counts);
+they are trials, not checks, and no target runs them.
