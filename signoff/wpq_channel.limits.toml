@@ -100,3 +100,9 @@ max = 6
 [[goal]]
 figure = "macro_area_um2"
 min = 2106
+
+# Outline fixed at RTL freeze: the 4:1 core that 46% utilization gives
+# (395.064 x 98.820 um) inside its pin margin, a die of 397.224 x 100.980 um
+[[goal]]
+figure = "die_area_um2"
+max = 40112
