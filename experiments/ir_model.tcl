@@ -30,6 +30,20 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$m getWidth] * [$m getHeight]}]
 }
 set cell_power 0.0285
+if {[info exists ::env(IR_POWER)] && $::env(IR_POWER) ne ""} {
+    # A Tcl file that sets ::ir_power to a list of instance names and watts,
+    # such as the per-instance power of a sign-off run of the same database
+    source $::env(IR_POWER)
+    set set_count 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $::ir_power $name]} {
+            psm::set_inst_power $inst [sta::cmd_scene] [dict get $::ir_power $name]
+            incr set_count
+        }
+    }
+    puts "ir_exp: power of $set_count instances from $::env(IR_POWER)"
+} else {
 foreach inst [$block getInsts] {
     set m [$inst getMaster]
     if {[$m isBlock]} {
@@ -37,6 +51,7 @@ foreach inst [$block getInsts] {
     } elseif {[$m getType] eq "CORE"} {
         psm::set_inst_power $inst [sta::cmd_scene] [expr {$cell_power * [$m getWidth] * [$m getHeight] / $area}]
     }
+}
 }
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0

@@ -39,8 +39,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M8 straps stay at 0.6 um, since the stacks from M5 leave an M6 pad as tall as
 # the strap is wide and the deck allows 0.64 um at most. The deck also wants
 # 1 um between long M8 edges. Each pair sits between two pairs of M6 straps.
-add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.2 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Sign-off feeds the block over its M9 straps, so the drop is the path from
+# M9 down: in run 24's current map (M9 at 21.6 um, M8 at 10.8 um) the largest
+# drops per segment were on M8 and on the M5-M6 and M6-M8 stacks beside the
+# SRAMs. Halving the M8 pitch halves each M8 strap's current and doubles the
+# stacks; halving the M9 pitch halves the M8 runs to a feed. Both layers carry
+# supply only. With sign-off's per-instance power of run 24, the drop model
+# (experiments/ir_model.sh) read at the SRAMs / at the cells, in mV:
+# this grid without the SRAM stacks 39.9 / 23.2, with them 25.5 / 12.5,
+# M9 at 10.8 um 18.4 / 10.6, M9 at 5.4 um 14.7 / 10.2, M9 at 10.8 and M8 at
+# 5.4 um 11.0 / 8.4 (taken), both at 5.4 um 9.0 / 8.2. The model reads about
+# 1.8 times sign-off's figure (run 24's grid: 39.9 mV against 21.7).
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.2 -pitch 5.4 -offset 2.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
