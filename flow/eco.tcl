@@ -93,14 +93,16 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: slew round $round, [dict size $drivers] drivers swapped to SLVT"
 }
 
-# Hold at the fast corner. Sign-off, one corner at a time, reads hold on
-# input-port paths worse than this two-corner session: -5.7 ps at FF on
-# run 21 against +0.6 ps here, and -0.4 ps on run 22 on a path that read
-# more than 12 ps here. Cells on every path under the margin go to their RVT
-# twins, which share the layout and are slower, where their setup slack
-# allows. Flops, clock gates and the exclusive-or cells, whose RVT fast view
-# lacks arcs of the slow one, are left alone.
-set hold_margin 25
+# Hold at the fast corner. This session reads hold as sign-off does: on run
+# 24's routed database both gave 0.6 ps as the worst hold slack at FF, and
+# the worst input-port path read 4.4 ps here against 4.1 in sign-off. The
+# routed hold falls short of the pre-route repair's 15 ps margin only where
+# the estimated clock arrivals were off (up to 41 ps on SRAM data paths), so
+# only paths under a small margin need a swap. Cells on those paths go to
+# their RVT twins, which share the layout and are slower, where their setup
+# slack allows. Flops, clock gates and the exclusive-or cells, whose RVT fast
+# view lacks arcs of the slow one, are left alone.
+set hold_margin 6
 set setup_floor 60
 proc rvt_twin {master} {
     if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} twin]} {
