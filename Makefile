@@ -44,16 +44,22 @@ scan-shift:
 	grep -q -E "chain +5 .* FAIL" build/scan/$(basename $(notdir $(or $(SCAN_NETLIST),6_final.v)))_icarus_cut_5/verdict.txt
 
 # Landing checks. The bench, the mutant draw and coverage (since the RTL
-# freeze) run beside the flow, which takes eight threads, and the target
-# fails if either side fails.
+# freeze) and the four-state simulation run beside the flow, which takes
+# eight threads. Once placement is done, its timing report, the early
+# sign-off run and the floorplan check run side by side. The target fails if
+# any part fails.
 ci:
 	@mkdir -p build
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci > build/ci_signoff.log 2>&1 & \
 	signoff_pid=$$!; \
-	$(MAKE) place && $(MAKE) early && $(MAKE) check-floorplan && $(MAKE) four-state; \
+	$(MAKE) four-state > build/ci_four_state.log 2>&1 & \
+	four_state_pid=$$!; \
+	$(MAKE) $(FLOW_RESULTS)/3_place.odb && $(MAKE) -j 3 --output-sync=target $(FLOW_PLACE_REPORT) early check-floorplan; \
 	flow_status=$$?; \
+	wait $$four_state_pid; \
+	four_state_status=$$?; \
 	wait $$signoff_pid; \
 	signoff_status=$$?; \
-	cat build/ci_signoff.log; \
-	echo "ci: flow checks exit $$flow_status, sign-off bench and mutants exit $$signoff_status"; \
-	test $$flow_status -eq 0 && test $$signoff_status -eq 0
+	cat build/ci_four_state.log build/ci_signoff.log; \
+	echo "ci: flow checks exit $$flow_status, four-state exit $$four_state_status, sign-off bench and mutants exit $$signoff_status"; \
+	test $$flow_status -eq 0 && test $$four_state_status -eq 0 && test $$signoff_status -eq 0

@@ -6,6 +6,7 @@ FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/wpq_channel/base
 FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wpq_channel/eco
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_PLACE_REPORT := $(FLOW_BUILD)/reports/asap7/wpq_channel/base/3_place_timing.rpt
 
 # Cells that no stage may use. The platform overwrites this list from its own
 # settings, so it goes on the command line. DFFHQx4 has no scan twin, and RVT
@@ -39,7 +40,7 @@ FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(FLOW_RESULTS)/3_place.odb
+place: $(FLOW_RESULTS)/3_place.odb $(FLOW_PLACE_REPORT)
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
@@ -92,15 +93,19 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/size_core.tcl RUN_LOG_NAME_STEM=2_0_size_core run
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
 
-# Placement, and its timing at the slow corner
+# Placement
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
+
+# Timing of the placed design at the slow corner. It is a target of its own
+# so that CI can run it beside the checks of the placed design.
+$(FLOW_PLACE_REPORT): $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing run
 
 # Clock trees, with setup repaired against the built trees, then hold
 # repaired in a session of its own. 4_1_cts.odb keeps the tree before the
 # hold repair.
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha256
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PLACE_REPORT) $(FLOW_STAMPS)/cts.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/clock_hold.tcl RUN_LOG_NAME_STEM=4_2_clock_hold run
 
