@@ -35,7 +35,7 @@ FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_tracks.tcl
 FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt route eco check-eco-faults final check-rules check-rules-faults check-vt check-vt-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco check-eco-faults final check-rules check-rules-faults check-vt check-vt-faults clock-report handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -179,6 +179,28 @@ check-vt-faults: $(FLOW_ECO_RESULTS)/6_final.gds
 	else \
 		echo "check-vt-faults: the check refused the faulty layout, as it must"; \
 	fi
+
+# Clock insertion and skew of the routed design at SS, TT and FF, each corner
+# in a session of its own on the final stage's parasitics, about 2.5 minutes
+# each on four threads. CLOCK_REPORT_ODB points it at another routed
+# database instead, and then the flow's own is not rebuilt. The SPEF beside
+# that database is read unless CLOCK_REPORT_SPEF names another.
+CLOCK_REPORT_ODB ?=
+CLOCK_REPORT_DB = $(or $(CLOCK_REPORT_ODB),$(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.odb)
+CLOCK_REPORT_SPEF ?= $(CLOCK_REPORT_DB:.odb=.spef)
+CLOCK_REPORT_DIR := $(FLOW_BUILD)/clock_report
+CLOCK_REPORT_RUN = $(FLOW_ECO_MAKE) NUM_CORES=4 DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+clock-report: $(if $(CLOCK_REPORT_ODB),,$(FLOW_ECO_RESULTS)/6_final.gds)
+	rm -rf $(CLOCK_REPORT_DIR)
+	mkdir -p $(CLOCK_REPORT_DIR)
+	for corner in SS TT FF; do \
+		$(CLOCK_REPORT_RUN) RUN_LOG_NAME_STEM=clock_report_$$corner WPQ_CLOCK_CORNER=$$corner \
+			WPQ_CLOCK_ODB=$(CLOCK_REPORT_DB) WPQ_CLOCK_SPEF=$(CLOCK_REPORT_SPEF) WPQ_CLOCK_TABLE=$(CURDIR)/$(CLOCK_REPORT_DIR)/$$corner.txt run || exit 1; \
+	done
+	head -n 1 $(CLOCK_REPORT_DIR)/SS.txt > $(CLOCK_REPORT_DIR)/clock_insertion.txt
+	for corner in SS TT FF; do tail -n +2 $(CLOCK_REPORT_DIR)/$$corner.txt; done >> $(CLOCK_REPORT_DIR)/clock_insertion.txt
+	@echo "clock-report: $(CLOCK_REPORT_DB) at SS, TT and FF, arrivals in ps"
+	@cat $(CLOCK_REPORT_DIR)/clock_insertion.txt
 
 # Hand-off views for the controller top: GDS, netlist, SPEF, constraints by
 # mode, abstract LEF and a timing view at each corner, each view written in a

@@ -35,6 +35,7 @@ echo "signoff-all: signoff says: $verdict"
 
 # Run the project checks
 run_item rules make check-rules
+run_item clock-report make clock-report
 run_item rules-faults make check-rules-faults
 run_item vt make check-vt
 run_item vt-faults make check-vt-faults
