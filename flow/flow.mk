@@ -35,7 +35,7 @@ FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_tracks.tcl
 FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt route eco check-eco-faults final check-rules check-rules-faults check-vt check-vt-faults clock-report handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco check-eco-faults final check-rules check-rules-faults check-vt check-vt-faults clock-report clock-report-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -201,6 +201,21 @@ clock-report: $(if $(CLOCK_REPORT_ODB),,$(FLOW_ECO_RESULTS)/6_final.gds)
 	for corner in SS TT FF; do tail -n +2 $(CLOCK_REPORT_DIR)/$$corner.txt; done >> $(CLOCK_REPORT_DIR)/clock_insertion.txt
 	@echo "clock-report: $(CLOCK_REPORT_DB) at SS, TT and FF, arrivals in ps"
 	@cat $(CLOCK_REPORT_DIR)/clock_insertion.txt
+
+# The same report at SS on a copy with core_clk cut from its tree, which it
+# must refuse because the clock then reaches no register
+CLOCK_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/clock_faults.odb
+CLOCK_FAULTS_LOG := $(FLOW_BUILD)/logs/asap7/wpq_channel/eco/clock_report_faults.log
+clock-report-faults: $(if $(CLOCK_REPORT_ODB),,$(FLOW_ECO_RESULTS)/6_final.gds)
+	$(FLOW_MAKE) NUM_CORES=4 DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/clock_faults.tcl RUN_LOG_NAME_STEM=clock_faults CHECK_SOURCE_ODB=$(CLOCK_REPORT_DB) CHECK_ROUTED_ODB=$(CLOCK_FAULTS_ODB) run
+	@if $(CLOCK_REPORT_RUN) RUN_LOG_NAME_STEM=clock_report_faults WPQ_CLOCK_CORNER=SS WPQ_CLOCK_ODB=$(CLOCK_FAULTS_ODB) \
+			WPQ_CLOCK_SPEF=$(CLOCK_REPORT_SPEF) WPQ_CLOCK_TABLE=$(CURDIR)/$(FLOW_BUILD)/clock_faults.txt run; then \
+		echo "clock-report-faults: the report passed a clock that reaches no register"; exit 1; \
+	elif grep -q "FAIL, core_clk reaches no register clock pin" $(CLOCK_FAULTS_LOG); then \
+		echo "clock-report-faults: the report refused the cut clock, as it must"; \
+	else \
+		echo "clock-report-faults: the report failed for another reason (log $(CLOCK_FAULTS_LOG))"; exit 1; \
+	fi
 
 # Hand-off views for the controller top: GDS, netlist, SPEF, constraints by
 # mode, abstract LEF and a timing view at each corner, each view written in a
