@@ -132,6 +132,7 @@ of 20 minutes (21 minutes for 335c8cf beside sign-off alone).
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
 | `make check-vt` | the SLVT share of the routed database |
+| `make clock-report` | clock insertion and skew of the routed database at SS, TT and FF, over all sinks, the SRAM clock pins and the port registers, in build/flow/clock_report/clock_insertion.txt (`CLOCK_REPORT_ODB` names another database; run 24's table is in runs/14_clock_insertion.rst) |
 | `make four-state` | Icarus power-up run with no control output unknown after reset |
 | `make scan-shift` | a pattern flushed through all 17 scan chains of the routed netlist in Icarus |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a timing view at each corner, in build/flow/handoff |
@@ -139,8 +140,9 @@ of 20 minutes (21 minutes for 335c8cf beside sign-off alone).
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
-`check-eco-faults` for the routed repair's swap check, and the failing
-variants inside `four-state` and `scan-shift`).
+`check-eco-faults` for the routed repair's swap check, `clock-report-faults`
+for the clock report, and the failing variants inside `four-state` and
+`scan-shift`).
 
 build/ is best made a link to a cache folder, since a full run writes several
 gigabytes.
@@ -153,5 +155,6 @@ models in `doc/models.rst`, the design review in `doc/design_review.rst` and
 the integration notes in `doc/integration.rst`. Each run that decided
 something has a record in `runs/`, and `runs/runs.csv` lists them all.
 `experiments/` holds the scripts behind the trials in those records (a supply
-drop model for comparing grids, and the clock-trunk guide and wire counts);
+drop model for comparing grids, the clock-trunk guide and wire counts, and
+the stages of a clock path);
 they are trials, not checks, and no target runs them.
