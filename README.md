@@ -132,7 +132,7 @@ of 20 minutes (21 minutes for 335c8cf beside sign-off alone).
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
 | `make check-vt` | the SLVT share of the routed database |
-| `make clock-report` | clock insertion and skew of the routed database at SS, TT and FF, over all sinks, the SRAM clock pins and the port registers, in build/flow/clock_report/clock_insertion.txt (`CLOCK_REPORT_ODB` names another database; run 24's table is in runs/14_clock_insertion.rst) |
+| `make clock-report` | clock insertion and skew of the routed database at SS, TT and FF, over all sinks, the SRAM clock pins and the port registers, in build/flow/clock_report/clock_insertion.txt (`CLOCK_REPORT_ODB` names another database; run 24's table is in the run record "Run 24: clock insertion and skew") |
 | `make four-state` | Icarus power-up run with no control output unknown after reset |
 | `make scan-shift` | a pattern flushed through all 17 scan chains of the routed netlist in Icarus |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a timing view at each corner, in build/flow/handoff |
