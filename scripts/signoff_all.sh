@@ -36,6 +36,7 @@ echo "signoff-all: signoff says: $verdict"
 # Run the project checks
 run_item rules make check-rules
 run_item clock-report make clock-report
+run_item clock-report-faults make clock-report-faults
 run_item rules-faults make check-rules-faults
 run_item vt make check-vt
 run_item vt-faults make check-vt-faults
