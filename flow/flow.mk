@@ -158,8 +158,9 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 check-rules: $(FLOW_ECO_RESULTS)/6_final.gds
 	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules run
 
-# The same check on a copy with the clock root on M2, a supply shape on a
-# reserved M7 track and an abutted scan flop, which it must refuse
+# The same check on a copy with the clock root on M2, a trunk run on M3, a
+# supply shape on a reserved M7 track and an abutted scan flop, which it must
+# refuse on each count
 RULES_SOURCE_ODB ?= $(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.odb
 RULES_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/rules_faults.odb
 check-rules-faults:
@@ -167,8 +168,15 @@ check-rules-faults:
 	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules_faults CHECK_ROUTED_ODB=$(RULES_FAULTS_ODB) run; then \
 		echo "check-rules-faults: the check passed a faulty layout"; exit 1; \
 	else \
-		echo "check-rules-faults: the check refused the faulty layout, as it must"; \
+		echo "check-rules-faults: the check refused the faulty layout"; \
 	fi
+	@for count in "trunk segments outside access" "shapes on reserved tracks" "cells missing padding"; do \
+		if grep -E -q "check_rules: $$count +[1-9]" $(FLOW_BUILD)/logs/asap7/wpq_channel/base/check_rules_faults.log; then \
+			echo "check-rules-faults: $$count refused, as it must"; \
+		else \
+			echo "check-rules-faults: $$count not refused"; exit 1; \
+		fi; \
+	done
 
 # Share of SLVT cells on the routed design
 check-vt: $(FLOW_ECO_RESULTS)/6_final.gds

@@ -97,8 +97,18 @@ if {![llength $trunk]} {
     exit 1
 }
 
-# Count trunk wire below M5
+# Count trunk wire below M5. A segment that stays close to a tree cell of its
+# own net and is short is the access from the cell's M1 pin to the M5 and M6
+# trunk, and is reported on a line of its own. Every other segment below M5
+# counts against the rule.
+set access_halo 0.30
+set access_length 0.75
+set micron [$tech getDbUnitsPerMicron]
+set halo [expr {round($access_halo * $micron)}]
+set longest [expr {round($access_length * $micron)}]
 set m5_level [[$tech findLayer M5] getRoutingLevel]
+set access_segments 0
+set access_total 0
 set low_segments 0
 set low_length 0
 set unrouted 0
@@ -108,17 +118,41 @@ foreach net $trunk {
         incr unrouted
         continue
     }
+    set outlines {}
+    foreach iterm [$net getITerms] {
+        if {[is_tree_cell [$iterm getInst]]} {
+            set box [[$iterm getInst] getBBox]
+            lappend outlines [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
     foreach shape [wire_shapes $wire] {
         lassign $shape layer x0 y0 x1 y1 kind
         if {$kind ne "segment" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $m5_level} {
             continue
         }
+        set length [expr {max($x1 - $x0, $y1 - $y0)}]
+        set near 0
+        foreach outline $outlines {
+            lassign $outline ox0 oy0 ox1 oy1
+            if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} {
+                set near 1
+                break
+            }
+        }
+        if {$near && $length <= $longest} {
+            incr access_segments
+            incr access_total $length
+            continue
+        }
         incr low_segments
-        incr low_length [expr {max($x1 - $x0, $y1 - $y0)}]
+        incr low_length $length
+        if {$low_segments <= 10} {
+            puts "check_rules: [$net getName] has [format %.3f [expr {double($length) / $micron}]] um on [$layer getName] at ([format %.3f [expr {double($x0) / $micron}]], [format %.3f [expr {double($y0) / $micron}]]) um"
+        }
     }
 }
-set micron [$tech getDbUnitsPerMicron]
-puts "check_rules: trunk wire below M5: $low_segments segments, [format %.2f [expr {double($low_length) / $micron}]] um"
+puts "check_rules: trunk access below M5: $access_segments segments, [format %.2f [expr {double($access_total) / $micron}]] um, each within $access_halo um of a tree cell of its net and at most $access_length um long"
+puts "check_rules: trunk wire below M5 outside the access: $low_segments segments, [format %.2f [expr {double($low_length) / $micron}]] um"
 if {$unrouted} {
     puts "check_rules: $unrouted trunk nets carry no routed wire"
 }
@@ -261,7 +295,7 @@ puts "check_rules: $hits shapes on reserved M7 tracks"
 
 # Pass only with every count at zero and a routed trunk
 set failed 0
-foreach {label value} [list "trunk segments below M5" $low_segments "unrouted trunk nets" $unrouted "cells missing padding" $unpadded "shapes on reserved tracks" $hits] {
+foreach {label value} [list "trunk segments outside access" $low_segments "unrouted trunk nets" $unrouted "cells missing padding" $unpadded "shapes on reserved tracks" $hits] {
     puts [format "check_rules: %-26s %d" $label $value]
     if {$value != 0} {
         set failed 1

@@ -20,6 +20,23 @@ $encoder addPoint [expr {$x + 20000}] $y
 $encoder end
 puts "rules_faults: routed 20 um of [$net getName] on M2"
 
+# Route 20 um of the root buffer's trunk net on M3 from the buffer
+set root [$block findInst clock_htree_root]
+if {$root eq "NULL"} {
+    error "rules_faults: no clock_htree_root"
+}
+set trunk_net [[$root findITerm Y] getNet]
+set root_box [$root getBBox]
+set x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set y [$root_box yMax]
+set encoder [odb::dbWireEncoder]
+$encoder append [$trunk_net getWire]
+$encoder newPath [$tech findLayer M3] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint $x [expr {$y + 20000}]
+$encoder end
+puts "rules_faults: routed 20 um of [$trunk_net getName] on M3"
+
 # Draw a supply shape on the first reserved M7 track
 set m7 [$tech findLayer M7]
 set track [lindex [[$block findTrackGrid $m7] getGridX] 0]
