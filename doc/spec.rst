@@ -710,9 +710,13 @@ Power grid
 M1 and M2 follow the rows. M5 (vertical) and M6 (horizontal) carry straps,
 with a macro grid of M5 straps over the M4 supply pins of each SRAM. M8 and M9
 carry the top mesh and the block's supply pins. M7 carries no strap, and the
-M5 to M8 via stacks land their M7 pads only on free M7 tracks. The M8 straps
-are 0.6 um wide and 1.2 um apart, because a wider strap leaves an M6 pad in
-each via stack above the kit's 640 nm limit on M6 (run 4).
+M5 to M8 via stacks land their M7 pads only on free M7 tracks, over the
+SRAMs too. The M8 straps are 0.6 um wide and 1.2 um apart, because a wider
+strap leaves an M6 pad in each via stack above the kit's 640 nm limit on M6
+(run 4). A VDD and VSS pair repeats every 5.4 um on M8 and every 10.8 um on
+M9, whose straps are 1.6 um wide. Both pitches were halved from 10.8 and
+21.6 um after run 24, whose current map put the largest drops on M8 and on
+the stacks beside the SRAMs.
 
 The static drop limit of 3% per rail is split with the controller top, whose
 grid feeds the block's M9 pins, because the two drops add. The block takes
