@@ -741,7 +741,12 @@ All three rules are applied by script from the installed kit at build time.
 
 A script on the routed database counts clock-trunk wire below M5, cells
 missing their padding and shapes on reserved tracks. It must report zero in
-each count.
+each count. The trunk is every clock net from the clock ports down that drives
+only tree buffers and inverters. Each tree cell has its pins on M1, so the
+router must pass M2 to M4 between a pin and the trunk on M5. A segment below
+M5 that lies within 0.30 um of the outline of a tree cell on its own net and
+is at most 0.75 um long is counted as that pin access and reported on a line
+of its own. Every other segment below M5 counts against the rule.
 
 Timing budget
 -------------
