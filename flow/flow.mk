@@ -181,21 +181,50 @@ check-vt-faults: $(FLOW_ECO_RESULTS)/6_final.gds
 	fi
 
 # Hand-off views for the controller top: GDS, netlist, SPEF, constraints by
-# mode, abstract LEF and a timing view at each corner, each view written in a
-# session of its own
+# mode and for the timing views, abstract LEF, a timing view at SS, TT and
+# FF and a manifest. handoff-views writes them from any results folder
+# (HANDOFF_SOURCE) and never starts the layout.
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
+HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
+HANDOFF_SOURCE ?= $(FLOW_ECO_RESULTS)
+HANDOFF_RUN ?= unnamed
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+HANDOFF_CORNERS := ss:slow tt:typical ff:fast
+HANDOFF_MODES := constraints/wpq_channel_func.sdc constraints/wpq_channel_shift.sdc
+# The platform has typical libraries, but the flow names no typical corner.
+HANDOFF_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+HANDOFF_SESSION = $(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	TYPICAL_LIB_FILES='$(HANDOFF_TYPICAL_LIBS)' \
+	WPQ_HANDOFF_SOURCE=$(abspath $(HANDOFF_SOURCE)) WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	WPQ_HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) WPQ_HANDOFF_RUN='$(HANDOFF_RUN)' \
+	WPQ_HANDOFF_COMMIT=$(HANDOFF_COMMIT) WPQ_MODEL_INPUT_SDC=$(CURDIR)/$(HANDOFF_WORK)/wpq_channel_model_input.sdc
+
+.PHONY: handoff-views
+
 handoff: $(FLOW_ECO_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' constraints/wpq_channel_func.sdc > $(HANDOFF_DIR)/wpq_channel_model.sdc
-	for corner in slow fast; do \
-		$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-			WPQ_MODEL_SDC=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_model.sdc WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run || exit 1; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(FLOW_ECO_RESULTS)
+
+handoff-views:
+	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+		test -s $(HANDOFF_SOURCE)/$$file || { echo "handoff: $(HANDOFF_SOURCE)/$$file is missing"; exit 1; }; \
 	done
-	cp $(FLOW_ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/wpq_channel.gds
-	cp $(FLOW_ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/wpq_channel.v
-	cp $(FLOW_ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/wpq_channel.spef
-	cp constraints/wpq_channel_func.sdc constraints/wpq_channel_shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	@if [ "$(HANDOFF_COMMIT)" != "$$(git rev-parse --short HEAD)" ] && ! git diff --quiet $(HANDOFF_COMMIT) -- rtl $(HANDOFF_MODES); then \
+		echo "handoff: the RTL or the constraints by mode differ from $(HANDOFF_COMMIT), which made the layout"; exit 1; \
+	fi
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	grep -v '^set_driving_cell' constraints/wpq_channel_func.sdc > $(HANDOFF_WORK)/wpq_channel_model_input.sdc
+	for pair in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_SESSION) CORNERS=$${pair#*:} WPQ_HANDOFF_VIEW=wpq_channel_$${pair%%:*} \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${pair%%:*} run || exit 1; \
+	done
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(CURDIR)/flow/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef run
+	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/wpq_channel.gds
+	cp $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_DIR)/wpq_channel.v
+	cp $(HANDOFF_SOURCE)/6_final.spef $(HANDOFF_DIR)/wpq_channel.spef
+	cp $(HANDOFF_MODES) $(HANDOFF_DIR)/
+	python3 flow/handoff_package.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+		--model-sdc constraints/wpq_channel_model.sdc --run '$(HANDOFF_RUN)' --commit $(HANDOFF_COMMIT)
 
 # Pictures of the placed and the routed design for the README, made by
 # flow/layout_picture.tcl and shrunk to 800 pixels

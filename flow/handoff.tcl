@@ -1,24 +1,82 @@
-# Hand-off views of the routed block
+# Timing view of the routed block
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Time the model in the functional mode. The constraints are read without
-# the boundary driver, since the model would otherwise carry the driver's
-# delay on every input arc.
-read_sdc $::env(WPQ_MODEL_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+    error "handoff: load exactly one corner, not '$corner'"
+}
+set view $::env(WPQ_HANDOFF_VIEW)
+set work $::env(WPQ_HANDOFF_WORK)
+set source $::env(WPQ_HANDOFF_SOURCE)
+read_db $source/6_final.odb
+
+# Read the functional constraints without the boundary driver, since the
+# model would otherwise carry the driver's delay on every input arc. The
+# parasitics come first, so that the reference registers are chosen on the
+# routed delays, as sign-off chooses them.
+read_spef $source/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(WPQ_MODEL_INPUT_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Write one timing view for the corner that this session loaded. A session
-# with several corners gives the fast view the slow clock-to-output delays.
-set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner $::env(WPQ_HANDOFF_DIR)/wpq_channel_$corner.lib
-puts "handoff: wrote the $corner timing view"
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(WPQ_HANDOFF_DIR)/wpq_channel.lef
-    puts "handoff: wrote the abstract"
+# Record the clock arrival at each domain's reference register, early and
+# late, which the port budgets count from
+set arrivals [open $work/$view.arrival w]
+foreach clock {core_clk csr_clk} {
+    set reference [lindex [at_mean_arrival $clock] 3]
+    set vertex [lindex [$reference vertices] 0]
+    set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
+    set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+    set mean [mean_clock_arrival $clock]
+    puts $arrivals [format "%s %s %.1f %.1f %.1f" $clock [get_full_name $reference] \
+        [sta::time_sta_ui $early] [sta::time_sta_ui $late] $mean]
+    puts [format "handoff: %s mean arrival %.1f ps, reference %s at %.1f to %.1f ps" $clock $mean \
+        [get_full_name $reference] [sta::time_sta_ui $early] [sta::time_sta_ui $late]]
 }
+close $arrivals
+
+# Write the delays without the neighbours' loads on the outputs, since the
+# view adds the load along the output driver's table and would otherwise
+# count it twice
+set_load 0 [all_outputs]
+write_sdf -digits 4 -no_timestamp $work/$view.sdf
+
+# Annotate the delays with the derates of the constraints. write_timing_model
+# sets the derates aside, so the view would otherwise leave out the block's
+# own on-chip variation, 5% of the clock insertion and of each port path.
+exec python3 $::env(WPQ_FLOW_DIR)/handoff_derate.py $::env(WPQ_MODEL_INPUT_SDC) \
+    $work/$view.sdf $work/${view}_derated.sdf >@ stdout
+read_sdf $work/${view}_derated.sdf
+
+# Write the view and name its source in the header
+set library $::env(WPQ_HANDOFF_DIR)/$view.lib
+write_timing_model -scene $corner -library_name $view -cell_name wpq_channel $library
+set reader [open $library]
+set text [read $reader]
+close $reader
+set header "wpq_channel [string toupper [lindex [split $view _] end]] view, run $::env(WPQ_HANDOFF_RUN),\
+commit $::env(WPQ_HANDOFF_COMMIT), derates of the functional constraints included"
+if {![regsub {comment\s*:\s*"";} $text "comment : \"$header\";" text]} {
+    error "handoff: $library has no comment line to name its source"
+}
+
+# Declare the supply pins as such. The block's supply ports come out as
+# plain inputs, which the top's netlist does not connect.
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "handoff: $library gives no nominal voltage"
+}
+regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+foreach {name type} {VDD primary_power VSS primary_ground} {
+    set supply "pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : \"$name\";\n    }"
+    if {[regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text $supply text] != 1} {
+        error "handoff: $library has no plain pin $name to declare as a supply"
+    }
+}
+set writer [open $library w]
+puts -nonewline $writer $text
+close $writer
+puts "handoff: wrote $view.lib at the $corner corner"
