@@ -199,7 +199,7 @@ HANDOFF_SESSION = $(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	WPQ_HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) WPQ_HANDOFF_RUN='$(HANDOFF_RUN)' \
 	WPQ_HANDOFF_COMMIT=$(HANDOFF_COMMIT) WPQ_MODEL_INPUT_SDC=$(CURDIR)/$(HANDOFF_WORK)/wpq_channel_model_input.sdc
 
-.PHONY: handoff-views
+.PHONY: handoff-views check-handoff-lef check-handoff-lef-faults
 
 handoff: $(FLOW_ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(FLOW_ECO_RESULTS)
@@ -225,6 +225,25 @@ handoff-views:
 	cp $(HANDOFF_MODES) $(HANDOFF_DIR)/
 	python3 flow/handoff_package.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 		--model-sdc constraints/wpq_channel_model.sdc --run '$(HANDOFF_RUN)' --commit $(HANDOFF_COMMIT)
+
+# The abstract LEF against the routed database: outline, pins, supply straps
+# and the reserved M7 tracks left open
+check-handoff-lef:
+	$(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_lef.tcl RUN_LOG_NAME_STEM=check_handoff_lef \
+		CHECK_ROUTED_ODB=$(abspath $(HANDOFF_SOURCE))/6_final.odb CHECK_HANDOFF_LEF=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel.lef run
+
+# The same check on copies with a pin moved, an obstruction over a reserved
+# M7 track and a supply strap left out, each of which it must refuse
+check-handoff-lef-faults:
+	mkdir -p $(HANDOFF_WORK)/lef_faults
+	python3 tests/cases/handoff_lef_faults.py $(HANDOFF_DIR)/wpq_channel.lef $(HANDOFF_WORK)/lef_faults
+	@for fault in $(HANDOFF_WORK)/lef_faults/*.lef; do \
+		if $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_lef.tcl RUN_LOG_NAME_STEM=check_handoff_lef_faults \
+			CHECK_ROUTED_ODB=$(abspath $(HANDOFF_SOURCE))/6_final.odb CHECK_HANDOFF_LEF=$(CURDIR)/$$fault run; then \
+			echo "check-handoff-lef-faults: the check passed $$fault"; exit 1; \
+		fi; \
+		echo "check-handoff-lef-faults: the check refused $$fault, as it must"; \
+	done
 
 # Pictures of the placed and the routed design for the README, made by
 # flow/layout_picture.tcl and shrunk to 800 pixels
