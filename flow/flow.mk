@@ -199,7 +199,7 @@ HANDOFF_SESSION = $(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	WPQ_HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) WPQ_HANDOFF_RUN='$(HANDOFF_RUN)' \
 	WPQ_HANDOFF_COMMIT=$(HANDOFF_COMMIT) WPQ_MODEL_INPUT_SDC=$(CURDIR)/$(HANDOFF_WORK)/wpq_channel_model_input.sdc
 
-.PHONY: handoff-views check-handoff-lef check-handoff-lef-faults
+.PHONY: handoff-views check-handoff-lef check-handoff-lef-faults check-handoff-lib check-handoff-lib-faults
 
 handoff: $(FLOW_ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(FLOW_ECO_RESULTS)
@@ -244,6 +244,21 @@ check-handoff-lef-faults:
 		fi; \
 		echo "check-handoff-lef-faults: the check refused $$fault, as it must"; \
 	done
+
+# The timing views' pins against the routed netlist's ports
+HANDOFF_LIBS = $(foreach view,ss tt ff,$(HANDOFF_DIR)/wpq_channel_$(view).lib)
+check-handoff-lib:
+	python3 scripts/check_handoff_lib.py --netlist $(HANDOFF_DIR)/wpq_channel.v $(HANDOFF_LIBS)
+
+# The same check on a copy of the SS view with a pin misnamed, which it must refuse
+check-handoff-lib-faults:
+	mkdir -p $(HANDOFF_WORK)/lib_faults
+	sed 's/pin("host_req_valid")/pin("host_req_vaild")/' $(HANDOFF_DIR)/wpq_channel_ss.lib > $(HANDOFF_WORK)/lib_faults/wpq_channel_ss.lib
+	! cmp -s $(HANDOFF_DIR)/wpq_channel_ss.lib $(HANDOFF_WORK)/lib_faults/wpq_channel_ss.lib
+	@if python3 scripts/check_handoff_lib.py --netlist $(HANDOFF_DIR)/wpq_channel.v $(HANDOFF_WORK)/lib_faults/wpq_channel_ss.lib; then \
+		echo "check-handoff-lib-faults: the check passed a misnamed pin"; exit 1; \
+	fi
+	@echo "check-handoff-lib-faults: the check refused the misnamed pin, as it must"
 
 # Pictures of the placed and the routed design for the README, made by
 # flow/layout_picture.tcl and shrunk to 800 pixels
