@@ -199,7 +199,8 @@ HANDOFF_SESSION = $(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	WPQ_HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) WPQ_HANDOFF_RUN='$(HANDOFF_RUN)' \
 	WPQ_HANDOFF_COMMIT=$(HANDOFF_COMMIT) WPQ_MODEL_INPUT_SDC=$(CURDIR)/$(HANDOFF_WORK)/wpq_channel_model_input.sdc
 
-.PHONY: handoff-views check-handoff-lef check-handoff-lef-faults check-handoff-lib check-handoff-lib-faults
+.PHONY: handoff-views check-handoff-lef check-handoff-lef-faults check-handoff-lib check-handoff-lib-faults \
+	check-handoff-timing check-handoff-timing-faults
 
 handoff: $(FLOW_ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(FLOW_ECO_RESULTS)
@@ -259,6 +260,35 @@ check-handoff-lib-faults:
 		echo "check-handoff-lib-faults: the check passed a misnamed pin"; exit 1; \
 	fi
 	@echo "check-handoff-lib-faults: the check refused the misnamed pin, as it must"
+
+# The timing views' port arcs against the block's own timing at each corner,
+# each side in a session of its own with one corner loaded
+HANDOFF_TIMING := $(HANDOFF_WORK)/timing
+HANDOFF_FIGURES = $(HANDOFF_SESSION) RUN_SCRIPT=$(CURDIR)/scripts/handoff_timing.tcl \
+	WPQ_TIMING_WORK=$(CURDIR)/$(HANDOFF_TIMING) WPQ_VIEW_SDC=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_model.sdc
+check-handoff-timing:
+	rm -rf $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF_TIMING)
+	for pair in $(HANDOFF_CORNERS); do \
+		view=$${pair%%:*}; \
+		$(HANDOFF_FIGURES) CORNERS=$${pair#*:} WPQ_TIMING_SIDE=block RUN_LOG_NAME_STEM=handoff_timing_block_$$view \
+			WPQ_TIMING_FIGURES=$(CURDIR)/$(HANDOFF_TIMING)/block_$$view.tsv run || exit 1; \
+		$(HANDOFF_FIGURES) WPQ_TIMING_SIDE=view RUN_LOG_NAME_STEM=handoff_timing_view_$$view \
+			WPQ_TIMING_VIEW=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_$$view.lib \
+			WPQ_TIMING_FIGURES=$(CURDIR)/$(HANDOFF_TIMING)/view_$$view.tsv run || exit 1; \
+	done
+	python3 scripts/compare_handoff_timing.py --table $(HANDOFF_TIMING)/comparison.rst \
+		$(foreach view,ss tt ff,$(view):$(HANDOFF_TIMING)/block_$(view).tsv:$(HANDOFF_TIMING)/view_$(view).tsv)
+
+# The same comparison of the SS block with the FF view, as a view written
+# with several corners loaded would show it, which it must refuse
+check-handoff-timing-faults:
+	@for view in ss ff; do test -s $(HANDOFF_TIMING)/block_$$view.tsv && test -s $(HANDOFF_TIMING)/view_$$view.tsv \
+		|| { echo "check-handoff-timing-faults: run make check-handoff-timing first"; exit 1; }; done
+	@if python3 scripts/compare_handoff_timing.py ss:$(HANDOFF_TIMING)/block_ss.tsv:$(HANDOFF_TIMING)/view_ff.tsv; then \
+		echo "check-handoff-timing-faults: the comparison passed the FF view against the SS block"; exit 1; \
+	fi
+	@echo "check-handoff-timing-faults: the comparison refused the FF view against the SS block, as it must"
 
 # Pictures of the placed and the routed design for the README, made by
 # flow/layout_picture.tcl and shrunk to 800 pixels
