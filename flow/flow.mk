@@ -200,7 +200,7 @@ HANDOFF_SESSION = $(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	WPQ_HANDOFF_COMMIT=$(HANDOFF_COMMIT) WPQ_MODEL_INPUT_SDC=$(CURDIR)/$(HANDOFF_WORK)/wpq_channel_model_input.sdc
 
 .PHONY: handoff-views check-handoff-lef check-handoff-lef-faults check-handoff-lib check-handoff-lib-faults \
-	check-handoff-timing check-handoff-timing-faults
+	check-handoff-timing check-handoff-timing-faults handoff-top-trial handoff-top-trial-faults
 
 handoff: $(FLOW_ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(FLOW_ECO_RESULTS)
@@ -289,6 +289,30 @@ check-handoff-timing-faults:
 		echo "check-handoff-timing-faults: the comparison passed the FF view against the SS block"; exit 1; \
 	fi
 	@echo "check-handoff-timing-faults: the comparison refused the FF view against the SS block, as it must"
+
+# Four channels read from the abstract and each timing view, placed at the
+# pitch and on the grid of the integration notes, linked and timed with the
+# views' constraints
+HANDOFF_TRIAL = $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/tests/cases/top_read/top_read.tcl \
+	WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) WPQ_TRIAL_WORK=$(CURDIR)/$(HANDOFF_WORK)
+handoff-top-trial:
+	mkdir -p $(HANDOFF_WORK)
+	for view in ss tt ff; do \
+		$(HANDOFF_TRIAL) WPQ_TRIAL_VIEW=wpq_channel_$$view WPQ_TRIAL_NETLIST=$(CURDIR)/tests/cases/top_read/wpq_top_trial.v \
+			RUN_LOG_NAME_STEM=top_read_$$view run || exit 1; \
+	done
+
+# The same trial with a misspelt pin in the netlist, which it must refuse
+handoff-top-trial-faults:
+	mkdir -p $(HANDOFF_WORK)
+	sed 's/\.host_req_valid(ch2_host_req_valid)/.host_req_vaild(ch2_host_req_valid)/' \
+		tests/cases/top_read/wpq_top_trial.v > $(HANDOFF_WORK)/wpq_top_trial_misspelt.v
+	! cmp -s tests/cases/top_read/wpq_top_trial.v $(HANDOFF_WORK)/wpq_top_trial_misspelt.v
+	@if $(HANDOFF_TRIAL) WPQ_TRIAL_VIEW=wpq_channel_ss WPQ_TRIAL_NETLIST=$(CURDIR)/$(HANDOFF_WORK)/wpq_top_trial_misspelt.v \
+		RUN_LOG_NAME_STEM=top_read_faults run; then \
+		echo "handoff-top-trial-faults: the trial passed a misspelt pin"; exit 1; \
+	fi
+	@echo "handoff-top-trial-faults: the trial refused the misspelt pin, as it must"
 
 # Pictures of the placed and the routed design for the README, made by
 # flow/layout_picture.tcl and shrunk to 800 pixels
