@@ -45,7 +45,16 @@ run_item four-state make four-state
 run_item scan-shift make scan-shift
 run_item workload64 make workload64
 run_item model make model
+echo "signoff-all: the hand-off views name run ${HANDOFF_RUN:-unnamed} (HANDOFF_RUN)"
 run_item handoff make handoff
+run_item handoff-lef make check-handoff-lef
+run_item handoff-lef-faults make check-handoff-lef-faults
+run_item handoff-lib make check-handoff-lib
+run_item handoff-lib-faults make check-handoff-lib-faults
+run_item handoff-timing make check-handoff-timing
+run_item handoff-timing-faults make check-handoff-timing-faults
+run_item handoff-top-trial make handoff-top-trial
+run_item handoff-top-trial-faults make handoff-top-trial-faults
 run_item picture make layout-picture-routed
 
 echo "signoff-all: verdicts"

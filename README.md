@@ -134,12 +134,19 @@ of 20 minutes (21 minutes for 335c8cf beside sign-off alone).
 | `make check-vt` | the SLVT share of the routed database |
 | `make four-state` | Icarus power-up run with no control output unknown after reset |
 | `make scan-shift` | a pattern flushed through all 17 scan chains of the routed netlist in Icarus |
-| `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a timing view at each corner, in build/flow/handoff |
+| `make handoff` | the hand-off views in build/flow/handoff: GDS, netlist, SPEF, constraints by mode and for the timing views, abstract LEF, a timing view at SS, TT and FF, and a manifest naming commit and run (`HANDOFF_RUN`) |
+| `make handoff-views` | the same views from an existing results folder (`HANDOFF_SOURCE`, `HANDOFF_COMMIT`), without starting the layout |
+| `make check-handoff-lef` | the abstract LEF against the routed database: outline, pins, supply straps and the reserved M7 tracks left open |
+| `make check-handoff-lib` | the timing views' pins against the routed netlist |
+| `make check-handoff-timing` | each timing view's port arcs against the block's own timing at its corner |
+| `make handoff-top-trial` | four instances read from the LEF and each view, placed at the integration pitch, linked and timed |
 | `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off) |
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
-`check-eco-faults` for the routed repair's swap check, and the failing
+`check-eco-faults` for the routed repair's swap check,
+`check-handoff-lef-faults`, `check-handoff-lib-faults`,
+`check-handoff-timing-faults`, `handoff-top-trial-faults`, and the failing
 variants inside `four-state` and `scan-shift`).
 
 build/ is best made a link to a cache folder, since a full run writes several
