@@ -23,13 +23,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # check by the view's clock tree path, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
-# The views carry the block's own derates, so the top's must not scale them again.
+# The views carry the block's own derates, so the top's must not scale them
+# again. They also carry the neighbours' loads that the budgets assume, so no
+# load is set on the outputs, and a load at the top adds to them.
 set_timing_derate -cell_delay -early 1.0 [get_lib_cells $wpq_view/wpq_channel]
 set_timing_derate -cell_delay -late 1.0 [get_lib_cells $wpq_view/wpq_channel]
-
-# Neighbour loads
-set_load 5 [get_ports {*host_* *media_*} -filter "direction == output"]
-set_load 10 [get_ports {*csr_* *scan_*} -filter "direction == output"]
 
 # Functional mode holds the scan enable and the test mode low.
 set_case_analysis 0 [get_ports *scan_en]

@@ -39,15 +39,13 @@ foreach clock {core_clk csr_clk} {
 }
 close $arrivals
 
-# Write the delays without the neighbours' loads on the outputs, since the
-# view adds the load along the output driver's table and would otherwise
-# count it twice
-set_load 0 [all_outputs]
+# Write the delays and annotate them with the derates of the constraints.
+# write_timing_model sets the derates aside, so the view would otherwise
+# leave out the block's own on-chip variation, 5% of the clock insertion and
+# of each port path. The delays keep the neighbours' loads of the
+# constraints, so each clock-to-output arc gives the block's delay into the
+# budgeted load at the pin's own capacitance.
 write_sdf -digits 4 -no_timestamp $work/$view.sdf
-
-# Annotate the delays with the derates of the constraints. write_timing_model
-# sets the derates aside, so the view would otherwise leave out the block's
-# own on-chip variation, 5% of the clock insertion and of each port path.
 exec python3 $::env(WPQ_FLOW_DIR)/handoff_derate.py $::env(WPQ_MODEL_INPUT_SDC) \
     $work/$view.sdf $work/${view}_derated.sdf >@ stdout
 read_sdf $work/${view}_derated.sdf

@@ -4,29 +4,15 @@
 import argparse
 import sys
 
-# Allowed difference, view less block (ps). The view's checks are the block's
+# Allowed difference, view less block (ps). The view's arcs are the block's
 # own, written through a delay file with four decimals and read back, and the
 # slacks add the reference arrivals, which the view's constraints give to a
 # tenth of a ps.
-TOLERANCE = {
-    "setup": (-0.2, 0.2),
-    "hold": (-0.2, 0.2),
-    "setup_slack": (-0.2, 0.2),
-    "hold_slack": (-0.2, 0.2),
-}
-
-# The view's clock-to-output delay is the block's delay at the pin, moved
-# along the output driver's table for the external load. The table lumps the
-# pin's wire at the driver, while in the block the wire shields the driver
-# from a load at its far end, so the view may read later than the block by up
-# to that step of its own table (its delay at the load less its delay
-# unloaded), and never earlier. The output slack moves the other way.
-STEP = {"clock_to_output": 1, "output_setup_slack": -1}
-STEP_MARGIN = 0.2
+TOLERANCE = (-0.2, 0.2)
 
 # The view gives one clock-to-output delay for each edge, the latest, so the
 # earliest and the hold slack at the outputs are recorded, not compared.
-RECORDED = ("clock_to_output_early", "output_hold_slack", "clock_to_output_unloaded")
+RECORDED = ("clock_to_output_early", "output_hold_slack")
 
 # Arcs of the record, a few of each port, at the corners of the record
 RECORD = [
@@ -60,20 +46,10 @@ def read(path):
     return figures
 
 
-def bounds(key, view):
+def bounds(key):
     """Return the allowed range of view less block for an arc, or None when
     the arc is only recorded."""
-    port, clock, kind, edge = key
-    if kind in RECORDED:
-        return None
-    if kind not in STEP:
-        return TOLERANCE[kind]
-    loaded = view.get((port, clock, "clock_to_output", edge))
-    unloaded = view.get((port, clock, "clock_to_output_unloaded", edge))
-    if loaded is None or unloaded is None:
-        return (0.0, -1.0)
-    step = loaded - unloaded
-    return tuple(sorted((-STEP_MARGIN * STEP[kind], STEP[kind] * (step + STEP_MARGIN))))
+    return None if key[2] in RECORDED else TOLERANCE
 
 
 def main():
@@ -101,7 +77,7 @@ def main():
                 side = "view" if key not in view else "block"
                 log(f"{corner}: {port} {kind} {edge} to {clock} is missing from the {side}")
                 continue
-            low, high = bounds(key, view)
+            low, high = bounds(key)
             difference = view[key] - block[key]
             compared += 1
             if abs(difference) > abs(worst.get(kind, 0.0)):
@@ -118,7 +94,7 @@ def main():
         for port, kind in RECORD if corner in RECORD_CORNERS else []:
             for edge in ("rise", "fall"):
                 for key in sorted(key for key in block if key[0] == port and key[2] == kind and key[3] == edge):
-                    rows.append((corner, key, block[key], view.get(key), bounds(key, view)))
+                    rows.append((corner, key, block[key], view.get(key), bounds(key)))
 
     if args.table:
         with open(args.table, "w") as writer:

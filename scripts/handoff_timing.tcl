@@ -132,20 +132,5 @@ foreach port [all_outputs] {
         }
     }
 }
-# Write the view's delays again with no external load, which gives the step
-# that its driver table adds for the load
-if {$side eq "view"} {
-    set_load 0 [all_outputs]
-    foreach port [all_outputs] {
-        set name [get_full_name $port]
-        set clock [domain $name]
-        foreach edge {rise fall} {
-            set end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay max] 0]
-            if {$end ne ""} {
-                puts $out "$name\t$clock\tclock_to_output_unloaded\t$edge\t[ps [$end data_arrival_time]]"
-            }
-        }
-    }
-}
 close $out
 puts "handoff_timing: wrote $figures for [llength $inputs] inputs and [llength [all_outputs]] outputs"
