@@ -5,80 +5,258 @@ The controller top places four instances of ``wpq_channel``, one for each
 phase-change media channel. Each instance sits in a column with the CXL
 transaction layer of its channel abutting its north edge and the media
 sequencer of its channel abutting its south edge. The block is a hard macro
-with the outline, pins and supply straps given by its LEF, and it is placed
-R0 only, because its pin sides are fixed. The die is 358.668 x 91.530 um,
-with a core of 356.508 x 89.370 um (run 4), and is fixed at RTL freeze.
+whose outline, pins, routing obstructions and supply straps are given by its
+abstract LEF, and whose port timing is given by a Liberty view at each corner.
 
-Placement and pins
-------------------
+The block is not signed off. The figures below are those of run 24 (commit
+288217d), the latest complete routed run, and the closing run will replace
+them. Figures that rest on the SRAM's typical-only view are marked as
+estimates.
+
+Outline and placement
+---------------------
+
+The outline was fixed at RTL freeze. The die is 397.224 x 100.980 um, and the
+core lies 1.080 um inside each edge (395.064 x 98.820 um). Place the block R0
+only, because its pin sides are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+     - Reason
+   * - Placement grid, x
+     - multiples of 0.768 um
+     - keeps the M5 pins (0.048 um track pitch) on the top's M5 tracks and the
+       reserved M7 tracks (every fourth track of 0.064 um, so 0.256 um) on the
+       top's reserved tracks
+   * - Placement grid, y
+     - multiples of 2.160 um
+     - keeps the M4 pins (0.048 um) on the top's M4 tracks and the rows
+       (0.270 um) aligned
+   * - Pitch between instances
+     - 417.792 um (544 grid steps)
+     - leaves a channel of 20.568 um west of each instance for its clock,
+       resets, register port and scan nets
+
+The top-level read trial (``make handoff-top-trial``) places the four
+instances at x = 20.736 + 417.792 k um and y = 2.160 um, and checks that every
+M5 and M4 pin falls on a top-level track and every open M7 band on a reserved
+top-level track.
+
+Pins
+----
+
+Signal pins are 0.024 um wide and 0.5 um deep, on the die edge. The
+positions of every pin are in the LEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Groups and pitch
      - Neighbour
    * - North
-     - ``host_*``, each 64-bit lane above its slice, control at the center
+     - M5
+     - 1,150 ``host_*``
+     - Eight lanes of 136 (64 request data, 8 byte enables, 64 response
+       data) at 0.288 um, each above its slice, lane 0 from x = 3.612 um.
+       62 control pins at the center from x = 178.140 um at 0.672 um.
      - transaction layer, by abutment
    * - South
-     - ``media_*``, each 64-bit lane below its slice, command and
-       acknowledgment at the center
+     - M5
+     - 1,177 ``media_*``
+     - Eight lanes of 136 (64 write data, 8 byte enables, 64 return data) at
+       0.288 um, each below its slice. 89 command, credit, acknowledgment and
+       handshake pins at the center from x = 177.516 um at 0.480 um.
      - media sequencer, by abutment
    * - West
-     - ``core_clk``, ``core_rst_n``, ``csr_*``, ``scan_*``
-     - top-level routing channel
+     - M4
+     - 115 ``core_*``, ``csr_*``, ``scan_*``
+     - ``core_clk`` at y = 50.508 um. 35 scan and core reset pins from
+       y = 2.460 um at 1.344 um. 79 register-port pins with ``csr_clk``,
+       ``csr_rst_n`` and scan chain 16 from y = 53.244 um at 0.576 um.
+     - top-level channel
    * - East
+     -
      - none
+     -
      -
 
 The neighbours place their matching pins at the x positions that the LEF
-gives, so the lanes connect by abutment with no top-level routing. North and
-south pins are on M5 and west pins on M4. Place the block at an x that is a
-multiple of 0.768 um and a y that is a multiple of 2.16 um. Its M5 pins, M4
-pins and M7 tracks then fall on the top's tracks, and its reserved M7 tracks
-are every fourth top-level M7 track. Leave a routing channel along each
-instance's west edge for its clock, resets, register port and scan nets.
+gives, so that each 64-bit lane connects by abutment with no top-level
+routing.
 
-Top-level signals may cross the block only on M7, and only on the reserved
-tracks, every fourth M7 track counted from the kit's M7 track origin. The
-block leaves them empty, and they carry the chip's north-south nets between
-the neighbours. M8 and M9 over the block belong to its supply.
-
-Clocks and port timing
+Routing over the block
 ----------------------
 
-``core_clk`` enters at the middle of the west edge, and ``csr_clk`` enters
-on the same edge next to the register block. The block's clock insertion
-delay is in its Liberty models. Port budgets are counted from the mean clock
-arrival at the block's registers, so clock the neighbours' port registers at
-that arrival, or take any difference out of the neighbour's share. Each
-neighbour may use the outside share of its port given in the timing budget of
-the specification, and the block keeps the rest. ``csr_clk`` is asynchronous
-to ``core_clk``, and the register-port requester holds address and data
-stable while ``csr_req`` is high.
-
-Both resets are asserted asynchronously and synchronized inside the block.
-The media sequencer needs no view of ``core_rst_n``. It must run the credit
-handshake on ``media_sync_req`` and ``media_sync_ack`` that the interface
-specification gives: whenever it sees ``media_sync_req`` high, it stops
-granting, completes or discards the commands it holds (never completing one
-behind a discarded one to the same line), clears its count of granted
-credits and raises ``media_sync_ack``. After its own reset it raises
-``media_sync_ack`` with its counts at zero. The block raises
-``media_sync_req`` on every core reset, so this also covers a reset of the
-block alone. The sequencer must also keep the ordering rules of the media
-port in the interface specification.
+The abstract obstructs M1 to M6 over the whole outline. On M7 it leaves open
+the reserved tracks, every fourth M7 track counted from the kit's M7 track
+origin, at x = 0.016 + 0.256 k um from the block's origin (1,552 tracks). Each
+open band is 0.096 um wide, a wire on the track and the M7 spacing on both
+sides, and runs the full height of the block. The chip's north-south nets
+between the transaction layer and the media sequencer may use these tracks
+across the block, and nothing else of the top may route over the block below
+M8. M8 and M9 carry the block's supply.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M8 (horizontal) and M9
-(vertical), across the whole outline. Connect the top grid to them by vias
-onto the M9 straps, at the pitch that the LEF gives. The static drop limit of
-3% per rail is split between the two levels because their drops add. The
-top keeps 1.5%, from its supply to the block's M9 pins, and the block uses
-the other 1.5%.
+The supply pins are the block's VDD and VSS straps on M8 (horizontal,
+0.6 um wide) and M9 (vertical, 1.6 um wide), across the whole outline, written
+as pin shapes with USE POWER and USE GROUND. In run 24 the straps of each net
+are 10.8 um apart on M8 and 21.6 um apart on M9 (18 VDD and 19 VSS straps on
+M9). The current flow halves both pitches, so take the positions from the LEF
+of the run that you integrate. Connect the top grid to the M9 straps.
+
+The static drop limit of 3% per rail is shared between the two levels,
+because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the drop
+     - Run 24 (estimate)
+   * - Block, from its M9 pins to the cells
+     - 1.5% (10.5 mV of 0.7 V)
+     - 3.10% on VDD (21.7 mV, at the SRAM of slice 7), 2.91% on VSS
+   * - Top, from the supply to the block's M9 pins
+     - 1.5%
+     - not analysed
+
+Run 24's block drop alone exceeds the whole 3%, so its grid does not leave
+the top any share. The denser M8 and M9 straps of the current flow come from
+a drop model of the project's own and are not yet measured in a routed run.
+
+Clocks and port timing
+----------------------
+
+``core_clk`` enters on M4 at the middle of the west edge (y = 50.508 um) and
+``csr_clk`` on the same edge at y = 53.820 um. ``csr_clk`` is asynchronous to
+``core_clk``. The insertion delay is the mean clock arrival at the block's
+registers, measured from the clock pin. The constraints count the port
+budgets from a reference register, the one nearest that mean, and the table
+gives its early and late arrival as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` mean
+     - ``core_clk`` reference, early to late
+     - ``csr_clk`` mean
+     - ``csr_clk`` reference, early to late
+   * - SS
+     - 411.2 ps
+     - 381.1 to 441.3 ps
+     - 78.0 ps
+     - 72.4 to 84.5 ps
+   * - TT
+     - 320.2 ps
+     - 297.1 to 343.3 ps
+     - 58.0 ps
+     - 53.8 to 62.4 ps
+   * - FF
+     - 267.5 ps
+     - 248.4 to 286.6 ps
+     - 46.6 ps
+     - 43.2 to 49.9 ps
+
+These are the figures of the hand-off sessions of run 24, on the flow's
+extraction. Sign-off's own extraction reads the ``core_clk`` means as 421.0,
+326.2 and 272.1 ps and the ``csr_clk`` means as 93.5, 67.5 and 53.1 ps.
+
+Port budgets are counted from the mean arrival. The neighbour takes the
+outside share of the period, and the block keeps the rest less the setup
+uncertainty of 27 ps (hold uncertainty 8 ps). Balance the top's clock tree so
+that the neighbours' port registers are clocked at the block's mean arrival,
+that is, so that the block's clock pin leads them by its insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - ``host_*`` in and out
+     - ``core_clk``
+     - 450 ps
+     - 634 ps
+   * - ``media_*`` in and out
+     - ``core_clk``
+     - 500 ps
+     - 584 ps
+   * - ``csr_*`` in and out
+     - ``csr_clk``
+     - 5 ns
+     - 4.97 ns
+   * - ``core_rst_n``, ``scan_*``
+     - ``core_clk``, scan chain 16 on ``csr_clk``
+     - half the period
+     - half the period
+
+The minimum input and output delays are zero from the mean arrival. An input
+may change at the mean arrival of the edge that launched it, and the block
+changes no output before the mean arrival plus the hold uncertainty.
+
+Timing views
+------------
+
+Read one timing view (``wpq_channel_ss.lib``, ``_tt`` or ``_ff``) in each
+session, then ``wpq_channel_model.sdc``. The constraint file picks the
+reference arrivals of the loaded view from its table and stops with an error
+when no view or several are loaded. It gives the clocks, the port budgets as
+external delays, the functional mode and the register-port and reset
+exceptions of the functional constraints.
+
+The views were written one corner at a time, without the boundary driver, on
+the routed database, its parasitics and the functional constraints. Their
+setup, hold and clock-to-output arcs include the derates of the functional
+constraints, so the constraint file sets a derate of 1.0 on the view, and the top's own derates must not scale it again. Each
+clock-to-output arc includes the load that the functional constraints put on
+its output for the neighbour, so the constraint file sets no load, and a load
+that the top adds to the pin adds to the delay. The arcs count from
+the view's clock pin, and each clock pin also carries the block's clock tree
+path. With an ideal clock OpenSTA moves every check of the view by that tree
+delay, so the constraint file propagates the clocks.
+
+A view gives one clock-to-output delay for each edge, the latest. The
+earliest output change is later than the budget's zero hold requirement at
+every port (sign-off's hold check at the outputs), and the run record
+Hand-off views of run 24 gives it for the ports that it lists.
+
+Resets and the credit handshake
+-------------------------------
+
+Both resets are asserted asynchronously and synchronized inside the block, so
+the top needs no reset synchronizer for the block. ``core_rst_n`` resets the
+whole core, with the queue and the media-port logic, and ``csr_rst_n`` only
+the register-port side of its handshake. No port accepts a transfer
+while the logic behind it is in reset. Within three ``core_clk`` edges after
+``core_rst_n`` falls, ``host_req_ready``, ``host_rsp_valid``,
+``media_cmd_valid``, ``media_wr_valid`` and ``media_rd_ready`` are low and
+``media_sync_req`` is high, and ``csr_ack`` falls as soon as ``csr_rst_n``
+falls. The interface specification gives the full behaviour in its section
+Resets.
+
+The media sequencer needs no view of ``core_rst_n``. It runs the four-phase
+credit handshake on ``media_sync_req`` and ``media_sync_ack`` that the
+interface specification gives in its section Credit handshake. Whenever it
+sees ``media_sync_req`` high, it stops granting, completes or discards the
+commands that it holds (never completing one behind a discarded one to the
+same line), clears its count of granted credits and raises
+``media_sync_ack``. After its own reset it raises ``media_sync_ack`` with its
+counts at zero. The block raises ``media_sync_req`` on every core reset, so
+this also covers a reset of the block alone. The sequencer must also keep the
+ordering rules of the interface specification's section Line addresses and
+ordering, and core resets must be further apart than its longest
+acknowledgment or return latency, because the reset epoch in the media tag is
+one bit.
 
 Firmware around a core reset
 ----------------------------
@@ -114,35 +292,92 @@ moves that can complete have done so, saves the registers as in step 4 and
 resets the core as from step 5. The host must treat writes not covered by an
 answered barrier as lost.
 
+Power on the workload
+---------------------
+
+On the sustained workload at TT the block draws 87.1 mW (run 24, sign-off's
+power check, an estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - Clock network
+     - 11.7 mW
+   * - Registers
+     - 9.0 mW
+   * - Combinational cells
+     - 7.8 mW
+   * - The nine SRAMs
+     - 58.5 mW (6.5 mW each: 5.0 mW from their view and the 1.5 mW that the
+       limits add to each)
+
+Four instances draw about 348 mW.
+
+Figures that are estimates
+--------------------------
+
+The SRAM's Liberty is a typical view only, derated by 10% at every corner,
+and its power is that view's figure plus the 1.5 mW that the limits add to
+each macro. The power and the static drop above therefore are estimates. The
+views' port arcs do not pass through an SRAM, because every port is registered
+next to its pin, and the clock insertion delays do not either. Paths inside
+the block that end on or start at an SRAM rest on its typical view.
+
 Views handed over
 -----------------
 
-The Makefile builds these views from a passing run. None has been built yet.
-The flow has reached detailed placement, and the clock tree, routing and
-sign-off have not run, so the block is not signed off.
+``make handoff`` writes the views into ``build/flow/handoff`` from the final
+database of the repair stage, and ``make handoff-views`` writes them from any
+results folder (``HANDOFF_SOURCE``) without starting the layout. The manifest
+``wpq_channel.manifest`` lists each file with its size, SHA-256, the commit
+that made the layout (``HANDOFF_COMMIT``) and the run (``HANDOFF_RUN``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
+   * - ``wpq_channel.gds``
      - the routed block, with the nine ``fakeregfile_64x64`` cells as empty
-       references
-   * - Netlist
-     - the routed Verilog netlist, with the macros as instances of
+       references, since the kit has no layout for the SRAM. Top-level DRC
+       and LVS treat the macros as black boxes.
+   * - ``wpq_channel.v``
+     - the routed netlist, with the macros as instances of
        ``fakeregfile_64x64``
-   * - SDC
-     - ``wpq_channel_func.sdc`` and ``wpq_channel_shift.sdc``
-   * - LEF
-     - outline, pins, routing obstructions that leave the reserved M7 tracks
-       open, and the M8 and M9 supply pins
-   * - Liberty
-     - one timing model for each corner (SS, TT and FF)
-   * - SPEF
+   * - ``wpq_channel.spef``
      - parasitics of the routed block, for flat timing of the top
+   * - ``wpq_channel_func.sdc``, ``wpq_channel_shift.sdc``
+     - the block's constraints by mode
+   * - ``wpq_channel_model.sdc``
+     - constraints for the timing views at the top
+   * - ``wpq_channel.lef``
+     - outline, pins, obstructions on M1 to M7 with the reserved M7 tracks
+       open, and the M8 and M9 supply straps as supply pins
+   * - ``wpq_channel_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - a timing view at each corner
 
-The SRAM has no GDS in this kit, so the block's GDS and any top-level DRC or
-LVS treat the macros as black boxes. Its Liberty is a typical view only and is
-derated by 10% at every corner, so the block's figures that depend on it are
-estimates.
+Each view is checked against the block before it is handed over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make check-handoff-lef``
+     - the LEF against the routed database: outline, each pin's name, layer,
+       edge and position, the supply straps, and no obstruction over a
+       reserved M7 track
+   * - ``make check-handoff-lib``
+     - the pins of each timing view against the routed netlist's ports
+   * - ``make check-handoff-timing``
+     - each view's port arcs against the block's own timing at that corner
+   * - ``make handoff-top-trial``
+     - four instances read with the LEF and each view, placed as above,
+       linked and timed with ``wpq_channel_model.sdc``
+
+Each has a ``-faults`` twin that feeds it a faulty copy and must see it fail.
+Run 24's views were written with ``make handoff-views`` and passed all four
+checks, as the run record Hand-off views of run 24 describes. They are not a
+release, which follows the closing run.
