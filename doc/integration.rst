@@ -112,7 +112,7 @@ are 10.8 um apart on M8 and 21.6 um apart on M9 (18 VDD and 19 VSS straps on
 M9). The current flow halves both pitches, so take the positions from the LEF
 of the run that you integrate. Connect the top grid to the M9 straps.
 
-The static drop limit of 3% per rail is shared between the two levels,
+The static drop limit of 3% per rail is split between the two levels,
 because their drops add.
 
 .. list-table::

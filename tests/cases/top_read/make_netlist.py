@@ -5,7 +5,7 @@ import re
 import sys
 
 PORT = re.compile(r"^\s*(input|output)\s+logic\s+(\[\d+:\d+\])?\s*(\w+)\s*,?")
-SHARED = ("core_clk", "csr_clk")
+COMMON = ("core_clk", "csr_clk")
 CHANNELS = 4
 
 
@@ -28,9 +28,9 @@ def main():
         sys.exit(f"make_netlist: no port found in {source}")
 
     # Give each channel its own ports, and share the two clocks
-    top = [(direction, width, name) for direction, width, name in ports if name in SHARED]
+    top = [(direction, width, name) for direction, width, name in ports if name in COMMON]
     for channel in range(CHANNELS):
-        top += [(direction, width, f"ch{channel}_{name}") for direction, width, name in ports if name not in SHARED]
+        top += [(direction, width, f"ch{channel}_{name}") for direction, width, name in ports if name not in COMMON]
 
     lines = [
         "// Four wpq_channel instances for the top-level read trial",
@@ -44,7 +44,7 @@ def main():
     lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in top]
     for channel in range(CHANNELS):
         lines += ["", f"  wpq_channel u_channel{channel} ("]
-        connections = [f"    .{name}({name if name in SHARED else f'ch{channel}_{name}'})" for _, _, name in ports]
+        connections = [f"    .{name}({name if name in COMMON else f'ch{channel}_{name}'})" for _, _, name in ports]
         lines += [",\n".join(connections), "  );"]
     lines += ["", "endmodule", ""]
     with open(target, "w") as writer:
