@@ -231,21 +231,138 @@ clock-report-faults: $(if $(CLOCK_REPORT_ODB),,$(FLOW_ECO_RESULTS)/6_final.gds)
 	fi
 
 # Hand-off views for the controller top: GDS, netlist, SPEF, constraints by
-# mode, abstract LEF and a timing view at each corner, each view written in a
-# session of its own
+# mode and for the timing views, abstract LEF, a timing view at SS, TT and
+# FF and a manifest. handoff-views writes them from any results folder
+# (HANDOFF_SOURCE) and never starts the layout.
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
+HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
+HANDOFF_SOURCE ?= $(FLOW_ECO_RESULTS)
+HANDOFF_RUN ?= unnamed
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+HANDOFF_CORNERS := ss:slow tt:typical ff:fast
+HANDOFF_MODES := constraints/wpq_channel_func.sdc constraints/wpq_channel_shift.sdc
+# The platform has typical libraries, but the flow names no typical corner.
+HANDOFF_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+HANDOFF_SESSION = $(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	TYPICAL_LIB_FILES='$(HANDOFF_TYPICAL_LIBS)' \
+	WPQ_HANDOFF_SOURCE=$(abspath $(HANDOFF_SOURCE)) WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	WPQ_HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) WPQ_HANDOFF_RUN='$(HANDOFF_RUN)' \
+	WPQ_HANDOFF_COMMIT=$(HANDOFF_COMMIT) WPQ_MODEL_INPUT_SDC=$(CURDIR)/$(HANDOFF_WORK)/wpq_channel_model_input.sdc
+
+.PHONY: handoff-views check-handoff-lef check-handoff-lef-faults check-handoff-lib check-handoff-lib-faults \
+	check-handoff-timing check-handoff-timing-faults handoff-top-trial handoff-top-trial-faults
+
 handoff: $(FLOW_ECO_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' constraints/wpq_channel_func.sdc > $(HANDOFF_DIR)/wpq_channel_model.sdc
-	for corner in slow fast; do \
-		$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-			WPQ_MODEL_SDC=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_model.sdc WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) run || exit 1; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(FLOW_ECO_RESULTS)
+
+handoff-views:
+	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+		test -s $(HANDOFF_SOURCE)/$$file || { echo "handoff: $(HANDOFF_SOURCE)/$$file is missing"; exit 1; }; \
 	done
-	cp $(FLOW_ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/wpq_channel.gds
-	cp $(FLOW_ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/wpq_channel.v
-	cp $(FLOW_ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/wpq_channel.spef
-	cp constraints/wpq_channel_func.sdc constraints/wpq_channel_shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	@if [ "$(HANDOFF_COMMIT)" != "$$(git rev-parse --short HEAD)" ] && ! git diff --quiet $(HANDOFF_COMMIT) -- rtl $(HANDOFF_MODES); then \
+		echo "handoff: the RTL or the constraints by mode differ from $(HANDOFF_COMMIT), which made the layout"; exit 1; \
+	fi
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	grep -v '^set_driving_cell' constraints/wpq_channel_func.sdc > $(HANDOFF_WORK)/wpq_channel_model_input.sdc
+	for pair in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_SESSION) CORNERS=$${pair#*:} WPQ_HANDOFF_VIEW=wpq_channel_$${pair%%:*} \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${pair%%:*} run || exit 1; \
+	done
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(CURDIR)/flow/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef run
+	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/wpq_channel.gds
+	cp $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_DIR)/wpq_channel.v
+	cp $(HANDOFF_SOURCE)/6_final.spef $(HANDOFF_DIR)/wpq_channel.spef
+	cp $(HANDOFF_MODES) $(HANDOFF_DIR)/
+	python3 flow/handoff_package.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+		--model-sdc constraints/wpq_channel_model.sdc --run '$(HANDOFF_RUN)' --commit $(HANDOFF_COMMIT)
+
+# The abstract LEF against the routed database: outline, pins, supply straps
+# and the reserved M7 tracks left open
+check-handoff-lef:
+	$(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_lef.tcl RUN_LOG_NAME_STEM=check_handoff_lef \
+		CHECK_ROUTED_ODB=$(abspath $(HANDOFF_SOURCE))/6_final.odb CHECK_HANDOFF_LEF=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel.lef run
+
+# The same check on copies with a pin moved, an obstruction over a reserved
+# M7 track and a supply strap left out, each of which it must refuse
+check-handoff-lef-faults:
+	mkdir -p $(HANDOFF_WORK)/lef_faults
+	python3 tests/cases/handoff_lef_faults.py $(HANDOFF_DIR)/wpq_channel.lef $(HANDOFF_WORK)/lef_faults
+	@for fault in $(HANDOFF_WORK)/lef_faults/*.lef; do \
+		if $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_lef.tcl RUN_LOG_NAME_STEM=check_handoff_lef_faults \
+			CHECK_ROUTED_ODB=$(abspath $(HANDOFF_SOURCE))/6_final.odb CHECK_HANDOFF_LEF=$(CURDIR)/$$fault run; then \
+			echo "check-handoff-lef-faults: the check passed $$fault"; exit 1; \
+		fi; \
+		echo "check-handoff-lef-faults: the check refused $$fault, as it must"; \
+	done
+
+# The timing views' pins against the routed netlist's ports
+HANDOFF_LIBS = $(foreach view,ss tt ff,$(HANDOFF_DIR)/wpq_channel_$(view).lib)
+check-handoff-lib:
+	python3 scripts/check_handoff_lib.py --netlist $(HANDOFF_DIR)/wpq_channel.v $(HANDOFF_LIBS)
+
+# The same check on a copy of the SS view with a pin misnamed, which it must refuse
+check-handoff-lib-faults:
+	mkdir -p $(HANDOFF_WORK)/lib_faults
+	sed 's/pin("host_req_valid")/pin("host_req_vaild")/' $(HANDOFF_DIR)/wpq_channel_ss.lib > $(HANDOFF_WORK)/lib_faults/wpq_channel_ss.lib
+	! cmp -s $(HANDOFF_DIR)/wpq_channel_ss.lib $(HANDOFF_WORK)/lib_faults/wpq_channel_ss.lib
+	@if python3 scripts/check_handoff_lib.py --netlist $(HANDOFF_DIR)/wpq_channel.v $(HANDOFF_WORK)/lib_faults/wpq_channel_ss.lib; then \
+		echo "check-handoff-lib-faults: the check passed a misnamed pin"; exit 1; \
+	fi
+	@echo "check-handoff-lib-faults: the check refused the misnamed pin, as it must"
+
+# The timing views' port arcs against the block's own timing at each corner,
+# each side in a session of its own with one corner loaded
+HANDOFF_TIMING := $(HANDOFF_WORK)/timing
+HANDOFF_FIGURES = $(HANDOFF_SESSION) RUN_SCRIPT=$(CURDIR)/scripts/handoff_timing.tcl \
+	WPQ_TIMING_WORK=$(CURDIR)/$(HANDOFF_TIMING) WPQ_VIEW_SDC=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_model.sdc
+check-handoff-timing:
+	rm -rf $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF_TIMING)
+	for pair in $(HANDOFF_CORNERS); do \
+		view=$${pair%%:*}; \
+		$(HANDOFF_FIGURES) CORNERS=$${pair#*:} WPQ_TIMING_SIDE=block RUN_LOG_NAME_STEM=handoff_timing_block_$$view \
+			WPQ_TIMING_FIGURES=$(CURDIR)/$(HANDOFF_TIMING)/block_$$view.tsv run || exit 1; \
+		$(HANDOFF_FIGURES) WPQ_TIMING_SIDE=view RUN_LOG_NAME_STEM=handoff_timing_view_$$view \
+			WPQ_TIMING_VIEW=$(CURDIR)/$(HANDOFF_DIR)/wpq_channel_$$view.lib \
+			WPQ_TIMING_FIGURES=$(CURDIR)/$(HANDOFF_TIMING)/view_$$view.tsv run || exit 1; \
+	done
+	python3 scripts/compare_handoff_timing.py --table $(HANDOFF_TIMING)/comparison.rst \
+		$(foreach view,ss tt ff,$(view):$(HANDOFF_TIMING)/block_$(view).tsv:$(HANDOFF_TIMING)/view_$(view).tsv)
+
+# The same comparison of the SS block with the FF view, as a view written
+# with several corners loaded would show it, which it must refuse
+check-handoff-timing-faults:
+	@for view in ss ff; do test -s $(HANDOFF_TIMING)/block_$$view.tsv && test -s $(HANDOFF_TIMING)/view_$$view.tsv \
+		|| { echo "check-handoff-timing-faults: run make check-handoff-timing first"; exit 1; }; done
+	@if python3 scripts/compare_handoff_timing.py ss:$(HANDOFF_TIMING)/block_ss.tsv:$(HANDOFF_TIMING)/view_ff.tsv; then \
+		echo "check-handoff-timing-faults: the comparison passed the FF view against the SS block"; exit 1; \
+	fi
+	@echo "check-handoff-timing-faults: the comparison refused the FF view against the SS block, as it must"
+
+# Four channels read from the abstract and each timing view, placed at the
+# pitch and on the grid of the integration notes, linked and timed with the
+# views' constraints
+HANDOFF_TRIAL = $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/tests/cases/top_read/top_read.tcl \
+	WPQ_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) WPQ_TRIAL_WORK=$(CURDIR)/$(HANDOFF_WORK)
+handoff-top-trial:
+	mkdir -p $(HANDOFF_WORK)
+	for view in ss tt ff; do \
+		$(HANDOFF_TRIAL) WPQ_TRIAL_VIEW=wpq_channel_$$view WPQ_TRIAL_NETLIST=$(CURDIR)/tests/cases/top_read/wpq_top_trial.v \
+			RUN_LOG_NAME_STEM=top_read_$$view run || exit 1; \
+	done
+
+# The same trial with a misspelt pin in the netlist, which it must refuse
+handoff-top-trial-faults:
+	mkdir -p $(HANDOFF_WORK)
+	sed 's/\.host_req_valid(ch2_host_req_valid)/.host_req_vaild(ch2_host_req_valid)/' \
+		tests/cases/top_read/wpq_top_trial.v > $(HANDOFF_WORK)/wpq_top_trial_misspelt.v
+	! cmp -s tests/cases/top_read/wpq_top_trial.v $(HANDOFF_WORK)/wpq_top_trial_misspelt.v
+	@if $(HANDOFF_TRIAL) WPQ_TRIAL_VIEW=wpq_channel_ss WPQ_TRIAL_NETLIST=$(CURDIR)/$(HANDOFF_WORK)/wpq_top_trial_misspelt.v \
+		RUN_LOG_NAME_STEM=top_read_faults run; then \
+		echo "handoff-top-trial-faults: the trial passed a misspelt pin"; exit 1; \
+	fi
+	@echo "handoff-top-trial-faults: the trial refused the misspelt pin, as it must"
 
 # Pictures of the placed and the routed design for the README, made by
 # flow/layout_picture.tcl and shrunk to 800 pixels
