@@ -179,15 +179,28 @@ foreach y $row_y {
     }
 }
 
-# Build the feed from the west pin to the centre channel on M6
+# Build the feed from the west pin to the centre channel on M6. A repeater
+# halfway splits the run, which alone took 48 ps at SS and reached the root
+# with 156 ps of slew in run 24.
 set core_clk [$block findNet core_clk]
-set feed [place_buffer clock_htree_feed BUFx16f_ASAP7_75t_L [expr {[$core xMin] + 2 * $micron}] $middle_y]
+set feed_x [expr {[$core xMin] + 2 * $micron}]
+set feed [place_buffer clock_htree_feed BUFx16f_ASAP7_75t_L $feed_x $middle_y]
 [$feed findITerm A] connect $core_clk
 set feed_net [drive_net $feed clock_htree_feed_net]
+set repeater_x [expr {($feed_x + $channel_x) / 2}]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] <= $repeater_x && [$box xMax] >= $repeater_x} {
+        set repeater_x [expr {[$box xMin] - 4 * $micron}]
+    }
+}
+set repeater [place_buffer clock_htree_repeater BUFx16f_ASAP7_75t_L $repeater_x $middle_y]
+[$repeater findITerm A] connect $feed_net
+set repeater_net [drive_net $repeater clock_htree_repeater_net]
 set root [place_buffer clock_htree_root BUFx16f_ASAP7_75t_L $channel_x $middle_y]
-[$root findITerm A] connect $feed_net
+[$root findITerm A] connect $repeater_net
 set root_net [drive_net $root clock_htree_root_net]
-set htree_nets [list $core_clk $feed_net $root_net]
+set htree_nets [list $core_clk $feed_net $repeater_net $root_net]
 
 # Split the root into the two bands, then halve each band three times to
 # 16 taps, eight columns in two rows
