@@ -4,11 +4,12 @@
 # preference only. A plain global route of run 20's tree database gave
 # clock_htree_band1_net a 34.8 um run on M4, and the detailed router follows
 # the guides: run 20 left 208.6 um of that net's wire below M5, and 880.9 um on
-# 157 trunk nets. Here every guide run of a trunk net below M5 that spans more
-# than one gcell moves to M6 if it runs along x and to M5 if it runs along y.
-# Wherever another guide of the net meets the run, its ends included, the old
-# layer stays for one gcell and a stack of guides joins it to the new layer.
-# Single gcells, such as the stacks at the pins, stay as they are.
+# 157 trunk nets. Run 25 moved only the runs longer than a gcell and kept the
+# old layer for one gcell where another guide met a run, and the router then
+# joined such gcells on M4 (495 segments, 340.8 um below M5 outside the pin
+# access). Here every guide of a trunk net below M5 that does not lie in a
+# gcell of one of the net's pins is replaced by the same box on M5 and on M6,
+# and each pin's gcell gets M5 and M6 above its stack.
 
 # The trunk: clock nets, from the clock ports down, that drive only tree
 # buffers and inverters. rules-check counts the same nets.
@@ -98,37 +99,40 @@ proc trunk_guides_move {} {
             incr unguided
             continue
         }
+        # The pins' gcells keep their stacks and get M5 and M6 on top. Every
+        # other guide below M5 is replaced by the same box on M5 and on M6,
+        # so that each pair of guides that met before still meets.
+        set pins {}
+        foreach guide $guides {
+            if {[lindex $guide 2]} {
+                lappend pins [lindex $guide 1]
+            }
+        }
         set kept {}
         set added {}
         set runs 0
-        for {set i 0} {$i < [llength $guides]} {incr i} {
-            lassign [lindex $guides $i] level box term
-            lassign $box xl yl xh yh
-            set width [expr {$xh - $xl}]
-            set height [expr {$yh - $yl}]
-            set gcell [expr {min($width, $height)}]
-            if {$level >= $m5 || max($width, $height) <= $gcell} {
-                lappend kept [lindex $guides $i]
+        foreach guide $guides {
+            lassign $guide level box term
+            if {$level >= $m5} {
+                lappend kept $guide
                 continue
             }
-            set target [expr {$width > $height ? $m6 : $m5}]
-            lappend added [list $target $box 0 $target]
-            incr runs
-            incr moved_length [expr {max($width, $height)}]
-            # Join the run to every guide that meets it, on the old layer and
-            # through each layer up to the new one
-            for {set j 0} {$j < [llength $guides]} {incr j} {
-                if {$j == $i} {
-                    continue
-                }
-                set meet [trunk_guide_overlap $box [lindex $guides $j 1]]
-                if {![llength $meet]} {
-                    continue
-                }
-                for {set stack $level} {$stack <= $target} {incr stack} {
-                    lappend added [list $stack $meet 0 [expr {$stack < $target ? $stack + 1 : $stack}]]
+            set at_pin 0
+            foreach pin $pins {
+                if {[trunk_guide_overlap $box $pin] eq $box} {
+                    set at_pin 1
+                    break
                 }
             }
+            if {$at_pin} {
+                lappend kept $guide
+                lappend added [list $m5 $box 0 $m6] [list $m6 $box 0 $m6]
+                continue
+            }
+            lappend added [list $m5 $box 0 $m6] [list $m6 $box 0 $m6]
+            incr runs
+            lassign $box xl yl xh yh
+            incr moved_length [expr {max($xh - $xl, $yh - $yl)}]
         }
         if {!$runs} {
             continue
@@ -150,7 +154,7 @@ proc trunk_guides_move {} {
             }
         }
     }
-    puts [format "trunk_guides: %d trunk nets, %d of them with %d guide runs below M5 moved to M5 and M6, %.1f um" \
+    puts [format "trunk_guides: %d trunk nets, %d of them with %d guides below M5 away from the pins moved to M5 and M6, %.1f um" \
               [llength $nets] $moved_nets $moved_runs [expr {double($moved_length) / $micron}]]
     if {$unguided} {
         puts "trunk_guides: $unguided trunk nets have no guides (no wire to route)"
