@@ -8,7 +8,11 @@
 # register; with the reset ports left out it got no delay cell and arrived
 # 79.3 ps before the mean at SS in run 21. Their walk also takes in the
 # synchronizer's own registers through their reset pins, which sign-off does
-# not count; a delay cell on one of them is harmless.
+# not count; a delay cell on one of them is harmless. The register port's
+# inputs count as well: csr_req reaches the first stage of a core_clk
+# synchronizer, which sign-off counts as a port register and found 56.2 ps
+# before the mean at SS in run 25, against 55.6 ps. Only core_clk registers
+# are kept.
 proc port_cone_registers {direction} {
     set block [ord::get_db_block]
     set registers {}
@@ -16,8 +20,7 @@ proc port_cone_registers {direction} {
     set frontier {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {[$bterm getIoType] ne $direction || [string match csr_* $name] || [string match scan_* $name]
-            || [string match *_clk $name]} {
+        if {[$bterm getIoType] ne $direction || [string match scan_* $name] || [string match *_clk $name]} {
             continue
         }
         lappend frontier [$bterm getNet]
