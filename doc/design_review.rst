@@ -134,10 +134,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - medium
      - The block takes 1.5% as its own share with a goal on
        ``ir_drop_pct``, and the integration notes give the top 1.5%.
-     - ``signoff`` ir with the goal: 3.10% on VDD in runs 21 and 24, over
-       both the goal of 1.5% and the 3% limit, worst at the SRAM of slice 7;
-       open in ``signoff/pending``. The SRAMs' straps now stack straight to
-       M8 (runs/13_closure_changes.rst), not yet through a run.
+     - ``signoff`` ir with the goal: 0.89% on VDD and 0.90% on VSS in run
+       25, at the SRAMs of slices 2 and 0, under the goal of 1.5%, after the
+       SRAMs' straps were stacked to M8 and the M8 and M9 pitches halved
+       (record "Closure diagnosis after run 24"). Runs 21 and 24 read 3.10%.
    * - R10
      - H-tree branch points at mid-height land on macros, and the sixteen
        detectors do not fit at the center of the south band.

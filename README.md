@@ -10,30 +10,30 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Routed block, runs 21 and 24](runs/wpq_channel_routed.png)
+![Routed block, run 25](runs/wpq_channel_routed.png)
 
-The block is **not signed off**. The RTL is frozen (see below), and
-`make signoff` has built it from a clean checkout of 288217d to GDS in one go,
-the repair stage after routing included, and run sign-off in full in both
-modes at SS, TT and FF (run 24, runs/13_closure_changes.rst). Its routed
-database is bit for bit that of run 20, and its repair stage made the same
-1,145 swaps to RVT and 29 to SLVT as run 23. Sign-off passed 25
-checks, among them slack in both modes at every corner (+5.3 ps of setup at
-SS, +0.6 ps of hold at FF), LVS, DRC, routing, equivalence, crossings,
-gatesim, the bench on both netlists and the recorded figures, and left open
-only the rows of `signoff/pending`: slew on one 113-load net in slice 6
-(338 ps at FF against 320), static IR drop (3.10% on VDD against 3%, and so
-the block's goal of 1.5%), and one reset register 79 ps ahead of the mean
-clock arrival. Its verdict is SIGNOFF OPEN. Of the project checks, the rule
-count failed on 880.9 um of clock-trunk wire below M5, and every other
-project check passed.
+The block is **not signed off**. The RTL is frozen (see below). Run 25, the
+last layout run, built the frozen design in a fresh clone with an empty build
+folder to GDS and ran sign-off in full in both modes at SS, TT and FF and
+every project check (record "Run 25: the closure changes through a routed
+run"). It was built stage by stage while the changes landed, so it is the
+layout of 2ad777d but was not made from a clean checkout in one go. Sign-off
+passed 25 checks, among them slack in both modes at every corner (+10.6 ps of
+setup at SS, +2.8 ps of hold at FF), LVS, DRC, routing, equivalence,
+crossings, gatesim, mutants and power. Static drop (0.89% on VDD, 0.90% on
+VSS) now meets the 3% limit and the block's 1.5% goal, and no pin breaks the
+slew limit. The verdict was SIGNOFF FAIL, because three rows of
+`signoff/pending` (slew, drop and the drop goal) had nothing left under them,
+and one check stayed open: a `csr_req` synchronizer register clocked 56.2 ps
+ahead of the mean arrival at SS, against 55.6 ps. The stale rows are removed,
+and no full sign-off has run with the narrowed list. Of the project checks,
+the rule count failed on 340.8 um of clock-trunk wire below M5 outside the
+tree cells' pin access.
 
-Four changes to the flow have landed since (runs/13_closure_changes.rst),
-each tried up to the stage that it touches and none yet through a routed
-run: the tree stage holds every net to 64 loads, the port-clock step walks
-the reset ports, each SRAM's supply straps stack straight to M8, and the
-clock trunk's guide runs below M5 move to M5 and M6 ahead of detailed
-routing.
+Three flow changes for the remaining misses have landed since run 25, none
+yet run: every trunk guide below M5 away from the pins moves to M5 and M6,
+the port-clock step walks the register port's inputs, and a repeater splits
+the clock feed's 190 um run.
 
 The first version of the repair stage destroyed the wires of every net on a
 swapped cell. Sign-off's LVS found that on run 20 (103 nets open), and run 17,
@@ -62,45 +62,46 @@ Coverage has joined `make ci` with the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | setup met at every corner in both modes: +10.1 ps at SS, +153.5 ps at TT, +215.8 ps at FF in func, after 29 swaps to SLVT in the repair stage (-28.3 ps before them); +5.3 ps at SS with the hold swaps too (run 23) | sign-off `slack`, runs 21, 23 and 24 |
-| Hold | 8 ps uncertainty, at FF too | met with the repair stage's hold swaps: +0.6 ps at FF, +12.7 ps at TT, +20.7 ps at SS in both modes (run 23); -5.7 ps at FF on 27 input-port endpoints without them (run 21) | sign-off `slack`, runs 21, 23 and 24 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | setup met at every corner in both modes: +10.6 ps at SS, +157.5 ps at TT, +218.6 ps at FF in func, after 19 swaps to SLVT in the repair stage (-12.6 ps before them) | sign-off `slack`, run 25 |
+| Hold | 8 ps uncertainty, at FF too | met in both modes: +2.8 ps at FF, +18.7 ps at TT, +32.5 ps at SS, after 12 swaps to RVT in the repair stage (+0.5 ps before them) | sign-off `slack`, run 25 |
 | Sustained throughput | 1 request per cycle | 1.0000 on the RTL, at every one of 700 seeds at 40 entries and 100 at 64, and with every line in one region; the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 21 |
 | Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 21 |
-| Cells | about 50,000 | 98,180 after synthesis, 108,137 placed with scan, tree and repair | sign-off `size` and `placement`, run 21 |
+| Cells | about 50,000 | 98,180 after synthesis, 109,019 standard cells routed with scan, tree and repair (89,857 without buffers and ties) | sign-off `size`, run 25 |
 | Utilization at start | 46% | 46.39% with tap cells; 50.5% after routing | `make check-floorplan`, run 18; sign-off `placement`, run 21 |
 | Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement`, run 21 |
 | SLVT share | at most 35% of cells | 2.15% (2,328 of 108,137; 1,145 RVT from the repair stage's hold swaps) | `make check-vt`, run 24 (2.16% in run 21) |
-| Power | | 87.1 mW on the workload at TT (61.1 internal, 11.1 switching, 11.7 clock, 1.4 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 21 |
-| Static IR drop | 3% per rail, block share 1.5% | 3.10% on VDD (21.7 mV, at the SRAM of slice 7), 2.91% on VSS | sign-off `ir` and `goals`, runs 21 and 24 |
-| Clock trunk below M5 | zero | 2,867 segments, 880.9 um on 157 trunk nets | `make check-rules`, runs 21 and 24 |
+| Power | | 87.3 mW on the workload at TT (61.2 internal, 11.2 switching, 11.9 clock, 1.3 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 25 |
+| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.2 mV, at the SRAM of slice 2), 0.90% on VSS (6.3 mV, at the SRAM of slice 0); 3.9 mV at the worst standard cell | sign-off `ir` and `goals`, run 25 |
+| Clock trunk below M5 | zero | 495 segments, 340.8 um outside the pin access on 167 trunk nets; 2,501 access segments (298.9 um) reported apart | `make check-rules`, run 25 |
 | Cells missing padding | zero | 0 of 42,146 | `make check-rules`, run 21 |
 | Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 21 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 31 pins over 320 ps at FF and 6 at TT in both modes, all on one 113-load net in slice 6 (worst 338.2 ps) | sign-off `electrical`, runs 21 and 24 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 2,368 of 2,369 within; `core_reset_delay[0]` 79.3 ps ahead at SS, 57.9 ps at TT | sign-off `clocks`, runs 21 and 24 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner; no net over 64 loads | sign-off `electrical`, run 25 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 2,370 of 2,371 within at SS; `u_csr_cdc/u_request_sync/first_stage` 56.2 ps ahead of the 401.8 ps mean at SS, within at TT (39.0 ps) | sign-off `clocks`, run 25 |
 | Clock-domain crossings | every crossing listed and checked | 79 crossings, 8 of 8 items | sign-off `crossings`, run 21 |
-| DRC, LVS, routing | clean | pass; 0 router violations | sign-off `drc`, `lvs`, `routing`, run 21 |
+| DRC, LVS, routing | clean | pass; 0 router violations | sign-off `drc`, `lvs`, `routing`, run 25 |
 | Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 20 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor changes only media port outputs while `media_cmd_valid` is low, which the interface leaves open | sign-off `mutants`, run 21 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor in run 25 removes the reset of one drain queue entry's info register (`rtl/wpq_drain.sv` line 389), which the bench does not see, so it needs a better test | sign-off `mutants`, run 25 |
 | Coverage | 90% of lines and branches | 99.16% of lines, 98.09% of branches | sign-off `coverage`, run 21 |
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
 Figures name their run: runs 20 and 21 are `make signoff` on the frozen RTL
-(runs/12_clean_rebuild.rst), runs 22 and 23 its repair stage with hold
-swaps at two margins, and run 24 all of it again from a clean checkout in
-one go (runs/13_closure_changes.rst). Power
-and IR drop rest on the SRAMs' typical-only view and the 1.5 mW that the
-limits add to each, so they are estimates.
+(record "Runs 20 and 21: make signoff from a clean checkout"), run 24 all of
+it again from a clean checkout in one go, and run 25 the closure changes
+through a routed run. Rows that name run 21 were not measured again since.
+Power and IR drop rest on the SRAMs' typical-only view and the 1.5 mW that
+the limits add to each, so they are estimates.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Hold at FF is met by 0.6 ps only with 1,145 swaps to RVT after routing (run 23), and sign-off, one corner at a time, reads input-port paths more than 12 ps worse than the flow's two-corner session; the hold repair before routing should use sign-off's single-corner view.
-- Slew on one 113-load net in slice 6 (runs 21 and 24). The tree stage now holds every net to 64 loads (runs/13_closure_changes.rst); tried from placement on through the tree, not yet from the tree stage, and not yet routed.
-- Static IR drop of 3.10% at the SRAM of slice 7, against 3% and the goal of 1.5%. The SRAM's current crossed M6 and M8 to stacks beside the macro; each SRAM's straps now stack straight to M8, which a drop model of the project's own puts at about two thirds of the old drop at the SRAMs. Built into the floorplan, not yet through a run.
-- `core_reset_delay[0]` is clocked 79 ps ahead of the mean arrival at SS: sign-off counts it as a port register, and the port-clock step skipped the reset ports. It now walks them; tried through the tree, not yet routed.
-- Clock trunk below M5: the global router takes the clock layer range as a preference and gives trunk nets runs on M2 to M4. A step ahead of detailed routing now moves those guide runs to M5 and M6; not yet through a detailed route.
-- Hold repair places about 4,500 to 5,200 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
+- Port skew: the `csr_req` synchronizer's first stage is clocked 56.2 ps ahead of the mean arrival at SS against 55.6 ps (run 25). The port-clock step skipped the register port's inputs; it now walks them, not yet run.
+- Clock trunk below M5: 340.8 um outside the pin access (run 25), mostly M4 joins between single-gcell guides that the guide step kept. Every trunk guide below M5 away from the pins now moves to M5 and M6, not yet through a detailed route.
+- A full sign-off with the narrowed pending list has not run. Run 25's verdict was SIGNOFF FAIL only through the three rows that it closed.
+- Mutant survivor 24 of run 25's draw (the reset of one drain queue entry's info register) needs a better test.
+- Hold at FF is met by 2.8 ps after 12 swaps (run 25). Pre-route hold estimates miss the routed clock arrivals by up to 41 ps on SRAM data paths (record "Closure diagnosis after run 24"), and hold repair still places about 5,000 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
+- Port registers see about 400 ps of `core_clk` insertion at SS, two thirds of it in the H-tree (record "Run 24: clock insertion and skew"). A repeater on the feed's 190 um run has landed, not yet run.
+- The hand-off views, their checks and the top-level read trial were made and checked on run 24's database (record "Hand-off views of run 24"), not yet on run 25's.
 
 ## Building and testing
 
@@ -113,13 +114,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the testbench, the mutant draw and coverage through sign-off beside
-the flow through detailed placement, then the early sign-off check on the
-placed database, the floorplan and scan check, and the four-state reset
-check. It took 25 minutes in a fresh checkout of 1d19d28 with an empty HOME
-and an empty environment apart from PATH, run at low priority beside run
-24's repair stage and sign-off and a trial of the tree stage, against an aim
-of 20 minutes (21 minutes for 335c8cf beside sign-off alone).
+It runs the testbench, the mutant draw and coverage through sign-off and the
+four-state reset check beside the flow through detailed placement, then the
+placement report, the early sign-off check on the placed database and the
+floorplan and scan check side by side. The last landing's CI of the serial
+version took 21 minutes (1,287 s), against an aim of 20. The parallel version
+passed in a fresh checkout of 023d60a with an empty HOME and an empty
+environment apart from PATH in 22 minutes (1,342 s), beside run 25's
+project checks on the same machine, so the unloaded time is not yet
+measured.
 
 | Target | What it does |
 |---|---|
@@ -141,7 +144,7 @@ of 20 minutes (21 minutes for 335c8cf beside sign-off alone).
 | `make check-handoff-lib` | the timing views' pins against the routed netlist |
 | `make check-handoff-timing` | each timing view's port arcs against the block's own timing at its corner |
 | `make handoff-top-trial` | four instances read from the LEF and each view, placed at the integration pitch, linked and timed |
-| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off) |
+| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off; run 25's sign-off took 65 min) |
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
