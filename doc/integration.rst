@@ -107,10 +107,11 @@ Power
 
 The supply pins are the block's VDD and VSS straps on M8 (horizontal,
 0.6 um wide) and M9 (vertical, 1.6 um wide), across the whole outline, written
-as pin shapes with USE POWER and USE GROUND. In run 24 the straps of each net
-are 10.8 um apart on M8 and 21.6 um apart on M9 (18 VDD and 19 VSS straps on
-M9). The current flow halves both pitches, so take the positions from the LEF
-of the run that you integrate. Connect the top grid to the M9 straps.
+as pin shapes with USE POWER and USE GROUND. Since run 25 the straps of each
+net are 5.4 um apart on M8 and 10.8 um apart on M9 (36 VDD and 37 VSS straps
+on M9); run 24, whose views the rest of this note describes, had 10.8 and
+21.6 um. Take the positions from the LEF of the run that you integrate.
+Connect the top grid to the M9 straps.
 
 The static drop limit of 3% per rail is split between the two levels,
 because their drops add.
@@ -120,17 +121,16 @@ because their drops add.
 
    * - Level
      - Share of the drop
-     - Run 24 (estimate)
+     - Run 25 (estimate)
    * - Block, from its M9 pins to the cells
      - 1.5% (10.5 mV of 0.7 V)
-     - 3.10% on VDD (21.7 mV, at the SRAM of slice 7), 2.91% on VSS
+     - 0.89% on VDD (6.2 mV, at the SRAM of slice 2), 0.90% on VSS (6.3 mV)
    * - Top, from the supply to the block's M9 pins
      - 1.5%
      - not analysed
 
-Run 24's block drop alone exceeds the whole 3%, so its grid does not leave
-the top any share. The denser M8 and M9 straps of the current flow come from
-a drop model of the project's own and are not yet measured in a routed run.
+The block's drop leaves the top its 1.5% share and 0.6% more. Run 24, with
+the sparser straps, read 3.10% on VDD.
 
 Clocks and port timing
 ----------------------
