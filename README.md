@@ -69,7 +69,7 @@ Coverage has joined `make ci` with the freeze.
 | Cells | about 50,000 | 98,180 after synthesis, 109,019 standard cells routed with scan, tree and repair (89,857 without buffers and ties) | sign-off `size`, run 25 |
 | Utilization at start | 46% | 46.39% with tap cells; 50.5% after routing | `make check-floorplan`, run 18; sign-off `placement`, run 21 |
 | Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement`, run 21 |
-| SLVT share | at most 35% of cells | 2.15% (2,328 of 108,137; 1,145 RVT from the repair stage's hold swaps) | `make check-vt`, run 24 (2.16% in run 21) |
+| SLVT share | at most 35% of cells | 1.08% (1,176 of 109,019; 12 RVT from the repair stage's hold swaps) | `make check-vt`, run 25 |
 | Power | | 87.3 mW on the workload at TT (61.2 internal, 11.2 switching, 11.9 clock, 1.3 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 25 |
 | Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.2 mV, at the SRAM of slice 2), 0.90% on VSS (6.3 mV, at the SRAM of slice 0); 3.9 mV at the worst standard cell | sign-off `ir` and `goals`, run 25 |
 | Clock trunk below M5 | zero | 495 segments, 340.8 um outside the pin access on 167 trunk nets; 2,501 access segments (298.9 um) reported apart | `make check-rules`, run 25 |
