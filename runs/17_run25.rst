@@ -176,6 +176,41 @@ stack (651a692). On run 25's global route that leaves 4,736 guides below M5,
 all in pins' gcells, and none elsewhere. It has not been through a detailed
 route.
 
+Clock insertion
+---------------
+
+``make clock-report`` on run 25's routed database, arrivals in ps (run 24 in
+the record "Run 24: clock insertion and skew"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk, port registers
+     - Run 24 mean
+     - Run 24 skew
+     - Run 25 mean
+     - Run 25 skew
+   * - SS
+     - 421.0
+     - 121.2
+     - 401.2
+     - 88.6
+   * - TT
+     - 326.2
+     - 91.2
+     - 308.5
+     - 62.5
+   * - FF
+     - 272.0
+     - 73.7
+     - 255.8
+     - 47.6
+
+Over all 24,181 sinks the skew at SS fell from 123.8 to 100.3 ps. The
+trunk nets now run on M5 and M6 (band1's 208 um on M3 is gone), which
+accounts for the earlier and tighter arrivals; the tree itself is unchanged.
+The SLVT share is 1.08% (1,176 of 109,019 cells, ``make check-vt``).
+
 Changes for the next run
 ------------------------
 
