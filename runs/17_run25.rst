@@ -207,8 +207,9 @@ the record "Run 24: clock insertion and skew"):
      - 47.6
 
 Over all 24,181 sinks the skew at SS fell from 123.8 to 100.3 ps. The
-trunk nets now run on M5 and M6 (band1's 208 um on M3 is gone), which
-accounts for the earlier and tighter arrivals; the tree itself is unchanged.
+trunk's long runs are now on M5 and M6 (band1's 208 um on M3 is gone), but
+the fanout limit (167 trunk nets against 157) and the new placement changed
+the tree as well, and the share of each cause was not separated.
 The SLVT share is 1.08% (1,176 of 109,019 cells, ``make check-vt``).
 
 Changes for the next run
