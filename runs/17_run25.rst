@@ -222,6 +222,33 @@ Changes for the next run
   root, which took 48 ps at SS in run 24 and arrived with 156 ps of slew
   (2c38a26).
 
-None of them has been run. What was not run in run 25: the hand-off checks
-and top-level trial merged after 2ad777d, and a full sign-off with the
-narrowed pending list.
+None of them has been run. A full sign-off with the narrowed pending list
+has not run either.
+
+Hand-off views
+--------------
+
+The hand-off targets merged after 2ad777d were run from the landing
+checkout on run 25's repaired results (``make handoff-views`` with
+``HANDOFF_SOURCE`` at run 25's ``eco`` results, ``HANDOFF_RUN=25``,
+``HANDOFF_COMMIT=2ad777d``), then each check once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-handoff-lef``
+     - pass, 0 of 1,552 reserved M7 tracks obstructed
+   * - ``check-handoff-lib``
+     - pass, 2,442 pin bits at SS, TT and FF, 0 differences
+   * - ``check-handoff-timing``
+     - pass, 5,520 arcs a corner, largest difference 0.18 ps (SS, output setup slack)
+   * - ``handoff-top-trial``
+     - pass, 4 channels linked, 9,768 signal pins, at SS, TT and FF
+
+The views are the GDS (182 MB, the SRAMs as empty cells), SPEF (213 MB),
+netlist (22 MB), abstract LEF (477 kB), timing views at SS, TT and FF (2.0 MB
+each) and the three constraint files. Their fault variants ran on run 24's
+views only. Run 25's own ``make signoff`` ran the older ``make handoff`` of
+2ad777d.

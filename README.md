@@ -101,7 +101,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Mutant survivor 24 of run 25's draw (the reset of one drain queue entry's info register) needs a better test.
 - Hold at FF is met by 2.8 ps after 12 swaps (run 25). Pre-route hold estimates miss the routed clock arrivals by up to 41 ps on SRAM data paths (record "Closure diagnosis after run 24"), and hold repair still places about 5,000 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 400 ps of `core_clk` insertion at SS, two thirds of it in the H-tree (record "Run 24: clock insertion and skew"). A repeater on the feed's 190 um run has landed, not yet run.
-- The hand-off views, their checks and the top-level read trial were made and checked on run 24's database (record "Hand-off views of run 24"), not yet on run 25's.
+- The hand-off views of run 25 pass their checks and the top-level read trial (record "Run 25: the closure changes through a routed run"), but they come from a run that is not signed off, and release 1.0 waits for the closing run. The integration notes still give run 24's clock and port figures.
 
 ## Building and testing
 
