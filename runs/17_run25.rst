@@ -156,6 +156,16 @@ Worst paths
      - +4,367.7, +4,496.5, +4,557.6 ps
      - ``host_rsp_ready`` to ``host_rsp_data`` registers of slices 3 and 7
 
+Project checks
+--------------
+
+``make signoff`` wrote these verdicts: layout, clock-report and its fault
+case, rules-faults, vt (1.08% SLVT), vt-faults, eco-faults, floorplan and its
+faults, four-state, scan-shift, workload64, model, handoff (the version of
+2ad777d) and picture passed; signoff (verdict FAIL, above) and rules (below)
+failed. The whole of it took 1 h 45 min from the repair stage on (about
+17 min to GDS, 65 min of sign-off and 23 min of project checks).
+
 Clock trunk
 -----------
 
