@@ -163,8 +163,8 @@ Project checks
 case, rules-faults, vt (1.08% SLVT), vt-faults, eco-faults, floorplan and its
 faults, four-state, scan-shift, workload64, model, handoff (the version of
 2ad777d) and picture passed; signoff (verdict FAIL, above) and rules (below)
-failed. The whole of it took 1 h 45 min from the repair stage on (about
-17 min to GDS, 65 min of sign-off and 23 min of project checks).
+failed. The whole of it took 2 h from the repair stage on (about
+16 min to GDS, 65 min of sign-off and 37 min of project checks).
 
 Clock trunk
 -----------
