@@ -22,9 +22,9 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/coverage
 
-# Constraints and taps on the placed database
-early: $(FLOW_RESULTS)/3_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(JOBS)
+# Constraints and taps on the globally placed database, with its chains
+early: $(FLOW_GLOBAL_PLACE)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_GLOBAL_PLACE) -j $(JOBS)
 
 # No control output unknown after reset, and the check seen failing
 four-state:
@@ -45,16 +45,17 @@ scan-shift:
 
 # Landing checks. The bench, the mutant draw and coverage (since the RTL
 # freeze) and the four-state simulation run beside the flow, which takes
-# eight threads. Once placement is done, its timing report, the early
-# sign-off run and the floorplan check run side by side. The target fails if
-# any part fails.
+# eight threads. The early sign-off run starts on the globally placed
+# database, beside detailed placement, and the placement timing report and
+# the floorplan check follow detailed placement. The target fails if any part
+# fails.
 ci:
 	@mkdir -p build
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci > build/ci_signoff.log 2>&1 & \
 	signoff_pid=$$!; \
 	$(MAKE) four-state > build/ci_four_state.log 2>&1 & \
 	four_state_pid=$$!; \
-	$(MAKE) $(FLOW_RESULTS)/3_place.odb && $(MAKE) -j 3 --output-sync=target $(FLOW_PLACE_REPORT) early check-floorplan; \
+	$(MAKE) $(FLOW_GLOBAL_PLACE) && $(MAKE) -j 3 --output-sync=target early $(FLOW_PLACE_REPORT) check-floorplan; \
 	flow_status=$$?; \
 	wait $$four_state_pid; \
 	four_state_status=$$?; \

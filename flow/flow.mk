@@ -7,6 +7,7 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/wpq_channel/base
 FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wpq_channel/eco
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_PLACE_REPORT := $(FLOW_BUILD)/reports/asap7/wpq_channel/base/3_place_timing.rpt
+FLOW_GLOBAL_PLACE := $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Cells that no stage may use. The platform overwrites this list from its own
 # settings, so it goes on the command line. DFFHQx4 has no scan twin, and RVT
@@ -93,9 +94,13 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/size_core.tcl RUN_LOG_NAME_STEM=2_0_size_core run
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
 
-# Placement
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
+# Global placement, with the scan chains stitched
+$(FLOW_GLOBAL_PLACE): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Resizing and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_GLOBAL_PLACE) $(FLOW_STAMPS)/place.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Timing of the placed design at the slow corner. It is a target of its own
 # so that CI can run it beside the checks of the placed design.
