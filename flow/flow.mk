@@ -16,7 +16,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_
 # Synthesis maps to LVT alone, and repair swaps the critical cells to SLVT.
 FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# A stage's steps run in order, also under make -j
+FLOW_MAKE = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	NUM_CORES=8
