@@ -581,7 +581,12 @@ edge after the port logic leaves reset.
 
 The reset epoch in the media tag is the one bit that a core reset does not
 clear. It toggles instead, so that acknowledgments and returns of commands
-issued before the reset are dropped.
+issued before the reset are dropped. Every other register behind the media
+command port is cleared, the command queue slots included. After any core
+reset, the same requests at the same cycles, with the same credits and
+mapping, therefore give the same ``media_cmd_op``, ``media_cmd_addr`` and
+``media_cmd_tag[14:0]`` in every cycle, whether ``media_cmd_valid`` is high or
+not.
 
 The media sequencer and the block agree on their credit counts through the
 four-phase handshake on ``media_sync_req`` and ``media_sync_ack`` that the

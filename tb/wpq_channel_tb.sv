@@ -47,6 +47,16 @@ package wpq_bench;
       return request.tag;
     endfunction
 
+    // Send a request again with its own tag, which must be free
+    function bit send_again(request_t request);
+      if (request.op != OP_WRITE) begin
+        if (tag_busy[request.tag]) return 0;
+        tag_busy[request.tag] = 1;
+      end
+      queue.push_back(request);
+      return 1;
+    endfunction
+
     function void write_line(logic [29:0] addr, logic [511:0] data, logic [63:0] be, int delay = 0);
       void'(send(OP_WRITE, addr, data, be, delay));
     endfunction
@@ -1780,6 +1790,114 @@ module wpq_channel_bench
     check_media_lines();
   endtask
 
+  // Media command port in one cycle
+  typedef struct packed {
+    logic        valid;
+    logic        op;
+    logic [30:0] addr;
+    logic [14:0] tag;
+  } command_sample_t;
+
+  localparam int REPLAY_REQUESTS = 5;
+  localparam int REPLAY_IDLE = 32;
+  localparam int REPLAY_LIMIT = 200;
+  localparam logic [11:0] REPLAY_TAG = 12'h5a0;
+
+  function automatic string describe_sample(command_sample_t sample);
+    return $sformatf("valid %0b op %0b addr %0h tag %0h", sample.valid, sample.op, sample.addr, sample.tag);
+  endfunction
+
+  // Wait until the sequencer has delivered everything and the block holds every credit
+  task automatic settle_media();
+    longint deadline = cycle + 5000;
+    while (!media.idle()) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("sequencer not idle, %s", media.describe()));
+    end
+    wait_credits_held();
+  endtask
+
+  // Send the requests and sample the command port in every cycle from the edge that accepts the first. With no
+  // length given, sampling ends once the port has been idle for REPLAY_IDLE cycles after the expected commands.
+  task automatic record_commands(request_t requests[$], int length, ref command_sample_t trace[$]);
+    longint accepted_before = accepted;
+    longint deadline = cycle + REPLAY_LIMIT;
+    int commands = 0;
+    int idle = 0;
+    trace.delete();
+    foreach (requests[i]) begin
+      if (!host.send_again(requests[i])) fail($sformatf("host tag %0h of the repeated sequence still in use", requests[i].tag));
+    end
+    while (accepted == accepted_before) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail("first request of the repeated sequence not accepted");
+    end
+    while (length < 0 ? idle < REPLAY_IDLE : trace.size() < length) begin
+      command_sample_t sample;
+      sample = '{media_cmd_valid, media_cmd_op, media_cmd_addr, media_cmd_tag[14:0]};
+      trace.push_back(sample);
+      commands += sample.valid;
+      if (commands == REPLAY_REQUESTS && !sample.valid) idle++;
+      if (commands > REPLAY_REQUESTS) fail($sformatf("%0d media commands for the %0d requests of the repeated sequence", commands, REPLAY_REQUESTS));
+      if (trace.size() > REPLAY_LIMIT) fail($sformatf("%0d of %0d media commands within %0d cycles of the first acceptance", commands, REPLAY_REQUESTS, REPLAY_LIMIT));
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Compare the command port in every cycle, valid or not, for the same requests after the power-up reset and after
+  // short core resets in mid-traffic. A core reset clears the whole command path, so only the reset epoch may differ.
+  task automatic reset_replay();
+    request_t requests[$];
+    command_sample_t reference[$];
+    command_sample_t trace[$];
+    int commands = 0;
+    int differs;
+
+    phase("the same five requests after the power-up reset and after core resets in mid-traffic, command port compared in every cycle");
+    set_moves(0);
+    settle_media();
+
+    // Build three writes with two read misses between them
+    for (int i = 0; i < REPLAY_REQUESTS; i++) begin
+      request_t request;
+      request.op = i % 2 == 0 ? OP_WRITE : OP_READ;
+      request.addr = host.fresh_line();
+      request.tag = REPLAY_TAG + 12'(i);
+      request.data = random_line();
+      request.be = ALL_BYTES;
+      request.delay = 0;
+      requests.push_back(request);
+    end
+
+    // Record the port after the power-up reset
+    record_commands(requests, -1, reference);
+    foreach (reference[k]) commands += reference[k].valid;
+    phase($sformatf("after the power-up reset: %0d commands, then idle until %0d cycles after the first acceptance", commands, reference.size()));
+    wait_idle();
+
+    // Repeat after short core resets taken while traffic is in flight
+    for (int i = 0; i < 16; i++) traffic_lines.push_back(host.fresh_line());
+    for (int round = 0; round < 3; round++) begin
+      int wait_cycles = $urandom % 4;
+      start_traffic();
+      cycles(100 + $urandom % 200);
+      stop_traffic();
+      wait_sent();
+      cycles(wait_cycles);
+      phase($sformatf("core reset %0d in mid-traffic, a %0d-cycle pulse %0d cycles after the last acceptance", round, 1 + round, wait_cycles));
+      pulse_core_reset(1 + round);
+      set_moves(0);
+      settle_media();
+      record_commands(requests, reference.size(), trace);
+      differs = -1;
+      foreach (reference[k]) if (differs < 0 && trace[k] != reference[k]) differs = k;
+      if (differs >= 0) fail($sformatf("media command port %0d cycles after the first acceptance, after core reset %0d: %s, after the power-up reset: %s", differs, round, describe_sample(trace[differs]), describe_sample(reference[differs])));
+      else phase($sformatf("the same command port in all %0d cycles", reference.size()));
+      wait_idle();
+    end
+    traffic_lines.delete();
+  endtask
+
   // Hold a register access across a core reset. csr_ack stays high, and a read's data holds while it is high.
   task automatic csr_across_core_reset(bit write, logic [7:0] addr, logic [31:0] wdata, logic [31:0] expected);
     int waited = 0;
@@ -1819,6 +1937,8 @@ module wpq_channel_bench
     logic [26:0] saved_gap [REGIONS];
     logic [12:0] saved_keys [REGIONS][3];
     longint moves_done;
+
+    reset_replay();
 
     phase("register read and register write held across a core reset");
     set_moves(0);
