@@ -106,8 +106,11 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        clock-gate enable is ORed with the reset. The interface carries a
        reset-scope table.
      - ``+test=core_reset``: "quiesce, save start, gap and keys, reset,
-       restore and read every line". ``+test=registers``: "quiesced-only
-       writes refused during traffic". ``make four-state``.
+       restore and read every line", and "the same five requests after the
+       power-up reset and after core resets in mid-traffic" for the gated
+       command queue, which ``make bench-faults`` shows failing without one
+       slot's reset. ``+test=registers``: "quiesced-only writes refused
+       during traffic". ``make four-state``.
    * - R7
      - Writes to new lines at one per cycle need 1 + 2/128 media commands per
        cycle, so the rate settles at 0.985. A serial move engine of about
