@@ -44,6 +44,7 @@ run_item eco-faults make check-eco-faults
 run_item floorplan make check-floorplan
 run_item floorplan-faults make check-floorplan-faults
 run_item four-state make four-state
+run_item bench-faults make bench-faults
 run_item scan-shift make scan-shift
 run_item workload64 make workload64
 run_item model make model

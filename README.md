@@ -80,7 +80,7 @@ Coverage has joined `make ci` with the freeze.
 | Clock-domain crossings | every crossing listed and checked | 79 crossings, 8 of 8 items | sign-off `crossings`, run 21 |
 | DRC, LVS, routing | clean | pass; 0 router violations | sign-off `drc`, `lvs`, `routing`, run 25 |
 | Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 20 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor in run 25 removes the reset of one drain queue entry's info register (`rtl/wpq_drain.sv` line 389), which the bench does not see, so it needs a better test | sign-off `mutants`, run 25 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 20 of 20 since the `core_reset` run compares the media command port after core resets in mid-traffic; run 25's draw left one survivor (no reset on one drain queue slot's info register, `rtl/wpq_drain.sv` line 389) | sign-off `mutants` by `make mutants` at 14be167 |
 | Coverage | 90% of lines and branches | 99.16% of lines, 98.09% of branches | sign-off `coverage`, run 21 |
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
@@ -98,7 +98,6 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Port skew: the `csr_req` synchronizer's first stage is clocked 56.2 ps ahead of the mean arrival at SS against 55.6 ps (run 25). The port-clock step skipped the register port's inputs; it now walks them, not yet run.
 - Clock trunk below M5: 340.8 um outside the pin access (run 25), mostly M4 joins between single-gcell guides that the guide step kept. Every trunk guide below M5 away from the pins now moves to M5 and M6, not yet through a detailed route.
 - A full sign-off with the narrowed pending list has not run. Run 25's verdict was SIGNOFF FAIL only through the three rows that it closed.
-- Mutant survivor 24 of run 25's draw (the reset of one drain queue entry's info register) needs a better test.
 - Hold at FF is met by 2.8 ps after 12 swaps (run 25). Pre-route hold estimates miss the routed clock arrivals by up to 41 ps on SRAM data paths (record "Closure diagnosis after run 24"), and hold repair still places about 5,000 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 400 ps of `core_clk` insertion at SS, two thirds of it in the H-tree (record "Run 24: clock insertion and skew"). A repeater on the feed's 190 um run has landed, not yet run.
 - The hand-off views of run 25 pass their checks and the top-level read trial (record "Run 25: the closure changes through a routed run"), but they come from a run that is not signed off, and release 1.0 waits for the closing run. The integration notes still give run 24's clock and port figures.
@@ -115,14 +114,14 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench, the mutant draw and coverage through sign-off and the
-four-state reset check beside the flow through detailed placement, then the
-placement report, the early sign-off check on the placed database and the
-floorplan and scan check side by side. The last landing's CI of the serial
-version took 21 minutes (1,287 s), against an aim of 20. The parallel version
-passed in a fresh checkout of 023d60a with an empty HOME and an empty
-environment apart from PATH in 22 minutes (1,342 s), beside run 25's
-project checks on the same machine, so the unloaded time is not yet
-measured.
+four-state reset check beside the flow. The early sign-off check starts on the
+globally placed database, beside resizing and detailed placement, and the
+placement report and the floorplan and scan check follow detailed placement.
+CI passed in a fresh clone of 7f6dcf1 with an empty HOME and an empty
+environment apart from PATH in 17 minutes 45 seconds (1,065 s), while run
+26's clock-tree stage took eight threads of the same machine. The last
+landing's CI, which still ran the early check after detailed placement, took
+1,383 s.
 
 | Target | What it does |
 |---|---|
@@ -131,7 +130,7 @@ measured.
 | `make model` | the two Murphi models and their five fault variants (outside CI) |
 | `make workload64` | the workload at 64 entries, outside sign-off |
 | `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saved under build/flow; `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`), and `final` writes the GDS from it |
-| `make early` | sign-off's constraint and tap check on the placed database |
+| `make early` | sign-off's constraint and tap check on the globally placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
 | `make check-vt` | the SLVT share of the routed database |
@@ -150,8 +149,9 @@ Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
 `check-eco-faults` for the routed repair's swap check, `clock-report-faults`
 for the clock report, `check-handoff-lef-faults`, `check-handoff-lib-faults`,
-`check-handoff-timing-faults`, `handoff-top-trial-faults`, and the failing
-variants inside `four-state` and `scan-shift`).
+`check-handoff-timing-faults`, `handoff-top-trial-faults`, `bench-faults`
+for the testbench's command-port comparison after core resets, and the
+failing variants inside `four-state` and `scan-shift`).
 
 build/ is best made a link to a cache folder, since a full run writes several
 gigabytes.
