@@ -9,7 +9,7 @@
 # joined such gcells on M4 (495 segments, 340.8 um below M5 outside the pin
 # access). Here every guide of a trunk net below M5 that does not lie in a
 # gcell of one of the net's pins is replaced by the same box on M5 and on M6,
-# and each pin's gcell gets M5 and M6 above its stack.
+# and each pin's gcell gets every layer from its stack up to M6.
 
 # The trunk: clock nets, from the clock ports down, that drive only tree
 # buffers and inverters. rules-check counts the same nets.
@@ -99,7 +99,7 @@ proc trunk_guides_move {} {
             incr unguided
             continue
         }
-        # The pins' gcells keep their stacks and get M5 and M6 on top. Every
+        # The pins' gcells keep their stacks and get every layer up to M6. Every
         # other guide below M5 is replaced by the same box on M5 and on M6,
         # so that each pair of guides that met before still meets.
         set pins {}
@@ -125,8 +125,15 @@ proc trunk_guides_move {} {
                 }
             }
             if {$at_pin} {
+                # The stack runs on every layer from the guide's own up to
+                # M6: the detailed router joins guides of one gcell only on
+                # adjacent layers, and a gap (an M2 stack under M5 with no
+                # M3 and M4) leaves the net's guides unconnected (DRT-0218,
+                # seen on 25 trunk nets in run 26's first detailed route).
                 lappend kept $guide
-                lappend added [list $m5 $box 0 $m6] [list $m6 $box 0 $m6]
+                for {set up [expr {$level + 1}]} {$up <= $m6} {incr up} {
+                    lappend added [list $up $box 0 [expr {min($up + 1, $m6)}]]
+                }
                 continue
             }
             lappend added [list $m5 $box 0 $m6] [list $m6 $box 0 $m6]
