@@ -92,6 +92,16 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "eco: slew round $round, [dict size $drivers] drivers swapped to SLVT"
 }
+# A swap cannot help a net whose slew is made by its wire: run 26's
+# net10626 of slice 4 read 350.2 ps at its far pins with a BUFx24 driver and
+# 349.0 ps after the swap to SLVT. Say what is left, since only a change
+# before routing can mend it.
+set left [slew_violators]
+if {[llength $left]} {
+    puts "eco: [llength $left] pins remain over the slew limit after the swaps, first [lindex $left 0]; they need a change before routing"
+} else {
+    puts "eco: no pin remains over the slew limit"
+}
 
 # Hold at the fast corner. This session reads hold as sign-off does: on run
 # 24's routed database both gave 0.6 ps as the worst hold slack at FF, and

@@ -75,7 +75,7 @@ $(FLOW_STAMPS)/cts.sha256: FORCE
 	$(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
 
 $(FLOW_STAMPS)/grt.sha256: FORCE
-	$(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
+	$(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS) grt_slew_margin=$(FLOW_GRT_SLEW_MARGIN))
 
 $(FLOW_STAMPS)/route.sha256: FORCE
 	$(call flow_digest,$(FLOW_ROUTE_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
@@ -115,9 +115,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PLACE_REPORT) $(FL
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/clock_hold.tcl RUN_LOG_NAME_STEM=4_2_clock_hold run
 
-# Global route
+# Global route. Its slew repair keeps 35% inside the limit, where placement
+# and the tree keep the 20% of flow/config.mk. In run 26 the global-route
+# estimate read 244.9 ps at the far pins of one 58-load net in slice 4
+# (g_slice[4].u_slice/net10626), inside the 256 ps that 20% gives, and the
+# routed net read 349.0 ps at FF in sign-off (1.43 times the estimate: 118 um
+# of its 143 um on M2 and M3). 35% keeps a net at that ratio under 300 ps.
+# The margin is set here, not in flow/config.mk, so that changing it reruns
+# global route and what follows, not the tree.
+FLOW_GRT_SLEW_MARGIN := 35
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha256
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLEW_MARGIN=$(FLOW_GRT_SLEW_MARGIN) do-grt
 
 # Detailed route with antenna repair, and filler cells. The routed database
 # is kept as 5_route.odb.
