@@ -279,14 +279,16 @@ mean of 95.9 ps at SS with 14.3 ps of skew.
 Project checks
 --------------
 
-The second start of ``make signoff`` wrote these verdicts by 17:25 UTC,
+The second start of ``make signoff`` wrote these verdicts by 17:27 UTC,
 when this record was written: layout, clock-report and its fault case,
 rules-faults, vt (1.17% SLVT, 1,283 of 109,249 cells), vt-faults,
-eco-faults, floorplan and its faults, four-state and bench-faults passed;
-signoff (verdict FAIL, above) and rules (above) failed. scan-shift was
-running, and workload64, model, the hand-off views, their four checks and
-four fault cases, and the layout picture had not yet run, so their verdicts
-for run 26 are not in this record. The layout picture in runs/ was made from
+eco-faults, floorplan and its faults, four-state, bench-faults and
+scan-shift (all 17 chains shift in the routed netlist: 15 of 1,510
+registers, one of 1,511 and one of 37; its cut-chain variant was refused)
+passed; signoff (verdict FAIL, above) and rules (above) failed. workload64
+was running, and model, the hand-off views, their four checks and four fault
+cases, and the layout picture had not yet run, so their verdicts for run 26
+are not in this record. The layout picture in runs/ was made from
 run 26's final database with ``make layout-picture-routed`` by hand in the
 same clone. ``make model`` passed on its own at 64a1fc0 (8 min, after the
 Debian package rumur was installed on the new machine, whose lack had failed

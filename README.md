@@ -79,7 +79,7 @@ Coverage has joined `make ci` with the freeze.
 | Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,371 `core_clk` port registers within: 41.1 ps from the 404.7 ps mean at SS, 31.3 ps at TT, 25.7 ps at FF; the 37 `csr_clk` port registers within 9.9 ps | sign-off `clocks`, run 26 |
 | Clock-domain crossings | every crossing listed and checked | 79 crossings, 8 of 8 items | sign-off `crossings`, run 26 |
 | DRC, LVS, routing | clean | pass; 0 router violations | sign-off `drc`, `lvs`, `routing`, run 26 |
-| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 20 |
+| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 26 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, run 26 (and `make mutants` at 14be167) |
 | Coverage | 90% of lines and branches | 99.77% of lines, 99.15% of branches | sign-off `coverage`, run 26 |
 
@@ -99,7 +99,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Clock trunk below M5: 307.5 um outside the pin access (run 26), after three attempts (609.3, 340.8 and 307.5 um outside the access in runs 24, 25 and 26). The detailed router leaves the trunk's M5 and M6 guides for M4; a per-net layer floor for the router has not been tried.
 - Hold at FF is met by 3.6 ps after 6 swaps (run 26). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 405 ps of `core_clk` insertion at SS (run 26).
-- Release 1.0 waits for a run that sign-off passes. Run 26's hand-off views, their checks, the scan-shift check, workload64 and the models had not finished in its `make signoff` when this was written; the views that pass their checks are still run 25's (record "Run 25: the closure changes through a routed run"), and the integration notes still give run 24's clock and port figures.
+- Release 1.0 waits for a run that sign-off passes. Run 26's hand-off views, their checks, workload64 and the models had not finished in its `make signoff` when this was written; the views that pass their checks are still run 25's (record "Run 25: the closure changes through a routed run"), and the integration notes still give run 24's clock and port figures.
 
 ## Building and testing
 
