@@ -291,5 +291,5 @@ cases, and the layout picture had not yet run, so their verdicts for run 26
 are not in this record. The layout picture in runs/ was made from
 run 26's final database with ``make layout-picture-routed`` by hand in the
 same clone. ``make model`` passed on its own at 64a1fc0 (8 min, after the
-Debian package rumur was installed on the new machine, whose lack had failed
+Debian package rumur was installed on the build machine, whose lack had failed
 the first start's model item).
