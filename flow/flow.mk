@@ -35,7 +35,7 @@ FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl f
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_tracks.tcl flow/trunk_guides.tcl
-FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl
+FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_reroute.tcl flow/eco_reroute.txt
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
 .PHONY: synth floorplan place cts grt route eco check-eco-faults final check-rules check-rules-faults check-vt check-vt-faults clock-report clock-report-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
@@ -136,11 +136,13 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sh
 # that keep every wire: flow/eco.tcl chooses them, and flow/eco_apply.tcl
 # makes them on the routed database and checks that every wire stays. The result is the routed database of the flow variant
 # eco, from which the final stage starts, so that base/5_route.odb stays as
-# the router left it.
+# the router left it. flow/eco_reroute.tcl then routes again the nets listed
+# in flow/eco_reroute.txt, which sign-off's routing check marked.
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
 	mkdir -p $(FLOW_ECO_RESULTS)
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) run
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) run
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_6_eco_reroute WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_REROUTE=$(CURDIR)/flow/eco_reroute.txt run
 
 # Metal fill, extraction, final report and GDS of the repaired database. The
 # SRAMs have no layout in the kit, so their cells stay empty in the GDS.
