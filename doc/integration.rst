@@ -8,9 +8,10 @@ sequencer of its channel abutting its south edge. The block is a hard macro
 whose outline, pins, routing obstructions and supply straps are given by its
 abstract LEF, and whose port timing is given by a Liberty view at each corner.
 
-The block is not signed off. The figures below are those of run 24 (commit
-288217d), the latest complete routed run, and the closing run will replace
-them. Figures that rest on the SRAM's typical-only view are marked as
+The block is not signed off. The figures below are those of run 27 (commit
+a824ebe), the latest complete routed run, whose sign-off failed on one
+routing marker (run record "Run 27: the global-route slew margin through a
+routed run"), and the closing run will replace them. Figures that rest on the SRAM's typical-only view are marked as
 estimates.
 
 Outline and placement
@@ -107,10 +108,9 @@ Power
 
 The supply pins are the block's VDD and VSS straps on M8 (horizontal,
 0.6 um wide) and M9 (vertical, 1.6 um wide), across the whole outline, written
-as pin shapes with USE POWER and USE GROUND. Since run 25 the straps of each
-net are 5.4 um apart on M8 and 10.8 um apart on M9 (36 VDD and 37 VSS straps
-on M9); run 24, whose views the rest of this note describes, had 10.8 and
-21.6 um. Take the positions from the LEF of the run that you integrate.
+as pin shapes with USE POWER and USE GROUND. The straps of each net are
+5.4 um apart on M8 and 10.8 um apart on M9 (36 VDD and 37 VSS straps on M9).
+Take the positions from the LEF of the run that you integrate.
 Connect the top grid to the M9 straps.
 
 The static drop limit of 3% per rail is split between the two levels,
@@ -121,7 +121,7 @@ because their drops add.
 
    * - Level
      - Share of the drop
-     - Run 25 (estimate)
+     - Run 27 (estimate)
    * - Block, from its M9 pins to the cells
      - 1.5% (10.5 mV of 0.7 V)
      - 0.89% on VDD (6.2 mV, at the SRAM of slice 2), 0.90% on VSS (6.3 mV)
@@ -151,24 +151,25 @@ gives its early and late arrival as well.
      - ``csr_clk`` mean
      - ``csr_clk`` reference, early to late
    * - SS
-     - 411.2 ps
-     - 381.1 to 441.3 ps
-     - 78.0 ps
-     - 72.4 to 84.5 ps
+     - 397.5 ps
+     - 370.1 to 424.8 ps
+     - 78.6 ps
+     - 72.7 to 84.7 ps
    * - TT
-     - 320.2 ps
-     - 297.1 to 343.3 ps
-     - 58.0 ps
-     - 53.8 to 62.4 ps
+     - 304.0 ps
+     - 280.5 to 327.6 ps
+     - 58.5 ps
+     - 54.1 to 62.7 ps
    * - FF
-     - 267.5 ps
-     - 248.4 to 286.6 ps
-     - 46.6 ps
-     - 43.2 to 49.9 ps
+     - 250.4 ps
+     - 232.9 to 267.9 ps
+     - 47.0 ps
+     - 43.7 to 50.4 ps
 
-These are the figures of the hand-off sessions of run 24, on the flow's
-extraction. Sign-off's own extraction reads the ``core_clk`` means as 421.0,
-326.2 and 272.1 ps and the ``csr_clk`` means as 93.5, 67.5 and 53.1 ps.
+These are the figures of the hand-off sessions of run 27, on the flow's
+extraction. Sign-off's own extraction reads the ``core_clk`` means at the
+port registers as 407.3, 310.2 and 255.0 ps and the ``csr_clk`` means as
+95.6, 68.9 and 54.1 ps.
 
 Port budgets are counted from the mean arrival. The neighbour takes the
 outside share of the period, and the block keeps the rest less the setup
@@ -227,8 +228,9 @@ delay, so the constraint file propagates the clocks.
 
 A view gives one clock-to-output delay for each edge, the latest. The
 earliest output change is later than the budget's zero hold requirement at
-every port (sign-off's hold check at the outputs), and the run record
-Hand-off views of run 24 gives it for the ports that it lists.
+every port (sign-off's hold check at the outputs: +22.1 ps at FF in run 27),
+and the run record "Hand-off views of run 24" gives it for the ports that it
+lists there.
 
 Resets and the credit handshake
 -------------------------------
@@ -295,7 +297,7 @@ answered barrier as lost.
 Power on the workload
 ---------------------
 
-On the sustained workload at TT the block draws 87.1 mW (run 24, sign-off's
+On the sustained workload at TT the block draws 87.3 mW (run 27, sign-off's
 power check, an estimate).
 
 .. list-table::
@@ -304,16 +306,16 @@ power check, an estimate).
    * - Group
      - Power
    * - Clock network
-     - 11.7 mW
+     - 11.9 mW
    * - Registers
      - 9.0 mW
    * - Combinational cells
-     - 7.8 mW
+     - 7.9 mW
    * - The nine SRAMs
      - 58.5 mW (6.5 mW each: 5.0 mW from their view and the 1.5 mW that the
        limits add to each)
 
-Four instances draw about 348 mW.
+Four instances draw about 349 mW.
 
 Figures that are estimates
 --------------------------
@@ -378,6 +380,6 @@ Each view is checked against the block before it is handed over:
        linked and timed with ``wpq_channel_model.sdc``
 
 Each has a ``-faults`` twin that feeds it a faulty copy and must see it fail.
-Run 24's views were written with ``make handoff-views`` and passed all four
-checks, as the run record Hand-off views of run 24 describes. They are not a
-release, which follows the closing run.
+Run 27's views were written with ``make handoff`` and passed all four checks
+and refused every faulty copy, as the run record of run 27 describes. They
+are not a release, which follows a run that sign-off passes.
