@@ -133,7 +133,7 @@ the markers in those reports, one is in all three::
 registers and clock gates, driven by a BUFx24) and ``u_drain/net11810`` a
 two-pin net from a placement buffer to an AO21.
 
-The repair stage now ends with a reroute step (8893c7d, 86adbaf):
+The repair stage now ends with a reroute step (9b3911e):
 ``flow/eco_reroute.tcl`` destroys the wires of the nets named in
 ``flow/eco_reroute.txt``, routes them again with the detailed router from
 their kept guides, and stops if a listed net is missing or stays unrouted,
@@ -151,7 +151,7 @@ now named only the two-pin net, and the router stopped on the same pin,
 which lies on another scan-enable net, ``net14247`` (45 pins); the trap is
 known: a detailed route on a routed block can stop on a pin of an untouched
 net, and routing that net again too lets it through. The list now names
-``u_drain/net11810`` and ``net14247`` (43c479c).
+``u_drain/net11810`` and ``net14247`` (9b3911e; the comments in that file give the two earlier tries).
 
 That third try ran in a copy of run 27's build folder (the repair stage
 started again because its inputs changed; it made the same 77 swaps). The

@@ -25,7 +25,7 @@ mean against 55.6 ps), static drop (0.89% on VDD, 0.90% on VSS, within the
 gatesim, mutants, power and the record of figures. The verdict was SIGNOFF
 FAIL on one check: sign-off's routing check found one M3 corner-spacing
 marker between two nets, which the detailed router's own check had not
-reported. The repair stage now routes that net again (43c479c), which
+reported. The repair stage now routes that net again (9b3911e), which
 sign-off has not yet judged: a trial of the stage on run 27's database was
 still routing at up to 43 GB when this was written. Of the project checks, the rule count failed on 296.9 um of
 clock-trunk wire below M5 outside the tree cells' pin access, after three
