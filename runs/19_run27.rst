@@ -142,16 +142,17 @@ names the other nets whose wire the router's repair changed. The flow
 repeats exactly at its fixed thread count, so the names hold for a rebuild
 of the same inputs.
 
-With both nets listed, the router stopped before its first pass::
+With both nets listed, the stage stopped in the router's first pass::
 
     [ERROR DRT-1231] Pin g_slice\[3\].u_slice/g_buffer\[0\].data\[42\]$_DFF_P_/SE does not have access point
 
-on one of the scan-enable net's pins, among the wires that stayed. The list
-now named only the two-pin net, and the router stopped on the same pin,
-which lies on another scan-enable net, ``net14247`` (45 pins); the trap is
-known: a detailed route on a routed block can stop on a pin of an untouched
-net, and routing that net again too lets it through. The list now names
-``u_drain/net11810`` and ``net14247`` (9b3911e; the comments in that file give the two earlier tries).
+on a pin of another scan-enable net, ``net14247`` (45 pins), which was not
+listed. With the two-pin net alone, the router reported the same error on
+the same pin, and that try was stopped by hand. The trap is known: a
+detailed route on a routed block can stop on a pin of an untouched net, and
+routing that net again too lets it through. The list now names
+``u_drain/net11810`` and ``net14247`` (9b3911e; the comments in that file
+give the two earlier tries).
 
 That third try ran in a copy of run 27's build folder (the repair stage
 started again because its inputs changed; it made the same 77 swaps). The
