@@ -156,14 +156,24 @@ give the two earlier tries).
 
 That third try ran in a copy of run 27's build folder (the repair stage
 started again because its inputs changed; it made the same 77 swaps). The
-router no longer stopped, but it treats the routed block as a whole: its
-first pass ran over the whole die in 16 min 15 s at up to 42.9 GB and ended
-with 329 violations, and its second pass was still running over the whole
-die when this record was written. Neither its end nor sign-off's routing
-check on its result has been seen, so the routing row stays in
-``signoff/pending``. If the stage does not end clean in a short time, the
-marker needs a smaller edit, such as moving one wire of the two-pin net by
-hand in the stage, instead of a detailed route of the whole block.
+router treats the routed block as a whole: its passes ran over the whole die
+and ended clean after 36 min 38 s at up to 43.1 GB::
+
+    [INFO DRT-0199]   Number of violations = 329.
+    [INFO DRT-0199]   Number of violations = 294.
+    [INFO DRT-0199]   Number of violations = 294.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_reroute: 123 nets outside the list were routed anew by the router's repair: csr_clk {g_slice\[3\].u_slice/g_buffer\[4\].buffer_clk_clone5} ...
+    eco_reroute: 2 nets routed again, 111184 of 111307 other nets keep their wire unchanged, no router violation
+
+The router's repair changed the wires of 123 other nets, among them
+``csr_clk`` and two gated clock nets, so timing, slew and the trunk rule
+must be judged again on that database. The final stage on it was still
+running when this record was written, and sign-off has not run on it, so
+the routing row stays in ``signoff/pending``. The next step is
+``signoff run`` on that database; if the marker is gone and nothing else
+moved, the next ``make signoff`` carries the stage.
 
 Worst paths
 -----------
