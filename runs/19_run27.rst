@@ -168,12 +168,18 @@ and ended clean after 36 min 38 s at up to 43.1 GB::
     eco_reroute: 2 nets routed again, 111184 of 111307 other nets keep their wire unchanged, no router violation
 
 The router's repair changed the wires of 123 other nets, among them
-``csr_clk`` and two gated clock nets, so timing, slew and the trunk rule
-must be judged again on that database. The final stage on it was still
-running when this record was written, and sign-off has not run on it, so
-the routing row stays in ``signoff/pending``. The next step is
-``signoff run`` on that database; if the marker is gone and nothing else
-moved, the next ``make signoff`` carries the stage.
+``csr_clk`` and two gated clock nets. ``signoff run --only routing`` on the
+final database of that try passed the spacing rules (the marker is gone)
+but failed on an open::
+
+    FAIL  routing      5 of 6 items passed, 516 s
+            fail opens: 1 of 111309 signal nets open: csr_clk (port csr_clk on M4 at 0.250 53.820 um does not reach clkbuf_regs_0_/A)
+
+The stage does not check connectivity, so it passed that database on. The
+list in ``flow/eco_reroute.txt`` is therefore empty again (the stage then
+writes the database unchanged), and the routing row stays in
+``signoff/pending``. Next: keep the router away from other nets (or check
+every rerouted net's connectivity in the stage), or edit the one wire.
 
 Worst paths
 -----------

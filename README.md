@@ -25,10 +25,9 @@ mean against 55.6 ps), static drop (0.89% on VDD, 0.90% on VSS, within the
 gatesim, mutants, power and the record of figures. The verdict was SIGNOFF
 FAIL on one check: sign-off's routing check found one M3 corner-spacing
 marker between two nets, which the detailed router's own check had not
-reported. The repair stage now routes that net again (9b3911e), which
-sign-off has not yet judged: a trial of the stage on run 27's database
-ended with no router violation after 37 min at up to 43 GB, and changed the
-wires of 123 other nets on the way. Of the project checks, the rule count failed on 296.9 um of
+reported. A reroute step in the repair stage (9b3911e) removed the marker
+in a trial, but its router also rerouted 123 other nets and left `csr_clk`
+open, which sign-off's routing check found; its net list is empty again. Of the project checks, the rule count failed on 296.9 um of
 clock-trunk wire below M5 outside the tree cells' pin access, after three
 attempts; the detailed router leaves the M5 and M6 guides of the trunk for
 M4.
@@ -98,7 +97,7 @@ each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Routing: sign-off's routing check of run 27 found one M3 corner-spacing marker between `net23375` (a scan-enable net) and `u_drain/net11810` at (238.707, 67.974) um, which the detailed router's own final check had not reported. This is the only check that failed in run 27's sign-off. The repair stage now ends by routing the two-pin net and the scan-enable net `net14247` again from their guides (`flow/eco_reroute.tcl`, with the nets named in `flow/eco_reroute.txt`; with the two-pin net alone the router found no access point for an SE pin of `net14247`). Its trial on run 27's database ended with no router violation (37 min, 43.1 GB; the router's passes ran over the whole die, and it changed the wires of 123 other nets, `csr_clk` among them), but sign-off has not run on the result, so the row stays in `signoff/pending`. The stage lies on the path of `make final`, so if it ends with router violations it stops the layout; run 27's layout (a824ebe) was made without it. Next: `signoff run` on that database, then `make signoff` if the marker is gone.
+- Routing: sign-off's routing check of run 27 found one M3 corner-spacing marker between `net23375` (a scan-enable net) and `u_drain/net11810` at (238.707, 67.974) um, which the detailed router's own final check had not reported. This is the only check that failed in run 27's sign-off. The repair stage now ends by routing the two-pin net and the scan-enable net `net14247` again from their guides (`flow/eco_reroute.tcl`, with the nets named in `flow/eco_reroute.txt`; with the two-pin net alone the router found no access point for an SE pin of `net14247`). Its trial on run 27's database ended with no router violation (37 min, 43.1 GB), and `signoff run --only routing` then passed the spacing rules but found `csr_clk` open: the router had rerouted 123 other nets, `csr_clk` among them. The list is empty again, so the stage leaves the database unchanged, and the row stays in `signoff/pending`. Next: keep the router off other nets or check their connectivity in the stage, or edit the one wire.
 - Clock trunk below M5: 296.9 um outside the pin access (run 27), after three attempts (609.3, 340.8 and 307.5 um outside the access in runs 24, 25 and 26; the trunk did not change in run 27). The detailed router leaves the trunk's M5 and M6 guides for M4; a per-net layer floor for the router has not been tried.
 - Hold at FF is met by 3.0 ps after 22 swaps (run 27). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 407 ps of `core_clk` insertion at SS (run 27).
