@@ -35,10 +35,10 @@ FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl f
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_tracks.tcl flow/trunk_guides.tcl
-FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_reroute.tcl flow/eco_reroute.txt
+FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_wire.tcl flow/eco_wire.txt
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt route eco check-eco-faults final check-rules check-rules-faults check-vt check-vt-faults clock-report clock-report-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco check-eco-faults check-eco-wire-faults final check-rules check-rules-faults check-vt check-vt-faults clock-report clock-report-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -136,13 +136,15 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sh
 # that keep every wire: flow/eco.tcl chooses them, and flow/eco_apply.tcl
 # makes them on the routed database and checks that every wire stays. The result is the routed database of the flow variant
 # eco, from which the final stage starts, so that base/5_route.odb stays as
-# the router left it. flow/eco_reroute.tcl then routes again the nets listed
-# in flow/eco_reroute.txt, which sign-off's routing check marked.
+# the router left it. flow/eco_wire.tcl then replaces the wires of the nets
+# listed in flow/eco_wire.txt, edits written for rule markers that sign-off's
+# routing check found and the router's own check did not; the stage checks
+# each new route for connection, pins and rule markers.
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
 	mkdir -p $(FLOW_ECO_RESULTS)
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) run
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) run
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_6_eco_reroute WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_REROUTE=$(CURDIR)/flow/eco_reroute.txt run
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=5_6_eco_wire WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE=$(CURDIR)/flow/eco_wire.txt run
 
 # Metal fill, extraction, final report and GDS of the repaired database. The
 # SRAMs have no layout in the kit, so their cells stay empty in the GDS.
@@ -154,6 +156,12 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_STAMPS)/
 # accept a swap to an SLVT twin and refuse one to a larger cell
 check-eco-faults: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/eco_faults.tcl RUN_LOG_NAME_STEM=eco_faults CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb run
+
+# The wire-edit stage on the repaired database with run 27's own route of
+# the edited net, which must be refused on its rule marker; the database is
+# read, not written
+check-eco-wire-faults: $(FLOW_ECO_RESULTS)/5_route.odb
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=eco_wire_faults WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE=$(CURDIR)/tests/cases/eco_wire_fault.txt WPQ_ECO_WIRE_EXPECT_FAIL=1 run
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
