@@ -3,7 +3,8 @@
 #
 # Rebuilds the layout through GDS, runs signoff in full and every project
 # check, and writes one verdict line per item to build/verdicts.txt. Every
-# item runs even when an earlier one fails. The exit status is 1 when any
+# item runs even when an earlier one fails. RELEASE=1 makes the sign-off
+# item signoff's release run. The exit status is 1 when any
 # item failed.
 
 set -uo pipefail
@@ -28,8 +29,14 @@ run_item() {
 # Build the layout
 run_item layout make final
 
-# Run signoff in full and keep its last line
-run_item signoff signoff run signoff/wpq_channel.toml -j "$jobs"
+# Run signoff in full and keep its last line. With RELEASE=1 the run is the
+# release run (signoff's release bars: nothing may be open).
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+  echo "signoff-all: release run"
+fi
+run_item signoff signoff run signoff/wpq_channel.toml "${release[@]}" -j "$jobs"
 verdict=$(tail -n 1 build/verdict_signoff.log)
 echo "signoff-all: signoff says: $verdict"
 
