@@ -181,6 +181,50 @@ writes the database unchanged), and the routing row stays in
 ``signoff/pending``. Next: keep the router away from other nets (or check
 every rerouted net's connectivity in the stage), or edit the one wire.
 
+The wire edit (019c55b)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The reroute step is replaced by a wire edit: ``flow/eco_wire.tcl`` replaces
+the wire of each net in ``flow/eco_wire.txt`` by the route written there in
+DEF path syntax, and touches no other net. In run 27, ``u_drain/net11810``
+changed M4 track from y = 67.854 to 67.950 um through a 96 nm M3 jog at
+x = 238.725 um; ``net23375``'s M3 run on the next track west (x = 238.689
+um) starts at y = 67.995 um, so the jog's upper end and that run's lower
+end face each other corner to corner. The M3 and M4 shapes of all nets in
+the neighbourhood (read from sign-off's ``routing/nets.def``) show the M4
+track at y = 67.950 um taken by another net up to x = 238.524 um, and the
+M3 tracks at x = 238.905 and 238.977 um free between y = 67.780 and
+68.020 um. The edit moves the jog six tracks east, to x = 238.941 um, along
+the free M4 track at y = 67.854 um; five lines of the route change, and its
+length and shape count stay (211 and 98).
+
+The stage checks the net's length and shape count against those the edit
+was written for, that the new route is one connected piece (79 pieces)
+reaching every pin, and that the router's rule check over the route's box
+(1 um around it) names no marker on the net. On a copy of run 27's build
+(the repair stage started again and made the same 77 swaps)::
+
+    eco_wire: u_drain/net11810 rewired: length 211 -> 211, shapes 98 -> 98, 79 pieces in one, every pin reached
+    eco_wire: rule check over 202085 62824 276409 84205: 135 markers in the box, 0 naming u_drain/net11810
+
+``make check-eco-wire-faults`` runs the stage with run 27's own route of the
+net, which it must refuse, and does::
+
+    eco_wire: marker on u_drain/net11810: srcs: net:u_drain/net11810 net:net23375
+    eco_wire: rule check over 202085 62824 276409 84205: 136 markers in the box, 1 naming u_drain/net11810
+    eco_wire: FAULT CASE REFUSED as expected
+
+(The other markers in the box name one net each and lie along the edges of
+the check's own gcells; sign-off's routing check, which compares three
+tilings, does not report them.) ``signoff run --only routing`` on the final
+database of that copy, with the routing row still in ``signoff/pending``::
+
+    FAIL  routing      6 of 7 items passed, 519 s
+            fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row wpq_channel:routing:rules/Corner_Spacing/M3: remove the row
+
+Spacing rules and opens pass; the only failing item is the stale row, which
+is removed (ea07e4d).
+
 Worst paths
 -----------
 
