@@ -225,6 +225,19 @@ database of that copy, with the routing row still in ``signoff/pending``::
 Spacing rules and opens pass; the only failing item is the stale row, which
 is removed (ea07e4d).
 
+A full release-mode sign-off on the same database, in that copy's checkout
+at ea07e4d (``signoff run signoff/wpq_channel.toml --release -j 6``, 42 min,
+beside run 28's tree and route stages), gave::
+
+    PASS  routing      6 of 6 items passed, 2169 s
+    PASS  clocks       16 of 16 items passed, 2479 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS wpq_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 27's (setup slack 11.867 ps, hold slack 2.985 ps,
+87.349 mW). This database is run 27's with the edit, not a run from a clean
+checkout; run 28 is that run.
+
 Worst paths
 -----------
 
