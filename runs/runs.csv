@@ -26,3 +26,4 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 25,2026-12-21,fresh clone built stage by stage: synthesis at 30f5724; floorplan and placement at 28c091f; tree to route at 27d46c2; repair; final and make signoff JOBS=8 at 2ad777d (RTL of 8012893),GDS and full sign-off in both modes at SS TT and FF (SIGNOFF FAIL: 25 passed; failed ir electrical goals on stale pending rows only; open clocks port skew 56.2 ps against 55.6),+0.0106 (sign-off SS),0.0 (sign-off),+0.0028 (sign-off FF),0 (26.14% usage),0 (router and DRC deck),39040,109019 standard cells without tap fill and decap cells and 9 macros
 26,2026-12-21,"make signoff JOBS=8 in a fresh clone of 64a1fc0, stopped in detailed route (DRT-0218 on 25 trunk nets); started again in the same clone at ecf225b from the guide step on (RTL of 8012893)",GDS and full sign-off in both modes at SS TT and FF (SIGNOFF FAIL: 28 passed; failed electrical on slew at TT and FF on one net; port skew closed at 41.1 ps),+0.0103 (sign-off SS),0.0 (sign-off),+0.0036 (sign-off FF),0 (26.16% usage),0 (router and DRC deck),39040,109249 standard cells without tap fill and decap cells and 9 macros
 27,2026-12-21,make signoff JOBS=8 in one start in a fresh clone of a824ebe (RTL of 8012893),GDS and full sign-off in both modes at SS TT and FF in one go (SIGNOFF FAIL: 28 passed; failed routing on one M3 corner-spacing marker; slew closed at 283.8 ps),+0.0119 (sign-off SS),0.0 (sign-off),+0.0030 (sign-off FF),0 (26.16% usage),0 (router); 1 (sign-off routing check),39040,109876 standard cells without tap fill and decap cells and 9 macros
+28,2026-12-22,RELEASE=1 HANDOFF_RUN=28 make signoff JOBS=8 in one start in a fresh clone of ea07e4d (RTL of 8012893),GDS and release-mode sign-off in both modes at SS TT and FF in one go (SIGNOFF PASS: 29 passed; none open; the wire edit cleared run 27's marker; project rules item fails on the clock trunk below M5),+0.0119 (sign-off SS),0.0 (sign-off),+0.0030 (sign-off FF),0 (26.16% usage),0 (router); 0 (sign-off routing check),39040,109876 standard cells without tap fill and decap cells and 9 macros
