@@ -8,11 +8,11 @@ sequencer of its channel abutting its south edge. The block is a hard macro
 whose outline, pins, routing obstructions and supply straps are given by its
 abstract LEF, and whose port timing is given by a Liberty view at each corner.
 
-The block is not signed off. The figures below are those of run 27 (commit
-a824ebe), the latest complete routed run, whose sign-off failed on one
-routing marker (run record "Run 27: the global-route slew margin through a
-routed run"), and the closing run will replace them. Figures that rest on the SRAM's typical-only view are marked as
-estimates.
+The figures below are those of release 1.0: run 28 (commit ea07e4d), which
+sign-off's release run passed (run records "Run 28: the closing run, from a
+clean checkout with the wire edit" and "Release 1.0"). Its figures equal
+run 27's, on which some earlier comparisons were made. Figures that rest on
+the SRAM's typical-only view are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -121,7 +121,7 @@ because their drops add.
 
    * - Level
      - Share of the drop
-     - Run 27 (estimate)
+     - Run 28 (estimate)
    * - Block, from its M9 pins to the cells
      - 1.5% (10.5 mV of 0.7 V)
      - 0.89% on VDD (6.2 mV, at the SRAM of slice 2), 0.90% on VSS (6.3 mV)
@@ -166,7 +166,7 @@ gives its early and late arrival as well.
      - 47.0 ps
      - 43.7 to 50.4 ps
 
-These are the figures of the hand-off sessions of run 27, on the flow's
+These are the figures of the hand-off sessions of run 28, on the flow's
 extraction. Sign-off's own extraction reads the ``core_clk`` means at the
 port registers as 407.3, 310.2 and 255.0 ps and the ``csr_clk`` means as
 95.6, 68.9 and 54.1 ps.
@@ -228,7 +228,7 @@ delay, so the constraint file propagates the clocks.
 
 A view gives one clock-to-output delay for each edge, the latest. The
 earliest output change is later than the budget's zero hold requirement at
-every port (sign-off's hold check at the outputs: +22.1 ps at FF in run 27),
+every port (sign-off's hold check at the outputs: +22.1 ps at FF in run 28),
 and the run record "Hand-off views of run 24" gives it for the ports that it
 lists there.
 
@@ -297,7 +297,7 @@ answered barrier as lost.
 Power on the workload
 ---------------------
 
-On the sustained workload at TT the block draws 87.3 mW (run 27, sign-off's
+On the sustained workload at TT the block draws 87.3 mW (run 28, sign-off's
 power check, an estimate).
 
 .. list-table::
@@ -380,6 +380,6 @@ Each view is checked against the block before it is handed over:
        linked and timed with ``wpq_channel_model.sdc``
 
 Each has a ``-faults`` twin that feeds it a faulty copy and must see it fail.
-Run 27's views were written with ``make handoff`` and passed all four checks
-and refused every faulty copy, as the run record of run 27 describes. They
-are not a release, which follows a run that sign-off passes.
+Run 28's views, the views of release 1.0, were written with ``make handoff``
+as an item of ``make signoff``, passed all four checks and refused every
+faulty copy, as the run record of run 28 describes.

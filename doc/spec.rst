@@ -946,4 +946,9 @@ The 16 read buffers account for most of the growth from run 16 to run 21
 (the slices from 4,459 to 6,777 um2 of cells after synthesis), and the
 overlapping moves for 235 um2 of the mapper.
 
-The block is not signed off.
+Release 1.0 is run 28 (commit ea07e4d, the RTL of 8012893): sign-off's
+release run passes it, with +11.9 ps of setup at SS, +3.0 ps of hold at FF,
+0.89% static drop on VDD and 87.3 mW on the workload. The clock trunk below
+M5 is open: 296.9 um of trunk wire lie below M5 outside the tree cells' pin
+access (record "Run 28: the closing run, from a clean checkout with the wire
+edit").

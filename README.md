@@ -10,31 +10,36 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Routed block, run 27](runs/wpq_channel_routed.png)
+![Routed block, run 28](runs/wpq_channel_routed.png)
 
-The block is **not signed off**. The RTL is frozen (see below). Run 27, the
-last layout run, built the frozen design with `make signoff` in one start,
-in a fresh clone of a824ebe with an empty build folder, to GDS, ran sign-off
-in full in both modes at SS, TT and FF and went on to the project checks
-(record "Run 27: the global-route slew margin through a routed run").
-Sign-off passed 28 checks, among them slack in both modes at every corner
-(+11.9 ps of setup at SS, +3.0 ps of hold at FF), slew (283.8 ps worst at FF
-against 320 ps, closing run 26's miss), port-register skew (40.9 ps from the
+**Release 1.0 is run 28, commit ea07e4d, and sign-off passes it.** Run 28
+built the frozen design with `RELEASE=1 HANDOFF_RUN=28 make signoff
+JOBS=8` in one start, in a fresh clone of ea07e4d with an empty build
+folder, to GDS (2 h 24 min), and ran signoff's release run on it (`signoff
+run signoff/wpq_channel.toml --release -j 8`, 43 min): **SIGNOFF PASS**, 29
+checks passed, none open, and frozen, antenna, rebuilt, levels and faults
+not applicable (record "Run 28: the closing run, from a clean checkout with
+the wire edit"; release record "Release 1.0"). Slack is met in both modes at
+every corner (+11.9 ps of setup at SS, +3.0 ps of hold at FF), as are slew
+(283.8 ps worst at FF against 320 ps), port-register skew (40.9 ps from the
 mean against 55.6 ps), static drop (0.89% on VDD, 0.90% on VSS, within the
-3% limit and the block's 1.5% goal), LVS, DRC, equivalence, crossings,
-gatesim, mutants, power and the record of figures. The verdict was SIGNOFF
-FAIL on one check: sign-off's routing check found one M3 corner-spacing
-marker between two nets, which the detailed router's own check had not
-reported. A reroute step in the repair stage (9b3911e) removed the marker
-in a trial, but its router also rerouted 123 other nets and left `csr_clk`
-open, which sign-off's routing check found; its net list is empty again. Of the project checks, the rule count failed on 296.9 um of
-clock-trunk wire below M5 outside the tree cells' pin access, after three
-attempts; the detailed router leaves the M5 and M6 guides of the trunk for
-M4.
+3% limit and the block's 1.5% goal), routing, LVS, DRC, equivalence,
+crossings, gatesim, mutants, coverage, power and the record of figures.
 
-Release 1.0 has not been made: it waits for a run that sign-off passes. The
-hand-off views of run 27 were built and passed their checks; they are not a
-release.
+One target of the specification is **open**: the clock trunk below M5.
+`make check-rules` counts 296.9 um of trunk wire below M5 outside the tree
+cells' pin access (464 segments) in run 28, as in run 27; three attempts
+(runs 24, 25 and 26) have missed it, so it stands in `signoff/pending` with
+its best figure and cause, and `make signoff`'s rules item fails. Every
+other project check of run 28 passed.
+
+Run 27 had failed sign-off on one M3 corner-spacing marker that the
+detailed router's own check had not reported. The repair stage now ends
+with a scripted wire edit of that one net (`flow/eco_wire.tcl`, edits in
+`flow/eco_wire.txt`), which moves its M3 jog six tracks away from the
+neighbouring net and checks the new route's connection, pins and rule
+markers; a reroute with the detailed router had removed the marker but
+rerouted 123 other nets and left `csr_clk` open.
 
 The first version of the repair stage destroyed the wires of every net on a
 swapped cell. Sign-off's LVS found that on run 20 (103 nets open), and run 17,
@@ -63,45 +68,46 @@ Coverage has joined `make ci` with the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | setup met at every corner in both modes: +11.9 ps at SS, +169.1 ps at TT, +233.7 ps at FF in func, after 55 swaps to SLVT in the repair stage (-22.8 ps before them) | sign-off `slack`, run 27 |
-| Hold | 8 ps uncertainty, at FF too | met in both modes: +3.0 ps at FF, +19.3 ps at TT, +33.9 ps at SS, after 22 swaps to RVT in the repair stage (+0.8 ps before them) | sign-off `slack`, run 27 |
-| Sustained throughput | 1 request per cycle | 1.0000 on the RTL, at every one of 700 seeds at 40 entries and 100 at 64, and with every line in one region; the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 27; `make workload64`, run 27; seeds in run 21 |
-| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 27 |
-| Cells | about 50,000 | 98,180 after synthesis, 109,876 standard cells routed with scan, tree and repair (89,857 without buffers and ties) | sign-off `size` and `placement`, run 27 |
-| Utilization at start | 46% | 46.39% with tap cells; 51.31% after routing | `make check-floorplan`, run 18; sign-off `placement`, run 27 |
-| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 27 |
-| SLVT share | at most 35% of cells | 1.15% (1,265 of 109,876; 22 RVT from the repair stage's hold swaps) | `make check-vt`, run 27 |
-| Power | | 87.3 mW on the workload at TT (61.3 internal, 11.2 switching, 11.9 clock, 1.3 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 27 |
-| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV, at the SRAM of slice 2), 0.90% on VSS (6.31 mV, at the SRAM of slice 0) | sign-off `ir` and `goals`, run 27 |
-| Clock trunk below M5 | zero | **missed**: 464 segments, 296.9 um outside the pin access; 2,509 access segments (294.4 um) reported apart; three attempts (runs 24, 25, 26), the trunk unchanged in run 27 | `make check-rules`, run 27 |
-| Cells missing padding | zero | 0 of 42,146 | `make check-rules`, run 27 |
-| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 27 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 283.8 ps at FF, 277.8 ps at SS against 320 ps; clock slew 47.9 ps against 60 ps; capacitance within at every corner; neither Liberty nor the SDC limits fanout | sign-off `electrical` and `clocks`, run 27 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,371 `core_clk` port registers within: 40.9 ps from the 407.3 ps mean at SS, 31.5 ps at TT, 26.4 ps at FF; the 37 `csr_clk` port registers within 10.1 ps | sign-off `clocks`, run 27 |
-| Clock-domain crossings | every crossing listed and checked | 79 crossings, 8 of 8 items | sign-off `crossings`, run 27 |
-| DRC, LVS, routing | clean | DRC and LVS pass; routing **failed** on one M3 corner-spacing marker (0 opens, 0 shorts; the router's own check reported 0) | sign-off `drc`, `lvs`, `routing`, run 27 |
-| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 27 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, run 27 (and `make mutants` at 14be167) |
-| Coverage | 90% of lines and branches | 99.77% of lines, 99.15% of branches | sign-off `coverage`, run 27 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | setup met at every corner in both modes: +11.9 ps at SS, +169.1 ps at TT, +233.7 ps at FF in func, after 55 swaps to SLVT in the repair stage (-22.8 ps before them) | sign-off `slack`, run 28 |
+| Hold | 8 ps uncertainty, at FF too | met in both modes: +3.0 ps at FF, +19.3 ps at TT, +33.9 ps at SS, after 22 swaps to RVT in the repair stage (+0.8 ps before them) | sign-off `slack`, run 28 |
+| Sustained throughput | 1 request per cycle | 1.0000 on the RTL, at every one of 700 seeds at 40 entries and 100 at 64, and with every line in one region; the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 28; `make workload64`, run 28; seeds in run 21 |
+| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 28 |
+| Cells | about 50,000 | 98,180 after synthesis, 109,876 standard cells routed with scan, tree and repair (89,857 without buffers and ties) | sign-off `size` and `placement`, run 28 |
+| Utilization at start | 46% | 46.39% with tap cells; 51.31% after routing | `make check-floorplan`, run 18; sign-off `placement`, run 28 |
+| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 28 |
+| SLVT share | at most 35% of cells | 1.15% (1,265 of 109,876; 22 RVT from the repair stage's hold swaps) | `make check-vt`, run 28 |
+| Power | | 87.3 mW on the workload at TT (61.3 internal, 11.2 switching, 11.9 clock, 1.3 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 28 |
+| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV, at the SRAM of slice 2), 0.90% on VSS (6.31 mV, at the SRAM of slice 0) | sign-off `ir` and `goals`, run 28 |
+| Clock trunk below M5 | zero | **missed**: 464 segments, 296.9 um outside the pin access; 2,509 access segments (294.4 um) reported apart; three attempts (runs 24, 25, 26), the trunk unchanged in runs 27 and 28; open | `make check-rules`, run 28 |
+| Cells missing padding | zero | 0 of 42,146 | `make check-rules`, run 28 |
+| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 28 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 283.8 ps at FF, 277.8 ps at SS against 320 ps; clock slew 47.9 ps against 60 ps; capacitance within at every corner; neither Liberty nor the SDC limits fanout | sign-off `electrical` and `clocks`, run 28 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,371 `core_clk` port registers within: 40.9 ps from the 407.3 ps mean at SS, 31.5 ps at TT, 26.4 ps at FF; the 37 `csr_clk` port registers within 10.1 ps | sign-off `clocks`, run 28 |
+| Clock-domain crossings | every crossing listed and checked | 79 crossings, 8 of 8 items | sign-off `crossings`, run 28 |
+| DRC, LVS, routing | clean | pass: no routing marker, open or short after the repair stage's wire edit (run 27 failed on one M3 corner-spacing marker) | sign-off `drc`, `lvs`, `routing`, run 28 |
+| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 28 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, run 28 (and `make mutants` at 14be167) |
+| Coverage | 90% of lines and branches | 99.77% of lines, 99.15% of branches | sign-off `coverage`, run 28 |
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
 Figures name their run: runs 20 and 21 are `make signoff` on the frozen RTL
 (record "Runs 20 and 21: make signoff from a clean checkout"), run 24 all of
 it again from a clean checkout in one go, runs 25 and 26 the closure changes
-through routed runs, and run 27 (commit a824ebe) `make signoff` in one start
-from a clean checkout with the global-route slew margin. Power and IR drop
-rest on the SRAMs' typical-only view and the 1.5 mW that the limits add to
-each, so they are estimates.
+through routed runs, run 27 (commit a824ebe) `make signoff` in one start
+with the global-route slew margin, and run 28 (commit ea07e4d, release 1.0)
+`make signoff` in one start from a clean checkout with the wire edit and
+signoff's release run. Run 28's sign-off figures equal run 27's (its slack
+items read the same). Power and IR drop rest on the SRAMs' typical-only view
+and the 1.5 mW that the limits add to each, so they are estimates.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Routing: sign-off's routing check of run 27 found one M3 corner-spacing marker between `net23375` (a scan-enable net) and `u_drain/net11810` at (238.707, 67.974) um, which the detailed router's own final check had not reported. This is the only check that failed in run 27's sign-off. The repair stage now ends by routing the two-pin net and the scan-enable net `net14247` again from their guides (`flow/eco_reroute.tcl`, with the nets named in `flow/eco_reroute.txt`; with the two-pin net alone the router found no access point for an SE pin of `net14247`). Its trial on run 27's database ended with no router violation (37 min, 43.1 GB), and `signoff run --only routing` then passed the spacing rules but found `csr_clk` open: the router had rerouted 123 other nets, `csr_clk` among them. The list is empty again, so the stage leaves the database unchanged, and the row stays in `signoff/pending`. Next: keep the router off other nets or check their connectivity in the stage, or edit the one wire.
-- Clock trunk below M5: 296.9 um outside the pin access (run 27), after three attempts (609.3, 340.8 and 307.5 um outside the access in runs 24, 25 and 26; the trunk did not change in run 27). The detailed router leaves the trunk's M5 and M6 guides for M4; a per-net layer floor for the router has not been tried.
-- Hold at FF is met by 3.0 ps after 22 swaps (run 27). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
-- Port registers see about 407 ps of `core_clk` insertion at SS (run 27).
-- Release 1.0 waits for a run that sign-off passes. Run 27's hand-off views were built and passed their four checks and refused every faulty copy; the integration notes give run 27's figures.
+- Clock trunk below M5 (open, after three attempts): 296.9 um outside the pin access in run 28 (609.3, 340.8 and 307.5 um outside the access in runs 24, 25 and 26; the trunk did not change in runs 27 and 28). The detailed router leaves the trunk's M5 and M6 guides for M4; a per-net layer floor for the router has not been tried. `make signoff`'s rules item fails on it.
+- Routing: the repair stage's wire edit is written for run 27's and run 28's layout. A change upstream gives the edited net another wire, and the stage then stops on its length and shape count; the entry must then be written again (or dropped) from that run's sign-off routing check.
+- Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
+- Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
 
 ## Building and testing
 
@@ -135,7 +141,7 @@ landing's CI, which still ran the early check after detailed placement, took
 | `make mutants`, `make coverage` | the mutant draw and coverage, through sign-off |
 | `make model` | the two Murphi models and their five fault variants (outside CI) |
 | `make workload64` | the workload at 64 entries, outside sign-off |
-| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saved under build/flow; `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`), and `final` writes the GDS from it |
+| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saved under build/flow; `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`) and then makes the wire edits of `flow/eco_wire.txt`, and `final` writes the GDS from it |
 | `make early` | sign-off's constraint and tap check on the globally placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
@@ -149,11 +155,12 @@ landing's CI, which still ran the early check after detailed placement, took
 | `make check-handoff-lib` | the timing views' pins against the routed netlist |
 | `make check-handoff-timing` | each timing view's port arcs against the block's own timing at its corner |
 | `make handoff-top-trial` | four instances read from the LEF and each view, placed at the integration pitch, linked and timed |
-| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt (outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off; run 27: 3 h 17 min to GDS and 69 min of sign-off) |
+| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt; `RELEASE=1` makes its sign-off item signoff's release run (outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off; run 27: 3 h 17 min to GDS and 69 min of sign-off; run 28: 2 h 24 min to GDS and 43 min of release sign-off) |
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
-`check-eco-faults` for the routed repair's swap check, `clock-report-faults`
+`check-eco-faults` for the routed repair's swap check, `check-eco-wire-faults`
+for the wire edit, which must refuse run 27's own route of the edited net, `clock-report-faults`
 for the clock report, `check-handoff-lef-faults`, `check-handoff-lib-faults`,
 `check-handoff-timing-faults`, `handoff-top-trial-faults`, `bench-faults`
 for the testbench's command-port comparison after core resets, and the
