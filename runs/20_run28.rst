@@ -58,11 +58,14 @@ Flow
      - SIGNOFF PASS, see below
 
 The stage times are shorter than run 27's (detailed route 1 h 18 min against
-1 h 43 min) on the same inputs and the same results; the machine carried
-less other work during this run. The flow repeats exactly at its fixed
-thread count: the final DEF of run 28 is byte for byte the one that the
-wire edit gave on a copy of run 27's build, and so is the routed netlist
-and the list of swaps; the GDS files differ only in their date stamps.
+1 h 43 min) on the same inputs and with the same results; the cause was not
+examined (a six-job sign-off run shared the machine with run 28's tree and
+global-route stages). The flow repeats exactly at its fixed thread count:
+the final DEF of run 28 is byte for byte the one that the wire edit gave on
+a copy of run 27's build, and so are the routed netlist and the list of
+swaps. The two GDS files differ in 1,146 bytes, in groups at the start of
+the library and of each structure, where GDS keeps its date stamps; they
+were not compared further.
 
 The wire edit::
 
@@ -73,9 +76,10 @@ Sign-off
 --------
 
 Release-mode sign-off passed every check; four were not applicable
-(frozen: the configuration freezes nothing; antenna: the kit has no
-antenna rules; rebuilt: no committed view is listed; levels: the block has
-one level) and faults had nothing listed::
+(frozen: "the configuration freezes nothing"; antenna: "the kit has no
+antenna rules"; rebuilt: "no [[rebuilt]] view is listed"; levels: "no
+macro is a hardened block with a gds and no netlist") and faults had
+nothing listed::
 
     PASS  electrical   13 of 13 items passed, 557 s
     PASS  slack        39 of 39 items passed, 560 s
