@@ -740,18 +740,67 @@ All three rules are applied by script from the installed kit at build time.
   of padding on each side. The masters are found by a query over the library.
 - Every fourth M7 track, counted from the kit's M7 track origin (x = 0.016 um,
   pitch 0.064 um), is blocked across the die before routing, and pins and grid
-  avoid it. These 1,401 tracks, 0.256 um apart, are left to the chip's
+  avoid it. These 1,552 tracks, 0.256 um apart, are left to the chip's
   north-south nets between the neighbours, and M7 keeps three quarters of its
   capacity for the block.
 
 A script on the routed database counts clock-trunk wire below M5, cells
 missing their padding and shapes on reserved tracks. It must report zero in
 each count. The trunk is every clock net from the clock ports down that drives
-only tree buffers and inverters. Each tree cell has its pins on M1, so the
-router must pass M2 to M4 between a pin and the trunk on M5. A segment below
-M5 that lies within 0.30 um of the outline of a tree cell on its own net and
-is at most 0.75 um long is counted as that pin access and reported on a line
-of its own. Every other segment below M5 counts against the rule.
+only tree buffers and inverters.
+
+Each tree cell has its pins on M1, and the clock ports lie on M4, so a trunk
+net must pass the layers below M5 at each of its pins. What a legal stack
+from an M1 pin to M5 contains follows from the kit's track grids and via
+rules:
+
+- V1 lands on the pin at an M2 track, and V2 on an M3 track. An M3 track
+  lies at most half the M3 pitch (18 nm) from the pin along M2.
+- V3 lands on an M4 track, at most half the M4 pitch (24 nm) from V2's M2
+  track along M3.
+- V4 lands on an M5 track, at most half the M5 pitch (24 nm) from V3's M3
+  track along M4. The kit allows wires on M2 to M7 only along their tracks,
+  so a wire cannot leave a stack on M5 off the M5 grid, and the M4 piece is
+  needed at every pin.
+- Each piece also holds the two vias' enclosures along its direction, and
+  must meet its layer's minimum area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Via distance
+     - Enclosures
+     - Minimum-area length
+     - Limit
+   * - M1
+     - none
+     - 11 + 11 nm (V1)
+     - 37 nm
+     - 37 nm
+   * - M2
+     - 18 nm
+     - 14 + 14 nm (V1, V2)
+     - 37 nm
+     - 46 nm
+   * - M3
+     - 24 nm
+     - 14 + 17 nm (V2, V3)
+     - 37 nm
+     - 55 nm
+   * - M4
+     - 24 nm
+     - 20 + 23 nm (V3, V4)
+     - 84 nm
+     - 84 nm
+
+The script reads these figures from the kit's technology and the block's
+track grids at run time, and prints the limits. Starting at the pins, a
+segment below M5 is counted as pin access when it lies inside a pin shape, or
+when it touches the pin or the upper end of a via that is itself on the stack
+and is no longer than its layer's limit. A via is on the stack when its lower
+end touches pin access. The access is reported on a line of its own. Every
+other segment below M5 counts against the rule.
 
 Timing budget
 -------------

@@ -97,16 +97,128 @@ if {![llength $trunk]} {
     exit 1
 }
 
-# Count trunk wire below M5. A segment that stays close to a tree cell of its
-# own net and is short is the access from the cell's M1 pin to the M5 and M6
-# trunk, and is reported on a line of its own. Every other segment below M5
-# counts against the rule.
-set access_halo 0.30
-set access_length 0.75
+# Derive the access stack's limits from the kit. A tree cell's pins lie on
+# M1, so its trunk net climbs to M5 through V1 to V4, and each of M2, M3 and
+# M4 carries one piece between the via below and the via above. The via above
+# sits on a track of the next layer, at most half that layer's pitch from the
+# via below, and the piece also holds both vias' enclosures along its
+# direction. A piece must meet its layer's minimum area too, and the longer
+# of the two lengths is its limit. An M1 piece only patches the pin.
 set micron [$tech getDbUnitsPerMicron]
-set halo [expr {round($access_halo * $micron)}]
-set longest [expr {round($access_length * $micron)}]
 set m5_level [[$tech findLayer M5] getRoutingLevel]
+set layers_by_level [dict create]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        dict set layers_by_level [$layer getRoutingLevel] $layer
+    }
+}
+
+# Return the default via from one routing level to the next
+proc default_via {level} {
+    global tech layers_by_level
+    set bottom [dict get $layers_by_level $level]
+    set top [dict get $layers_by_level [expr {$level + 1}]]
+    foreach via [$tech getVias] {
+        if {![$via isDefault]} {
+            continue
+        }
+        set on {}
+        foreach box [$via getBoxes] {
+            lappend on [$box getTechLayer]
+        }
+        if {$bottom in $on && $top in $on} {
+            return $via
+        }
+    }
+    error "check_rules: no default via from [$bottom getName] to [$top getName]"
+}
+
+# Return a via's half extent on a layer along that layer's direction
+proc via_reach {via layer} {
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                return [expr {max(-[$box xMin], [$box xMax])}]
+            }
+            return [expr {max(-[$box yMin], [$box yMax])}]
+        }
+    }
+    error "check_rules: via [$via getName] has no shape on [$layer getName]"
+}
+
+# Return the minimum-area length of a layer in database units
+proc area_length {layer} {
+    global micron
+    set area [expr {[$layer getArea] * $micron * $micron}]
+    return [expr {int(ceil($area / [$layer getWidth] - 1e-6))}]
+}
+
+set stack_limit [dict create]
+set m1 [dict get $layers_by_level 1]
+dict set stack_limit 1 [expr {max(2 * [via_reach [default_via 1] $m1], [area_length $m1])}]
+for {set level 2} {$level < $m5_level} {incr level} {
+    set layer [dict get $layers_by_level $level]
+    set above [dict get $layers_by_level [expr {$level + 1}]]
+    set grid [$block findTrackGrid $above]
+    if {[$above getDirection] eq "VERTICAL"} {
+        lassign [$grid getGridPatternX 0] origin count pitch
+    } else {
+        lassign [$grid getGridPatternY 0] origin count pitch
+    }
+    set span [expr {$pitch / 2 + [via_reach [default_via [expr {$level - 1}]] $layer] + [via_reach [default_via $level] $layer]}]
+    dict set stack_limit $level [expr {max($span, [area_length $layer])}]
+}
+dict for {level limit} $stack_limit {
+    puts "check_rules: access piece on [[dict get $layers_by_level $level] getName] at most $limit nm"
+}
+
+# Return whether two boxes overlap or touch
+proc touches {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+# Return whether box a lies inside box b
+proc inside {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}
+}
+
+# Return a wire's segments as {level box} and its vias as {bottom_box top_box bottom_level}
+proc wire_pieces {wire} {
+    set segments {}
+    set vias {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+            set box [odb::dbWirePathShape_shape_get $shape]
+            if {![$box isVia]} {
+                lappend segments [list [[$box getTechLayer] getRoutingLevel] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                continue
+            }
+            set metal {}
+            foreach via_box [via_boxes $box] {
+                lassign $via_box layer x0 y0 x1 y1
+                if {[$layer getType] eq "ROUTING"} {
+                    lappend metal [list [$layer getRoutingLevel] [list $x0 $y0 $x1 $y1]]
+                }
+            }
+            set metal [lsort -integer -index 0 $metal]
+            lappend vias [list [lindex $metal 0 1] [lindex $metal end 1] [lindex $metal 0 0]]
+        }
+    }
+    list $segments $vias
+}
+
+# Count trunk wire below M5. Starting from the pins, a segment is access when
+# it touches a pin or the top of an access via and keeps within its limit, and
+# a via is access when its bottom touches access metal. Every other segment
+# below M5 counts against the rule.
 set access_segments 0
 set access_total 0
 set low_segments 0
@@ -118,40 +230,81 @@ foreach net $trunk {
         incr unrouted
         continue
     }
-    set outlines {}
+    set access [dict create]
+    set pin_shapes [dict create]
     foreach iterm [$net getITerms] {
-        if {[is_tree_cell [$iterm getInst]]} {
-            set box [[$iterm getInst] getBBox]
-            lappend outlines [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-        }
-    }
-    foreach shape [wire_shapes $wire] {
-        lassign $shape layer x0 y0 x1 y1 kind
-        if {$kind ne "segment" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $m5_level} {
+        if {![is_tree_cell [$iterm getInst]]} {
             continue
         }
-        set length [expr {max($x1 - $x0, $y1 - $y0)}]
-        set near 0
-        foreach outline $outlines {
-            lassign $outline ox0 oy0 ox1 oy1
-            if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} {
-                set near 1
-                break
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            dict lappend pin_shapes [$layer getRoutingLevel] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend pin_shapes [[$box getTechLayer] getRoutingLevel] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
-        if {$near && $length <= $longest} {
-            incr access_segments
-            incr access_total $length
-            continue
+    }
+    lassign [wire_pieces $wire] segments vias
+    for {set level 1} {$level < $m5_level} {incr level} {
+        set reached [expr {[dict exists $pin_shapes $level] ? [dict get $pin_shapes $level] : {}}]
+        set pins $reached
+        if {$level > 1} {
+            foreach via $vias {
+                lassign $via bottom top bottom_level
+                if {$bottom_level != $level - 1} {
+                    continue
+                }
+                foreach shape [dict get $access [expr {$level - 1}]] {
+                    if {[touches $bottom $shape]} {
+                        lappend reached $top
+                        break
+                    }
+                }
+            }
         }
-        incr low_segments
-        incr low_length $length
-        if {$low_segments <= 10} {
-            puts "check_rules: [$net getName] has [format %.3f [expr {double($length) / $micron}]] um on [$layer getName] at ([format %.3f [expr {double($x0) / $micron}]], [format %.3f [expr {double($y0) / $micron}]]) um"
+        set found $reached
+        foreach segment $segments {
+            lassign $segment segment_level box
+            if {$segment_level != $level} {
+                continue
+            }
+            lassign $box x0 y0 x1 y1
+            set length [expr {max($x1 - $x0, $y1 - $y0)}]
+            set joined 0
+            foreach pin $pins {
+                if {[inside $box $pin]} {
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined && $length <= [dict get $stack_limit $level]} {
+                foreach shape $reached {
+                    if {[touches $box $shape]} {
+                        set joined 1
+                        break
+                    }
+                }
+            }
+            if {$joined} {
+                lappend found $box
+                incr access_segments
+                incr access_total $length
+                continue
+            }
+            incr low_segments
+            incr low_length $length
+            if {$low_segments <= 10} {
+                puts "check_rules: [$net getName] has [format %.3f [expr {double($length) / $micron}]] um on [[dict get $layers_by_level $level] getName] at ([format %.3f [expr {double($x0) / $micron}]], [format %.3f [expr {double($y0) / $micron}]]) um outside the access"
+            }
         }
+        dict set access $level $found
     }
 }
-puts "check_rules: trunk access below M5: $access_segments segments, [format %.2f [expr {double($access_total) / $micron}]] um, each within $access_halo um of a tree cell of its net and at most $access_length um long"
+puts "check_rules: trunk access below M5: $access_segments segments, [format %.2f [expr {double($access_total) / $micron}]] um, each on a pin's stack and within its layer's limit"
 puts "check_rules: trunk wire below M5 outside the access: $low_segments segments, [format %.2f [expr {double($low_length) / $micron}]] um"
 if {$unrouted} {
     puts "check_rules: $unrouted trunk nets carry no routed wire"

@@ -20,6 +20,23 @@ $encoder addPoint [expr {$x + 20000}] $y
 $encoder end
 puts "rules_faults: routed 20 um of [$net getName] on M2"
 
+# Add a 0.2 um M4 piece beside the feed buffer's input, a piece that a halo
+# around the cell would take for pin access
+set feed [$block findInst clock_htree_feed]
+if {$feed eq "NULL"} {
+    error "rules_faults: no clock_htree_feed"
+}
+set feed_box [$feed getBBox]
+set x [[$feed getBBox] xMin]
+set y [expr {([$feed_box yMin] + [$feed_box yMax]) / 2}]
+set encoder [odb::dbWireEncoder]
+$encoder append [$net getWire]
+$encoder newPath [$tech findLayer M4] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint [expr {$x + 200}] $y
+$encoder end
+puts "rules_faults: added 0.2 um of [$net getName] on M4 at the feed buffer"
+
 # Route 20 um of the root buffer's trunk net on M3 from the buffer
 set root [$block findInst clock_htree_root]
 if {$root eq "NULL"} {
