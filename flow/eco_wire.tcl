@@ -20,6 +20,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(WPQ_FLOW_DIR)/def_path.tcl
 set dir $::env(WPQ_ECO_DIR)
 read_db $dir/5_route.odb
 set block [ord::get_db_block]
@@ -76,49 +77,6 @@ if {[llength $order] == 0} {
     exit
 }
 
-# Parse one path into a list of items: {point x y ext} {via NAME} {rect ...}
-proc parse_path {words} {
-    set layer [lindex $words 0]
-    set items {}
-    set i 1
-    set n [llength $words]
-    while {$i < $n} {
-        set w [lindex $words $i]
-        if {$w eq "("} {
-            set close [lsearch -start $i $words ")"]
-            set inner [lrange $words [expr {$i + 1}] [expr {$close - 1}]]
-            if {[llength $inner] == 2} {
-                lappend items [list point {*}$inner ""]
-            } elseif {[llength $inner] == 3} {
-                lappend items [list point {*}$inner]
-            } else {
-                error "eco_wire: bad point ( $inner )"
-            }
-            set i [expr {$close + 1}]
-        } elseif {$w eq "RECT"} {
-            set inner [lrange $words [expr {$i + 2}] [expr {$i + 5}]]
-            if {[lindex $words [expr {$i + 1}]] ne "(" || [lindex $words [expr {$i + 6}]] ne ")"} {
-                error "eco_wire: bad RECT in $words"
-            }
-            lappend items [list rect {*}$inner]
-            set i [expr {$i + 7}]
-        } else {
-            lappend items [list via $w]
-            incr i
-        }
-    }
-    foreach item $items {
-        if {[lindex $item 0] eq "point"} {
-            foreach v [lrange $item 1 2] {
-                if {![string is integer -strict $v]} {
-                    error "eco_wire: coordinate '$v' in $words is not an integer"
-                }
-            }
-        }
-    }
-    return [list $layer $items]
-}
-
 # Union-find over the route's pieces
 proc uf_find {x} {
     upvar #0 uf_parent parent
@@ -164,7 +122,8 @@ foreach name $order {
     set ys {}
     set parsed {}
     foreach words $paths {
-        lassign [parse_path $words] layer items
+        lassign [def_path_parse $words] layer items
+        set items [def_path_points $items]
         if {[$tech findLayer $layer] eq "NULL"} {
             error "eco_wire: no layer $layer"
         }

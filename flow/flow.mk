@@ -35,7 +35,7 @@ FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl f
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_tracks.tcl flow/trunk_guides.tcl
-FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_wire.tcl flow/eco_wire.txt
+FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_wire.tcl flow/eco_wire.txt flow/def_path.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
 .PHONY: synth floorplan place cts grt route eco check-eco-faults check-eco-wire-faults final check-rules check-rules-faults check-vt check-vt-faults clock-report clock-report-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
@@ -157,11 +157,14 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_STAMPS)/
 check-eco-faults: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/eco_faults.tcl RUN_LOG_NAME_STEM=eco_faults CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb run
 
-# The wire-edit stage on the repaired database with run 27's own route of
-# the edited net, which must be refused on its rule marker; the database is
-# read, not written
+# The wire-edit stage on the repaired database with one net's own route, in
+# which tests/cases/eco_wire_fault.tcl lengthens one M2 or M3 run to under
+# the minimum spacing from another net's line end on the same track. The
+# stage must refuse it on its rule marker. The database is read, not written.
+ECO_WIRE_FAULT := $(CURDIR)/$(FLOW_BUILD)/eco_wire_fault.txt
 check-eco-wire-faults: $(FLOW_ECO_RESULTS)/5_route.odb
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=eco_wire_faults WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE=$(CURDIR)/tests/cases/eco_wire_fault.txt WPQ_ECO_WIRE_EXPECT_FAIL=1 run
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/eco_wire_fault.tcl RUN_LOG_NAME_STEM=eco_wire_fault WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE_FAULT_OUT=$(ECO_WIRE_FAULT) run
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=eco_wire_faults WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE=$(ECO_WIRE_FAULT) WPQ_ECO_WIRE_EXPECT_FAIL=1 run
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -182,9 +185,9 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 check-rules: $(FLOW_ECO_RESULTS)/6_final.gds
 	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules run
 
-# The same check on a copy with the clock root on M2, a trunk run on M3, a
-# supply shape on a reserved M7 track and an abutted scan flop, which it must
-# refuse on each count
+# The same check on a copy with the clock root on M2, a 0.2 um M4 piece at a
+# tree cell's pin, a trunk run on M3, a supply shape on a reserved M7 track
+# and an abutted scan flop, which it must refuse on each count
 RULES_SOURCE_ODB ?= $(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.odb
 RULES_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/rules_faults.odb
 check-rules-faults:
@@ -193,6 +196,11 @@ check-rules-faults:
 		echo "check-rules-faults: the check passed a faulty layout"; exit 1; \
 	else \
 		echo "check-rules-faults: the check refused the faulty layout"; \
+	fi
+	@if grep -E -q "check_rules: core_clk has 0.224 um on M4 " $(FLOW_BUILD)/logs/asap7/wpq_channel/base/check_rules_faults.log; then \
+		echo "check-rules-faults: the M4 piece beside the pin refused, as it must"; \
+	else \
+		echo "check-rules-faults: the M4 piece beside the pin not refused"; exit 1; \
 	fi
 	@for count in "trunk segments outside access" "shapes on reserved tracks" "cells missing padding"; do \
 		if grep -E -q "check_rules: $$count +[1-9]" $(FLOW_BUILD)/logs/asap7/wpq_channel/base/check_rules_faults.log; then \

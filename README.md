@@ -163,7 +163,8 @@ landing's CI, which still ran the early check after detailed placement, took
 Each project check also runs on a faulty input, which it must refuse
 (`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
 `check-eco-faults` for the routed repair's swap check, `check-eco-wire-faults`
-for the wire edit, which must refuse run 27's own route of the edited net, `clock-report-faults`
+for the wire edit, which must refuse a net's route with one run lengthened to
+under the minimum spacing from another net, `clock-report-faults`
 for the clock report, `check-handoff-lef-faults`, `check-handoff-lib-faults`,
 `check-handoff-timing-faults`, `handoff-top-trial-faults`, `bench-faults`
 for the testbench's command-port comparison after core resets, and the
