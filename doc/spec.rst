@@ -998,6 +998,7 @@ overlapping moves for 235 um2 of the mapper.
 Release 1.0 is run 28 (commit ea07e4d, the RTL of 8012893): sign-off's
 release run passes it, with +11.9 ps of setup at SS, +3.0 ps of hold at FF,
 0.89% static drop on VDD and 87.3 mW on the workload. The clock trunk below
-M5 is open: 296.9 um of trunk wire lie below M5 outside the tree cells' pin
-access (record "Run 28: the closing run, from a clean checkout with the wire
-edit").
+M5 is open: under the access bound of section "Manufacturability rules",
+2,063 segments and 558.5 um of run 28's trunk wire lie below M5 outside the
+tree cells' pin access (record "Clock trunk below M5: the access bound and
+trunk-first trials").

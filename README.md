@@ -27,11 +27,19 @@ mean against 55.6 ps), static drop (0.89% on VDD, 0.90% on VSS, within the
 crossings, gatesim, mutants, coverage, power and the record of figures.
 
 One target of the specification is **open**: the clock trunk below M5.
-`make check-rules` counts 296.9 um of trunk wire below M5 outside the tree
-cells' pin access (464 segments) in run 28, as in run 27; three attempts
-(runs 24, 25 and 26) have missed it, so it stands in `signoff/pending` with
-its best figure and cause, and `make signoff`'s rules item fails. Every
-other project check of run 28 passed.
+The rule script now holds each segment below M5 to the via stack that a
+tree pin on M1 needs to reach M5, with limits derived from the kit's tracks
+and vias (46 nm on M2, 55 nm on M3, 84 nm on M4; specification, section
+"Manufacturability rules"). Under that bound `make check-rules` counts 2,063
+segments and 558.5 um of trunk wire outside the pin access on run 28's
+layout (464 segments and 296.9 um under the former halo). Three attempts
+on the trunk's guides (runs 24, 25 and 26) and trials of three more levers
+on the trunk route (route order, tree placement, grid-aware trunk rows) have
+missed it; the best trial left 543.5 um (record "Clock trunk below M5: the
+access bound and trunk-first trials"). It stands in `signoff/pending` with
+that figure and its cause, `make signoff`'s rules item fails, and release
+1.1, which was to close it, is not made. Every other project check of run 28
+passed.
 
 Run 27 had failed sign-off on one M3 corner-spacing marker that the
 detailed router's own check had not reported. The repair stage now ends
@@ -78,7 +86,7 @@ Coverage has joined `make ci` with the freeze.
 | SLVT share | at most 35% of cells | 1.15% (1,265 of 109,876; 22 RVT from the repair stage's hold swaps) | `make check-vt`, run 28 |
 | Power | | 87.3 mW on the workload at TT (61.3 internal, 11.2 switching, 11.9 clock, 1.3 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 28 |
 | Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV, at the SRAM of slice 2), 0.90% on VSS (6.31 mV, at the SRAM of slice 0) | sign-off `ir` and `goals`, run 28 |
-| Clock trunk below M5 | zero | **missed**: 464 segments, 296.9 um outside the pin access; 2,509 access segments (294.4 um) reported apart; three attempts (runs 24, 25, 26), the trunk unchanged in runs 27 and 28; open | `make check-rules`, run 28 |
+| Clock trunk below M5 | zero | **missed**: 2,063 segments, 558.5 um outside the pin access under the derived bound (464 segments, 296.9 um under the former halo); 910 access segments (32.8 um) reported apart; open after three attempts and three trial levers | `make check-rules` on run 28's inputs |
 | Cells missing padding | zero | 0 of 42,146 | `make check-rules`, run 28 |
 | Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 28 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 283.8 ps at FF, 277.8 ps at SS against 320 ps; clock slew 47.9 ps against 60 ps; capacitance within at every corner; neither Liberty nor the SDC limits fanout | sign-off `electrical` and `clocks`, run 28 |
@@ -104,7 +112,7 @@ and the 1.5 mW that the limits add to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Clock trunk below M5 (open, after three attempts): 296.9 um outside the pin access in run 28 (609.3, 340.8 and 307.5 um outside the access in runs 24, 25 and 26; the trunk did not change in runs 27 and 28). The detailed router leaves the trunk's M5 and M6 guides for M4; a per-net layer floor for the router has not been tried. `make signoff`'s rules item fails on it.
+- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access under the bound derived from the kit's tracks and vias, on run 28's layout. Route order, tree placement and grid-aware trunk rows were tried on the trunk route and missed (best 543.5 um). The detailed router climbs to M5 where its cost is lowest, along M2 to M4 within a pin's gcell, so no guide holds it to the 84 nm that the bound allows. An own via stack at each tree pin, laid before the trunk route, is the next lever and is not built. `make signoff`'s rules item fails on it.
 - Routing: the repair stage's wire edit is written for run 27's and run 28's layout. A change upstream gives the edited net another wire, and the stage then stops on its length and shape count; the entry must then be written again (or dropped) from that run's sign-off routing check.
 - Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
@@ -181,6 +189,7 @@ models in `doc/models.rst`, the design review in `doc/design_review.rst` and
 the integration notes in `doc/integration.rst`. Each run that decided
 something has a record in `runs/`, and `runs/runs.csv` lists them all.
 `experiments/` holds the scripts behind the trials in those records (a supply
-drop model for comparing grids, the clock-trunk guide and wire counts, and
-the stages of a clock path);
+drop model for comparing grids, the clock-trunk guide and wire counts, the
+stages of a clock path, and in `experiments/trunk_first/` the trunk-route
+trials with the segment listing and the tree-pin query);
 they are trials, not checks, and no target runs them.
