@@ -63,7 +63,9 @@ Trials
 Each trial is ``experiments/trunk_first/trunk_route.tcl`` on a copy of a
 global-route database, with eight threads: the flow's M4 tracks and trunk
 guides, the guides of every other net cleared so that the router routes the
-trunk alone, and the trunk's wiring written out. Each took 14 to 17 minutes
+trunk alone, and the trunk's wiring written out. A trunk-first flow lays
+that wiring as fixed wire for the signals' route, which keeps it as it is,
+so a trial's count is the count that the complete route would give. Each took 14 to 17 minutes
 and 26 GB of memory. The count is the rule script's on the database that the trial
 wrote. The script runs as an ORFS ``run`` step with the flow's settings
 (``RUN_SCRIPT=experiments/trunk_first/trunk_route.tcl``); ``TRUNK_BANDS=1``,
