@@ -153,10 +153,12 @@ only.
 Not done
 --------
 
-- No signal route was run with the trunk held. The hold (the trunk's wiring
-  laid as fixed wire, ``experiments/trunk_first/trunk_hold.tcl``) was shown
-  on a small design only: every trunk shape was kept, every net routed, and
-  the router ended with no violation. Since the trunk pass did not lower the
+- No signal route was run with the trunk held. Laying the trunk's wiring as
+  fixed wire ahead of the signals' route was shown on a small stock design
+  only, with scripts outside the project: every trunk shape was kept, every
+  net routed, and the router ended with no violation.
+  ``experiments/trunk_first/trunk_hold.tcl`` is written for the block by the
+  same method and has not run. Since the trunk pass did not lower the
   count, the 80-minute signal route was not spent on it.
 - Trial A and trial B differ in the tree only, and trial A against run 28
   gives the effect of the route order alone: 223 fewer segments and 15.0 um
