@@ -133,9 +133,10 @@ It runs the testbench, the mutant draw and coverage through sign-off and the
 four-state reset check beside the flow. The early sign-off check starts on the
 globally placed database, beside resizing and detailed placement, and the
 placement report and the floorplan and scan check follow detailed placement.
-CI passed in a fresh clone of 65edb2f (release 1.0's records) with an empty
-HOME and an empty environment apart from PATH in 12 minutes 50 seconds
-(770 s), with no other run on the machine.
+CI passed in a fresh clone of bf68a94 (the trunk trials' records) with an
+empty HOME and an empty environment apart from PATH in 13 minutes 41 seconds
+(820 s), while a small router probe shared the machine; in a fresh clone of
+65edb2f (release 1.0's records) it took 770 s with no other run.
 CI passed in a fresh clone of 7f6dcf1 with an empty HOME and an empty
 environment apart from PATH in 17 minutes 45 seconds (1,065 s), while run
 26's clock-tree stage took eight threads of the same machine. A fresh clone
