@@ -19,7 +19,7 @@ length 211 -> 211, shapes 98 -> 98``, ``eco_apply: 77 swaps read``).
 below M5 with the nearest tree pin of its net.
 
 Of the 464 counted segments, 369 are at most 0.75 um long and lie beyond
-the 0.30 um halo, as in run 26. They are of two kinds:
+the 0.30 um halo, as in run 26. Most are of two kinds:
 
 - 182 start within 0.1 um of a tree pin of their own net. They are the
   router's pin access, which runs along M2 to M4 in the pin's gcell
@@ -38,7 +38,7 @@ The access bound
 
 The specification now derives what a legal stack from a tree pin on M1 to
 M5 contains, from the kit's track grids and via rules (section
-"Manufacturability rules", subsection on the rule script), and the script
+"Manufacturability rules"), and the script
 reads the same figures from the technology and the block's tracks at run
 time::
 
@@ -65,9 +65,9 @@ global-route database, with eight threads: the flow's M4 tracks and trunk
 guides, the guides of every other net cleared so that the router routes the
 trunk alone, and the trunk's wiring written out. A trunk-first flow lays
 that wiring as fixed wire for the signals' route, which keeps it as it is,
-so a trial's count is the count that the complete route would give. Each took 14 to 17 minutes
-and 26 GB of memory. The count is the rule script's on the database that the trial
-wrote. The script runs as an ORFS ``run`` step with the flow's settings
+so a trial's count is the count that the complete route would give. Each
+trial took 14 to 17 minutes and 26 GB of memory. The count is the rule
+script's on the database that the trial wrote. The script runs as an ORFS ``run`` step with the flow's settings
 (``RUN_SCRIPT=experiments/trunk_first/trunk_route.tcl``); ``TRUNK_BANDS=1``,
 ``TRUNK_ROWS=1`` and ``TRUNK_LAYERS=M3-M7`` select the levers of trials C, D
 and E. Trial A ran on run 28's global-route database. Trials B to E ran on
