@@ -145,10 +145,15 @@ M4. The bound that the kit's geometry sets (84 nm on M4) lies far inside a
 gcell, so no guide or order can hold the router to it, and a bottom routing
 layer above M2 leaves pins with no path.
 
-The next lever, not built, is an own stack at each tree pin: V1 to V4 with
-the M3 and M4 pieces of the bound, to a free M5 track, laid as fixed wire
-before the trunk route, with the router left to join the stacks on M5 and M6
-only.
+The next lever is an own stack at each tree pin: V1 to V4 with the M3 and
+M4 pieces of the bound, to a free M5 track. A probe on a small stock design
+showed that the installed router does not join such stacks on M5 and M6.
+Laid as routed wire of the net, the stacks were kept, but the router left a
+net that already carries wiring out of its first passes and never completed
+it (``[ERROR DRT-0206] checkConnectivity error``). Laid as special wire of the
+regular net, they were ignored, and the router accessed the M1 pins itself
+(177 nm of M4 at one pin). The trunk's M5 and M6 wiring between the stacks
+would then have to be drawn by script as well. That is not built.
 
 Not done
 --------

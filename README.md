@@ -112,7 +112,7 @@ and the 1.5 mW that the limits add to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access under the bound derived from the kit's tracks and vias, on run 28's layout. Route order, tree placement and grid-aware trunk rows were tried on the trunk route and missed (best 543.5 um). The detailed router climbs to M5 where its cost is lowest, along M2 to M4 within a pin's gcell, so no guide holds it to the 84 nm that the bound allows. An own via stack at each tree pin, laid before the trunk route, is the next lever and is not built. `make signoff`'s rules item fails on it.
+- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access under the bound derived from the kit's tracks and vias, on run 28's layout. Route order, tree placement and grid-aware trunk rows were tried on the trunk route and missed (best 543.5 um). The detailed router climbs to M5 where its cost is lowest, along M2 to M4 within a pin's gcell, so no guide holds it to the 84 nm that the bound allows. An own via stack at each tree pin is the next lever; the router does not join pre-laid stacks, so the trunk's M5 and M6 wiring would have to be drawn by script as well. It is not built. `make signoff`'s rules item fails on it.
 - Routing: the repair stage's wire edit is written for run 27's and run 28's layout. A change upstream gives the edited net another wire, and the stage then stops on its length and shape count; the entry must then be written again (or dropped) from that run's sign-off routing check.
 - Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
