@@ -184,8 +184,9 @@ grid has no M5 straps over the macro:
 Each SRAM now has a grid of its own in ``flow/pdn.tcl``, whose M5 straps are
 centred on free M7 tracks and stacked straight to the M8 straps above the
 macro. The floorplan builds with it and no grid warning, and no supply shape
-lands on a reserved M7 track (``experiments/`` has the count used). The drop
-model in ``experiments/ir_model.sh`` compares grids on a placed database. Its
+lands on a reserved M7 track (the count came from a script in ``experiments/``
+at commit 1d19d28, since removed). The drop
+model in ``scripts/ir_model.sh`` compares grids on a placed database. Its
 power is a model (6.5 mW an SRAM, the rest spread by cell area) and its
 sources are the analyser's default, so its figures are about 1.8 times
 sign-off's; on run 20's placement:
@@ -207,7 +208,9 @@ Clock trunk guides
 ``set_routing_layers -clock M5-M6`` did not keep the trunk off M4: a plain
 global route of run 20's tree database gives 12 trunk nets 92 guide runs
 below M5, 383.6 um in all, and the detailed router follows its guides
-(run 20 left 208.6 um below M5 on ``clock_htree_band1_net`` alone):
+(run 20 left 208.6 um below M5 on ``clock_htree_band1_net`` alone). The
+guide and wire counts came from ``experiments/trunk_guides_plain.sh`` and
+``experiments/trunk_wire_by_net.tcl`` at commit 1d19d28, since removed:
 
 .. code-block:: text
 

@@ -171,11 +171,11 @@ arrival figures and counts of run 24's sign-off report.
 Where the insertion comes from
 ------------------------------
 
-``experiments/clock_stages.tcl`` prints one register's clock path stage by
-stage and splits the arrival of every ``core_clk`` flop at its H-tree tap
-and its clock gate. You run it through the flow's ``run`` target, as the
-report's sessions are run, with ``WPQ_CLOCK_REGISTER`` naming the register.
-On run 24 at SS it gives, for the port register that
+``experiments/clock_stages.tcl`` printed one register's clock path stage by
+stage and split the arrival of every ``core_clk`` flop at its H-tree tap and
+its clock gate. It ran at commit e13dc0b through the flow's ``run`` target,
+with ``WPQ_CLOCK_REGISTER`` naming the register, and was removed later. On
+run 24 at SS it gave, for the port register that
 ``host_req_data[300]`` lands in (``g_slice[4].u_slice/request_data[44]``,
 20 ps after the mean):
 

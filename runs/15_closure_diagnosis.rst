@@ -18,7 +18,7 @@ SRAMs (up to 9.5 mV and 8.4 mV if each edge is one cut) and on M8 (5.7 mV
 over 7.3 um of a 0.6 um strap carrying 1.2 mA). M9 carried no drop.
 
 Each candidate grid was rebuilt on run 24's routed database by
-``experiments/ir_model.sh`` and solved with sign-off's per-instance power of
+``scripts/ir_model.sh`` and solved with sign-off's per-instance power of
 run 24 (its ``watts`` list, given as ``IR_POWER``) and the analyzer's
 default feed. The model reads about 1.8 times sign-off's figure on run 24's
 own grid (39.9 mV at the SRAM of slice 7 against 21.7 mV), so only the
@@ -70,7 +70,7 @@ corners loaded the path read 4.39 ps. The repair stage's session therefore
 sees what sign-off sees.
 
 The shortfall lies between the pre-route estimate and the routed wires.
-``experiments/hold_estimate.sh`` listed every endpoint under 60 ps at FF on
+``experiments/hold_estimate.sh`` (at commit 27d46c2, since removed) listed every endpoint under 60 ps at FF on
 run 24's tree database, estimated as the hold stage estimates it, and on its
 routed database with the extracted SPEF.
 

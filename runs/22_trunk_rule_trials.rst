@@ -15,7 +15,7 @@ Run 28's inputs were built again at 8b5002a in an empty build folder with
 segments and 296.87 um outside the access on it, and the repair stage's
 wire edit and swaps repeat exactly (``eco_wire: u_drain/net11810 rewired:
 length 211 -> 211, shapes 98 -> 98``, ``eco_apply: 77 swaps read``).
-``experiments/trunk_first/trunk_segments.tcl`` lists every trunk segment
+``experiments/trunk_first/trunk_segments.tcl`` listed every trunk segment
 below M5 with the nearest tree pin of its net.
 
 Of the 464 counted segments, 369 are at most 0.75 um long and lie beyond
@@ -60,6 +60,9 @@ input, which the halo would have passed, and the check must list it.
 Trials
 ------
 
+The trial scripts named below lay in ``experiments/trunk_first/`` at commit
+bf68a94, where they ran, and were removed once the trunk stage of record
+"Clock trunk on M5 and M6: stack windows and the held trunk" replaced them.
 Each trial is ``experiments/trunk_first/trunk_route.tcl`` on a copy of a
 global-route database, with eight threads: the flow's M4 tracks and trunk
 guides, the guides of every other net cleared so that the router routes the
@@ -162,8 +165,8 @@ Not done
   fixed wire ahead of the signals' route was shown on a small stock design
   only, with scripts outside the project: every trunk shape was kept, every
   net routed, and the router ended with no violation.
-  ``experiments/trunk_first/trunk_hold.tcl`` is written for the block by the
-  same method and has not run. Since the trunk pass did not lower the
+  ``experiments/trunk_first/trunk_hold.tcl`` was written for the block by the
+  same method and did not run here. Since the trunk pass did not lower the
   count, the 80-minute signal route was not spent on it.
 - Trial A and trial B differ in the tree only, and trial A against run 28
   gives the effect of the route order alone: 223 fewer segments and 15.0 um

@@ -189,8 +189,7 @@ The specification is `doc/spec.rst`, with the ports and registers in
 models in `doc/models.rst`, the design review in `doc/design_review.rst` and
 the integration notes in `doc/integration.rst`. Each run that decided
 something has a record in `runs/`, and `runs/runs.csv` lists them all.
-`experiments/` holds the scripts behind the trials in those records (a supply
-drop model for comparing grids, the clock-trunk guide and wire counts, the
-stages of a clock path, and in `experiments/trunk_first/` the trunk-route
-trials with the segment listing and the tree-pin query);
-they are trials, not checks, and no target runs them.
+`scripts/ir_model.sh` is the supply drop model that `flow/pdn.tcl` and two
+records cite: it rebuilds a grid on a placed database and solves its drop, to
+compare grids, and no target runs it. The scripts of earlier trials are gone
+from the tree, and each record names the commit at which they ran.
