@@ -33,17 +33,17 @@ only, because its pin sides are fixed.
        reserved M7 tracks (every fourth track of 0.064 um, so 0.256 um) on the
        top's reserved tracks
    * - Placement grid, y
-     - multiples of 2.160 um
-     - keeps the M4 pins (0.048 um) on the top's M4 tracks and the rows
-       (0.270 um) aligned
+     - multiples of 8.640 um
+     - keeps the M4 pins (0.048 um) and the clock pins on M6 (0.064 um) on the
+       top's tracks and the rows (0.270 um) aligned
    * - Pitch between instances
      - 417.792 um (544 grid steps)
      - leaves a channel of 20.568 um west of each instance for its clock,
        resets, register port and scan nets
 
 The top-level read trial (``make handoff-top-trial``) places the four
-instances at x = 20.736 + 417.792 k um and y = 2.160 um, and checks that every
-M5 and M4 pin falls on a top-level track and every open M7 band on a reserved
+instances at x = 20.736 + 417.792 k um and y = 8.640 um, and checks that every
+M4, M5 and M6 pin falls on a top-level track and every open M7 band on a reserved
 top-level track.
 
 Pins
@@ -75,11 +75,12 @@ positions of every pin are in the LEF.
        handshake pins at the center from x = 177.516 um at 0.480 um.
      - media sequencer, by abutment
    * - West
-     - M4
+     - M4, clocks on M6
      - 115 ``core_*``, ``csr_*``, ``scan_*``
-     - ``core_clk`` at y = 50.508 um. 35 scan and core reset pins from
-       y = 2.460 um at 1.344 um. 79 register-port pins with ``csr_clk``,
-       ``csr_rst_n`` and scan chain 16 from y = 53.244 um at 0.576 um.
+     - ``core_clk`` on M6 at y = 50.512 um. 35 scan and core reset pins from
+       y = 2.460 um at 1.344 um. 79 register-port pins with ``csr_rst_n``
+       and scan chain 16 from y = 53.244 um at 0.576 um, and ``csr_clk`` on
+       M6 at y = 53.840 um.
      - top-level channel
    * - East
      -
@@ -135,8 +136,10 @@ the sparser straps, read 3.10% on VDD.
 Clocks and port timing
 ----------------------
 
-``core_clk`` enters on M4 at the middle of the west edge (y = 50.508 um) and
-``csr_clk`` on the same edge at y = 53.820 um. ``csr_clk`` is asynchronous to
+``core_clk`` enters on M6 at the middle of the west edge (y = 50.512 um) and
+``csr_clk`` on M6 on the same edge at y = 53.840 um. Both clock pins lie on
+the trunk's own layer, so the clock trunk joins them with no wire below M5.
+Route the top's clocks to them on M6, or drop onto them from M7. ``csr_clk`` is asynchronous to
 ``core_clk``. The insertion delay is the mean clock arrival at the block's
 registers, measured from the clock pin. The constraints count the port
 budgets from a reference register, the one nearest that mean, and the table

@@ -749,8 +749,9 @@ missing their padding and shapes on reserved tracks. It must report zero in
 each count. The trunk is every clock net from the clock ports down that drives
 only tree buffers and inverters.
 
-Each tree cell has its pins on M1, and the clock ports lie on M4, so a trunk
-net must pass the layers below M5 at each of its pins. What a legal stack
+The clock ports lie on M6, the trunk's own layer, so the trunk joins them
+with no wire below M5. Each tree cell has its pins on M1, so a trunk net must
+pass the layers below M5 at each tree pin. What a legal stack
 from an M1 pin to M5 contains follows from the kit's track grids and via
 rules:
 
@@ -801,6 +802,21 @@ when it touches the pin or the upper end of a via that is itself on the stack
 and is no longer than its layer's limit. A via is on the stack when its lower
 end touches pin access. The access is reported on a line of its own. Every
 other segment below M5 counts against the rule.
+
+Because the M4 limit is the layer's minimum-area length, V4 may stand up to
+41 nm from V3 (84 nm less both enclosures). Where the nearest M5 track lies
+under the supply grid, the stack takes the next one within that reach.
+
+The flow builds this stack at every tree pin. After the tree is built, each
+tree cell whose trunk pins have no room for a stack moves along its row by
+whole sites, at most 48 (2.6 um), and all tree cells are then held in place. The
+trunk is routed alone after global routing, with M2 to M4 closed to it by
+blockages on every track except one window on each layer at each tree pin.
+Each window is the planned piece grown to its layer's limit plus the
+end-to-end spacing, so the router can lay the piece and its minimum-area
+patch there and nothing longer. The trunk's wiring is then laid as fixed
+wire, and the signals are routed around it. The stage stops, naming the pin,
+where a tree pin has no room for a stack.
 
 Timing budget
 -------------

@@ -85,6 +85,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/rules.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WPQ_FLOW_DIR)/route_report.tcl
 export PRE_DETAIL_ROUTE_TCL = $(WPQ_FLOW_DIR)/route_prepare.tcl
+export POST_DETAIL_ROUTE_TCL = $(WPQ_FLOW_DIR)/route_finish.tcl
 # Repair timing again at global route. Run 15 met setup after the tree with
 # placement parasitics and read -157 ps at global route on the tag match.
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -27,6 +27,9 @@ proc def_path_parse {words} {
             }
             lappend items [list rect {*}$inner]
             set i [expr {$i + 7}]
+        } elseif {$w eq "TAPER"} {
+            # The net's own rule, as a path without TAPER has
+            incr i
         } else {
             lappend items [list via $w]
             incr i

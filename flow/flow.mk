@@ -32,19 +32,23 @@ FLOW_FLOORPLAN_INPUTS := flow/size_core.tcl flow/common.tcl flow/pins.tcl \
 FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/supplies.tcl \
 	flow/place_timing.tcl
 FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/port_clock.tcl flow/clock_hold.tcl \
+	flow/trunk_guides.tcl flow/trunk_stacks.tcl \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
-FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_tracks.tcl flow/trunk_guides.tcl
+FLOW_TRUNK_INPUTS := flow/route_tracks.tcl flow/trunk_guides.tcl flow/trunk_stacks.tcl flow/trunk_windows.tcl flow/trunk_route.tcl
+FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_finish.tcl flow/route_tracks.tcl flow/trunk_guides.tcl \
+	flow/trunk_stacks.tcl flow/trunk_hold.tcl flow/def_path.tcl flow/route_check.tcl
 FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_wire.tcl flow/eco_wire.txt flow/def_path.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
-.PHONY: synth floorplan place cts grt route eco check-eco-faults check-eco-wire-faults final check-rules check-rules-faults check-vt check-vt-faults clock-report clock-report-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
+.PHONY: synth floorplan place cts grt trunk route eco check-eco-faults check-eco-wire-faults check-route-faults final check-rules check-trunk-faults check-rules-faults check-vt check-vt-faults clock-report clock-report-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_PLACE_REPORT)
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+trunk: $(FLOW_RESULTS)/5_2_0_trunk.txt
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_ECO_RESULTS)/5_route.odb
 final: $(FLOW_ECO_RESULTS)/6_final.gds
@@ -76,6 +80,9 @@ $(FLOW_STAMPS)/cts.sha256: FORCE
 
 $(FLOW_STAMPS)/grt.sha256: FORCE
 	$(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS) grt_slew_margin=$(FLOW_GRT_SLEW_MARGIN))
+
+$(FLOW_STAMPS)/trunk.sha256: FORCE
+	$(call flow_digest,$(FLOW_TRUNK_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
 
 $(FLOW_STAMPS)/route.sha256: FORCE
 	$(call flow_digest,$(FLOW_ROUTE_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
@@ -127,10 +134,20 @@ FLOW_GRT_SLEW_MARGIN := 35
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLEW_MARGIN=$(FLOW_GRT_SLEW_MARGIN) do-grt
 
-# Detailed route with antenna repair, and filler cells. The routed database
-# is kept as 5_route.odb.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The clock trunk routed alone, with M2 to M4 closed to it except a via
+# stack window at each tree pin (flow/trunk_route.tcl). Its wiring is laid as
+# fixed wire ahead of the signals' detailed route.
+$(FLOW_RESULTS)/5_2_0_trunk.txt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/trunk.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_0_trunk_route run
+
+# Detailed route with antenna repair, with the trunk held as laid
+# (flow/route_prepare.tcl, flow/route_finish.tcl), then the router's rule
+# check over the whole block (flow/route_check.tcl), and filler cells. The
+# routed database is kept as 5_route.odb.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_0_trunk.txt $(FLOW_STAMPS)/route.sha256
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_2_1_route_check run
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Setup repair on the routed database, extracted, by threshold-voltage swaps
 # that keep every wire: flow/eco.tcl chooses them, and flow/eco_apply.tcl
@@ -166,6 +183,25 @@ check-eco-wire-faults: $(FLOW_ECO_RESULTS)/5_route.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/eco_wire_fault.tcl RUN_LOG_NAME_STEM=eco_wire_fault WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE_FAULT_OUT=$(ECO_WIRE_FAULT) run
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=eco_wire_faults WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE=$(ECO_WIRE_FAULT) WPQ_ECO_WIRE_EXPECT_FAIL=1 run
 
+# The router's rule check on a copy of the repaired database with the same
+# wire-edit fault laid, over the box around that net, where it must stop on
+# the fault's marker
+ROUTE_CHECK_FAULT_ODB := $(CURDIR)/$(FLOW_BUILD)/route_check_fault.odb
+ROUTE_CHECK_FAULT_BOX := $(CURDIR)/$(FLOW_BUILD)/route_check_fault.box
+check-route-faults: check-eco-wire-faults
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/route_check_fault.tcl RUN_LOG_NAME_STEM=route_check_fault CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_ECO_RESULTS)/5_route.odb WPQ_ECO_WIRE_FAULT=$(ECO_WIRE_FAULT) ROUTE_CHECK_ODB=$(ROUTE_CHECK_FAULT_ODB) ROUTE_CHECK_FAULT_BOX=$(ROUTE_CHECK_FAULT_BOX) run
+	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=route_check_faults ROUTE_CHECK_ODB=$(ROUTE_CHECK_FAULT_ODB) ROUTE_CHECK_BOX="$$(cat $(ROUTE_CHECK_FAULT_BOX))" run; then \
+		echo "check-route-faults: the route check passed a faulty route"; exit 1; \
+	else \
+		echo "check-route-faults: the route check refused the faulty route, as it must"; \
+	fi
+	@net=$$(sed -n 's/^net \([^ ]*\) .*/\1/p' $(ECO_WIRE_FAULT)); \
+	if grep -F -q "between" $(FLOW_BUILD)/logs/asap7/wpq_channel/base/route_check_faults.log && grep -F "route_check: " $(FLOW_BUILD)/logs/asap7/wpq_channel/base/route_check_faults.log | grep -F -q "$$net"; then \
+		echo "check-route-faults: the marker names $$net, as it must"; \
+	else \
+		echo "check-route-faults: no marker names $$net"; exit 1; \
+	fi
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
@@ -181,6 +217,17 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 		echo "check-floorplan-faults: the check refused the faulty floorplan, as it must"; \
 	fi
 
+# The trunk stage's stack plan on a copy with the feed buffer's input moved
+# under an M5 supply strap, where it must stop and name that pin
+TRUNK_SOURCE_ODB ?= $(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb
+check-trunk-faults:
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/trunk_stack_fault.tcl RUN_LOG_NAME_STEM=trunk_stack_fault CHECK_SOURCE_ODB=$(TRUNK_SOURCE_ODB) run
+	@if grep -E -q "trunk_stacks: clock_htree_feed/A of [^ ]+ at .* has no room for a stack to M5" $(FLOW_BUILD)/logs/asap7/wpq_channel/base/trunk_stack_fault.log; then \
+		echo "check-trunk-faults: the stack plan stopped on the feed buffer's input, as it must"; \
+	else \
+		echo "check-trunk-faults: the stack plan did not name the feed buffer's input"; exit 1; \
+	fi
+
 # Manufacturability rules on the routed design
 check-rules: $(FLOW_ECO_RESULTS)/6_final.gds
 	$(FLOW_ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules run
@@ -190,7 +237,7 @@ check-rules: $(FLOW_ECO_RESULTS)/6_final.gds
 # and an abutted scan flop, which it must refuse on each count
 RULES_SOURCE_ODB ?= $(CURDIR)/$(FLOW_ECO_RESULTS)/6_final.odb
 RULES_FAULTS_ODB := $(CURDIR)/$(FLOW_BUILD)/rules_faults.odb
-check-rules-faults:
+check-rules-faults: check-trunk-faults
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/rules_faults.tcl RUN_LOG_NAME_STEM=rules_faults CHECK_SOURCE_ODB=$(RULES_SOURCE_ODB) CHECK_ROUTED_ODB=$(RULES_FAULTS_ODB) run
 	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules_faults CHECK_ROUTED_ODB=$(RULES_FAULTS_ODB) run; then \
 		echo "check-rules-faults: the check passed a faulty layout"; exit 1; \

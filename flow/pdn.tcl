@@ -45,7 +45,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # SRAMs. Halving the M8 pitch halves each M8 strap's current and doubles the
 # stacks; halving the M9 pitch halves the M8 runs to a feed. Both layers carry
 # supply only. With sign-off's per-instance power of run 24, the drop model
-# (experiments/ir_model.sh) read at the SRAMs / at the cells, in mV:
+# (scripts/ir_model.sh) read at the SRAMs / at the cells, in mV:
 # this grid without the SRAM stacks 39.9 / 23.2, with them 25.5 / 12.5,
 # M9 at 10.8 um 18.4 / 10.6, M9 at 5.4 um 14.7 / 10.2, M9 at 10.8 and M8 at
 # 5.4 um 11.0 / 8.4 (taken), both at 5.4 um 9.0 / 8.2. The model reads about

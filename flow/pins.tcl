@@ -104,6 +104,21 @@ for {set bit 0} {$bit < 32} {incr bit} {
 lappend csr_pins csr_ack "scan_in\[16\]" "scan_out\[16\]"
 place_group $csr_pins west [expr {$middle + $micron}] [$core yMax]
 
+# The clock ports sit on M6, the trunk's own layer, at the nearest M6 track
+# to the place their group gave them, so that the trunk joins each port with
+# no wire below M5 (specification, "Manufacturability rules").
+set m6 [$tech findLayer M6]
+lassign [[$block findTrackGrid $m6] getGridPatternY 0] m6_origin m6_count m6_pitch
+foreach name {core_clk csr_clk} {
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    set track [expr {$m6_origin + round(double($center - $m6_origin) / $m6_pitch) * $m6_pitch}]
+    place_pin -pin_name $name -layer M6 -location [list [expr {double([[$block getDieArea] xMin]) / $micron}] [expr {double($track) / $micron}]] \
+        -pin_size [list 0.5 [expr {double([$m6 getWidth]) / $micron}]] -force_to_die_boundary
+    puts "pins: $name on M6 at y = [format %.3f [expr {double($track) / $micron}]] um"
+}
+
 # Stop on any port left without a place
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {

@@ -58,7 +58,7 @@ if {$channels != 4} {
 # integration notes, each with its west channel for the register port,
 # resets, scan and clock
 set grid_x 0.768
-set grid_y 2.160
+set grid_y 8.640
 set pitch 417.792
 set west 20.736
 set master [[ord::get_db] findMaster wpq_channel]
@@ -104,11 +104,12 @@ proc track_set {layer axis} {
     return $positions
 }
 
-# Put every M5 pin and every M4 pin on the top's tracks, and every reserved M7
+# Put every M4, M5 and M6 pin on the top's tracks, and every reserved M7
 # track of a channel on a reserved top-level track, every fourth from the
 # top's M7 origin
 set m5_tracks [track_set M5 x]
 set m4_tracks [track_set M4 y]
+set m6_tracks [track_set M6 y]
 set m7_grid [$block findTrackGrid [$tech findLayer M7]]
 set m7_origin [lindex [$m7_grid getGridX] 0]
 set m7_pitch [expr {[lindex [$m7_grid getGridX] 1] - $m7_origin}]
@@ -122,7 +123,8 @@ foreach inst $insts {
                 set layer [[$box getTechLayer] getName]
                 set cx [expr {$ox + ([$box xMin] + [$box xMax]) / 2}]
                 set cy [expr {$oy + ([$box yMin] + [$box yMax]) / 2}]
-                if {($layer eq "M5" && ![dict exists $m5_tracks $cx]) || ($layer eq "M4" && ![dict exists $m4_tracks $cy])} {
+                if {($layer eq "M5" && ![dict exists $m5_tracks $cx]) || ($layer eq "M4" && ![dict exists $m4_tracks $cy])
+                    || ($layer eq "M6" && ![dict exists $m6_tracks $cy])} {
                     incr off_track
                     fail "[$inst getName] pin [[$iterm getMTerm] getName] on $layer is off the top's tracks"
                 }
