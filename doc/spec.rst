@@ -1017,4 +1017,7 @@ release run passes it, with +11.9 ps of setup at SS, +3.0 ps of hold at FF,
 M5 is open: under the access bound of section "Manufacturability rules",
 2,063 segments and 558.5 um of run 28's trunk wire lie below M5 outside the
 tree cells' pin access (record "Clock trunk below M5: the access bound and
-trunk-first trials").
+trunk-first trials"). The flow's trunk stage (section "Manufacturability
+rules") brought the trunk route of run 29 to 387 segments and 20.9 um, with
+eight router markers left, and no complete route with the trunk held has been
+read (record "Clock trunk on M5 and M6: stack windows and the held trunk").

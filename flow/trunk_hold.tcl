@@ -41,13 +41,25 @@ proc trunk_hold {file} {
     if {[lsort [dict keys $trunk]] ne [lsort [dict keys $::trunk_wiring]]} {
         error "trunk_hold: the trunk route in $file names other nets than the trunk"
     }
+    # The nets that the trunk route left with markers go in as routed wire
+    set ::trunk_repair {}
+    set list [file rootname $file]_repair.txt
+    if {[file exists $list]} {
+        set in [open $list]
+        set ::trunk_repair [regexp -all -inline {\S+} [read $in]]
+        close $in
+    }
     set ::trunk_shapes [dict create]
     dict for {name paths} $::trunk_wiring {
         set net [dict get $trunk $name]
+        if {$name in $::trunk_repair} {
+            def_path_encode $net $paths ROUTED
+            continue
+        }
         def_path_encode $net $paths FIXED
         dict set ::trunk_shapes $name [trunk_wire_shapes $net]
     }
-    puts "trunk_hold: [dict size $::trunk_wiring] trunk nets laid as fixed wire from $file"
+    puts "trunk_hold: [dict size $::trunk_shapes] trunk nets laid as fixed wire from $file, [llength $::trunk_repair] as routed wire for repair"
 }
 
 # Check that the router left every trunk wire as laid, and make it routed
@@ -56,6 +68,9 @@ proc trunk_release {} {
     set block [ord::get_db_block]
     set changed 0
     dict for {name paths} $::trunk_wiring {
+        if {$name in $::trunk_repair} {
+            continue
+        }
         set net [$block findNet $name]
         if {[trunk_wire_shapes $net] ne [dict get $::trunk_shapes $name]} {
             incr changed
@@ -70,5 +85,5 @@ proc trunk_release {} {
     if {$changed} {
         error "trunk_release: $changed trunk wires changed in the detailed route"
     }
-    puts "trunk_release: [dict size $::trunk_wiring] trunk wires kept as laid, routed again"
+    puts "trunk_release: [dict size $::trunk_shapes] trunk wires kept as laid, routed again"
 }

@@ -51,16 +51,24 @@ foreach net $trunk {
     }
 }
 set violations 0
+set marked [dict create]
 if {[file exists $report]} {
     set in [open $report]
     while {[gets $in line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
             incr violations
+        } elseif {[string match "srcs:*" $line]} {
+            foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+                if {[string match net:* $word] && [dict exists $names [string range $word 4 end]]} {
+                    dict set marked [string range $word 4 end] 1
+                }
+            }
         }
     }
     close $in
 }
-puts "trunk_route: $unrouted unrouted trunk nets, $violations violations in $report"
+puts "trunk_route: $unrouted unrouted trunk nets, $violations violations in $report on [dict size $marked] trunk nets"
 
 # Open M2 to M4 again and keep the trunk route's database and wiring
 foreach obstruction $obstructions {
@@ -124,7 +132,16 @@ puts "trunk_route: wrote the wiring of $written trunk nets"
 if {$written != [llength $trunk]} {
     error "trunk_route: wrote $written of [llength $trunk] trunk nets"
 }
-if {$unrouted || $violations} {
-    error "trunk_route: $unrouted trunk nets unrouted and $violations violations"
+# Leave the nets with markers to the signal route's repair, which lays them
+# as routed wire it may change, and stop on an unrouted net or a marker on
+# more than a few nets
+set repair [open $::env(RESULTS_DIR)/5_2_0_trunk_repair.txt w]
+foreach name [lsort [dict keys $marked]] {
+    puts $repair $name
+    puts "trunk_route: $name left to the signal route's repair"
+}
+close $repair
+if {$unrouted || [dict size $marked] > 8} {
+    error "trunk_route: $unrouted trunk nets unrouted, $violations violations on [dict size $marked] trunk nets"
 }
 file rename -force $wiring.new $wiring

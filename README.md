@@ -27,27 +27,33 @@ mean against 55.6 ps), static drop (0.89% on VDD, 0.90% on VSS, within the
 crossings, gatesim, mutants, coverage, power and the record of figures.
 
 One target of the specification is **open**: the clock trunk below M5.
-The rule script now holds each segment below M5 to the via stack that a
-tree pin on M1 needs to reach M5, with limits derived from the kit's tracks
-and vias (46 nm on M2, 55 nm on M3, 84 nm on M4; specification, section
+The rule script holds each segment below M5 to the via stack that a tree
+pin on M1 needs to reach M5, with limits derived from the kit's tracks and
+vias (46 nm on M2, 55 nm on M3, 84 nm on M4; specification, section
 "Manufacturability rules"). Under that bound `make check-rules` counts 2,063
 segments and 558.5 um of trunk wire outside the pin access on run 28's
-layout (464 segments and 296.9 um under the former halo). Three attempts
-on the trunk's guides (runs 24, 25 and 26) and trials of three more levers
-on the trunk route (route order, tree placement, grid-aware trunk rows) have
-missed it; the best trial left 543.5 um (record "Clock trunk below M5: the
-access bound and trunk-first trials"). It stands in `signoff/pending` with
-that figure and its cause, `make signoff`'s rules item fails, and release
-1.1, which was to close it, is not made. Every other project check of run 28
-passed.
+layout, so release 1.0's rules item fails.
+
+The flow at the head of `main` now builds the trunk differently, and is not
+yet a release. Tree cells move so that every trunk pin has room for a stack,
+the trunk is routed alone through one stack window per layer at each tree
+pin, and its wiring is held as fixed wire through the signals' route. The
+clock ports lie on M6. In run 29 the trunk route left 387 segments and
+20.9 um outside the access, with eight router markers at two places (record
+"Clock trunk on M5 and M6: stack windows and the held trunk"). No complete
+route with the trunk held has been read yet, so `make signoff` from the head
+builds a layout that no run has signed. Release 1.0 is built from its own
+commit, ea07e4d.
 
 Run 27 had failed sign-off on one M3 corner-spacing marker that the
-detailed router's own check had not reported. The repair stage now ends
-with a scripted wire edit of that one net (`flow/eco_wire.tcl`, edits in
-`flow/eco_wire.txt`), which moves its M3 jog six tracks away from the
-neighbouring net and checks the new route's connection, pins and rule
-markers; a reroute with the detailed router had removed the marker but
-rerouted 123 other nets and left `csr_clk` open.
+detailed router's own closing report had missed. That report is not a fresh
+check: each worker of the router's later passes drops the markers in its
+box and margin and adds back only those that its own check finds, and a box
+without markers is not checked again. Release 1.0 mended the one net with a
+scripted wire edit (`flow/eco_wire.tcl`, at ea07e4d). At the head, the edit
+list is empty, and the route stage runs the router's checker over the whole
+block in strips and stops on every marker that stands when checked again on
+its own (`flow/route_check.tcl`). That step has not run yet.
 
 The first version of the repair stage destroyed the wires of every net on a
 swapped cell. Sign-off's LVS found that on run 20 (103 nets open), and run 17,
@@ -112,8 +118,8 @@ and the 1.5 mW that the limits add to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access under the bound derived from the kit's tracks and vias, on run 28's layout. Route order, tree placement and grid-aware trunk rows were tried on the trunk route and missed (best 543.5 um). The detailed router climbs to M5 where its cost is lowest, along M2 to M4 within a pin's gcell, so no guide holds it to the 84 nm that the bound allows. An own via stack at each tree pin is the next lever; the router does not join pre-laid stacks, so the trunk's M5 and M6 wiring would have to be drawn by script as well. It is not built. `make signoff`'s rules item fails on it.
-- Routing: the repair stage's wire edit is written for run 27's and run 28's layout. A change upstream gives the edited net another wire, and the stage then stops on its length and shape count; the entry must then be written again (or dropped) from that run's sign-off routing check.
+- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage at the head brought it to 387 segments and 20.9 um in run 29's trunk route, with eight router markers left; the windows still let the router take another access point and run pieces past their ends. The next version ends each blocked strip with a wide cap. No complete route with the held trunk has been read.
+- Routing: the router's closing report can miss a marker (run 27). The route stage's check over the whole block (`flow/route_check.tcl`) and its fault case (`make check-route-faults`) are written and have not run.
 - Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
 
@@ -153,7 +159,7 @@ landing's CI, which still ran the early check after detailed placement, took
 | `make mutants`, `make coverage` | the mutant draw and coverage, through sign-off |
 | `make model` | the two Murphi models and their five fault variants (outside CI) |
 | `make workload64` | the workload at 64 entries, outside sign-off |
-| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saved under build/flow; `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`) and then makes the wire edits of `flow/eco_wire.txt`, and `final` writes the GDS from it |
+| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `trunk`, `route`, `eco`, `final`), each saved under build/flow; `trunk` routes the clock trunk alone through stack windows, `route` routes the signals with the trunk held and runs the router's check over the block, `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`) and then makes the wire edits of `flow/eco_wire.txt`, and `final` writes the GDS from it |
 | `make early` | sign-off's constraint and tap check on the globally placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
@@ -170,10 +176,11 @@ landing's CI, which still ran the early check after detailed placement, took
 | `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt; `RELEASE=1` makes its sign-off item signoff's release run (outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off; run 27: 3 h 17 min to GDS and 69 min of sign-off; run 28: 2 h 24 min to GDS and 43 min of release sign-off) |
 
 Each project check also runs on a faulty input, which it must refuse
-(`check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
+(`check-trunk-faults` for the trunk stage's stack plan, which must stop on a tree pin under an M5 strap, `check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
 `check-eco-faults` for the routed repair's swap check, `check-eco-wire-faults`
 for the wire edit, which must refuse a net's route with one run lengthened to
-under the minimum spacing from another net, `clock-report-faults`
+under the minimum spacing from another net, `check-route-faults` for the
+route stage's check, which must stop on that same lengthened run, `clock-report-faults`
 for the clock report, `check-handoff-lef-faults`, `check-handoff-lib-faults`,
 `check-handoff-timing-faults`, `handoff-top-trial-faults`, `bench-faults`
 for the testbench's command-port comparison after core resets, and the
