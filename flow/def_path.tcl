@@ -5,6 +5,7 @@
 proc def_path_parse {words} {
     set layer [lindex $words 0]
     set items {}
+    set taper 0
     set i 1
     set n [llength $words]
     while {$i < $n} {
@@ -28,7 +29,7 @@ proc def_path_parse {words} {
             lappend items [list rect {*}$inner]
             set i [expr {$i + 7}]
         } elseif {$w eq "TAPER"} {
-            # The net's own rule, as a path without TAPER has
+            set taper 1
             incr i
         } else {
             lappend items [list via $w]
@@ -51,7 +52,7 @@ proc def_path_parse {words} {
             set last $point
         }
     }
-    return [list $layer $items]
+    return [list $layer $items $taper]
 }
 
 # Resolve the "*" coordinates of a parsed path to the previous point's
@@ -85,13 +86,21 @@ proc def_path_encode {net parsed type} {
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
+    set rule [$net getNonDefaultRule]
     foreach path $parsed {
-        lassign $path layer items
+        lassign $path layer items taper
         set tech_layer [$tech findLayer $layer]
         if {$tech_layer eq "NULL"} {
             error "def_path: no layer $layer"
         }
-        $encoder newPath $tech_layer $type
+        # A path of a net with a non-default rule keeps the rule, unless
+        # TAPER gave it the default
+        set layer_rule [expr {$rule ne "NULL" && !$taper ? [$rule getLayerRule $tech_layer] : "NULL"}]
+        if {$layer_rule ne "NULL"} {
+            $encoder newPath $tech_layer $type $layer_rule
+        } else {
+            $encoder newPath $tech_layer $type
+        }
         foreach item [def_path_points $items] {
             switch [lindex $item 0] {
                 point {

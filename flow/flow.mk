@@ -37,7 +37,7 @@ FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl f
 FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_TRUNK_INPUTS := flow/route_tracks.tcl flow/trunk_guides.tcl flow/trunk_stacks.tcl flow/trunk_windows.tcl flow/trunk_route.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_finish.tcl flow/route_tracks.tcl flow/trunk_guides.tcl \
-	flow/trunk_stacks.tcl flow/trunk_hold.tcl flow/def_path.tcl flow/route_check.tcl
+	flow/trunk_stacks.tcl flow/trunk_hold.tcl flow/def_path.tcl
 FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_wire.tcl flow/eco_wire.txt flow/def_path.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
@@ -144,9 +144,15 @@ $(FLOW_RESULTS)/5_2_0_trunk.txt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/trun
 # (flow/route_prepare.tcl, flow/route_finish.tcl), then the router's rule
 # check over the whole block (flow/route_check.tcl), and filler cells. The
 # routed database is kept as 5_route.odb.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_0_trunk.txt $(FLOW_STAMPS)/route.sha256
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_0_trunk.txt $(FLOW_STAMPS)/route.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route
+
+$(FLOW_STAMPS)/route_check.ok: $(FLOW_RESULTS)/5_2_route.odb flow/route_check.tcl
+	rm -f $@
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_2_1_route_check run
+	touch $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/route_check.ok
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Setup repair on the routed database, extracted, by threshold-voltage swaps
@@ -196,7 +202,7 @@ check-route-faults: check-eco-wire-faults
 		echo "check-route-faults: the route check refused the faulty route, as it must"; \
 	fi
 	@net=$$(sed -n 's/^net \([^ ]*\) .*/\1/p' $(ECO_WIRE_FAULT)); \
-	if grep -F -q "between" $(FLOW_BUILD)/logs/asap7/wpq_channel/base/route_check_faults.log && grep -F "route_check: " $(FLOW_BUILD)/logs/asap7/wpq_channel/base/route_check_faults.log | grep -F -q "$$net"; then \
+	if grep "^route_check: .* between " $(FLOW_BUILD)/logs/asap7/wpq_channel/base/route_check_faults.log | sed 's/.* between //; s/ and /\n/g' | grep -F -x -q "$$net"; then \
 		echo "check-route-faults: the marker names $$net, as it must"; \
 	else \
 		echo "check-route-faults: no marker names $$net"; exit 1; \
@@ -220,9 +226,9 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 # The trunk stage's stack plan on a copy with the feed buffer's input moved
 # under an M5 supply strap, where it must stop and name that pin
 TRUNK_SOURCE_ODB ?= $(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb
-check-trunk-faults:
+check-trunk-faults: $(if $(filter file,$(origin TRUNK_SOURCE_ODB)),,$(FLOW_RESULTS)/5_1_grt.odb)
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/trunk_stack_fault.tcl RUN_LOG_NAME_STEM=trunk_stack_fault CHECK_SOURCE_ODB=$(TRUNK_SOURCE_ODB) run
-	@if grep -E -q "trunk_stacks: clock_htree_feed/A of [^ ]+ at .* has no room for a stack to M5" $(FLOW_BUILD)/logs/asap7/wpq_channel/base/trunk_stack_fault.log; then \
+	@if grep -E -q "trunk_stacks: clock_htree_feed/A of [^ ]+ at .* has no room for a stack to M5: .*M5 at [0-9.]+ by the supply grid" $(FLOW_BUILD)/logs/asap7/wpq_channel/base/trunk_stack_fault.log; then \
 		echo "check-trunk-faults: the stack plan stopped on the feed buffer's input, as it must"; \
 	else \
 		echo "check-trunk-faults: the stack plan did not name the feed buffer's input"; exit 1; \

@@ -52,22 +52,23 @@ foreach net $trunk {
 }
 set violations 0
 set marked [dict create]
-if {[file exists $report]} {
-    set in [open $report]
-    while {[gets $in line] >= 0} {
-        set line [string trim $line]
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        } elseif {[string match "srcs:*" $line]} {
-            foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
-                if {[string match net:* $word] && [dict exists $names [string range $word 4 end]]} {
-                    dict set marked [string range $word 4 end] 1
-                }
+if {![file exists $report]} {
+    error "trunk_route: the router wrote no report $report"
+}
+set in [open $report]
+while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    } elseif {[string match "srcs:*" $line]} {
+        foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+            if {[string match net:* $word] && [dict exists $names [string range $word 4 end]]} {
+                dict set marked [string range $word 4 end] 1
             }
         }
     }
-    close $in
 }
+close $in
 puts "trunk_route: $unrouted unrouted trunk nets, $violations violations in $report on [dict size $marked] trunk nets"
 
 # Open M2 to M4 again and keep the trunk route's database and wiring

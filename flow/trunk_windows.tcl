@@ -29,7 +29,6 @@ proc trunk_stack_block {block stacks} {
         set layer [$tech findLayer $name]
         set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
         set tracks [trunk_stack_grid $block $layer]
-        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
         set limit [trunk_stack_limit $level]
         set end [trunk_stack_end_spacing $layer]
         set half [expr {[$layer getWidth] / 2}]
@@ -58,8 +57,12 @@ proc trunk_stack_block {block stacks} {
             set low [expr {$low - $side - $room}]
             set high [expr {$high + $side + $room}]
             dict lappend holes $track [list $low $high]
+            set index [lsearch -sorted -integer $tracks $track]
             foreach side {-1 1} {
-                dict lappend holes [expr {$track + $side * $pitch}] [list [expr {$low - $room}] [expr {$high + $room}]]
+                set neighbour [lindex $tracks [expr {$index + $side}]]
+                if {$neighbour ne ""} {
+                    dict lappend holes $neighbour [list [expr {$low - $room}] [expr {$high + $room}]]
+                }
             }
         }
         set count 0
