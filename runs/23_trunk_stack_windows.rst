@@ -163,13 +163,44 @@ that spacing exactly. The neighbouring tracks then need no openings. The
 plan must also keep pins of different nets on one M4 track apart by the
 non-default rule's spacing, or move one cell.
 
+Review of the stage
+-------------------
+
+A reading of the new scripts after run 29's trunk route found, among
+others, these faults, mended in 425bb2c:
+
+- The held trunk's paths were laid without the nets' non-default rule
+  (double spacing on the clock tree's nets), so the signal route of run 29
+  keeps only the default spacing to the held trunk.
+- The neighbouring M2 tracks were taken at a fixed pitch, but M2's tracks
+  repeat irregularly within each row, so some openings fell between tracks.
+- A failed route check would have rerun the whole detailed route, and a
+  missing router report would have counted as no violation.
+- The route check's second look at each marker in a box of its own could not
+  tell a seam marker from a real one, since the checker's workers lie on the
+  gcell grid whatever the box. The check now runs twice, the second time on
+  the grid shifted by half a worker, and keeps the markers that both report.
+
+Still open from that reading: the stack plan checks stacks of different nets
+against each other on M4 and M5 only, the tree-cell move lives in the same
+file as the plan, so any change to the plan reruns the tree stage, and the
+release check after the signal route compares the trunk's shapes in order.
+
 Not done
 --------
 
-- The signal route with the trunk held started at the end of the session
-  (see the run table) and is not part of this record's figures. Setup and
-  hold with extraction, the clock report and the comparison of route time
-  and memory with run 28 were not made.
+- The signal route with the trunk held ran once, as ORFS's ``do-5_2_route``
+  in run 29's build (the trunk wiring and repair list finished by hand as
+  bc2e811's stage writes them, and the trunk laid without its non-default
+  rule, see above). It ended clean and kept every fixed trunk wire::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    trunk_release: 169 trunk wires kept as laid, routed again
+
+  Markers per pass were 43,836, 4,442, 2,312, 57, 8, 8 and 0 (run 28: 45,208,
+  6,623, 4,566, 212 and 0). It took 94 min at up to 42.0 GB (run 28: 85 min,
+  42.8 GB). The rule count, the route check, setup and hold with extraction,
+  the repair stage and the clock report were not run on it.
 - The route stage's rule check (``flow/route_check.tcl``) and its fault case
   (``make check-route-faults``) were written and not run.
 - Release 1.0 (run 28, commit ea07e4d) is unchanged.

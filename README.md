@@ -40,9 +40,10 @@ the trunk is routed alone through one stack window per layer at each tree
 pin, and its wiring is held as fixed wire through the signals' route. The
 clock ports lie on M6. In run 29 the trunk route left 387 segments and
 20.9 um outside the access, with eight router markers at two places (record
-"Clock trunk on M5 and M6: stack windows and the held trunk"). No complete
-route with the trunk held has been read yet, so `make signoff` from the head
-builds a layout that no run has signed. Release 1.0 is built from its own
+"Clock trunk on M5 and M6: stack windows and the held trunk"). The signals'
+route with that trunk held ended with no router violation and every fixed
+trunk wire kept, but its timing, rule count and sign-off were not read, so
+`make signoff` from the head builds a layout that no run has signed. Release 1.0 is built from its own
 commit, ea07e4d.
 
 Run 27 had failed sign-off on one M3 corner-spacing marker that the
@@ -118,7 +119,7 @@ and the 1.5 mW that the limits add to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage at the head brought it to 387 segments and 20.9 um in run 29's trunk route, with eight router markers left; the windows still let the router take another access point and run pieces past their ends. The next version ends each blocked strip with a wide cap. No complete route with the held trunk has been read.
+- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage at the head brought it to 387 segments and 20.9 um in run 29's trunk route, with eight router markers left; the windows still let the router take another access point and run pieces past their ends. The next version ends each blocked strip with a wide cap. One signal route with the held trunk ended clean; its timing and sign-off were not read.
 - Routing: the router's closing report can miss a marker (run 27). The route stage's check over the whole block (`flow/route_check.tcl`) and its fault case (`make check-route-faults`) are written and have not run.
 - Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
