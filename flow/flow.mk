@@ -226,7 +226,7 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_place.odb
 # The trunk stage's stack plan on a copy with the feed buffer's input moved
 # under an M5 supply strap, where it must stop and name that pin
 TRUNK_SOURCE_ODB ?= $(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb
-check-trunk-faults: $(if $(filter file,$(origin TRUNK_SOURCE_ODB)),,$(FLOW_RESULTS)/5_1_grt.odb)
+check-trunk-faults: $(if $(filter file,$(origin TRUNK_SOURCE_ODB)),$(FLOW_RESULTS)/5_1_grt.odb)
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/trunk_stack_fault.tcl RUN_LOG_NAME_STEM=trunk_stack_fault CHECK_SOURCE_ODB=$(TRUNK_SOURCE_ODB) run
 	@if grep -E -q "trunk_stacks: clock_htree_feed/A of [^ ]+ at .* has no room for a stack to M5: .*M5 at [0-9.]+ by the supply grid" $(FLOW_BUILD)/logs/asap7/wpq_channel/base/trunk_stack_fault.log; then \
 		echo "check-trunk-faults: the stack plan stopped on the feed buffer's input, as it must"; \

@@ -4,13 +4,14 @@
 # wire before the detailed route, and trunk_release checks after it that
 # every trunk wire is as laid and makes it routed wire again.
 
-# Return a net's wire as its length, shape count and path shapes
+# Return a net's wire as its length, shape count and path shapes, the shapes
+# sorted, so that the same wire encoded in another order compares equal
 proc trunk_wire_shapes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return {}
     }
-    set shapes [list [$wire length] [$wire count]]
+    set shapes {}
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set shape [odb::dbWirePathShape]
@@ -26,7 +27,7 @@ proc trunk_wire_shapes {net} {
             }
         }
     }
-    return $shapes
+    list [$wire length] [$wire count] [lsort $shapes]
 }
 
 # Lay the trunk route as fixed wire, which the detailed router keeps as it

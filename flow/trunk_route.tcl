@@ -40,7 +40,7 @@ foreach net [$block getNets] {
 puts "trunk_route: [llength $trunk] trunk nets, guides cleared on $cleared other nets"
 set report $::env(REPORTS_DIR)/5_2_0_trunk_drc.rpt
 file delete $report
-detailed_route -output_drc $report -verbose 1
+detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1
 
 # Count what the router left
 set unrouted 0

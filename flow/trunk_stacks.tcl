@@ -7,11 +7,17 @@
 # layer's limit. The detailed router alone climbs where its cost is lowest
 # inside the pin's gcell, so the trunk route is given no other way up: every
 # M2, M3 and M4 track of the block is blocked for that route except one
-# window on each layer at each tree pin, where the stack fits.
+# window on each layer at each tree pin, where the stack fits
+# (flow/trunk_windows.tcl).
 #
-# The windows are planned here from the database: the pin's access point
-# (the one the router uses), the M3 track over it, the nearest M4 track, and
-# the nearest M5 track that the supply grid and the other stacks leave free.
+# The stacks are planned here from the database: the pin's access point (the
+# router's, or another crossing of tracks on the pin where that has no
+# room), the M3 track over it, the nearest M4 track, and the nearest M5 track
+# that the supply grid and the other stacks leave free. Each window's
+# interior is the stretch that the piece and the router's minimum-area patch
+# take; the plan keeps the interiors of different nets apart, keeps windows
+# from ending beside each other where it can, and refuses a window that
+# would let a via come up on a track that takes its piece past the limit.
 # A pin with no room for a stack stops the stage with its name.
 
 # Track coordinates of a layer across its preferred direction, as origin,
@@ -257,14 +263,232 @@ proc trunk_stack_context {block} {
     lassign [dict get $ctx via 45 low] u0 v0 u1 v1
     dict set ctx m5_reach [expr {[trunk_stack_limit 4] - max(-$x0, $x1) - max(-$u0, $u1)}]
     dict set ctx supply [trunk_stack_supply $block [list $layer(M2) $layer(M3) $layer(M4) $layer(M5)]]
+    foreach level {2 3 4} {
+        dict set ctx limit $level [trunk_stack_limit $level]
+    }
+    # The manufacturing grid, and each layer's minimum-area length
+    set micron [$tech getDbUnitsPerMicron]
+    dict set ctx grid [expr {max(1, [$tech getManufacturingGrid])}]
+    foreach name {M2 M3 M4} {
+        dict set ctx area_length $name [expr {int(ceil([$layer($name) getArea] * $micron * $micron / [$layer($name) getWidth] - 1e-6))}]
+    }
     return $ctx
+}
+
+# The stretch of a track that a piece's metal may take between its two
+# vias: both vias' metal, and the router's minimum-area patch, which it lays
+# from the centre of the lower or the upper via outward so that the piece's
+# area with the smaller via's half is the layer's minimum. Vias are given as
+# {centre low high}, the via metal's reach along the track below and above
+# its centre. Sides names the patches that the stretch holds: both, low or
+# high. Returns {low high}.
+proc trunk_stack_interior {vias area_length grid sides} {
+    set low ""
+    set high ""
+    set centres {}
+    set halves {}
+    foreach via $vias {
+        lassign $via centre reach_low reach_high
+        set low [expr {$low eq "" ? $centre - $reach_low : min($low, $centre - $reach_low)}]
+        set high [expr {$high eq "" ? $centre + $reach_high : max($high, $centre + $reach_high)}]
+        lappend centres $centre
+        lappend halves [expr {($reach_low + $reach_high) / 2}]
+    }
+    set first [tcl::mathfunc::min {*}$centres]
+    set last [tcl::mathfunc::max {*}$centres]
+    set half [tcl::mathfunc::min {*}$halves]
+    if {$sides in {both low}} {
+        set low [expr {min($low, $last - $area_length + $half)}]
+    }
+    if {$sides in {both high}} {
+        set high [expr {max($high, $first + $area_length - $half)}]
+    }
+    list [expr {$low - $grid}] [expr {$high + $grid}]
+}
+
+# A stack's window interiors on M2, M3 and M4 as boxes, each the stretch of
+# its track that the piece's metal may take (trunk_stack_interior) across
+# the layer's width. The window must not let the router take a via up on a
+# neighbouring track of the layer above where the piece would pass its
+# layer's limit (its centre-to-centre run plus the wire's width). The
+# router's metal may reach past the interior by the window's room less the
+# spacing that it keeps to a blockage. Each interior holds the minimum-area
+# patch on both sides where that keeps the router to its vias, else on one
+# side. Returns the boxes and, as a second item, the vias that no interior
+# keeps out, which must be none.
+proc trunk_stack_interiors {ctx stack} {
+    set grid [dict get $ctx grid]
+    set boxes [dict create]
+    set admits {}
+    foreach {name key level via_low via_high along low_centre high_centre cross above} {
+        M2 w2 2 12 23 x x1 x3 y2 M3
+        M3 w3 3 23 34 y y2 y4 x3 M4
+        M4 w4 4 34 45 x x3 x5 y4 M5
+    } {
+        set layer [dict get $ctx layer $name]
+        set index [expr {$along eq "x" ? 0 : 1}]
+        set vias {}
+        foreach {key_via centre} [list $via_low [dict get $stack $low_centre] $via_high [dict get $stack $high_centre]] {
+            set side [expr {$key_via eq $via_low ? "high" : "low"}]
+            set box [dict get $ctx via $key_via $side]
+            lappend vias [list $centre [expr {-[lindex $box $index]}] [lindex $box [expr {$index + 2}]]]
+        }
+        set width [$layer getWidth]
+        set reach [expr {[trunk_stack_room $layer [dict get $stack ndr] $grid] - [$layer getSpacing]}]
+        set limit [dict get $ctx limit $level]
+        set lower [lindex $vias 0 0]
+        lassign [lindex $vias 1] centre reach_low reach_high
+        set tracks [dict get $ctx tracks $above]
+        set at [lsearch -sorted -integer $tracks $centre]
+        if {$at < 0} {
+            error "trunk_stacks: the via to $above at $centre lies off the $above tracks"
+        }
+        # On a net with the non-default rule the layer below opens its
+        # neighbouring tracks over its window too, so the via from below
+        # may come up on one of them
+        set moves [list [list $at $tracks $centre $reach_low $reach_high $lower $above]]
+        if {[dict get $stack ndr] && $name ne "M2"} {
+            lassign [lindex $vias 0] below_centre below_low below_high
+            set below [dict get {M3 M2 M4 M3} $name]
+            set below_tracks [dict get $ctx tracks $below]
+            lappend moves [list [lsearch -sorted -integer $below_tracks $below_centre] $below_tracks $below_centre $below_low $below_high $centre $below]
+        }
+        foreach sides {both low high} {
+            lassign [trunk_stack_interior $vias [dict get $ctx area_length $name] $grid $sides] low high
+            set reached {}
+            foreach move $moves {
+                lassign $move move_at move_tracks move_centre move_low move_high fixed other_layer
+                foreach step {-2 -1 1 2} {
+                    set other [lindex $move_tracks [expr {$move_at + $step}]]
+                    if {$other eq "" || $move_at + $step < 0} {
+                        continue
+                    }
+                    if {$other - $move_low >= $low - $reach && $other + $move_high <= $high + $reach && abs($other - $fixed) + $width > $limit} {
+                        lappend reached "the $name window lets the via to $other_layer reach [format %.3f [expr {double($other) / [dict get $ctx micron]}]]"
+                    }
+                }
+            }
+            if {![llength $reached]} {
+                break
+            }
+        }
+        lappend admits {*}$reached
+        set track [dict get $stack $cross]
+        set half [expr {$width / 2}]
+        if {$along eq "x"} {
+            dict set boxes $key [list $low [expr {$track - $half}] $high [expr {$track + $half}]]
+        } else {
+            dict set boxes $key [list [expr {$track - $half}] $low [expr {$track + $half}] $high]
+        }
+        dict set boxes patch_$key $sides
+    }
+    list $boxes $admits
+}
+
+# Whether a box comes within spacing of a shape of another net in a bin set
+# of {box net} entries
+proc trunk_stack_clash_other {bins layer box spacing net} {
+    lassign $box x0 y0 x1 y1
+    set name [$layer getName]
+    foreach bin [trunk_stack_bins [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]] {
+        if {![dict exists $bins "$name $bin"]} {
+            continue
+        }
+        foreach entry [dict get $bins "$name $bin"] {
+            lassign $entry shape other
+            if {$other eq $net} {
+                continue
+            }
+            lassign $shape sx0 sy0 sx1 sy1
+            if {$x0 - $spacing < $sx1 && $sx0 < $x1 + $spacing && $y0 - $spacing < $sy1 && $sy0 < $y1 + $spacing} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The room a line end needs ahead of it: the layer's end-to-end spacing, or
+# the forward reach of its end-of-line keep-out, whichever is longer
+proc trunk_stack_end_spacing {layer} {
+    set spacing [$layer getSpacing]
+    foreach rule [$layer getTechLayerSpacingEolRules] {
+        if {[$rule isEndToEndValid]} {
+            set spacing [expr {max($spacing, [$rule getEndToEndSpace])}]
+        }
+    }
+    foreach rule [$layer getTechLayerEolKeepOutRules] {
+        set spacing [expr {max($spacing, [$rule getForwardExt])}]
+    }
+    return $spacing
+}
+
+# The room a window leaves beyond its interior at each end
+# (flow/trunk_windows.tcl): what a line end needs ahead of it, or the
+# non-default rule's double spacing, and one grid step
+proc trunk_stack_room {layer ndr grid} {
+    expr {max([trunk_stack_end_spacing $layer], $ndr ? 2 * [$layer getSpacing] : 0) + $grid}
+}
+
+# A stack's window openings as {layer index low high}: the track's index and
+# the open span along it, and on a net with the non-default rule the
+# neighbouring tracks' too, which open over the window for its double
+# spacing
+proc trunk_stack_openings {ctx stack} {
+    set openings {}
+    foreach {name key} {M2 w2 M3 w3 M4 w4} {
+        set layer [dict get $ctx layer $name]
+        lassign [dict get $stack $key] x0 y0 x1 y1
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set track [expr {($x0 + $x1) / 2}]
+            set low $y0
+            set high $y1
+        } else {
+            set track [expr {($y0 + $y1) / 2}]
+            set low $x0
+            set high $x1
+        }
+        set room [trunk_stack_room $layer [dict get $stack ndr] [dict get $ctx grid]]
+        set index [lsearch -sorted -integer [dict get $ctx tracks $name] $track]
+        foreach side [expr {[dict get $stack ndr] ? {-1 0 1} : {0}}] {
+            lappend openings [list $name [expr {$index + $side}] [expr {$low - $room}] [expr {$high + $room}]]
+        }
+    }
+    return $openings
+}
+
+# Whether a stack's windows come near another stack's window on a
+# neighbouring track, where that track's strip would end beside this
+# window's piece, within a line end's room of its end. Opened is a bin set
+# of openings (trunk_stack_openings).
+proc trunk_stack_beside {ctx stack opened} {
+    foreach opening [trunk_stack_openings $ctx $stack] {
+        lassign $opening name index low high
+        set margin [trunk_stack_end_spacing [dict get $ctx layer $name]]
+        for {set bin [expr {($low - $margin) / 2000}]} {$bin <= ($high + $margin) / 2000} {incr bin} {
+            if {![dict exists $opened "$name $bin"]} {
+                continue
+            }
+            foreach other [dict get $opened "$name $bin"] {
+                lassign $other other_index other_low other_high
+                if {abs($other_index - $index) == 1 && $other_low < $high + $margin && $low - $margin < $other_high} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # Fit a stack from an access point on M1 at (xa, ya) to M5: the M3 track
 # over it, the M4 track nearest it, and the nearest M5 track within reach
-# where the pieces keep clear of the supply grid and of the stacks in
-# planned. Returns {1 stack} or {0 reasons}.
-proc trunk_stack_fit {ctx xa ya ndr planned} {
+# where the pieces keep clear of the supply grid, and where the window
+# interiors (trunk_stack_interiors) keep clear of those of other nets'
+# stacks in planned, a bin set of {box net} entries. Given opened, a bin set
+# of window openings (trunk_stack_openings), the windows must also keep
+# their ends away from other windows (trunk_stack_beside). Returns
+# {1 stack} or {0 reasons}.
+proc trunk_stack_fit {ctx xa ya ndr planned {net ""} {opened {}}} {
     set micron [dict get $ctx micron]
     foreach name {M2 M3 M4 M5} {
         set layer($name) [dict get $ctx layer $name]
@@ -292,23 +516,38 @@ proc trunk_stack_fit {ctx xa ya ndr planned} {
     if {[llength $blocked]} {
         return [list 0 $blocked]
     }
-    set gap4 [expr {$spacing(M4) * ($ndr ? 2 : 1)}]
-    set gap5 [expr {$spacing(M5) * ($ndr ? 2 : 1)}]
+    set gap(M2) [expr {$spacing(M2) * ($ndr ? 2 : 1)}]
+    set gap(M3) [expr {$spacing(M3) * ($ndr ? 2 : 1)}]
+    set gap(M4) [expr {$spacing(M4) * ($ndr ? 2 : 1)}]
+    set gap(M5) [expr {$spacing(M5) * ($ndr ? 2 : 1)}]
     foreach x5 [trunk_stack_within [dict get $ctx tracks M5] $x3 [dict get $ctx m5_reach]] {
         set m4 [list [expr {min($x3 + $v(34,high,x0), $x5 + $v(45,low,x0))}] [expr {$y4 + $v(34,high,y0)}] \
                     [expr {max($x3 + $v(34,high,x1), $x5 + $v(45,low,x1))}] [expr {$y4 + $v(34,high,y1)}]]
         set m5 [list [expr {$x5 + $v(45,high,x0)}] [expr {$y4 + $v(45,high,y0)}] [expr {$x5 + $v(45,high,x1)}] [expr {$y4 + $v(45,high,y1)}]]
+        set stack [dict create ndr $ndr m2 $m2 m3 $m3 m4 $m4 m5 $m5 x1 $xa y2 $ya x3 $x3 y4 $y4 x5 $x5]
+        lassign [trunk_stack_interiors $ctx $stack] interiors admits
+        set stack [dict merge $stack $interiors]
         set at [format %.3f [expr {double($x5) / $micron}]]
-        if {[trunk_stack_clash $supply $layer(M4) $m4 $spacing(M4)]} {
+        set other ""
+        foreach {name key} {M2 w2 M3 w3 M4 w4} {
+            if {$other eq "" && [trunk_stack_clash_other $planned $layer($name) [dict get $interiors $key] $gap($name) $net]} {
+                set other $name
+            }
+        }
+        if {[llength $admits]} {
+            lappend blocked "with M5 at $at [join $admits {, }]"
+        } elseif {[trunk_stack_clash $supply $layer(M4) $m4 $spacing(M4)]} {
             lappend blocked "M4 to $at by the supply grid"
         } elseif {[trunk_stack_clash $supply $layer(M5) $m5 $spacing(M5)]} {
             lappend blocked "M5 at $at by the supply grid"
-        } elseif {[trunk_stack_clash $planned $layer(M4) $m4 $gap4]} {
-            lappend blocked "M4 to $at by another stack"
-        } elseif {[trunk_stack_clash $planned $layer(M5) $m5 $gap5]} {
-            lappend blocked "M5 at $at by another stack"
+        } elseif {$other ne ""} {
+            lappend blocked "$other window with M5 at $at by another net's stack"
+        } elseif {[trunk_stack_clash_other $planned $layer(M5) $m5 $gap(M5) $net]} {
+            lappend blocked "M5 at $at by another net's stack"
+        } elseif {[llength $opened] && [trunk_stack_beside $ctx $stack $opened]} {
+            lappend blocked "windows with M5 at $at beside another stack's windows"
         } else {
-            return [list 1 [dict create ndr $ndr m2 $m2 m3 $m3 m4 $m4 m5 $m5 x1 $xa y2 $ya x3 $x3 y4 $y4 x5 $x5]]
+            return [list 1 $stack]
         }
     }
     if {![llength $blocked]} {
@@ -317,7 +556,8 @@ proc trunk_stack_fit {ctx xa ya ndr planned} {
     return [list 0 $blocked]
 }
 
-# Plan a stack at every tree pin of the trunk, from the pin's access point.
+# Plan a stack at every tree pin of the trunk, from the pin's access point,
+# or from another crossing of tracks on the pin where that has no room.
 # Returns a list of stacks, each a dict with the net, the pin, whether the
 # net has a non-default rule, the pieces m2, m3 and m4 as boxes, and the via
 # centres x1 y2 x3 y4 x5. Stops naming each pin that has no room.
@@ -326,6 +566,8 @@ proc trunk_stack_plan {block trunk} {
     set micron [dict get $ctx micron]
     set m1 [dict get $ctx layer M1]
     set planned [dict create]
+    set opened [dict create]
+    set beside 0
     set stacks {}
     set stopped {}
     foreach net [lsort -command trunk_stack_by_name $trunk] {
@@ -343,25 +585,79 @@ proc trunk_stack_plan {block trunk} {
                 lappend stopped "$pin of [$net getName] at $where has its access point off the M2 tracks"
                 continue
             }
-            lassign [trunk_stack_fit $ctx $xa $ya $ndr $planned] fits result
-            # Beside another net's stack, take the minimum spacing where the
-            # non-default rule's double spacing leaves no room
-            if {!$fits && $ndr && [string match "*by another stack*" $result]} {
-                lassign [trunk_stack_fit $ctx $xa $ya 0 $planned] fits relaxed
+            # The router's access point first, then the other crossings of
+            # an M3 and an M2 track on the pin's M1 shapes, nearest first:
+            # the windows leave pin access no other point
+            set candidates [list [list $xa $ya]]
+            set others {}
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer shape
+                if {$layer ne $m1} {
+                    continue
+                }
+                foreach x [trunk_stack_between [dict get $ctx tracks M3] [$shape xMin] [$shape xMax]] {
+                    foreach y [trunk_stack_between [dict get $ctx tracks M2] [$shape yMin] [$shape yMax]] {
+                        if {$x != $xa || $y != $ya} {
+                            lappend others [list [expr {abs($x - $xa) + abs($y - $ya)}] $x $y]
+                        }
+                    }
+                }
+            }
+            foreach other [lsort -integer -index 0 [lsort -unique $others]] {
+                lappend candidates [lrange $other 1 2]
+            }
+            # First with the windows' ends away from other windows, then,
+            # where no candidate allows that, beside them
+            set fits 0
+            set reasons ""
+            foreach round {apart beside} {
+                foreach candidate $candidates {
+                    lassign $candidate x y
+                    set soft [expr {$round eq "apart" ? $opened : {}}]
+                    lassign [trunk_stack_fit $ctx $x $y $ndr $planned [$net getName] $soft] fits result
+                    # Beside another net's stack, take the minimum spacing
+                    # where the non-default rule's double spacing leaves no
+                    # room
+                    if {!$fits && $ndr && [string match "*by another net's stack*" $result]} {
+                        lassign [trunk_stack_fit $ctx $x $y 0 $planned [$net getName] $soft] fits relaxed
+                        if {$fits} {
+                            set result $relaxed
+                            dict set result ndr 1
+                            puts "trunk_stacks: $pin of [$net getName] keeps the minimum spacing to a neighbouring stack"
+                        }
+                    }
+                    if {$reasons eq ""} {
+                        set reasons $result
+                    }
+                    if {$fits} {
+                        break
+                    }
+                }
                 if {$fits} {
-                    set result $relaxed
-                    dict set result ndr 1
-                    puts "trunk_stacks: $pin of [$net getName] keeps the minimum spacing to a neighbouring stack"
+                    break
                 }
             }
             if {!$fits} {
-                lappend stopped "$pin of [$net getName] at $where has no room for a stack to M5: [join $result {, }]"
+                lappend stopped "$pin of [$net getName] at $where has no room for a stack to M5: [join $reasons {, }]"
                 continue
             }
-            foreach name {M4 M5} {
-                set box [dict get $result [string tolower $name]]
+            if {$x != $xa || $y != $ya} {
+                puts "trunk_stacks: $pin of [$net getName] takes its access at ([format %.3f [expr {double($x) / $micron}]], [format %.3f [expr {double($y) / $micron}]]) um, since the router's point at $where has no room: [join $reasons {, }]"
+            }
+            if {$round eq "beside"} {
+                incr beside
+                puts "trunk_stacks: $pin of [$net getName] has its windows beside another stack's windows"
+            }
+            foreach opening [trunk_stack_openings $ctx $result] {
+                lassign $opening name index low high
+                for {set bin [expr {$low / 2000}]} {$bin <= $high / 2000} {incr bin} {
+                    dict lappend opened "$name $bin" [list $index $low $high]
+                }
+            }
+            foreach {name key} {M2 w2 M3 w3 M4 w4 M5 m5} {
+                set box [dict get $result $key]
                 foreach bin [trunk_stack_bins {*}$box] {
-                    dict lappend planned "$name $bin" $box
+                    dict lappend planned "$name $bin" [list $box [$net getName]]
                 }
             }
             dict set result net [$net getName]
@@ -375,7 +671,7 @@ proc trunk_stack_plan {block trunk} {
     if {[llength $stopped]} {
         error "trunk_stacks: [llength $stopped] tree pins have no room for a stack (named above)"
     }
-    puts "trunk_stacks: [llength $stacks] tree pins, each with a stack to M5 planned"
+    puts "trunk_stacks: [llength $stacks] tree pins, each with a stack to M5 planned, $beside of them with windows beside another stack's windows"
     return $stacks
 }
 

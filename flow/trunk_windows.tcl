@@ -2,21 +2,25 @@
 
 # Block M2, M3 and M4 for the trunk route everywhere but the stack windows.
 # Each track of the three layers gets a strip of the layer's width along it,
-# broken at each window. A window is the planned piece grown on each side by
-# half its slack to the layer's limit, or by its shortfall to the minimum
-# area where that is more, so that the router's one-sided minimum-area patch
-# fits on either side, plus the room that a line end needs (the end-to-end
-# spacing or the end-of-line keep-out, or the non-default rule's spacing)
-# and one grid step. On M4 the minimum-area length is the limit, so the
-# piece and its patch cannot pass it, and the room still keeps the via to M5
-# off the next M5 track. The neighbouring tracks open over the window and that room again:
-# a strip beside a line end breaks the end-of-line rules on M2 and M4, whose
-# reach across the track exceeds the gap to the next track. Macros keep no
+# broken at each window. A window opens its track over the stack's interior
+# on that layer (trunk_stack_interiors: the stretch that the piece's metal
+# and the router's minimum-area patch may take) and the room that a line end
+# needs ahead of it (trunk_stack_room). The neighbouring tracks stay blocked,
+# so the window is a slot one track wide: pin access finds no other point,
+# and the next via up finds no other track that would take its piece past
+# the layer's limit, since the plan refuses a window that would allow it.
+# On a net with the non-default rule, whose double spacing the router keeps
+# to blockages too, the neighbouring tracks open over the window as well;
+# the plan then also checks the via from below on them.
+# The router's database merges no blockages, so every strip end is a line
+# end of its own, whose corners lie inside the end-of-line keep-out across
+# the track; the room keeps them beyond its forward reach. Macros keep no
 # strips. Returns the obstructions, which exist only in the trunk route's
 # session.
 proc trunk_stack_block {block stacks} {
     set tech [$block getTech]
     set die [$block getDieArea]
+    set grid [expr {max(1, [$tech getManufacturingGrid])}]
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -25,18 +29,12 @@ proc trunk_stack_block {block stacks} {
         }
     }
     set obstructions {}
-    foreach {name level key} {M2 2 m2 M3 3 m3 M4 4 m4} {
+    foreach {name key} {M2 w2 M3 w3 M4 w4} {
         set layer [$tech findLayer $name]
         set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
         set tracks [trunk_stack_grid $block $layer]
-        set limit [trunk_stack_limit $level]
-        set end [trunk_stack_end_spacing $layer]
         set half [expr {[$layer getWidth] / 2}]
         set holes [dict create]
-        set rule_spacing [expr {2 * [$layer getSpacing]}]
-        set micron [$tech getDbUnitsPerMicron]
-        set area_length [expr {int(ceil([$layer getArea] * $micron * $micron / [$layer getWidth] - 1e-6))}]
-        set grid [expr {max(1, [$tech getManufacturingGrid])}]
         foreach stack $stacks {
             lassign [dict get $stack $key] x0 y0 x1 y1
             if {$vertical} {
@@ -48,19 +46,14 @@ proc trunk_stack_block {block stacks} {
                 set low $x0
                 set high $x1
             }
-            set grow [expr {$limit - ($high - $low)}]
-            if {$grow < 0} {
-                error "trunk_stacks: the $name piece of [dict get $stack pin] is [expr {$high - $low}] nm, over the limit of $limit nm"
+            if {[lsearch -sorted -integer $tracks $track] < 0} {
+                error "trunk_stacks: the $name window of [dict get $stack pin] lies off the $name tracks"
             }
-            set side [expr {max($grow - $grow / 2, $area_length - ($high - $low))}]
-            set room [expr {([dict get $stack ndr] ? max($end, $rule_spacing) : $end) + $grid}]
-            set low [expr {$low - $side - $room}]
-            set high [expr {$high + $side + $room}]
-            dict lappend holes $track [list $low $high]
+            set room [trunk_stack_room $layer [dict get $stack ndr] $grid]
             set index [lsearch -sorted -integer $tracks $track]
-            foreach side {-1 1} {
+            foreach side [expr {[dict get $stack ndr] ? {-1 0 1} : {0}}] {
                 set neighbour [lindex $tracks [expr {$index + $side}]]
-                if {$neighbour ne ""} {
+                if {$neighbour ne "" && $index + $side >= 0} {
                     dict lappend holes $neighbour [list [expr {$low - $room}] [expr {$high + $room}]]
                 }
             }
@@ -90,13 +83,12 @@ proc trunk_stack_block {block stacks} {
                     set box [list $low [expr {$track - $half}] $high [expr {$track + $half}]]
                 }
                 foreach part [trunk_stack_cut $box $macros $vertical] {
-                    lassign $part x0 y0 x1 y1
-                    lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+                    lappend obstructions [odb::dbObstruction_create $block $layer {*}$part]
                     incr count
                 }
             }
         }
-        puts "trunk_stacks: $name blocked by $count strips on [llength $tracks] tracks, [dict size $holes] tracks with windows"
+        puts "trunk_stacks: $name blocked by $count strips on [llength $tracks] tracks, [llength $stacks] windows on [dict size $holes] tracks"
     }
     return $obstructions
 }
@@ -124,19 +116,4 @@ proc trunk_stack_cut {box macros vertical} {
         set parts $next
     }
     return $parts
-}
-
-# The room a line end needs ahead of it: the layer's end-to-end spacing, or
-# the forward reach of its end-of-line keep-out, whichever is longer
-proc trunk_stack_end_spacing {layer} {
-    set spacing [$layer getSpacing]
-    foreach rule [$layer getTechLayerSpacingEolRules] {
-        if {[$rule isEndToEndValid]} {
-            set spacing [expr {max($spacing, [$rule getEndToEndSpace])}]
-        }
-    }
-    foreach rule [$layer getTechLayerEolKeepOutRules] {
-        set spacing [expr {max($spacing, [$rule getForwardExt])}]
-    }
-    return $spacing
 }

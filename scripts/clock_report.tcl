@@ -1,4 +1,8 @@
 # Clock insertion and skew report
+#
+# For each clock at one corner: the clock arrival at every sink, at the SRAM
+# clock pins and at the port registers, and the slew at the loads of the
+# clock trunk, in ps.
 
 set corner $::env(WPQ_CLOCK_CORNER)
 set database $::env(WPQ_CLOCK_ODB)
@@ -158,7 +162,62 @@ foreach clock $clocks {
     lappend lines [format $format $clock $corner "all sinks" {*}[summary $all]]
     lappend lines [format $format $clock $corner "SRAM clock pins" {*}[summary $sram]]
     lappend lines [format $format $clock $corner "port registers" {*}[summary $port]]
-    puts "clock_report: $clock, [llength $all] sinks, [llength $sram] SRAM clock pins, [llength $port] port registers"
+    # The slew at the trunk's loads: the inputs of the tree cells on the
+    # clock nets, from the port down, that drive only tree buffers and
+    # inverters (the trunk of the specification's rule)
+    set slews {}
+    foreach source [get_property [sta::find_clock $clock] sources] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            fail "the port [get_full_name $source] of $clock has no net"
+        }
+        set frontier [list [$bterm getNet]]
+        while {[llength $frontier]} {
+            set next {}
+            foreach net $frontier {
+                set loads {}
+                set children {}
+                set only_tree 1
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                        set only_tree 0
+                        break
+                    }
+                    lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend children [$output getNet]
+                        }
+                    }
+                }
+                if {!$only_tree} {
+                    continue
+                }
+                foreach name $loads {
+                    set pin [sta::find_pin $name]
+                    if {$pin eq "NULL" || $pin eq ""} {
+                        fail "$name on the trunk of $clock is not in the timing graph"
+                    }
+                    set slew [get_property $pin slew_max]
+                    if {![string is double -strict $slew]} {
+                        fail "$name on the trunk of $clock has no slew ($slew)"
+                    }
+                    lappend slews $slew
+                }
+                lappend next {*}$children
+            }
+            set frontier $next
+        }
+    }
+    if {![llength $slews]} {
+        fail "$clock has no trunk"
+    }
+    lappend lines [format $format $clock $corner "trunk slew" {*}[lreplace [summary $slews] end end -]]
+    puts "clock_report: $clock, [llength $all] sinks, [llength $sram] SRAM clock pins, [llength $port] port registers, [llength $slews] trunk loads"
 }
 
 # Print and write the table, arrivals in ps

@@ -41,8 +41,12 @@ if {$best eq ""} {
 # Move the buffer by whole sites so that the pin's access point is under the strap
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set dx [expr {round(double($best - $xa) / $site) * $site}]
+# The tree stage holds the tree cells FIRM
 lassign [$feed getLocation] x y
+set status [$feed getPlacementStatus]
+$feed setPlacementStatus PLACED
 $feed setLocation [expr {$x + $dx}] $y
+$feed setPlacementStatus $status
 puts "trunk_stack_fault: clock_htree_feed moved by [expr {$dx / 1000.0}] um, its input under the M5 strap at x = [expr {$best / 1000.0}] um"
 
 # Plan the stacks, which must stop on the feed buffer's input
