@@ -812,11 +812,18 @@ tree cell whose trunk pins have no room for a stack moves along its row by
 whole sites, at most 48 (2.6 um), and all tree cells are then held in place. The
 trunk is routed alone after global routing, with M2 to M4 closed to it by
 blockages on every track except one window on each layer at each tree pin.
-Each window is the planned piece grown to its layer's limit plus the
-end-to-end spacing, so the router can lay the piece and its minimum-area
-patch there and nothing longer. The trunk's wiring is then laid as fixed
-wire, and the signals are routed around it. The stage stops, naming the pin,
-where a tree pin has no room for a stack.
+A window's interior is the stretch that the planned piece and the router's
+minimum-area patch take, and the window adds beyond it the room that a line
+end needs (the end-to-end spacing or the forward reach of the end-of-line
+keep-out, or the non-default rule's double spacing). The neighbouring tracks
+stay blocked, so pin access and the vias find no other track; on nets with
+the non-default rule they open over the window for its double spacing. The
+plan takes another crossing of tracks on the pin where the router's access
+point has no room, keeps the interiors of different nets apart, and refuses
+a window that would let a via land on a track that takes its piece past the
+limit. The trunk's wiring is then laid as fixed wire, and the signals are
+routed around it. The stage stops, naming the pin, where a tree pin has no
+room for a stack.
 
 Timing budget
 -------------

@@ -343,18 +343,45 @@ proc trunk_stack_interiors {ctx stack} {
         if {$at < 0} {
             error "trunk_stacks: the via to $above at $centre lies off the $above tracks"
         }
-        # On a net with the non-default rule the layer below opens its
-        # neighbouring tracks over its window too, so the via from below
-        # may come up on one of them
+        # On a net with the non-default rule M2 opens its neighbouring
+        # tracks over its window too, so pin access may take a point on one
+        # of them and V2 come up there. (V3 on a neighbouring M3 track would
+        # need M2 to reach that track, which the M2 window's own check
+        # refuses.)
         set moves [list [list $at $tracks $centre $reach_low $reach_high $lower $above]]
-        if {[dict get $stack ndr] && $name ne "M2"} {
+        if {[dict get $stack ndr] && $name eq "M3"} {
             lassign [lindex $vias 0] below_centre below_low below_high
-            set below [dict get {M3 M2 M4 M3} $name]
+            set below M2
             set below_tracks [dict get $ctx tracks $below]
             lappend moves [list [lsearch -sorted -integer $below_tracks $below_centre] $below_tracks $below_centre $below_low $below_high $centre $below]
         }
+        # On M4 the via to M5 may also land on a neighbouring M5 track
+        # where the piece stays within its limit and the pad keeps clear of
+        # the supply grid; the window then holds that piece too, with the
+        # room a line end needs beyond it
+        set uppers [list $centre]
+        if {$name eq "M4"} {
+            set m5 [dict get $ctx layer M5]
+            lassign [dict get $ctx via 45 high] p0 q0 p1 q1
+            set y4 [dict get $stack y4]
+            foreach step {-2 -1 1 2} {
+                set other [lindex $tracks [expr {$at + $step}]]
+                if {$other eq "" || $at + $step < 0 || abs($other - $lower) + $width > $limit} {
+                    continue
+                }
+                if {![trunk_stack_clash [dict get $ctx supply] $m5 [list [expr {$other + $p0}] [expr {$y4 + $q0}] [expr {$other + $p1}] [expr {$y4 + $q1}]] [$m5 getSpacing]]} {
+                    lappend uppers $other
+                }
+            }
+        }
         foreach sides {both low high} {
-            lassign [trunk_stack_interior $vias [dict get $ctx area_length $name] $grid $sides] low high
+            set low ""
+            set high ""
+            foreach upper $uppers {
+                lassign [trunk_stack_interior [list [lindex $vias 0] [list $upper $reach_low $reach_high]] [dict get $ctx area_length $name] $grid $sides] one_low one_high
+                set low [expr {$low eq "" ? $one_low : min($low, $one_low)}]
+                set high [expr {$high eq "" ? $one_high : max($high, $one_high)}]
+            }
             set reached {}
             foreach move $moves {
                 lassign $move move_at move_tracks move_centre move_low move_high fixed other_layer
@@ -486,8 +513,11 @@ proc trunk_stack_beside {ctx stack opened} {
 # interiors (trunk_stack_interiors) keep clear of those of other nets'
 # stacks in planned, a bin set of {box net} entries. Given opened, a bin set
 # of window openings (trunk_stack_openings), the windows must also keep
-# their ends away from other windows (trunk_stack_beside). Returns
-# {1 stack} or {0 reasons}.
+# their ends away from other windows (trunk_stack_beside) and their
+# interiors the net's spacing from the supply grid. An M5 track whose
+# windows all hold the minimum-area patch on both sides comes before one
+# that needs a window with the patch on one side. Returns {1 stack} or
+# {0 reasons}.
 proc trunk_stack_fit {ctx xa ya ndr planned {net ""} {opened {}}} {
     set micron [dict get $ctx micron]
     foreach name {M2 M3 M4 M5} {
@@ -520,6 +550,9 @@ proc trunk_stack_fit {ctx xa ya ndr planned {net ""} {opened {}}} {
     set gap(M3) [expr {$spacing(M3) * ($ndr ? 2 : 1)}]
     set gap(M4) [expr {$spacing(M4) * ($ndr ? 2 : 1)}]
     set gap(M5) [expr {$spacing(M5) * ($ndr ? 2 : 1)}]
+    # First with each window holding the minimum-area patch on both sides,
+    # then with some on one side only (trunk_stack_interiors)
+    foreach pass {both any} {
     foreach x5 [trunk_stack_within [dict get $ctx tracks M5] $x3 [dict get $ctx m5_reach]] {
         set m4 [list [expr {min($x3 + $v(34,high,x0), $x5 + $v(45,low,x0))}] [expr {$y4 + $v(34,high,y0)}] \
                     [expr {max($x3 + $v(34,high,x1), $x5 + $v(45,low,x1))}] [expr {$y4 + $v(34,high,y1)}]]
@@ -529,11 +562,16 @@ proc trunk_stack_fit {ctx xa ya ndr planned {net ""} {opened {}}} {
         set stack [dict merge $stack $interiors]
         set at [format %.3f [expr {double($x5) / $micron}]]
         set other ""
+        set near ""
         foreach {name key} {M2 w2 M3 w3 M4 w4} {
             if {$other eq "" && [trunk_stack_clash_other $planned $layer($name) [dict get $interiors $key] $gap($name) $net]} {
                 set other $name
             }
+            if {$near eq "" && [llength $opened] && [trunk_stack_clash $supply $layer($name) [dict get $interiors $key] $gap($name)]} {
+                set near $name
+            }
         }
+        set sides [lsort -unique [list [dict get $interiors patch_w2] [dict get $interiors patch_w3] [dict get $interiors patch_w4]]]
         if {[llength $admits]} {
             lappend blocked "with M5 at $at [join $admits {, }]"
         } elseif {[trunk_stack_clash $supply $layer(M4) $m4 $spacing(M4)]} {
@@ -544,11 +582,16 @@ proc trunk_stack_fit {ctx xa ya ndr planned {net ""} {opened {}}} {
             lappend blocked "$other window with M5 at $at by another net's stack"
         } elseif {[trunk_stack_clash_other $planned $layer(M5) $m5 $gap(M5) $net]} {
             lappend blocked "M5 at $at by another net's stack"
+        } elseif {$pass eq "both" && $sides ne "both"} {
+            lappend blocked "M4 window with M5 at $at holding the patch on one side only"
+        } elseif {$near ne ""} {
+            lappend blocked "$near window with M5 at $at near the supply grid"
         } elseif {[llength $opened] && [trunk_stack_beside $ctx $stack $opened]} {
             lappend blocked "windows with M5 at $at beside another stack's windows"
         } else {
             return [list 1 $stack]
         }
+    }
     }
     if {![llength $blocked]} {
         lappend blocked "no M5 track within reach"
@@ -606,13 +649,14 @@ proc trunk_stack_plan {block trunk} {
             foreach other [lsort -integer -index 0 [lsort -unique $others]] {
                 lappend candidates [lrange $other 1 2]
             }
-            # First with the windows' ends away from other windows, then,
-            # where no candidate allows that, beside them
+            # At each candidate, first with the windows away from other
+            # windows and from the supply grid, then beside them: the
+            # router's own access point comes before another
             set fits 0
             set reasons ""
-            foreach round {apart beside} {
-                foreach candidate $candidates {
-                    lassign $candidate x y
+            foreach candidate $candidates {
+                lassign $candidate x y
+                foreach round {apart beside} {
                     set soft [expr {$round eq "apart" ? $opened : {}}]
                     lassign [trunk_stack_fit $ctx $x $y $ndr $planned [$net getName] $soft] fits result
                     # Beside another net's stack, take the minimum spacing
@@ -626,7 +670,7 @@ proc trunk_stack_plan {block trunk} {
                             puts "trunk_stacks: $pin of [$net getName] keeps the minimum spacing to a neighbouring stack"
                         }
                     }
-                    if {$reasons eq ""} {
+                    if {$reasons eq "" && $round eq "beside"} {
                         set reasons $result
                     }
                     if {$fits} {
@@ -646,7 +690,7 @@ proc trunk_stack_plan {block trunk} {
             }
             if {$round eq "beside"} {
                 incr beside
-                puts "trunk_stacks: $pin of [$net getName] has its windows beside another stack's windows"
+                puts "trunk_stacks: $pin of [$net getName] has its windows beside another stack's windows or near the supply grid"
             }
             foreach opening [trunk_stack_openings $ctx $result] {
                 lassign $opening name index low high
@@ -671,7 +715,7 @@ proc trunk_stack_plan {block trunk} {
     if {[llength $stopped]} {
         error "trunk_stacks: [llength $stopped] tree pins have no room for a stack (named above)"
     }
-    puts "trunk_stacks: [llength $stacks] tree pins, each with a stack to M5 planned, $beside of them with windows beside another stack's windows"
+    puts "trunk_stacks: [llength $stacks] tree pins, each with a stack to M5 planned, $beside of them with windows beside another stack's windows or near the supply grid"
     return $stacks
 }
 

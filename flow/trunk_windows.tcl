@@ -90,7 +90,56 @@ proc trunk_stack_block {block stacks} {
         }
         puts "trunk_stacks: $name blocked by $count strips on [llength $tracks] tracks, [llength $stacks] windows on [dict size $holes] tracks"
     }
+    # V1 blocked on each tree pin's M1 shapes but for a band around the
+    # planned access point, one cut spacing clear of it: the router may take
+    # any access point that pin access kept for the pin, and in run 30's
+    # trial it took one on the next M2 track, in the blocked strip, at three
+    # pins
+    set v1 [$tech findLayer V1]
+    set m1 [$tech findLayer M1]
+    set cut [lindex [dict get [trunk_stack_context_vias $tech] 12 cut] 2]
+    set clear [expr {$cut / 2 + [$v1 getSpacing]}]
+    set count 0
+    foreach stack $stacks {
+        lassign [split [dict get $stack pin] /] inst_name term_name
+        set inst [$block findInst $inst_name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+        if {$iterm eq "NULL"} {
+            error "trunk_stacks: no pin [dict get $stack pin]"
+        }
+        set ya [dict get $stack y2]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer shape
+            if {$layer ne $m1} {
+                continue
+            }
+            set x0 [expr {[$shape xMin] - $cut / 2}]
+            set x1 [expr {[$shape xMax] + $cut / 2}]
+            foreach {y0 y1} [list [expr {[$shape yMin] - $cut / 2}] [expr {min([$shape yMax] + $cut / 2, $ya - $clear)}] \
+                                  [expr {max([$shape yMin] - $cut / 2, $ya + $clear)}] [expr {[$shape yMax] + $cut / 2}]] {
+                if {$y1 > $y0} {
+                    lappend obstructions [odb::dbObstruction_create $block $v1 $x0 $y0 $x1 $y1]
+                    incr count
+                }
+            }
+        }
+    }
+    puts "trunk_stacks: V1 blocked by $count boxes on the tree pins' M1 shapes, clear of each planned access point"
     return $obstructions
+}
+
+# The default vias' cut boxes, by the pair of routing levels they join
+proc trunk_stack_context_vias {tech} {
+    set cuts [dict create]
+    foreach {key bottom top} {12 M1 M2 23 M2 M3 34 M3 M4 45 M4 M5} {
+        set via [trunk_stack_default_via $tech [$tech findLayer $bottom] [$tech findLayer $top]]
+        foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getType] eq "CUT"} {
+                dict set cuts $key cut [list [$box xMin] [$box yMin] [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
+            }
+        }
+    }
+    return $cuts
 }
 
 # A strip with the macros' spans taken out
