@@ -34,17 +34,19 @@ vias (46 nm on M2, 55 nm on M3, 84 nm on M4; specification, section
 segments and 558.5 um of trunk wire outside the pin access on run 28's
 layout, so release 1.0's rules item fails.
 
-The flow at the head of `main` now builds the trunk differently, and is not
+The flow at the head of `main` builds the trunk differently, and is not
 yet a release. Tree cells move so that every trunk pin has room for a stack,
-the trunk is routed alone through one stack window per layer at each tree
-pin, and its wiring is held as fixed wire through the signals' route. The
-clock ports lie on M6. In run 29 the trunk route left 387 segments and
-20.9 um outside the access, with eight router markers at two places (record
-"Clock trunk on M5 and M6: stack windows and the held trunk"). The signals'
-route with that trunk held ended with no router violation and every fixed
-trunk wire kept, but its timing, rule count and sign-off were not read, so
-`make signoff` from the head builds a layout that no run has signed. Release 1.0 is built from its own
-commit, ea07e4d.
+the trunk is routed alone through one window per layer at each tree pin, a
+slot one track wide that holds the planned piece and the router's
+minimum-area patch, and its wiring is held as fixed wire through the
+signals' route. The clock ports lie on M6. In run 30, a trial of the trunk
+stage on run 29's global-route database, the trunk route left 14 segments
+and 1.25 um outside the access (run 29: 387 and 20.9 um), with nine router
+markers at three tree pins where the router takes another access point
+than the database's preferred one (record "Clock trunk windows as slots,
+and run 29's route read"). So the trunk count is not zero yet, and `make
+signoff` from the head builds a layout that no run has signed. Release 1.0
+is built from its own commit, ea07e4d.
 
 Run 27 had failed sign-off on one M3 corner-spacing marker that the
 detailed router's own closing report had missed. That report is not a fresh
@@ -54,7 +56,9 @@ without markers is not checked again. Release 1.0 mended the one net with a
 scripted wire edit (`flow/eco_wire.tcl`, at ea07e4d). At the head, the edit
 list is empty, and the route stage runs the router's checker over the whole
 block in strips and stops on every marker that stands when checked again on
-its own (`flow/route_check.tcl`). That step has not run yet.
+its own (`flow/route_check.tcl`). Its first run, on run 29's signal route,
+found no marker that both of its passes report, and its fault case refused a
+faulty route and named the edited net.
 
 The first version of the repair stage destroyed the wires of every net on a
 swapped cell. Sign-off's LVS found that on run 20 (103 nets open), and run 17,
@@ -93,7 +97,7 @@ Coverage has joined `make ci` with the freeze.
 | SLVT share | at most 35% of cells | 1.15% (1,265 of 109,876; 22 RVT from the repair stage's hold swaps) | `make check-vt`, run 28 |
 | Power | | 87.3 mW on the workload at TT (61.3 internal, 11.2 switching, 11.9 clock, 1.3 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 28 |
 | Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV, at the SRAM of slice 2), 0.90% on VSS (6.31 mV, at the SRAM of slice 0) | sign-off `ir` and `goals`, run 28 |
-| Clock trunk below M5 | zero | **missed**: 2,063 segments, 558.5 um outside the pin access under the derived bound (464 segments, 296.9 um under the former halo); 910 access segments (32.8 um) reported apart; open after three attempts and three trial levers | `make check-rules` on run 28's inputs |
+| Clock trunk below M5 | zero | **missed**: 2,063 segments, 558.5 um outside the pin access under the derived bound (464 segments, 296.9 um under the former halo); 910 access segments (32.8 um) reported apart; best figure at the head's trunk stage: 14 segments, 1.25 um on run 30's trunk route, with nine router markers at three pins | `make check-rules` on run 28's inputs; `scripts/check_rules.tcl` on run 30's trunk route |
 | Cells missing padding | zero | 0 of 42,146 | `make check-rules`, run 28 |
 | Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 28 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 283.8 ps at FF, 277.8 ps at SS against 320 ps; clock slew 47.9 ps against 60 ps; capacitance within at every corner; neither Liberty nor the SDC limits fanout | sign-off `electrical` and `clocks`, run 28 |
@@ -119,8 +123,8 @@ and the 1.5 mW that the limits add to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage at the head brought it to 387 segments and 20.9 um in run 29's trunk route, with eight router markers left; the windows still let the router take another access point and run pieces past their ends. The next version ends each blocked strip with a wide cap. One signal route with the held trunk ended clean; its timing and sign-off were not read.
-- Routing: the router's closing report can miss a marker (run 27). The route stage's check over the whole block (`flow/route_check.tcl`) and its fault case (`make check-route-faults`) are written and have not run.
+- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage at the head brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins where the router takes an access point on the next M2 track; six M4 pieces at other pins pass their limit. Run 29's signal route with its held trunk, read since: -1.4 ps of setup and +5.8 ps of hold before the repair stage (run 28: -22.8 and +0.8), four swaps, and no marker from the route check; its sign-off has not run.
+- Routing: the router's closing report can miss a marker (run 27). The route stage's check over the whole block (`flow/route_check.tcl`) ran on run 29's signal route with no marker, and its fault case (`make check-route-faults`) refused a faulty route, by hand on that build; neither has run inside `make signoff`.
 - Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
 
@@ -140,6 +144,10 @@ It runs the testbench, the mutant draw and coverage through sign-off and the
 four-state reset check beside the flow. The early sign-off check starts on the
 globally placed database, beside resizing and detailed placement, and the
 placement report and the floorplan and scan check follow detailed placement.
+CI passed in a fresh clone of 74e28d1 (the trunk stage of run 30's last
+trial) with an empty HOME and an empty environment apart from PATH in
+17 minutes 29 seconds (1,049 s), while run 30's trunk route took eight
+threads of the same machine.
 CI passed in a fresh clone of bf68a94 (the trunk trials' records) with an
 empty HOME and an empty environment apart from PATH in 13 minutes 41 seconds
 (820 s), while a small router probe shared the machine; in a fresh clone of
@@ -165,7 +173,7 @@ landing's CI, which still ran the early check after detailed placement, took
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
 | `make check-vt` | the SLVT share of the routed database |
-| `make clock-report` | clock insertion and skew of the routed database at SS, TT and FF, over all sinks, the SRAM clock pins and the port registers, in build/flow/clock_report/clock_insertion.txt (`CLOCK_REPORT_ODB` names another database; run 24's table is in the run record "Run 24: clock insertion and skew") |
+| `make clock-report` | clock insertion and skew of the routed database at SS, TT and FF, over all sinks, the SRAM clock pins and the port registers, and the slew at the clock trunk's loads, in build/flow/clock_report/clock_insertion.txt (`CLOCK_REPORT_ODB` names another database; run 24's table is in the run record "Run 24: clock insertion and skew") |
 | `make four-state` | Icarus power-up run with no control output unknown after reset |
 | `make scan-shift` | a pattern flushed through all 17 scan chains of the routed netlist in Icarus |
 | `make handoff` | the hand-off views in build/flow/handoff: GDS, netlist, SPEF, constraints by mode and for the timing views, abstract LEF, a timing view at SS, TT and FF, and a manifest naming commit and run (`HANDOFF_RUN`) |
