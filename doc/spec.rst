@@ -817,7 +817,10 @@ minimum-area patch take, and the window adds beyond it the room that a line
 end needs (the end-to-end spacing or the forward reach of the end-of-line
 keep-out, or the non-default rule's double spacing). The neighbouring tracks
 stay blocked, so pin access and the vias find no other track; on nets with
-the non-default rule they open over the window for its double spacing. The
+the non-default rule they open over the window for its double spacing. V1
+is blocked on each tree pin's M1 shapes except around the planned access
+point, and the router keeps the access points from which the plan was made.
+The
 plan takes another crossing of tracks on the pin where the router's access
 point has no room, keeps the interiors of different nets apart, and refuses
 a window that would let a via land on a track that takes its piece past the

@@ -37,7 +37,7 @@ flow's own commands:
   made 77 swaps.
 - ``scripts/check_rules.tcl`` on the final database: 416 segments and
   25.95 um below M5 outside the access (387 and 20.90 um on the trunk
-  route's database; the eight repair nets were rerouted by the signal
+  route's database; the three repair nets were rerouted by the signal
   route).
 - The route check's fault case (``make check-route-faults``'s steps, by
   hand): the wire-edit fault laid on a copy of the repaired database, the
@@ -49,8 +49,8 @@ flow's own commands:
     check-route-faults: the marker names net18707, as it must
 
 - The clock report, with a new row for the slew at the trunk's loads (the
-  inputs of the tree cells on the trunk nets), also run on run 28's final
-  database for the comparison (arrivals in ps):
+  inputs of the tree cells on the trunk nets; the script of 8a81202), also
+  run on run 28's final database at SS for the comparison (arrivals in ps):
 
   .. list-table::
      :header-rows: 1
@@ -85,8 +85,8 @@ Run 30: the windows as slots
 
 Run 30 is a trial build in a copy of the working tree, from run 29's
 global-route database (the tree cells as run 29's mover left them). It ran
-the trunk stage alone, four times, each after a change that the run before
-it showed to be needed. The stage's plan, windows and route are those of
+the trunk stage alone five times, each after a change that the trial
+before it showed to be needed. The stage's plan, windows and route are those of
 commits 8a81202 and 74e28d1 (the third trial's working tree lay between
 them).
 
@@ -117,7 +117,7 @@ keeps the router to the planned tracks:
   on each tree pin's M1 shapes except for a band one cut spacing around the
   planned point.
 
-The four trials, markers after each pass of the trunk route:
+The trials, with the markers after each pass of the trunk route:
 
 .. list-table::
    :header-rows: 1
