@@ -39,8 +39,8 @@ foreach net [$block getNets] {
 }
 puts "trunk_route: [llength $trunk] trunk nets, guides cleared on $cleared other nets"
 # The router keeps the pins' access points in the database, from which the
-# plan took them: a fresh pin access in this session could choose another
-# point, on a blocked track (run 30's trial: three M2 shorts at such pins)
+# plan took them, rather than a fresh pin access in this session. (At three
+# pins of run 30's trials it still took another of the pin's points.)
 set report $::env(REPORTS_DIR)/5_2_0_trunk_drc.rpt
 file delete $report
 detailed_route -output_drc $report -drc_report_iter_step 1 -no_pin_access -verbose 1

@@ -91,10 +91,12 @@ proc trunk_stack_block {block stacks} {
         puts "trunk_stacks: $name blocked by $count strips on [llength $tracks] tracks, [llength $stacks] windows on [dict size $holes] tracks"
     }
     # V1 blocked on each tree pin's M1 shapes but for a band around the
-    # planned access point, one cut spacing clear of it: the router may take
-    # any access point that pin access kept for the pin, and in run 30's
-    # trial it took one on the next M2 track, in the blocked strip, at three
-    # pins
+    # planned access point, one cut spacing clear of it, since the router may
+    # take any access point that pin access kept for the pin. In run 30's
+    # third trial it took one on the next M2 track, in the blocked strip, at
+    # three pins; with this blockage (fourth trial) it still took them there,
+    # through the blocked V1 (record "Clock trunk windows as slots, and run
+    # 29's route read")
     set v1 [$tech findLayer V1]
     set m1 [$tech findLayer M1]
     set cut [lindex [dict get [trunk_stack_context_vias $tech] 12 cut] 2]
