@@ -261,19 +261,58 @@ round (it depended on it only when given another database), and is mended.
 Run 30's signal route
 ---------------------
 
-The signals' detailed route with trial 4's trunk held started at once in
-the same build, with 169 trunk nets laid as fixed wire, now with their
-non-default rule, and 3 as routed wire for repair::
+The signals' detailed route with trial 4's trunk held ran at once in the
+same build (ORFS's ``do-5_2_route`` with the flow's hooks), with 169 trunk
+nets laid as fixed wire, now with their non-default rule, and 3 as routed
+wire for repair. Every net was routed, the router ended with no violation,
+and every fixed trunk wire stayed as laid::
 
     trunk_hold: 169 trunk nets laid as fixed wire from .../5_2_0_trunk.txt, 3 as routed wire for repair
+    [INFO DRT-0199]   Number of violations = 0.
+    trunk_release: 169 trunk wires kept as laid, routed again
 
-It had not ended when this record was written.
+Markers per pass were 43,672, 4,400, 2,506, 105, 2, 2 and 0. It took
+1 h 37 min at up to 43.0 GB (run 29's: 94 min, 42.0 GB; run 28's: 85 min,
+42.8 GB), while no other run shared the machine.
+
+The repair stage on the extracted database, after filler cells::
+
+    eco: before repair
+    worst slack max -2.4
+    worst slack min 5.4
+    ...
+    eco: 3 cells swapped to another threshold voltage
+    eco: after repair
+    worst slack max 10.4
+    worst slack min 5.4
+
+That is -2.4 ps of setup and +5.4 ps of hold before the repair, against
+run 28's -22.8 and +0.8 ps, and three swaps against 77.
+
+The rule script on the routed database (before filler cells) reads as on
+the trunk route's, the three repair nets' wiring below M5 included::
+
+    check_rules: trunk access below M5: 2386 segments, 91.10 um, each on a pin's stack and within its layer's limit
+    check_rules: trunk wire below M5 outside the access: 14 segments, 1.25 um
+
+The route check (``flow/route_check.tcl``) then stopped on one marker that
+both of its passes report, which the router's closing report had not::
+
+    route_check: pass 0 (gcell grid from (0.000, 0.000) um), 13 strips, 1394 markers
+    route_check: pass 1 (gcell grid from (-1.995, -1.995) um), 13 strips, 493 markers
+    route_check: 1 markers in both passes
+    route_check: Corner Spacing on M5 at (239.2080, 93.1630, 239.2320, 93.1960) um between clknet_2_3__leaf_clock_htree_b1_16_4_net and net12577
+
+It lies on M5 between a held trunk net and a signal net. In the flow the
+route stage would stop there, before filler cells and the repair stage; the
+cause was not examined.
 
 Not done
 --------
 
 - Sign-off has not run on run 29's layout (started and stopped, see above)
-  nor on run 30's.
+  nor on run 30's, and run 30 has no final stage, clock report or layout
+  picture.
 - The trunk stage and the route check have not run inside ``make signoff``,
   and release 1.1 is not made. Release 1.0 (run 28, commit ea07e4d) stands.
 - The plan with a window at each of a pin's access points was checked on

@@ -28,4 +28,4 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 27,2026-12-21,make signoff JOBS=8 in one start in a fresh clone of a824ebe (RTL of 8012893),GDS and full sign-off in both modes at SS TT and FF in one go (SIGNOFF FAIL: 28 passed; failed routing on one M3 corner-spacing marker; slew closed at 283.8 ps),+0.0119 (sign-off SS),0.0 (sign-off),+0.0030 (sign-off FF),0 (26.16% usage),0 (router); 1 (sign-off routing check),39040,109876 standard cells without tap fill and decap cells and 9 macros
 28,2026-12-22,RELEASE=1 HANDOFF_RUN=28 make signoff JOBS=8 in one start in a fresh clone of ea07e4d (RTL of 8012893),GDS and release-mode sign-off in both modes at SS TT and FF in one go (SIGNOFF PASS: 29 passed; none open; the wire edit cleared run 27's marker; project rules item fails on the clock trunk below M5),+0.0119 (sign-off SS),0.0 (sign-off),+0.0030 (sign-off FF),0 (26.16% usage),0 (router); 0 (sign-off routing check),39040,109876 standard cells without tap fill and decap cells and 9 macros
 29,2026-12-22,copy of the working tree of 1ac6d35 (RTL of 8012893) from run 28's synthesis; started three times (trunk stage: 20 pins without room; tree stage: 2 cells without a site); third start to the trunk route,"trunk route (8 router markers; trunk check 387 segments and 20.90 um below M5 outside the access against 2,063 and 558.47 um in run 28); signal route with the trunk held: 0 violations, 169 trunk wires kept, 94 min, 42.0 GB; read on 2026-12-23 in a clone of bcde4ba: route check no marker in both passes, repair stage 4 swaps, final stage, clock report, check_rules 416 segments and 25.95 um; sign-off not run",+0.0108 (repair stage after 4 swaps; -0.0014 before),0.0 (repair stage),+0.0058 (repair stage),0 (global route),8 (trunk route); 0 (signal route); 0 (route check),39040,not counted
-30,2026-12-23,trial build from run 29's global-route database with the trunk stage of 8a81202 and then 74e28d1 (RTL of 8012893); trunk route run four times,"trunk route, trial 4 (9 router markers on 3 nets; trunk check 14 segments and 1.25 um below M5 outside the access; 66 min, 29.3 GB); signal route with that trunk held started, not read",not measured,not measured,not measured,0 (run 29's global route),9 (trunk route),39040,not counted
+30,2026-12-23,trial build from run 29's global-route database with the trunk stage of 8a81202 and then 74e28d1 (RTL of 8012893); trunk route run four times,"trunk route, trial 4 (9 router markers on 3 nets; trunk check 14 segments and 1.25 um below M5 outside the access; 66 min, 29.3 GB); signal route with that trunk held: 0 violations, 169 trunk wires kept, 97 min, 43.0 GB; trunk check on it 14 segments, 1.25 um; repair stage 3 swaps; no final stage, sign-off not run",+0.0104 (repair stage after 3 swaps; -0.0024 before),0.0 (repair stage),+0.0054 (repair stage),0 (run 29's global route),9 (trunk route); 0 (signal route),39040,not counted

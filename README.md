@@ -44,8 +44,14 @@ stage on run 29's global-route database, the trunk route left 14 segments
 and 1.25 um outside the access (run 29: 387 and 20.9 um), with nine router
 markers at three tree pins where the router takes another access point
 than the database's preferred one (record "Clock trunk windows as slots,
-and run 29's route read"). So the trunk count is not zero yet, and `make
-signoff` from the head builds a layout that no run has signed. Release 1.0
+and run 29's route read"). The signals' route with that trunk held ended
+with no router violation and every fixed trunk wire kept (1 h 37 min,
+43.0 GB), and the repair stage read -2.4 ps of setup and +5.4 ps of hold
+before its three swaps (run 28: -22.8 and +0.8 ps, 77 swaps); the trunk
+count there is the same 14 segments. The route stage's check then found one
+M5 corner-spacing marker between a held trunk net and a signal net that the
+router's own report had missed, so the stage would stop there. So the trunk count is not zero yet,
+and `make signoff` from the head builds a layout that no run has signed. Release 1.0
 is built from its own commit, ea07e4d.
 
 Run 27 had failed sign-off on one M3 corner-spacing marker that the
@@ -123,8 +129,8 @@ and the 1.5 mW that the limits add to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage at the head brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins where the router takes an access point on the next M2 track; six M4 pieces at other pins pass their limit. Run 29's signal route with its held trunk, read since: -1.4 ps of setup and +5.8 ps of hold before the repair stage (run 28: -22.8 and +0.8), four swaps, and no marker from the route check; its sign-off has not run.
-- Routing: the router's closing report can miss a marker (run 27). The route stage's check over the whole block (`flow/route_check.tcl`) ran on run 29's signal route with no marker, and its fault case (`make check-route-faults`) refused a faulty route, by hand on that build; neither has run inside `make signoff`.
+- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage at the head brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins where the router takes an access point on the next M2 track; six M4 pieces at other pins pass their limit. Run 29's signal route with its held trunk, read since: -1.4 ps of setup and +5.8 ps of hold before the repair stage (run 28: -22.8 and +0.8), four swaps, and no marker from the route check; run 30's signal route with its trunk held ended clean, with -2.4 ps and +5.4 ps before three swaps. Neither layout has been signed off.
+- Routing: the router's closing report can miss a marker (run 27). The route stage's check over the whole block (`flow/route_check.tcl`) ran on run 29's signal route with no marker, and on run 30's with one (M5 corner spacing between the trunk net `clknet_2_3__leaf_clock_htree_b1_16_4_net` and `net12577`); its fault case (`make check-route-faults`) refused a faulty route, by hand on run 29's build. Neither has run inside `make signoff`.
 - Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
 
