@@ -239,8 +239,9 @@ What is left
   ``clkload63/A`` the router's point gives 63 nm on M3 to the planned M4
   track, and the cell would have to move.
 - The six M4 pieces past their limit.
-- The signal route with this trunk held, its route check and its repair
-  stage's timing: see below.
+- The M5 corner-spacing marker between a held trunk net and a signal net
+  that the route check found on the signal route with this trunk held (see
+  below).
 
 The stack plan's fault case
 ---------------------------
@@ -303,8 +304,8 @@ both of its passes report, which the router's closing report had not::
     route_check: 1 markers in both passes
     route_check: Corner Spacing on M5 at (239.2080, 93.1630, 239.2320, 93.1960) um between clknet_2_3__leaf_clock_htree_b1_16_4_net and net12577
 
-It lies on M5 between a held trunk net and a signal net. In the flow the
-route stage would stop there, before filler cells and the repair stage; the
+It took 18 min 41 s at 25.1 GB. The marker lies on M5 between a held trunk
+net and a signal net. In the flow the route stage would stop there, before filler cells and the repair stage; the
 cause was not examined.
 
 Not done
