@@ -74,12 +74,21 @@ module wpq_channel #(
   logic [1:0] csr_reset_delay;
   logic       rst_n;
   logic       csr_domain_rst_n;
+  logic       core_active;
 
   wpq_reset_sync u_core_reset (
     .clk       (core_clk),
     .arst_n    (core_rst_n),
     .scan_mode (scan_mode),
     .rst_n     (core_sync_rst_n)
+  );
+
+  // Tell the register port when the core has left reset
+  wpq_reset_sync u_core_active (
+    .clk       (csr_clk),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_active)
   );
 
   wpq_reset_sync u_csr_reset (
@@ -139,6 +148,7 @@ module wpq_channel #(
   // Drain selection
   logic        pick_enable;
   logic        eligible_any;
+  logic        pinned_any;
   logic        select_valid;
   logic        select_confirm;
   logic [29:0] select_address;
@@ -191,7 +201,7 @@ module wpq_channel #(
   logic        return_waiting;
   logic        queue_empty;
   logic [2:0]  barriers_waiting;
-  logic        dropped_event;
+  logic [1:0]  dropped_events;
   logic        resync_event;
   logic        error_event;
   logic [6:0]  drain_low_mark;
@@ -374,6 +384,7 @@ module wpq_channel #(
     .sram_read_address   (sram_read_address),
     .pick_enable         (pick_enable),
     .eligible_any        (eligible_any),
+    .pinned_any          (pinned_any),
     .select_valid        (select_valid),
     .select_confirm      (select_confirm),
     .select_address      (select_address),
@@ -409,6 +420,7 @@ module wpq_channel #(
     .command_room          (command_room),
     .starve_hold           (starve_hold),
     .eligible_any          (eligible_any),
+    .pinned_any            (pinned_any),
     .pending_count         (pending_count),
     .occupancy             (occupancy),
     .entry_held            (entry_held),
@@ -473,7 +485,7 @@ module wpq_channel #(
     .drain_high_mark       (drain_high_mark),
     .queue_empty           (queue_empty),
     .barriers_waiting      (barriers_waiting),
-    .dropped_event         (dropped_event),
+    .dropped_events        (dropped_events),
     .resync_event          (resync_event)
   );
 
@@ -572,6 +584,7 @@ module wpq_channel #(
     .map_register_wdata   (map_register_wdata),
     .map_register_rdata   (map_register_rdata),
     .move_enable          (move_enable),
+    .media_resync         (resync_event),
     .mapper_idle          (mapper_idle),
     .move_completed       (move_completed)
   );
@@ -582,6 +595,7 @@ module wpq_channel #(
     .csr_clk          (csr_clk),
     .csr_rst_n        (csr_domain_rst_n),
     .csr_sync_rst_n   (csr_sync_rst_n),
+    .core_active      (core_active),
     .csr_req          (csr_req),
     .csr_write        (csr_write),
     .csr_addr         (csr_addr),
@@ -612,7 +626,7 @@ module wpq_channel #(
     .queue_empty         (queue_empty),
     .occupancy           (occupancy),
     .barriers_waiting    (barriers_waiting),
-    .dropped_event       (dropped_event),
+    .dropped_events      (dropped_events),
     .resync_event        (resync_event),
     .error_event         (error_event),
     .drain_low_mark      (drain_low_mark),

@@ -17,7 +17,7 @@ module wpq_csr (
   input  logic        queue_empty,
   input  logic [6:0]  occupancy,
   input  logic [2:0]  barriers_waiting,
-  input  logic        dropped_event,
+  input  logic [1:0]  dropped_events,
   input  logic        resync_event,
   input  logic        error_event,
   output logic [6:0]  drain_low_mark,
@@ -73,7 +73,7 @@ module wpq_csr (
   logic        mapper_idle_sample;
   logic [6:0]  occupancy_sample;
   logic [2:0]  barriers_sample;
-  logic        dropped_sample;
+  logic [1:0]  dropped_sample;
   logic        resync_sample;
   logic        error_sample;
   logic        move_sample;
@@ -84,6 +84,7 @@ module wpq_csr (
   logic [15:0] dropped_count;
   logic [15:0] dropped_base;
   logic [15:0] dropped_next;
+  logic [16:0] dropped_sum;
   logic [15:0] errors_count;
   logic [15:0] errors_base;
   logic [15:0] errors_next;
@@ -127,7 +128,7 @@ module wpq_csr (
     mapper_idle_sample <= mapper_idle;
     occupancy_sample <= occupancy;
     barriers_sample <= barriers_waiting;
-    dropped_sample <= dropped_event;
+    dropped_sample <= dropped_events;
     resync_sample <= resync_event;
     error_sample <= error_event;
     move_sample <= move_completed;
@@ -196,11 +197,12 @@ module wpq_csr (
   // Count dropped acknowledgments and returns
   // An event at the edge of a clearing write is kept, so the counter then reads 1.
   assign dropped_base = dropped_clear ? '0 : dropped_count;
-  assign dropped_next = (&dropped_base) ? dropped_base : dropped_base + 16'(dropped_sample);
+  assign dropped_sum = {1'b0, dropped_base} + 17'(dropped_sample);
+  assign dropped_next = dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
 
   wpq_clock_gate u_dropped_gate (
     .clk         (clk),
-    .enable      (dropped_sample || dropped_clear || !rst_n),
+    .enable      ((dropped_sample != '0) || dropped_clear || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (dropped_clk)
   );

@@ -5,6 +5,7 @@ module wpq_csr_cdc (
   input  logic        csr_clk,
   input  logic        csr_rst_n,
   input  logic        csr_sync_rst_n,
+  input  logic        core_active,
   input  logic        csr_req,
   input  logic        csr_write,
   input  logic [7:0]  csr_addr,
@@ -31,6 +32,9 @@ module wpq_csr_cdc (
   logic [31:0] held_rdata;
 
   logic        ack_seen;
+  logic        ack_seen_before;
+  logic        ack_cleared;
+  logic        ack_cleared_seen;
   logic        ack_capture;
   logic        ack_level;
 
@@ -48,8 +52,18 @@ module wpq_csr_cdc (
     .q     (request_seen)
   );
 
-  // Start one access per request level
-  assign request_start = request_seen && !request_busy && !core_ack;
+  // Start one access per request level. After a core reset the next access also waits until the register port
+  // has seen core_ack low, so that the acknowledgment of the access before the reset cannot be taken for it.
+  wpq_sync #(
+    .WIDTH (1)
+  ) u_cleared_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (ack_cleared),
+    .q     (ack_cleared_seen)
+  );
+
+  assign request_start = request_seen && !request_busy && !core_ack && ack_cleared_seen;
 
   // Capture address and data, held by the requester since csr_req rose
   wpq_clock_gate u_capture_gate (
@@ -97,19 +111,16 @@ module wpq_csr_cdc (
     end
   end
 
+  // Keep the read data through a core reset, which may meet its capture in csr_clk
   wpq_clock_gate u_answer_gate (
     .clk         (core_clk),
-    .enable      (register_done || !core_rst_n),
+    .enable      (register_done),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    if (!core_rst_n) begin
-      held_rdata <= '0;
-    end else begin
-      held_rdata <= register_rdata;
-    end
+    held_rdata <= register_rdata;
   end
 
   // Bring the acknowledge level into csr_clk. The synchronizer only follows core_ack, which a register-port
@@ -124,7 +135,19 @@ module wpq_csr_cdc (
     .q     (ack_seen)
   );
 
-  assign ack_capture = csr_req && ack_seen && !ack_level;
+  // Follow the acknowledgment while the core is in reset, and note once it has been low for two edges. After the
+  // reset the flag is set by the first low sample and stays set.
+  always_ff @(posedge csr_clk) begin
+    ack_seen_before <= ack_seen;
+    if (!core_active) begin
+      ack_cleared <= !ack_seen && !ack_seen_before;
+    end else if (!ack_seen) begin
+      ack_cleared <= 1'b1;
+    end
+  end
+
+  // Take no acknowledgment while the core is in reset
+  assign ack_capture = csr_req && ack_seen && !ack_level && core_active;
 
   // Keep csr_ack high until both the request and the core's acknowledge are low.
   // A core reset clears core_ack early, and csr_ack must still not fall ahead of csr_req.

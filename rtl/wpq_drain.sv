@@ -22,6 +22,7 @@ module wpq_drain #(
 
   // Tag CAM
   input  logic                  eligible_any,
+  input  logic                  pinned_any,
   input  logic [6:0]            pending_count,
   input  logic [6:0]            occupancy,
   input  logic                  entry_held,
@@ -100,7 +101,7 @@ module wpq_drain #(
   input  logic [6:0]            drain_high_mark,
   output logic                  queue_empty,
   output logic [2:0]            barriers_waiting,
-  output logic                  dropped_event,
+  output logic [1:0]            dropped_events,
   output logic                  resync_event
 );
 
@@ -571,25 +572,30 @@ module wpq_drain #(
   // Starvation
 
   // Host reads own the slot and the SRAM read port. Hold host_req_ready low for one cycle after 16 cycles in
-  // which the drain had work under pressure and was blocked, or a media return was not taken.
+  // which a media return was not taken, and for three cycles after 16 in which the drain had work under
+  // pressure and was blocked. An entry that host reads keep pinned is work too. Three cycles with no read in
+  // stage M free a pinned entry, make it eligible and let the drain pick it.
   logic       head_ready;
   logic       drain_blocked;
   logic [3:0] drain_wait;
   logic [3:0] return_wait;
   logic       drain_starved;
   logic       return_starved;
+  logic [1:0] starve_left;
 
   assign head_ready = (queue_count != '0) && head_drain && (command_credits != '0) && (write_credits != '0);
-  assign drain_blocked = pressure && m_read && (eligible_any || head_ready);
+  assign drain_blocked = pressure && m_read && (eligible_any || pinned_any || head_ready);
   assign drain_starved = drain_blocked && (drain_wait == 4'd15);
   assign return_starved = return_waiting && (return_wait == 4'd15);
-  assign starve_hold = drain_starved || return_starved;
+  assign starve_hold = drain_starved || return_starved || (starve_left != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_wait <= '0;
       return_wait <= '0;
+      starve_left <= '0;
     end else begin
+      starve_left <= drain_starved ? 2'd2 : starve_left - {1'b0, starve_left != '0};
       drain_wait <= (drain_blocked && !starve_hold) ? drain_wait + 4'd1 : 4'd0;
       return_wait <= (return_waiting && !starve_hold) ? return_wait + 4'd1 : 4'd0;
     end
@@ -600,23 +606,10 @@ module wpq_drain #(
   assign queue_empty = (occupancy == '0) && (committed == '0) && !request_valid && !issue1_valid && !issue2_valid
                     && !command_valid;
 
-  // Merge dropped acknowledgments and returns into one pulse per cycle, owing the surplus
-  logic       ack_dropped;
-  logic [1:0] dropped_owed;
-  logic [2:0] dropped_total;
+  // Count dropped acknowledgments and returns, up to two a cycle
+  logic ack_dropped;
 
   assign ack_dropped = ack_valid && !ack_drain && !ack_move;
-  assign dropped_total = {2'd0, ack_dropped} + {2'd0, return_dropped} + {1'b0, dropped_owed};
-  assign dropped_event = dropped_total != '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dropped_owed <= '0;
-    end else if (dropped_total > 3'd3) begin
-      dropped_owed <= 2'd3;
-    end else if (dropped_total != '0) begin
-      dropped_owed <= 2'(dropped_total - 3'd1);
-    end
-  end
+  assign dropped_events = {1'b0, ack_dropped} + {1'b0, return_dropped};
 
 endmodule

@@ -49,6 +49,7 @@ module wpq_mapper #(
   input  logic [31:0]           map_register_wdata,
   output logic [31:0]           map_register_rdata,
   input  logic                  move_enable,
+  input  logic                  media_resync,
   output logic                  mapper_idle,
   output logic                  move_completed
 );
@@ -60,6 +61,10 @@ module wpq_mapper #(
   localparam int XLAT_STAGES = 5;
 
   localparam logic [26:0] LINES = 27'h400_0000;
+
+  // Drain counts hold every drain write in flight. Five barrier epochs of at
+  // most 3,074 writes each stay below 2^14.
+  localparam int COUNT_WIDTH = 14;
 
   localparam logic [2:0] FIELD_START = 3'd0;
   localparam logic [2:0] FIELD_GAP = 3'd1;
@@ -118,8 +123,8 @@ module wpq_mapper #(
   logic [REGIONS-1:0][12:0] key1;
   logic [REGIONS-1:0][12:0] key2;
   logic [REGIONS-1:0][2:0]  epoch;
-  logic [REGIONS-1:0][7:0]  drain_count;
-  logic [REGIONS-1:0][7:0]  drain_count_next;
+  logic [REGIONS-1:0][COUNT_WIDTH-1:0] drain_count;
+  logic [REGIONS-1:0][COUNT_WIDTH-1:0] drain_count_next;
   logic [REGIONS-1:0][6:0]  interval_count;
   logic [REGIONS-1:0][1:0]  owed;
   logic [REGIONS-1:0]       region_write;
@@ -147,8 +152,8 @@ module wpq_mapper #(
   logic [SLOTS-1:0][25:0]   slot_line;
   logic [SLOTS-1:0]         slot_buffer;
   logic [SLOTS-1:0][2:0]    slot_epoch;
-  logic [SLOTS-1:0][7:0]    slot_count;
-  logic [SLOTS-1:0][7:0]    slot_count_next;
+  logic [SLOTS-1:0][COUNT_WIDTH-1:0] slot_count;
+  logic [SLOTS-1:0][COUNT_WIDTH-1:0] slot_count_next;
   logic [SLOTS-1:0]         slot_counting;
   logic [SLOTS-1:0]         slot_up;
   logic [SLOTS-1:0]         slot_down;
@@ -163,6 +168,7 @@ module wpq_mapper #(
   logic [SLOTS-1:0][26:0]   slot_next_source;
   logic [SLOTS-1:0]         slot_flip;
   logic [SLOTS-1:0]         slot_clear;
+  logic [SLOTS-1:0]         slot_unconfirmed;
   logic [1:0]               buffer_busy;
 
   // Translation pipeline
@@ -490,9 +496,9 @@ module wpq_mapper #(
       count_down[r] = region_ack[r] && (acknowledged_epoch == epoch[r]);
       drain_count_next[r] = drain_count[r];
       if (count_up[r] != count_down[r]) begin
-        drain_count_next[r] = drain_count[r] + {{7{count_down[r]}}, 1'b1};
+        drain_count_next[r] = drain_count[r] + {{(COUNT_WIDTH-1){count_down[r]}}, 1'b1};
       end
-      count_open[r] = ((drain_count[r] != '0) && !((drain_count[r] == 8'd1) && count_down[r] && !count_up[r]))
+      count_open[r] = ((drain_count[r] != '0) && !((drain_count[r] == COUNT_WIDTH'(1)) && count_down[r] && !count_up[r]))
                    || (count_up[r] && !count_down[r]);
     end
   end
@@ -505,10 +511,10 @@ module wpq_mapper #(
                   && (acknowledged_epoch == slot_epoch[m]);
       slot_count_next[m] = slot_count[m];
       if (slot_up[m] != slot_down[m]) begin
-        slot_count_next[m] = slot_count[m] + {{7{slot_down[m]}}, 1'b1};
+        slot_count_next[m] = slot_count[m] + {{(COUNT_WIDTH-1){slot_down[m]}}, 1'b1};
       end
       slot_drained[m] = (slot_count[m] == '0) && !slot_up[m];
-      slot_open[m] = slot_counting[m] && (((slot_count[m] != '0) && !((slot_count[m] == 8'd1) && slot_down[m] && !slot_up[m]))
+      slot_open[m] = slot_counting[m] && (((slot_count[m] != '0) && !((slot_count[m] == COUNT_WIDTH'(1)) && slot_down[m] && !slot_up[m]))
                                        || (slot_up[m] && !slot_down[m]));
     end
   end
@@ -553,7 +559,7 @@ module wpq_mapper #(
   // multiplexer hands the region's count to the slot.
   logic [3:0] flip_region;
   logic [2:0] flip_epoch;
-  logic [7:0] flip_count;
+  logic [COUNT_WIDTH-1:0] flip_count;
 
   always_comb begin
     region_flip = '0;
@@ -769,16 +775,31 @@ module wpq_mapper #(
   // Use buffer 1 while buffer 0 is taken
   assign free_buffer = buffer_busy[0];
 
+  // Stop moves at a resynchronization until the core reset, because the
+  // sequencer may have lost a move's write and the mapping is then put back
+  logic moves_stopped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moves_stopped <= 1'b0;
+    end else if (media_resync) begin
+      moves_stopped <= 1'b1;
+    end
+  end
+
   // Send the reads and the writes of one region in the order of its moves.
-  // Each write goes to the source line of the move ahead, and the buffers
-  // are taken in the order of the reads, so the oldest move always gets one.
+  // Each write goes to the source line of the move ahead, so it waits for
+  // that move's acknowledgment, and at most one move of a region is mapped
+  // and unacknowledged. The buffers are taken in the order of the reads, so
+  // the oldest move always gets one.
   always_comb begin
     for (int m = 0; m < SLOTS; m++) begin
       logic [1:0] ahead;
       ahead = slot_ahead[m];
-      read_ready[m] = (slot_state[m] == SLOT_READ) && !(&buffer_busy)
+      read_ready[m] = !moves_stopped && (slot_state[m] == SLOT_READ) && !(&buffer_busy)
                    && (!slot_ahead_valid[m] || (slot_state[ahead] >= SLOT_READ_WAIT));
-      write_ready[m] = (slot_state[m] == SLOT_WRITE) && (!slot_ahead_valid[m] || (slot_state[ahead] >= SLOT_ACK_WAIT));
+      write_ready[m] = !moves_stopped && (slot_state[m] == SLOT_WRITE)
+                    && (!slot_ahead_valid[m] || (slot_state[ahead] == SLOT_DONE));
     end
   end
 
@@ -881,6 +902,46 @@ module wpq_mapper #(
   assign mapped_region = slot_region[mapped_slot];
   assign mapped_source = slot_source[mapped_slot];
   assign mapped_wrap = slot_wrap[mapped_slot];
+
+  // Put back the mapping of a move whose write was never acknowledged. Once
+  // moves are stopped no acknowledgment of a lost write can come, and the
+  // undo takes the register load in a cycle with no mapping or register write.
+  logic        undo;
+  logic        undo_found;
+  logic [1:0]  undo_slot;
+  logic [3:0]  undo_region;
+  logic [26:0] undo_source;
+  logic        undo_wrap;
+
+  always_comb begin
+    undo_found = 1'b0;
+    undo_slot = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if (!undo_found && slot_unconfirmed[m]) begin
+        undo_found = 1'b1;
+        undo_slot = 2'(m);
+      end
+    end
+  end
+
+  assign undo = moves_stopped && undo_found && !mapped && !(map_register_valid && map_register_write);
+  assign undo_region = slot_region[undo_slot];
+  assign undo_source = slot_source[undo_slot];
+  assign undo_wrap = slot_wrap[undo_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_unconfirmed <= '0;
+    end else begin
+      for (int m = 0; m < SLOTS; m++) begin
+        if (mapped && (mapped_slot == 2'(m))) begin
+          slot_unconfirmed[m] <= 1'b1;
+        end else if ((move_ack && (move_ack_id == 2'(m))) || (undo && (undo_slot == 2'(m)))) begin
+          slot_unconfirmed[m] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // Move slots
 
@@ -1131,7 +1192,8 @@ module wpq_mapper #(
   logic [REGIONS-1:0] key2_load;
   logic [REGIONS-1:0] write_select;
 
-  // Advance gap, and start at the wrap, as a destination write is taken
+  // Advance gap, and start at the wrap, as a destination write is taken, and
+  // take both back at an undo
   always_comb begin
     if (!rst_n) begin
       start_value = '0;
@@ -1140,6 +1202,10 @@ module wpq_mapper #(
     end else if (mapped) begin
       start_value = mapped_source[25:0];
       gap_value = mapped_wrap ? LINES : mapped_source;
+      key_value = map_register_wdata[12:0];
+    end else if (undo) begin
+      start_value = undo_source[25:0] - 26'd1;
+      gap_value = undo_wrap ? 27'd0 : undo_source + 27'd1;
       key_value = map_register_wdata[12:0];
     end else begin
       start_value = map_register_wdata[25:0];
@@ -1150,9 +1216,10 @@ module wpq_mapper #(
 
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
-      region_mapped[r] = mapped && (mapped_region == 4'(r));
+      region_mapped[r] = (mapped && (mapped_region == 4'(r))) || (undo && (undo_region == 4'(r)));
       write_select[r] = register_write && (map_register_region == 4'(r));
-      start_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_START)) || (region_mapped[r] && mapped_wrap);
+      start_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_START))
+                  || (region_mapped[r] && (mapped ? mapped_wrap : undo_wrap));
       gap_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_GAP)) || region_mapped[r];
       key0_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_KEY0));
       key1_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_KEY1));
@@ -1209,7 +1276,7 @@ module wpq_mapper #(
     logic [12:0] region_key0;
     logic [12:0] region_key1;
     logic [12:0] region_key2;
-    logic [7:0]  count;
+    logic [COUNT_WIDTH-1:0] count;
     logic [6:0]  count_interval;
 
     wpq_clock_gate u_start_gate (
@@ -1286,7 +1353,7 @@ module wpq_mapper #(
       if (!rst_n || region_flip[r]) begin
         count <= '0;
       end else begin
-        count <= count + {{7{count_down[r]}}, 1'b1};
+        count <= count + {{(COUNT_WIDTH-1){count_down[r]}}, 1'b1};
       end
     end
 
@@ -1312,9 +1379,12 @@ module wpq_mapper #(
     assign interval_count[r] = count_interval;
   end
 
+  // Hold from the selection that brings the second owed move, because the
+  // count of owed moves lags that selection by one cycle and the drain would
+  // confirm one more write of the region in between.
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
-      region_hold[r] = move_enable && (owed[r] == 2'd2);
+      region_hold[r] = move_enable && ((owed[r] == 2'd2) || ((owed[r] == 2'd1) && move_due[r]));
     end
   end
 

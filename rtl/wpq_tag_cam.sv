@@ -29,6 +29,7 @@ module wpq_tag_cam #(
   // Drain
   input  logic             pick_enable,
   output logic             eligible_any,
+  output logic             pinned_any,
   output logic             select_valid,
   output logic             select_confirm,
   output logic [29:0]      select_address,
@@ -298,7 +299,8 @@ module wpq_tag_cam #(
   // Registered eligibility
 
   // A newly allocated entry becomes eligible one cycle later. Entries pinned by a host read in stage S or D
-  // next cycle, the entry being picked and the entry in stage T are left out.
+  // next cycle, the entry being picked and the entry in stage T are left out. The drain's starvation count
+  // also sees the pinned entries, which only a pause in host reads can free.
   logic [ENTRIES-1:0] eligible_next;
   logic [ENTRIES-1:0] region_held;
 
@@ -313,10 +315,12 @@ module wpq_tag_cam #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible <= '0;
+      pinned_any <= 1'b0;
       pick <= '0;
       pick_valid <= 1'b0;
     end else begin
       eligible <= eligible_next;
+      pinned_any <= (pending & ((m_read ? match : '0) | s_pin) & ~held & ~region_held) != '0;
       pick <= pick_vector;
       pick_valid <= pick_vector != '0;
     end

@@ -58,7 +58,12 @@ reason = "held stable by the requester while csr_req is high, and captured in co
 scheme = "qualified"
 from = ["u_csr_cdc.held_rdata"]
 to = ["u_csr_cdc.csr_rdata"]
-reason = "read data held in core_clk from before the acknowledgment until the request falls, and captured in csr_clk only on the synchronized acknowledgment"
+reason = "read data held in core_clk from before the acknowledgment until the request falls, kept through a core reset, and captured in csr_clk only on the synchronized acknowledgment while the core is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.ack_cleared"]
+reason = "register-port flag that core_ack has been seen low since the core reset, two-flop synchronizer into core_clk"
 
 # Resets, asserted asynchronously and released through their own two-flop
 # synchronizers. The shift mode only shifts the chains, with the
@@ -69,6 +74,13 @@ from = ["core_rst_n"]
 to = ["u_core_reset.stages"]
 modes = ["func"]
 reason = "core reset, synchronized in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_active.stages"]
+modes = ["func"]
+reason = "core reset, synchronized in csr_clk to hold off the register port's capture while the core is in reset"
 
 [[crossing]]
 scheme = "reset"
