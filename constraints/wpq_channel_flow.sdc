@@ -10,6 +10,11 @@ source $::env(WPQ_FUNC_SDC)
 # through their synchronizers.
 unset_case_analysis [get_ports scan_en]
 
+# Give the scan enable a csr_clk delay as well, as the shift constraints do, so
+# that hold repair also covers the register-port chain.
+set_input_delay {*}$csr_outside -max $csr_half -add_delay [get_ports scan_en]
+set_input_delay {*}$csr_outside -min 0 -add_delay [get_ports scan_en]
+
 # Drop setup checks from the scan enable. It is held low in functional mode,
 # and in shift mode its paths have the 10 ns shift period, which the shift
 # constraints time at sign-off. Timed at the core period here, its 12,000

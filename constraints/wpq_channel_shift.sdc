@@ -21,8 +21,8 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# Shift mode holds the scan enable high, so every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths to the scan flops and to the
+# clock gates' test enables are timed at the shift period.
 # Test mode high hands the reset pins straight to the flops.
 set_case_analysis 1 [get_ports scan_mode]
 # The core reset is held inactive while the chains shift. In test mode it would
@@ -66,6 +66,11 @@ set_input_delay {*}$csr_outside -max $csr_half $csr_inputs
 set_input_delay {*}$csr_outside -min 0 $csr_inputs
 set_output_delay {*}$csr_outside -max $csr_half $csr_outputs
 set_output_delay {*}$csr_outside -min 0 $csr_outputs
+
+# Time the scan enable from csr_clk as well, because it also reaches the
+# register-port chain, which shifts on csr_clk.
+set_input_delay {*}$csr_outside -max $csr_half -add_delay [get_ports scan_en]
+set_input_delay {*}$csr_outside -min 0 -add_delay [get_ports scan_en]
 
 # Register-port crossings. Each path between the clocks ends on a two-flop
 # synchronizer or carries data that the four-phase handshake holds stable, so
