@@ -65,12 +65,14 @@ global_connect
 # Give every trunk pin room for its via stack to M5 (flow/trunk_stacks.tcl):
 # tree cells move along their rows by whole sites and are held FIRM, and
 # legalisation then places the other cells around them.
-source $::env(WPQ_FLOW_DIR)/trunk_guides.tcl
-source $::env(WPQ_FLOW_DIR)/trunk_stacks.tcl
-detailed_placement
-trunk_stack_cells_clear [ord::get_db_block] [trunk_guide_nets [ord::get_db_block]]
-detailed_placement
-check_placement -verbose
+if {$::env(WPQ_TRUNK)} {
+    source $::env(WPQ_FLOW_DIR)/trunk_guides.tcl
+    source $::env(WPQ_FLOW_DIR)/trunk_stacks.tcl
+    detailed_placement
+    trunk_stack_cells_clear [ord::get_db_block] [trunk_guide_nets [ord::get_db_block]]
+    detailed_placement
+    check_placement -verbose
+}
 
 # Read the constraints again, so port delays follow the built tree
 set ::clock_tree_built 1

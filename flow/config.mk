@@ -73,6 +73,10 @@ export POST_DETAIL_PLACE_TCL = $(WPQ_FLOW_DIR)/supplies.tcl
 
 # Clock tree. Timing is repaired in the post-tree hook, once the port delays
 # have been read again against the built tree.
+# The clock trunk's own stage: 1 moves the tree cells for their via stacks
+# after the tree, routes the trunk alone and holds it through the signal
+# route. At 0 the trunk is routed with the signals.
+export WPQ_TRUNK = 0
 export PRE_CTS_TCL = $(WPQ_FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(WPQ_FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -134,6 +134,9 @@ FLOW_GRT_SLEW_MARGIN := 35
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLEW_MARGIN=$(FLOW_GRT_SLEW_MARGIN) do-grt
 
+# The trunk stage's switch, from the flow settings
+FLOW_TRUNK := $(shell sed -n 's/^export WPQ_TRUNK *= *//p' flow/config.mk)
+
 # The clock trunk routed alone, with M2 to M4 closed to it except a via
 # stack window at each tree pin (flow/trunk_route.tcl). Its wiring is laid as
 # fixed wire ahead of the signals' detailed route.
@@ -144,7 +147,7 @@ $(FLOW_RESULTS)/5_2_0_trunk.txt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/trun
 # (flow/route_prepare.tcl, flow/route_finish.tcl), then the router's rule
 # check over the whole block (flow/route_check.tcl), and filler cells. The
 # routed database is kept as 5_route.odb.
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_0_trunk.txt $(FLOW_STAMPS)/route.sha256
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(if $(filter 1,$(FLOW_TRUNK)),$(FLOW_RESULTS)/5_2_0_trunk.txt) $(FLOW_STAMPS)/route.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route
 
 $(FLOW_STAMPS)/route_check.ok: $(FLOW_RESULTS)/5_2_route.odb flow/route_check.tcl
