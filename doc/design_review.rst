@@ -321,8 +321,11 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - ``csr_ack`` is also ANDed with the output of the ``csr_clk`` reset
        synchronizer, which the pin clears at once, so it falls with the pin
        and stays low until the port logic leaves reset. The acknowledge
-       synchronizer has no reset, so the first access after a short reset is
-       answered at the first edge out of reset.
+       synchronizer has no reset, so a request held high across a short reset
+       is answered at the first edge out of reset. The core side keeps the
+       old acknowledgment until it sees ``csr_req`` low, so the interface
+       specification has ``csr_req`` kept low until the port logic has left
+       reset.
      - ``+test=csr_reset,map_restore``: "register-port reset 0" to "5",
        which passed at seeds 1 to 100.
 

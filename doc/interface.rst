@@ -172,11 +172,11 @@ changes that read's data.
 reset, while ``CONTROL[1]`` (mapping valid) is low, while the read buffers,
 barrier slots, free entries or command-queue space could not cover every
 request still in the pipeline, while four barriers wait, while the current
-barrier epoch has 3,072 writes not yet acknowledged, and for one cycle after
-the drain or a media return has waited 16 cycles. A reserved-opcode request
-takes a read buffer as its response slot, so it counts against the 16 read
-buffers as a read does. You must not rely on any pattern of ``host_req_ready``
-beyond the bounds below.
+barrier epoch has 3,072 writes not yet acknowledged, so that an epoch holds at
+most 3,074, and for one cycle after the drain or a media return has waited 16
+cycles. A reserved-opcode request takes a read buffer as its response slot, so
+it counts against the 16 read buffers as a read does. You must not rely on any
+pattern of ``host_req_ready`` beyond the bounds below.
 
 Response order
 ^^^^^^^^^^^^^^
@@ -499,7 +499,8 @@ the host port, only in the number of media writes.
        later read sees the merge. If the earlier write's entry is still
        Pending at the later write's stage M, the two coalesce into one media
        write. Otherwise they reach the media as two writes in acceptance
-       order. Back-to-back writes always coalesce, with no bubble.
+       order. Back-to-back writes coalesce with no bubble, unless the
+       earlier one joined an entry that the drain selected in the same cycle.
    * - Read after write to one line, distance 0 to 4 and more
      - The read sees the write. It is a full hit, a partial hit merged with
        media data, or a miss sent to the media behind the write's drain,
@@ -655,11 +656,11 @@ the register-port logic leaves reset, four ``csr_clk`` edges after the pin
 rises. Every register and all host and media traffic are unaffected. An access
 that reached the core before the reset is carried out there, and the core
 drops its acknowledgment when it sees ``csr_req`` low. Keep ``csr_req`` low
-during the reset. A request held high across it is acknowledged after the
-release and carried out only once. A request raised as the pin rises, or
-later, is served normally. When it rises before the register-port logic has
-left reset, ``csr_ack`` rises within four ``csr_clk`` cycles of the end of the
-reset instead of four cycles of ``csr_req``.
+from the reset until the register-port logic has left reset, or hold a request
+high across the reset. A request held high across it is acknowledged after the
+release and carried out only once. A request raised earlier can take the
+acknowledgment and read data of the access before the reset, and a write
+raised then is not carried out.
 
 The synchronizer that brings the core's acknowledgment into ``csr_clk`` has
 no reset. It follows a signal that a register-port reset keeps, so it holds

@@ -132,10 +132,11 @@ counted by region epoch (Mapper and attack detector).
 
 Every request is covered at acceptance for what it will need.
 ``host_req_ready`` is registered and counts every request still in the
-pipeline, so nothing is claimed after the port could have stopped. A read or a
-reserved-opcode request binds a read buffer in stage M, and that buffer is
-also its response slot. A barrier waits in one of four barrier slots. Edge n
-ends cycle n.
+pipeline, so nothing is claimed after the port could have stopped. The one
+exception is the barrier-epoch limit below, which counts only the writes
+already allocated. A read or a reserved-opcode request binds a read buffer in
+stage M, and that buffer is also its response slot. A barrier waits in one of
+four barrier slots. Edge n ends cycle n.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +205,8 @@ as long as the table below gives.
        port, the media read (40 +- 20 cycles) and the wait for the response
        path, about 75 cycles at the longest media read
    * - Reserved opcode
-     - until its error response is taken
+     - until its error response enters the response register or the register
+       behind it
 
 ``host_req_ready`` is raised only while the free buffers number at least one
 more than the buffer bound in stage M and the request that may be accepted at
@@ -245,8 +247,9 @@ Barrier epochs are numbered modulo 8 (three bits of the media tag). At most
 five are counted at once, the four of waiting barriers and the current one,
 so an epoch is never reused while its count is open. Each epoch's count is 12
 bits wide. The port is held once the current epoch has 3,072 writes not yet
-acknowledged, so that a count cannot wrap while the sequencer withholds
-acknowledgments.
+acknowledged, so that an epoch holds at most 3,074 (the two requests in stages
+A and M are not counted) and its count cannot wrap while the sequencer
+withholds acknowledgments.
 
 Media reads, drain writes and move commands share one command path. One
 command per cycle enters the translation pipeline, and that slot goes, in
@@ -536,9 +539,9 @@ at most 24 registers within 30 um, with no tree below it, so every gated
 register is one gate below a leaf and the gated nets route as signals. Each
 SRAM's clock pins get a leaf of their own, a buffer beside the pins fed from
 the nearest tap, which clocks the SRAM about one tree level ahead of its
-slice's registers and gives its inputs their 50 ps of hold. Port registers
-are held within 30 ps of the mean clock arrival. ``csr_clk`` (10 ns,
-asynchronous to ``core_clk``) has a small tree at the west end.
+slice's registers and gives its inputs their 50 ps of hold. Port registers are
+held within 5% of the period (55.6 ps) of the mean clock arrival. ``csr_clk``
+(10 ns, asynchronous to ``core_clk``) has a small tree at the west end.
 
 Scan chains are ordered by clock net after the gates are cloned, so that
 neighbours on a chain share a gate and see no skew on their scan path.
@@ -566,18 +569,22 @@ without ``media_wr_valid``.
 
 ``csr_ack`` is ANDed with the synchronizer's output as well, so it falls as
 soon as ``csr_rst_n`` falls. The timed reset alone would leave an
-acknowledgment from before the reset visible for up to three edges, and a
-request raised just after a short reset would take it, with the read data of
-the earlier access. The synchronizer's output stays low until the second
-edge after the pin rises, and the timed reset is low from the second edge
-after the pin falls, so the two gates hold ``csr_ack`` low without a gap
-until the register-port logic leaves reset. The register port has a single
-handshake output, so an acknowledge that falls between edges cannot split a
-transfer the way the media port's two valids could. The synchronizer that
-brings the core's acknowledgment into ``csr_clk`` has no reset, because it
-only follows a signal that the register-port reset keeps. A request that
-the core has answered during a short reset is then acknowledged at the first
-edge after the port logic leaves reset.
+acknowledgment from before the reset visible for up to three edges. The
+synchronizer's output stays low until the second edge after the pin rises,
+and the timed reset is low from the second edge after the pin falls, so the
+two gates hold ``csr_ack`` low without a gap until the register-port logic
+leaves reset. The register port has a single handshake output, so an
+acknowledge that falls between edges cannot split a transfer the way the
+media port's two valids could. The gates do not reach the core side, which
+keeps the acknowledgment and read data of the last access until it sees
+``csr_req`` low. A request raised before the core has seen ``csr_req`` low
+takes them, which is why the interface specification (section "Register-port
+reset alone") has you keep ``csr_req`` low until the register-port logic has
+left reset. The synchronizer that brings the core's acknowledgment into
+``csr_clk`` has no reset, because it only follows a signal that the
+register-port reset keeps. A request held high across a short reset and
+answered by the core is then acknowledged at the first edge after the port
+logic leaves reset.
 
 The reset epoch in the media tag is the one bit that a core reset does not
 clear. It toggles instead, so that acknowledgments and returns of commands
@@ -931,8 +938,9 @@ Repair after routing
 The flow repairs setup 25 ps past zero and slew 20% inside the Liberty limit
 before routing, because the extracted routed block reads worse than the
 global-route estimate (the tag match by 32 ps in run 16). The delay cells
-that hold the port registers within 30 ps of the mean arrival are placed
-after the tree, where the spread already matches the routed one.
+that hold back the port registers that arrive more than 30 ps ahead of the
+mean are placed after the tree, where the spread already matches the routed
+one.
 
 After routing, ``flow/eco.tcl`` extracts the block with the platform's rules
 and chooses threshold-voltage swaps: LVT to SLVT on failing setup paths and
