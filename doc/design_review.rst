@@ -242,8 +242,9 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        command credit returns, and the port deadlocks.
      - high
      - Already handled in the RTL: a move reserves its buffer when its read
-       command is queued, so ``media_rd_ready`` never falls for a move
-       return. The specification now states the rule.
+       command is queued, so a move return always finds its buffer and no
+       move buffer holds ``media_rd_ready`` low. The specification states
+       the rule.
      - ``+test=backpressure,move_backpressure,move_holds``: few and slow
        credits, slow reads and many misses and moves complete, and ready is
        not held low for a move return while the response path is idle.

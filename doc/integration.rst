@@ -270,7 +270,9 @@ A core reset returns the keys, start and gap of every region to their reset
 values, and the data on the media was written with the old mapping. Firmware
 saves and restores them around every planned core reset.
 
-1. Stop host writes, send a persist barrier and wait for its response.
+1. Send a persist barrier, stop all host requests and wait for the
+   barrier's response. Host reads in flight keep ``STATUS[0]`` (queue empty)
+   at 0, so reads must stop too.
 2. Write ``CONTROL`` with move enable low, keeping the marks.
 3. Poll ``STATUS`` until bit 2 (quiesced) is set.
 4. For each region 0 to 15, write ``REGION`` and read ``START``, ``GAP`` and

@@ -145,7 +145,9 @@ accepted. Requests take effect in acceptance order.
      - status 0 with the data. Bytes not named in ``be`` carry no defined
        value.
    * - 1 write
-     - ``addr``, ``data``, and ``be`` selecting the bytes written
+     - ``addr``, ``data``, and ``be`` selecting the bytes written. A write
+       that enables no byte is handled like any other, and an entry that it
+       alone wrote reaches the media as a write with no byte enabled.
      - none
    * - 2 persist barrier
      - ``tag`` only. Address, data and enables are ignored.
@@ -174,9 +176,11 @@ barrier slots, free entries or command-queue space could not cover every
 request still in the pipeline, while four barriers wait, while the current
 barrier epoch has 3,072 writes not yet acknowledged, so that an epoch holds at
 most 3,074, and for one cycle after the drain or a media return has waited 16
-cycles. A reserved-opcode request takes a read buffer as its response slot, so
-it counts against the 16 read buffers as a read does. You must not rely on any
-pattern of ``host_req_ready`` beyond the bounds below.
+cycles. A barrier holds one of the four barrier slots until its response
+enters the response register or the register behind it. A reserved-opcode
+request takes a read buffer as its response slot, so it counts against the 16
+read buffers as a read does. You must not rely on any pattern of
+``host_req_ready`` beyond the bounds below.
 
 Response order
 ^^^^^^^^^^^^^^
@@ -409,10 +413,11 @@ ignores writes. Fields not listed read 0 and ignore writes.
    * - 0x08
      - ``STATUS``
      - RO, W1C
-     - [0] queue empty; [1] mapper idle; [2] quiesced (move enable low,
-       mapper idle, queue empty); [3] write refused (sticky, write 1 to
-       clear); [4] media resynchronized (sticky, write 1 to clear); [14:8]
-       occupancy; [18:16] barriers waiting
+     - [0] queue empty (no entry in use, no request in stage M and no media
+       command waiting to be sent); [1] mapper idle; [2] quiesced (move
+       enable low, mapper idle, queue empty); [3] write refused (sticky,
+       write 1 to clear); [4] media resynchronized (sticky, write 1 to
+       clear); [14:8] occupancy; [18:16] barriers waiting
    * - 0x0C
      - ``DROPPED``
      - RO, clear on write
@@ -440,7 +445,8 @@ ignores writes. Fields not listed read 0 and ignore writes.
    * - 0x24, 0x28, 0x2C
      - ``KEY0`` to ``KEY2``
      - RW, quiesced
-     - [12:0] Feistel round keys
+     - [12:0] Feistel round key. ``KEY0``, ``KEY1`` and ``KEY2`` are the
+       keys of the first, second and third rounds.
    * - 0x30
      - ``DETECT``
      - RO
@@ -452,7 +458,7 @@ ignores writes. Fields not listed read 0 and ignore writes.
 
 A write to a quiesced-only register while the block is not quiesced is
 dropped and sets ``STATUS[3]``. The access is still acknowledged as usual.
-A ``GAP`` value above 2^26 is stored as 2^26.
+A ``GAP`` write of any value above 2^26, bits 31:27 included, stores 2^26.
 
 Occupancy counts the entries that are not Free. The drain keeps the Pending
 count at the low mark while it can, and above the high mark the drain counts
@@ -529,7 +535,8 @@ the host port, only in the number of media writes.
    * - Barrier on an empty queue with nothing unacknowledged
      - Answered without waiting on the media.
    * - Fifth barrier while four wait
-     - Accepted only after the oldest is answered, ``host_req_ready`` low
+     - Accepted only after the oldest barrier's response has entered the
+       response register or the register behind it, ``host_req_ready`` low
        until then.
    * - Gap move and drains of its line
      - Drains of the moving line are not selected while the move runs, and
@@ -586,7 +593,11 @@ the host port, only in the number of media writes.
 
 A host read translated while firmware rewrites a region's mapping uses the
 values that the registers hold as it enters the translation pipeline.
-Firmware restores the mapping before host traffic resumes.
+Firmware restores the mapping before host traffic resumes. Write ``START``,
+``GAP`` and the keys only at power-on or to restore the mapping that the data
+on the media was written with, because reads use the registers as they stand
+and lines written under another mapping would be read from other physical
+lines.
 
 Resets
 ------
@@ -641,11 +652,12 @@ reserved opcode gets its error response, and a read misses and goes to the
 media once the credit handshake has completed and the sequencer has granted
 credits. No media command is sent before the first credit.
 
-If ``csr_req`` is high when a core reset ends, the core carries the access
-out after the reset, a second time if it had already done so, and
-``csr_ack`` rises, or stays high, as usual. An access not yet acknowledged
-when the core reset is asserted is acknowledged only after the reset.
-Firmware therefore completes its accesses before asserting the core reset.
+If ``csr_req`` is high when a core reset ends, the core carries the access out
+after the reset, a second time if it had already done so, and ``csr_ack``
+rises within six ``csr_clk`` cycles of ``core_rst_n`` rising, or stays high.
+An access not yet acknowledged when the core reset is asserted is acknowledged
+only after the reset. Firmware therefore completes its accesses before
+asserting the core reset.
 
 Register-port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -444,16 +444,16 @@ registers in the cycle that a command enters it.
 
 Each region has an attack detector as described in "Practical and Secure
 PCM-Based Main-Memory System via Online Attack Detection", section Practical
-Attack Detection. It holds a four-entry LRU
-stack of line addresses, filled on a miss with probability 1/256 from a
-free-running LFSR, and 16-bit hit and write counters that are both halved when
-the write counter saturates. The distance estimate is writes over hits,
-computed by one iterative divider common to the regions, once per saturation.
-The four-entry stack covers the window of 128 writes that the same document
-evaluates in section Evaluation of Attack Detector. The gap-move interval is
-the smaller of 128 and the estimate, and at least 1, which is the rule of its
-section Scalable Approach for 16 regions.
-Zero hits give an interval of 128.
+Attack Detection. It holds a four-entry LRU stack of line addresses, filled on
+a miss with probability 1/256 from a free-running LFSR, and 16-bit hit and
+write counters. At the drain write that brings the write counter to 65,535,
+both counters are halved, rounding down, the hit count with that write
+included. The distance estimate is writes over hits, computed by one iterative
+divider common to the regions, once per saturation. The four-entry stack
+covers the window of 128 writes that the same document evaluates in section
+Evaluation of Attack Detector. The gap-move interval is the smaller of 128 and
+the estimate, and at least 1, which is the rule of its section Scalable
+Approach for 16 regions. Zero hits give an interval of 128.
 
 The detector and the interval counter of a region see every drain write to
 it. Gap-move writes are not counted. A region owes a move from the drain
@@ -495,14 +495,15 @@ ahead and waits for its own epoch, so a region that starts at full rate can
 be held for up to about 110 cycles while its second move falls due (seen
 before the measurement window of ``+test=one_region``).
 
-A move reserves a free buffer before its source read enters the
-command path and releases it when its destination write enters. The write's
-data leaves the buffer before any later read can return into it, because the
-media port keeps command order. A move's read return therefore always finds
-its buffer, and ``media_rd_ready`` never falls for a move return. At most two
-of the four moves are between their read and their write. Reads in region
-order also keep the buffers from deadlock, because the oldest move of a
-region that has not written always holds a buffer or gets the next one.
+A move reserves a free buffer before its source read enters the command path
+and releases it when its destination write enters. The write's data leaves the
+buffer before any later read can return into it, because the media port keeps
+command order. A move's read return therefore always finds its buffer, so no
+move buffer holds ``media_rd_ready`` low. Like any return, it waits while the
+response path is busy. At most two of the four moves are between their read
+and their write. Reads in region order also keep the buffers from deadlock,
+because the oldest move of a region that has not written always holds a buffer
+or gets the next one.
 
 While move enable is low, no move starts, no region owes more moves and
 ``region_hold`` is zero, so no drain waits for an owed move. Moves in flight
@@ -605,7 +606,9 @@ restarts it and sets ``STATUS[4]``.
 
 The register port crosses with a four-phase level handshake through two-flop
 synchronizers. The requester holds address and data, and the core holds read
-data until the request falls.
+data until the request falls. A core reset clears the core side, so a request
+still high when it ends is carried out again, and ``csr_ack`` rises within
+six ``csr_clk`` cycles of ``core_rst_n`` rising, or stays high.
 
 Clock gating uses ``wpq_clock_gate``, an ICG cell with ``scan_en`` on its test
 enable, per slice stage, per tag entry, per read buffer, per region and per

@@ -323,10 +323,11 @@ unmapped address reads 0 and ignores writes.
    * - 0x08
      - ``STATUS``
      - RO, W1C
-     - [0] queue empty; [1] mapper idle; [2] quiesced (move enable low,
-       mapper idle, queue empty); [3] write refused (sticky, write 1 to
-       clear); [4] media resynchronized (sticky, write 1 to clear); [14:8]
-       occupancy; [18:16] barriers waiting
+     - [0] queue empty (no entry in use, no request in stage M and no media
+       command waiting to be sent); [1] mapper idle; [2] quiesced (move
+       enable low, mapper idle, queue empty); [3] write refused (sticky,
+       write 1 to clear); [4] media resynchronized (sticky, write 1 to
+       clear); [14:8] occupancy; [18:16] barriers waiting
    * - 0x0C
      - ``DROPPED``
      - RO, clear on write
@@ -354,7 +355,8 @@ unmapped address reads 0 and ignores writes.
    * - 0x24, 0x28, 0x2C
      - ``KEY0`` to ``KEY2``
      - RW, quiesced
-     - [12:0] Feistel round keys
+     - [12:0] Feistel round key. ``KEY0``, ``KEY1`` and ``KEY2`` are the
+       keys of the first, second and third rounds.
    * - 0x30
      - ``DETECT``
      - RO
@@ -373,7 +375,8 @@ Randomizer
 
 The 26-bit line is split into a left half ``line[25:13]`` and a right half
 ``line[12:0]``. Each of the three rounds maps ``(L, R)`` to ``(R, L ^ F(R, K))``
-with the round's key. With ``y = x ^ k`` and 13-bit left rotation ``rotl``,
+with its key ``K``. ``KEY0``, ``KEY1`` and ``KEY2`` are the keys of the first,
+second and third rounds. With ``y = x ^ k`` and 13-bit left rotation ``rotl``,
 ``F(x, k) = y ^ rotl(y, 7) ^ (rotl(y, 1) & rotl(y, 2))``. The inverse runs the
 rounds in reverse order. After the third round the randomized line is
 ``{L, R}``.
