@@ -271,8 +271,8 @@ values, and the data on the media was written with the old mapping. Firmware
 saves and restores them around every planned core reset.
 
 1. Send a persist barrier, stop all host requests and wait for the
-   barrier's response. Host reads in flight keep ``STATUS[0]`` (queue empty)
-   at 0, so reads must stop too.
+   barrier's response. Host reads in flight can hold ``STATUS[0]`` (queue
+   empty) at 0, so reads are stopped too.
 2. Write ``CONTROL`` with move enable low, keeping the marks.
 3. Poll ``STATUS`` until bit 2 (quiesced) is set.
 4. For each region 0 to 15, write ``REGION`` and read ``START``, ``GAP`` and
