@@ -573,8 +573,9 @@ module wpq_drain #(
 
   // Host reads own the slot and the SRAM read port. Hold host_req_ready low for one cycle after 16 cycles in
   // which a media return was not taken, and for three cycles after 16 in which the drain had work under
-  // pressure and was blocked. An entry that host reads keep pinned is work too. Three cycles with no read in
-  // stage M free a pinned entry, make it eligible and let the drain pick it.
+  // pressure and was blocked. A Pending entry that host reads keep pinned counts as blocked work in every
+  // cycle, also between reads. Three cycles with no read in stage M free it, make it eligible and let the
+  // drain pick it.
   logic       head_ready;
   logic       drain_blocked;
   logic [3:0] drain_wait;
@@ -584,7 +585,7 @@ module wpq_drain #(
   logic [1:0] starve_left;
 
   assign head_ready = (queue_count != '0) && head_drain && (command_credits != '0) && (write_credits != '0);
-  assign drain_blocked = pressure && m_read && (eligible_any || pinned_any || head_ready);
+  assign drain_blocked = pressure && ((m_read && (eligible_any || head_ready)) || pinned_any);
   assign drain_starved = drain_blocked && (drain_wait == 4'd15);
   assign return_starved = return_waiting && (return_wait == 4'd15);
   assign starve_hold = drain_starved || return_starved || (starve_left != '0);

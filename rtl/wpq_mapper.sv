@@ -912,6 +912,7 @@ module wpq_mapper #(
   logic [3:0]  undo_region;
   logic [26:0] undo_source;
   logic        undo_wrap;
+  logic [26:0] undo_line;
 
   always_comb begin
     undo_found = 1'b0;
@@ -928,6 +929,9 @@ module wpq_mapper #(
   assign undo_region = slot_region[undo_slot];
   assign undo_source = slot_source[undo_slot];
   assign undo_wrap = slot_wrap[undo_slot];
+
+  // Gap returns to the source plus one, or start to the source less one at the wrap
+  assign undo_line = undo_source + (undo_wrap ? 27'h7FF_FFFF : 27'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1204,8 +1208,8 @@ module wpq_mapper #(
       gap_value = mapped_wrap ? LINES : mapped_source;
       key_value = map_register_wdata[12:0];
     end else if (undo) begin
-      start_value = undo_source[25:0] - 26'd1;
-      gap_value = undo_wrap ? 27'd0 : undo_source + 27'd1;
+      start_value = undo_line[25:0];
+      gap_value = undo_wrap ? 27'd0 : undo_line;
       key_value = map_register_wdata[12:0];
     end else begin
       start_value = map_register_wdata[25:0];
@@ -1353,7 +1357,7 @@ module wpq_mapper #(
       if (!rst_n || region_flip[r]) begin
         count <= '0;
       end else begin
-        count <= count + {{(COUNT_WIDTH-1){count_down[r]}}, 1'b1};
+        count <= drain_count_next[r];
       end
     end
 

@@ -300,7 +300,7 @@ module wpq_tag_cam #(
 
   // A newly allocated entry becomes eligible one cycle later. Entries pinned by a host read in stage S or D
   // next cycle, the entry being picked and the entry in stage T are left out. The drain's starvation count
-  // also sees the pinned entries, which only a pause in host reads can free.
+  // also sees a read hit in stage M or S, whose entry only a pause in host reads can free.
   logic [ENTRIES-1:0] eligible_next;
   logic [ENTRIES-1:0] region_held;
 
@@ -320,7 +320,7 @@ module wpq_tag_cam #(
       pick_valid <= 1'b0;
     end else begin
       eligible <= eligible_next;
-      pinned_any <= (pending & ((m_read ? match : '0) | s_pin) & ~held & ~region_held) != '0;
+      pinned_any <= read_hit || s_read_host;
       pick <= pick_vector;
       pick_valid <= pick_vector != '0;
     end
