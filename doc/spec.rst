@@ -448,19 +448,25 @@ Attack Detection. It holds a four-entry LRU stack of line addresses, filled on
 a miss with probability 1/256 from a free-running LFSR, and 16-bit hit and
 write counters. At the drain write that brings the write counter to 65,535,
 both counters are halved, rounding down, the hit count with that write
-included. The distance estimate is writes over hits, computed by one iterative
-divider common to the regions, once per saturation. The four-entry stack
-covers the window of 128 writes that the same document evaluates in section
-Evaluation of Attack Detector. The gap-move interval is the smaller of 128 and
-the estimate, and at least 1, which is the rule of its section Scalable
-Approach for 16 regions. Zero hits give an interval of 128.
+included. One iterative divider, common to the regions, reads both counters
+after the halving, once per saturation. The distance estimate is therefore the
+integer quotient of the halved write count over the halved hit count, with any
+drain writes (and their hits) that the detector counts before the divider
+reads them. The four-entry stack covers the window of 128 writes that the same
+document evaluates in section Evaluation of Attack Detector. The gap-move
+interval is the smaller of 128 and the estimate, and at least 1, which is the
+rule of its section Scalable Approach for 16 regions. Zero hits give an
+interval of 128.
 
 The detector and the interval counter of a region see every drain write to
 it. Gap-move writes are not counted. A region owes a move from the drain
 write that reaches its interval count until that move leaves its drain wait,
-and owes at most two. Drains to a region that owes two are held until one of
-its moves leaves the drain wait, because only the region's own drains can
-still hold that move up. A move past its drain wait finishes on its own.
+and owes at most two. Drains to a region are held from the drain selection
+that brings its second owed move until one of its moves leaves the drain
+wait, because only the region's own drains can still hold that move up. The
+hold is raised as the mapper counts that selection, ahead of the owed count,
+so no later drain of the region is confirmed while it owes two. A move past
+its drain wait finishes on its own.
 
 The move engine keeps up to four moves in flight in any mix of regions, in
 four slots, with two 512-bit move buffers. One inverse unit finds the moving
@@ -485,9 +491,11 @@ Region epochs are three bits. A region has at most five live epochs, the
 current one and one held by each slot, so an epoch is never reused while it
 is counted. The region counts the drain writes of its current epoch. A move
 takes that count over when it advances the epoch and keeps it until the move
-completes, so the block has 20 counts of 8 bits (16 regions and 4 slots)
+completes, so the block has 20 counts of 14 bits (16 regions and 4 slots)
 for every live epoch. Selections and acknowledgments go to the count whose
-region and epoch they carry.
+region and epoch they carry. A count holds every drain write of its epoch
+in flight, which cannot exceed the writes of the five barrier epochs that can
+be open at once, at most 3,074 each (15,370, below 2^14).
 
 A move completes when its write is acknowledged and its own count is zero,
 one move per cycle. The region's first move after an idle spell has no move

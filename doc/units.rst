@@ -152,7 +152,9 @@ line it reserves.
    * - ``region_hold``
      - out
      - 16
-     - drains to these regions are not selected (the region owes two moves)
+     - drains to these regions are not selected (the region owes two moves,
+       or the selection that the mapper counts in this cycle brings its
+       second)
 
 A move buffer is taken when the source read is sent and freed when the
 destination write is sent, so a move return always has a free buffer. The
