@@ -175,12 +175,12 @@ reset, while ``CONTROL[1]`` (mapping valid) is low, while the read buffers,
 barrier slots, free entries or command-queue space could not cover every
 request still in the pipeline, while four barriers wait, while the current
 barrier epoch has 3,072 writes not yet acknowledged, so that an epoch holds at
-most 3,074, and for one cycle after the drain or a media return has waited 16
-cycles. A barrier holds one of the four barrier slots until its response
-enters the response register or the register behind it. A reserved-opcode
-request takes a read buffer as its response slot, so it counts against the 16
-read buffers as a read does. You must not rely on any pattern of
-``host_req_ready`` beyond the bounds below.
+most 3,074, for three cycles after the drain has waited 16 cycles, and for one
+cycle after a media return has waited 16 cycles. A barrier holds one of the
+four barrier slots until its response enters the response register or the
+register behind it. A reserved-opcode request takes a read buffer as its
+response slot, so it counts against the 16 read buffers as a read does. You
+must not rely on any pattern of ``host_req_ready`` beyond the bounds below.
 
 Response order
 ^^^^^^^^^^^^^^
@@ -254,10 +254,16 @@ full read hits included, when acknowledgments come within 90 cycles of the
 sequencer taking a write, the sequencer takes a command in every cycle that
 the block holds a credit, and no region is holding drains for owed moves
 (``CONTROL[0]`` low, or no region owing two). It rests on the starvation rule
-of the specification, which gives the drain a cycle without a host read at
-least once every 17 cycles while a barrier waits, and on the response order
-above. One such cycle serves both the pick of one entry and the row read of
-the one before it.
+of the specification, which gives the drain three cycles in a row without a
+host read at least once every 20 cycles while a barrier waits, and on the
+response order above. Each such run serves the picks of up to three entries,
+a Pending entry pinned by host reads among them, and the row reads of up to
+three picked before it, which keeps the drain within the 17 cycles for each
+entry that the table allows.
+
+The bound does not hold while full read hits on one Pending line older than
+the barrier come in every second cycle with no host read between them. The
+line's entry then stays pinned, and the barrier waits until those reads stop.
 
 .. list-table::
    :header-rows: 1

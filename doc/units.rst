@@ -254,6 +254,30 @@ Register access. ``wpq_csr`` decodes the region window and passes it on.
      - 1
      - test enable of the mapper's and the detectors' clock gates
 
+Tag CAM and drain
+-----------------
+
+The tag CAM tells the drain which entries it can pick, and which are held
+back by host reads, for the starvation count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (``wpq_tag_cam``)
+     - Width
+     - Meaning
+   * - ``eligible_any``
+     - out
+     - 1
+     - some Pending entry is eligible for a pick (registered)
+   * - ``pinned_any``
+     - out
+     - 1
+     - some Pending entry, not held for a move or in a held region, is
+       matched by a read in stage M or pinned in stage S (registered); the
+       drain counts it as work for the starvation count
+
 Register file
 -------------
 
