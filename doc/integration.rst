@@ -293,11 +293,14 @@ keys, then ``CONTROL`` as in step 7, before any host traffic.
 After an unplanned reset of the media sequencer alone, the block sets
 ``STATUS[4]``. The commands that the sequencer lost are not sent again, so a
 barrier waiting for them is never answered and the writes they carried may
-not be on the media. Firmware then writes ``CONTROL`` with move enable low,
-waits longer than the sequencer's longest acknowledgment latency so that the
-moves that can complete have done so, saves the registers as in step 4 and
-resets the core as from step 5. The host must treat writes not covered by an
-answered barrier as lost.
+not be on the media. Gap moves stay stopped until the core reset, and the
+block puts back the start and gap of every move whose destination write was
+never acknowledged (specification, hazard rule 9). Firmware then writes
+``CONTROL`` with move enable low, waits longer than the sequencer's longest
+acknowledgment latency, saves the registers as in step 4 and resets the core
+as from step 5. ``START`` and ``GAP`` read after the wait give the mapping
+that the media holds. The host must treat writes not covered by an answered
+barrier as lost.
 
 Power on the workload
 ---------------------

@@ -349,13 +349,16 @@ A reset of the sequencer alone ends with the sequencer's counts at zero and
 ``media_sync_ack`` raised while ``media_sync_req`` is low. When the block sees
 ``media_sync_ack`` high in Run, it clears both credit counters, stops sending,
 raises ``media_sync_req`` and enters Sync. It also sets ``STATUS[4]`` (media
-resynchronized). The handshake then goes on from step 3. Commands already
-taken from the command queue but not yet on the port are dropped. The block
-does not send again any command that the sequencer lost in its reset, so
-entries that wait for the acknowledgments of such commands keep waiting until
-a core reset, and a barrier behind them is not answered. Firmware that finds
-``STATUS[4]`` set must therefore reset the core, with the save and restore
-that the integration notes describe.
+resynchronized), stops gap moves until the next core reset, and puts back
+``START`` and ``GAP`` of every move whose destination write was never
+acknowledged, so that they read as the mapping that the media holds. The
+handshake then goes on from step 3. Commands already taken from the command
+queue but not yet on the port are dropped. The block does not send again any
+command that the sequencer lost in its reset, so entries that wait for the
+acknowledgments of such commands keep waiting until a core reset, and a
+barrier behind them is not answered. Firmware that finds ``STATUS[4]`` set
+must therefore reset the core, with the save and restore that the integration
+notes describe.
 
 A core reset of the block forces ``media_sync_req`` high, so the sequencer
 runs the same handshake after every core reset and needs no view of
@@ -595,7 +598,8 @@ the host port, only in the number of media writes.
    * - Sequencer reset alone in mid-traffic
      - The block resynchronizes and sets ``STATUS[4]``. Commands lost in the
        sequencer are not sent again, so their entries and any barrier behind
-       them wait until a core reset.
+       them wait until a core reset. Gap moves stop until then, as section
+       Credit handshake gives.
 
 A host read translated while firmware rewrites a region's mapping uses the
 values that the registers hold as it enters the translation pipeline.

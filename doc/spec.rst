@@ -332,7 +332,8 @@ Hazard rules
 These rules were checked cycle by cycle in the two Murphi models of the
 protocol (doc/models.rst) before the RTL was written, and each counterexample
 became a testbench case. Rules marked as decided by the models were left open
-by the plan.
+by the plan. The acknowledgment wait of rule 8 and rule 9 are not in the
+models.
 
 1. At most one Pending entry exists per line. Reads and coalescing writes
    match Pending entries only, as they are at the start of the stage M cycle.
@@ -369,13 +370,14 @@ by the plan.
    the line selected before the hold is acknowledged (the drain wait below),
    then reads the source line and writes the destination. Gap (and start at
    the wrap) move one edge after the core takes that write into the command
-   path, and the line is released when the write is acknowledged. The hold
-   covers every Pending entry of the line, including one allocated while the
-   line is held. A move that reserves a line in the cycle that a drain of that
-   line is selected lets the drain go. ``reserve_held`` rises in the cycle
-   after ``reserve_valid`` and the mapper advances the region epoch at the end
-   of that cycle, so the drain is counted in the old epoch and its command
-   precedes the source read (decided by the models).
+   path, unless rule 9 puts them back, and the line is released when the
+   write is acknowledged. The hold covers every Pending entry of the line,
+   including one allocated while the line is held. A move that reserves a
+   line in the cycle that a drain of that line is selected lets the drain go.
+   ``reserve_held`` rises in the cycle after ``reserve_valid`` and the mapper
+   advances the region epoch at the end of that cycle, so the drain is
+   counted in the old epoch and its command precedes the source read (decided
+   by the models).
 7. A drain's physical address is computed after its selection. A reserved line
    is never selected, so no drain uses a mapping older than the last completed
    move. A move changes the mapping of exactly one line.
@@ -383,7 +385,18 @@ by the plan.
    wait, send their source reads and send their destination writes in the
    order in which they started, so gap and start change in that order. A move
    takes its source from gap and start as the moves ahead of it will leave
-   them (decided by the models).
+   them (decided by the models). A move's destination write also waits for
+   the acknowledgment of the region's move ahead, so at most one move of a
+   region is mapped and not yet acknowledged.
+9. A media resynchronization (``STATUS[4]``) stops moves until the core
+   reset, and no move command enters the command path. The mapper then puts
+   back gap (and start at the wrap) of every move whose
+   destination write was taken into the command path and never
+   acknowledged, because the sequencer may have lost it. Its source line
+   still holds the data, because the only write to that line is the next
+   move's, which waits for this acknowledgment (rule 8). ``START`` and
+   ``GAP`` read after the wait of the recovery in the integration notes
+   therefore give the mapping that the media holds.
 
 The drain wait of a move ends when the counts of its region are zero for
 every epoch up to its own. It ends earlier, at the counts up to the epoch of
@@ -402,8 +415,9 @@ because of the media ordering assumption. A command that samples the region
 registers after the update is queued behind the write and reaches the new
 physical line after the moved data. A command ahead of it was translated to
 the source line, which is changed only by the next move's write, and that
-write follows. The acknowledgment still ends the move, so a reserved line is
-held until its copy is persistent.
+write waits for this move's acknowledgment. The acknowledgment still ends the
+move, so a reserved line is held until its copy is persistent. A write that
+the sequencer loses in its own reset is covered by rule 9.
 
 The models found no fault in the plan's rules, but they found a gap. The plan
 queued a miss in stage M and a partial hit in stage D, while the translation
@@ -495,8 +509,11 @@ own epoch takes about 1,070 cycles (475 for the drain wait, 150 for the read,
 than the interval, so the region would soon owe two moves and be held. With
 the shorter wait of the drain-wait rule a move takes about 710 cycles, and
 about 1.5 moves are in flight on average, 3 at most in the run. Four slots
-carry a region's moves up to 4 x 128 / 1,070 = 0.48 drain writes per cycle
-even when every move waits for its own epoch.
+let the drain waits and source reads of a region's moves overlap, while
+their destination writes go one per acknowledgment (hazard rule 8). A
+region's moves therefore finish at most one per write and acknowledgment,
+about 450 cycles here, which carries 128 / 450 = 0.28 drain writes per cycle
+at interval 128, just above the 0.27 of this workload.
 
 Region epochs are three bits. A region has at most five live epochs, the
 current one and one held by each slot, so an epoch is never reused while it
@@ -618,16 +635,24 @@ not.
 The media sequencer and the block agree on their credit counts through the
 four-phase handshake on ``media_sync_req`` and ``media_sync_ack`` that the
 interface specification gives. The drain keeps the handshake state (Sync,
-Release or Run). It counts credits and pops commands only in Run, and it
-drops a command still in its issue stages when it leaves Run. A core reset starts the
-handshake from Sync, and an acknowledge seen in Run (a sequencer reset alone)
-restarts it and sets ``STATUS[4]``.
+Release or Run). It counts credits and pops commands only in Run, and it drops
+a command still in its issue stages when it leaves Run. A core reset starts
+the handshake from Sync, and an acknowledge seen in Run (a sequencer reset
+alone) restarts it, sets ``STATUS[4]`` and stops gap moves until the core
+reset (hazard rule 9).
 
 The register port crosses with a four-phase level handshake through two-flop
 synchronizers. The requester holds address and data, and the core holds read
-data until the request falls. A core reset clears the core side, so a request
-still high when it ends is carried out again, and ``csr_ack`` rises within
-six ``csr_clk`` cycles of ``core_rst_n`` rising, or stays high.
+data until the request falls. A core reset clears the core side but for the
+held read data, which the register port may be capturing as the reset
+arrives, so a request still high when it ends is carried out again. A reset
+synchronizer of ``core_rst_n`` in ``csr_clk`` (``u_core_active``) tells the
+register port that the core is in reset, and no acknowledgment is captured
+until it releases. After a core reset the next access also waits until the
+register port has seen the core's acknowledgment low, so that the
+acknowledgment of the access before the reset cannot be taken for it.
+``csr_ack`` rises within six ``csr_clk`` cycles of ``core_rst_n`` rising, or
+stays high.
 
 Clock gating uses ``wpq_clock_gate``, an ICG cell with ``scan_en`` on its test
 enable, per slice stage, per tag entry, per read buffer, per region and per

@@ -160,7 +160,8 @@ A move buffer is taken when the source read is sent and freed when the
 destination write is sent, so a move return always has a free buffer. The
 four slots may serve one region. The mapper changes gap (and start at the
 wrap) one edge after the core takes a destination write, and
-``move_ack`` ends the move.
+``move_ack`` ends the move. A destination write is offered only once the
+region's move ahead has been acknowledged.
 
 Region drain counts. Each region has a three-bit epoch and counts the drain
 writes of its current epoch. A move takes over that count when it advances
@@ -241,6 +242,12 @@ Register access. ``wpq_csr`` decodes the region window and passes it on.
      - 1
      - from the control register; while low no move starts, owed counts do
        not grow and ``region_hold`` is zero
+   * - ``media_resync``
+     - in
+     - 1
+     - pulse from the drain (``resync_event``): no move command is offered
+       from then until reset, and gap (and start at the wrap) of every move
+       whose destination write was taken and not acknowledged are put back
    * - ``mapper_idle``
      - out
      - 1
