@@ -430,7 +430,8 @@ ignores writes. Fields not listed read 0 and ignore writes.
    * - 0x0C
      - ``DROPPED``
      - RO, clear on write
-     - [15:0] stale acknowledgments and returns dropped, saturating
+     - [15:0] stale acknowledgments and returns dropped, up to two a cycle
+       (an acknowledgment and a return), saturating at 0xFFFF
    * - 0x10
      - ``ERRORS``
      - RO, clear on write
@@ -491,8 +492,9 @@ therefore drains even while a region owes two moves, ``STATUS[2]`` is reached
 and a barrier is answered. Owed moves are kept and start once move enable is
 set again.
 
-A write to ``DROPPED`` or ``ERRORS`` clears it whatever the data. An event in
-the same cycle as the clearing write is kept, so the counter then reads 1.
+A write to ``DROPPED`` or ``ERRORS`` clears it whatever the data. Events in
+the same cycle as the clearing write are kept, so the counter then reads 1,
+or 2 when an acknowledgment and a return are dropped in that cycle.
 ``START`` and ``GAP`` may change under completed moves, so read them while
 quiesced if you need a consistent pair.
 
@@ -662,12 +664,17 @@ reserved opcode gets its error response, and a read misses and goes to the
 media once the credit handshake has completed and the sequencer has granted
 credits. No media command is sent before the first credit.
 
-If ``csr_req`` is high when a core reset ends, the core carries the access out
-after the reset, a second time if it had already done so, and ``csr_ack``
-rises within six ``csr_clk`` cycles of ``core_rst_n`` rising, or stays high.
-An access not yet acknowledged when the core reset is asserted is acknowledged
-only after the reset. Firmware therefore completes its accesses before
-asserting the core reset.
+``csr_ack`` does not rise while the core is in reset, from the fall of
+``core_rst_n`` until two ``csr_clk`` edges after it rises, and the read data
+held for the register port is kept through the reset. After a core reset the
+core starts the next access only once the register port has seen the core's
+acknowledgment low, so an acknowledgment from before the reset is never taken
+for it. If ``csr_req`` is high when a core reset ends, the core carries the
+access out after the reset, a second time if it had already done so, and
+``csr_ack`` rises within six ``csr_clk`` cycles of ``core_rst_n`` rising,
+with the data of that access, or stays high. An access not yet acknowledged
+when the core reset is asserted is therefore acknowledged only after the
+reset. Firmware completes its accesses before asserting the core reset.
 
 Register-port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -703,8 +710,11 @@ Reset scope
      - kept
      - cleared
    * - Register handshake, core side (request synchronizer, access in
-       progress, held read data)
+       progress)
      - cleared
+     - kept
+   * - Read data held for the register port
+     - kept
      - kept
    * - ``CONTROL``
      - move enable 0, mapping valid 0, low mark 0, high mark 32

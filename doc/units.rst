@@ -17,7 +17,10 @@ released at clock edges, two edges after the synchronizer. Every other flop
 resets synchronously on ``!rst_n``, because ASAP7 scan flops have no
 asynchronous reset. Every clock-gate enable is ORed with ``!rst_n`` so that
 gated flops see the reset. ``wpq_csr_cdc`` also takes the output of the
-``csr_clk`` synchronizer (``csr_sync_rst_n``), which gates ``csr_ack`` alone.
+``csr_clk`` synchronizer (``csr_sync_rst_n``), which gates ``csr_ack`` alone,
+and ``core_active``, the output of a third synchronizer (``u_core_active`` in
+the top) that brings ``core_rst_n`` into ``csr_clk``. While ``core_active``
+is low, ``wpq_csr_cdc`` captures no acknowledgment.
 
 A pulse is high for exactly one ``core_clk`` cycle. Addresses called logical
 are host line addresses (``addr[29:26]`` region, ``addr[25:0]`` line).
@@ -314,11 +317,15 @@ in the core domain and holds the read data until ``csr_req`` falls.
      - in
      - 1, 7, 3
      - from the tag CAM and the drain
-   * - ``dropped_event``, ``error_event``
+   * - ``dropped_events``
      - in
-     - 1, 1
-     - pulses: a stale acknowledgment or return was dropped; a reserved
-       opcode was answered with an error
+     - 2
+     - from the drain: the stale acknowledgments and returns dropped this
+       cycle, 0 to 2
+   * - ``error_event``
+     - in
+     - 1
+     - pulse: a reserved opcode was answered with an error
    * - ``resync_event``
      - in
      - 1
@@ -364,7 +371,8 @@ unmapped address reads 0 and ignores writes.
    * - 0x0C
      - ``DROPPED``
      - RO, clear on write
-     - [15:0] stale acknowledgments and returns dropped, saturating
+     - [15:0] stale acknowledgments and returns dropped, up to two a cycle
+       (an acknowledgment and a return), saturating at 0xFFFF
    * - 0x10
      - ``ERRORS``
      - RO, clear on write
