@@ -200,7 +200,8 @@ that is, so that the block's clock pin leads them by its insertion delay.
      - 5 ns
      - 4.97 ns
    * - ``core_rst_n``, ``scan_*``
-     - ``core_clk``, scan chain 16 on ``csr_clk``
+     - ``core_clk``, scan chain 16 on ``csr_clk``, and ``scan_en`` also on
+       ``csr_clk`` in the shift mode
      - half the period
      - half the period
 
@@ -359,7 +360,8 @@ that made the layout (``HANDOFF_COMMIT``) and the run (``HANDOFF_RUN``).
    * - ``wpq_channel.spef``
      - parasitics of the routed block, for flat timing of the top
    * - ``wpq_channel_func.sdc``, ``wpq_channel_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode: functional, with ``scan_en`` low,
+       and scan shift at 10 ns, with ``scan_en`` free and timed
    * - ``wpq_channel_model.sdc``
      - constraints for the timing views at the top
    * - ``wpq_channel.lef``

@@ -861,7 +861,10 @@ Because the M4 limit is the layer's minimum-area length, V4 may stand up to
 41 nm from V3 (84 nm less both enclosures). Where the nearest M5 track lies
 under the supply grid, the stack takes the next one within that reach.
 
-The flow builds this stack at every tree pin. After the tree is built, each
+The flow's clock trunk stage builds this stack at every tree pin. The stage
+is switched off (``WPQ_TRUNK`` = 0 in ``flow/config.mk``), so the trunk is
+routed with the signals as in release 1.0. Its scripts stay, and
+``WPQ_TRUNK`` = 1 brings it back as follows. After the tree is built, each
 tree cell whose trunk pins have no room for a stack moves along its row by
 whole sites, at most 48 (2.6 um), and all tree cells are then held in place. The
 trunk is routed alone after global routing, with M2 to M4 closed to it by
@@ -874,8 +877,7 @@ stay blocked, so pin access and the vias find no other track; on nets with
 the non-default rule they open over the window for its double spacing. V1
 is blocked on each tree pin's M1 shapes except around the planned access
 point, and the router keeps the access points from which the plan was made.
-The
-plan takes another crossing of tracks on the pin where the router's access
+The plan takes another crossing of tracks on the pin where the router's access
 point has no room, keeps the interiors of different nets apart, and refuses
 a window that would let a via land on a track that takes its piece past the
 limit. The trunk's wiring is then laid as fixed wire, and the signals are
@@ -887,6 +889,11 @@ Timing budget
 
 Constraints are arranged by clock and interface in
 ``constraints/wpq_channel_func.sdc`` and ``constraints/wpq_channel_shift.sdc``.
+The functional mode holds ``scan_en`` and ``scan_mode`` low. The shift mode
+runs both clocks at the 10 ns shift period with ``scan_mode`` high and both
+resets held inactive, and leaves ``scan_en`` free, so its paths to the scan
+flops' SE pins and to the clock gates' test enables are timed from
+``core_clk`` and from ``csr_clk`` at that period.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Cells and nets are
 derated by 5% early and late, and the SRAM, whose Liberty is a typical view
 only, by 10%. Hold is also met at the FF corner.
@@ -1076,13 +1083,13 @@ The 16 read buffers account for most of the growth from run 16 to run 21
 (the slices from 4,459 to 6,777 um2 of cells after synthesis), and the
 overlapping moves for 235 um2 of the mapper.
 
-Release 1.0 is run 28 (commit ea07e4d, the RTL of 8012893): sign-off's
-release run passes it, with +11.9 ps of setup at SS, +3.0 ps of hold at FF,
-0.89% static drop on VDD and 87.3 mW on the workload. The clock trunk below
-M5 is open: under the access bound of section "Manufacturability rules",
-2,063 segments and 558.5 um of run 28's trunk wire lie below M5 outside the
-tree cells' pin access (record "Clock trunk below M5: the access bound and
+Release 1.0 is run 28 (commit ea07e4d, the RTL of 8012893): sign-off's release
+run passes it, with +11.9 ps of setup at SS, +3.0 ps of hold at FF, 0.89%
+static drop on VDD and 87.3 mW on the workload. The clock trunk below M5 is
+open: under the access bound of section "Manufacturability rules", 2,063
+segments and 558.5 um of run 28's trunk wire lie below M5 outside the tree
+cells' pin access (record "Clock trunk below M5: the access bound and
 trunk-first trials"). The flow's trunk stage (section "Manufacturability
 rules") brought the trunk route of run 29 to 387 segments and 20.9 um, with
-eight router markers left, and no complete route with the trunk held has been
-read (record "Clock trunk on M5 and M6: stack windows and the held trunk").
+eight router markers left (record "Clock trunk on M5 and M6: stack windows and
+the held trunk"). The stage is now switched off and deferred.

@@ -34,8 +34,10 @@ vias (46 nm on M2, 55 nm on M3, 84 nm on M4; specification, section
 segments and 558.5 um of trunk wire outside the pin access on run 28's
 layout, so release 1.0's rules item fails.
 
-The flow at the head of `main` builds the trunk differently, and is not
-yet a release. Tree cells move so that every trunk pin has room for a stack,
+The flow's clock trunk stage is switched off at the head of `main`
+(`WPQ_TRUNK = 0` in `flow/config.mk`), so the trunk is routed with the
+signals as in release 1.0. The stage is deferred, and its scripts stay.
+With it on, tree cells move so that every trunk pin has room for a stack,
 the trunk is routed alone through one window per layer at each tree pin, a
 slot one track wide that holds the planned piece and the router's
 minimum-area patch, and its wiring is held as fixed wire through the
@@ -50,9 +52,9 @@ with no router violation and every fixed trunk wire kept (1 h 37 min,
 before its three swaps (run 28: -22.8 and +0.8 ps, 77 swaps); the trunk
 count there is the same 14 segments. The route stage's check then found one
 M5 corner-spacing marker between a held trunk net and a signal net that the
-router's own report had missed, so the stage would stop there. So the trunk count is not zero yet,
-and `make signoff` from the head builds a layout that no run has signed. Release 1.0
-is built from its own commit, ea07e4d.
+router's own report had missed, so the stage would stop there. So the trunk
+count is not zero yet, and `make signoff` from the head builds a layout that
+no run has signed. Release 1.0 is built from its own commit, ea07e4d.
 
 Run 27 had failed sign-off on one M3 corner-spacing marker that the
 detailed router's own closing report had missed. That report is not a fresh
@@ -129,7 +131,7 @@ and the 1.5 mW that the limits add to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage at the head brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins where the router takes an access point on the next M2 track; six M4 pieces at other pins pass their limit. Run 29's signal route with its held trunk, read since: -1.4 ps of setup and +5.8 ps of hold before the repair stage (run 28: -22.8 and +0.8), four swaps, and no marker from the route check; run 30's signal route with its trunk held ended clean, with -2.4 ps and +5.4 ps before three swaps. Neither layout has been signed off.
+- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage, now switched off and deferred, brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins where the router takes an access point on the next M2 track; six M4 pieces at other pins pass their limit. Run 29's signal route with its held trunk, read since: -1.4 ps of setup and +5.8 ps of hold before the repair stage (run 28: -22.8 and +0.8), four swaps, and no marker from the route check; run 30's signal route with its trunk held ended clean, with -2.4 ps and +5.4 ps before three swaps. Neither layout has been signed off.
 - Routing: the router's closing report can miss a marker (run 27). The route stage's check over the whole block (`flow/route_check.tcl`) ran on run 29's signal route with no marker, and on run 30's with one (M5 corner spacing between the trunk net `clknet_2_3__leaf_clock_htree_b1_16_4_net` and `net12577`); its fault case (`make check-route-faults`) refused a faulty route, by hand on run 29's build. Neither has run inside `make signoff`.
 - Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
 - Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
@@ -174,7 +176,7 @@ landing's CI, which still ran the early check after detailed placement, took
 | `make mutants`, `make coverage` | the mutant draw and coverage, through sign-off |
 | `make model` | the two Murphi models and their five fault variants (outside CI) |
 | `make workload64` | the workload at 64 entries, outside sign-off |
-| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `trunk`, `route`, `eco`, `final`), each saved under build/flow; `trunk` routes the clock trunk alone through stack windows, `route` routes the signals with the trunk held and runs the router's check over the block, `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`) and then makes the wire edits of `flow/eco_wire.txt`, and `final` writes the GDS from it |
+| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `trunk`, `route`, `eco`, `final`), each saved under build/flow; `trunk` routes the clock trunk alone through stack windows, which `route` holds only with the trunk stage on (`WPQ_TRUNK = 1`; at the default 0 the trunk is routed with the signals), `route` routes the signals and runs the router's check over the block, `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`) and then makes the wire edits of `flow/eco_wire.txt`, and `final` writes the GDS from it |
 | `make early` | sign-off's constraint and tap check on the globally placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
