@@ -5,8 +5,9 @@ The review was done on the requirements and the plan alone, before any design
 work, by working concrete failing cases through the plan. Findings R1 to R10
 are fixed in the specification. R11 onward came later, from the protocol
 models, the testbench's coverage, the first synthesis, a second reading of
-the plan (R16 to R21) and runs of the testbench over many seeds (R22 and
-R23), and some of them are still open.
+the plan (R16 to R21), runs of the testbench over many seeds (R22 and
+R23) and cases worked against release 1.0 (R24 to R30), and some of them are
+still open.
 
 Each finding names what covers it. A testbench run of ``wpq_channel_tb`` is
 named by its plusargs, with the phase names that it prints in quotes.
@@ -76,9 +77,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        as the reads go on. A media return behind a stream of hits waits the
        same way.
      - high
-     - When the drain or a media return has waited 16 cycles under pressure,
-       ``host_req_ready`` is held low for one cycle. The interface states the
-       barrier and read-miss latency bounds.
+     - When the drain has waited 16 cycles under pressure,
+       ``host_req_ready`` is held low for three cycles, and for one cycle
+       when a media return has waited 16 cycles (R25). The interface states
+       the barrier and read-miss latency bounds.
      - ``+test=barrier``: "barrier followed by 10,000 full hits" (221 cycles
        against 840) and "miss followed by 10,000 full hits" (52 cycles
        against 100).
@@ -329,6 +331,83 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        reset.
      - ``+test=csr_reset,map_restore``: "register-port reset 0" to "5",
        which passed at seeds 1 to 100.
+   * - R24
+     - With acknowledgments withheld, one region takes 300 drain writes in
+       one region epoch. Its 8-bit drain count reads zero at 256, so the
+       drain drops the region's later acknowledgments, ``DROPPED`` reads 256
+       and the barrier behind them is never answered. With move enable set,
+       a fifth region takes 257 drain writes while four moves hold the slots.
+     - high
+     - The drain counts of regions and slots are 14 bits. Five open barrier
+       epochs of at most 3,074 writes each stay below 2^14.
+     - ``+test=drain_count_wrap``
+   * - R25
+     - A barrier waits on 36 Pending entries while a full read hit on the
+       oldest of them is offered in every cycle. The read pins that entry,
+       which then counts neither as eligible nor as work, so the starvation
+       count never runs and the barrier is not answered while the reads go
+       on. A one-cycle bubble would not free it either, because the reads on
+       each side of it keep the entry pinned.
+     - high
+     - The starvation count also runs on a Pending entry that host reads
+       keep pinned, and the drain's hold lasts three cycles, which make the
+       entry eligible and let the drain pick it. Reads of the line in every
+       second cycle with no read between still keep the entry pinned while
+       the count restarts, and stay open (interface specification, Latency
+       bounds).
+     - ``+test=barrier_read_hits``
+   * - R26
+     - A gap move's destination write reaches the port, and the sequencer
+       loses it in a reset of its own. Gap has already moved, and the
+       recovery of the integration notes saves and restores it, so the moved
+       line is read from a physical line that never received its data.
+     - high
+     - A move's destination write waits for the acknowledgment of the
+       region's move ahead, so at most one move of a region is mapped and
+       unacknowledged. A resynchronization stops moves until the core reset,
+       and the mapper puts back gap (and start at the wrap) of every move
+       whose write was never acknowledged (hazard rules 8 and 9).
+     - ``+test=move_write_lost``
+   * - R27
+     - At gap-move interval 1, 552 drain writes of one region give 293 gap
+       moves in place of 552. The hold for two owed moves reaches the drain's
+       confirmation two cycles after the selection that brings the second,
+       one more drain of the region is confirmed in between, and its move is
+       dropped.
+     - medium
+     - The owed-move hold is raised from the selection that brings the
+       second owed move.
+     - ``+test=move_interval_one``
+   * - R28
+     - A stale acknowledgment and a stale return arrive together in six
+       cycles in a row. ``DROPPED`` rises by 9 for the twelve, because the
+       drops are merged into one pulse a cycle with a surplus that saturates
+       at 3.
+     - low
+     - The drain reports up to two drops a cycle, and the register block
+       adds them with saturation at 0xFFFF.
+     - ``+test=dropped_burst``
+   * - R29
+     - ``core_rst_n`` falls after the core has answered a read of ``ID`` but
+       before ``csr_ack`` has risen. The reset clears the held read data
+       while the acknowledgment is still crossing, ``csr_ack`` rises inside
+       the reset with 0x0000_0000, and the access that the core carries out
+       again is never captured.
+     - medium
+     - The held read data is kept through a core reset, no acknowledgment is
+       captured while ``u_core_active`` shows the core in reset, and after a
+       core reset the next access waits until the register port has seen
+       the core's acknowledgment low.
+     - ``+test=csr_read_core_reset``
+   * - R30
+     - The functional constraints hold ``scan_en`` at 0 and the shift
+       constraints held it at 1, so no path from ``scan_en`` to the scan
+       flops' SE pins or the clock gates' test enables was timed for setup
+       or hold in any mode.
+     - medium
+     - The shift constraints leave ``scan_en`` free and time it from
+       ``core_clk`` and from ``csr_clk`` at the 10 ns shift period.
+     - sign-off shift mode on run 32
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

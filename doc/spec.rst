@@ -1012,15 +1012,17 @@ met setup at SS this way with 29 swaps, from -28.3 ps.
 Implementation status
 ---------------------
 
-The RTL is frozen (``rtl/`` as of 8012893), with the core outline of
-395.064 x 98.820 um that 46% utilization gives it. ``make signoff`` built it
-from a clean checkout (run 20) and, after a fix to the repair stage, signed
-it off in full in both modes at SS, TT and FF (run 21): 21 checks pass, and
-hold at FF, slew on one net, static IR drop, one register's clock arrival
-and the recorded figures miss. Swaps to RVT on hold paths after routing
-meet hold, and sign-off in full on that layout (run 23) leaves open only
-the slew, IR drop and reset-register rows of ``signoff/pending``. The records in ``runs/`` give the reports
-behind them.
+The RTL was frozen at 8012893, with the core outline of 395.064 x 98.820 um
+that 46% utilization gives it, and has since changed only to mend the six
+faults of release 1.0 in design review R24 to R29, which go into the next
+layout. ``make signoff`` built the frozen RTL from a clean checkout (run 20)
+and, after a fix to the repair stage, signed it off in full in both modes at
+SS, TT and FF (run 21): 21 checks pass, and hold at FF, slew on one net,
+static IR drop, one register's clock arrival and the recorded figures miss.
+Swaps to RVT on hold paths after routing meet hold, and sign-off in full on
+that layout (run 23) leaves open only the slew, IR drop and reset-register
+rows of ``signoff/pending``. The records in ``runs/`` give the reports behind
+them.
 
 .. list-table::
    :header-rows: 1

@@ -79,10 +79,12 @@ The block has one level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL is frozen: `rtl/` as of 8012893, unchanged since, built in runs 18
-to 24. Later RTL changes need a reason from a report, a review or a failing
-test. The frozen floorplan is the outline that 46% utilization gives this
-RTL, fixed in `flow/config.mk` (`WPQ_FROZEN_CORE`):
+The RTL was frozen at 8012893, the RTL of release 1.0, and has changed since
+only to mend six faults of release 1.0 (design review R24 to R29, commit
+36333f7), which go into the next layout. Later RTL changes need a reason from
+a report, a review or a failing test. The frozen floorplan is the outline
+that 46% utilization gives this RTL, fixed in `flow/config.mk`
+(`WPQ_FROZEN_CORE`):
 
 | | Width | Height | Area |
 |---|---|---|---|
