@@ -292,7 +292,8 @@ Register file
 -------------
 
 ``wpq_csr_cdc`` turns the four-phase register port into a one-cycle request
-in the core domain and holds the read data until ``csr_req`` falls.
+in the core domain and holds the read data until ``csr_req`` falls, through
+a core reset as well.
 
 .. list-table::
    :header-rows: 1
