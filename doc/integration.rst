@@ -200,7 +200,8 @@ that is, so that the block's clock pin leads them by its insertion delay.
      - 5 ns
      - 4.97 ns
    * - ``core_rst_n``, ``scan_*``
-     - ``core_clk``, scan chain 16 on ``csr_clk``
+     - ``core_clk``, scan chain 16 on ``csr_clk``, and ``scan_en`` also on
+       ``csr_clk`` in the shift mode
      - half the period
      - half the period
 
@@ -293,11 +294,14 @@ keys, then ``CONTROL`` as in step 7, before any host traffic.
 After an unplanned reset of the media sequencer alone, the block sets
 ``STATUS[4]``. The commands that the sequencer lost are not sent again, so a
 barrier waiting for them is never answered and the writes they carried may
-not be on the media. Firmware then writes ``CONTROL`` with move enable low,
-waits longer than the sequencer's longest acknowledgment latency so that the
-moves that can complete have done so, saves the registers as in step 4 and
-resets the core as from step 5. The host must treat writes not covered by an
-answered barrier as lost.
+not be on the media. Gap moves stay stopped until the core reset, and the
+block puts back the start and gap of every move whose destination write was
+never acknowledged (specification, hazard rule 9). Firmware then writes
+``CONTROL`` with move enable low, waits longer than the sequencer's longest
+acknowledgment latency, saves the registers as in step 4 and resets the core
+as from step 5. ``START`` and ``GAP`` read after the wait give the mapping
+that the media holds. The host must treat writes not covered by an answered
+barrier as lost.
 
 Power on the workload
 ---------------------
@@ -356,7 +360,8 @@ that made the layout (``HANDOFF_COMMIT``) and the run (``HANDOFF_RUN``).
    * - ``wpq_channel.spef``
      - parasitics of the routed block, for flat timing of the top
    * - ``wpq_channel_func.sdc``, ``wpq_channel_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode: functional, with ``scan_en`` low,
+       and scan shift at 10 ns, with ``scan_en`` free and timed
    * - ``wpq_channel_model.sdc``
      - constraints for the timing views at the top
    * - ``wpq_channel.lef``

@@ -175,12 +175,12 @@ reset, while ``CONTROL[1]`` (mapping valid) is low, while the read buffers,
 barrier slots, free entries or command-queue space could not cover every
 request still in the pipeline, while four barriers wait, while the current
 barrier epoch has 3,072 writes not yet acknowledged, so that an epoch holds at
-most 3,074, and for one cycle after the drain or a media return has waited 16
-cycles. A barrier holds one of the four barrier slots until its response
-enters the response register or the register behind it. A reserved-opcode
-request takes a read buffer as its response slot, so it counts against the 16
-read buffers as a read does. You must not rely on any pattern of
-``host_req_ready`` beyond the bounds below.
+most 3,074, for three cycles after the drain has waited 16 cycles, and for one
+cycle after a media return has waited 16 cycles. A barrier holds one of the
+four barrier slots until its response enters the response register or the
+register behind it. A reserved-opcode request takes a read buffer as its
+response slot, so it counts against the 16 read buffers as a read does. You
+must not rely on any pattern of ``host_req_ready`` beyond the bounds below.
 
 Response order
 ^^^^^^^^^^^^^^
@@ -254,10 +254,16 @@ full read hits included, when acknowledgments come within 90 cycles of the
 sequencer taking a write, the sequencer takes a command in every cycle that
 the block holds a credit, and no region is holding drains for owed moves
 (``CONTROL[0]`` low, or no region owing two). It rests on the starvation rule
-of the specification, which gives the drain a cycle without a host read at
-least once every 17 cycles while a barrier waits, and on the response order
-above. One such cycle serves both the pick of one entry and the row read of
-the one before it.
+of the specification, which gives the drain three cycles in a row without a
+host read at least once every 20 cycles while a barrier waits, and on the
+response order above. Each such run serves the picks of up to three entries,
+a Pending entry pinned by host reads among them, and the row reads of up to
+three picked before it, which keeps the drain within the 17 cycles for each
+entry that the table allows.
+
+The bound does not hold while full read hits on one Pending line older than
+the barrier come in every second cycle with no host read between them. The
+line's entry then stays pinned, and the barrier waits until those reads stop.
 
 .. list-table::
    :header-rows: 1
@@ -343,13 +349,16 @@ A reset of the sequencer alone ends with the sequencer's counts at zero and
 ``media_sync_ack`` raised while ``media_sync_req`` is low. When the block sees
 ``media_sync_ack`` high in Run, it clears both credit counters, stops sending,
 raises ``media_sync_req`` and enters Sync. It also sets ``STATUS[4]`` (media
-resynchronized). The handshake then goes on from step 3. Commands already
-taken from the command queue but not yet on the port are dropped. The block
-does not send again any command that the sequencer lost in its reset, so
-entries that wait for the acknowledgments of such commands keep waiting until
-a core reset, and a barrier behind them is not answered. Firmware that finds
-``STATUS[4]`` set must therefore reset the core, with the save and restore
-that the integration notes describe.
+resynchronized), stops gap moves until the next core reset, and puts back
+``START`` and ``GAP`` of every move whose destination write was never
+acknowledged, so that they read as the mapping that the media holds. The
+handshake then goes on from step 3. Commands already taken from the command
+queue but not yet on the port are dropped. The block does not send again any
+command that the sequencer lost in its reset, so entries that wait for the
+acknowledgments of such commands keep waiting until a core reset, and a
+barrier behind them is not answered. Firmware that finds ``STATUS[4]`` set
+must therefore reset the core, with the save and restore that the integration
+notes describe.
 
 A core reset of the block forces ``media_sync_req`` high, so the sequencer
 runs the same handshake after every core reset and needs no view of
@@ -421,7 +430,8 @@ ignores writes. Fields not listed read 0 and ignore writes.
    * - 0x0C
      - ``DROPPED``
      - RO, clear on write
-     - [15:0] stale acknowledgments and returns dropped, saturating
+     - [15:0] stale acknowledgments and returns dropped, up to two a cycle
+       (an acknowledgment and a return), saturating at 0xFFFF
    * - 0x10
      - ``ERRORS``
      - RO, clear on write
@@ -482,8 +492,9 @@ therefore drains even while a region owes two moves, ``STATUS[2]`` is reached
 and a barrier is answered. Owed moves are kept and start once move enable is
 set again.
 
-A write to ``DROPPED`` or ``ERRORS`` clears it whatever the data. An event in
-the same cycle as the clearing write is kept, so the counter then reads 1.
+A write to ``DROPPED`` or ``ERRORS`` clears it whatever the data. Events in
+the same cycle as the clearing write are kept, so the counter then reads 1,
+or 2 when an acknowledgment and a return are dropped in that cycle.
 ``START`` and ``GAP`` may change under completed moves, so read them while
 quiesced if you need a consistent pair.
 
@@ -589,7 +600,8 @@ the host port, only in the number of media writes.
    * - Sequencer reset alone in mid-traffic
      - The block resynchronizes and sets ``STATUS[4]``. Commands lost in the
        sequencer are not sent again, so their entries and any barrier behind
-       them wait until a core reset.
+       them wait until a core reset. Gap moves stop until then, as section
+       Credit handshake gives.
 
 A host read translated while firmware rewrites a region's mapping uses the
 values that the registers hold as it enters the translation pipeline.
@@ -652,12 +664,17 @@ reserved opcode gets its error response, and a read misses and goes to the
 media once the credit handshake has completed and the sequencer has granted
 credits. No media command is sent before the first credit.
 
-If ``csr_req`` is high when a core reset ends, the core carries the access out
-after the reset, a second time if it had already done so, and ``csr_ack``
-rises within six ``csr_clk`` cycles of ``core_rst_n`` rising, or stays high.
-An access not yet acknowledged when the core reset is asserted is acknowledged
-only after the reset. Firmware therefore completes its accesses before
-asserting the core reset.
+``csr_ack`` does not rise while the core is in reset, from the fall of
+``core_rst_n`` until two ``csr_clk`` edges after it rises, and the read data
+held for the register port is kept through the reset. After a core reset the
+core starts the next access only once the register port has seen the core's
+acknowledgment low, so an acknowledgment from before the reset is never taken
+for it. If ``csr_req`` is high when a core reset ends, the core carries the
+access out after the reset, a second time if it had already done so, and
+``csr_ack`` rises within six ``csr_clk`` cycles of ``core_rst_n`` rising,
+with the data of that access, or stays high. An access not yet acknowledged
+when the core reset is asserted is therefore acknowledged only after the
+reset. Firmware completes its accesses before asserting the core reset.
 
 Register-port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -693,8 +710,11 @@ Reset scope
      - kept
      - cleared
    * - Register handshake, core side (request synchronizer, access in
-       progress, held read data)
+       progress)
      - cleared
+     - kept
+   * - Read data held for the register port
+     - kept
      - kept
    * - ``CONTROL``
      - move enable 0, mapping valid 0, low mark 0, high mark 32

@@ -301,13 +301,24 @@ that leaves beside a read miss one cycle late.
      - 10 cycles
 
 Read hits own the SRAM read port, and the drain uses the other cycles.
-When the drain has waited 16 cycles with a barrier waiting or the Pending
-count above the drain high mark, or a media return has waited 16 cycles for
-the response path, ``host_req_ready`` is held low for one cycle. The bubble
-reaches stage S and the response register a few cycles later and gives the
-waiting side its cycle. This costs at most one request in 17, and only in a
-stream that would otherwise starve the drain or the return. The high mark
-resets to 32, below the 40 entries of the default size.
+The drain counts as waiting in a cycle with a host read in stage M, a barrier
+waiting or the Pending count above the drain high mark, and work to do: an
+eligible entry, a drain write ready at the head of the command queue, or a
+Pending entry that host reads keep pinned (matched in stage M or pinned in
+stage S). When it has waited 16 cycles, ``host_req_ready`` is held low for
+three cycles. When a media return has waited 16 cycles for the response
+path, ``host_req_ready`` is held low for one cycle. The bubble reaches stage
+S and the response register a few cycles later and gives the waiting side
+its cycles. The drain's bubble is three cycles long because a pinned entry
+becomes eligible only after three cycles without a read in stage M. The
+drain's hold costs three requests in 20 and the return's one in 17, and only
+in a stream that would otherwise starve the drain or the return. The high
+mark resets to 32, below the 40 entries of the default size.
+
+Reads of one Pending line in every second cycle, with no host read between,
+are not covered by the count. They keep the line's entry pinned in every
+cycle, while each cycle without a read in stage M restarts the count, so
+that entry is not drained until the reads stop.
 
 One response enters the response register per cycle, in a fixed order of
 priority that the interface specification gives. Media returns and barriers
@@ -321,7 +332,8 @@ Hazard rules
 These rules were checked cycle by cycle in the two Murphi models of the
 protocol (doc/models.rst) before the RTL was written, and each counterexample
 became a testbench case. Rules marked as decided by the models were left open
-by the plan.
+by the plan. The acknowledgment wait of rule 8 and rule 9 are not in the
+models.
 
 1. At most one Pending entry exists per line. Reads and coalescing writes
    match Pending entries only, as they are at the start of the stage M cycle.
@@ -358,13 +370,14 @@ by the plan.
    the line selected before the hold is acknowledged (the drain wait below),
    then reads the source line and writes the destination. Gap (and start at
    the wrap) move one edge after the core takes that write into the command
-   path, and the line is released when the write is acknowledged. The hold
-   covers every Pending entry of the line, including one allocated while the
-   line is held. A move that reserves a line in the cycle that a drain of that
-   line is selected lets the drain go. ``reserve_held`` rises in the cycle
-   after ``reserve_valid`` and the mapper advances the region epoch at the end
-   of that cycle, so the drain is counted in the old epoch and its command
-   precedes the source read (decided by the models).
+   path, unless rule 9 puts them back, and the line is released when the
+   write is acknowledged. The hold covers every Pending entry of the line,
+   including one allocated while the line is held. A move that reserves a
+   line in the cycle that a drain of that line is selected lets the drain go.
+   ``reserve_held`` rises in the cycle after ``reserve_valid`` and the mapper
+   advances the region epoch at the end of that cycle, so the drain is
+   counted in the old epoch and its command precedes the source read (decided
+   by the models).
 7. A drain's physical address is computed after its selection. A reserved line
    is never selected, so no drain uses a mapping older than the last completed
    move. A move changes the mapping of exactly one line.
@@ -372,7 +385,18 @@ by the plan.
    wait, send their source reads and send their destination writes in the
    order in which they started, so gap and start change in that order. A move
    takes its source from gap and start as the moves ahead of it will leave
-   them (decided by the models).
+   them (decided by the models). A move's destination write also waits for
+   the acknowledgment of the region's move ahead, so at most one move of a
+   region is mapped and not yet acknowledged.
+9. A media resynchronization (``STATUS[4]``) stops moves until the core
+   reset, and no move command enters the command path. The mapper then puts
+   back gap (and start at the wrap) of every move whose
+   destination write was taken into the command path and never
+   acknowledged, because the sequencer may have lost it. Its source line
+   still holds the data, because the only write to that line is the next
+   move's, which waits for this acknowledgment (rule 8). ``START`` and
+   ``GAP`` read after the wait of the recovery in the integration notes
+   therefore give the mapping that the media holds.
 
 The drain wait of a move ends when the counts of its region are zero for
 every epoch up to its own. It ends earlier, at the counts up to the epoch of
@@ -391,8 +415,9 @@ because of the media ordering assumption. A command that samples the region
 registers after the update is queued behind the write and reaches the new
 physical line after the moved data. A command ahead of it was translated to
 the source line, which is changed only by the next move's write, and that
-write follows. The acknowledgment still ends the move, so a reserved line is
-held until its copy is persistent.
+write waits for this move's acknowledgment. The acknowledgment still ends the
+move, so a reserved line is held until its copy is persistent. A write that
+the sequencer loses in its own reset is covered by rule 9.
 
 The models found no fault in the plan's rules, but they found a gap. The plan
 queued a miss in stage M and a partial hit in stage D, while the translation
@@ -448,19 +473,25 @@ Attack Detection. It holds a four-entry LRU stack of line addresses, filled on
 a miss with probability 1/256 from a free-running LFSR, and 16-bit hit and
 write counters. At the drain write that brings the write counter to 65,535,
 both counters are halved, rounding down, the hit count with that write
-included. The distance estimate is writes over hits, computed by one iterative
-divider common to the regions, once per saturation. The four-entry stack
-covers the window of 128 writes that the same document evaluates in section
-Evaluation of Attack Detector. The gap-move interval is the smaller of 128 and
-the estimate, and at least 1, which is the rule of its section Scalable
-Approach for 16 regions. Zero hits give an interval of 128.
+included. One iterative divider, common to the regions, reads both counters
+after the halving, once per saturation. The distance estimate is therefore the
+integer quotient of the halved write count over the halved hit count, with any
+drain writes (and their hits) that the detector counts before the divider
+reads them. The four-entry stack covers the window of 128 writes that the same
+document evaluates in section Evaluation of Attack Detector. The gap-move
+interval is the smaller of 128 and the estimate, and at least 1, which is the
+rule of its section Scalable Approach for 16 regions. Zero hits give an
+interval of 128.
 
 The detector and the interval counter of a region see every drain write to
 it. Gap-move writes are not counted. A region owes a move from the drain
 write that reaches its interval count until that move leaves its drain wait,
-and owes at most two. Drains to a region that owes two are held until one of
-its moves leaves the drain wait, because only the region's own drains can
-still hold that move up. A move past its drain wait finishes on its own.
+and owes at most two. Drains to a region are held from the drain selection
+that brings its second owed move until one of its moves leaves the drain
+wait, because only the region's own drains can still hold that move up. The
+hold is raised as the mapper counts that selection, ahead of the owed count,
+so no later drain of the region is confirmed while it owes two. A move past
+its drain wait finishes on its own.
 
 The move engine keeps up to four moves in flight in any mix of regions, in
 four slots, with two 512-bit move buffers. One inverse unit finds the moving
@@ -478,16 +509,21 @@ own epoch takes about 1,070 cycles (475 for the drain wait, 150 for the read,
 than the interval, so the region would soon owe two moves and be held. With
 the shorter wait of the drain-wait rule a move takes about 710 cycles, and
 about 1.5 moves are in flight on average, 3 at most in the run. Four slots
-carry a region's moves up to 4 x 128 / 1,070 = 0.48 drain writes per cycle
-even when every move waits for its own epoch.
+let the drain waits and source reads of a region's moves overlap, while
+their destination writes go one per acknowledgment (hazard rule 8). A
+region's moves therefore finish at most one per write and acknowledgment,
+about 450 cycles here, which carries 128 / 450 = 0.28 drain writes per cycle
+at interval 128, just above the 0.27 of this workload.
 
 Region epochs are three bits. A region has at most five live epochs, the
 current one and one held by each slot, so an epoch is never reused while it
 is counted. The region counts the drain writes of its current epoch. A move
 takes that count over when it advances the epoch and keeps it until the move
-completes, so the block has 20 counts of 8 bits (16 regions and 4 slots)
+completes, so the block has 20 counts of 14 bits (16 regions and 4 slots)
 for every live epoch. Selections and acknowledgments go to the count whose
-region and epoch they carry.
+region and epoch they carry. A count holds every drain write of its epoch
+in flight, which cannot exceed the writes of the five barrier epochs that can
+be open at once, at most 3,074 each (15,370, below 2^14).
 
 A move completes when its write is acknowledged and its own count is zero,
 one move per cycle. The region's first move after an idle spell has no move
@@ -599,16 +635,24 @@ not.
 The media sequencer and the block agree on their credit counts through the
 four-phase handshake on ``media_sync_req`` and ``media_sync_ack`` that the
 interface specification gives. The drain keeps the handshake state (Sync,
-Release or Run). It counts credits and pops commands only in Run, and it
-drops a command still in its issue stages when it leaves Run. A core reset starts the
-handshake from Sync, and an acknowledge seen in Run (a sequencer reset alone)
-restarts it and sets ``STATUS[4]``.
+Release or Run). It counts credits and pops commands only in Run, and it drops
+a command still in its issue stages when it leaves Run. A core reset starts
+the handshake from Sync, and an acknowledge seen in Run (a sequencer reset
+alone) restarts it, sets ``STATUS[4]`` and stops gap moves until the core
+reset (hazard rule 9).
 
 The register port crosses with a four-phase level handshake through two-flop
 synchronizers. The requester holds address and data, and the core holds read
-data until the request falls. A core reset clears the core side, so a request
-still high when it ends is carried out again, and ``csr_ack`` rises within
-six ``csr_clk`` cycles of ``core_rst_n`` rising, or stays high.
+data until the request falls. A core reset clears the core side but for the
+held read data, which the register port may be capturing as the reset
+arrives, so a request still high when it ends is carried out again. A reset
+synchronizer of ``core_rst_n`` in ``csr_clk`` (``u_core_active``) tells the
+register port that the core is in reset, and no acknowledgment is captured
+until it releases. After a core reset the next access also waits until the
+register port has seen the core's acknowledgment low, so that the
+acknowledgment of the access before the reset cannot be taken for it.
+``csr_ack`` rises within six ``csr_clk`` cycles of ``core_rst_n`` rising, or
+stays high.
 
 Clock gating uses ``wpq_clock_gate``, an ICG cell with ``scan_en`` on its test
 enable, per slice stage, per tag entry, per read buffer, per region and per
@@ -817,7 +861,10 @@ Because the M4 limit is the layer's minimum-area length, V4 may stand up to
 41 nm from V3 (84 nm less both enclosures). Where the nearest M5 track lies
 under the supply grid, the stack takes the next one within that reach.
 
-The flow builds this stack at every tree pin. After the tree is built, each
+The flow's clock trunk stage builds this stack at every tree pin. The stage
+is switched off (``WPQ_TRUNK`` = 0 in ``flow/config.mk``), so the trunk is
+routed with the signals as in release 1.0. Its scripts stay, and
+``WPQ_TRUNK`` = 1 brings it back as follows. After the tree is built, each
 tree cell whose trunk pins have no room for a stack moves along its row by
 whole sites, at most 48 (2.6 um), and all tree cells are then held in place. The
 trunk is routed alone after global routing, with M2 to M4 closed to it by
@@ -830,8 +877,7 @@ stay blocked, so pin access and the vias find no other track; on nets with
 the non-default rule they open over the window for its double spacing. V1
 is blocked on each tree pin's M1 shapes except around the planned access
 point, and the router keeps the access points from which the plan was made.
-The
-plan takes another crossing of tracks on the pin where the router's access
+The plan takes another crossing of tracks on the pin where the router's access
 point has no room, keeps the interiors of different nets apart, and refuses
 a window that would let a via land on a track that takes its piece past the
 limit. The trunk's wiring is then laid as fixed wire, and the signals are
@@ -843,6 +889,11 @@ Timing budget
 
 Constraints are arranged by clock and interface in
 ``constraints/wpq_channel_func.sdc`` and ``constraints/wpq_channel_shift.sdc``.
+The functional mode holds ``scan_en`` and ``scan_mode`` low. The shift mode
+runs both clocks at the 10 ns shift period with ``scan_mode`` high and both
+resets held inactive, and leaves ``scan_en`` free, so its paths to the scan
+flops' SE pins and to the clock gates' test enables are timed from
+``core_clk`` and from ``csr_clk`` at that period.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Cells and nets are
 derated by 5% early and late, and the SRAM, whose Liberty is a typical view
 only, by 10%. Hold is also met at the FF corner.
@@ -961,15 +1012,17 @@ met setup at SS this way with 29 swaps, from -28.3 ps.
 Implementation status
 ---------------------
 
-The RTL is frozen (``rtl/`` as of 8012893), with the core outline of
-395.064 x 98.820 um that 46% utilization gives it. ``make signoff`` built it
-from a clean checkout (run 20) and, after a fix to the repair stage, signed
-it off in full in both modes at SS, TT and FF (run 21): 21 checks pass, and
-hold at FF, slew on one net, static IR drop, one register's clock arrival
-and the recorded figures miss. Swaps to RVT on hold paths after routing
-meet hold, and sign-off in full on that layout (run 23) leaves open only
-the slew, IR drop and reset-register rows of ``signoff/pending``. The records in ``runs/`` give the reports
-behind them.
+The RTL was frozen at 8012893, with the core outline of 395.064 x 98.820 um
+that 46% utilization gives it, and has since changed only to mend the six
+faults of release 1.0 in design review R24 to R29, which go into the next
+layout. ``make signoff`` built the frozen RTL from a clean checkout (run 20)
+and, after a fix to the repair stage, signed it off in full in both modes at
+SS, TT and FF (run 21): 21 checks pass, and hold at FF, slew on one net,
+static IR drop, one register's clock arrival and the recorded figures miss.
+Swaps to RVT on hold paths after routing meet hold, and sign-off in full on
+that layout (run 23) leaves open only the slew, IR drop and reset-register
+rows of ``signoff/pending``. The records in ``runs/`` give the reports behind
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1032,13 +1085,13 @@ The 16 read buffers account for most of the growth from run 16 to run 21
 (the slices from 4,459 to 6,777 um2 of cells after synthesis), and the
 overlapping moves for 235 um2 of the mapper.
 
-Release 1.0 is run 28 (commit ea07e4d, the RTL of 8012893): sign-off's
-release run passes it, with +11.9 ps of setup at SS, +3.0 ps of hold at FF,
-0.89% static drop on VDD and 87.3 mW on the workload. The clock trunk below
-M5 is open: under the access bound of section "Manufacturability rules",
-2,063 segments and 558.5 um of run 28's trunk wire lie below M5 outside the
-tree cells' pin access (record "Clock trunk below M5: the access bound and
+Release 1.0 is run 28 (commit ea07e4d, the RTL of 8012893): sign-off's release
+run passes it, with +11.9 ps of setup at SS, +3.0 ps of hold at FF, 0.89%
+static drop on VDD and 87.3 mW on the workload. The clock trunk below M5 is
+open: under the access bound of section "Manufacturability rules", 2,063
+segments and 558.5 um of run 28's trunk wire lie below M5 outside the tree
+cells' pin access (record "Clock trunk below M5: the access bound and
 trunk-first trials"). The flow's trunk stage (section "Manufacturability
 rules") brought the trunk route of run 29 to 387 segments and 20.9 um, with
-eight router markers left, and no complete route with the trunk held has been
-read (record "Clock trunk on M5 and M6: stack windows and the held trunk").
+eight router markers left (record "Clock trunk on M5 and M6: stack windows and
+the held trunk"). The stage is now switched off and deferred.

@@ -17,7 +17,10 @@ released at clock edges, two edges after the synchronizer. Every other flop
 resets synchronously on ``!rst_n``, because ASAP7 scan flops have no
 asynchronous reset. Every clock-gate enable is ORed with ``!rst_n`` so that
 gated flops see the reset. ``wpq_csr_cdc`` also takes the output of the
-``csr_clk`` synchronizer (``csr_sync_rst_n``), which gates ``csr_ack`` alone.
+``csr_clk`` synchronizer (``csr_sync_rst_n``), which gates ``csr_ack`` alone,
+and ``core_active``, the output of a third synchronizer (``u_core_active`` in
+the top) that brings ``core_rst_n`` into ``csr_clk``. While ``core_active``
+is low, ``wpq_csr_cdc`` captures no acknowledgment.
 
 A pulse is high for exactly one ``core_clk`` cycle. Addresses called logical
 are host line addresses (``addr[29:26]`` region, ``addr[25:0]`` line).
@@ -152,13 +155,16 @@ line it reserves.
    * - ``region_hold``
      - out
      - 16
-     - drains to these regions are not selected (the region owes two moves)
+     - drains to these regions are not selected (the region owes two moves,
+       or the selection that the mapper counts in this cycle brings its
+       second)
 
 A move buffer is taken when the source read is sent and freed when the
 destination write is sent, so a move return always has a free buffer. The
 four slots may serve one region. The mapper changes gap (and start at the
 wrap) one edge after the core takes a destination write, and
-``move_ack`` ends the move.
+``move_ack`` ends the move. A destination write is offered only once the
+region's move ahead has been acknowledged.
 
 Region drain counts. Each region has a three-bit epoch and counts the drain
 writes of its current epoch. A move takes over that count when it advances
@@ -239,6 +245,12 @@ Register access. ``wpq_csr`` decodes the region window and passes it on.
      - 1
      - from the control register; while low no move starts, owed counts do
        not grow and ``region_hold`` is zero
+   * - ``media_resync``
+     - in
+     - 1
+     - pulse from the drain (``resync_event``): no move command is offered
+       from then until reset, and gap (and start at the wrap) of every move
+       whose destination write was taken and not acknowledged are put back
    * - ``mapper_idle``
      - out
      - 1
@@ -252,11 +264,36 @@ Register access. ``wpq_csr`` decodes the region window and passes it on.
      - 1
      - test enable of the mapper's and the detectors' clock gates
 
+Tag CAM and drain
+-----------------
+
+The tag CAM tells the drain which entries it can pick, and which are held
+back by host reads, for the starvation count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (``wpq_tag_cam``)
+     - Width
+     - Meaning
+   * - ``eligible_any``
+     - out
+     - 1
+     - some Pending entry is eligible for a pick (registered)
+   * - ``pinned_any``
+     - out
+     - 1
+     - some Pending entry, not held for a move or in a held region, is
+       matched by a read in stage M or pinned in stage S (registered); the
+       drain counts it as work for the starvation count
+
 Register file
 -------------
 
 ``wpq_csr_cdc`` turns the four-phase register port into a one-cycle request
-in the core domain and holds the read data until ``csr_req`` falls.
+in the core domain and holds the read data until ``csr_req`` falls, through
+a core reset as well.
 
 .. list-table::
    :header-rows: 1
@@ -281,11 +318,15 @@ in the core domain and holds the read data until ``csr_req`` falls.
      - in
      - 1, 7, 3
      - from the tag CAM and the drain
-   * - ``dropped_event``, ``error_event``
+   * - ``dropped_events``
      - in
-     - 1, 1
-     - pulses: a stale acknowledgment or return was dropped; a reserved
-       opcode was answered with an error
+     - 2
+     - from the drain: the stale acknowledgments and returns dropped this
+       cycle, 0 to 2
+   * - ``error_event``
+     - in
+     - 1
+     - pulse: a reserved opcode was answered with an error
    * - ``resync_event``
      - in
      - 1
@@ -331,7 +372,8 @@ unmapped address reads 0 and ignores writes.
    * - 0x0C
      - ``DROPPED``
      - RO, clear on write
-     - [15:0] stale acknowledgments and returns dropped, saturating
+     - [15:0] stale acknowledgments and returns dropped, up to two a cycle
+       (an acknowledgment and a return), saturating at 0xFFFF
    * - 0x10
      - ``ERRORS``
      - RO, clear on write
