@@ -349,12 +349,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        on. A one-cycle bubble would not free it either, because the reads on
        each side of it keep the entry pinned.
      - high
-     - The starvation count also runs on a Pending entry that host reads
-       keep pinned, and the drain's hold lasts three cycles, which make the
-       entry eligible and let the drain pick it. Reads of the line in every
-       second cycle with no read between still keep the entry pinned while
-       the count restarts, and stay open (interface specification, Latency
-       bounds).
+     - The starvation count also runs in every cycle with a host read hit
+       in stage M or S, also between reads of a line every second cycle, and
+       the drain's hold lasts three cycles, which make the pinned entry
+       eligible and let the drain pick it.
      - ``+test=barrier_read_hits``
    * - R26
      - A gap move's destination write reaches the port, and the sequencer

@@ -261,10 +261,6 @@ a Pending entry pinned by host reads among them, and the row reads of up to
 three picked before it, which keeps the drain within the 17 cycles for each
 entry that the table allows.
 
-The bound does not hold while full read hits on one Pending line older than
-the barrier come in every second cycle with no host read between them. The
-line's entry then stays pinned, and the barrier waits until those reads stop.
-
 .. list-table::
    :header-rows: 1
 

@@ -301,11 +301,11 @@ that leaves beside a read miss one cycle late.
      - 10 cycles
 
 Read hits own the SRAM read port, and the drain uses the other cycles.
-The drain counts as waiting in a cycle with a host read in stage M, a barrier
-waiting or the Pending count above the drain high mark, and work to do: an
-eligible entry, a drain write ready at the head of the command queue, or a
-Pending entry that host reads keep pinned (matched in stage M or pinned in
-stage S). When it has waited 16 cycles, ``host_req_ready`` is held low for
+The drain counts as waiting in a cycle with a barrier waiting or the Pending
+count above the drain high mark, and either a host read in stage M with work
+to do (an eligible entry or a drain write ready at the head of the command
+queue) or a host read hit in stage M or S, whose entry the read keeps pinned.
+When it has waited 16 cycles, ``host_req_ready`` is held low for
 three cycles. When a media return has waited 16 cycles for the response
 path, ``host_req_ready`` is held low for one cycle. The bubble reaches stage
 S and the response register a few cycles later and gives the waiting side
@@ -314,11 +314,6 @@ becomes eligible only after three cycles without a read in stage M. The
 drain's hold costs three requests in 20 and the return's one in 17, and only
 in a stream that would otherwise starve the drain or the return. The high
 mark resets to 32, below the 40 entries of the default size.
-
-Reads of one Pending line in every second cycle, with no host read between,
-are not covered by the count. They keep the line's entry pinned in every
-cycle, while each cycle without a read in stage M restarts the count, so
-that entry is not drained until the reads stop.
 
 One response enters the response register per cycle, in a fixed order of
 priority that the interface specification gives. Media returns and barriers
