@@ -284,9 +284,8 @@ back by host reads, for the starvation count.
    * - ``pinned_any``
      - out
      - 1
-     - some Pending entry, not held for a move or in a held region, is
-       matched by a read in stage M or pinned in stage S (registered); the
-       drain counts it as work for the starvation count
+     - a host read hit is in stage M or S, so its entry is pinned
+       (registered). The drain counts the cycle as waiting.
 
 Register file
 -------------
