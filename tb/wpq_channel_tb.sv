@@ -186,6 +186,8 @@ module wpq_channel_bench
   longint responses;
   longint last_response_cycle;
   longint max_read_latency;
+  logic [11:0] watched_tag;
+  logic [511:0] watched_data;
 
   // Workload window
   bit measuring;
@@ -306,6 +308,8 @@ module wpq_channel_bench
     responses = 0;
     last_response_cycle = 0;
     max_read_latency = 0;
+    watched_tag = '0;
+    watched_data = '0;
     measuring = 0;
     window_first = 2000;
     window_cycles = 10000;
@@ -445,6 +449,7 @@ module wpq_channel_bench
       last_latency[host_rsp_tag] = cycle - accept_cycle[host_rsp_tag];
       if (host_rsp_status == STATUS_DATA && last_latency[host_rsp_tag] > max_read_latency) max_read_latency = last_latency[host_rsp_tag];
       host.tag_busy[host_rsp_tag] = 0;
+      if (host_rsp_tag == watched_tag) watched_data = host_rsp_data;
       responses++;
       last_response_cycle = cycle;
     end
@@ -628,6 +633,26 @@ module wpq_channel_bench
       end
       if (media_ack_valid && media_ack_tag[15] == epoch && media_ack_tag[14:13] == 2'd3 && media_ack_tag[3]) source_valid[media_ack_tag[1:0]] = 0;
     end
+  end
+
+  // Note where each rise of csr_ack falls against the core reset
+  longint csr_ack_rises;
+  bit csr_ack_rise_in_reset;
+  int csr_ack_rise_edges;
+  logic [31:0] csr_ack_rise_data;
+  initial begin
+    csr_ack_rises = 0;
+    csr_ack_rise_in_reset = 0;
+    csr_ack_rise_edges = 0;
+    csr_ack_rise_data = '0;
+  end
+
+  always @(posedge csr_ack) begin
+    csr_ack_rises++;
+    csr_ack_rise_in_reset = !core_rst_n && edges_since_fall >= 3;
+    csr_ack_rise_edges = edges_since_fall;
+    #0.001;
+    csr_ack_rise_data = csr_rdata;
   end
 
   // Check the register-port handshake
@@ -3200,6 +3225,532 @@ module wpq_channel_bench
     read_all_lines(region);
   endtask
 
+  // Wait until a region's drain writes on the media reach a total
+  task automatic wait_region_drains(logic [3:0] region, longint total, int limit, string what);
+    longint deadline = cycle + limit;
+    while (drain_writes[region] < total) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("region %0d shows %0d of %0d drain writes after %0d cycles: %s", region, drain_writes[region], total, limit, what));
+    end
+  endtask
+
+  // Release withheld acknowledgments, then expect none dropped and a barrier answered without waiting on the media
+  task automatic release_drain_acks(string what);
+    logic [31:0] status;
+    logic [31:0] dropped;
+    logic [11:0] tag;
+    longint deadline;
+    phase($sformatf("acknowledgments released: %0d due", media.acks.size()));
+    media.hold_acks = 0;
+    deadline = cycle + 20000;
+    do begin
+      csr_read(CSR_STATUS, status);
+      if (cycle > deadline) fail($sformatf("queue not empty and mapper not idle 20000 cycles after the acknowledgments were released, STATUS %0h", status));
+    end while (!status[0] || !status[1] || host.queue.size() > 0);
+    settle_media();
+    csr_read(CSR_DROPPED, dropped);
+    if (dropped != 0) fail($sformatf("DROPPED %0d after the acknowledgments of %s, expected 0", dropped, what));
+
+    tag = host.barrier();
+    deadline = cycle + 400;
+    while (host.tag_busy[tag]) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("barrier not answered in 400 cycles after every acknowledgment of %s had come", what));
+    end
+    phase($sformatf("DROPPED 0, barrier answered in %0d cycles", last_latency[tag]));
+    if (last_latency[tag] > EMPTY_BARRIER_LIMIT) fail($sformatf("barrier took %0d cycles after every acknowledgment of %s had come, limit %0d", last_latency[tag], what, EMPTY_BARRIER_LIMIT));
+    model.prune_acknowledged();
+  endtask
+
+  // Drain writes of one region epoch in flight beyond 256, with moves off and then with every move slot waiting
+  task automatic test_drain_count_wrap();
+    logic [3:0] region = 4'd12;
+    logic [3:0] slot_regions[4] = '{4'd0, 4'd1, 4'd2, 4'd3};
+    logic [3:0] held_region = 4'd4;
+    longint drains_before;
+    longint last_drains;
+    longint quiet;
+    set_moves(0);
+
+    phase($sformatf("move enable low: 300 full-line writes to new lines of region %0d, one per cycle, every acknowledgment withheld", region));
+    media.hold_acks = 1;
+    drains_before = drain_writes[region];
+    for (int i = 0; i < 300; i++) begin
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      if (host.queue.size() > 16) wait_queue_below(8);
+    end
+    wait_sent();
+    wait_region_drains(region, drains_before + 300, 2000, "acknowledgments withheld");
+    phase($sformatf("%0d drain writes of region %0d on the media, none acknowledged", drain_writes[region] - drains_before, region));
+    release_drain_acks("300 drain writes of one region in flight");
+
+    phase("move enable set: 130 drain writes in each of regions 0 to 3 start four moves, which wait for their acknowledgments");
+    model.mapping_known = 0;
+    set_moves(1);
+    media.hold_acks = 1;
+    for (int i = 0; i < 130; i++) begin
+      foreach (slot_regions[r]) host.write_line(host.fresh_line_in(slot_regions[r]), random_line(), ALL_BYTES);
+      if (host.queue.size() > 16) wait_queue_below(8);
+    end
+    wait_sent();
+    foreach (slot_regions[r]) wait_region_drains(slot_regions[r], 130, 2000, "four moves due");
+
+    phase($sformatf("region %0d takes new lines until its two owed moves hold its drains", held_region));
+    for (int i = 0; i < 270; i++) begin
+      host.write_line(host.fresh_line_in(held_region), random_line(), ALL_BYTES);
+      if (host.queue.size() > 16) wait_queue_below(8);
+    end
+    wait_sent();
+    last_drains = -1;
+    quiet = 0;
+    while (quiet < 100) begin
+      @(negedge core_clk);
+      quiet = drain_writes[held_region] == last_drains ? quiet + 1 : 0;
+      last_drains = drain_writes[held_region];
+    end
+    phase($sformatf("region %0d holds its drains after %0d drain writes in flight", held_region, drain_writes[held_region]));
+    if (drain_writes[held_region] < 256) fail($sformatf("region %0d held after %0d drain writes, before it owed two moves", held_region, drain_writes[held_region]));
+    release_drain_acks($sformatf("%0d drain writes of region %0d in flight while every move slot waited", drain_writes[held_region], held_region));
+  endtask
+
+  // A barrier under a full read hit on the oldest Pending line in every cycle
+  task automatic test_barrier_read_hits();
+    logic [29:0] lines[$];
+    logic [31:0] status;
+    logic [11:0] tag;
+    longint low_before;
+    longint deadline;
+    int reads = 0;
+    set_moves(0);
+    set_marks(127, 127);
+
+    phase($sformatf("%0d full-line writes to new lines held Pending by marks of 127, then 50 idle cycles", ENTRIES - 4));
+    for (int i = 0; i < ENTRIES - 4; i++) begin
+      lines.push_back(host.fresh_line());
+      host.write_line(lines[i], random_line(), ALL_BYTES);
+    end
+    wait_sent();
+    cycles(50);
+    csr_read(CSR_STATUS, status);
+    if (status[14:8] != ENTRIES - 4) fail($sformatf("occupancy %0d before the barrier, expected %0d Pending entries", status[14:8], ENTRIES - 4));
+
+    phase($sformatf("persist barrier, then a full read of the oldest line offered in every cycle, bound %0d cycles", BARRIER_LIMIT));
+    low_before = ready_low_cycles;
+    tag = host.barrier();
+    deadline = -1;
+    while (host.tag_busy[tag]) begin
+      while (host.queue.size() < 4) begin
+        void'(host.read_line(lines[0], ALL_BYTES));
+        reads++;
+      end
+      @(negedge core_clk);
+      if (deadline < 0 && !host.queued_tag(tag)) deadline = accept_cycle[tag] + BARRIER_LIMIT;
+      if (deadline >= 0 && cycle > deadline) fail($sformatf("barrier not answered within %0d cycles under a full read of the oldest Pending line in every cycle, host_req_ready low in %0d cycles", BARRIER_LIMIT, ready_low_cycles - low_before));
+    end
+    wait_idle();
+    phase($sformatf("barrier answered after %0d cycles, %0d reads offered, host_req_ready low in %0d cycles", last_latency[tag], reads, ready_low_cycles - low_before));
+    if (last_latency[tag] > BARRIER_LIMIT) fail($sformatf("barrier under full reads of the oldest Pending line took %0d cycles, bound %0d", last_latency[tag], BARRIER_LIMIT));
+    release_pending();
+    flush();
+    check_media_lines();
+  endtask
+
+  // Wait until the queue is empty, no move is in flight and a region owes none
+  task automatic wait_moves_settled(logic [3:0] region, int limit = 30000);
+    logic [31:0] status;
+    logic [31:0] interval;
+    longint deadline = cycle + limit;
+    wait_sent();
+    do begin
+      csr_read(CSR_STATUS, status);
+      select_region(region);
+      csr_read(CSR_INTERVAL, interval);
+      if (cycle > deadline) fail($sformatf("moves of region %0d not settled after %0d cycles, STATUS %0h, INTERVAL %0h", region, limit, status, interval));
+    end while (!status[0] || !status[1] || interval[9:8] != 0);
+  endtask
+
+  // One gap move per drain write at interval 1
+  task automatic test_move_interval_one();
+    localparam int NEW_LINES = 64;
+    logic [3:0] region = 4'd5;
+    logic [29:0] cycle_lines[4];
+    logic [31:0] data;
+    longint sent = 0;
+    longint moves_before;
+    longint drains_before;
+    longint moves_done;
+    longint drains_done;
+    model.mapping_known = 0;
+    media.ack_latency = 17;
+    media.ack_spread = 12;
+    media.read_latency = 17;
+    media.read_spread = 12;
+
+    phase($sformatf("CONTROL %0h, region %0d write counter saturated by full-line writes to four lines in turn, one per cycle", model.control, region));
+    foreach (cycle_lines[i]) cycle_lines[i] = host.fresh_line_in(region);
+    while (drain_writes[region] < 32'h1_0000) begin
+      host.write_line(cycle_lines[sent % 4], random_line(), ALL_BYTES);
+      sent++;
+      if (host.queue.size() > 16) wait_queue_below(8);
+      if (sent % 16384 == 0) phase($sformatf("%0d writes sent, %0d drain writes in region %0d", sent, drain_writes[region], region));
+    end
+    wait_sent();
+
+    // Forget the cycle's writes before the first barrier, because the barrier check grows with the square of the writes waiting for it
+    model.forget_lines(region);
+    flush();
+    wait_moves_settled(region);
+    select_region(region);
+    csr_read(CSR_DETECT, data);
+    csr_read(CSR_INTERVAL, data);
+    phase($sformatf("%0d drain writes, INTERVAL %0h", drain_writes[region], data));
+    if (data[7:0] != 1) fail($sformatf("region %0d INTERVAL %0d after a saturation in which nearly every write hit, expected 1", region, data[7:0]));
+
+    phase($sformatf("%0d full-line writes to new lines of region %0d, one per cycle, at interval 1", NEW_LINES, region));
+    csr_read(CSR_MOVES, data);
+    moves_before = data;
+    drains_before = drain_writes[region];
+    for (int i = 0; i < NEW_LINES; i++) host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+    wait_moves_settled(region);
+    csr_read(CSR_MOVES, data);
+    moves_done = data - moves_before;
+    drains_done = drain_writes[region] - drains_before;
+    phase($sformatf("%0d gap moves for %0d drain writes", moves_done, drains_done));
+    if (moves_done > drains_done || moves_done + 2 < drains_done) fail($sformatf("%0d gap moves for %0d drain writes of region %0d at interval 1, expected one per drain write within two", moves_done, drains_done, region));
+    flush();
+  endtask
+
+  // Stale acknowledgments and returns that arrive together, alone and after a core reset
+  task automatic test_dropped_burst();
+    logic [15:0] read_tag;
+    logic [15:0] write_tag;
+    logic [31:0] dropped;
+    longint handshakes_before;
+    int both = 0;
+    int expected;
+    set_moves(0);
+
+    phase("one write and one read miss, for a drain tag and a read tag of this reset epoch");
+    host.write_line(host.fresh_line(), random_line(), ALL_BYTES);
+    void'(host.read_line(host.fresh_line(), ALL_BYTES));
+    flush();
+    settle_media();
+    foreach (media.log[i]) begin
+      if (media.log[i].op) write_tag = media.log[i].tag;
+      else read_tag = media.log[i].tag;
+    end
+    csr_expect_value(CSR_DROPPED, 0, "before the stale tags");
+
+    phase("six cycles of one acknowledgment and one read return each, with the other reset epoch and nothing outstanding");
+    for (int i = 0; i < 6; i++) begin
+      media.inject_ack(write_tag ^ 16'h8000);
+      media.inject_return(read_tag ^ 16'h8000);
+    end
+    for (int i = 0; i < 20; i++) begin
+      @(negedge core_clk);
+      if (media_ack_valid && media_rd_valid && media_rd_ready) both++;
+    end
+    csr_read(CSR_DROPPED, dropped);
+    phase($sformatf("%0d cycles with both, DROPPED %0d", both, dropped));
+    if (dropped != 12) fail($sformatf("DROPPED %0d after six cycles of one stale acknowledgment and one stale return each, expected 12", dropped));
+
+    phase("eight writes and eight read misses executed with their acknowledgments and returns held, then a core reset in traffic");
+    csr_write_reg(CSR_DROPPED, '0, 0);
+    media.hold_acks = 1;
+    media.hold_returns = 1;
+    for (int i = 0; i < 8; i++) begin
+      host.write_line(host.fresh_line(), random_line(), ALL_BYTES);
+      void'(host.read_line(host.fresh_line(), ALL_BYTES));
+    end
+    wait_sent();
+    cycles(60);
+    for (int i = 0; i < 8; i++) host.write_line(host.fresh_line(), random_line(), ALL_BYTES);
+    wait_sent();
+    handshakes_before = media.handshakes;
+    assert_core_reset();
+    cycles(4);
+    release_core_reset();
+    enable_host();
+    set_moves(0);
+    wait_handshake(handshakes_before);
+    cycles(20);
+
+    expected = media.acks.size() + media.returns.size();
+    phase($sformatf("%0d acknowledgments and %0d returns of the old reset epoch released together", media.acks.size(), media.returns.size()));
+    media.hold_acks = 0;
+    media.hold_returns = 0;
+    settle_media();
+    cycles(10);
+    csr_read(CSR_DROPPED, dropped);
+    phase($sformatf("DROPPED %0d", dropped));
+    if (dropped != expected) fail($sformatf("DROPPED %0d after a core reset for %0d acknowledgments and returns of the old reset epoch, expected %0d", dropped, expected, expected));
+    csr_write_reg(CSR_DROPPED, '0, 0);
+  endtask
+
+  // A register read with the core reset asserted inside its window, at a sweep of offsets
+  task automatic test_csr_read_core_reset();
+    realtime request_time;
+    realtime window;
+    int trials = 0;
+    set_moves(0);
+    flush();
+
+    // Time a plain read of ID, from csr_req rising to csr_ack rising
+    @(negedge csr_clk);
+    csr_write = 0;
+    csr_addr = CSR_ID;
+    csr_req = 1;
+    request_time = $realtime;
+    do @(posedge csr_clk); while (!csr_ack);
+    window = $realtime - request_time;
+    @(negedge csr_clk);
+    csr_req = 0;
+    do @(negedge csr_clk); while (csr_ack);
+    phase($sformatf("read of ID acknowledged %0.1f ns after csr_req rose; core resets swept across that window", window));
+
+    for (realtime offset = 0.5; offset < window; offset += 1.3) begin
+      int length = 20 + $urandom % 41;
+      longint rises_before;
+      int waited;
+      trials++;
+
+      // Raise the read, then the core reset inside its window
+      @(negedge csr_clk);
+      csr_write = 0;
+      csr_addr = CSR_ID;
+      csr_req = 1;
+      #(offset);
+      rises_before = csr_ack_rises;
+      core_rst_n = 0;
+      host_hold = 1;
+      port_closed = 1;
+      model.reset_core();
+      host.drop_answered_tags();
+      repeat (length) begin
+        @(negedge core_clk);
+        if (csr_ack_rises != rises_before && csr_ack_rise_in_reset) fail($sformatf("csr_ack rose %0d core_clk edges into a core reset asserted %0.1f ns after csr_req, with csr_rdata %0h", csr_ack_rise_edges, offset, csr_ack_rise_data));
+        if (csr_ack && csr_rdata != ID_VALUE) fail($sformatf("csr_rdata %0h with csr_ack high during a core reset asserted %0.1f ns after csr_req, expected %0h", csr_rdata, offset, ID_VALUE));
+      end
+      release_core_reset();
+
+      // Expect the acknowledgment with ID within six csr_clk cycles of the release
+      waited = 0;
+      while (!csr_ack) begin
+        @(posedge csr_clk);
+        waited++;
+        if (waited > 6 && !csr_ack) fail($sformatf("no csr_ack within six csr_clk cycles of core_rst_n rising, core reset asserted %0.1f ns after csr_req", offset));
+      end
+      #0.001;
+      if (csr_rdata != ID_VALUE) fail($sformatf("read of ID returned %0h after a core reset asserted %0.1f ns after csr_req, expected %0h", csr_rdata, offset, ID_VALUE));
+      @(negedge csr_clk);
+      if (csr_rdata != ID_VALUE) fail($sformatf("read of ID returned %0h after a core reset asserted %0.1f ns after csr_req, expected %0h", csr_rdata, offset, ID_VALUE));
+      csr_req = 0;
+      waited = 0;
+      do begin
+        @(negedge csr_clk);
+        waited++;
+        if (waited > CSR_ACK_LIMIT) fail("csr_ack still high four csr_clk cycles after csr_req fell");
+      end while (csr_ack);
+      if (trials % 8 == 0) phase($sformatf("%0d core resets in the read's window, up to %0.1f ns after csr_req", trials, offset));
+    end
+    phase($sformatf("%0d core resets in the read's window, every read answered with ID after the reset", trials));
+    enable_host();
+    set_moves(0);
+    csr_check(CSR_ID);
+  endtask
+
+  // A move write of a region held by the sequencer
+  function automatic bit move_write_held(logic [3:0] region);
+    foreach (media.queue[i]) if (media.queue[i].op && media.queue[i].tag[14:13] == 2'd3 && media.queue[i].addr[30:27] == region) return 1;
+    return 0;
+  endfunction
+
+  // Read a line and return its data, which the model does not judge
+  task automatic read_line_data(logic [29:0] addr, output logic [511:0] data);
+    line_state state = model.line(addr);
+    state.uncertain = '1;
+    state.anything = 1;
+    watched_tag = host.read_line(addr, ALL_BYTES);
+    wait_response(watched_tag, 2000);
+    data = watched_data;
+  endtask
+
+  // Recovery from a sequencer reset alone, as the integration notes give it. Only the region under test is saved
+  // and restored, because every other region holds the reset mapping that the core reset gives back.
+  task automatic recover_from_sequencer_reset(logic [3:0] region);
+    logic [31:0] start;
+    logic [31:0] gap;
+    logic [31:0] keys[3];
+    int wait_cycles = 2 * (media.ack_latency + media.ack_spread + media.read_latency + media.read_spread);
+
+    phase($sformatf("recovery: move enable low, %0d cycles of wait, START, GAP and keys saved, core reset, restore", wait_cycles));
+    set_moves(0);
+    cycles(wait_cycles);
+    select_region(region);
+    csr_read(CSR_START, start);
+    csr_read(CSR_GAP, gap);
+    csr_read(CSR_KEY0, keys[0]);
+    csr_read(CSR_KEY1, keys[1]);
+    csr_read(CSR_KEY2, keys[2]);
+    phase($sformatf("region %0d saved at START %0h and GAP %0h", region, start, gap));
+    assert_core_reset();
+    cycles(4);
+    release_core_reset();
+    select_region(region);
+    csr_write_reg(CSR_START, start, 1);
+    csr_write_reg(CSR_GAP, gap, 1);
+    csr_write_reg(CSR_KEY0, keys[0], 1);
+    csr_write_reg(CSR_KEY1, keys[1], 1);
+    csr_write_reg(CSR_KEY2, keys[2], 1);
+    csr_check(CSR_GAP);
+    csr_check(CSR_STATUS);
+    enable_host();
+    model.mapping_known = 1;
+  endtask
+
+  // Lines just below a region's gap, written and covered by a barrier, with the data each must keep
+  task automatic place_lines_below_gap(logic [3:0] region, int count, ref logic [29:0] lines[$], ref logic [511:0] values[$]);
+    lines.delete();
+    values.delete();
+    lines_below_gap(region, count, lines);
+    foreach (lines[i]) begin
+      values.push_back(random_line());
+      host.write_line(lines[i], values[i], ALL_BYTES);
+    end
+    flush();
+  endtask
+
+  // Each line must read the data that it held before the sequencer reset
+  task automatic check_lines_kept(logic [29:0] lines[$], logic [511:0] values[$], string what);
+    foreach (lines[i]) begin
+      logic [511:0] data;
+      int differ = 0;
+      read_line_data(lines[i], data);
+      for (int b = 0; b < LINE_BYTES; b++) if (data[b*8 +: 8] != values[i][b*8 +: 8]) differ++;
+      if (differ != 0) begin
+        fail($sformatf("line %0h, which move %0d carried, differs in %0d of 64 bytes after the recovery (%0h... read, %0h... expected): %s", lines[i], i + 1, differ, data[511:480], values[i][511:480], what));
+        return;
+      end
+    end
+    phase($sformatf("the %0d moving lines read their data from before the sequencer reset", lines.size()));
+  endtask
+
+  // Gap-move writes lost in a sequencer reset, then the recovery of the integration notes
+  task automatic test_move_write_lost();
+    logic [3:0] region = 4'd13;
+    logic [3:0] filler_region = 4'd2;
+    logic [29:0] lines[$];
+    logic [511:0] values[$];
+    longint reads_before;
+    longint handshakes_before;
+    longint interval_base;
+    longint deadline;
+    int delay;
+    int fillers;
+    int log_before;
+    int moves_after = 0;
+    media.ack_latency = 40;
+    media.ack_spread = 20;
+    media.read_latency = 100;
+    media.read_spread = 0;
+
+    phase($sformatf("region %0d quiesced with keys written, START 0 and GAP %0h", region, REGION_LINES));
+    quiesce();
+    select_region(region);
+    csr_write_reg(CSR_KEY0, $urandom, 1);
+    csr_write_reg(CSR_KEY1, $urandom, 1);
+    csr_write_reg(CSR_KEY2, $urandom, 1);
+    place_lines_below_gap(region, 1, lines, values);
+    model.mapping_known = 0;
+    set_moves(1);
+
+    phase("first move of the region: its write held by the sequencer, which then resets alone and loses it");
+    reads_before = move_reads[region];
+    for (longint i = drain_writes[region]; i < 128; i++) begin
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      if (host.queue.size() > 16) wait_queue_below(8);
+    end
+    deadline = cycle + 3000;
+    while (move_reads[region] == reads_before || media.queue.size() != 0) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail("no move read of the region after 128 drain writes");
+    end
+    media.hold_execution = 1;
+    while (!move_write_held(region)) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail("move write not sent");
+    end
+    delay = $urandom % 4;
+    cycles(delay);
+    handshakes_before = media.handshakes;
+    media.reset_sequencer();
+    cycles(1);
+    media.hold_execution = 0;
+    phase($sformatf("sequencer reset %0d cycles after the move write reached it, %0d commands lost", delay, media.lost_commands));
+    wait_handshake(handshakes_before);
+    model.resynchronized = 1;
+    csr_check(CSR_STATUS);
+    recover_from_sequencer_reset(region);
+    check_lines_kept(lines, values, "one move write lost");
+
+    phase("two moves in flight: the first one's write lost in a sequencer reset, the second one's write completing after it");
+    quiesce();
+    place_lines_below_gap(region, 2, lines, values);
+    set_moves(1);
+    model.mapping_known = 0;
+    interval_base = drain_writes[region] - 2;
+    media.hold_acks = 1;
+    reads_before = move_reads[region];
+    for (longint i = drain_writes[region] - interval_base; i < 256; i++) begin
+      host.write_line(host.fresh_line_in(region), random_line(), ALL_BYTES);
+      if (host.queue.size() > 16) wait_queue_below(8);
+    end
+    wait_region_drains(region, interval_base + 256, 2000, "two moves due");
+    cycles(50);
+
+    // Hold both move returns, so that the two writes follow the fillers below whatever the drain waits
+    media.hold_returns = 1;
+    media.hold_acks = 0;
+    deadline = cycle + 3000;
+    while (move_reads[region] < reads_before + 2 || media.queue.size() != 0) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("%0d of two move reads", move_reads[region] - reads_before));
+    end
+    media.hold_execution = 1;
+
+    // Take every credit but one with drain writes of another region, so that the second move write waits in the block
+    while (media.credits_owed != 0 || media.data_credits_owed != 0) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail("credits not returned");
+    end
+    fillers = media.block_credits - 1;
+    for (int i = 0; i < fillers; i++) host.write_line(host.fresh_line_in(filler_region), random_line(), ALL_BYTES);
+    while (media.queue.size() < fillers) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("%0d of %0d filler drain writes held by the sequencer", media.queue.size(), fillers));
+    end
+    media.hold_returns = 0;
+    while (!move_write_held(region) || media.returns.size() != 0 || media.presenting) begin
+      @(negedge core_clk);
+      if (cycle > deadline) fail($sformatf("the first move write is not held behind %0d drain writes, %s", fillers, media.describe()));
+    end
+    cycles(20);
+    phase($sformatf("%0d drain writes and the first move write held, the second move write waiting for a credit", media.queue.size() - 1));
+    if (media.queue.size() != fillers + 1 || media.block_credits != 0) fail($sformatf("%0d commands held and %0d credits left in the block, expected %0d and 0", media.queue.size(), media.block_credits, fillers + 1));
+    log_before = media.log.size();
+    handshakes_before = media.handshakes;
+    media.reset_sequencer();
+    cycles(1);
+    media.hold_execution = 0;
+    wait_handshake(handshakes_before);
+    model.resynchronized = 1;
+    cycles(media.ack_latency + media.ack_spread + 20);
+    for (int i = log_before; i < media.log.size(); i++) if (media.log[i].op && media.log[i].tag[14:13] == 2'd3) moves_after++;
+    phase($sformatf("%0d move writes executed after the resynchronization", moves_after));
+    recover_from_sequencer_reset(region);
+    check_lines_kept(lines, values, "the first move write lost and the second sent after the resynchronization");
+  endtask
+
   // Split the comma-separated test list
   function automatic void split_tests(string list, ref string names[$]);
     int first = 0;
@@ -3232,6 +3783,12 @@ module wpq_channel_bench
       "one_region": test_one_region();
       "region_moves": test_region_moves();
       "start_gap_wrap": test_start_gap_wrap();
+      "drain_count_wrap": test_drain_count_wrap();
+      "barrier_read_hits": test_barrier_read_hits();
+      "move_write_lost": test_move_write_lost();
+      "move_interval_one": test_move_interval_one();
+      "dropped_burst": test_dropped_burst();
+      "csr_read_core_reset": test_csr_read_core_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -62,6 +62,7 @@ module wpq_media_model
   int ack_spread = 30;
   bit hold_execution = 0;
   bit hold_acks = 0;
+  bit hold_returns = 0;
   bit in_order = 0;
   bit credit_on_return = 0;
 
@@ -206,6 +207,7 @@ module wpq_media_model
     ack_spread = 30;
     hold_execution = 0;
     hold_acks = 0;
+    hold_returns = 0;
     in_order = 0;
     credit_on_return = 0;
   endfunction
@@ -389,7 +391,7 @@ module wpq_media_model
     end else if (presenting) begin
       return_stall_cycles++;
     end
-    if (!presenting && returns.size() > 0) begin
+    if (!presenting && !hold_returns && returns.size() > 0) begin
       int pick;
       pick = pick_due(returns);
       if (pick >= 0) begin
