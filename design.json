@@ -32,13 +32,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=coalesce,forward",
-      "+test=barrier,quiesce_owed",
+      "+test=coalesce,forward,move_interval_one",
+      "+test=barrier,quiesce_owed,barrier_read_hits",
       "+test=moves,start_gap_wrap,region_moves",
       "+test=backpressure,move_backpressure,move_holds",
-      "+test=errors,reset_assert",
-      "+test=core_reset,credit_sync",
-      "+test=csr_reset,map_restore",
+      "+test=errors,reset_assert,drain_count_wrap,dropped_burst",
+      "+test=core_reset,credit_sync,move_write_lost",
+      "+test=csr_reset,map_restore,csr_read_core_reset",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",

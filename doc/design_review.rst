@@ -325,6 +325,73 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        answered at the first edge out of reset.
      - ``+test=csr_reset,map_restore``: "register-port reset 0" to "5",
        which passed at seeds 1 to 100.
+   * - R24
+     - With every acknowledgment withheld, one region epoch takes 300 drain
+       writes. Its 8-bit drain count wraps to zero at 256, the later
+       acknowledgments are dropped, and the barrier epoch counts never reach
+       zero, so a barrier hangs. With move enable set, four moves in their
+       drain waits hold every slot, and a fifth region reaches 257.
+     - high
+     - The drain counts of regions and move slots are 14 bits wide, more
+       than five barrier epochs of 3,074 writes can fill.
+     - ``+test=errors,reset_assert,drain_count_wrap,dropped_burst``:
+       ``drain_count_wrap`` runs both cases and expects ``DROPPED`` at 0 and
+       a barrier answered within 12 cycles once the acknowledgments have come.
+   * - R25
+     - A barrier waits behind 36 Pending entries while a full read of the
+       oldest one is offered in every cycle. The read pins the entry in
+       every cycle, the starvation count never runs, and the barrier is not
+       answered until the reads stop.
+     - high
+     - The starvation count also runs on a Pending entry that reads keep
+       pinned, and the drain's bubble lasts long enough to free it for a pick.
+     - ``+test=barrier,quiesce_owed,barrier_read_hits``:
+       ``barrier_read_hits`` expects the barrier within 17 x ``ENTRIES`` + 160
+       cycles under that read stream.
+   * - R26
+     - A gap move's write is lost in a sequencer reset alone, after gap has
+       moved. The recovery of the integration notes saves and restores the
+       moved gap, so the moved line is read from a copy that never happened.
+       With two moves in flight, the second move's write can complete over
+       the first one's source line.
+     - high
+     - A move's write waits for the acknowledgment of the region's move
+       ahead, a resynchronization stops moves until the core reset, and
+       gap and start of every move whose write was not acknowledged are
+       put back.
+     - ``+test=core_reset,credit_sync,move_write_lost``: ``move_write_lost``
+       loses one move write, then the first of two, recovers as the
+       integration notes give it, and reads the moving lines back.
+   * - R27
+     - At interval 1 the owed-move hold reaches drain confirmation one cycle
+       late, so one more drain of a region owing two moves goes through and
+       its move is dropped. About half the moves are lost.
+     - medium
+     - The hold is raised from the selection that brings the second owed
+       move.
+     - ``+test=coalesce,forward,move_interval_one``: ``move_interval_one``
+       saturates a region's write counter with a four-line cycle and expects
+       one move per drain write, within two, for 64 new lines.
+   * - R28
+     - A stale acknowledgment and a stale return in the same cycle count once
+       in ``DROPPED`` beyond a carry of three, so six such cycles count 9.
+     - low
+     - Up to two drops are counted in a cycle.
+     - ``+test=errors,reset_assert,drain_count_wrap,dropped_burst``:
+       ``dropped_burst`` expects 12 for six such cycles and the full count of
+       the old epoch's acknowledgments and returns after a core reset.
+   * - R29
+     - A core reset falls after the core has answered a register read but
+       before ``csr_ack`` rises. The port captures the cleared read data and
+       raises ``csr_ack`` inside the reset with 0, and the access repeated
+       after the reset is never captured.
+     - medium
+     - Read data is kept through a core reset, no acknowledgment is captured
+       while the core is in reset, and after the reset the next access waits
+       until the port has seen the core's acknowledgment low.
+     - ``+test=csr_reset,map_restore,csr_read_core_reset``:
+       ``csr_read_core_reset`` sweeps the core reset across the read's window
+       and expects ``csr_ack`` only after the reset, with ``ID``.
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

@@ -3649,6 +3649,8 @@ module wpq_channel_bench
     int fillers;
     int log_before;
     int moves_after = 0;
+    int held_drains;
+    int held_moves;
     media.ack_latency = 40;
     media.ack_spread = 20;
     media.read_latency = 100;
@@ -3693,7 +3695,7 @@ module wpq_channel_bench
     recover_from_sequencer_reset(region);
     check_lines_kept(lines, values, "one move write lost");
 
-    phase("two moves in flight: the first one's write lost in a sequencer reset, the second one's write completing after it");
+    phase("two moves in flight: the first one's write lost in a sequencer reset while the second one's write waits in the block");
     quiesce();
     place_lines_below_gap(region, 2, lines, values);
     set_moves(1);
@@ -3735,8 +3737,14 @@ module wpq_channel_bench
       if (cycle > deadline) fail($sformatf("the first move write is not held behind %0d drain writes, %s", fillers, media.describe()));
     end
     cycles(20);
-    phase($sformatf("%0d drain writes and the first move write held, the second move write waiting for a credit", media.queue.size() - 1));
-    if (media.queue.size() != fillers + 1 || media.block_credits != 0) fail($sformatf("%0d commands held and %0d credits left in the block, expected %0d and 0", media.queue.size(), media.block_credits, fillers + 1));
+    held_drains = 0;
+    held_moves = 0;
+    foreach (media.queue[i]) begin
+      if (media.queue[i].tag[14:13] == 2'd2) held_drains++;
+      if (media.queue[i].tag[14:13] == 2'd3) held_moves++;
+    end
+    phase($sformatf("%0d drain writes and %0d move write held by the sequencer, %0d credits left in the block, the second move write not sent", held_drains, held_moves, media.block_credits));
+    if (held_moves != 1) fail($sformatf("%0d move writes held by the sequencer, expected only the first", held_moves));
     log_before = media.log.size();
     handshakes_before = media.handshakes;
     media.reset_sequencer();
@@ -3748,7 +3756,7 @@ module wpq_channel_bench
     for (int i = log_before; i < media.log.size(); i++) if (media.log[i].op && media.log[i].tag[14:13] == 2'd3) moves_after++;
     phase($sformatf("%0d move writes executed after the resynchronization", moves_after));
     recover_from_sequencer_reset(region);
-    check_lines_kept(lines, values, "the first move write lost and the second sent after the resynchronization");
+    check_lines_kept(lines, values, "the first move write lost while the second waited in the block");
   endtask
 
   // Split the comma-separated test list
