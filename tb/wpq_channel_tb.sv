@@ -651,6 +651,8 @@ module wpq_channel_bench
     csr_ack_rises++;
     csr_ack_rise_in_reset = !core_rst_n && edges_since_fall >= 3;
     csr_ack_rise_edges = edges_since_fall;
+
+    // Take the read data 1 ps later, once the edge that raised csr_ack has written it
     #0.001;
     csr_ack_rise_data = csr_rdata;
   end
@@ -3721,11 +3723,8 @@ module wpq_channel_bench
     media.hold_execution = 1;
 
     // Take every credit but one with drain writes of another region, so that the second move write waits in the block
-    while (media.credits_owed != 0 || media.data_credits_owed != 0) begin
-      @(negedge core_clk);
-      if (cycle > deadline) fail("credits not returned");
-    end
-    fillers = media.block_credits - 1;
+    wait_credits_held();
+    fillers = media.credits - 1;
     for (int i = 0; i < fillers; i++) host.write_line(host.fresh_line_in(filler_region), random_line(), ALL_BYTES);
     while (media.queue.size() < fillers) begin
       @(negedge core_clk);
