@@ -340,7 +340,7 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - high
      - The drain counts of regions and slots are 14 bits. Five open barrier
        epochs of at most 3,074 writes each stay below 2^14.
-     - ``+test=drain_count_wrap``
+     - ``drain_count_wrap`` in ``+test=errors,reset_assert,drain_count_wrap,dropped_burst``
    * - R25
      - A barrier waits on 36 Pending entries while a full read hit on the
        oldest of them is offered in every cycle. The read pins that entry,
@@ -353,7 +353,7 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        in stage M or S, also between reads of a line every second cycle, and
        the drain's hold lasts three cycles, which make the pinned entry
        eligible and let the drain pick it.
-     - ``+test=barrier_read_hits``
+     - ``barrier_read_hits`` in ``+test=barrier,quiesce_owed,barrier_read_hits``
    * - R26
      - A gap move's destination write reaches the port, and the sequencer
        loses it in a reset of its own. Gap has already moved, and the
@@ -365,7 +365,7 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        unacknowledged. A resynchronization stops moves until the core reset,
        and the mapper puts back gap (and start at the wrap) of every move
        whose write was never acknowledged (hazard rules 8 and 9).
-     - ``+test=move_write_lost``
+     - ``move_write_lost`` in ``+test=core_reset,credit_sync,move_write_lost``
    * - R27
      - At gap-move interval 1, 552 drain writes of one region give 293 gap
        moves in place of 552. The hold for two owed moves reaches the drain's
@@ -375,7 +375,7 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - medium
      - The owed-move hold is raised from the selection that brings the
        second owed move.
-     - ``+test=move_interval_one``
+     - ``move_interval_one`` in ``+test=coalesce,forward,move_interval_one``
    * - R28
      - A stale acknowledgment and a stale return arrive together in six
        cycles in a row. ``DROPPED`` rises by 9 for the twelve, because the
@@ -384,7 +384,7 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - low
      - The drain reports up to two drops a cycle, and the register block
        adds them with saturation at 0xFFFF.
-     - ``+test=dropped_burst``
+     - ``dropped_burst`` in ``+test=errors,reset_assert,drain_count_wrap,dropped_burst``
    * - R29
      - ``core_rst_n`` falls after the core has answered a read of ``ID`` but
        before ``csr_ack`` has risen. The reset clears the held read data
@@ -396,7 +396,7 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        captured while ``u_core_active`` shows the core in reset, and after a
        core reset the next access waits until the register port has seen
        the core's acknowledgment low.
-     - ``+test=csr_read_core_reset``
+     - ``csr_read_core_reset`` in ``+test=csr_reset,map_restore,csr_read_core_reset``
    * - R30
      - The functional constraints hold ``scan_en`` at 0 and the shift
        constraints held it at 1, so no path from ``scan_en`` to the scan
