@@ -384,7 +384,8 @@ models.
    the acknowledgment of the region's move ahead, so at most one move of a
    region is mapped and not yet acknowledged.
 9. A media resynchronization (``STATUS[4]``) stops moves until the core
-   reset, and no move command enters the command path. The mapper then puts
+   reset, and the mapper forms no further move command. One already waiting
+   at its output can still be taken. The mapper then puts
    back gap (and start at the wrap) of every move whose
    destination write was taken into the command path and never
    acknowledged, because the sequencer may have lost it. Its source line
