@@ -3315,18 +3315,26 @@ module wpq_channel_bench
     release_drain_acks($sformatf("%0d drain writes of region %0d in flight while every move slot waited", drain_writes[held_region], held_region));
   endtask
 
-  // A barrier under a full read hit on the oldest Pending line in every cycle
-  task automatic test_barrier_read_hits();
+  // Barrier on ENTRIES - 4 Pending lines under a stream of full reads. Reads of the oldest line are offered
+  // once every spacing cycles, or in every cycle alternating with reads of the newest line. The reads go on
+  // for at most 60,000 cycles so that a barrier that misses its bound still gives its latency.
+  task automatic barrier_under_reads(string name, int spacing, bit alternate);
+    localparam int STREAM_LIMIT = 60000;
     logic [29:0] lines[$];
+    logic [29:0] line;
     logic [31:0] status;
     logic [11:0] tag;
-    longint low_before;
-    longint deadline;
+    longint first;
+    longint stopped;
+    longint length;
+    longint ready_low;
+    string figure;
     int reads = 0;
     set_moves(0);
     set_marks(127, 127);
 
-    phase($sformatf("%0d full-line writes to new lines held Pending by marks of 127, then 50 idle cycles", ENTRIES - 4));
+    // Fill the queue with Pending lines
+    phase($sformatf("%s: %0d full-line writes to new lines held Pending by marks of 127, then 50 idle cycles", name, ENTRIES - 4));
     for (int i = 0; i < ENTRIES - 4; i++) begin
       lines.push_back(host.fresh_line());
       host.write_line(lines[i], random_line(), ALL_BYTES);
@@ -3334,27 +3342,51 @@ module wpq_channel_bench
     wait_sent();
     cycles(50);
     csr_read(CSR_STATUS, status);
-    if (status[14:8] != ENTRIES - 4) fail($sformatf("occupancy %0d before the barrier, expected %0d Pending entries", status[14:8], ENTRIES - 4));
+    if (status[14:8] != ENTRIES - 4) fail($sformatf("%s: occupancy %0d before the barrier, expected %0d Pending entries", name, status[14:8], ENTRIES - 4));
 
-    phase($sformatf("persist barrier, then a full read of the oldest line offered in every cycle, bound %0d cycles", BARRIER_LIMIT));
-    low_before = ready_low_cycles;
+    // Offer the barrier and the reads until it is answered. The first read follows the barrier in the next
+    // cycle, because a read that comes one cycle later lets the drain pick the oldest entry before it is pinned.
+    if (alternate) phase($sformatf("%s: persist barrier, then full reads of the oldest and the newest line in turn, one offered in every cycle, bound %0d cycles", name, BARRIER_LIMIT));
+    else phase($sformatf("%s: persist barrier, then a full read of the oldest line offered %s, bound %0d cycles", name, name, BARRIER_LIMIT));
     tag = host.barrier();
-    deadline = -1;
+    first = cycle;
+    stopped = -1;
+    ready_low = 0;
     while (host.tag_busy[tag]) begin
-      while (host.queue.size() < 4) begin
-        void'(host.read_line(lines[0], ALL_BYTES));
+      while (stopped < 0 && host.queue.size() < 4) begin
+        line = alternate && reads % 2 == 1 ? lines[ENTRIES - 5] : lines[0];
+        void'(host.read_line(line, ALL_BYTES, reads == 0 ? 0 : spacing - 1));
         reads++;
       end
       @(negedge core_clk);
-      if (deadline < 0 && !host.queued_tag(tag)) deadline = accept_cycle[tag] + BARRIER_LIMIT;
-      if (deadline >= 0 && cycle > deadline) fail($sformatf("barrier not answered within %0d cycles under a full read of the oldest Pending line in every cycle, host_req_ready low in %0d cycles", BARRIER_LIMIT, ready_low_cycles - low_before));
+      if (!host_req_ready) ready_low++;
+      if (stopped < 0 && cycle - first > STREAM_LIMIT) begin
+        stopped = cycle;
+        phase($sformatf("%s: barrier not answered after %0d cycles, reads stopped", name, STREAM_LIMIT));
+      end
     end
+    length = cycle - first;
     wait_idle();
-    phase($sformatf("barrier answered after %0d cycles, %0d reads offered, host_req_ready low in %0d cycles", last_latency[tag], reads, ready_low_cycles - low_before));
-    if (last_latency[tag] > BARRIER_LIMIT) fail($sformatf("barrier under full reads of the oldest Pending line took %0d cycles, bound %0d", last_latency[tag], BARRIER_LIMIT));
+
+    // Report the figure and check the bound
+    figure = $sformatf("barrier answered after %0d cycles", last_latency[tag]);
+    if (stopped >= 0) figure = {figure, " once the reads stopped"};
+    phase($sformatf("%s: %s, %0d reads offered, host_req_ready low in %0d of %0d cycles", name, figure, reads, ready_low, length));
+    if (last_latency[tag] > BARRIER_LIMIT) fail($sformatf("%s: %s, bound %0d, host_req_ready low in %0d of %0d cycles", name, figure, BARRIER_LIMIT, ready_low, length));
+
+    // Drain the lines and check them
     release_pending();
     flush();
     check_media_lines();
+  endtask
+
+  // A barrier under full read hits on the oldest Pending line at four spacings, and alternating with another line
+  task automatic test_barrier_read_hits();
+    barrier_under_reads("every cycle", 1, 0);
+    barrier_under_reads("every second cycle", 2, 0);
+    barrier_under_reads("every third cycle", 3, 0);
+    barrier_under_reads("every fourth cycle", 4, 0);
+    barrier_under_reads("oldest and newest line in turn", 1, 1);
   endtask
 
   // Wait until the queue is empty, no move is in flight and a region owes none
