@@ -353,7 +353,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        in stage M or S, also between reads of a line every second cycle, and
        the drain's hold lasts three cycles, which make the pinned entry
        eligible and let the drain pick it.
-     - ``barrier_read_hits`` in ``+test=barrier,quiesce_owed,barrier_read_hits``
+     - ``barrier_read_hits`` in ``+test=barrier,quiesce_owed,barrier_read_hits``:
+       full reads of the oldest line in every cycle, in every second, third
+       and fourth cycle, and in turn with reads of the newest line. The
+       barrier is answered in 321, 164, 141, 145 and 338 cycles against 840.
    * - R26
      - A gap move's destination write reaches the port, and the sequencer
        loses it in a reset of its own. Gap has already moved, and the
