@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Full sign-off run
 #
-# Rebuilds the layout through GDS, runs signoff in full and every project
-# check, and writes one verdict line per item to build/verdicts.txt. Every
-# item runs even when an earlier one fails. RELEASE=1 makes the sign-off
-# item signoff's release run. The exit status is 1 when any
-# item failed.
+# Rebuilds the layout through GDS, runs signoff in full and, beside it,
+# every project check, and writes one verdict line per item to
+# build/verdicts.txt. Every item runs even when an earlier one fails.
+# RELEASE=1 makes the sign-off item signoff's release run. The exit status
+# is 1 when any item failed.
 
 set -uo pipefail
 
@@ -36,11 +36,11 @@ if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
   echo "signoff-all: release run"
 fi
-run_item signoff signoff run signoff/wpq_channel.toml "${release[@]}" -j "$jobs"
-verdict=$(tail -n 1 build/verdict_signoff.log)
-echo "signoff-all: signoff says: $verdict"
+run_item signoff signoff run signoff/wpq_channel.toml "${release[@]}" -j "$jobs" &
+signoff_pid=$!
 
-# Run the project checks
+# Run the project checks beside sign-off. They read the layout and write
+# only their own folders.
 run_item rules make check-rules
 run_item clock-report make clock-report
 run_item clock-report-faults make clock-report-faults
@@ -68,6 +68,10 @@ run_item handoff-timing-faults make check-handoff-timing-faults
 run_item handoff-top-trial make handoff-top-trial
 run_item handoff-top-trial-faults make handoff-top-trial-faults
 run_item picture make layout-picture-routed
+
+wait $signoff_pid
+verdict=$(tail -n 1 build/verdict_signoff.log)
+echo "signoff-all: signoff says: $verdict"
 
 echo "signoff-all: verdicts"
 cat "$verdicts"
