@@ -170,6 +170,56 @@ for {set round 1} {$round <= 3} {incr round} {
     report_worst_slack -max -digits 1
 }
 
+# A hold path with no combinational cell, such as a direct scan connection
+# from one flop to the next, is slowed at its launching flop instead. The
+# flop's RVT twin shares its layout and launches later. Run 33 left one such
+# path 5.7 ps short at FF, from slice 4's read buffer to slice 3's move
+# buffer across two branches of the tree.
+proc cell_input_setup_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+            continue
+        }
+        if {[catch {get_property $pin slack_max} slack] || $slack eq "" || ![string is double $slack]} {
+            continue
+        }
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+set starts {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne ""} {
+        dict set starts [get_full_name $cell] [get_property $cell ref_name]
+    }
+}
+set flop_swaps {}
+dict for {name master} $starts {
+    if {![regexp {^(SDFH|DFFH)} $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+        continue
+    }
+    if {![llength [get_lib_cells -quiet $twin]]} {
+        continue
+    }
+    set cell [get_cells $name]
+    if {[cell_setup_slack $cell] >= $setup_floor && [cell_input_setup_slack $cell] >= $setup_floor} {
+        dict set flop_swaps $name $twin
+    }
+}
+dict for {name twin} $flop_swaps {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] [lindex [get_lib_cells $twin] 0]
+    $inst setDoNotTouch 1
+    puts "eco: hold, launching flop $name to $twin"
+}
+if {[dict size $flop_swaps]} {
+    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 1
+}
+
 global_route -end_incremental
 foreach inst $held {
     $inst setDoNotTouch 0
