@@ -209,7 +209,7 @@ dict for {name master} $starts {
     }
 }
 dict for {name twin} $flop_swaps {
-    set inst [$block findInst $name]
+    set inst [sta::sta_to_db_inst [get_cells $name]]
     $inst setDoNotTouch 0
     replace_cell [get_cells $name] [lindex [get_lib_cells $twin] 0]
     $inst setDoNotTouch 1
