@@ -407,8 +407,12 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        or hold in any mode.
      - medium
      - The shift constraints leave ``scan_en`` free and time it from
-       ``core_clk`` and from ``csr_clk`` at the 10 ns shift period.
-     - sign-off shift mode on run 32
+       ``core_clk`` and from ``csr_clk`` at the 10 ns shift period. The
+       check then fails: the flow drops setup from ``scan_en``, so its
+       buffers form chains about 6 ns long against a 5 ns budget. Open until
+       the flow times ``scan_en`` at the shift budget in a new layout.
+     - sign-off ``slack`` in shift mode on run 34: setup -2.329 ns at SS
+       (``signoff/pending``)
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

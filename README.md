@@ -10,51 +10,56 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Routed block, run 28](runs/wpq_channel_routed.png)
+![Routed block, run 34](runs/wpq_channel_routed.png)
 
-**Release 1.0 is run 28, commit ea07e4d, and sign-off passes it.** Run 28
-built the frozen design with `RELEASE=1 HANDOFF_RUN=28 make signoff
-JOBS=8` in one start, in a fresh clone of ea07e4d with an empty build
-folder, to GDS (2 h 24 min), and ran signoff's release run on it (`signoff
-run signoff/wpq_channel.toml --release -j 8`, 43 min): **SIGNOFF PASS**, 29
-checks passed, none open, and frozen, antenna, rebuilt, levels and faults
-not applicable (record "Run 28: the closing run, from a clean checkout with
-the wire edit"; release record "Release 1.0"). Slack is met in both modes at
-every corner (+11.9 ps of setup at SS, +3.0 ps of hold at FF), as are slew
-(283.8 ps worst at FF against 320 ps), port-register skew (40.9 ps from the
-mean against 55.6 ps), static drop (0.89% on VDD, 0.90% on VSS, within the
-3% limit and the block's 1.5% goal), routing, LVS, DRC, equivalence,
-crossings, gatesim, mutants, coverage, power and the record of figures.
+**Release 1.0 is run 28, commit ea07e4d, and sign-off passes it.** It was
+built with `RELEASE=1 HANDOFF_RUN=28 make signoff JOBS=8` in one start, in a
+fresh clone of ea07e4d with an empty build folder, and signoff's release run
+on it said **SIGNOFF PASS** (record "Run 28: the closing run, from a clean
+checkout with the wire edit"; release record "Release 1.0"). Its one open
+target is the clock trunk below M5.
 
-One target of the specification is **open**: the clock trunk below M5.
-The rule script holds each segment below M5 to the via stack that a tree
-pin on M1 needs to reach M5, with limits derived from the kit's tracks and
-vias (46 nm on M2, 55 nm on M3, 84 nm on M4; specification, section
-"Manufacturability rules"). Under that bound `make check-rules` counts 2,063
-segments and 558.5 um of trunk wire outside the pin access on run 28's
-layout, so release 1.0's rules item fails.
+**The head of `main` is the repaired design, laid out and not signed off.**
+It mends six RTL faults of release 1.0, three of which lose data or hang a
+persist barrier under input that the interface specification allows, and
+its shift constraints time the scan enable (design review R24 to R30, each
+with its test). Run 33 built it from a clean checkout (`HANDOFF_RUN=33 make
+signoff JOBS=8` in a fresh clone of 57b2a99) to GDS in 3 h 14 min. Its
+repair stage left one hold path 5.7 ps short at FF, a direct scan
+connection between two flops with no cell between them. The stage now
+slows the launching flop of such a path, and run 34 took run 33's routed
+database through that stage, the final stage and `make signoff`
+(`HANDOFF_RUN=34 make signoff JOBS=8` at bb7ea08, whose layout inputs
+are those of 54933cd, in a clone holding a copy of run 33's build). Sign-off had not finished when this was written. Every check that had
+reported passed, except `slack`, which is **OPEN** on the two shift-mode
+items of the scan enable listed in `signoff/pending`. The `clocks`, `goals`
+and `record` checks were still running; the project checks of `make
+signoff` all passed except the trunk rule count, which is open (record "Runs 32 and 33: the repaired RTL laid out").
 
-The flow's clock trunk stage is switched off at the head of `main`
-(`WPQ_TRUNK = 0` in `flow/config.mk`), so the trunk is routed with the
-signals as in release 1.0. The stage is deferred, and its scripts stay.
-With it on, tree cells move so that every trunk pin has room for a stack,
-the trunk is routed alone through one window per layer at each tree pin, a
-slot one track wide that holds the planned piece and the router's
-minimum-area patch, and its wiring is held as fixed wire through the
-signals' route. The clock ports lie on M6. In run 30, a trial of the trunk
-stage on run 29's global-route database, the trunk route left 14 segments
-and 1.25 um outside the access (run 29: 387 and 20.9 um), with nine router
-markers at three tree pins where the router takes another access point
-than the database's preferred one (record "Clock trunk windows as slots,
-and run 29's route read"). The signals' route with that trunk held ended
-with no router violation and every fixed trunk wire kept (1 h 37 min,
-43.0 GB), and the repair stage read -2.4 ps of setup and +5.4 ps of hold
-before its three swaps (run 28: -22.8 and +0.8 ps, 77 swaps); the trunk
-count there is the same 14 segments. The route stage's check then found one
-M5 corner-spacing marker between a held trunk net and a signal net that the
-router's own report had missed, so the stage would stop there. So the trunk
-count is not zero yet, and `make signoff` from the head builds a layout that
-no run has signed. Release 1.0 is built from its own commit, ea07e4d.
+The scan enable misses setup in shift mode: -2.329 ns at SS over 6,095 of 78,855 endpoints, and -0.341 ns at TT, on run 34; FF meets it. The flow
+constraints drop setup from `scan_en` (timed at the core period it would
+take repair away from the functional paths), so placement's repair
+buffered its 24,000 loads as chains of buffers, about 6 ns end to end
+against the 5 ns that the shift budget leaves. Release 1.0 had the same
+chains, untimed because its shift constraints held `scan_en` at 1. The cure
+is to time `scan_en` in the flow at the shift budget, which needs a new
+layout; it is listed in `signoff/pending`.
+
+The clock trunk below M5 stays open: the rule script holds each segment
+below M5 to the via stack that a tree pin on M1 needs to reach M5 (46 nm on
+M2, 55 nm on M3, 84 nm on M4; specification, section "Manufacturability
+rules"). The flow's own trunk stage is switched off (`WPQ_TRUNK = 0` in
+`flow/config.mk`) and deferred, so the trunk is routed with the signals as
+in release 1.0, and `make check-rules` counts 1,781 segments and 457.73 um outside the pin
+access on run 34 (run 28: 2,063 segments, 558.5 um). With the stage on,
+tree cells move so that every trunk pin has room for a stack, the trunk is
+routed alone through one window per layer at each tree pin, and its wiring
+is held through the signals' route. Its best trial, run 30 on run 29's
+global-route database, left 14 segments and 1.25 um outside the access,
+with nine router markers at three tree pins, and the route stage's check
+then stopped on one M5 corner-spacing marker between a held trunk net and
+a signal net (record "Clock trunk windows as slots, and run 29's route
+read").
 
 Run 27 had failed sign-off on one M3 corner-spacing marker that the
 detailed router's own closing report had missed. That report is not a fresh
@@ -64,9 +69,9 @@ without markers is not checked again. Release 1.0 mended the one net with a
 scripted wire edit (`flow/eco_wire.tcl`, at ea07e4d). At the head, the edit
 list is empty, and the route stage runs the router's checker over the whole
 block in strips and stops on every marker that stands when checked again on
-its own (`flow/route_check.tcl`). Its first run, on run 29's signal route,
-found no marker that both of its passes report, and its fault case refused a
-faulty route and named the edited net.
+its own (`flow/route_check.tcl`). On run 33's signal route, inside `make
+signoff`, it found no marker that both of its passes report, and its fault
+case refused a faulty route and named the edited net.
 
 The first version of the repair stage destroyed the wires of every net on a
 swapped cell. Sign-off's LVS found that on run 20 (103 nets open), and run 17,
@@ -80,11 +85,13 @@ The block has one level, so flat timing across a hierarchy does not apply.
 ## RTL freeze
 
 The RTL was frozen at 8012893, the RTL of release 1.0, and has changed since
-only to mend six faults of release 1.0 (design review R24 to R29, commit
-36333f7), which go into the next layout. Later RTL changes need a reason from
-a report, a review or a failing test. The frozen floorplan is the outline
-that 46% utilization gives this RTL, fixed in `flow/config.mk`
-(`WPQ_FROZEN_CORE`):
+only to mend six faults of release 1.0 (design review R24 to R29, commits
+36333f7 and 57b2a99), which runs 33 and 34 laid out. Later RTL changes need a reason
+from a report, a review or a failing test. The frozen floorplan is the
+outline that 46% utilization gave the frozen RTL, fixed in
+`flow/config.mk` (`WPQ_FROZEN_CORE`). The repaired RTL fills it to 46.82%
+at the start, within the floorplan check's 46 +- 1%, and the locked die
+area keeps it from growing:
 
 | | Width | Height | Area |
 |---|---|---|---|
@@ -97,46 +104,47 @@ Coverage has joined `make ci` with the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | setup met at every corner in both modes: +11.9 ps at SS, +169.1 ps at TT, +233.7 ps at FF in func, after 55 swaps to SLVT in the repair stage (-22.8 ps before them) | sign-off `slack`, run 28 |
-| Hold | 8 ps uncertainty, at FF too | met in both modes: +3.0 ps at FF, +19.3 ps at TT, +33.9 ps at SS, after 22 swaps to RVT in the repair stage (+0.8 ps before them) | sign-off `slack`, run 28 |
-| Sustained throughput | 1 request per cycle | 1.0000 on the RTL, at every one of 700 seeds at 40 entries and 100 at 64, and with every line in one region; the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 28; `make workload64`, run 28; seeds in run 21 |
-| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 28 |
-| Cells | about 50,000 | 98,180 after synthesis, 109,876 standard cells routed with scan, tree and repair (89,857 without buffers and ties) | sign-off `size` and `placement`, run 28 |
-| Utilization at start | 46% | 46.39% with tap cells; 51.31% after routing | `make check-floorplan`, run 18; sign-off `placement`, run 28 |
-| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 28 |
-| SLVT share | at most 35% of cells | 1.15% (1,265 of 109,876; 22 RVT from the repair stage's hold swaps) | `make check-vt`, run 28 |
-| Power | | 87.3 mW on the workload at TT (61.3 internal, 11.2 switching, 11.9 clock, 1.3 leakage); the nine SRAMs take 58.5 mW of it, 6.5 mW each: 5.0 mW from their view and the 1.5 mW that the limits add to each | sign-off `power`, run 28 |
-| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV, at the SRAM of slice 2), 0.90% on VSS (6.31 mV, at the SRAM of slice 0) | sign-off `ir` and `goals`, run 28 |
-| Clock trunk below M5 | zero | **missed**: 2,063 segments, 558.5 um outside the pin access under the derived bound (464 segments, 296.9 um under the former halo); 910 access segments (32.8 um) reported apart; best figure at the head's trunk stage: 14 segments, 1.25 um on run 30's trunk route, with nine router markers at three pins | `make check-rules` on run 28's inputs; `scripts/check_rules.tcl` on run 30's trunk route |
-| Cells missing padding | zero | 0 of 42,146 | `make check-rules`, run 28 |
-| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 28 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 283.8 ps at FF, 277.8 ps at SS against 320 ps; clock slew 47.9 ps against 60 ps; capacitance within at every corner; neither Liberty nor the SDC limits fanout | sign-off `electrical` and `clocks`, run 28 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,371 `core_clk` port registers within: 40.9 ps from the 407.3 ps mean at SS, 31.5 ps at TT, 26.4 ps at FF; the 37 `csr_clk` port registers within 10.1 ps | sign-off `clocks`, run 28 |
-| Clock-domain crossings | every crossing listed and checked | 79 crossings, 8 of 8 items | sign-off `crossings`, run 28 |
-| DRC, LVS, routing | clean | pass: no routing marker, open or short after the repair stage's wire edit (run 27 failed on one M3 corner-spacing marker) | sign-off `drc`, `lvs`, `routing`, run 28 |
-| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 15 of 1,510, one of 1,511 and one of 37 registers, all shift in the routed netlist | `make scan-shift`, run 28 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, run 28 (and `make mutants` at 14be167) |
-| Coverage | 90% of lines and branches | 99.77% of lines, 99.15% of branches | sign-off `coverage`, run 28 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | func: setup met at every corner, +10.0 ps at SS, +151.4 ps at TT, +212.2 ps at FF, after 20 swaps to SLVT in the repair stage (-12.5 ps before them); shift: **missed** at SS (-2.329 ns, 6,095 endpoints) and TT (-0.341 ns), on `scan_en` to the SE pins, met at FF | sign-off `slack`, run 34 |
+| Hold | 8 ps uncertainty, at FF too | met in both modes: +3.9 ps at FF, +17.1 ps at TT, +30.1 ps at SS, after 24 swaps to RVT and one launching flop to RVT in the repair stage (-5.7 ps before them) | sign-off `slack`, run 34 |
+| Sustained throughput | 1 request per cycle | 1.0000 on the RTL at 40 entries and at 64 (`make workload64`); the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 34 |
+| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 34 |
+| Cells | about 50,000 | 110,546 standard cells routed with scan, tree and repair | `make check-vt`, run 34 |
+| Utilization at start | 46% | 46.82% with tap cells | `make check-floorplan`, run 34 |
+| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 34 |
+| SLVT share | at most 35% of cells | 2.11% (2,334 of 110,546; 27 RVT from the repair stage's hold swaps) | `make check-vt`, run 34 |
+| Power | | estimated by sign-off's power item, which passed (4 of 4 items); the figure was not read into this table | sign-off `power`, run 34 |
+| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV), 0.90% on VSS (6.31 mV) | sign-off `ir` and `goals`, run 34 |
+| Clock trunk below M5 | zero | **missed**: 1,781 segments, 457.73 um outside the pin access (run 28: 2,063, 558.5 um); 875 access segments (32.24 um) reported apart; the trunk stage is switched off, and its best trial left 14 segments, 1.25 um on run 30's trunk route | `make check-rules`, run 34; `scripts/check_rules.tcl` on run 30's trunk route |
+| Cells missing padding | zero | 0 of 42,427 | `make check-rules`, run 34 |
+| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 34 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | sign-off `electrical` and `clocks`, run 34 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,371 `core_clk` port registers within: 30.3 ps from the 412.1 ps mean at SS, 23.2 ps at TT, 19.1 ps at FF; the 36 `csr_clk` port registers within 10.3 ps | `make clock-report` and sign-off `clocks`, run 34 |
+| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | sign-off `crossings`, run 34 |
+| DRC, LVS, routing | clean | pass; the route stage's check found no marker | sign-off `drc`, `lvs`, `routing`, run 34; `flow/route_check.tcl`, run 33 |
+| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 14 of 1,518, two of 1,519 and one of 39 registers, all shift in the routed netlist | `make scan-shift`, run 34 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, run 34 |
+| Coverage | 90% of lines and branches | passed | sign-off `coverage`, run 34 |
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
-Figures name their run: runs 20 and 21 are `make signoff` on the frozen RTL
-(record "Runs 20 and 21: make signoff from a clean checkout"), run 24 all of
-it again from a clean checkout in one go, runs 25 and 26 the closure changes
-through routed runs, run 27 (commit a824ebe) `make signoff` in one start
-with the global-route slew margin, and run 28 (commit ea07e4d, release 1.0)
-`make signoff` in one start from a clean checkout with the wire edit and
-signoff's release run. Run 28's sign-off figures equal run 27's (its slack
-items read the same). Power and IR drop rest on the SRAMs' typical-only view
-and the 1.5 mW that the limits add to each, so they are estimates.
+Figures name their run: run 28 (commit ea07e4d) is release 1.0, and runs 33
+and 34 are the repaired design. Run 33 is `make signoff` from a clean
+checkout of 57b2a99 to GDS; run 34 is run 33's routed database, copied,
+through the repair stage of 54933cd, the final stage and `make signoff` at
+bb7ea08 (record "Runs 32 and 33: the repaired RTL laid out"). Earlier runs
+are listed in `runs/runs.csv`. Power and IR drop rest on the SRAMs'
+typical-only view and the 1.5 mW that the limits add to each, so they are
+estimates.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Clock trunk below M5 (open): 2,063 segments and 558.5 um outside the pin access on run 28's layout. The trunk stage, now switched off and deferred, brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins where the router takes an access point on the next M2 track; six M4 pieces at other pins pass their limit. Run 29's signal route with its held trunk, read since: -1.4 ps of setup and +5.8 ps of hold before the repair stage (run 28: -22.8 and +0.8), four swaps, and no marker from the route check; run 30's signal route with its trunk held ended clean, with -2.4 ps and +5.4 ps before three swaps. Neither layout has been signed off.
-- Routing: the router's closing report can miss a marker (run 27). The route stage's check over the whole block (`flow/route_check.tcl`) ran on run 29's signal route with no marker, and on run 30's with one (M5 corner spacing between the trunk net `clknet_2_3__leaf_clock_htree_b1_16_4_net` and `net12577`); its fault case (`make check-route-faults`) refused a faulty route, by hand on run 29's build. Neither has run inside `make signoff`.
-- Hold at FF is met by 3.0 ps after 22 swaps (run 28). Hold repair before routing still places about 4,600 buffers, mostly on input-port registers, whose minimum input delay is the specification's zero from the mean arrival.
-- Port registers see about 407 ps of `core_clk` insertion at SS (run 28).
+- Scan enable in shift mode (open): setup misses by 2.329 ns at SS and 0.341 ns at TT on run 34, because the flow drops setup from `scan_en` and placement's repair buffers its 24,000 loads as chains. The flow must time `scan_en` at the shift budget, in a new layout.
+- Clock trunk below M5 (open, deferred): 1,781 segments and 457.73 um outside the pin access on run 34 with the trunk stage off. The stage brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins, and the route stage's check then stopped on one M5 corner-spacing marker between a held trunk net and a signal net.
+- The repair stage's combinational hold swaps look cells up by name in the database, which fails for names with brackets, so cells inside the slices are passed over without a word (found in run 34, when the same lookup failed for a flop). Run 34 met hold without them.
+- Hold repair before routing placed 6,854 buffers in run 33 (run 28: about 4,600). Input ports lead, as before; what raised the count was not established.
+- The route check's stamp depends on the date of `flow/route_check.tcl`, so a fresh clone of a copied build reruns it.
+- Port registers see about 412 ps of `core_clk` insertion at SS (run 34).
 
 ## Building and testing
 
@@ -154,6 +162,9 @@ It runs the testbench, the mutant draw and coverage through sign-off and the
 four-state reset check beside the flow. The early sign-off check starts on the
 globally placed database, beside resizing and detailed placement, and the
 placement report and the floorplan and scan check follow detailed placement.
+CI passed in fresh clones of fa54868 (the repaired RTL with its tests) in
+1,031 s and of bb7ea08 in 1,230 s, with an empty HOME and an empty
+environment apart from PATH, while runs 33 and 34 shared the machine.
 CI passed in a fresh clone of 74e28d1 (the trunk stage of run 30's last
 trial) with an empty HOME and an empty environment apart from PATH in
 17 minutes 29 seconds (1,049 s), while run 30's trunk route took eight
