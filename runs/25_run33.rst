@@ -146,8 +146,18 @@ the check itself had passed on the same database in run 33::
 ``HANDOFF_RUN=34 make signoff JOBS=8`` then ran at bb7ea08, whose layout
 inputs are those of 54933cd, with the project checks beside sign-off.
 
-Sign-off of run 34 had not finished at the time of this record. The checks
-that had reported::
+Sign-off of run 34 said ``SIGNOFF FAIL wpq_channel (not signed off): 26
+passed; failed: clocks, record; open: slack``::
+
+    FAIL  clocks       14 of 16 items passed, 4436 s
+            fail slew/func/TT: 61.506 ps (at most 60), g_slice[1].u_slice/g_buffer[14].data[38]$_DFF_P_/CLK; 4 of 24335 pins over
+            fail slew/shift/TT: 61.506 ps (at most 60), g_slice[1].u_slice/g_buffer[14].data[38]$_DFF_P_/CLK; 4 of 24335 pins over
+    FAIL  record       13 of 19 items passed, 0 s
+            fail cell_area_um2: 17845, recorded as 17472 (within 349)
+            fail excepted_endpoints: 53616, recorded as 354 (within 0.02)
+
+``runs/signoff.csv`` held the figures of an earlier run, and now holds run
+34's. The clock slew at TT was not diagnosed. The other checks::
 
     PASS  lock, size, placement, structure, design, grid, bench, crossings,
           coverage, equiv, lvs, macros, parasitics, electrical, corners, rtl,
@@ -156,9 +166,7 @@ that had reported::
             fail setup/shift/SS: -2.3291 ns (at least 0), scan_en to g_slice[7].u_slice/g_buffer[4].data[61]$_DFF_P_/SE; 6095 of 78855 endpoints miss
             fail setup/shift/TT: -0.34068 ns (at least 0), scan_en to g_slice[7].u_slice/g_buffer[4].data[61]$_DFF_P_/SE; 426 of 78855 endpoints miss
 
-The ``clocks``, ``goals`` and ``record`` checks were still running (the
-timing audit of shift mode at SS, with its 6,095 failing endpoints, had run
-for 50 minutes). Worst slack read from sign-off's own path reports: func
+Worst slack read from sign-off's own path reports: func
 setup +10.0 ps at SS, +151.4 ps at TT, +212.2 ps at FF; hold +3.9 ps at FF,
 +17.1 ps at TT, +30.1 ps at SS in both modes. Static drop 0.89% on VDD and
 0.90% on VSS. The project checks of ``make signoff`` all passed except the

@@ -31,4 +31,4 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 30,2026-12-23,trial build from run 29's global-route database with the trunk stage of 8a81202 and then 74e28d1 (RTL of 8012893); trunk route run four times,"trunk route, trial 4 (9 router markers on 3 nets; trunk check 14 segments and 1.25 um below M5 outside the access; 66 min, 29.3 GB); signal route with that trunk held: 0 violations, 169 trunk wires kept, 97 min, 43.0 GB; trunk check on it 14 segments, 1.25 um; repair stage 3 swaps; no final stage, sign-off not run",+0.0104 (repair stage after 3 swaps; -0.0024 before),0.0 (repair stage),+0.0054 (repair stage),0 (run 29's global route),9 (trunk route); 0 (signal route),39040,not counted
 32,2026-12-24,HANDOFF_RUN=32 make signoff JOBS=8 in a fresh clone of 8c60471 (RTL of 36333f7),"stopped in the tree stage: CI on the same RTL found the start utilization at 47.11% (target 46 +- 1), and a trial bench found a barrier unanswered under reads every second cycle; RTL changed at 57b2a99",not measured,not measured,not measured,not run,not run,39040,not counted
 33,2026-12-24,HANDOFF_RUN=33 make signoff JOBS=8 in a fresh clone of 57b2a99 (RTL of 57b2a99); sign-off pulled to fa54868 after the layout,"GDS in 3 h 14 min (start utilization 46.82%; 6,854 hold buffers; route check no marker); the repair stage left one hold path at -5.7 ps; release-mode sign-off stopped when run 34 began (slack failed on that path and on scan_en setup in shift mode)",+0.0100 (repair stage; -0.0125 before),0.0 (repair stage),-0.0057 (repair stage and sign-off FF),0 (26.63% usage),0 (router); 0 (route check),39040,110132 cells at global route
-34,2026-12-24,"run 33's build copied; make final in a clone of 54933cd (repair stage with the launching-flop swap), then HANDOFF_RUN=34 make signoff JOBS=8 at bb7ea08 (layout inputs of 54933cd)","repair stage, final stage, sign-off (not finished at landing: slack OPEN on scan_en setup in shift mode, -2.329 ns at SS and -0.341 ns at TT; every other check that reported passed; clocks, goals and record still running) and every project check (rules fails on the trunk)",+0.0100 (sign-off func SS); -2.3291 (sign-off shift SS),not read,+0.0039 (sign-off FF),0 (run 33),0 (run 33's router and route check),39040,110546 standard cells (check-vt)
+34,2026-12-24,"run 33's build copied; make final in a clone of 54933cd (repair stage with the launching-flop swap), then HANDOFF_RUN=34 make signoff JOBS=8 at bb7ea08 (layout inputs of 54933cd)","repair stage, final stage, make signoff: SIGNOFF FAIL (26 passed; slack OPEN on scan_en setup in shift mode, -2.329 ns at SS and -0.341 ns at TT; clocks failed on 4 clock pins at 61.5 ps slew at TT; record failed on figures recorded from an earlier run); every project check passed except rules (trunk)",+0.0100 (sign-off func SS); -2.3291 (sign-off shift SS),"-5580 (shift SS, pending)",+0.0039 (sign-off FF),0 (run 33),0 (run 33's router and route check),39040,110546 standard cells (check-vt)

@@ -30,11 +30,13 @@ connection between two flops with no cell between them. The stage now
 slows the launching flop of such a path, and run 34 took run 33's routed
 database through that stage, the final stage and `make signoff`
 (`HANDOFF_RUN=34 make signoff JOBS=8` at bb7ea08, whose layout inputs
-are those of 54933cd, in a clone holding a copy of run 33's build). Sign-off had not finished when this was written. Every check that had
-reported passed, except `slack`, which is **OPEN** on the two shift-mode
-items of the scan enable listed in `signoff/pending`. The `clocks`, `goals`
-and `record` checks were still running; the project checks of `make
-signoff` all passed except the trunk rule count, which is open (record "Runs 32 and 33: the repaired RTL laid out").
+are those of 54933cd, in a clone holding a copy of run 33's build). Sign-off says **SIGNOFF FAIL**: 26 checks passed, `slack` is open on the
+two shift-mode items of the scan enable listed in `signoff/pending`, and two
+checks failed. `clocks` found four clock pins at TT over the 60 ps clock
+slew limit (61.5 ps at `g_slice[1].u_slice/g_buffer[14].data[38]`/CLK, in
+both modes), and `record` found six figures away from `runs/signoff.csv`,
+which held an earlier run's and now holds run 34's. The project checks of
+`make signoff` all passed except the trunk rule count, which is open (record "Runs 32 and 33: the repaired RTL laid out").
 
 The scan enable misses setup in shift mode: -2.329 ns at SS over 6,095 of 78,855 endpoints, and -0.341 ns at TT, on run 34; FF meets it. The flow
 constraints drop setup from `scan_en` (timed at the core period it would
@@ -117,7 +119,7 @@ Coverage has joined `make ci` with the freeze.
 | Clock trunk below M5 | zero | **missed**: 1,781 segments, 457.73 um outside the pin access (run 28: 2,063, 558.5 um); 875 access segments (32.24 um) reported apart; the trunk stage is switched off, and its best trial left 14 segments, 1.25 um on run 30's trunk route | `make check-rules`, run 34; `scripts/check_rules.tcl` on run 30's trunk route |
 | Cells missing padding | zero | 0 of 42,427 | `make check-rules`, run 34 |
 | Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 34 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | sign-off `electrical` and `clocks`, run 34 |
+| Slew, capacitance, fanout | Liberty and SDC limits | signal nets met at every corner in both modes; clock slew **missed** at TT: 61.5 ps on four clock pins against 60 ps | sign-off `electrical` and `clocks`, run 34 |
 | Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,371 `core_clk` port registers within: 30.3 ps from the 412.1 ps mean at SS, 23.2 ps at TT, 19.1 ps at FF; the 36 `csr_clk` port registers within 10.3 ps | `make clock-report` and sign-off `clocks`, run 34 |
 | Clock-domain crossings | every crossing listed and checked | 12 of 12 items | sign-off `crossings`, run 34 |
 | DRC, LVS, routing | clean | pass; the route stage's check found no marker | sign-off `drc`, `lvs`, `routing`, run 34; `flow/route_check.tcl`, run 33 |
@@ -144,6 +146,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The repair stage's combinational hold swaps look cells up by name in the database, which fails for names with brackets, so cells inside the slices are passed over without a word (found in run 34, when the same lookup failed for a flop). Run 34 met hold without them.
 - Hold repair before routing placed 6,854 buffers in run 33 (run 28: about 4,600). Input ports lead, as before; what raised the count was not established.
 - The route check's stamp depends on the date of `flow/route_check.tcl`, so a fresh clone of a copied build reruns it.
+- Clock slew at TT (failed in run 34's sign-off): four clock pins at 61.5 ps against 60 ps. Not yet diagnosed.
 - Port registers see about 412 ps of `core_clk` insertion at SS (run 34).
 
 ## Building and testing
