@@ -11,12 +11,15 @@ source $::env(WPQ_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # Give the scan enable a csr_clk delay as well, as the shift constraints do, so
-# that hold repair also covers the register-port chain.
+# that its paths into the register-port chain are timed too.
 set_input_delay {*}$csr_outside -max $csr_half -add_delay [get_ports scan_en]
 set_input_delay {*}$csr_outside -min 0 -add_delay [get_ports scan_en]
 
-# Drop setup checks from the scan enable. It is held low in functional mode,
-# and in shift mode its paths have the 10 ns shift period, which the shift
-# constraints time at sign-off. Timed at the core period here, its 12,000
-# endpoints would take repair away from the functional paths. Hold is kept.
-set_false_path -setup -from [get_ports scan_en]
+# Bound the scan enable's paths to its shift-mode budget, which the shift
+# constraints time at sign-off: the 10 ns shift period after the 5 ns input
+# budget, less 100 ps for uncertainty and skew. The bound counts the csr_clk
+# input delay above, so it is that delay plus the budget; the core_clk start,
+# whose input delay is shorter, passes whenever that one does. The tree that
+# scan_tree.tcl builds is held from repair, so the bound reports its delay and
+# takes no repair away from the functional paths. Hold is kept.
+set_max_delay -ignore_clock_latency [expr {$csr_half + 4900}] -from [get_ports scan_en]

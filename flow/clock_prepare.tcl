@@ -40,8 +40,10 @@ if {$pins != 18} {
     error "clock_prepare: expected 18 SRAM clock pins, found $pins"
 }
 
-# Split a list of sink pins into groups of at most 24 pins within a 30 um
-# half-perimeter, halving along the longer side
+# Split a list of sink pins into groups of at most 24 pins within a 24 um
+# half-perimeter, halving along the longer side. At 30 um, a gated net of 18
+# flops reached 61.5 ps of clock slew at its far pin at the typical corner in
+# run 34, against the 60 ps limit.
 proc sink_groups {sinks} {
     set xs {}
     set ys {}
@@ -53,7 +55,7 @@ proc sink_groups {sinks} {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span [expr {($width + $height) / double($::micron)}]
-    if {[llength $sinks] <= 24 && $span <= 30.0} {
+    if {[llength $sinks] <= 24 && $span <= 24.0} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
@@ -84,8 +86,34 @@ proc group_center {sinks} {
 # Give each clock gate at most 24 registers nearby, so that the gate drives
 # its registers without a tree below it. Gated nets then need no buffer level
 # and route as signals, and every gated register sits one gate below a leaf
-# of the core tree. Clones take the gate's enable, test enable and clock.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+# of the core tree. Clones take the gate's enable and clock, and the test
+# enable from the nearest leaf of the scan enable's tree (scan_tree.tcl), so
+# that no leaf net of that tree, which repair does not touch, grows long.
+# Gates are ICGx5, whose output slew at 18 loads is lower than ICGx4's.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+set ::scan_leaves {}
+foreach inst [$block getInsts] {
+    if {[string match scan_tree_0_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend ::scan_leaves [list $x $y [[$inst findITerm Y] getNet]]
+    }
+}
+if {![llength $::scan_leaves]} {
+    error "clock_prepare: the scan enable's tree has no leaves"
+}
+proc nearest_scan_leaf {x y} {
+    set best ""
+    set best_distance 0
+    foreach leaf $::scan_leaves {
+        lassign $leaf leaf_x leaf_y net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -111,7 +139,7 @@ foreach gate $gates {
     for {set index 1} {$index < [llength $groups]} {incr index} {
         set group [lindex $groups $index]
         set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
-        foreach pin {CLK ENA SE} {
+        foreach pin {CLK ENA} {
             [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
         set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
@@ -124,11 +152,12 @@ foreach gate $gates {
         lassign [group_center $group] x y
         $clone setLocation $x $y
         $clone setPlacementStatus PLACED
+        [$clone findITerm SE] connect [nearest_scan_leaf $x $y]
         incr clones
     }
 }
 global_connect
-puts "clock_prepare: [llength $gates] clock gates as ICGx4, $clones clones added"
+puts "clock_prepare: [llength $gates] clock gates as ICGx5, $clones clones added"
 
 # Place one buffer, snapped to the site and row grid, and return it
 proc place_buffer {name master x y} {

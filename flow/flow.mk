@@ -29,7 +29,7 @@ FLOW_SYNTH_INPUTS := $(FLOW_RTL) \
 	constraints/wpq_channel_flow.sdc constraints/wpq_channel_func.sdc
 FLOW_FLOORPLAN_INPUTS := flow/size_core.tcl flow/common.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/rules.tcl
-FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+FLOW_PLACE_INPUTS := flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/supplies.tcl \
 	flow/place_timing.tcl
 FLOW_CTS_INPUTS := flow/rules.tcl flow/clock_prepare.tcl flow/clock_repair.tcl flow/port_clock.tcl flow/clock_hold.tcl \
 	flow/trunk_guides.tcl flow/trunk_stacks.tcl \

@@ -31,6 +31,7 @@ puts "place_timing: worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_
 puts "place_timing: $cells cells of [format %.0f $area] um2, [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]% SLVT"
 puts "place_timing: paths in $report"
 
+
 # Count the units that the failing paths leave and enter
 set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
 set crossings [dict create]
@@ -62,3 +63,16 @@ foreach name $worst {
     report_checks -path_delay max -to $endpoint -fields {fanout cap slew} -digits 1 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# The scan enable's tree against its shift budget, which the flow constraints
+# give as a bound from the pin (scan_tree.tcl builds the tree). They free the
+# scan enable, so they are read over the functional ones, last.
+read_sdc $::env(WPQ_FLOW_SDC)
+foreach side {max min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "place_timing: no $side path from scan_en"
+    }
+    set end [lindex $ends 0]
+    puts "place_timing: scan enable $side slack [format %.1f [sta::time_sta_ui [$end slack]]] ps at [get_full_name [$end pin]], arrival [format %.1f [sta::time_sta_ui [[$end path] arrival]]] ps"
+}

@@ -128,3 +128,6 @@ for {set chain 0} {$chain < 17} {incr chain} {
     $scan_out connect $net
     puts "scan_stitch: chain $chain on $clock, [llength $order] flops, ends on [[lindex $order end] getName]"
 }
+
+# With the chains in place, give the scan enable its tree
+source $::env(WPQ_FLOW_DIR)/scan_tree.tcl
