@@ -152,7 +152,10 @@ foreach gate $gates {
         lassign [group_center $group] x y
         $clone setLocation $x $y
         $clone setPlacementStatus PLACED
-        [$clone findITerm SE] connect [nearest_scan_leaf $x $y]
+        set leaf [nearest_scan_leaf $x $y]
+        $leaf setDoNotTouch 0
+        [$clone findITerm SE] connect $leaf
+        $leaf setDoNotTouch 1
         incr clones
     }
 }
