@@ -150,8 +150,13 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set swaps {}
     dict for {name master} $candidates {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+        # The timer's names hold brackets that the database escapes, so the
+        # database instance comes through the timer
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        if {$inst eq "NULL"} {
+            error "eco: no database instance behind the timer's $name"
+        }
+        if {[[$inst getMaster] isSequential]} {
             continue
         }
         set twin [rvt_twin $master]

@@ -87,6 +87,9 @@ $(FLOW_STAMPS)/trunk.sha256: FORCE
 $(FLOW_STAMPS)/route.sha256: FORCE
 	$(call flow_digest,$(FLOW_ROUTE_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
 
+$(FLOW_STAMPS)/route_check.sha256: FORCE
+	$(call flow_digest,flow/route_check.tcl,$(FLOW_DONT_USE),$(FLOW_SETTINGS))
+
 $(FLOW_STAMPS)/eco.sha256: FORCE
 	$(call flow_digest,$(FLOW_ECO_INPUTS),$(FLOW_DONT_USE),$(FLOW_SETTINGS))
 
@@ -150,7 +153,7 @@ $(FLOW_RESULTS)/5_2_0_trunk.txt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/trun
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(if $(filter 1,$(FLOW_TRUNK)),$(FLOW_RESULTS)/5_2_0_trunk.txt) $(FLOW_STAMPS)/route.sha256
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route
 
-$(FLOW_STAMPS)/route_check.ok: $(FLOW_RESULTS)/5_2_route.odb flow/route_check.tcl
+$(FLOW_STAMPS)/route_check.ok: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/route_check.sha256
 	rm -f $@
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_2_1_route_check run
 	touch $@
