@@ -291,8 +291,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        was not translated since the move ahead started waits only for the
        counts up to that move's epoch, about 60 cycles in place of 475. A
        region owes a move until it leaves its drain wait.
-     - ``+test=one_region``: 1.0000 requests per cycle, 12 moves with at most
-       3 in flight. ``+test=barrier,quiesce_owed`` for the hold with
+     - ``+test=one_region``: 1.0000 requests per cycle, 9 moves completed
+       in the 4,000-cycle window with at most 3 in flight, with each move's
+       write waiting for the acknowledgment of the move ahead (R26).
+       ``+test=barrier,quiesce_owed`` for the hold with
        acknowledgments held. ``make model``: the message model with two
        moves in flight, which fails with writes out of order (case 5) and
        with a short wait that skips the move ahead (case 6).
