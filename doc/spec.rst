@@ -567,9 +567,11 @@ height, in the south and north bands. The tree's wires may cross the macro row
 on M5 and M6, which the macros leave open, but its buffers and taps are placed
 only in the channels and bands, never on a macro. The root buffer stands in
 the channel west of the centre SRAM. Leaf trees below the taps are built by
-the tree builder on the tap nets. Clock gates are cloned so that each drives
-at most 24 registers within 30 um, with no tree below it, so every gated
-register is one gate below a leaf and the gated nets route as signals. Each
+the tree builder on the tap nets. Clock gates are ICGx5 cells, cloned so that
+each drives at most 24 registers within 24 um, with no tree below it, so every
+gated register is one gate below a leaf and the gated nets route as signals.
+(At 30 um, one gated net of 18 flops reached 61.5 ps of clock slew at its far
+pin at TT on run 34, against the 60 ps limit.) Each
 SRAM's clock pins get a leaf of their own, a buffer beside the pins fed from
 the nearest tap, which clocks the SRAM about one tree level ahead of its
 slice's registers and gives its inputs their 50 ps of hold. Port registers are
@@ -660,6 +662,21 @@ domain. Run 4 stitched 19,203 flops into 16 chains of 1,198 on ``core_clk``
 and one of 35 on ``csr_clk``, so a load takes 1,198 shift cycles, about 12 us
 at the 100 MHz shift clock. SDFH has only a QN output, so every chain inverts
 from stage to stage.
+
+``scan_en`` reaches every scan flop's SE pin and every clock gate's test
+enable, about 26,600 pins. Right after the chains are stitched,
+``flow/scan_tree.tcl`` gives it a balanced tree: the port's own buffer, a
+chain of repeaters at most 60 um apart (at least two) to the centre of the
+loads, then five levels of buffers over groups of nearby pins, 24 pins within
+30 um at the leaves. The tree's nets are held from repair, so that repair
+neither chains them nor pads each pin for hold, and clock-gate clones take
+their test enable from the nearest leaf. The tree is sized for the shift
+mode, whose input delays count from the mean clock arrival: its delay at FF
+must exceed the spread of the clock arrivals and the SE hold time, and at SS
+it must stay inside the 5 ns left of the 10 ns shift period after the input
+budget. The flow constraints bound ``scan_en`` to that budget and the
+placement report prints its slack both ways. Left to repair (run 33), the
+scan enable became a chain 80 buffers deep, about 6 ns at SS.
 
 Floorplan
 ---------

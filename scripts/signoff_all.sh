@@ -4,8 +4,10 @@
 # Rebuilds the layout through GDS, runs signoff in full and, beside it,
 # every project check, and writes one verdict line per item to
 # build/verdicts.txt. Every item runs even when an earlier one fails.
-# RELEASE=1 makes the sign-off item signoff's release run. The exit status
-# is 1 when any item failed.
+# RELEASE=1 makes the sign-off item signoff's release run. RECORD=1 has it
+# write the run's figures to runs/signoff.csv (signoff's --record), to be
+# committed with the run's record; CI never sets it. The exit status is 1
+# when any item failed.
 
 set -uo pipefail
 
@@ -35,6 +37,10 @@ release=()
 if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
   echo "signoff-all: release run"
+fi
+if [ "${RECORD:-0}" = 1 ]; then
+  release+=(--record)
+  echo "signoff-all: the run's figures go to runs/signoff.csv"
 fi
 run_item signoff signoff run signoff/wpq_channel.toml "${release[@]}" -j "$jobs" &
 signoff_pid=$!

@@ -206,7 +206,7 @@ landing's CI, which still ran the early check after detailed placement, took
 | `make check-handoff-lib` | the timing views' pins against the routed netlist |
 | `make check-handoff-timing` | each timing view's port arcs against the block's own timing at its corner |
 | `make handoff-top-trial` | four instances read from the LEF and each view, placed at the integration pitch, linked and timed |
-| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt; `RELEASE=1` makes its sign-off item signoff's release run (outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off; run 27: 3 h 17 min to GDS and 69 min of sign-off; run 28: 2 h 24 min to GDS and 43 min of release sign-off) |
+| `make signoff` | everything from a clean checkout to GDS, sign-off in full and every project check, with verdicts in build/verdicts.txt; `RELEASE=1` makes its sign-off item signoff's release run and `RECORD=1` has it write the run's figures to runs/signoff.csv (both outside CI; 5 h 7 min on eight threads in run 24: 3 h 32 min to GDS, 1 h 3 min of sign-off; run 27: 3 h 17 min to GDS and 69 min of sign-off; run 28: 2 h 24 min to GDS and 43 min of release sign-off) |
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-trunk-faults` for the trunk stage's stack plan, which must stop on a tree pin under an M5 strap, `check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
