@@ -11,8 +11,12 @@
 # not count; a delay cell on one of them is harmless. The register port's
 # inputs count as well: csr_req reaches the first stage of a core_clk
 # synchronizer, which sign-off counts as a port register and found 56.2 ps
-# before the mean at SS in run 25, against 55.6 ps. Only core_clk registers
-# are kept.
+# before the mean at SS in run 25, against 55.6 ps. The scan inputs and
+# outputs count too: sign-off counts a register whose scan input comes from
+# scan_in as a port register, and in run 35 the first stage of the cleared
+# flag's synchronizer, first on the chain of scan_in[9], arrived 56.1 ps
+# before the mean at SS with no delay cell. The scan enable and scan mode
+# reach every register and stay out. Only core_clk registers are kept.
 proc port_cone_registers {direction} {
     set block [ord::get_db_block]
     set registers {}
@@ -20,7 +24,7 @@ proc port_cone_registers {direction} {
     set frontier {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {[$bterm getIoType] ne $direction || [string match scan_* $name] || [string match *_clk $name]} {
+        if {[$bterm getIoType] ne $direction || $name in {scan_en scan_mode} || [string match *_clk $name]} {
             continue
         }
         lappend frontier [$bterm getNet]

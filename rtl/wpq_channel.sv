@@ -227,6 +227,9 @@ module wpq_channel #(
   logic [1:0]       move_read_id;
   logic             move_ack;
   logic [1:0]       move_ack_id;
+  logic [1:0]       rewrite_slot;
+  logic [30:0]      rewrite_address;
+  logic             rewrite_buffer;
   logic [3:0]       reserve_valid;
   logic [3:0][29:0] reserve_line;
   logic [3:0]       reserve_held;
@@ -451,6 +454,9 @@ module wpq_channel #(
     .move_command_ready    (move_command_ready),
     .move_ack              (move_ack),
     .move_ack_id           (move_ack_id),
+    .rewrite_slot          (rewrite_slot),
+    .rewrite_address       (rewrite_address),
+    .rewrite_buffer        (rewrite_buffer),
     .region_epoch          (region_epoch),
     .region_open           (region_open),
     .drain_select          (drain_select),
@@ -570,6 +576,9 @@ module wpq_channel #(
     .reserve_line         (reserve_line),
     .reserve_held         (reserve_held),
     .region_hold          (region_hold),
+    .rewrite_slot         (rewrite_slot),
+    .rewrite_address      (rewrite_address),
+    .rewrite_buffer       (rewrite_buffer),
     .region_epoch         (region_epoch),
     .region_open          (region_open),
     .drain_select         (drain_select),

@@ -59,6 +59,9 @@ module wpq_drain #(
   output logic                  move_command_ready,
   output logic                  move_ack,
   output logic [1:0]            move_ack_id,
+  output logic [1:0]            rewrite_slot,
+  input  logic [30:0]           rewrite_address,
+  input  logic                  rewrite_buffer,
   input  logic [15:0][2:0]      region_epoch,
   input  logic                  region_open,
   output logic                  drain_select,
@@ -343,7 +346,7 @@ module wpq_drain #(
 
   // Count every claimed command until it leaves the queue, and give back slots that went unused
   assign slot_unused = slot_claimed && !slot_valid && !(select_valid && select_confirm);
-  assign committed_next = committed + {4'd0, claim_any} - {4'd0, pop} - {4'd0, slot_unused};
+  assign committed_next = committed + {4'd0, claim_any} - {4'd0, queue_pop} - {4'd0, slot_unused};
 
   // Judge the room without a drain that pops beside a read miss, so that the match result stays off the path to
   // host_req_ready. Such a pop is then counted one cycle late.
@@ -361,6 +364,11 @@ module wpq_drain #(
   end
 
   // Command queue
+
+  logic                  rewrite_valid;
+  logic [30:0]           rewrite_command_address;
+  logic [INFO_WIDTH-1:0] rewrite_info;
+  logic                  queue_pop;
 
   wire  [30:0]                            queue_address [QUEUE_DEPTH];
   wire  [INFO_WIDTH-1:0]                  queue_info [QUEUE_DEPTH];
@@ -409,15 +417,15 @@ module wpq_drain #(
       if (xlat_out_valid) begin
         queue_tail <= (queue_tail == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_tail + 5'd1;
       end
-      if (pop) begin
+      if (queue_pop) begin
         queue_head <= (queue_head == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_head + 5'd1;
       end
-      queue_count <= queue_count + {4'd0, xlat_out_valid} - {4'd0, pop};
+      queue_count <= queue_count + {4'd0, xlat_out_valid} - {4'd0, queue_pop};
     end
   end
 
-  assign head_address = queue_address[queue_head];
-  assign head_info = queue_info[queue_head];
+  assign head_address = rewrite_valid ? rewrite_command_address : queue_address[queue_head];
+  assign head_info = rewrite_valid ? rewrite_info : queue_info[queue_head];
   assign head_kind = head_info[INFO_KIND +: 2];
   assign head_drain = head_kind == KIND_DRAIN;
   assign head_write = head_drain || ((head_kind == KIND_MOVE) && head_info[3]);
@@ -487,10 +495,11 @@ module wpq_drain #(
   // A drain write reads its row at the edge after the pop, so it pops only when stage M holds no read hit,
   // which owns the SRAM read port in that cycle. A read miss leaves the port to the drain, so a run of host
   // reads cannot stop the queue behind a drain write while the misses pile up in it.
-  assign pop_ready = sending && (queue_count != '0) && (command_credits != '0)
+  assign pop_ready = sending && (rewrite_valid || (queue_count != '0)) && (command_credits != '0)
                   && (!head_write || (write_credits != '0));
   assign pop = pop_ready && (!head_drain || !m_read || read_miss);
-  assign pop_before_match = pop_ready && (!head_drain || !m_read);
+  assign pop_before_match = pop_ready && !rewrite_valid && (!head_drain || !m_read);
+  assign queue_pop = pop && !rewrite_valid;
   assign drain_read = pop && head_drain;
   assign drain_read_entry = head_info[INFO_ENTRY +: 6];
 
@@ -569,6 +578,75 @@ module wpq_drain #(
     end
   end
 
+  // Lost move writes
+
+  // Send again, ahead of the queue, each move write that left the queue
+  // before a resynchronization and has no acknowledgment. The sequencer may
+  // have lost it while the next move's write overwrote its source line, and
+  // the mapper keeps the data in the move's buffer until the acknowledgment.
+  logic       run_enter;
+  logic [3:0] rewrite_pending;
+  logic       rewrite_found;
+  logic [1:0] rewrite_pick;
+  logic       rewrite_load;
+  logic [1:0] rewrite_id;
+  logic       rewrite_command_buffer;
+
+  assign run_enter = release_state && !sync_ack_in;
+
+  always_comb begin
+    rewrite_found = 1'b0;
+    rewrite_pick = '0;
+    for (int m = 0; m < 4; m++) begin
+      if (!rewrite_found && rewrite_pending[m]) begin
+        rewrite_found = 1'b1;
+        rewrite_pick = 2'(m);
+      end
+    end
+  end
+
+  assign rewrite_slot = rewrite_pick;
+  assign rewrite_load = rewrite_found && !rewrite_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewrite_pending <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        if (run_enter) begin
+          rewrite_pending[m] <= move_write_outstanding[m] && !(ack_move && (ack_tag[1:0] == 2'(m)))
+                             && !(rewrite_valid && (rewrite_id == 2'(m)));
+        end else if (rewrite_load && (rewrite_pick == 2'(m))) begin
+          rewrite_pending[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewrite_valid <= 1'b0;
+    end else if (rewrite_load) begin
+      rewrite_valid <= 1'b1;
+    end else if (pop) begin
+      rewrite_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewrite_load) begin
+      rewrite_command_address <= rewrite_address;
+      rewrite_id <= rewrite_pick;
+      rewrite_command_buffer <= rewrite_buffer;
+    end
+  end
+
+  always_comb begin
+    rewrite_info = '0;
+    rewrite_info[INFO_KIND +: 2] = KIND_MOVE;
+    rewrite_info[3:0] = {1'b1, rewrite_command_buffer, rewrite_id};
+  end
+
   // Starvation
 
   // Host reads own the slot and the SRAM read port. Hold host_req_ready low for one cycle after 16 cycles in
@@ -605,7 +683,7 @@ module wpq_drain #(
   // Status
 
   assign queue_empty = (occupancy == '0) && (committed == '0) && !request_valid && !issue1_valid && !issue2_valid
-                    && !command_valid;
+                    && !command_valid && !rewrite_valid && (rewrite_pending == '0);
 
   // Count dropped acknowledgments and returns, up to two a cycle
   logic ack_dropped;

@@ -31,6 +31,9 @@ module wpq_mapper #(
   output logic [3:0][29:0]      reserve_line,
   input  logic [3:0]            reserve_held,
   output logic [15:0]           region_hold,
+  input  logic [1:0]            rewrite_slot,
+  output logic [30:0]           rewrite_address,
+  output logic                  rewrite_buffer,
 
   // Region drain counts
   output logic [15:0][2:0]      region_epoch,
@@ -84,7 +87,8 @@ module wpq_mapper #(
     SLOT_READ_WAIT,
     SLOT_WRITE,
     SLOT_ACK_WAIT,
-    SLOT_DONE
+    SLOT_DONE,
+    SLOT_DROPPED
   } slot_state_t;
 
   typedef enum logic [2:0] {
@@ -168,7 +172,6 @@ module wpq_mapper #(
   logic [SLOTS-1:0][26:0]   slot_next_source;
   logic [SLOTS-1:0]         slot_flip;
   logic [SLOTS-1:0]         slot_clear;
-  logic [SLOTS-1:0]         slot_unconfirmed;
   logic [1:0]               buffer_busy;
 
   // Translation pipeline
@@ -654,8 +657,19 @@ module wpq_mapper #(
     end
   end
 
+  // Stop moves at a resynchronization until the core reset
+  logic moves_stopped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moves_stopped <= 1'b0;
+    end else if (media_resync) begin
+      moves_stopped <= 1'b1;
+    end
+  end
+
   // Start one move at a time, because the inverse unit serves one slot
-  assign allocate = move_enable && (inverse_step == INVERSE_IDLE) && allocate_found && slot_found;
+  assign allocate = move_enable && !moves_stopped && (inverse_step == INVERSE_IDLE) && allocate_found && slot_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -772,26 +786,24 @@ module wpq_mapper #(
   logic [SLOTS-1:0] read_ready;
   logic [SLOTS-1:0] write_ready;
 
-  // Use buffer 1 while buffer 0 is taken
-  assign free_buffer = buffer_busy[0];
-
-  // Stop moves at a resynchronization until the core reset, because the
-  // sequencer may have lost a move's write and the mapping is then put back
-  logic moves_stopped;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      moves_stopped <= 1'b0;
-    end else if (media_resync) begin
-      moves_stopped <= 1'b1;
+  // Keep a move's buffer from its source read to the acknowledgment of its
+  // write, because the drain sends a write lost in a resynchronization again
+  // from the buffer
+  always_comb begin
+    buffer_busy = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if ((slot_state[m] >= SLOT_READ_WAIT) && (slot_state[m] <= SLOT_ACK_WAIT)) begin
+        buffer_busy[slot_buffer[m]] = 1'b1;
+      end
     end
   end
 
+  // Use buffer 1 while buffer 0 is taken
+  assign free_buffer = buffer_busy[0];
+
   // Send the reads and the writes of one region in the order of its moves.
-  // Each write goes to the source line of the move ahead, so it waits for
-  // that move's acknowledgment, and at most one move of a region is mapped
-  // and unacknowledged. The buffers are taken in the order of the reads, so
-  // the oldest move always gets one.
+  // The buffers are taken in the order of the reads, so the oldest move
+  // always gets one.
   always_comb begin
     for (int m = 0; m < SLOTS; m++) begin
       logic [1:0] ahead;
@@ -799,7 +811,7 @@ module wpq_mapper #(
       read_ready[m] = !moves_stopped && (slot_state[m] == SLOT_READ) && !(&buffer_busy)
                    && (!slot_ahead_valid[m] || (slot_state[ahead] >= SLOT_READ_WAIT));
       write_ready[m] = !moves_stopped && (slot_state[m] == SLOT_WRITE)
-                    && (!slot_ahead_valid[m] || (slot_state[ahead] == SLOT_DONE));
+                    && (!slot_ahead_valid[m] || (slot_state[ahead] >= SLOT_ACK_WAIT));
     end
   end
 
@@ -865,21 +877,6 @@ module wpq_mapper #(
     end
   end
 
-  // Take a buffer with the source read and free it with the destination write.
-  // Both happen as the command is loaded. The port sends commands in order,
-  // so a freed buffer is refilled only by a read that follows the write.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_busy <= '0;
-    end else if (command_load) begin
-      if (pick_write) begin
-        buffer_busy[slot_buffer[pick_slot]] <= 1'b0;
-      end else begin
-        buffer_busy[free_buffer] <= 1'b1;
-      end
-    end
-  end
-
   // Move the mapping with the destination write. The update lands one edge
   // after the core takes the write, which is before any later command samples
   // the region registers and after every earlier one has.
@@ -903,49 +900,10 @@ module wpq_mapper #(
   assign mapped_source = slot_source[mapped_slot];
   assign mapped_wrap = slot_wrap[mapped_slot];
 
-  // Put back the mapping of a move whose write was never acknowledged. Once
-  // moves are stopped no acknowledgment of a lost write can come, and the
-  // undo takes the register load in a cycle with no mapping or register write.
-  logic        undo;
-  logic        undo_found;
-  logic [1:0]  undo_slot;
-  logic [3:0]  undo_region;
-  logic [26:0] undo_source;
-  logic        undo_wrap;
-  logic [26:0] undo_line;
-
-  always_comb begin
-    undo_found = 1'b0;
-    undo_slot = '0;
-    for (int m = 0; m < SLOTS; m++) begin
-      if (!undo_found && slot_unconfirmed[m]) begin
-        undo_found = 1'b1;
-        undo_slot = 2'(m);
-      end
-    end
-  end
-
-  assign undo = moves_stopped && undo_found && !mapped && !(map_register_valid && map_register_write);
-  assign undo_region = slot_region[undo_slot];
-  assign undo_source = slot_source[undo_slot];
-  assign undo_wrap = slot_wrap[undo_slot];
-
-  // Gap returns to the source plus one, or start to the source less one at the wrap
-  assign undo_line = undo_source + (undo_wrap ? 27'h7FF_FFFF : 27'd1);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_unconfirmed <= '0;
-    end else begin
-      for (int m = 0; m < SLOTS; m++) begin
-        if (mapped && (mapped_slot == 2'(m))) begin
-          slot_unconfirmed[m] <= 1'b1;
-        end else if ((move_ack && (move_ack_id == 2'(m))) || (undo && (undo_slot == 2'(m)))) begin
-          slot_unconfirmed[m] <= 1'b0;
-        end
-      end
-    end
-  end
+  // Form the destination write of a slot for the drain to send again
+  assign rewrite_address = {slot_region[rewrite_slot],
+                            slot_wrap[rewrite_slot] ? 27'd0 : slot_source[rewrite_slot] + 27'd1};
+  assign rewrite_buffer = slot_buffer[rewrite_slot];
 
   // Move slots
 
@@ -957,7 +915,7 @@ module wpq_mapper #(
     done_found = 1'b0;
     done_pick = '0;
     for (int m = 0; m < SLOTS; m++) begin
-      if (!done_found && (slot_state[m] == SLOT_DONE) && slot_drained[m]) begin
+      if (!done_found && (slot_state[m] >= SLOT_DONE) && slot_drained[m]) begin
         done_found = 1'b1;
         done_pick = 2'(m);
       end
@@ -974,7 +932,12 @@ module wpq_mapper #(
       end
     end else begin
       for (int m = 0; m < SLOTS; m++) begin
-        case (slot_state[m])
+        // Drop the moves that have not sent their writes once moves stop. A
+        // move that holds its region's old epoch count keeps it until those
+        // drains are acknowledged, but no longer holds its line.
+        if (moves_stopped && (slot_state[m] != SLOT_IDLE) && (slot_state[m] < SLOT_ACK_WAIT)) begin
+          slot_state[m] <= ((slot_state[m] <= SLOT_RESERVE) && !slot_flip[m]) ? SLOT_IDLE : SLOT_DROPPED;
+        end else case (slot_state[m])
           SLOT_IDLE: begin
             if (allocate && (slot_pick == 2'(m))) begin
               slot_state[m] <= SLOT_INVERSE;
@@ -1155,7 +1118,7 @@ module wpq_mapper #(
 
   always_comb begin
     for (int m = 0; m < SLOTS; m++) begin
-      reserve_valid[m] = slot_state[m] >= SLOT_RESERVE;
+      reserve_valid[m] = (slot_state[m] >= SLOT_RESERVE) && (slot_state[m] != SLOT_DROPPED);
       reserve_line[m] = {slot_region[m], slot_line[m]};
     end
   end
@@ -1173,7 +1136,7 @@ module wpq_mapper #(
     if (!rst_n) begin
       move_completed <= 1'b0;
     end else begin
-      move_completed <= complete;
+      move_completed <= complete && (slot_state[complete_slot] != SLOT_DROPPED);
     end
   end
 
@@ -1196,8 +1159,7 @@ module wpq_mapper #(
   logic [REGIONS-1:0] key2_load;
   logic [REGIONS-1:0] write_select;
 
-  // Advance gap, and start at the wrap, as a destination write is taken, and
-  // take both back at an undo
+  // Advance gap, and start at the wrap, as a destination write is taken
   always_comb begin
     if (!rst_n) begin
       start_value = '0;
@@ -1206,10 +1168,6 @@ module wpq_mapper #(
     end else if (mapped) begin
       start_value = mapped_source[25:0];
       gap_value = mapped_wrap ? LINES : mapped_source;
-      key_value = map_register_wdata[12:0];
-    end else if (undo) begin
-      start_value = undo_line[25:0];
-      gap_value = undo_wrap ? 27'd0 : undo_line;
       key_value = map_register_wdata[12:0];
     end else begin
       start_value = map_register_wdata[25:0];
@@ -1220,10 +1178,10 @@ module wpq_mapper #(
 
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
-      region_mapped[r] = (mapped && (mapped_region == 4'(r))) || (undo && (undo_region == 4'(r)));
+      region_mapped[r] = mapped && (mapped_region == 4'(r));
       write_select[r] = register_write && (map_register_region == 4'(r));
       start_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_START))
-                  || (region_mapped[r] && (mapped ? mapped_wrap : undo_wrap));
+                  || (region_mapped[r] && mapped_wrap);
       gap_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_GAP)) || region_mapped[r];
       key0_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_KEY0));
       key1_load[r] = !rst_n || (write_select[r] && (map_register_field == FIELD_KEY1));
@@ -1388,7 +1346,7 @@ module wpq_mapper #(
   // confirm one more write of the region in between.
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
-      region_hold[r] = move_enable && ((owed[r] == 2'd2) || ((owed[r] == 2'd1) && move_due[r]));
+      region_hold[r] = move_enable && !moves_stopped && ((owed[r] == 2'd2) || ((owed[r] == 2'd1) && move_due[r]));
     end
   end
 
