@@ -163,8 +163,8 @@ Both models leave out the following, which is left to the testbench.
 * The response stream and its back-pressure, the count of 16 read
   buffers, the 16-cycle rule that holds ``host_req_ready`` low, and
   ``media_rd_ready``. Responses and read returns are taken as they are made.
-* Core and register-port resets, the reset epoch of the media tag, and the
-  register port.
+* Core, register-port and sequencer resets, with the resend of lost move
+  writes, the reset epoch of the media tag, and the register port.
 * Reserved opcodes and byte-enable patterns other than the two above.
 
 The pipeline model also leaves out the latency of the address pipeline. A

@@ -327,8 +327,7 @@ Hazard rules
 These rules were checked cycle by cycle in the two Murphi models of the
 protocol (doc/models.rst) before the RTL was written, and each counterexample
 became a testbench case. Rules marked as decided by the models were left open
-by the plan. The acknowledgment wait of rule 8 and rule 9 are not in the
-models.
+by the plan. Rule 9 is not in the models.
 
 1. At most one Pending entry exists per line. Reads and coalescing writes
    match Pending entries only, as they are at the start of the stage M cycle.
@@ -365,14 +364,13 @@ models.
    the line selected before the hold is acknowledged (the drain wait below),
    then reads the source line and writes the destination. Gap (and start at
    the wrap) move one edge after the core takes that write into the command
-   path, unless rule 9 puts them back, and the line is released when the
-   write is acknowledged. The hold covers every Pending entry of the line,
-   including one allocated while the line is held. A move that reserves a
-   line in the cycle that a drain of that line is selected lets the drain go.
-   ``reserve_held`` rises in the cycle after ``reserve_valid`` and the mapper
-   advances the region epoch at the end of that cycle, so the drain is
-   counted in the old epoch and its command precedes the source read (decided
-   by the models).
+   path, and the line is released when the write is acknowledged. The hold
+   covers every Pending entry of the line, including one allocated while the
+   line is held. A move that reserves a line in the cycle that a drain of
+   that line is selected lets the drain go. ``reserve_held`` rises in the
+   cycle after ``reserve_valid`` and the mapper advances the region epoch at
+   the end of that cycle, so the drain is counted in the old epoch and its
+   command precedes the source read (decided by the models).
 7. A drain's physical address is computed after its selection. A reserved line
    is never selected, so no drain uses a mapping older than the last completed
    move. A move changes the mapping of exactly one line.
@@ -380,19 +378,29 @@ models.
    wait, send their source reads and send their destination writes in the
    order in which they started, so gap and start change in that order. A move
    takes its source from gap and start as the moves ahead of it will leave
-   them (decided by the models). A move's destination write also waits for
-   the acknowledgment of the region's move ahead, so at most one move of a
-   region is mapped and not yet acknowledged.
+   them (decided by the models). A move's destination write waits only
+   until the region's move ahead has formed its own. Because there are two
+   move buffers, at most two moves, of any regions, are between their source
+   read and their acknowledgment.
 9. A media resynchronization (``STATUS[4]``) stops moves until the core
-   reset, and the mapper forms no further move command. One already waiting
-   at its output can still be taken. The mapper then puts
-   back gap (and start at the wrap) of every move whose
-   destination write was taken into the command path and never
-   acknowledged, because the sequencer may have lost it. Its source line
-   still holds the data, because the only write to that line is the next
-   move's, which waits for this acknowledgment (rule 8). ``START`` and
-   ``GAP`` read after the wait of the recovery in the integration notes
-   therefore give the mapping that the media holds.
+   reset. No move starts, ``region_hold`` is zero, and the mapper forms no
+   further move command, although one already waiting at its output can
+   still be taken. A move that has not formed its destination write is
+   dropped and releases its line at once. If it has already advanced its
+   region's epoch, it keeps the old epoch's count until those drains are
+   acknowledged and then ends. A move that has formed its write ends on its acknowledgment as usual.
+   The mapping is not put back, because the next move's write may already
+   have overwritten the source line of a move whose write was lost, and the
+   move buffer then holds the only other copy. Instead, the drain records
+   each move write that has left the command queue without an
+   acknowledgment, one dropped in the issue stages as the block leaves Run
+   included. When the block enters Run again, it sends each of them again,
+   with the same tag and with the data of the move buffer, ahead of every
+   command still in the command queue. Commands translated with the moved
+   mapping (read misses and partial-hit reads of the moving line) are queued
+   behind that write, so with the media ordering assumption they read the
+   copied data, and the line stays held until the acknowledgment. Drain
+   writes and reads that the sequencer lost are not sent again.
 
 The drain wait of a move ends when the counts of its region are zero for
 every epoch up to its own. It ends earlier, at the counts up to the epoch of
@@ -411,9 +419,10 @@ because of the media ordering assumption. A command that samples the region
 registers after the update is queued behind the write and reaches the new
 physical line after the moved data. A command ahead of it was translated to
 the source line, which is changed only by the next move's write, and that
-write waits for this move's acknowledgment. The acknowledgment still ends the
-move, so a reserved line is held until its copy is persistent. A write that
-the sequencer loses in its own reset is covered by rule 9.
+write follows this move's write in the command order (rule 8). The
+acknowledgment still ends the move, so a reserved line is held until its copy
+is persistent. A write that the sequencer loses in its own reset is sent
+again under rule 9.
 
 The models found no fault in the plan's rules, but they found a gap. The plan
 queued a miss in stage M and a partial hit in stage D, while the translation
@@ -496,20 +505,24 @@ region with another move in flight takes that move's gap, and the start of
 any wrap still in flight, in place of the region registers. Each slot keeps a
 link to the move ahead of it in its region for the orders of hazard rule 8.
 
-The slot count follows from one region taking the whole stream. In the
-testbench's one-region workload (500 ns acknowledgments, 150 ns media reads,
-one request per cycle), the region takes 0.27 drain writes per cycle, so a
-move falls due every 470 cycles at interval 128. A move that waits for its
-own epoch takes about 1,070 cycles (475 for the drain wait, 150 for the read,
-450 for the write and its acknowledgment). That drain wait alone is longer
-than the interval, so the region would soon owe two moves and be held. With
-the shorter wait of the drain-wait rule a move takes about 710 cycles, and
-about 1.5 moves are in flight on average, 3 at most in the run. Four slots
-let the drain waits and source reads of a region's moves overlap, while
-their destination writes go one per acknowledgment (hazard rule 8). A
-region's moves therefore finish at most one per write and acknowledgment,
-about 450 cycles here, which carries 128 / 450 = 0.28 drain writes per cycle
-at interval 128, just above the 0.27 of this workload.
+The slot and buffer counts follow from one region taking the whole stream.
+In the one-region workload (the sustained workload of the interface
+specification with every new line in one region, 500 ns acknowledgments and
+150 ns media reads), the region takes 0.30 to 0.31 drain writes per cycle, so
+a move falls due about every 420 cycles at interval 128. A move that waits
+for its own epoch takes about 1,070 cycles (475 for the drain wait, 150 for
+the read, 450 for the write and its acknowledgment). That drain wait alone is
+longer than the interval, so with one slot the region would soon owe two
+moves and be held. Four slots let the moves of a region overlap and carry
+4 x 128 / 1,070 = 0.48 drain writes per cycle even when every move waits for
+its own epoch, and with the shorter wait of the drain-wait rule a move takes
+about 710 cycles. The two buffers set the tighter limit. A move's buffer is
+taken for the read and the write with its acknowledgment, about 135 + 450
+cycles plus the pipeline, or about 600 cycles, so the buffers carry
+2 x 128 / 600 = 0.43 drain writes per cycle at interval 128, above the 0.31
+of this workload. ``+test=one_region_long`` accepts one request per cycle
+over the 10,000-cycle window of the sustained workload at seeds 1 to 12, at
+40 and 64 entries, with 24 to 26 gap moves in the window.
 
 Region epochs are three bits. A region has at most five live epochs, the
 current one and one held by each slot, so an epoch is never reused while it
@@ -527,15 +540,14 @@ ahead and waits for its own epoch, so a region that starts at full rate can
 be held for up to about 110 cycles while its second move falls due (seen
 before the measurement window of ``+test=one_region``).
 
-A move reserves a free buffer before its source read enters the command path
-and releases it when its destination write enters. The write's data leaves the
-buffer before any later read can return into it, because the media port keeps
-command order. A move's read return therefore always finds its buffer, so no
-move buffer holds ``media_rd_ready`` low. Like any return, it waits while the
-response path is busy. At most two of the four moves are between their read
-and their write. Reads in region order also keep the buffers from deadlock,
-because the oldest move of a region that has not written always holds a buffer
-or gets the next one.
+A move takes a free buffer as its source read is formed and keeps it until
+its destination write is acknowledged, because a write lost in a sequencer
+reset is sent again from the buffer (hazard rule 9). A move's read return
+therefore always finds its buffer, so no move buffer holds ``media_rd_ready``
+low. Like any return, it waits while the response path is busy. Reads in
+region order also keep the buffers free of deadlock. A move that holds a
+buffer waits only for the move ahead in its region, which read before it and
+so holds a buffer itself or has already formed its write.
 
 While move enable is low, no move starts, no region owes more moves and
 ``region_hold`` is zero, so no drain waits for an owed move. Moves in flight
