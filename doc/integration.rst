@@ -292,16 +292,18 @@ detection with an interval of 128. At power-on, firmware writes each region's
 keys, then ``CONTROL`` as in step 7, before any host traffic.
 
 After an unplanned reset of the media sequencer alone, the block sets
-``STATUS[4]``. The commands that the sequencer lost are not sent again, so a
-barrier waiting for them is never answered and the writes they carried may
-not be on the media. Gap moves stay stopped until the core reset, and the
-block puts back the start and gap of every move whose destination write was
-never acknowledged (specification, hazard rule 9). Firmware then writes
-``CONTROL`` with move enable low, waits longer than the sequencer's longest
-acknowledgment latency, saves the registers as in step 4 and resets the core
-as from step 5. ``START`` and ``GAP`` read after the wait give the mapping
-that the media holds. The host must treat writes not covered by an answered
-barrier as lost.
+``STATUS[4]`` and stops gap moves until the core reset. When the credit
+handshake is complete, it sends again the move writes that the sequencer
+lost, but no other lost command, so a barrier waiting for a lost drain write
+is never answered and the writes it carried may not be on the media. Firmware
+then writes ``CONTROL`` with move enable low, waits longer than the
+sequencer's longest acknowledgment latency, saves the registers as in step 4
+and resets the core as from step 5. The wait counts from the end of the
+credit handshake, when the sequencer grants credits again, and not from
+``STATUS[4]``, which is set as the handshake begins. ``START`` and ``GAP``
+read after the wait give the mapping that the media holds, because the move
+writes sent again are acknowledged within it. The host must treat writes not
+covered by an answered barrier as lost.
 
 Power on the workload
 ---------------------

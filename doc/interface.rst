@@ -345,16 +345,23 @@ A reset of the sequencer alone ends with the sequencer's counts at zero and
 ``media_sync_ack`` raised while ``media_sync_req`` is low. When the block sees
 ``media_sync_ack`` high in Run, it clears both credit counters, stops sending,
 raises ``media_sync_req`` and enters Sync. It also sets ``STATUS[4]`` (media
-resynchronized), stops gap moves until the next core reset, and puts back
-``START`` and ``GAP`` of every move whose destination write was never
-acknowledged, so that they read as the mapping that the media holds. The
-handshake then goes on from step 3. Commands already taken from the command
-queue but not yet on the port are dropped. The block does not send again any
-command that the sequencer lost in its reset, so entries that wait for the
-acknowledgments of such commands keep waiting until a core reset, and a
-barrier behind them is not answered. Firmware that finds ``STATUS[4]`` set
-must therefore reset the core, with the save and restore that the integration
-notes describe.
+resynchronized) and stops gap moves until the next core reset. The handshake
+then goes on from step 3. Commands already taken from the command queue but
+not yet on the port are dropped.
+
+A move whose destination write the block has not yet formed is dropped,
+sends no write and is not counted in ``MOVES``. Every other move ends on its
+acknowledgment as usual, and its change of ``START`` and ``GAP`` is kept.
+When the block enters Run again, it first sends again each move write that
+left the command queue before the resynchronization and has no
+acknowledgment, with the same tag and data, ahead of every command still in
+the queue. It sends no
+other command again, so entries that wait for a drain write or a read that
+the sequencer lost keep waiting until a core reset, and a barrier behind them
+is not answered. ``STATUS[1]`` (mapper idle) reads 1 again once the moves
+have ended, unless a lost drain write keeps it at 0 until the core reset.
+Firmware that finds ``STATUS[4]`` set must reset the core, with the
+save and restore that the integration notes describe.
 
 A core reset of the block forces ``media_sync_req`` high, so the sequencer
 runs the same handshake after every core reset and needs no view of
@@ -550,10 +557,12 @@ the host port, only in the number of media writes.
        drains of it selected earlier are acknowledged before the source
        read. Host writes to the line are accepted and coalesce as usual.
    * - Gap move and reads of its line
-     - A read miss translated before the move completes reads the source
-       line, and one translated after reads the destination. Both hold the
-       same data. A later move's overwrite of the old source stays behind any
-       read already in the pipeline.
+     - A read miss translated before the move's destination write is taken
+       reads the source line, and one translated later reads the
+       destination, behind that write. Both hold the same data, also when
+       the sequencer loses the write in its reset, because the block sends it
+       again ahead of those reads. A later move's overwrite of the old source
+       stays behind any read already in the pipeline.
    * - Command and write-data credits at zero
      - No command is sent. Drain and move commands fill the command queue
        (24 commands) up to the two slots kept for host read misses, the
@@ -594,10 +603,11 @@ the host port, only in the number of media writes.
      - Ignored and lost. A sequencer that keeps the handshake grants none
        there.
    * - Sequencer reset alone in mid-traffic
-     - The block resynchronizes and sets ``STATUS[4]``. Commands lost in the
-       sequencer are not sent again, so their entries and any barrier behind
-       them wait until a core reset. Gap moves stop until then, as section
-       Credit handshake gives.
+     - The block resynchronizes and sets ``STATUS[4]``. Lost move writes are
+       sent again first. Other lost commands are not, so their entries and
+       any barrier behind them wait until a core reset, while entries and
+       barriers that wait for no lost command are served. Gap moves stop
+       until the core reset, as section Credit handshake gives.
 
 A host read translated while firmware rewrites a region's mapping uses the
 values that the registers hold as it enters the translation pipeline.

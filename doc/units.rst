@@ -158,13 +158,28 @@ line it reserves.
      - drains to these regions are not selected (the region owes two moves,
        or the selection that the mapper counts in this cycle brings its
        second)
+   * - ``rewrite_slot``
+     - in
+     - 2
+     - move slot whose destination write the drain is to send again
+   * - ``rewrite_address``
+     - out
+     - 31
+     - destination address of that slot's write
+   * - ``rewrite_buffer``
+     - out
+     - 1
+     - move buffer that holds that slot's data
 
-A move buffer is taken when the source read is sent and freed when the
-destination write is sent, so a move return always has a free buffer. The
-four slots may serve one region. The mapper changes gap (and start at the
-wrap) one edge after the core takes a destination write, and
-``move_ack`` ends the move. A destination write is offered only once the
-region's move ahead has been acknowledged.
+A move buffer is taken when the source read is formed and freed when the
+destination write is acknowledged, so a move return always finds its buffer
+and a lost write can be sent again from it. The four slots may serve one
+region. The mapper changes gap (and start at the wrap) one edge after the
+core takes a destination write, and ``move_ack`` ends the move. A
+destination write is offered only once the region's move ahead has offered
+its own. ``rewrite_address`` and ``rewrite_buffer`` follow ``rewrite_slot``
+without a register, and the drain registers them when it loads a write to
+send again.
 
 Region drain counts. Each region has a three-bit epoch and counts the drain
 writes of its current epoch. A move takes over that count when it advances
@@ -248,9 +263,9 @@ Register access. ``wpq_csr`` decodes the region window and passes it on.
    * - ``media_resync``
      - in
      - 1
-     - pulse from the drain (``resync_event``): no move command is offered
-       from then until reset, and gap (and start at the wrap) of every move
-       whose destination write was taken and not acknowledged are put back
+     - pulse from the drain (``resync_event``): from then until reset no
+       move starts, no move command is formed, ``region_hold`` is zero, and
+       every move that has not formed its destination write is dropped
    * - ``mapper_idle``
      - out
      - 1
@@ -258,7 +273,7 @@ Register access. ``wpq_csr`` decodes the region window and passes it on.
    * - ``move_completed``
      - out
      - 1
-     - pulse per completed move
+     - pulse per completed move, none for a dropped one
    * - ``scan_en``
      - in
      - 1
