@@ -296,13 +296,12 @@ After an unplanned reset of the media sequencer alone, the block sets
 handshake is complete, it sends again the move writes that the sequencer
 lost, but no other lost command, so a barrier waiting for a lost drain write
 is never answered and the writes it carried may not be on the media. Firmware
-then writes ``CONTROL`` with move enable low, waits longer than the
-sequencer's longest acknowledgment latency, saves the registers as in step 4
-and resets the core as from step 5. The wait counts from the end of the
-credit handshake, when the sequencer grants credits again, and not from
-``STATUS[4]``, which is set as the handshake begins. ``START`` and ``GAP``
-read after the wait give the mapping that the media holds, because the move
-writes sent again are acknowledged within it. The host must treat writes not
+then writes ``CONTROL`` with move enable low, waits, saves the registers as
+in step 4 and resets the core as from step 5. ``STATUS[4]`` is set as the
+handshake begins, and the lost move writes go out once the sequencer grants
+credits again, so the wait must cover the rest of the handshake, the
+sequencer's first credits and its longest acknowledgment latency. ``START``
+and ``GAP`` read after the wait then give the mapping that the media holds. The host must treat writes not
 covered by an answered barrier as lost.
 
 Power on the workload
