@@ -36,13 +36,13 @@
       "+test=barrier,quiesce_owed,barrier_read_hits",
       "+test=moves,start_gap_wrap,region_moves",
       "+test=backpressure,move_backpressure,move_holds",
-      "+test=errors,reset_assert,drain_count_wrap,dropped_burst",
-      "+test=core_reset,credit_sync,move_write_lost",
+      "+test=errors,reset_assert,drain_count_wrap,dropped_burst,resync_owed",
+      "+test=core_reset,credit_sync,move_write_lost,moving_line_read",
       "+test=csr_reset,map_restore,csr_read_core_reset",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=one_region"
+      "+test=one_region,one_region_long"
     ]
   },
   "spec": "doc/spec.rst",

@@ -193,6 +193,7 @@ module wpq_channel_bench
   bit measuring;
   longint window_first;
   longint window_cycles;
+  longint workload_base;
   longint window_start;
   longint window_requests;
   longint window_commands;
@@ -313,6 +314,7 @@ module wpq_channel_bench
     measuring = 0;
     window_first = 2000;
     window_cycles = 10000;
+    workload_base = 0;
     window_start = -1;
     window_requests = 0;
     window_commands = 0;
@@ -464,7 +466,7 @@ module wpq_channel_bench
       if (accept_history.size() > 64) void'(accept_history.pop_front());
       host.presented = 0;
       accepted++;
-      if (measuring && accepted == window_first) window_start = cycle;
+      if (measuring && accepted - workload_base == window_first) window_start = cycle;
       if (in_window()) window_requests++;
     end
     if (in_window() && media_cmd_valid) window_commands++;
@@ -1048,6 +1050,12 @@ module wpq_channel_bench
     int total = window_first + window_cycles + 100;
     model.mapping_known = 0;
     csr_write_reg(CSR_CONTROL, WORKLOAD_CONTROL, 0);
+
+    // Count the window from this workload's own requests, after any test before it in the run
+    workload_base = accepted;
+    window_start = -1;
+    window_requests = 0;
+    window_commands = 0;
     measuring = 1;
     while (generated < total && !(window_start >= 0 && cycle >= window_start + window_cycles)) begin
       logic [29:0] addr;
@@ -3599,12 +3607,18 @@ module wpq_channel_bench
     return 0;
   endfunction
 
-  // Read a line and return its data, which the model does not judge
-  task automatic read_line_data(logic [29:0] addr, output logic [511:0] data);
+  // Offer a full read whose data the model does not judge, kept in watched_data
+  function automatic logic [11:0] send_watched_read(logic [29:0] addr);
     line_state state = model.line(addr);
     state.uncertain = '1;
     state.anything = 1;
     watched_tag = host.read_line(addr, ALL_BYTES);
+    return watched_tag;
+  endfunction
+
+  // Read a line and return its data, which the model does not judge
+  task automatic read_line_data(logic [29:0] addr, output logic [511:0] data);
+    void'(send_watched_read(addr));
     wait_response(watched_tag, 2000);
     data = watched_data;
   endtask
@@ -3790,6 +3804,254 @@ module wpq_channel_bench
     check_lines_kept(lines, values, "the first move write lost while the second waited in the block");
   endtask
 
+  // Bytes in which two lines differ
+  function automatic int bytes_differing(logic [511:0] first, logic [511:0] second);
+    int count = 0;
+    for (int b = 0; b < LINE_BYTES; b++) if (first[b*8 +: 8] != second[b*8 +: 8]) count++;
+    return count;
+  endfunction
+
+  // Physical line of the media read sent for a host read miss since a point in the log, or -1
+  function automatic longint miss_address(logic [11:0] tag, int log_from);
+    for (int i = media.log.size() - 1; i >= log_from; i--) begin
+      if (!media.log[i].op && media.log[i].tag[14:13] == 2'd0 && media.log[i].tag[11:0] == tag) return media.log[i].addr;
+    end
+    return -1;
+  endfunction
+
+  // A read of the moving line queued behind a move write that the sequencer loses, then the recovery
+  task automatic test_moving_line_read();
+    logic [3:0] regions[4] = '{4'd2, 4'd6, 4'd11, 4'd15};
+    int read_delays[4] = '{0, 40, 120, 220};
+    int reset_delays[4] = '{2, 8, 5, 3};
+    int reset_lengths[4] = '{1, 20, 9, 14};
+    media.ack_latency = 40;
+    media.ack_spread = 20;
+    media.read_latency = 30;
+    media.read_spread = 10;
+
+    phase("core reset, after which the sequencer grants one credit of each kind");
+    set_moves(0);
+    flush();
+    settle_media();
+    media.credits = 1;
+    pulse_core_reset(4);
+
+    foreach (regions[k]) begin
+      logic [3:0] region = regions[k];
+      logic [29:0] lines[$];
+      logic [511:0] values[$];
+      logic [511:0] data;
+      logic [11:0] tag;
+      longint reads_before;
+      longint handshakes_before;
+      longint lost_before;
+      longint write_cycle;
+      longint deadline;
+      longint sent_to;
+      int log_before;
+      int differ;
+      phase($sformatf("case %0d in region %0d: read offered %0d cycles after the move write is held, sequencer reset %0d cycles after its acceptance for %0d cycles", k, region, read_delays[k], reset_delays[k], reset_lengths[k]));
+
+      // Place the line at the source of the region's first move
+      quiesce();
+      select_region(region);
+      csr_write_reg(CSR_KEY0, $urandom, 1);
+      csr_write_reg(CSR_KEY1, $urandom, 1);
+      csr_write_reg(CSR_KEY2, $urandom, 1);
+      place_lines_below_gap(region, 1, lines, values);
+      phase($sformatf("line %0h written and persistent at physical line %0h", lines[0], model.physical(lines[0])));
+
+      // Run light traffic on eight other lines of the region until the first move reads its source
+      for (int i = 0; i < 8; i++) traffic_lines.push_back(host.fresh_line_in(region));
+      model.mapping_known = 0;
+      media.hold_from_move_write = 1;
+      set_moves(1);
+      reads_before = move_reads[region];
+      deadline = cycle + 20000;
+      while (move_reads[region] == reads_before) begin
+        if (host.queue.size() < 2) begin
+          random_request(4 + $urandom % 4);
+          continue;
+        end
+        @(negedge core_clk);
+        if (cycle > deadline) fail($sformatf("no move read in region %0d after %0d drain writes", region, drain_writes[region]));
+      end
+      traffic_lines.delete();
+
+      // Wait for the move write, which the sequencer holds with the only credit
+      while (!move_write_held(region)) begin
+        @(negedge core_clk);
+        if (cycle > deadline) fail($sformatf("move write of region %0d not sent, %s", region, media.describe()));
+      end
+      foreach (media.queue[i]) if (media.queue[i].op && media.queue[i].tag[14:13] == 2'd3) write_cycle = media.queue[i].issue_cycle;
+      wait_sent(2000);
+      phase($sformatf("move write to physical line %0h held by the sequencer from cycle %0d", media.queue[0].addr, write_cycle));
+
+      // Offer the read of the moving line and reset the sequencer after its acceptance
+      while (cycle < write_cycle + read_delays[k]) @(negedge core_clk);
+      log_before = media.log.size();
+      tag = send_watched_read(lines[0]);
+      while (host.queued_tag(tag)) begin
+        @(negedge core_clk);
+        if (cycle > deadline) fail($sformatf("read of line %0h not accepted while the sequencer held the move write", lines[0]));
+      end
+      phase($sformatf("read of line %0h accepted %0d cycles after the move write reached the sequencer", lines[0], accept_cycle[tag] - write_cycle));
+      cycles(reset_delays[k] + reset_lengths[k]);
+      lost_before = media.lost_commands;
+      handshakes_before = media.handshakes;
+      media.reset_sequencer();
+      cycles(1);
+      media.hold_execution = 0;
+      media.hold_from_move_write = 0;
+      wait_handshake(handshakes_before);
+      model.resynchronized = 1;
+      phase($sformatf("sequencer reset alone, %0d commands lost", media.lost_commands - lost_before));
+
+      // Check the queued read, then a read after the recovery
+      wait_response(tag, 3000);
+      data = watched_data;
+      sent_to = miss_address(tag, log_before);
+      differ = bytes_differing(data, values[0]);
+      if (differ != 0) fail($sformatf("moving line read behind a lost move write: line %0h, read %0d cycles after the move write reached the sequencer, returned %0h... in place of %0h..., %0d of 64 bytes differ, media read sent to %0h", lines[0], accept_cycle[tag] - write_cycle, data[511:480], values[0][511:480], differ, sent_to));
+      else phase($sformatf("the read queued during the reset returned the line's data, media read sent to %0h", sent_to));
+      csr_check(CSR_STATUS);
+      recover_from_sequencer_reset(region);
+      read_line_data(lines[0], data);
+      differ = bytes_differing(data, values[0]);
+      if (differ != 0) fail($sformatf("moving line read behind a lost move write: line %0h after the recovery returned %0h... in place of %0h..., %0d of 64 bytes differ", lines[0], data[511:480], values[0][511:480], differ));
+      else phase("the read after the recovery returned the line's data");
+    end
+  endtask
+
+  // A request to one of the hot lines, or to a new line of any region
+  task automatic hot_or_new_request();
+    logic [29:0] addr;
+    if ($urandom % 4 != 0) begin
+      random_request();
+      return;
+    end
+    addr = host.fresh_line();
+    if ($urandom % 2 == 0) host.write_line(addr, random_line(), random_be());
+    else void'(host.read_line(addr, random_be()));
+  endtask
+
+  // Show the moves owed in every region, then fail on a barrier that waited past its bound
+  task automatic fail_owed_barrier(int spell, logic [11:0] tag, longint waited);
+    logic [31:0] status;
+    logic [31:0] interval;
+    string owed = "";
+    csr_read(CSR_STATUS, status);
+    for (int r = 0; r < REGIONS; r++) begin
+      select_region(r[3:0]);
+      csr_read(CSR_INTERVAL, interval);
+      if (interval[9:8] != 0) owed = {owed, $sformatf(", region %0d owes %0d", r, interval[9:8])};
+    end
+    fail($sformatf("owed moves after a resynchronization: barrier %0h waited %0d cycles, bound %0d, in spell %0d after %0d sequencer resets that lost no command, STATUS %0h%s", tag, waited, BARRIER_LIMIT, spell, spell, status, owed));
+  endtask
+
+  // Traffic for a number of cycles, then until every request is answered and a barrier covers the writes.
+  // After a resynchronization moves are stopped, so no region may hold its drains and the barrier bound applies.
+  task automatic owed_traffic_spell(int spell, int length);
+    longint stop = cycle + length;
+    longint deadline = stop + 30000;
+    longint longest = 0;
+    phase($sformatf("spell %0d: %0d cycles of requests on the hot lines and on new lines of every region", spell, length));
+    while (cycle < stop || host.queue.size() > 0 || host.presented || model.outstanding_count() > 0) begin
+      if (cycle < stop && host.queue.size() < 4) begin
+        hot_or_new_request();
+        continue;
+      end
+      @(negedge core_clk);
+      if (model.barrier_order.size() > 0) begin
+        logic [11:0] tag = model.barrier_order[0];
+        longint waited = cycle - model.outstanding[tag].cycle;
+        if (waited > longest) longest = waited;
+        if (spell > 0 && waited > BARRIER_LIMIT) fail_owed_barrier(spell, tag, waited);
+      end
+      if (cycle > deadline) fail($sformatf("spell %0d: %0d requests unanswered 30000 cycles after the traffic stopped", spell, model.outstanding_count()));
+    end
+    flush();
+    phase($sformatf("spell %0d answered, longest barrier wait %0d cycles", spell, longest));
+  endtask
+
+  // Sequencer resets alone while it holds nothing, between spells of traffic with moves enabled
+  task automatic test_resync_owed();
+    localparam int RESETS = 4;
+    localparam int QUIET_CYCLES = 300;
+    logic [3:0] hot_regions[2] = '{4'd0, 4'd10};
+    media.ack_latency = 60;
+    media.ack_spread = 30;
+
+    phase($sformatf("keys written in regions %0d and %0d, three hot lines in each, CONTROL %0h", hot_regions[0], hot_regions[1], CONTROL_RUN));
+    quiesce();
+    foreach (hot_regions[i]) begin
+      select_region(hot_regions[i]);
+      csr_write_reg(CSR_KEY0, $urandom, 1);
+      csr_write_reg(CSR_KEY1, $urandom, 1);
+      csr_write_reg(CSR_KEY2, $urandom, 1);
+    end
+    for (int i = 0; i < 6; i++) traffic_lines.push_back(host.fresh_line_in(hot_regions[i % 2]));
+    traffic_write_percent = 50;
+    model.mapping_known = 0;
+    csr_write_reg(CSR_CONTROL, CONTROL_RUN, 0);
+
+    for (int spell = 0; spell <= RESETS; spell++) begin
+      longint deadline;
+      longint lost_before;
+      longint handshakes_before;
+      int quiet = 0;
+      int length = 1 + $urandom % 40;
+      owed_traffic_spell(spell, 500 + $urandom % 2501);
+      csr_expect_value(CSR_DROPPED, 0, $sformatf("owed moves after a resynchronization: DROPPED after spell %0d", spell));
+      if (spell == RESETS) break;
+
+      // Wait until the media port has been idle for a while and the sequencer holds nothing
+      deadline = cycle + 20000;
+      while (quiet < QUIET_CYCLES) begin
+        @(negedge core_clk);
+        quiet = media_cmd_valid ? 0 : quiet + 1;
+        if (cycle > deadline) fail("media port not idle after the traffic stopped");
+      end
+      settle_media();
+
+      // Reset the sequencer alone, which executes nothing while in reset
+      lost_before = media.lost_commands;
+      handshakes_before = media.handshakes;
+      media.hold_execution = 1;
+      cycles(length);
+      media.reset_sequencer();
+      cycles(1);
+      media.hold_execution = 0;
+      wait_handshake(handshakes_before);
+      model.resynchronized = 1;
+      phase($sformatf("sequencer reset %0d alone for %0d cycles, %0d commands lost", spell + 1, length, media.lost_commands - lost_before));
+      csr_check(CSR_STATUS);
+      csr_write_reg(CSR_STATUS, 32'h0000_0010, 0);
+      csr_check(CSR_STATUS);
+    end
+  endtask
+
+  // One-region workload over the full 10,000-cycle window of the sustained workload
+  task automatic test_one_region_long();
+    logic [3:0] region = 4'd9;
+    real rate;
+    real slot_use;
+    media.ack_latency = int'(500.0 / period_ns);
+    media.ack_spread = 0;
+    media.read_latency = int'(150.0 / period_ns);
+    media.read_spread = 0;
+    window_first = 2000;
+    window_cycles = 10000;
+    phase($sformatf("sustained workload in region %0d, acknowledgment %0d cycles, media read %0d cycles, %0d-cycle window", region, media.ack_latency, media.read_latency, window_cycles));
+    start_tracking();
+    sustained_workload(region, rate, slot_use);
+    phase($sformatf("%0d requests and %0d gap moves in the window, most moves of the region in flight at once %0d", window_requests, window_moves, most_in_flight[region]));
+    if (window_requests < window_cycles) fail($sformatf("one-region move rate: %0d requests in the %0d-cycle window with every line in region %0d, %0d gap moves completed in it, below one request per cycle", window_requests, window_cycles, region, window_moves));
+    flush(30000);
+    track_moves = 0;
+  endtask
+
   // Split the comma-separated test list
   function automatic void split_tests(string list, ref string names[$]);
     int first = 0;
@@ -3828,6 +4090,9 @@ module wpq_channel_bench
       "move_interval_one": test_move_interval_one();
       "dropped_burst": test_dropped_burst();
       "csr_read_core_reset": test_csr_read_core_reset();
+      "moving_line_read": test_moving_line_read();
+      "resync_owed": test_resync_owed();
+      "one_region_long": test_one_region_long();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

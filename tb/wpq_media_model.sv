@@ -61,6 +61,7 @@ module wpq_media_model
   int ack_latency = 60;
   int ack_spread = 30;
   bit hold_execution = 0;
+  bit hold_from_move_write = 0;
   bit hold_acks = 0;
   bit hold_returns = 0;
   bit in_order = 0;
@@ -206,6 +207,7 @@ module wpq_media_model
     ack_latency = 60;
     ack_spread = 30;
     hold_execution = 0;
+    hold_from_move_write = 0;
     hold_acks = 0;
     hold_returns = 0;
     in_order = 0;
@@ -284,6 +286,9 @@ module wpq_media_model
         queue.push_back(command);
         log.push_back(command);
         commands++;
+
+        // Stop execution at the first move write taken, which is then held with its credit
+        if (hold_from_move_write && command.op && command.tag[14:13] == 2'd3) hold_execution = 1;
       end
     end
     if (media_cmd_credit) block_credits++;
