@@ -294,6 +294,8 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - ``+test=one_region``: 1.0000 requests per cycle, 9 moves completed
        in the 4,000-cycle window with at most 3 in flight, with each move's
        write waiting for the acknowledgment of the move ahead (R26).
+       ``one_region_long`` in ``+test=one_region,one_region_long``: one
+       request per cycle over the workload's 10,000-cycle window.
        ``+test=barrier,quiesce_owed`` for the hold with
        acknowledgments held. ``make model``: the message model with two
        moves in flight, which fails with writes out of order (case 5) and
@@ -370,7 +372,13 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        unacknowledged. A resynchronization stops moves until the core reset,
        and the mapper puts back gap (and start at the wrap) of every move
        whose write was never acknowledged (hazard rules 8 and 9).
-     - ``move_write_lost`` in ``+test=core_reset,credit_sync,move_write_lost``
+     - ``move_write_lost`` in ``+test=core_reset,credit_sync,move_write_lost``.
+       ``moving_line_read`` in ``+test=core_reset,credit_sync,move_write_lost,moving_line_read``:
+       a read of the moving line queued behind the lost write, and a read
+       after the recovery, at four timings. ``resync_owed`` in
+       ``+test=errors,reset_assert,drain_count_wrap,dropped_burst,resync_owed``:
+       barriers answered within their bound after sequencer resets that
+       lose no command, while moves are stopped.
    * - R27
      - At gap-move interval 1, 552 drain writes of one region give 293 gap
        moves in place of 552. The hold for two owed moves reaches the drain's
