@@ -1075,7 +1075,7 @@ module wpq_channel_bench
         void'(host.read_line(addr, ALL_BYTES));
       end
       generated++;
-      if (generated % 2000 == 0) phase($sformatf("%0d requests generated, %0d accepted", generated, accepted));
+      if (generated % 2000 == 0) phase($sformatf("%0d requests generated, %0d accepted", generated, accepted - workload_base));
       wait_queue_below(8);
     end
     wait_sent();
