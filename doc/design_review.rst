@@ -6,8 +6,8 @@ work, by working concrete failing cases through the plan. Findings R1 to R10
 are fixed in the specification. R11 onward came later, from the protocol
 models, the testbench's coverage, the first synthesis, a second reading of
 the plan (R16 to R21), runs of the testbench over many seeds (R22 and
-R23) and cases worked against release 1.0 (R24 to R30), and some of them are
-still open.
+R23), cases worked against release 1.0 (R24 to R30) and cases worked
+against its mends (R31 to R33), and some of them are still open.
 
 Each finding names what covers it. A testbench run of ``wpq_channel_tb`` is
 named by its plusargs, with the phase names that it prints in quotes.
@@ -291,11 +291,9 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        was not translated since the move ahead started waits only for the
        counts up to that move's epoch, about 60 cycles in place of 475. A
        region owes a move until it leaves its drain wait.
-     - ``+test=one_region``: 1.0000 requests per cycle, 9 moves completed
-       in the 4,000-cycle window with at most 3 in flight, with each move's
-       write waiting for the acknowledgment of the move ahead (R26).
-       ``one_region_long`` in ``+test=one_region,one_region_long``: one
-       request per cycle over the workload's 10,000-cycle window.
+     - ``+test=one_region,one_region_long``: 1.0000 requests per cycle, 11
+       moves completed in the 4,000-cycle window with at most 2 in flight,
+       and 10,000 requests with 25 moves in the 10,000-cycle window (R33).
        ``+test=barrier,quiesce_owed`` for the hold with
        acknowledgments held. ``make model``: the message model with two
        moves in flight, which fails with writes out of order (case 5) and
@@ -367,18 +365,13 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        recovery of the integration notes saves and restores it, so the moved
        line is read from a physical line that never received its data.
      - high
-     - A move's destination write waits for the acknowledgment of the
-       region's move ahead, so at most one move of a region is mapped and
-       unacknowledged. A resynchronization stops moves until the core reset,
-       and the mapper puts back gap (and start at the wrap) of every move
-       whose write was never acknowledged (hazard rules 8 and 9).
-     - ``move_write_lost`` in ``+test=core_reset,credit_sync,move_write_lost``.
-       ``moving_line_read`` in ``+test=core_reset,credit_sync,move_write_lost,moving_line_read``:
-       a read of the moving line queued behind the lost write, and a read
-       after the recovery, at four timings. ``resync_owed`` in
-       ``+test=errors,reset_assert,drain_count_wrap,dropped_burst,resync_owed``:
-       barriers answered within their bound after sequencer resets that
-       lose no command, while moves are stopped.
+     - A move keeps its buffer until its write is acknowledged. A
+       resynchronization stops moves until the core reset, and the drain
+       sends again, ahead of the command queue, every move write that left
+       the queue and has no acknowledgment (hazard rule 9).
+     - ``move_write_lost`` in ``+test=core_reset,credit_sync,move_write_lost,moving_line_read``,
+       with one move write lost, and with the first of two lost while the
+       second waits in the block
    * - R27
      - At gap-move interval 1, 552 drain writes of one region give 293 gap
        moves in place of 552. The hold for two owed moves reaches the drain's
@@ -420,9 +413,49 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        ``core_clk`` and from ``csr_clk`` at the 10 ns shift period. The
        check then fails: the flow drops setup from ``scan_en``, so its
        buffers form chains about 6 ns long against a 5 ns budget. Open until
-       the flow times ``scan_en`` at the shift budget in a new layout.
-     - sign-off ``slack`` in shift mode on run 34: setup -2.329 ns at SS
-       (``signoff/pending``)
+       the flow times ``scan_en`` at the shift budget in a new layout, which
+       run 35 did.
+     - sign-off ``slack`` in shift mode on run 35: setup +4.053 ns at SS,
+       +4.277 ns at TT, after the flow built a balanced ``scan_en`` tree and
+       timed it at the shift budget (run 34: -2.329 ns at SS)
+   * - R31
+     - A host read of the moving line is accepted after the move's write
+       reached the sequencer, misses, is translated with gap already moved,
+       and waits in the block for a credit. The sequencer loses the write in
+       its own reset. The mapper puts gap back, but the queued read still
+       goes to the destination and returns that line's old contents.
+     - high
+     - The mapping is not put back. The lost write is sent again from the
+       move's buffer ahead of the queued read, which then reads the copied
+       data (hazard rule 9).
+     - ``moving_line_read`` in ``+test=core_reset,credit_sync,move_write_lost,moving_line_read``:
+       the queued read and a read after the recovery, at four timings of
+       acceptance and reset
+   * - R32
+     - After a resynchronization that loses no command, move slots are still
+       taken and wait for ever to send their reads, a region comes to owe
+       two moves, and its drains are held until the core reset, so a
+       barrier is not answered.
+     - high
+     - Once moves stop, no move starts, the owed-move hold is off, and a
+       move that has not formed its write is dropped and releases its line.
+     - ``resync_owed`` in ``+test=errors,reset_assert,drain_count_wrap,dropped_burst,resync_owed``:
+       barriers within 17 x ``ENTRIES`` + 160 cycles after four sequencer
+       resets
+   * - R33
+     - One region takes the sustained workload with 500 ns
+       acknowledgments. Each move's write waits for the acknowledgment of
+       the move ahead, so the region finishes one move per write and
+       acknowledgment (0.28 drain writes per cycle at interval 128), comes to
+       owe two moves, and accepts down to 9,775 requests in 10,000 cycles.
+     - medium
+     - A move's write waits only for the write of the move ahead, as in
+       release 1.0, because a lost write is now sent again from its buffer.
+       The two buffers, held to the acknowledgment, carry about 0.43 drain
+       writes per cycle of one region.
+     - ``one_region_long`` in ``+test=one_region,one_region_long``: 10,000
+       requests and 25 gap moves in the 10,000-cycle window; 10,000 at
+       seeds 1 to 12 at 40 and 64 entries
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

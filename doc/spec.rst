@@ -520,9 +520,9 @@ about 710 cycles. The two buffers set the tighter limit. A move's buffer is
 taken for the read and the write with its acknowledgment, about 135 + 450
 cycles plus the pipeline, or about 600 cycles, so the buffers carry
 2 x 128 / 600 = 0.43 drain writes per cycle at interval 128, above the 0.31
-of this workload. ``+test=one_region_long`` accepts one request per cycle
-over the 10,000-cycle window of the sustained workload at seeds 1 to 12, at
-40 and 64 entries, with 24 to 26 gap moves in the window.
+of this workload. The testbench's ``one_region_long`` accepts one request
+per cycle over the 10,000-cycle window of the sustained workload at seeds 1
+to 12, at 40 and 64 entries, with 24 or 25 gap moves in the window.
 
 Region epochs are three bits. A region has at most five live epochs, the
 current one and one held by each slot, so an epoch is never reused while it

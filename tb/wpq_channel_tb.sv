@@ -600,8 +600,8 @@ module wpq_channel_bench
     end
   end
 
-  // A move read takes the buffer named in its tag and the move write from that buffer frees it, so a read never
-  // names a buffer still taken. No drain write reaches a move's source line from its read until its acknowledgment,
+  // A move read takes the buffer named in its tag and the acknowledgment of the move write from that buffer frees
+  // it, since the block may have to send a lost write again, so a read never names a buffer still taken. No drain write reaches a move's source line from its read until its acknowledgment,
   // or until the next move of the region writes that line, which may come first. The state is cleared while the
   // core is in reset or resynchronizing, where commands in the issue stages are lost.
   always @(posedge core_clk) begin
@@ -624,7 +624,6 @@ module wpq_channel_bench
           if (buffer_taken[0] && buffer_taken[1]) buffers_most = 2;
           else if (buffers_most == 0) buffers_most = 1;
         end else begin
-          buffer_taken[b] = 0;
           for (int k = 0; k < MOVE_SLOTS; k++) if (source_valid[k] && source_line[k] == media_cmd_addr) source_valid[k] = 0;
         end
       end
@@ -633,7 +632,10 @@ module wpq_channel_bench
           if (checking && source_valid[s] && source_line[s] == media_cmd_addr) fail($sformatf("drain write %0h to line %0h, which the move in slot %0d has read and not yet completed", media_cmd_tag, media_cmd_addr, s));
         end
       end
-      if (media_ack_valid && media_ack_tag[15] == epoch && media_ack_tag[14:13] == 2'd3 && media_ack_tag[3]) source_valid[media_ack_tag[1:0]] = 0;
+      if (media_ack_valid && media_ack_tag[15] == epoch && media_ack_tag[14:13] == 2'd3 && media_ack_tag[3]) begin
+        source_valid[media_ack_tag[1:0]] = 0;
+        buffer_taken[media_ack_tag[2]] = 0;
+      end
     end
   end
 
