@@ -815,7 +815,7 @@ module wpq_mapper #(
     end
   end
 
-  // Prefer destination writes, because they bring a move closer to freeing its buffer
+  // Prefer destination writes, because they free a buffer
   always_comb begin
     pick_found = 1'b0;
     pick_write = 1'b0;
