@@ -261,6 +261,7 @@ module wpq_drain #(
   logic       pop;
   logic       pop_ready;
   logic       pop_before_match;
+  logic       queue_pop;
 
   // Other claims leave room for the read that may be accepted now and the one after it, so only host read
   // misses can fill the queue and hold the port
@@ -368,7 +369,6 @@ module wpq_drain #(
   logic                  rewrite_valid;
   logic [30:0]           rewrite_command_address;
   logic [INFO_WIDTH-1:0] rewrite_info;
-  logic                  queue_pop;
 
   wire  [30:0]                            queue_address [QUEUE_DEPTH];
   wire  [INFO_WIDTH-1:0]                  queue_info [QUEUE_DEPTH];
