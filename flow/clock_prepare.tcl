@@ -86,9 +86,12 @@ proc group_center {sinks} {
 # Give each clock gate at most 24 registers nearby, so that the gate drives
 # its registers without a tree below it. Gated nets then need no buffer level
 # and route as signals, and every gated register sits one gate below a leaf
-# of the core tree. Clones take the gate's enable and clock, and the test
-# enable from the nearest leaf of the scan enable's tree (scan_tree.tcl), so
-# that no leaf net of that tree, which repair does not touch, grows long.
+# of the core tree. Clones take the gate's enable and clock. Each gate and
+# clone takes its test enable from the leaf of the scan enable's tree
+# (scan_tree.tcl) nearest to where it lands, so that no leaf net of that
+# tree, which repair does not touch, grows long. In run 36 the moved gates
+# kept their leaves from global placement, and nine SE pins on leaf nets
+# 115 to 145 um wide reached 354 ps of slew at SS against 320.
 # Gates are ICGx5, whose output slew at 18 loads is lower than ICGx4's.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 set ::scan_leaves {}
@@ -114,6 +117,19 @@ proc nearest_scan_leaf {x y} {
     }
     return $best
 }
+proc connect_scan_leaf {gate x y} {
+    set leaf [nearest_scan_leaf $x $y]
+    set enable [$gate findITerm SE]
+    set old [$enable getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        $enable disconnect
+        $old setDoNotTouch 1
+    }
+    $leaf setDoNotTouch 0
+    $enable connect $leaf
+    $leaf setDoNotTouch 1
+}
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -136,6 +152,7 @@ foreach gate $gates {
     set groups [sink_groups $sinks]
     lassign [group_center [lindex $groups 0]] x y
     $gate setLocation $x $y
+    connect_scan_leaf $gate $x $y
     for {set index 1} {$index < [llength $groups]} {incr index} {
         set group [lindex $groups $index]
         set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
@@ -152,10 +169,7 @@ foreach gate $gates {
         lassign [group_center $group] x y
         $clone setLocation $x $y
         $clone setPlacementStatus PLACED
-        set leaf [nearest_scan_leaf $x $y]
-        $leaf setDoNotTouch 0
-        [$clone findITerm SE] connect $leaf
-        $leaf setDoNotTouch 1
+        connect_scan_leaf $clone $x $y
         incr clones
     }
 }
