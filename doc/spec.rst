@@ -1039,8 +1039,8 @@ Implementation status
 
 The RTL was frozen at 8012893, with the core outline of 395.064 x 98.820 um
 that 46% utilization gives it, and has since changed only to mend the six
-faults of release 1.0 in design review R24 to R29, which go into the next
-layout. ``make signoff`` built the frozen RTL from a clean checkout (run 20)
+faults of release 1.0 in design review R24 to R29 and three faults of those
+mends in R31 to R33, which run 36 laid out. ``make signoff`` built the frozen RTL from a clean checkout (run 20)
 and, after a fix to the repair stage, signed it off in full in both modes at
 SS, TT and FF (run 21): 21 checks pass, and hold at FF, slew on one net,
 static IR drop, one register's clock arrival and the recorded figures miss.

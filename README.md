@@ -10,7 +10,7 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Routed block, run 34](runs/wpq_channel_routed.png)
+![Routed block, run 36](runs/wpq_channel_routed.png)
 
 **Release 1.0 is run 28, commit ea07e4d, and sign-off passes it.** It was
 built with `RELEASE=1 HANDOFF_RUN=28 make signoff JOBS=8` in one start, in a
@@ -22,38 +22,37 @@ target is the clock trunk below M5.
 **The head of `main` is the repaired design, laid out and not signed off.**
 It mends six RTL faults of release 1.0, three of which lose data or hang a
 persist barrier under input that the interface specification allows, and
-its shift constraints time the scan enable (design review R24 to R30, each
-with its test). Run 33 built it from a clean checkout (`HANDOFF_RUN=33 make
-signoff JOBS=8` in a fresh clone of 57b2a99) to GDS in 3 h 14 min. Its
-repair stage left one hold path 5.7 ps short at FF, a direct scan
-connection between two flops with no cell between them. The stage now
-slows the launching flop of such a path, and run 34 took run 33's routed
-database through that stage, the final stage and `make signoff`
-(`HANDOFF_RUN=34 make signoff JOBS=8` at bb7ea08, whose layout inputs
-are those of 54933cd, in a clone holding a copy of run 33's build). Sign-off says **SIGNOFF FAIL**: 26 checks passed, `slack` is open on the
-two shift-mode items of the scan enable listed in `signoff/pending`, and two
-checks failed. `clocks` found four clock pins at TT over the 60 ps clock
-slew limit (61.5 ps at `g_slice[1].u_slice/g_buffer[14].data[38]`/CLK, in
-both modes), and `record` found six figures away from `runs/signoff.csv`,
-which held an earlier run's and now holds run 34's. The project checks of
-`make signoff` all passed except the trunk rule count, which is open (record "Runs 32 and 33: the repaired RTL laid out").
+three faults of those mends, one of which returns wrong data after a
+sequencer reset (design review R24 to R29 and R31 to R33, each with its
+test). A move now keeps its buffer until its write is acknowledged, and the
+block sends a move write lost in a sequencer reset again, ahead of the
+commands queued behind it (specification, hazard rule 9). The flow builds a
+balanced tree for the scan enable and times it at the shift budget (R30).
+Run 36 built the RTL of b8c2a06 from a clean checkout (`RECORD=1
+HANDOFF_RUN=36 make signoff JOBS=8` in a fresh clone, pulled to 95c558a
+before sign-off) to GDS in 3 h 44 min. Sign-off says **SIGNOFF FAIL**: 26 checks passed,
+`slack` passed in both modes at every corner (func setup +14.0 ps at SS,
+shift setup +3.980 ns at SS, hold +5.3 ps at FF) and `clocks` passed, and
+`electrical` failed on slew at nine clock-gate SE pins, 353.7 ps at SS and
+324.8 ps at TT against 320 ps, now listed in `signoff/pending`. The project checks of
+`make signoff` all passed except the trunk rule count, which is open (record "Run 36: the mends of b8c2a06 laid out").
 
-The scan enable misses setup in shift mode: -2.329 ns at SS over 6,095 of 78,855 endpoints, and -0.341 ns at TT, on run 34; FF meets it. The flow
-constraints drop setup from `scan_en` (timed at the core period it would
-take repair away from the functional paths), so placement's repair
-buffered its 24,000 loads as chains of buffers, about 6 ns end to end
-against the 5 ns that the shift budget leaves. Release 1.0 had the same
-chains, untimed because its shift constraints held `scan_en` at 1. The cure
-is to time `scan_en` in the flow at the shift budget, which needs a new
-layout; it is listed in `signoff/pending`.
+The nine SE pins are the test enables of clock gates that the clock
+preparation moved after the scan enable's tree was built, on leaf nets up
+to 152 um wide. The preparation now gives every gate its nearest leaf
+(fa063e2), which needs a new layout; it is not laid out. Run 35 had met the
+scan enable's shift setup (+4.053 ns at SS) and the clock slew (35.6 ps at
+TT), and missed port skew at SS by 0.5 ps on a synchronizer's first stage
+fed from `scan_in[9]`, which the port-clock step now counts (record "Run
+35: the scan enable tree and the clock gates").
 
 The clock trunk below M5 stays open: the rule script holds each segment
 below M5 to the via stack that a tree pin on M1 needs to reach M5 (46 nm on
 M2, 55 nm on M3, 84 nm on M4; specification, section "Manufacturability
 rules"). The flow's own trunk stage is switched off (`WPQ_TRUNK = 0` in
 `flow/config.mk`) and deferred, so the trunk is routed with the signals as
-in release 1.0, and `make check-rules` counts 1,781 segments and 457.73 um outside the pin
-access on run 34 (run 28: 2,063 segments, 558.5 um). With the stage on,
+in release 1.0, and `make check-rules` counts 2,506 segments and 670.36 um
+outside the pin access on run 36 (run 28: 2,063 segments, 558.5 um). With the stage on,
 tree cells move so that every trunk pin has room for a stack, the trunk is
 routed alone through one window per layer at each tree pin, and its wiring
 is held through the signals' route. Its best trial, run 30 on run 29's
@@ -88,12 +87,13 @@ The block has one level, so flat timing across a hierarchy does not apply.
 
 The RTL was frozen at 8012893, the RTL of release 1.0, and has changed since
 only to mend six faults of release 1.0 (design review R24 to R29, commits
-36333f7 and 57b2a99), which runs 33 and 34 laid out. Later RTL changes need a reason
-from a report, a review or a failing test. The frozen floorplan is the
-outline that 46% utilization gave the frozen RTL, fixed in
-`flow/config.mk` (`WPQ_FROZEN_CORE`). The repaired RTL fills it to 46.82%
-at the start, within the floorplan check's 46 +- 1%, and the locked die
-area keeps it from growing:
+36333f7 and 57b2a99) and three faults of those mends (R31 to R33, b8c2a06,
+with a declaration moved ahead of its use in 95c558a), which run 36 laid out.
+Later RTL changes need a reason from a report, a review or a failing test.
+The frozen floorplan is the outline that 46% utilization gave the frozen
+RTL, fixed in `flow/config.mk` (`WPQ_FROZEN_CORE`). The repaired RTL fills it
+to 46.89% at the start, within the floorplan check's 46 +- 1%, and the
+locked die area keeps it from growing:
 
 | | Width | Height | Area |
 |---|---|---|---|
@@ -106,48 +106,46 @@ Coverage has joined `make ci` with the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | func: setup met at every corner, +10.0 ps at SS, +151.4 ps at TT, +212.2 ps at FF, after 20 swaps to SLVT in the repair stage (-12.5 ps before them); shift: **missed** at SS (-2.329 ns, 6,095 endpoints) and TT (-0.341 ns), on `scan_en` to the SE pins, met at FF | sign-off `slack`, run 34 |
-| Hold | 8 ps uncertainty, at FF too | met in both modes: +3.9 ps at FF, +17.1 ps at TT, +30.1 ps at SS, after 24 swaps to RVT and one launching flop to RVT in the repair stage (-5.7 ps before them) | sign-off `slack`, run 34 |
-| Sustained throughput | 1 request per cycle | 1.0000 on the RTL at 40 entries and at 64 (`make workload64`); the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 34 |
-| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 34 |
-| Cells | about 50,000 | 110,546 standard cells routed with scan, tree and repair | `make check-vt`, run 34 |
-| Utilization at start | 46% | 46.82% with tap cells | `make check-floorplan`, run 34 |
-| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 34 |
-| SLVT share | at most 35% of cells | 2.11% (2,334 of 110,546; 27 RVT from the repair stage's hold swaps) | `make check-vt`, run 34 |
-| Power | | estimated by sign-off's power item, which passed (4 of 4 items); the figure was not read into this table | sign-off `power`, run 34 |
-| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV), 0.90% on VSS (6.31 mV) | sign-off `ir` and `goals`, run 34 |
-| Clock trunk below M5 | zero | **missed**: 1,781 segments, 457.73 um outside the pin access (run 28: 2,063, 558.5 um); 875 access segments (32.24 um) reported apart; the trunk stage is switched off, and its best trial left 14 segments, 1.25 um on run 30's trunk route | `make check-rules`, run 34; `scripts/check_rules.tcl` on run 30's trunk route |
-| Cells missing padding | zero | 0 of 42,427 | `make check-rules`, run 34 |
-| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 34 |
-| Slew, capacitance, fanout | Liberty and SDC limits | signal nets met at every corner in both modes; clock slew **missed** at TT: 61.5 ps on four clock pins against 60 ps | sign-off `electrical` and `clocks`, run 34 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,371 `core_clk` port registers within: 30.3 ps from the 412.1 ps mean at SS, 23.2 ps at TT, 19.1 ps at FF; the 36 `csr_clk` port registers within 10.3 ps | `make clock-report` and sign-off `clocks`, run 34 |
-| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | sign-off `crossings`, run 34 |
-| DRC, LVS, routing | clean | pass; the route stage's check found no marker | sign-off `drc`, `lvs`, `routing`, run 34; `flow/route_check.tcl`, run 33 |
-| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | 14 of 1,518, two of 1,519 and one of 39 registers, all shift in the routed netlist | `make scan-shift`, run 34 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, run 34 |
-| Coverage | 90% of lines and branches | passed | sign-off `coverage`, run 34 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | func: setup met at every corner, +14.0 ps at SS, +151.9 ps at TT, +216.6 ps at FF, after 9 threshold swaps in the repair stage (-8.6 ps before them); shift: met, +3.980 ns at SS, +4.207 ns at TT, +4.335 ns at FF | sign-off `slack`, run 36 |
+| Hold | 8 ps uncertainty, at FF too | met in both modes: +5.3 ps at FF, +15.2 ps at TT, +25.7 ps at SS | sign-off `slack`, run 36 |
+| Sustained throughput | 1 request per cycle | 1.0000 on the RTL at 40 entries and at 64 (`make workload64`), and with every line in one region over 10,000 cycles; the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 36 |
+| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 36 |
+| Cells | about 50,000 | 113,978 standard cells routed with scan, tree and repair | `make check-vt`, run 36 |
+| Utilization at start | 46% | 46.89% with tap cells | `make check-floorplan`, run 36 |
+| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 36 |
+| SLVT share | at most 35% of cells | 1.78% (2,031 of 113,978; 1 RVT) | `make check-vt`, run 36 |
+| Power | | 89.5 mW on the sustained workload at TT, an estimate on the SRAMs' typical-only view | sign-off `power`, run 36 |
+| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV), 0.90% on VSS (6.31 mV) | sign-off `ir` and `goals`, run 36 |
+| Clock trunk below M5 | zero | **missed**: 2,506 segments, 670.36 um outside the pin access (run 28: 2,063, 558.5 um); 1,210 access segments (46.03 um) reported apart; the trunk stage is switched off, and its best trial left 14 segments, 1.25 um on run 30's trunk route | `make check-rules`, run 36; `scripts/check_rules.tcl` on run 30's trunk route |
+| Cells missing padding | zero | 0 of 42,578 | `make check-rules`, run 36 |
+| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 36 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew **missed** at nine clock-gate SE pins: 353.7 ps at SS and 324.8 ps at TT against 320 ps, in both modes; every other net met; clock slew 38.9 ps at TT against 60 ps | sign-off `electrical` and `clocks`, run 36 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,372 `core_clk` port registers within: 39.7 ps from the 432.7 ps mean at SS, 33.3 ps at TT, 29.1 ps at FF | sign-off `clocks`, run 36 |
+| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | sign-off `crossings`, run 36 |
+| DRC, LVS, routing | clean | pass; the route stage's check found no marker | sign-off `drc`, `lvs`, `routing`, run 36; `flow/route_check.tcl`, run 36 |
+| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | all 17 chains shift in the routed netlist | `make scan-shift`, run 36 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 100% and 95% | sign-off `mutants`, run 36 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | sign-off `coverage`, run 36 |
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
-Figures name their run: run 28 (commit ea07e4d) is release 1.0, and runs 33
-and 34 are the repaired design. Run 33 is `make signoff` from a clean
-checkout of 57b2a99 to GDS; run 34 is run 33's routed database, copied,
-through the repair stage of 54933cd, the final stage and `make signoff` at
-bb7ea08 (record "Runs 32 and 33: the repaired RTL laid out"). Earlier runs
-are listed in `runs/runs.csv`. Power and IR drop rest on the SRAMs'
-typical-only view and the 1.5 mW that the limits add to each, so they are
-estimates.
+Figures name their run: run 28 (commit ea07e4d) is release 1.0, and run 36
+is the repaired design, `make signoff` from a clean checkout of b8c2a06
+(RTL), pulled to 95c558a before sign-off (record "Run 36: the mends of
+b8c2a06 laid out"). Earlier runs are listed in `runs/runs.csv`. Power and IR
+drop rest on the SRAMs' typical-only view and the 1.5 mW that the limits add
+to each, so they are estimates.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Scan enable in shift mode (open): setup misses by 2.329 ns at SS and 0.341 ns at TT on run 34, because the flow drops setup from `scan_en` and placement's repair buffers its 24,000 loads as chains. The flow must time `scan_en` at the shift budget, in a new layout.
-- Clock trunk below M5 (open, deferred): 1,781 segments and 457.73 um outside the pin access on run 34 with the trunk stage off. The stage brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins, and the route stage's check then stopped on one M5 corner-spacing marker between a held trunk net and a signal net.
-- The repair stage's combinational hold swaps look cells up by name in the database, which fails for names with brackets, so cells inside the slices are passed over without a word (found in run 34, when the same lookup failed for a flop). Run 34 met hold without them.
-- Hold repair before routing placed 6,854 buffers in run 33 (run 28: about 4,600). Input ports lead, as before; what raised the count was not established.
-- The route check's stamp depends on the date of `flow/route_check.tcl`, so a fresh clone of a copied build reruns it.
-- Clock slew at TT (failed in run 34's sign-off): four clock pins at 61.5 ps against 60 ps. Not yet diagnosed.
-- Port registers see about 412 ps of `core_clk` insertion at SS (run 34).
+- Slew at clock-gate SE pins (open): nine pins over the 320 ps limit at SS (worst 353.7 ps) and two at TT (324.8 ps) in both modes on run 36, on scan-tree leaf nets that the clock preparation left up to 152 um wide. Mended in the flow at fa063e2 (tried to the tree stage only); it needs a new layout.
+- Clock trunk below M5 (open, deferred): 2,506 segments and 670.36 um outside the pin access on run 36 with the trunk stage off. The stage brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins, and the route stage's check then stopped on one M5 corner-spacing marker between a held trunk net and a signal net.
+- One region taking the whole stream: a move now keeps its buffer until its write is acknowledged, so that a write lost in a sequencer reset can be sent again, and with 500 ns acknowledgments the two buffers carry about 0.43 drain writes per cycle of one region, below the 0.48 that the four slots alone would carry (release 1.0). The one-region workload takes 0.31 and holds one request per cycle over 10,000 cycles at seeds 1 to 12.
+- Sending a lost move write again relies on the interface's rule that a sequencer ends its own reset with its counts at zero: if an acknowledgment of the original write came after the block re-entered Run, the write would go out twice and the second acknowledgment would count in `DROPPED`. The testbench's sequencer keeps the rule, and no test breaks it.
+- Hold repair places about 6,200 cells, most of them on direct scan connections between one flop's QN and the next flop's SI (5,059 of 6,245 in run 35), which is what raised the count over release 1.0's 4,600.
+- Port registers see about 433 ps of `core_clk` insertion at SS (run 36).
+- The bench takes 45.3 s in sign-off (run 36), over its 40 s guidance.
 
 ## Building and testing
 
@@ -165,6 +163,12 @@ It runs the testbench, the mutant draw and coverage through sign-off and the
 four-state reset check beside the flow. The early sign-off check starts on the
 globally placed database, beside resizing and detailed placement, and the
 placement report and the floorplan and scan check follow detailed placement.
+CI passed in a fresh clone of 95c558a (the RTL of run 36 with the three
+new tests) in 952 s, with an empty HOME and an empty environment apart from
+PATH, while run 36's route check shared the machine; b1f663d had failed it
+on the four-state check, which Icarus could not compile. Later commits
+change documents, records and `flow/clock_prepare.tcl`, which CI's flow
+reaches only after placement, so it was not run again on them.
 CI passed in fresh clones of fa54868 (the repaired RTL with its tests) in
 1,031 s and of bb7ea08 in 1,230 s, with an empty HOME and an empty
 environment apart from PATH, while runs 33 and 34 shared the machine.
