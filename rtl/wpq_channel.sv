@@ -182,12 +182,12 @@ module wpq_channel #(
   logic       buffer_capture;
   logic [BUFFER_BITS-1:0] buffer_capture_index;
   logic       move_capture;
-  logic       move_capture_index;
+  logic [1:0] move_capture_index;
 
   // Command issue
   logic       write_data_capture;
   logic       write_data_from_move;
-  logic       write_data_move_index;
+  logic [1:0] write_data_move_index;
   logic       issue_valid;
   logic [1:0] issue_kind;
   logic [3:0] issue_payload;
@@ -221,7 +221,7 @@ module wpq_channel #(
   logic             move_command_write;
   logic [30:0]      move_command_address;
   logic [1:0]       move_command_id;
-  logic             move_command_buffer;
+  logic [1:0]       move_command_buffer;
   logic             move_command_ready;
   logic             move_read_done;
   logic [1:0]       move_read_id;
@@ -229,7 +229,7 @@ module wpq_channel #(
   logic [1:0]       move_ack_id;
   logic [1:0]       rewrite_slot;
   logic [30:0]      rewrite_address;
-  logic             rewrite_buffer;
+  logic [1:0]       rewrite_buffer;
   logic [3:0]       reserve_valid;
   logic [3:0][29:0] reserve_line;
   logic [3:0]       reserve_held;

@@ -55,13 +55,13 @@ module wpq_drain #(
   input  logic                  move_command_write,
   input  logic [30:0]           move_command_address,
   input  logic [1:0]            move_command_id,
-  input  logic                  move_command_buffer,
+  input  logic [1:0]            move_command_buffer,
   output logic                  move_command_ready,
   output logic                  move_ack,
   output logic [1:0]            move_ack_id,
   output logic [1:0]            rewrite_slot,
   input  logic [30:0]           rewrite_address,
-  input  logic                  rewrite_buffer,
+  input  logic [1:0]            rewrite_buffer,
   input  logic [15:0][2:0]      region_epoch,
   input  logic                  region_open,
   output logic                  drain_select,
@@ -86,7 +86,7 @@ module wpq_drain #(
   // Write-data lanes in the slices
   output logic                  write_data_capture,
   output logic                  write_data_from_move,
-  output logic                  write_data_move_index,
+  output logic [1:0]            write_data_move_index,
 
   // Read control
   output logic                  issue_valid,
@@ -187,7 +187,7 @@ module wpq_drain #(
   assign ack_fresh = ack_valid && (ack_epoch == reset_epoch);
   assign ack_drain = ack_fresh && (ack_kind == KIND_DRAIN) && (ack_tag[12:10] == '0)
                   && (epoch_count[ack_tag[9:7]] != '0) && region_open;
-  assign ack_move = ack_fresh && (ack_kind == KIND_MOVE) && (ack_tag[12:4] == '0) && ack_tag[3]
+  assign ack_move = ack_fresh && (ack_kind == KIND_MOVE) && (ack_tag[12:6] == '0) && ack_tag[3] && !ack_tag[2]
                  && move_write_outstanding[ack_tag[1:0]];
 
   assign drain_ack = ack_drain;
@@ -262,6 +262,7 @@ module wpq_drain #(
   logic       pop_ready;
   logic       pop_before_match;
   logic       queue_pop;
+  logic [3:0] rewrite_pending;
 
   // Other claims leave room for the read that may be accepted now and the one after it, so only host read
   // misses can fill the queue and hold the port
@@ -312,7 +313,7 @@ module wpq_drain #(
         slot_address <= move_command_address;
         slot_physical <= 1'b1;
         slot_kind <= KIND_MOVE;
-        slot_payload <= {9'd0, move_command_write, move_command_buffer, move_command_id};
+        slot_payload <= {7'd0, move_command_buffer, move_command_write, 1'b0, move_command_id};
       end
     end
   end
@@ -494,8 +495,9 @@ module wpq_drain #(
 
   // A drain write reads its row at the edge after the pop, so it pops only when stage M holds no read hit,
   // which owns the SRAM read port in that cycle. A read miss leaves the port to the drain, so a run of host
-  // reads cannot stop the queue behind a drain write while the misses pile up in it.
-  assign pop_ready = sending && (rewrite_valid || (queue_count != '0)) && (command_credits != '0)
+  // reads cannot stop the queue behind a drain write while the misses pile up in it. The queue waits until
+  // every lost move write has been sent again, because a read behind them may name a moving line.
+  assign pop_ready = sending && (rewrite_valid || ((queue_count != '0) && (rewrite_pending == '0))) && (command_credits != '0)
                   && (!head_write || (write_credits != '0));
   assign pop = pop_ready && (!head_drain || !m_read || read_miss);
   assign pop_before_match = pop_ready && !rewrite_valid && (!head_drain || !m_read);
@@ -536,7 +538,7 @@ module wpq_drain #(
 
   assign write_data_capture = issue2_valid && issue2_write;
   assign write_data_from_move = issue2_info[14:13] == KIND_MOVE;
-  assign write_data_move_index = issue2_info[2];
+  assign write_data_move_index = issue2_info[5:4];
 
   assign issue_valid = issue2_valid;
   assign issue_kind = issue2_info[14:13];
@@ -585,12 +587,11 @@ module wpq_drain #(
   // have lost it while the next move's write overwrote its source line, and
   // the mapper keeps the data in the move's buffer until the acknowledgment.
   logic       run_enter;
-  logic [3:0] rewrite_pending;
   logic       rewrite_found;
   logic [1:0] rewrite_pick;
   logic       rewrite_load;
   logic [1:0] rewrite_id;
-  logic       rewrite_command_buffer;
+  logic [1:0] rewrite_command_buffer;
 
   assign run_enter = release_state && !sync_ack_in;
 
@@ -644,7 +645,7 @@ module wpq_drain #(
   always_comb begin
     rewrite_info = '0;
     rewrite_info[INFO_KIND +: 2] = KIND_MOVE;
-    rewrite_info[3:0] = {1'b1, rewrite_command_buffer, rewrite_id};
+    rewrite_info[5:0] = {rewrite_command_buffer, 1'b1, 1'b0, rewrite_id};
   end
 
   // Starvation

@@ -21,7 +21,7 @@ module wpq_mapper #(
   output logic                  move_command_write,
   output logic [30:0]           move_command_address,
   output logic [1:0]            move_command_id,
-  output logic                  move_command_buffer,
+  output logic [1:0]            move_command_buffer,
   input  logic                  move_command_ready,
   input  logic                  move_read_done,
   input  logic [1:0]            move_read_id,
@@ -33,7 +33,7 @@ module wpq_mapper #(
   output logic [15:0]           region_hold,
   input  logic [1:0]            rewrite_slot,
   output logic [30:0]           rewrite_address,
-  output logic                  rewrite_buffer,
+  output logic [1:0]            rewrite_buffer,
 
   // Region drain counts
   output logic [15:0][2:0]      region_epoch,
@@ -59,6 +59,7 @@ module wpq_mapper #(
 
   localparam int REGIONS = 16;
   localparam int SLOTS = 4;
+  localparam int MOVE_BUFFERS = 3;
 
   // Five cycles from xlat_in to xlat_out: three rounds, the start add and the gap skip
   localparam int XLAT_STAGES = 5;
@@ -154,7 +155,7 @@ module wpq_mapper #(
   logic [SLOTS-1:0][26:0]   slot_source;
   logic [SLOTS-1:0]         slot_wrap;
   logic [SLOTS-1:0][25:0]   slot_line;
-  logic [SLOTS-1:0]         slot_buffer;
+  logic [SLOTS-1:0][1:0]    slot_buffer;
   logic [SLOTS-1:0][2:0]    slot_epoch;
   logic [SLOTS-1:0][COUNT_WIDTH-1:0] slot_count;
   logic [SLOTS-1:0][COUNT_WIDTH-1:0] slot_count_next;
@@ -172,7 +173,7 @@ module wpq_mapper #(
   logic [SLOTS-1:0][26:0]   slot_next_source;
   logic [SLOTS-1:0]         slot_flip;
   logic [SLOTS-1:0]         slot_clear;
-  logic [1:0]               buffer_busy;
+  logic [MOVE_BUFFERS-1:0]  buffer_busy;
 
   // Translation pipeline
 
@@ -776,7 +777,7 @@ module wpq_mapper #(
   logic        pick_found;
   logic        pick_write;
   logic [1:0]  pick_slot;
-  logic        free_buffer;
+  logic [1:0]  free_buffer;
   logic [3:0]  pick_region;
   logic [26:0] pick_source;
   logic        pick_wrap;
@@ -798,8 +799,15 @@ module wpq_mapper #(
     end
   end
 
-  // Use buffer 1 while buffer 0 is taken
-  assign free_buffer = buffer_busy[0];
+  // Take the lowest free buffer
+  always_comb begin
+    free_buffer = '0;
+    for (int b = MOVE_BUFFERS - 1; b >= 0; b--) begin
+      if (!buffer_busy[b]) begin
+        free_buffer = 2'(b);
+      end
+    end
+  end
 
   // Send the reads and the writes of one region in the order of its moves.
   // The buffers are taken in the order of the reads, so the oldest move
@@ -815,7 +823,7 @@ module wpq_mapper #(
     end
   end
 
-  // Prefer destination writes, because they free a buffer
+  // Prefer destination writes, which lead to the acknowledgments that free the buffers
   always_comb begin
     pick_found = 1'b0;
     pick_write = 1'b0;

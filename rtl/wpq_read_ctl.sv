@@ -30,7 +30,7 @@ module wpq_read_ctl #(
   output logic        buffer_capture,
   output logic [BUFFER_BITS-1:0] buffer_capture_index,
   output logic        move_capture,
-  output logic        move_capture_index,
+  output logic [1:0]  move_capture_index,
   output logic [1:0]  response_source,
   output logic [BUFFER_BITS-1:0] response_buffer,
 
@@ -236,7 +236,7 @@ module wpq_read_ctl #(
   assign return_miss = return_fresh && (return_tag[14:13] == KIND_MISS) && !return_tag[12] && (miss_count != '0);
   assign return_partial = return_fresh && (return_tag[14:13] == KIND_PARTIAL) && (return_tag[12:BUFFER_BITS] == '0)
                        && (state[return_buffer] == BUFFER_MEDIA) && buffer_issued[return_buffer];
-  assign return_move = return_fresh && (return_tag[14:13] == KIND_MOVE) && (return_tag[12:3] == '0)
+  assign return_move = return_fresh && (return_tag[14:13] == KIND_MOVE) && (return_tag[12:6] == '0) && (return_tag[3:2] == '0)
                     && move_read_outstanding[return_tag[1:0]];
 
   // A miss or partial-hit return needs the response register
@@ -266,7 +266,7 @@ module wpq_read_ctl #(
   assign media_rd_ready = ready && rst_n;
 
   assign move_capture = return_consume && return_move;
-  assign move_capture_index = return_tag[2];
+  assign move_capture_index = return_tag[5:4];
   assign move_read_done = move_capture;
   assign move_read_id = return_tag[1:0];
 

@@ -25,7 +25,7 @@ module wpq_slice #(
   input  logic        buffer_capture,
   input  logic [BUFFER_BITS-1:0] buffer_capture_index,
   input  logic        move_capture,
-  input  logic        move_capture_index,
+  input  logic [1:0]  move_capture_index,
 
   // Media return lane
   input  logic [63:0] media_rd_data,
@@ -42,7 +42,7 @@ module wpq_slice #(
   // Media write-data lane
   input  logic        write_data_capture,
   input  logic        write_data_from_move,
-  input  logic        write_data_move_index,
+  input  logic [1:0]  write_data_move_index,
   output logic [63:0] media_wr_data,
   output logic [7:0]  media_wr_be
 );
@@ -158,15 +158,15 @@ module wpq_slice #(
 
   // Move buffers
 
-  logic [63:0] move_data [2];
+  logic [63:0] move_data [3];
 
-  for (genvar b = 0; b < 2; b++) begin : g_move
+  for (genvar b = 0; b < 3; b++) begin : g_move
     logic        move_clk;
     logic [63:0] data;
 
     wpq_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((move_capture && (move_capture_index == 1'(b))) || !rst_n),
+      .enable      ((move_capture && (move_capture_index == 2'(b))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (move_clk)
     );
