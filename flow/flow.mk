@@ -38,7 +38,7 @@ FLOW_GRT_INPUTS := flow/rules.tcl flow/route_report.tcl
 FLOW_TRUNK_INPUTS := flow/route_tracks.tcl flow/trunk_guides.tcl flow/trunk_stacks.tcl flow/trunk_windows.tcl flow/trunk_route.tcl
 FLOW_ROUTE_INPUTS := flow/rules.tcl flow/route_prepare.tcl flow/route_finish.tcl flow/route_tracks.tcl flow/trunk_guides.tcl \
 	flow/trunk_stacks.tcl flow/trunk_hold.tcl flow/def_path.tcl
-FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_wire.tcl flow/eco_wire.txt flow/def_path.tcl
+FLOW_ECO_INPUTS := flow/final_rc.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_apply.tcl
 FLOW_FINAL_INPUTS := flow/final_rc.tcl
 
 .PHONY: synth floorplan place cts grt trunk route eco check-eco-faults check-eco-wire-faults check-route-faults final check-rules check-trunk-faults check-rules-faults check-vt check-vt-faults clock-report clock-report-faults handoff check-floorplan check-floorplan-faults layout-picture layout-picture-routed flow-clean FORCE
@@ -165,15 +165,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/route_
 # that keep every wire: flow/eco.tcl chooses them, and flow/eco_apply.tcl
 # makes them on the routed database and checks that every wire stays. The result is the routed database of the flow variant
 # eco, from which the final stage starts, so that base/5_route.odb stays as
-# the router left it. flow/eco_wire.tcl then replaces the wires of the nets
-# listed in flow/eco_wire.txt, edits written for rule markers that sign-off's
-# routing check found and the router's own check did not; the stage checks
-# each new route for connection, pins and rule markers.
+# the router left it.
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
 	mkdir -p $(FLOW_ECO_RESULTS)
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) run
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) run
-	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=5_6_eco_wire WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE=$(CURDIR)/flow/eco_wire.txt run
 
 # Metal fill, extraction, final report and GDS of the repaired database. The
 # SRAMs have no layout in the kit, so their cells stay empty in the GDS.
@@ -186,13 +182,18 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_STAMPS)/
 check-eco-faults: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/eco_faults.tcl RUN_LOG_NAME_STEM=eco_faults CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb run
 
-# The wire-edit stage on the repaired database with one net's own route, in
-# which tests/cases/eco_wire_fault.tcl lengthens one M2 or M3 run to under
-# the minimum spacing from another net's line end on the same track. The
-# stage must refuse it on its rule marker. The database is read, not written.
+# One net's own route in which tests/cases/eco_wire_fault.tcl lengthens one
+# M2 or M3 run to under the minimum spacing from another net's line end on the
+# same track, for the route check's fault below. The database is read, not
+# written.
 ECO_WIRE_FAULT := $(CURDIR)/$(FLOW_BUILD)/eco_wire_fault.txt
-check-eco-wire-faults: $(FLOW_ECO_RESULTS)/5_route.odb
+$(ECO_WIRE_FAULT): $(FLOW_ECO_RESULTS)/5_route.odb
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/eco_wire_fault.tcl RUN_LOG_NAME_STEM=eco_wire_fault WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE_FAULT_OUT=$(ECO_WIRE_FAULT) run
+
+# The wire-edit stage of release 1.0 (flow/eco_wire.tcl with the edit list of
+# flow/eco_wire.txt at commit ea07e4d) is no longer part of the eco stage. Run
+# by hand, it must refuse the fault above on its rule marker.
+check-eco-wire-faults: $(ECO_WIRE_FAULT)
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=eco_wire_faults WPQ_ECO_DIR=$(CURDIR)/$(FLOW_ECO_RESULTS) WPQ_ECO_WIRE=$(ECO_WIRE_FAULT) WPQ_ECO_WIRE_EXPECT_FAIL=1 run
 
 # The router's rule check on a copy of the repaired database with the same
@@ -200,7 +201,7 @@ check-eco-wire-faults: $(FLOW_ECO_RESULTS)/5_route.odb
 # the fault's marker
 ROUTE_CHECK_FAULT_ODB := $(CURDIR)/$(FLOW_BUILD)/route_check_fault.odb
 ROUTE_CHECK_FAULT_BOX := $(CURDIR)/$(FLOW_BUILD)/route_check_fault.box
-check-route-faults: check-eco-wire-faults
+check-route-faults: $(ECO_WIRE_FAULT)
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/tests/cases/route_check_fault.tcl RUN_LOG_NAME_STEM=route_check_fault CHECK_SOURCE_ODB=$(CURDIR)/$(FLOW_ECO_RESULTS)/5_route.odb WPQ_ECO_WIRE_FAULT=$(ECO_WIRE_FAULT) ROUTE_CHECK_ODB=$(ROUTE_CHECK_FAULT_ODB) ROUTE_CHECK_FAULT_BOX=$(ROUTE_CHECK_FAULT_BOX) run
 	@if $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=route_check_faults ROUTE_CHECK_ODB=$(ROUTE_CHECK_FAULT_ODB) ROUTE_CHECK_BOX="$$(cat $(ROUTE_CHECK_FAULT_BOX))" run; then \
 		echo "check-route-faults: the route check passed a faulty route"; exit 1; \

@@ -54,7 +54,6 @@ run_item rules-faults make check-rules-faults
 run_item vt make check-vt
 run_item vt-faults make check-vt-faults
 run_item eco-faults make check-eco-faults
-run_item eco-wire-faults make check-eco-wire-faults
 run_item route-faults make check-route-faults
 run_item floorplan make check-floorplan
 run_item floorplan-faults make check-floorplan-faults
