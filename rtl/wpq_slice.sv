@@ -61,6 +61,10 @@ module wpq_slice #(
 
   // Request stages
 
+  // Only the request register resets, because its byte enables reach the
+  // read control. The other lane registers hold data that control flops mark
+  // valid, so they take no reset and no reset term in their clock gates.
+
   logic        request_clk;
   logic        write_clk;
   logic [63:0] request_data;
@@ -86,19 +90,14 @@ module wpq_slice #(
 
   wpq_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_capture || !rst_n),
+    .enable      (write_capture),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    if (!rst_n) begin
-      write_data <= '0;
-      write_be <= '0;
-    end else begin
-      write_data <= request_data;
-      write_be <= request_be;
-    end
+    write_data <= request_data;
+    write_be <= request_be;
   end
 
   assign sram_write_data = write_data;
@@ -112,17 +111,13 @@ module wpq_slice #(
   // Load whenever ready is raised, since the register is then empty or emptied in this cycle
   wpq_clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (return_capture || !rst_n),
+    .enable      (return_capture),
     .test_enable (scan_en),
     .gated_clk   (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    if (!rst_n) begin
-      return_data <= '0;
-    end else begin
-      return_data <= media_rd_data;
-    end
+    return_data <= media_rd_data;
   end
 
   // Read buffers
@@ -137,19 +132,14 @@ module wpq_slice #(
 
     wpq_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((buffer_capture && (buffer_capture_index == BUFFER_BITS'(b))) || !rst_n),
+      .enable      (buffer_capture && (buffer_capture_index == BUFFER_BITS'(b))),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );
 
     always_ff @(posedge buffer_clk) begin
-      if (!rst_n) begin
-        data <= '0;
-        valid <= '0;
-      end else begin
-        data <= sram_read_data;
-        valid <= valid_read_data;
-      end
+      data <= sram_read_data;
+      valid <= valid_read_data;
     end
 
     assign buffer_data[b] = data;
@@ -166,17 +156,13 @@ module wpq_slice #(
 
     wpq_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((move_capture && (move_capture_index == 2'(b))) || !rst_n),
+      .enable      (move_capture && (move_capture_index == 2'(b))),
       .test_enable (scan_en),
       .gated_clk   (move_clk)
     );
 
     always_ff @(posedge move_clk) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= return_data;
-      end
+      data <= return_data;
     end
 
     assign move_data[b] = data;
@@ -208,32 +194,24 @@ module wpq_slice #(
 
   wpq_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (response_load_out || !rst_n),
+    .enable      (response_load_out),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   wpq_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (response_load_skid || !rst_n),
+    .enable      (response_load_skid),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else begin
-      out_data <= response_out_from_skid ? skid_data : push_data;
-    end
+    out_data <= response_out_from_skid ? skid_data : push_data;
   end
 
   always_ff @(posedge skid_clk) begin
-    if (!rst_n) begin
-      skid_data <= '0;
-    end else begin
-      skid_data <= push_data;
-    end
+    skid_data <= push_data;
   end
 
   assign host_rsp_data = out_data;
@@ -246,17 +224,14 @@ module wpq_slice #(
 
   wpq_clock_gate u_media_gate (
     .clk         (clk),
-    .enable      (write_data_capture || !rst_n),
+    .enable      (write_data_capture),
     .test_enable (scan_en),
     .gated_clk   (media_clk)
   );
 
   // Drain writes carry the row and its valid map, move writes a whole line
   always_ff @(posedge media_clk) begin
-    if (!rst_n) begin
-      media_data <= '0;
-      media_be <= '0;
-    end else if (write_data_from_move) begin
+    if (write_data_from_move) begin
       media_data <= move_data[write_data_move_index];
       media_be <= '1;
     end else begin
