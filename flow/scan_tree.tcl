@@ -152,12 +152,15 @@ proc tree_center {iterms} {
 # Build the levels from the pins up: each level's groups get one buffer at
 # their centre, whose input pins are the next level's loads. Leaves take 24
 # pins within 30 um, as the clock gates do; each level above takes fewer
-# buffers over a wider span.
+# buffers over a wider span. The halving can leave more than six buffers
+# below the top, so the last level repeats until one buffer remains.
 set levels {
     {24 30 BUFx4f_ASAP7_75t_L}
     {12 60 BUFx8_ASAP7_75t_L}
     {8 120 BUFx12f_ASAP7_75t_L}
     {6 240 BUFx12f_ASAP7_75t_L}
+    {6 480 BUFx16f_ASAP7_75t_L}
+    {6 480 BUFx16f_ASAP7_75t_L}
     {6 480 BUFx16f_ASAP7_75t_L}
 }
 set loads $iterms
