@@ -188,6 +188,7 @@ module wpq_channel_bench
   longint max_read_latency;
   logic [11:0] watched_tag;
   logic [511:0] watched_data;
+  logic [511:0] response_data [4096];
 
   // Workload window
   bit measuring;
@@ -197,6 +198,9 @@ module wpq_channel_bench
   longint window_start;
   longint window_requests;
   longint window_commands;
+  longint window_drain_writes [16];
+  int write_share;
+  int share_total;
 
   // Reset and register-port monitors
   int reset_edges;
@@ -318,6 +322,9 @@ module wpq_channel_bench
     window_start = -1;
     window_requests = 0;
     window_commands = 0;
+    for (int r = 0; r < 16; r++) window_drain_writes[r] = 0;
+    write_share = 1;
+    share_total = 2;
     reset_edges = 0;
     edges_since_fall = 1000;
     release_edges = 0;
@@ -452,6 +459,7 @@ module wpq_channel_bench
       if (host_rsp_status == STATUS_DATA && last_latency[host_rsp_tag] > max_read_latency) max_read_latency = last_latency[host_rsp_tag];
       host.tag_busy[host_rsp_tag] = 0;
       if (host_rsp_tag == watched_tag) watched_data = host_rsp_data;
+      response_data[host_rsp_tag] = host_rsp_data;
       responses++;
       last_response_cycle = cycle;
     end
@@ -510,7 +518,10 @@ module wpq_channel_bench
 
   // Count drain writes per region
   always @(posedge core_clk) begin
-    if (core_running() && media_cmd_valid && media_cmd_op && media_cmd_tag[14:13] == 2'd2) drain_writes[media_cmd_addr[30:27]]++;
+    if (core_running() && media_cmd_valid && media_cmd_op && media_cmd_tag[14:13] == 2'd2) begin
+      drain_writes[media_cmd_addr[30:27]]++;
+      if (in_window()) window_drain_writes[media_cmd_addr[30:27]]++;
+    end
   end
 
   // Gap moves followed on the media port
@@ -1058,10 +1069,11 @@ module wpq_channel_bench
     window_start = -1;
     window_requests = 0;
     window_commands = 0;
+    for (int r = 0; r < 16; r++) window_drain_writes[r] = 0;
     measuring = 1;
     while (generated < total && !(window_start >= 0 && cycle >= window_start + window_cycles)) begin
       logic [29:0] addr;
-      if (($urandom % 2) == 0) begin
+      if (($urandom % share_total) < write_share) begin
         if (recent.size() > 0 && ($urandom % 2) == 0) addr = recent[$urandom % recent.size()];
         else addr = region < 0 ? host.fresh_line() : host.fresh_line_in(region[3:0]);
         host.write_line(addr, random_line(), ALL_BYTES);
@@ -2523,6 +2535,8 @@ module wpq_channel_bench
     traffic_write_percent = 40;
     traffic_barrier_percent = 4;
     traffic_reserved_percent = 0;
+    write_share = 1;
+    share_total = 2;
     rsp_ready_percent = 100;
     stall_per_mille = 0;
     host.idle_percent = 0;
@@ -3625,37 +3639,47 @@ module wpq_channel_bench
     data = watched_data;
   endtask
 
-  // Recovery from a sequencer reset alone, as the integration notes give it. Only the region under test is saved
+  // Recovery from a sequencer reset alone, as the integration notes give it. Only the regions under test are saved
   // and restored, because every other region holds the reset mapping that the core reset gives back.
-  task automatic recover_from_sequencer_reset(logic [3:0] region);
-    logic [31:0] start;
-    logic [31:0] gap;
-    logic [31:0] keys[3];
+  task automatic recover_regions(logic [3:0] regions[$]);
+    logic [31:0] start [REGIONS];
+    logic [31:0] gap [REGIONS];
+    logic [31:0] keys [REGIONS][3];
     int wait_cycles = 2 * (media.ack_latency + media.ack_spread + media.read_latency + media.read_spread);
 
     phase($sformatf("recovery: move enable low, %0d cycles of wait, START, GAP and keys saved, core reset, restore", wait_cycles));
     set_moves(0);
     cycles(wait_cycles);
-    select_region(region);
-    csr_read(CSR_START, start);
-    csr_read(CSR_GAP, gap);
-    csr_read(CSR_KEY0, keys[0]);
-    csr_read(CSR_KEY1, keys[1]);
-    csr_read(CSR_KEY2, keys[2]);
-    phase($sformatf("region %0d saved at START %0h and GAP %0h", region, start, gap));
+    foreach (regions[i]) begin
+      select_region(regions[i]);
+      csr_read(CSR_START, start[i]);
+      csr_read(CSR_GAP, gap[i]);
+      csr_read(CSR_KEY0, keys[i][0]);
+      csr_read(CSR_KEY1, keys[i][1]);
+      csr_read(CSR_KEY2, keys[i][2]);
+      phase($sformatf("region %0d saved at START %0h and GAP %0h", regions[i], start[i], gap[i]));
+    end
     assert_core_reset();
     cycles(4);
     release_core_reset();
-    select_region(region);
-    csr_write_reg(CSR_START, start, 1);
-    csr_write_reg(CSR_GAP, gap, 1);
-    csr_write_reg(CSR_KEY0, keys[0], 1);
-    csr_write_reg(CSR_KEY1, keys[1], 1);
-    csr_write_reg(CSR_KEY2, keys[2], 1);
-    csr_check(CSR_GAP);
+    foreach (regions[i]) begin
+      select_region(regions[i]);
+      csr_write_reg(CSR_START, start[i], 1);
+      csr_write_reg(CSR_GAP, gap[i], 1);
+      csr_write_reg(CSR_KEY0, keys[i][0], 1);
+      csr_write_reg(CSR_KEY1, keys[i][1], 1);
+      csr_write_reg(CSR_KEY2, keys[i][2], 1);
+      csr_check(CSR_GAP);
+    end
     csr_check(CSR_STATUS);
     enable_host();
     model.mapping_known = 1;
+  endtask
+
+  task automatic recover_from_sequencer_reset(logic [3:0] region);
+    logic [3:0] regions[$];
+    regions.push_back(region);
+    recover_regions(regions);
   endtask
 
   // Lines just below a region's gap, written and covered by a barrier, with the data each must keep
@@ -3926,6 +3950,157 @@ module wpq_channel_bench
     end
   endtask
 
+  // Move writes that the sequencer holds
+  function automatic int move_writes_held();
+    int count = 0;
+    foreach (media.queue[i]) if (media.queue[i].op && media.queue[i].tag[14:13] == 2'd3) count++;
+    return count;
+  endfunction
+
+  // Commands on the media port from a point in the log, for a failure message
+  function automatic string describe_commands(int log_from, int count);
+    string text = "";
+    for (int i = log_from; i < media.log.size() && i < log_from + count; i++) begin
+      logic [1:0] kind = media.log[i].tag[14:13];
+      string name = kind == 2'd3 ? (media.log[i].op ? "move write" : "move read") : kind == 2'd2 ? "drain write" : "read";
+      text = {text, i == log_from ? "" : ", ", $sformatf("%s to %0h at cycle %0d", name, media.log[i].addr, media.log[i].issue_cycle)};
+    end
+    return text;
+  endfunction
+
+  // Two move writes lost in one sequencer reset, with a read of each moving line waiting in the command queue
+  task automatic test_resend_two();
+    localparam int CASES = 5;
+    logic [3:0] first_regions[CASES] = '{4'd15, 4'd14, 4'd13, 4'd6, 4'd4};
+    logic [3:0] second_regions[CASES] = '{4'd11, 4'd10, 4'd9, 4'd6, 4'd4};
+    bit second_line_first[CASES] = '{1, 0, 1, 1, 0};
+    int reset_delays[CASES] = '{2, 8, 5, 3, 6};
+    int reset_lengths[CASES] = '{1, 20, 9, 14, 5};
+    media.ack_latency = 40;
+    media.ack_spread = 20;
+    media.read_latency = 30;
+    media.read_spread = 10;
+
+    phase("core reset, after which the sequencer grants four credits of each kind");
+    set_moves(0);
+    flush();
+    settle_media();
+    media.credits = 4;
+    pulse_core_reset(4);
+
+    for (int k = 0; k < CASES; k++) begin
+      logic [3:0] regions[$];
+      logic [29:0] lines[$];
+      logic [511:0] values[$];
+      logic [11:0] tags[2];
+      longint reads_before[2];
+      int moves_wanted[2];
+      longint handshakes_before;
+      longint lost_before;
+      longint deadline;
+      int log_before;
+      int order[2];
+      bit one_region = first_regions[k] == second_regions[k];
+
+      regions.push_back(first_regions[k]);
+      if (!one_region) regions.push_back(second_regions[k]);
+      order = second_line_first[k] ? '{1, 0} : '{0, 1};
+      phase($sformatf("case %0d, %s: reads queued %s, sequencer reset %0d cycles after them for %0d cycles", k, one_region ? $sformatf("two moves of region %0d", regions[0]) : $sformatf("moves of regions %0d and %0d", regions[0], regions[1]), second_line_first[k] ? "second moving line first" : "first moving line first", reset_delays[k], reset_lengths[k]));
+
+      // Place a line at the source of each move
+      quiesce();
+      foreach (regions[i]) begin
+        select_region(regions[i]);
+        csr_write_reg(CSR_KEY0, $urandom, 1);
+        csr_write_reg(CSR_KEY1, $urandom, 1);
+        csr_write_reg(CSR_KEY2, $urandom, 1);
+        lines_below_gap(regions[i], one_region ? 2 : 1, lines);
+      end
+      foreach (lines[i]) begin
+        values.push_back(random_line());
+        host.write_line(lines[i], values[i], ALL_BYTES);
+      end
+      flush();
+      foreach (lines[i]) phase($sformatf("line %0h written and persistent at physical line %0h", lines[i], model.physical(lines[i])));
+
+      // Write new lines of each region until its moves have read their sources, then wait for the move writes
+      model.mapping_known = 0;
+      media.hold_move_writes = 1;
+      set_moves(1);
+      foreach (regions[i]) begin
+        reads_before[i] = move_reads[regions[i]];
+        moves_wanted[i] = one_region ? 2 : 1;
+      end
+      deadline = cycle + 20000;
+      while (move_reads[regions[0]] < reads_before[0] + moves_wanted[0] || (!one_region && move_reads[regions[1]] < reads_before[1] + moves_wanted[1])) begin
+        foreach (regions[i]) if (move_reads[regions[i]] < reads_before[i] + moves_wanted[i]) host.write_line(host.fresh_line_in(regions[i]), random_line(), ALL_BYTES);
+        wait_queue_below(8);
+        if (cycle > deadline) fail($sformatf("two move reads not seen after %0d drain writes to region %0d", drain_writes[regions[0]], regions[0]));
+      end
+      while (move_writes_held() < 2) begin
+        @(negedge core_clk);
+        if (cycle > deadline) fail($sformatf("%0d of two move writes held by the sequencer, %s", move_writes_held(), media.describe()));
+      end
+      wait_sent();
+
+      // Let the command queue empty, then stop credits with the last two in the block
+      cycles(600);
+      if (media.queue.size() != 2) fail($sformatf("the sequencer holds %0d commands after 600 idle cycles, expected the two move writes", media.queue.size()));
+      media.hold_execution = 1;
+      while (media.credits_owed != 0 || media.data_credits_owed != 0) @(negedge core_clk);
+      if (media.block_credits != 2) fail($sformatf("%0d command credits in the block with both move writes held, expected 2", media.block_credits));
+      phase($sformatf("move writes to %0h and %0h held by the sequencer, credits stopped with two in the block", media.queue[0].addr, media.queue[1].addr));
+
+      // Two misses of new lines take the last credits, and the reads of the moving lines wait in the block
+      log_before = media.log.size();
+      void'(host.read_line(host.fresh_line(), ALL_BYTES));
+      void'(host.read_line(host.fresh_line(), ALL_BYTES));
+      foreach (order[i]) tags[i] = send_watched_read(lines[order[i]]);
+      wait_sent(200);
+      deadline = cycle + 200;
+      while (media.queue.size() < 4) begin
+        @(negedge core_clk);
+        if (cycle > deadline) fail($sformatf("the two read misses of new lines did not reach the sequencer, %s", media.describe()));
+      end
+      phase($sformatf("both misses of new lines at the sequencer %0d cycles after the last read was accepted", cycle - accept_cycle[tags[1]]));
+      cycles(reset_delays[k] + reset_lengths[k]);
+      if (media.queue.size() != 4) fail($sformatf("the sequencer holds %0d commands before its reset, expected two move writes and two read misses", media.queue.size()));
+      foreach (tags[i]) if (miss_address(tags[i], log_before) >= 0) fail($sformatf("read of moving line %0h sent before the sequencer reset", lines[order[i]]));
+
+      // Reset the sequencer alone, losing both move writes and the two misses
+      lost_before = media.lost_commands;
+      handshakes_before = media.handshakes;
+      log_before = media.log.size();
+      media.reset_sequencer();
+      cycles(1);
+      media.hold_execution = 0;
+      media.hold_move_writes = 0;
+      wait_handshake(handshakes_before);
+      model.resynchronized = 1;
+      phase($sformatf("sequencer reset alone, %0d commands lost", media.lost_commands - lost_before));
+
+      // Check each queued read, then read the lines again after the recovery
+      foreach (tags[i]) begin
+        int line = order[i];
+        int differ;
+        wait_response(tags[i], 3000);
+        differ = bytes_differing(response_data[tags[i]], values[line]);
+        if (differ != 0) fail($sformatf("two move writes lost in a sequencer reset: the read of line %0h, queued behind them, returned %0h... in place of %0h..., %0d of 64 bytes differ; commands after the handshake: %s", lines[line], response_data[tags[i]][511:480], values[line][511:480], differ, describe_commands(log_before, 4)));
+      end
+      phase($sformatf("both queued reads returned their lines' data, commands after the handshake: %s", describe_commands(log_before, 4)));
+      csr_check(CSR_STATUS);
+      recover_regions(regions);
+      foreach (lines[i]) begin
+        logic [511:0] data;
+        int differ;
+        read_line_data(lines[i], data);
+        differ = bytes_differing(data, values[i]);
+        if (differ != 0) fail($sformatf("two move writes lost in a sequencer reset: line %0h after the recovery returned %0h... in place of %0h..., %0d of 64 bytes differ", lines[i], data[511:480], values[i][511:480], differ));
+      end
+      phase("both lines read their data after the recovery");
+    end
+  endtask
+
   // A request to one of the hot lines, or to a new line of any region
   task automatic hot_or_new_request();
     logic [29:0] addr;
@@ -4054,6 +4229,32 @@ module wpq_channel_bench
     track_moves = 0;
   endtask
 
+  // One-region workload with three writes in every four requests
+  task automatic test_one_region_writes();
+    logic [3:0] region = 4'd9;
+    real rate;
+    real slot_use;
+    real drain_rate;
+    media.ack_latency = 450;
+    media.ack_spread = 0;
+    media.read_latency = 135;
+    media.read_spread = 0;
+    window_first = 2000;
+    window_cycles = 10000;
+    write_share = 3;
+    share_total = 4;
+    phase($sformatf("sustained workload with 75%% writes in region %0d, acknowledgment %0d cycles, media read %0d cycles, %0d-cycle window", region, media.ack_latency, media.read_latency, window_cycles));
+    start_tracking();
+    sustained_workload(region, rate, slot_use);
+    write_share = 1;
+    share_total = 2;
+    drain_rate = real'(window_drain_writes[region]) / real'(window_cycles);
+    phase($sformatf("%0d requests and %0d gap moves in the window, %0.4f drain writes per cycle of region %0d, most moves of the region in flight at once %0d", window_requests, window_moves, drain_rate, region, most_in_flight[region]));
+    if (window_requests < window_cycles) fail($sformatf("one-region move capacity at 75%% writes: %0d requests in the %0d-cycle window with every new line in region %0d, %0d gap moves and %0.4f drain writes per cycle of the region, below one request per cycle", window_requests, window_cycles, region, window_moves, drain_rate));
+    flush(30000);
+    track_moves = 0;
+  endtask
+
   // Split the comma-separated test list
   function automatic void split_tests(string list, ref string names[$]);
     int first = 0;
@@ -4095,6 +4296,8 @@ module wpq_channel_bench
       "moving_line_read": test_moving_line_read();
       "resync_owed": test_resync_owed();
       "one_region_long": test_one_region_long();
+      "resend_two": test_resend_two();
+      "one_region_writes": test_one_region_writes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -62,6 +62,7 @@ module wpq_media_model
   int ack_spread = 30;
   bit hold_execution = 0;
   bit hold_from_move_write = 0;
+  bit hold_move_writes = 0;
   bit hold_acks = 0;
   bit hold_returns = 0;
   bit in_order = 0;
@@ -208,6 +209,7 @@ module wpq_media_model
     ack_spread = 30;
     hold_execution = 0;
     hold_from_move_write = 0;
+    hold_move_writes = 0;
     hold_acks = 0;
     hold_returns = 0;
     in_order = 0;
@@ -228,6 +230,18 @@ module wpq_media_model
       if (in_order) break;
     end
     return pick;
+  endfunction
+
+  // First command that is neither a move write nor behind a held command to the same line
+  function automatic int first_unheld();
+    logic [30:0] held[$];
+    foreach (queue[i]) begin
+      bit blocked = queue[i].op && queue[i].tag[14:13] == 2'd3;
+      foreach (held[h]) if (held[h] == queue[i].addr) blocked = 1;
+      if (!blocked) return i;
+      held.push_back(queue[i].addr);
+    end
+    return -1;
   endfunction
 
   // One process for the whole sequencer, so that the handshake, the credit counts and execution see each other in a fixed order
@@ -295,11 +309,14 @@ module wpq_media_model
     if (media_wr_credit) block_data_credits++;
     if (block_credits > CREDIT_LIMIT || block_data_credits > CREDIT_LIMIT) fail($sformatf("credit overrun: block holds %0d and %0d credits, more than %0d", block_credits, block_data_credits, CREDIT_LIMIT));
 
-    // Execute one command per cycle, in order
-    if (active && !hold_execution && queue.size() > 0) begin
+    // Execute one command per cycle, in order per line
+    if (active && !hold_execution && queue.size() > 0 && (!hold_move_writes || first_unheld() >= 0)) begin
       command_t command;
       event_t item;
-      command = queue.pop_front();
+      int pick;
+      pick = hold_move_writes ? first_unheld() : 0;
+      command = queue[pick];
+      queue.delete(pick);
       item.issue_cycle = command.issue_cycle;
       item.tag = command.tag;
       item.addr = command.addr;
