@@ -3962,7 +3962,9 @@ module wpq_channel_bench
     string text = "";
     for (int i = log_from; i < media.log.size() && i < log_from + count; i++) begin
       logic [1:0] kind = media.log[i].tag[14:13];
-      string name = kind == 2'd3 ? (media.log[i].op ? "move write" : "move read") : kind == 2'd2 ? "drain write" : "read";
+      string name = "read";
+      if (kind == 2'd2) name = "drain write";
+      if (kind == 2'd3) name = media.log[i].op ? "move write" : "move read";
       text = {text, i == log_from ? "" : ", ", $sformatf("%s to %0h at cycle %0d", name, media.log[i].addr, media.log[i].issue_cycle)};
     end
     return text;
@@ -4000,12 +4002,18 @@ module wpq_channel_bench
       longint deadline;
       int log_before;
       int order[2];
+      string moves;
+      string first_read;
       bit one_region = first_regions[k] == second_regions[k];
 
       regions.push_back(first_regions[k]);
       if (!one_region) regions.push_back(second_regions[k]);
       order = second_line_first[k] ? '{1, 0} : '{0, 1};
-      phase($sformatf("case %0d, %s: reads queued %s, sequencer reset %0d cycles after them for %0d cycles", k, one_region ? $sformatf("two moves of region %0d", regions[0]) : $sformatf("moves of regions %0d and %0d", regions[0], regions[1]), second_line_first[k] ? "second moving line first" : "first moving line first", reset_delays[k], reset_lengths[k]));
+      if (one_region) moves = $sformatf("two moves of region %0d", regions[0]);
+      else moves = $sformatf("moves of regions %0d and %0d", regions[0], regions[1]);
+      if (second_line_first[k]) first_read = "the second move's line";
+      else first_read = "the first move's line";
+      phase($sformatf("case %0d, %s: %s read first, sequencer reset %0d cycles after the misses reach it, for %0d cycles", k, moves, first_read, reset_delays[k], reset_lengths[k]));
 
       // Place a line at the source of each move
       quiesce();
