@@ -37,12 +37,12 @@
       "+test=moves,start_gap_wrap,region_moves",
       "+test=backpressure,move_backpressure,move_holds",
       "+test=errors,reset_assert,drain_count_wrap,dropped_burst,resync_owed",
-      "+test=core_reset,credit_sync,move_write_lost,moving_line_read",
+      "+test=core_reset,credit_sync,move_write_lost,moving_line_read,resend_two",
       "+test=csr_reset,map_restore,csr_read_core_reset",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=one_region,one_region_long"
+      "+test=one_region,one_region_long,one_region_writes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -428,9 +428,11 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - The mapping is not put back. The lost write is sent again from the
        move's buffer ahead of the queued read, which then reads the copied
        data (hazard rule 9).
-     - ``moving_line_read`` in ``+test=core_reset,credit_sync,move_write_lost,moving_line_read``:
+     - ``moving_line_read`` in ``+test=core_reset,credit_sync,move_write_lost,moving_line_read,resend_two``:
        the queued read and a read after the recovery, at four timings of
-       acceptance and reset
+       acceptance and reset. ``resend_two`` in the same run: two move writes
+       lost at once, of two regions or of one, with a read of each moving
+       line queued behind them, at five timings of the sequencer reset
    * - R32
      - After a resynchronization that loses no command, move slots are still
        taken and wait for ever to send their reads, a region comes to owe
@@ -453,9 +455,11 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        release 1.0, because a lost write is now sent again from its buffer.
        The two buffers, held to the acknowledgment, carry about 0.43 drain
        writes per cycle of one region.
-     - ``one_region_long`` in ``+test=one_region,one_region_long``: 10,000
+     - ``one_region_long`` in ``+test=one_region,one_region_long,one_region_writes``: 10,000
        requests and 25 gap moves in the 10,000-cycle window; 10,000 at
-       seeds 1 to 12 at 40 and 64 entries
+       seeds 1 to 12 at 40 and 64 entries. ``one_region_writes`` in the same
+       run: the same workload with 75% writes, 10,000 requests and 35 to 37
+       gap moves at seeds 1 to 12 at 40 and 64 entries
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

@@ -595,7 +595,8 @@ module wpq_channel_bench
   end
 
   // Move buffers and moving lines followed on the media port
-  bit buffer_taken [2];
+  localparam int MOVE_BUFFERS = 3;
+  bit buffer_taken [MOVE_BUFFERS];
   int buffers_most;
   bit source_valid [MOVE_SLOTS];
   logic [30:0] source_line [MOVE_SLOTS];
@@ -611,9 +612,10 @@ module wpq_channel_bench
     end
   end
 
-  // A move read takes the buffer named in its tag and the acknowledgment of the move write from that buffer frees
-  // it, since the block may have to send a lost write again, so a read never names a buffer still taken. No drain write reaches a move's source line from its read until its acknowledgment,
-  // or until the next move of the region writes that line, which may come first. The state is cleared while the
+  // A move read takes the buffer named in tag bits 5:4 and the acknowledgment of the move write from that buffer
+  // frees it, since the block may have to send a lost write again, so a read never names a buffer still taken. No
+  // drain write reaches a move's source line from its read until its acknowledgment, or until the next move of the
+  // region writes that line, which may come first. The state is cleared while the
   // core is in reset or resynchronizing, where commands in the issue stages are lost.
   always @(posedge core_clk) begin
     if (!core_running() || media_sync_req || !epoch_known) begin
@@ -621,10 +623,12 @@ module wpq_channel_bench
       foreach (source_valid[s]) source_valid[s] = 0;
     end else begin
       if (media_cmd_valid && media_cmd_tag[15] == epoch && media_cmd_tag[14:13] == 2'd3) begin
-        logic b;
+        logic [1:0] b;
         logic [1:0] s;
-        b = media_cmd_tag[2];
+        int taken;
+        b = media_cmd_tag[5:4];
         s = media_cmd_tag[1:0];
+        if (checking && (b >= MOVE_BUFFERS || media_cmd_tag[2])) fail($sformatf("move command tag %0h names buffer %0d or has bit 2 set", media_cmd_tag, b));
         if (!media_cmd_op) begin
           if (checking && buffer_taken[b]) fail($sformatf("move read %0h from line %0h into buffer %0d, which still holds the line of an earlier move read", media_cmd_tag, media_cmd_addr, b));
           buffer_taken[b] = 1;
@@ -632,8 +636,9 @@ module wpq_channel_bench
           source_line[s] = media_cmd_addr;
           move_reads[media_cmd_addr[30:27]]++;
           move_read_cycle[media_cmd_addr[30:27]] = cycle;
-          if (buffer_taken[0] && buffer_taken[1]) buffers_most = 2;
-          else if (buffers_most == 0) buffers_most = 1;
+          taken = 0;
+          foreach (buffer_taken[i]) taken += buffer_taken[i];
+          if (taken > buffers_most) buffers_most = taken;
         end else begin
           for (int k = 0; k < MOVE_SLOTS; k++) if (source_valid[k] && source_line[k] == media_cmd_addr) source_valid[k] = 0;
         end
@@ -645,7 +650,7 @@ module wpq_channel_bench
       end
       if (media_ack_valid && media_ack_tag[15] == epoch && media_ack_tag[14:13] == 2'd3 && media_ack_tag[3]) begin
         source_valid[media_ack_tag[1:0]] = 0;
-        buffer_taken[media_ack_tag[2]] = 0;
+        if (media_ack_tag[5:4] < MOVE_BUFFERS) buffer_taken[media_ack_tag[5:4]] = 0;
       end
     end
   end
@@ -2840,7 +2845,7 @@ module wpq_channel_bench
     end
   endtask
 
-  // Four moves in flight: both move buffers taken with reads waiting, lines written after their moves' source reads,
+  // Four moves in flight: every move buffer taken with a read waiting, lines written after their moves' source reads,
   // and moving lines held at entries 9 to 14 while younger lines drain below them
   task automatic test_move_holds();
     logic [3:0] regions[4] = '{4'd2, 4'd5, 4'd8, 4'd13};
@@ -2859,7 +2864,7 @@ module wpq_channel_bench
     moves_before = data;
     start_tracking();
 
-    phase("four moves due at once with 600-cycle media reads, so that two reads wait for a move buffer");
+    phase("four moves due at once with 600-cycle media reads, so that a read waits for a move buffer");
     approach_moves(regions, triggers);
     media.read_latency = 600;
     media.read_spread = 0;
@@ -2885,7 +2890,7 @@ module wpq_channel_bench
     first_read = move_read_cycle[regions[0]];
     foreach (regions[i]) if (move_read_cycle[regions[i]] < first_read) first_read = move_read_cycle[regions[i]];
     phase($sformatf("source reads at cycles +%0d, +%0d, +%0d and +%0d, most move buffers taken %0d", move_read_cycle[regions[0]] - first_read, move_read_cycle[regions[1]] - first_read, move_read_cycle[regions[2]] - first_read, move_read_cycle[regions[3]] - first_read, buffers_most));
-    if (buffers_most != 2) fail("both move buffers were never taken at once");
+    if (buffers_most != MOVE_BUFFERS) fail($sformatf("at most %0d of the %0d move buffers taken at once", buffers_most, MOVE_BUFFERS));
     deadline = cycle + 6000;
     while (tracked_moves < 4) begin
       @(negedge core_clk);
@@ -4093,7 +4098,10 @@ module wpq_channel_bench
         int differ;
         wait_response(tags[i], 3000);
         differ = bytes_differing(response_data[tags[i]], values[line]);
-        if (differ != 0) fail($sformatf("two move writes lost in a sequencer reset: the read of line %0h, queued behind them, returned %0h... in place of %0h..., %0d of 64 bytes differ; commands after the handshake: %s", lines[line], response_data[tags[i]][511:480], values[line][511:480], differ, describe_commands(log_before, 4)));
+        if (differ != 0) begin
+          fail($sformatf("two move writes lost in a sequencer reset: the read of line %0h, queued behind them, returned %0h... in place of %0h..., %0d of 64 bytes differ; commands after the handshake: %s", lines[line], response_data[tags[i]][511:480], values[line][511:480], differ, describe_commands(log_before, 4)));
+          return;
+        end
       end
       phase($sformatf("both queued reads returned their lines' data, commands after the handshake: %s", describe_commands(log_before, 4)));
       csr_check(CSR_STATUS);
@@ -4103,7 +4111,10 @@ module wpq_channel_bench
         int differ;
         read_line_data(lines[i], data);
         differ = bytes_differing(data, values[i]);
-        if (differ != 0) fail($sformatf("two move writes lost in a sequencer reset: line %0h after the recovery returned %0h... in place of %0h..., %0d of 64 bytes differ", lines[i], data[511:480], values[i][511:480], differ));
+        if (differ != 0) begin
+          fail($sformatf("two move writes lost in a sequencer reset: line %0h after the recovery returned %0h... in place of %0h..., %0d of 64 bytes differ", lines[i], data[511:480], values[i][511:480], differ));
+          return;
+        end
       end
       phase("both lines read their data after the recovery");
     end
@@ -4259,7 +4270,10 @@ module wpq_channel_bench
     drain_rate = real'(window_drain_writes[region]) / real'(window_cycles);
     phase($sformatf("%0d requests and %0d gap moves in the window, %0.4f drain writes per cycle of region %0d, most moves of the region in flight at once %0d", window_requests, window_moves, drain_rate, region, most_in_flight[region]));
     if (window_requests < window_cycles) fail($sformatf("one-region move capacity at 75%% writes: %0d requests in the %0d-cycle window with every new line in region %0d, %0d gap moves and %0.4f drain writes per cycle of the region, below one request per cycle", window_requests, window_cycles, region, window_moves, drain_rate));
-    flush(30000);
+
+    // End without a barrier. With the mapping unknown, the model matches each of some 9,000 writes against every
+    // acknowledged media write, which takes longer than the workload itself.
+    wait_idle();
     track_moves = 0;
   endtask
 
