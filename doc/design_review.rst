@@ -7,7 +7,7 @@ are fixed in the specification. R11 onward came later, from the protocol
 models, the testbench's coverage, the first synthesis, a second reading of
 the plan (R16 to R21), runs of the testbench over many seeds (R22 and
 R23), cases worked against release 1.0 (R24 to R30) and cases worked
-against its mends (R31 to R33), and some of them are still open.
+against its mends (R31 to R35), and some of them are still open.
 
 Each finding names what covers it. A testbench run of ``wpq_channel_tb`` is
 named by its plusargs, with the phase names that it prints in quotes.
@@ -250,8 +250,8 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - ``+test=backpressure,move_backpressure,move_holds``: few and slow
        credits, slow reads and many misses and moves complete, and ready is
        not held low for a move return while the response path is idle.
-       ``move_holds`` runs four moves with 600-cycle reads, so two reads wait
-       for a buffer, and a monitor on the media tags fails a move read into a
+       ``move_holds`` runs four moves with 600-cycle reads, so all three
+       buffers are taken at once and the fourth read waits for one, and a monitor on the media tags fails a move read into a
        buffer that is still taken.
    * - R19
      - A region owes two moves and holds ten pending entries when firmware
@@ -428,11 +428,10 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - The mapping is not put back. The lost write is sent again from the
        move's buffer ahead of the queued read, which then reads the copied
        data (hazard rule 9).
-     - ``moving_line_read`` in ``+test=core_reset,credit_sync,move_write_lost,moving_line_read,resend_two``:
+     - ``moving_line_read`` in
+       ``+test=core_reset,credit_sync,move_write_lost,moving_line_read,resend_two``:
        the queued read and a read after the recovery, at four timings of
-       acceptance and reset. ``resend_two`` in the same run: two move writes
-       lost at once, of two regions or of one, with a read of each moving
-       line queued behind them, at five timings of the sequencer reset
+       acceptance and reset
    * - R32
      - After a resynchronization that loses no command, move slots are still
        taken and wait for ever to send their reads, a region comes to owe
@@ -453,13 +452,44 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
      - medium
      - A move's write waits only for the write of the move ahead, as in
        release 1.0, because a lost write is now sent again from its buffer.
-       The two buffers, held to the acknowledgment, carry about 0.43 drain
-       writes per cycle of one region.
-     - ``one_region_long`` in ``+test=one_region,one_region_long,one_region_writes``: 10,000
+       Buffers held to the acknowledgment limit the rate (R35).
+     - ``one_region_long`` in
+       ``+test=one_region,one_region_long,one_region_writes``: 10,000
        requests and 25 gap moves in the 10,000-cycle window; 10,000 at
-       seeds 1 to 12 at 40 and 64 entries. ``one_region_writes`` in the same
-       run: the same workload with 75% writes, 10,000 requests and 35 to 37
-       gap moves at seeds 1 to 12 at 40 and 64 entries
+       seeds 1 to 12 at 40 and 64 entries
+   * - R34
+     - Two move writes, of two regions or of one, are lost in a sequencer
+       reset while a read of each moving line waits in the command queue.
+       After the handshake the drain sends the first write again, and in the
+       next cycle, before it has loaded the second, the queue head pops: the
+       read of the second line reads its destination before that line's
+       write, and the host receives the old contents.
+     - high
+     - The command queue pops nothing while any lost move write is still
+       to be sent again, so every such write leaves ahead of every queued
+       command (hazard rule 9).
+     - ``resend_two`` in
+       ``+test=core_reset,credit_sync,move_write_lost,moving_line_read,resend_two``:
+       two regions' moves and two moves of one region, five cases, each read
+       answered with its line's data; it fails on the RTL before the mend
+       (the second line read at cycle 2434, its write sent again at 2435)
+   * - R35
+     - One region takes the sustained workload with 75% writes, 500 ns
+       acknowledgments and 150 ns media reads. A move keeps its buffer from
+       the source read to the write's acknowledgment, about 600 cycles, so
+       two buffers carry 2 x 128 / 600 = 0.43 drain writes per cycle. The
+       region comes to owe two moves, its drains are held and the port
+       closes: 9,201 to 9,812 requests in 10,000 cycles.
+     - medium
+     - Three move buffers carry 0.64 drain writes per cycle, so the four
+       slots set the limit again (0.48 with every move waiting for its own
+       epoch). The buffers are still held to the acknowledgment, so a lost
+       write is sent again with its data.
+     - ``one_region_writes`` in
+       ``+test=one_region,one_region_long,one_region_writes``: 10,000
+       requests, 35 to 37 gap moves and 0.445 to 0.466 drain writes per
+       cycle of the region at seeds 1 to 12 at 40 and 64 entries; 9,269 to
+       9,757 requests and 0.426 to 0.434 with two buffers
 
 The review also worked through cases that hold. The Start-Gap wrap changes
 the mapping of one line, the hit counter cannot saturate before the write

@@ -42,7 +42,7 @@ clock gates and wrappers, at 64 entries.
      - 333
    * - ``wpq_slice`` (x8)
      - one 64-bit lane: write data and mask to its SRAM, its lane of the 16
-       read buffers and two move buffers, merge with media data, media
+       read buffers and three move buffers, merge with media data, media
        write-data and read-return lane registers
      - 2,500 each
      - 3,951 each
@@ -379,9 +379,9 @@ by the plan. Rule 9 is not in the models.
    order in which they started, so gap and start change in that order. A move
    takes its source from gap and start as the moves ahead of it will leave
    them (decided by the models). A move's destination write waits only
-   until the region's move ahead has formed its own. Because there are two
-   move buffers, at most two moves, of any regions, are between their source
-   read and their acknowledgment.
+   until the region's move ahead has formed its own. Because there are three
+   move buffers, at most three moves, of any regions, are between their
+   source read and their acknowledgment.
 9. A media resynchronization (``STATUS[4]``) stops moves until the core
    reset. No move starts, ``region_hold`` is zero, and the mapper forms no
    further move command, although one already waiting at its output can
@@ -396,7 +396,9 @@ by the plan. Rule 9 is not in the models.
    acknowledgment, one dropped in the issue stages as the block leaves Run
    included. When the block enters Run again, it sends each of them again,
    with the same tag and with the data of the move buffer, ahead of every
-   command still in the command queue. Commands translated with the moved
+   command still in the command queue. The queue sends nothing until the
+   last of them has left, so no queued command passes between two of them.
+   Commands translated with the moved
    mapping (read misses and partial-hit reads of the moving line) are queued
    behind that write, so with the media ordering assumption they read the
    copied data, and the line stays held until the acknowledgment. Drain
@@ -499,7 +501,7 @@ so no later drain of the region is confirmed while it owes two. A move past
 its drain wait finishes on its own.
 
 The move engine keeps up to four moves in flight in any mix of regions, in
-four slots, with two 512-bit move buffers. One inverse unit finds the moving
+four slots, with three 512-bit move buffers. One inverse unit finds the moving
 line, so moves start one at a time, about seven cycles apart. A move of a
 region with another move in flight takes that move's gap, and the start of
 any wrap still in flight, in place of the region registers. Each slot keeps a
@@ -516,13 +518,15 @@ longer than the interval, so with one slot the region would soon owe two
 moves and be held. Four slots let the moves of a region overlap and carry
 4 x 128 / 1,070 = 0.48 drain writes per cycle even when every move waits for
 its own epoch, and with the shorter wait of the drain-wait rule a move takes
-about 710 cycles. The two buffers set the tighter limit. A move's buffer is
-taken for the read and the write with its acknowledgment, about 135 + 450
-cycles plus the pipeline, or about 600 cycles, so the buffers carry
-2 x 128 / 600 = 0.43 drain writes per cycle at interval 128, above the 0.31
-of this workload. The testbench's ``one_region_long`` accepts one request
-per cycle over the 10,000-cycle window of the sustained workload at seeds 1
-to 12, at 40 and 64 entries, with 24 or 25 gap moves in the window.
+about 710 cycles. A move's buffer is taken for the read and the write with
+its acknowledgment, about 135 + 450 cycles plus the pipeline, or about 600
+cycles, so three buffers carry 3 x 128 / 600 = 0.64 drain writes per cycle
+at interval 128, and the slots set the limit. Two buffers would carry only
+0.43. With 75% of the requests writes, the region takes up to about 0.47
+drain writes per cycle. The testbench's ``one_region_long`` accepts one
+request per cycle over the 10,000-cycle window of the sustained workload at
+seeds 1 to 12, at 40 and 64 entries, with 24 or 25 gap moves in the window,
+and ``one_region_writes`` does the same with 75% writes.
 
 Region epochs are three bits. A region has at most five live epochs, the
 current one and one held by each slot, so an epoch is never reused while it
@@ -601,8 +605,10 @@ other. Their output is the timed reset, asserted and released only at clock
 edges, and it drives the synchronous resets, the reset terms of the
 clock-gate enables and the gates on the handshake outputs of its domain.
 Every other flop that needs a reset resets synchronously, because ASAP7 scan
-flops have no asynchronous reset, and every clock-gate enable is ORed with the
-timed reset so that gated flops see it.
+flops have no asynchronous reset, and the enable of every clock gate in front
+of such flops is ORed with the timed reset so that they see it. The data
+registers of the slices, apart from the request register, take no reset,
+because control flops mark when they hold valid data.
 
 The handshake outputs (``host_req_ready``, ``host_rsp_valid``,
 ``media_cmd_valid``, ``media_wr_valid``, ``media_rd_ready``, ``csr_ack``) are

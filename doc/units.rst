@@ -15,8 +15,9 @@ synchronizer (``wpq_reset_sync``), followed in the top by two plain flops of
 the same clock. Their output, the ``rst_n`` of every unit, is asserted and
 released at clock edges, two edges after the synchronizer. Every other flop
 resets synchronously on ``!rst_n``, because ASAP7 scan flops have no
-asynchronous reset. Every clock-gate enable is ORed with ``!rst_n`` so that
-gated flops see the reset. ``wpq_csr_cdc`` also takes the output of the
+asynchronous reset, except the data registers of ``wpq_slice`` behind its
+request register, which control flops mark valid. Every other clock-gate
+enable is ORed with ``!rst_n`` so that gated flops see the reset. ``wpq_csr_cdc`` also takes the output of the
 ``csr_clk`` synchronizer (``csr_sync_rst_n``), which gates ``csr_ack`` alone,
 and ``core_active``, the output of a third synchronizer (``u_core_active`` in
 the top) that brings ``core_rst_n`` into ``csr_clk``. While ``core_active``
@@ -125,8 +126,8 @@ line it reserves.
      - move slot, carried in the media tag
    * - ``move_command_buffer``
      - out
-     - 1
-     - move buffer that receives the read data, or sends the write data
+     - 2
+     - move buffer (0 to 2) that receives the read data, or sends the write data
    * - ``move_command_ready``
      - in
      - 1
@@ -168,7 +169,7 @@ line it reserves.
      - destination address of that slot's write
    * - ``rewrite_buffer``
      - out
-     - 1
+     - 2
      - move buffer that holds that slot's data
 
 A move buffer is taken when the source read is formed and freed when the
@@ -460,4 +461,4 @@ it. Bit 15 is the reset epoch and bits 14:13 the kind.
      - [9:7] barrier epoch; [6:4] region epoch; [3:0] region
    * - 3
      - move read or write
-     - [3] write; [2] buffer; [1:0] move slot
+     - [5:4] buffer; [3] write; [2] zero; [1:0] move slot

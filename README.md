@@ -141,7 +141,6 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 - Slew at clock-gate SE pins (open): nine pins over the 320 ps limit at SS (worst 353.7 ps) and two at TT (324.8 ps) in both modes on run 36, on scan-tree leaf nets that the clock preparation left up to 152 um wide. Mended in the flow at fa063e2 (tried to the tree stage only); it needs a new layout.
 - Clock trunk below M5 (open, deferred): 2,506 segments and 670.36 um outside the pin access on run 36 with the trunk stage off. The stage brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins, and the route stage's check then stopped on one M5 corner-spacing marker between a held trunk net and a signal net.
-- One region taking the whole stream: a move now keeps its buffer until its write is acknowledged, so that a write lost in a sequencer reset can be sent again, and with 500 ns acknowledgments the two buffers carry about 0.43 drain writes per cycle of one region, below the 0.48 that the four slots alone would carry (release 1.0). The one-region workload takes 0.31 and holds one request per cycle over 10,000 cycles at seeds 1 to 12.
 - Sending a lost move write again relies on the interface's rule that a sequencer ends its own reset with its counts at zero: if an acknowledgment of the original write came after the block re-entered Run, the write would go out twice and the second acknowledgment would count in `DROPPED`. The testbench's sequencer keeps the rule, and no test breaks it.
 - Hold repair places about 6,200 cells, most of them on direct scan connections between one flop's QN and the next flop's SI (5,059 of 6,245 in run 35), which is what raised the count over release 1.0's 4,600.
 - Port registers see about 433 ps of `core_clk` insertion at SS (run 36).
