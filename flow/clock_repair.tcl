@@ -13,6 +13,45 @@ proc driver_location {net} {
     return {}
 }
 
+# Reconnect any register or clock-gate clock pin that the tree builder left
+# unconnected, to the nearest leaf net of the core tree. In run 37 it dropped
+# one clock gate's CLK pin (a clone on a tap net), and the routed block had
+# four unclocked registers.
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_clock_htree_b* [$net getName]]} {
+        set location [driver_location $net]
+        if {[llength $location]} {
+            lappend leaves [list $net {*}$location]
+        }
+    }
+}
+set reconnected 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] ne "NULL"} {
+        continue
+    }
+    if {![llength $leaves]} {
+        error "clock_repair: [$inst getName]/CLK is unconnected and the core tree has no leaf nets"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $clock connect $best
+    puts "clock_repair: [$inst getName]/CLK was left unconnected by the tree builder, now on [$best getName] at [format %.1f [expr {$best_distance / double($micron)}]] um"
+    incr reconnected
+}
+puts "clock_repair: $reconnected clock pins reconnected after the tree builder"
+
 # Drive each SRAM's clock pins from a buffer of its own, placed at the pins
 # and fed from the nearest tap. The SRAM then sees the clock about one tree
 # level before its slice's registers, which gives its 50 ps input hold time
