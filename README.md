@@ -10,7 +10,7 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Routed block, run 36](runs/wpq_channel_routed.png)
+![Routed block, run 37](runs/wpq_channel_routed.png)
 
 **Release 1.0 is run 28, commit ea07e4d, and sign-off passes it.** It was
 built with `RELEASE=1 HANDOFF_RUN=28 make signoff JOBS=8` in one start, in a
@@ -22,37 +22,37 @@ target is the clock trunk below M5.
 **The head of `main` is the repaired design, laid out and not signed off.**
 It mends six RTL faults of release 1.0, three of which lose data or hang a
 persist barrier under input that the interface specification allows, and
-three faults of those mends, one of which returns wrong data after a
-sequencer reset (design review R24 to R29 and R31 to R33, each with its
-test). A move now keeps its buffer until its write is acknowledged, and the
-block sends a move write lost in a sequencer reset again, ahead of the
-commands queued behind it (specification, hazard rule 9). The flow builds a
+five faults of those mends, two of which return wrong data after a
+sequencer reset (design review R24 to R29 and R31 to R35, each with its
+test). A move keeps its buffer until its write is acknowledged, and the
+block sends every move write lost in a sequencer reset again before any
+queued command (specification, hazard rule 9). Three move buffers let one
+region take the whole stream again at 75% writes. The flow builds a
 balanced tree for the scan enable and times it at the shift budget (R30).
-Run 36 built the RTL of b8c2a06 from a clean checkout (`RECORD=1
-HANDOFF_RUN=36 make signoff JOBS=8` in a fresh clone, pulled to 95c558a
-before sign-off) to GDS in 3 h 44 min. Sign-off says **SIGNOFF FAIL**: 26 checks passed,
-`slack` passed in both modes at every corner (func setup +14.0 ps at SS,
-shift setup +3.980 ns at SS, hold +5.3 ps at FF) and `clocks` passed, and
-`electrical` failed on slew at nine clock-gate SE pins, 353.7 ps at SS and
-324.8 ps at TT against 320 ps, now listed in `signoff/pending`. The project checks of
-`make signoff` all passed except the trunk rule count, which is open (record "Run 36: the mends of b8c2a06 laid out").
 
-The nine SE pins are the test enables of clock gates that the clock
-preparation moved after the scan enable's tree was built, on leaf nets up
-to 152 um wide. The preparation now gives every gate its nearest leaf
-(fa063e2), which needs a new layout; it is not laid out. Run 35 had met the
-scan enable's shift setup (+4.053 ns at SS) and the clock slew (35.6 ps at
-TT), and missed port skew at SS by 0.5 ps on a synchronizer's first stage
-fed from `scan_in[9]`, which the port-clock step now counts (record "Run
-35: the scan enable tree and the clock gates").
+Run 37 built the RTL of 7045387 with the flow of bbb0722 from a fresh clone
+beside the checkout to GDS in 3 h 27 min, and `RECORD=1 HANDOFF_RUN=37 make
+signoff JOBS=8` ran there at 3352086, whose later commits change no stage's
+inputs. Sign-off says **SIGNOFF FAIL**: 21 checks passed, `slack` passed in
+both modes at every corner (func setup +18.0 ps at SS, shift setup +4.053 ns
+at SS, hold +4.4 ps at FF), `clocks` passed, and run 36's slew misses at the
+clock gates' SE pins are gone (worst slew 275.2 ps at SS against 320). The
+tree builder left the CLK pin of one clock-gate clone unconnected, so four
+read-buffer registers have no clock, and `structure`, `crossings`, `equiv`,
+`rtl`, `constrained` and `gatesim` (three bench runs on the routed netlist)
+fail on them, as does `make scan-shift` on chains 2 to 4. The repair step
+after the tree now reconnects such a pin (d287f16), which is not laid out;
+the items stand in `signoff/pending` (record "Run 37: three move buffers and
+the scan-enable leaves laid out"). The other project checks passed except
+the trunk rule count, which is open.
 
 The clock trunk below M5 stays open: the rule script holds each segment
 below M5 to the via stack that a tree pin on M1 needs to reach M5 (46 nm on
 M2, 55 nm on M3, 84 nm on M4; specification, section "Manufacturability
 rules"). The flow's own trunk stage is switched off (`WPQ_TRUNK = 0` in
 `flow/config.mk`) and deferred, so the trunk is routed with the signals as
-in release 1.0, and `make check-rules` counts 2,506 segments and 670.36 um
-outside the pin access on run 36 (run 28: 2,063 segments, 558.5 um). With the stage on,
+in release 1.0, and `make check-rules` counts 2,778 segments and 830.03 um
+outside the pin access on run 37 (run 28: 2,063 segments, 558.5 um). With the stage on,
 tree cells move so that every trunk pin has room for a stack, the trunk is
 routed alone through one window per layer at each tree pin, and its wiring
 is held through the signals' route. Its best trial, run 30 on run 29's
@@ -67,8 +67,11 @@ detailed router's own closing report had missed. That report is not a fresh
 check: each worker of the router's later passes drops the markers in its
 box and margin and adds back only those that its own check finds, and a box
 without markers is not checked again. Release 1.0 mended the one net with a
-scripted wire edit (`flow/eco_wire.tcl`, at ea07e4d). At the head, the edit
-list is empty, and the route stage runs the router's checker over the whole
+scripted wire edit (`flow/eco_wire.tcl`, at ea07e4d). At the head, the eco
+stage no longer runs the wire edit: `flow/eco_wire.tcl` and its empty list
+`flow/eco_wire.txt` stay in the tree, outside the build and CI (`make
+check-eco-wire-faults` runs the stage by hand on the route check's fault), and
+release 1.0's edit runs at ea07e4d. The route stage runs the router's checker over the whole
 block in strips and stops on every marker that stands when checked again on
 its own (`flow/route_check.tcl`). On run 33's signal route, inside `make
 signoff`, it found no marker that both of its passes report, and its fault
@@ -88,11 +91,13 @@ The block has one level, so flat timing across a hierarchy does not apply.
 The RTL was frozen at 8012893, the RTL of release 1.0, and has changed since
 only to mend six faults of release 1.0 (design review R24 to R29, commits
 36333f7 and 57b2a99) and three faults of those mends (R31 to R33, b8c2a06,
-with a declaration moved ahead of its use in 95c558a), which run 36 laid out.
-Later RTL changes need a reason from a report, a review or a failing test.
+with a declaration moved ahead of its use in 95c558a) and two faults found
+after them (R34 and R35, 8354a91, with the slices' data registers taken off
+reset in 7045387 to keep the floorplan), which run 37 laid out. Later RTL
+changes need a reason from a report, a review or a failing test.
 The frozen floorplan is the outline that 46% utilization gave the frozen
 RTL, fixed in `flow/config.mk` (`WPQ_FROZEN_CORE`). The repaired RTL fills it
-to 46.89% at the start, within the floorplan check's 46 +- 1%, and the
+to 46.80% at the start, within the floorplan check's 46 +- 1%, and the
 locked die area keeps it from growing:
 
 | | Width | Height | Area |
@@ -106,32 +111,32 @@ Coverage has joined `make ci` with the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | func: setup met at every corner, +14.0 ps at SS, +151.9 ps at TT, +216.6 ps at FF, after 9 threshold swaps in the repair stage (-8.6 ps before them); shift: met, +3.980 ns at SS, +4.207 ns at TT, +4.335 ns at FF | sign-off `slack`, run 36 |
-| Hold | 8 ps uncertainty, at FF too | met in both modes: +5.3 ps at FF, +15.2 ps at TT, +25.7 ps at SS | sign-off `slack`, run 36 |
-| Sustained throughput | 1 request per cycle | 1.0000 on the RTL at 40 entries and at 64 (`make workload64`), and with every line in one region over 10,000 cycles; the bench, workload included, passes on the synthesized and the routed netlist | bench and `gatesim`, run 36 |
-| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 36 |
-| Cells | about 50,000 | 113,978 standard cells routed with scan, tree and repair | `make check-vt`, run 36 |
-| Utilization at start | 46% | 46.89% with tap cells | `make check-floorplan`, run 36 |
-| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 36 |
-| SLVT share | at most 35% of cells | 1.78% (2,031 of 113,978; 1 RVT) | `make check-vt`, run 36 |
-| Power | | 89.5 mW on the sustained workload at TT, an estimate on the SRAMs' typical-only view | sign-off `power`, run 36 |
-| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.22 mV), 0.90% on VSS (6.31 mV) | sign-off `ir` and `goals`, run 36 |
-| Clock trunk below M5 | zero | **missed**: 2,506 segments, 670.36 um outside the pin access (run 28: 2,063, 558.5 um); 1,210 access segments (46.03 um) reported apart; the trunk stage is switched off, and its best trial left 14 segments, 1.25 um on run 30's trunk route | `make check-rules`, run 36; `scripts/check_rules.tcl` on run 30's trunk route |
-| Cells missing padding | zero | 0 of 42,578 | `make check-rules`, run 36 |
-| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 36 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew **missed** at nine clock-gate SE pins: 353.7 ps at SS and 324.8 ps at TT against 320 ps, in both modes; every other net met; clock slew 38.9 ps at TT against 60 ps | sign-off `electrical` and `clocks`, run 36 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,372 `core_clk` port registers within: 39.7 ps from the 432.7 ps mean at SS, 33.3 ps at TT, 29.1 ps at FF | sign-off `clocks`, run 36 |
-| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | sign-off `crossings`, run 36 |
-| DRC, LVS, routing | clean | pass; the route stage's check found no marker | sign-off `drc`, `lvs`, `routing`, run 36; `flow/route_check.tcl`, run 36 |
-| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | all 17 chains shift in the routed netlist | `make scan-shift`, run 36 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 100% and 95% | sign-off `mutants`, run 36 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | sign-off `coverage`, run 36 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | func: setup met at every corner, +18.0 ps at SS, +169.9 ps at TT, +244.4 ps at FF, after 50 threshold swaps in the repair stage (+5.3 ps before them); shift: met, +4.053 ns at SS, +4.281 ns at TT, +4.411 ns at FF | sign-off `slack`, run 37 |
+| Hold | 8 ps uncertainty, at FF too | met in both modes: +4.4 ps at FF, +13.7 ps at TT, +30.8 ps at SS | sign-off `slack`, run 37 |
+| Sustained throughput | 1 request per cycle | 1.0000 on the RTL at 40 entries and at 64 (`make workload64`), and with every line in one region over 10,000 cycles, at 50% and at 75% writes; the bench passes on the synthesized netlist, and **fails** in three runs on the routed one, at the four unclocked registers | bench and `gatesim`, run 37 |
+| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 37 |
+| Cells | about 50,000 | 113,040 standard cells routed with scan, tree and repair | `make check-vt`, run 37 |
+| Utilization at start | 46% | 46.80% with tap cells | `make check-floorplan`, run 37 |
+| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 37 |
+| SLVT share | at most 35% of cells | 1.01% (1,141 of 113,040; 26 RVT) | `make check-vt`, run 37 |
+| Power | | 88.8 mW on the sustained workload at TT, an estimate on the SRAMs' typical-only view | sign-off `power`, run 37 |
+| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.25 mV), 0.91% on VSS (6.34 mV) | sign-off `ir` and `goals`, run 37 |
+| Clock trunk below M5 | zero | **missed**: 2,778 segments, 830.03 um outside the pin access (run 28: 2,063, 558.5 um); 1,237 access segments (46.48 um) reported apart; the trunk stage is switched off, and its best trial left 14 segments, 1.25 um on run 30's trunk route | `make check-rules`, run 37; `scripts/check_rules.tcl` on run 30's trunk route |
+| Cells missing padding | zero | 0 of 42,144 | `make check-rules`, run 37 |
+| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 37 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner: worst slew 275.2 ps at SS against 320 ps, capacitance 15.0 fF at FF against 23.0 fF; clock slew 38.6 ps at TT against 60 ps | sign-off `electrical` and `clocks`, run 37 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,370 `core_clk` port registers within: 33.0 ps from the 427.2 ps mean at SS, 25.8 ps at TT, 21.9 ps at FF | sign-off `clocks`, run 37 |
+| Clock-domain crossings | every crossing listed and checked | every listed crossing passes; **failed** on the four unclocked registers in both modes (10 of 12 items) | sign-off `crossings`, run 37 |
+| DRC, LVS, routing | clean | pass; the route stage's check found no marker | sign-off `drc`, `lvs`, `routing`, run 37; `flow/route_check.tcl`, run 37 |
+| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | **missed**: chains 2 to 4 give unknown outputs behind the four unclocked registers; the other 14 shift | `make scan-shift`, run 37 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 100% and 95% (one survivor, listed below) | sign-off `mutants`, run 37 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | sign-off `coverage`, run 37 |
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
-Figures name their run: run 28 (commit ea07e4d) is release 1.0, and run 36
-is the repaired design, `make signoff` from a clean checkout of b8c2a06
-(RTL), pulled to 95c558a before sign-off (record "Run 36: the mends of
-b8c2a06 laid out"). Earlier runs are listed in `runs/runs.csv`. Power and IR
+Figures name their run: run 28 (commit ea07e4d) is release 1.0, and run 37
+is the repaired design, built at 7045387 (RTL) with bbb0722's flow and
+signed off by `make signoff` at 3352086 (record "Run 37: three move buffers
+and the scan-enable leaves laid out"). Earlier runs are listed in `runs/runs.csv`. Power and IR
 drop rest on the SRAMs' typical-only view and the 1.5 mW that the limits add
 to each, so they are estimates.
 
@@ -139,12 +144,15 @@ to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Slew at clock-gate SE pins (open): nine pins over the 320 ps limit at SS (worst 353.7 ps) and two at TT (324.8 ps) in both modes on run 36, on scan-tree leaf nets that the clock preparation left up to 152 um wide. Mended in the flow at fa063e2 (tried to the tree stage only); it needs a new layout.
-- Clock trunk below M5 (open, deferred): 2,506 segments and 670.36 um outside the pin access on run 36 with the trunk stage off. The stage brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins, and the route stage's check then stopped on one M5 corner-spacing marker between a held trunk net and a signal net.
+- Unclocked registers (open): in run 37 the tree builder left the CLK pin of one clock-gate clone (`g_slice[6].u_slice/g_buffer[10].u_gate/u_icg_clone5`) on no net, so four read-buffer registers have no clock; sign-off's `structure`, `crossings`, `equiv`, `rtl`, `constrained` and `gatesim` and `make scan-shift` fail on them. Why the tree builder dropped the pin was not found. The repair step after the tree reconnects such a pin (d287f16); it needs the layout again from the tree stage or a wiring ECO of that pin.
+- The mapper's `slot_ahead` registers were left undecided by sign-off's `rtl` proof on run 37, beside the clock differences above; to be judged again on the next layout.
+- Clock trunk below M5 (open, deferred): 2,778 segments and 830.03 um outside the pin access on run 37 with the trunk stage off. The stage brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins, and the route stage's check then stopped on one M5 corner-spacing marker between a held trunk net and a signal net.
 - Sending a lost move write again relies on the interface's rule that a sequencer ends its own reset with its counts at zero: if an acknowledgment of the original write came after the block re-entered Run, the write would go out twice and the second acknowledgment would count in `DROPPED`. The testbench's sequencer keeps the rule, and no test breaks it.
 - Hold repair places about 6,200 cells, most of them on direct scan connections between one flop's QN and the next flop's SI (5,059 of 6,245 in run 35), which is what raised the count over release 1.0's 4,600.
-- Port registers see about 433 ps of `core_clk` insertion at SS (run 36).
-- The bench takes 45.3 s in sign-off (run 36), over its 40 s guidance.
+- Port registers see about 427 ps of `core_clk` insertion at SS (run 37).
+- The bench takes 41 s in sign-off (run 37), over its 40 s guidance.
+- One mutant survives in the control draw: `'!rewrite_found'` stuck at 1 in the drain's pick of the next lost move write to send again, which sends them in the opposite slot order. No rule orders those writes (they go to different lines, and every queued command waits for all of them), so no test of what the host and the media port see can tell the two apart.
+- The slices' data registers behind the request register take no reset, so their contents and `host_rsp_data` and `media_wr_*` are unknown after reset until first loaded; the four-state check judges the control outputs only.
 
 ## Building and testing
 
@@ -162,12 +170,11 @@ It runs the testbench, the mutant draw and coverage through sign-off and the
 four-state reset check beside the flow. The early sign-off check starts on the
 globally placed database, beside resizing and detailed placement, and the
 placement report and the floorplan and scan check follow detailed placement.
-CI passed in a fresh clone of 95c558a (the RTL of run 36 with the three
-new tests) in 952 s, with an empty HOME and an empty environment apart from
-PATH, while run 36's route check shared the machine; b1f663d had failed it
-on the four-state check, which Icarus could not compile. Later commits
-change documents, records and `flow/clock_prepare.tcl`, which CI's flow
-reaches only after placement, so it was not run again on them.
+CI passed in a fresh clone of 3352086 (the RTL and tests of run 37) in
+1,087 s, with an empty HOME and an empty environment apart from PATH and
+FLOW_HOME, while run 37's tree stage shared the machine. Later commits change
+documents, records, `signoff/pending` and `flow/clock_repair.tcl`, which
+CI's flow reaches only after placement, so it was not run again on them.
 CI passed in fresh clones of fa54868 (the repaired RTL with its tests) in
 1,031 s and of bb7ea08 in 1,230 s, with an empty HOME and an empty
 environment apart from PATH, while runs 33 and 34 shared the machine.
@@ -195,7 +202,7 @@ landing's CI, which still ran the early check after detailed placement, took
 | `make mutants`, `make coverage` | the mutant draw and coverage, through sign-off |
 | `make model` | the two Murphi models and their five fault variants (outside CI) |
 | `make workload64` | the workload at 64 entries, outside sign-off |
-| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `trunk`, `route`, `eco`, `final`), each saved under build/flow; `trunk` routes the clock trunk alone through stack windows, which `route` holds only with the trunk stage on (`WPQ_TRUNK = 1`; at the default 0 the trunk is routed with the signals), `route` routes the signals and runs the router's check over the block, `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`) and then makes the wire edits of `flow/eco_wire.txt`, and `final` writes the GDS from it |
+| `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `trunk`, `route`, `eco`, `final`), each saved under build/flow; `trunk` routes the clock trunk alone through stack windows, which `route` holds only with the trunk stage on (`WPQ_TRUNK = 1`; at the default 0 the trunk is routed with the signals), `route` routes the signals and runs the router's check over the block, `eco` repairs the routed database on extracted wires by threshold-voltage swaps that keep every wire (flow variant `eco`), and `final` writes the GDS from it |
 | `make early` | sign-off's constraint and tap check on the globally placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro placement, chains and layers |
 | `make check-rules` | the manufacturability-rule counts on the routed database |
@@ -213,10 +220,9 @@ landing's CI, which still ran the early check after detailed placement, took
 
 Each project check also runs on a faulty input, which it must refuse
 (`check-trunk-faults` for the trunk stage's stack plan, which must stop on a tree pin under an M5 strap, `check-rules-faults`, `check-vt-faults`, `check-floorplan-faults`,
-`check-eco-faults` for the routed repair's swap check, `check-eco-wire-faults`
-for the wire edit, which must refuse a net's route with one run lengthened to
-under the minimum spacing from another net, `check-route-faults` for the
-route stage's check, which must stop on that same lengthened run, `clock-report-faults`
+`check-eco-faults` for the routed repair's swap check, `check-route-faults` for the
+route stage's check, which must stop on a net's route with one run lengthened
+to under the minimum spacing from another net, `clock-report-faults`
 for the clock report, `check-handoff-lef-faults`, `check-handoff-lib-faults`,
 `check-handoff-timing-faults`, `handoff-top-trial-faults`, `bench-faults`
 for the testbench's command-port comparison after core resets, and the
