@@ -479,7 +479,7 @@ testbench runs at 40 entries, and ``make workload64`` runs the workload at 64.
        the source read to the write's acknowledgment, about 600 cycles, so
        two buffers carry 2 x 128 / 600 = 0.43 drain writes per cycle. The
        region comes to owe two moves, its drains are held and the port
-       closes: 9,201 to 9,812 requests in 10,000 cycles.
+       closes: 9,269 to 9,757 requests in 10,000 cycles at seeds 1 to 12.
      - medium
      - Three move buffers carry 0.64 drain writes per cycle, so the four
        slots set the limit again (0.48 with every move waiting for its own
