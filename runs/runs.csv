@@ -35,3 +35,4 @@ run,date,commit or note,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC c
 35,2026-12-24,"HANDOFF_RUN=35 make signoff JOBS=8 in a fresh clone of 74b947e, pulled to 4ccc229 before the repair stage; sign-off rerun as RECORD=1 at f97d7c7 (layout inputs of 4ccc229)","GDS in 2 h 51 min; make signoff: SIGNOFF FAIL (27 passed; clocks failed on port skew at SS, 56.1 ps on the first stage of the cleared flag's synchronizer, at most 55.6); every project check passed except rules (trunk, 2,611 segments, 758.80 um)",+0.0110 (sign-off func SS); +4.0535 (sign-off shift SS),0.0 (sign-off),+0.0036 (sign-off FF),0 (26.52% usage),0 (router); 0 (route check),39040,112891 standard cells (check-vt)
 36,2026-12-24,"RECORD=1 HANDOFF_RUN=36 make signoff JOBS=8 in a fresh clone of b8c2a06 (floorplan made first in the same folder), pulled to 95c558a before sign-off","GDS in 3 h 44 min; make signoff: SIGNOFF FAIL (26 passed; electrical failed on slew at 9 clock-gate SE pins, 353.7 ps at SS against 320); every project check passed except rules (trunk, 2,506 segments, 670.36 um)",+0.0140 (sign-off func SS); +3.9803 (sign-off shift SS),0.0 (sign-off),+0.0053 (sign-off FF),0,0 (router); 0 (route check),39040,113978 standard cells (check-vt)
 37,2026-12-25,"make final JOBS=8 in a fresh clone of 7045387 beside the checkout, restarted at placement on bbb0722 (scan-enable tree top level), then pulled to 3352086 (tests and documents only) and RECORD=1 HANDOFF_RUN=37 make signoff JOBS=8","GDS in 3 h 27 min; make signoff: SIGNOFF FAIL (21 passed; slack, clocks and the slew limits met; structure, crossings, equiv, rtl, constrained and gatesim failed on one clock-gate clone CLK pin that the tree builder left unconnected, four unclocked registers; electrical failed only on the four stale slew pending rows); every project check passed except rules (trunk, 2,778 segments, 830.03 um) and scan-shift (chains 2 to 4 behind the unclocked registers)",+0.0180 (sign-off func SS); +4.0525 (sign-off shift SS),0.0 (sign-off),+0.0044 (sign-off FF),0 (26.05% usage),0 (router); 0 (route check),39040,113040 standard cells (check-vt)
+38,2026-12-26,"RECORD=1 HANDOFF_RUN=38 make signoff JOBS=8 in a fresh clone of 264ea94 beside the checkout (tree stage with d287f16's clock-pin repair), pulled to 648c869 (signoff/pending only) during detailed routing","GDS in 2 h 34 min; make signoff: SIGNOFF PASS (28 passed); the tree stage reconnected the one CLK pin that the tree builder dropped; every project check passed except rules (trunk, 2,754 segments, 838.55 um)",+0.0151 (sign-off func SS); +4.0546 (sign-off shift SS),0.0 (sign-off),+0.0033 (sign-off FF),0 (26.05% usage),0 (router); 0 (route check),39040,113050 standard cells (check-vt)

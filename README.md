@@ -10,7 +10,7 @@ of 16 regions. It is one flat block in SystemVerilog, built on the ASAP7 kit
 at 900 MHz with OpenROAD-flow-scripts and the hooks in `flow/`, and placed four
 times at the controller top.
 
-![Routed block, run 37](runs/wpq_channel_routed.png)
+![Routed block, run 38](runs/wpq_channel_routed.png)
 
 **Release 1.0 is run 28, commit ea07e4d, and sign-off passes it.** It was
 built with `RELEASE=1 HANDOFF_RUN=28 make signoff JOBS=8` in one start, in a
@@ -19,7 +19,7 @@ on it said **SIGNOFF PASS** (record "Run 28: the closing run, from a clean
 checkout with the wire edit"; release record "Release 1.0"). Its one open
 target is the clock trunk below M5.
 
-**The head of `main` is the repaired design, laid out and not signed off.**
+**The head of `main` is the repaired design, and sign-off passes it (run 38).**
 It mends six RTL faults of release 1.0, three of which lose data or hang a
 persist barrier under input that the interface specification allows, and
 five faults of those mends, two of which return wrong data after a
@@ -30,21 +30,18 @@ queued command (specification, hazard rule 9). Three move buffers let one
 region take the whole stream again at 75% writes. The flow builds a
 balanced tree for the scan enable and times it at the shift budget (R30).
 
-Run 37 built the RTL of 7045387 with the flow of bbb0722 from a fresh clone
-beside the checkout to GDS in 3 h 27 min, and `RECORD=1 HANDOFF_RUN=37 make
-signoff JOBS=8` ran there at 3352086, whose later commits change no stage's
-inputs. Sign-off says **SIGNOFF FAIL**: 21 checks passed, `slack` passed in
-both modes at every corner (func setup +18.0 ps at SS, shift setup +4.053 ns
-at SS, hold +4.4 ps at FF), `clocks` passed, and run 36's slew misses at the
-clock gates' SE pins are gone (worst slew 275.2 ps at SS against 320). The
-tree builder left the CLK pin of one clock-gate clone unconnected, so four
-read-buffer registers have no clock, and `structure`, `crossings`, `equiv`,
-`rtl`, `constrained` and `gatesim` (three bench runs on the routed netlist)
-fail on them, as does `make scan-shift` on chains 2 to 4. The repair step
-after the tree now reconnects such a pin (d287f16), which is not laid out;
-the items stand in `signoff/pending` (record "Run 37: three move buffers and
-the scan-enable leaves laid out"). The other project checks passed except
-the trunk rule count, which is open.
+Run 38 built it in a fresh clone beside the checkout, with an empty build
+folder, to GDS in 2 h 34 min, and `RECORD=1 HANDOFF_RUN=38 make signoff
+JOBS=8` there says **SIGNOFF PASS** (28 passed): func setup +15.1 ps at SS,
+shift setup +4.055 ns at SS, hold +3.3 ps at FF, port skew 33.7 ps at SS,
+every bench run passing on the routed netlist, and the routed netlist proved
+equal to the RTL (record "Run 38: the tree stage's clock-pin repair laid
+out, SIGNOFF PASS"). The tree stage connects any register or clock-gate
+clock pin that the tree builder leaves on no net to the nearest leaf net of
+the core tree (`flow/clock_repair.tcl`); in run 38 it connected one. Every
+project check passed except the clock-trunk rule count, which is open.
+Signoff's release run has not been made on this design, so release 1.0
+stays the release.
 
 The clock trunk below M5 stays open: the rule script holds each segment
 below M5 to the via stack that a tree pin on M1 needs to reach M5 (46 nm on
@@ -52,7 +49,7 @@ M2, 55 nm on M3, 84 nm on M4; specification, section "Manufacturability
 rules"). The flow's own trunk stage is switched off (`WPQ_TRUNK = 0` in
 `flow/config.mk`) and deferred, so the trunk is routed with the signals as
 in release 1.0, and `make check-rules` counts 2,778 segments and 830.03 um
-outside the pin access on run 37 (run 28: 2,063 segments, 558.5 um). With the stage on,
+outside the pin access on run 38 (run 28: 2,063 segments, 558.5 um). With the stage on,
 tree cells move so that every trunk pin has room for a stack, the trunk is
 routed alone through one window per layer at each tree pin, and its wiring
 is held through the signals' route. Its best trial, run 30 on run 29's
@@ -93,7 +90,7 @@ only to mend six faults of release 1.0 (design review R24 to R29, commits
 36333f7 and 57b2a99) and three faults of those mends (R31 to R33, b8c2a06,
 with a declaration moved ahead of its use in 95c558a) and two faults found
 after them (R34 and R35, 8354a91, with the slices' data registers taken off
-reset in 7045387 to keep the floorplan), which run 37 laid out. Later RTL
+reset in 7045387 to keep the floorplan), which run 38 laid out and sign-off passes. Later RTL
 changes need a reason from a report, a review or a failing test.
 The frozen floorplan is the outline that 46% utilization gave the frozen
 RTL, fixed in `flow/config.mk` (`WPQ_FROZEN_CORE`). The repaired RTL fills it
@@ -111,32 +108,32 @@ Coverage has joined `make ci` with the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | func: setup met at every corner, +18.0 ps at SS, +169.9 ps at TT, +244.4 ps at FF, after 50 threshold swaps in the repair stage (+5.3 ps before them); shift: met, +4.053 ns at SS, +4.281 ns at TT, +4.411 ns at FF | sign-off `slack`, run 37 |
-| Hold | 8 ps uncertainty, at FF too | met in both modes: +4.4 ps at FF, +13.7 ps at TT, +30.8 ps at SS | sign-off `slack`, run 37 |
-| Sustained throughput | 1 request per cycle | 1.0000 on the RTL at 40 entries and at 64 (`make workload64`), and with every line in one region over 10,000 cycles, at 50% and at 75% writes; the bench passes on the synthesized netlist, and **fails** in three runs on the routed one, at the four unclocked registers | bench and `gatesim`, run 37 |
-| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 37 |
-| Cells | about 50,000 | 113,040 standard cells routed with scan, tree and repair | `make check-vt`, run 37 |
-| Utilization at start | 46% | 46.80% with tap cells | `make check-floorplan`, run 37 |
-| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 37 |
-| SLVT share | at most 35% of cells | 1.01% (1,141 of 113,040; 26 RVT) | `make check-vt`, run 37 |
-| Power | | 88.8 mW on the sustained workload at TT, an estimate on the SRAMs' typical-only view | sign-off `power`, run 37 |
-| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.25 mV), 0.91% on VSS (6.34 mV) | sign-off `ir` and `goals`, run 37 |
-| Clock trunk below M5 | zero | **missed**: 2,778 segments, 830.03 um outside the pin access (run 28: 2,063, 558.5 um); 1,237 access segments (46.48 um) reported apart; the trunk stage is switched off, and its best trial left 14 segments, 1.25 um on run 30's trunk route | `make check-rules`, run 37; `scripts/check_rules.tcl` on run 30's trunk route |
-| Cells missing padding | zero | 0 of 42,144 | `make check-rules`, run 37 |
-| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 37 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner: worst slew 275.2 ps at SS against 320 ps, capacitance 15.0 fF at FF against 23.0 fF; clock slew 38.6 ps at TT against 60 ps | sign-off `electrical` and `clocks`, run 37 |
-| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,370 `core_clk` port registers within: 33.0 ps from the 427.2 ps mean at SS, 25.8 ps at TT, 21.9 ps at FF | sign-off `clocks`, run 37 |
-| Clock-domain crossings | every crossing listed and checked | every listed crossing passes; **failed** on the four unclocked registers in both modes (10 of 12 items) | sign-off `crossings`, run 37 |
-| DRC, LVS, routing | clean | pass; the route stage's check found no marker | sign-off `drc`, `lvs`, `routing`, run 37; `flow/route_check.tcl`, run 37 |
-| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | **missed**: chains 2 to 4 give unknown outputs behind the four unclocked registers; the other 14 shift | `make scan-shift`, run 37 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 100% and 95% (one survivor, listed below) | sign-off `mutants`, run 37 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | sign-off `coverage`, run 37 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | func: setup met at every corner, +15.1 ps at SS, +181.4 ps at TT, +246.9 ps at FF, after 52 threshold swaps in the repair stage (+2.3 ps before them); shift: met, +4.055 ns at SS, +4.284 ns at TT, +4.411 ns at FF | sign-off `slack`, run 38 |
+| Hold | 8 ps uncertainty, at FF too | met in both modes: +3.3 ps at FF, +14.7 ps at TT, +31.1 ps at SS | sign-off `slack`, run 38 |
+| Sustained throughput | 1 request per cycle | 1.0000 on the RTL at 40 entries and at 64 (`make workload64`), and with every line in one region over 10,000 cycles, at 50% and at 75% writes; every bench run passes on the synthesized and the routed netlist | bench and `gatesim`, run 38 |
+| Read-hit latency | at most 6 cycles | 4 cycles | bench `+test=workload`, run 38 |
+| Cells | about 50,000 | 113,050 standard cells routed with scan, tree and repair | `make check-vt`, run 38 |
+| Utilization at start | 46% | 46.80% with tap cells | `make check-floorplan`, run 38 |
+| Outline | 4:1, long edges north and south | core 395.064 x 98.820 um, die 397.224 x 100.980 um (40,111.7 um2), frozen | sign-off `placement` and `goals`, run 38 |
+| SLVT share | at most 35% of cells | 1.00% (1,131 of 113,050; 32 RVT) | `make check-vt`, run 38 |
+| Power | | 88.8 mW on the sustained workload at TT, an estimate on the SRAMs' typical-only view | sign-off `power`, run 38 |
+| Static IR drop | 3% per rail, block share 1.5% | 0.89% on VDD (6.25 mV), 0.91% on VSS (6.34 mV) | sign-off `ir` and `goals`, run 38 |
+| Clock trunk below M5 | zero | **missed**: 2,754 segments, 838.55 um outside the pin access (run 28: 2,063, 558.5 um); 1,256 access segments (47.47 um) reported apart; the trunk stage is switched off, and its best trial left 14 segments, 1.25 um on run 30's trunk route | `make check-rules`, run 38; `scripts/check_rules.tcl` on run 30's trunk route |
+| Cells missing padding | zero | 0 of 42,144 | `make check-rules`, run 38 |
+| Shapes on reserved M7 tracks | zero | 0 on 1,552 tracks | `make check-rules`, run 38 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner: worst slew 275.2 ps at SS against 320 ps, capacitance 14.6 fF at FF against 23.0 fF; clock slew 37.7 ps at TT against 60 ps | sign-off `electrical` and `clocks`, run 38 |
+| Port registers against the mean clock arrival | within 5% of the period (55.6 ps) | all 2,370 `core_clk` port registers within: 33.7 ps from the 424.8 ps mean at SS, 26.4 ps at TT, 22.4 ps at FF | sign-off `clocks`, run 38 |
+| Clock-domain crossings | every crossing listed and checked | every crossing listed and passing, every register clocked, in both modes | sign-off `crossings`, run 38 |
+| DRC, LVS, routing | clean | pass; the route stage's check found no marker | sign-off `drc`, `lvs`, `routing`, run 38; `flow/route_check.tcl`, run 38 |
+| Scan | 16 chains on `core_clk`, 1 on `csr_clk`, all shifting | all 17 chains shift, 24,880 flops, none off a chain | `make scan-shift`, run 38 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 100% and 95% (one survivor, listed below) | sign-off `mutants`, run 38 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | sign-off `coverage`, run 38 |
 
 `ENTRIES` is 40, the legal value (40 to 64) nearest the planned cell count.
-Figures name their run: run 28 (commit ea07e4d) is release 1.0, and run 37
-is the repaired design, built at 7045387 (RTL) with bbb0722's flow and
-signed off by `make signoff` at 3352086 (record "Run 37: three move buffers
-and the scan-enable leaves laid out"). Earlier runs are listed in `runs/runs.csv`. Power and IR
+Figures name their run: run 28 (commit ea07e4d) is release 1.0, and run 38
+is the repaired design, built at 264ea94 and signed off by `make signoff` at
+648c869, which changes only `signoff/pending` (record "Run 38: the tree
+stage's clock-pin repair laid out, SIGNOFF PASS"). Earlier runs are listed in `runs/runs.csv`. Power and IR
 drop rest on the SRAMs' typical-only view and the 1.5 mW that the limits add
 to each, so they are estimates.
 
@@ -144,13 +141,10 @@ to each, so they are estimates.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Unclocked registers (open): in run 37 the tree builder left the CLK pin of one clock-gate clone (`g_slice[6].u_slice/g_buffer[10].u_gate/u_icg_clone5`) on no net, so four read-buffer registers have no clock; sign-off's `structure`, `crossings`, `equiv`, `rtl`, `constrained` and `gatesim` and `make scan-shift` fail on them. Why the tree builder dropped the pin was not found. The repair step after the tree reconnects such a pin (d287f16); it needs the layout again from the tree stage or a wiring ECO of that pin.
-- The mapper's `slot_ahead` registers were left undecided by sign-off's `rtl` proof on run 37, beside the clock differences above; to be judged again on the next layout.
-- Clock trunk below M5 (open, deferred): 2,778 segments and 830.03 um outside the pin access on run 37 with the trunk stage off. The stage brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins, and the route stage's check then stopped on one M5 corner-spacing marker between a held trunk net and a signal net.
+- Clock trunk below M5 (open, deferred): 2,754 segments and 838.55 um outside the pin access on run 38 with the trunk stage off. The stage brought it to 14 segments and 1.25 um in run 30's trunk route, with nine router markers at three tree pins, and the route stage's check then stopped on one M5 corner-spacing marker between a held trunk net and a signal net.
 - Sending a lost move write again relies on the interface's rule that a sequencer ends its own reset with its counts at zero: if an acknowledgment of the original write came after the block re-entered Run, the write would go out twice and the second acknowledgment would count in `DROPPED`. The testbench's sequencer keeps the rule, and no test breaks it.
 - Hold repair places about 6,200 cells, most of them on direct scan connections between one flop's QN and the next flop's SI (5,059 of 6,245 in run 35), which is what raised the count over release 1.0's 4,600.
-- Port registers see about 427 ps of `core_clk` insertion at SS (run 37).
-- The bench takes 41 s in sign-off (run 37), over its 40 s guidance.
+- Port registers see about 425 ps of `core_clk` insertion at SS (run 38).
 - One mutant survives in the control draw: `'!rewrite_found'` stuck at 1 in the drain's pick of the next lost move write to send again, which sends them in the opposite slot order. No rule orders those writes (they go to different lines, and every queued command waits for all of them), so no test of what the host and the media port see can tell the two apart.
 - The slices' data registers behind the request register take no reset, so their contents and `host_rsp_data` and `media_wr_*` are unknown after reset until first loaded; the four-state check judges the control outputs only.
 
