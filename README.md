@@ -164,11 +164,9 @@ It runs the testbench, the mutant draw and coverage through sign-off and the
 four-state reset check beside the flow. The early sign-off check starts on the
 globally placed database, beside resizing and detailed placement, and the
 placement report and the floorplan and scan check follow detailed placement.
-CI passed in a fresh clone of 3352086 (the RTL and tests of run 37) in
-1,087 s, with an empty HOME and an empty environment apart from PATH and
-FLOW_HOME, while run 37's tree stage shared the machine. Later commits change
-documents, records, `signoff/pending` and `flow/clock_repair.tcl`, which
-CI's flow reaches only after placement, so it was not run again on them.
+CI passed in a fresh clone of fad1604 (run 38's record) in 833 s, with an
+empty HOME and an empty environment apart from PATH and FLOW_HOME, with no
+other run on the machine.
 CI passed in fresh clones of fa54868 (the repaired RTL with its tests) in
 1,031 s and of bb7ea08 in 1,230 s, with an empty HOME and an empty
 environment apart from PATH, while runs 33 and 34 shared the machine.
